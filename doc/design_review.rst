@@ -86,11 +86,11 @@ W-1   A frame-start block during a first pass (the   low      Fixed: every block
       frame while blocks of the cut-off frame were             robin runs on across frames. The sequencer
       still in the lanes, which hung the drain or              waits 256 cycles, clears the banks and
       mixed them into the new frame.                           resumes.
-W-2   ``bits_valid`` reaches the next-state logic    medium   Open. In the scan modes the tester's pin       whole sign-off
-      of ``bits_ready`` and the report entry before            timing needs delay on it that its functional   run (slack)
-      a register, against the rule that every input            setup cannot give, so its hold in shift and
-      is registered at the port.                               capture misses. A port register would cost
-                                                               one cycle of report latency.
+W-2   ``bits_valid`` reached the next-state logic    medium   Fixed: every report input has a port register, bench (dr8, every
+      of ``bits_ready`` and the report entry before            the report enters the buffer one edge after    run checks that
+      a register, against the rule that every input            acceptance, and ``bits_ready`` is computed     bits_ready is never
+      is registered at the port, so its scan-mode              from registered state, low in the cycle after  high twice running)
+      hold window was closed.                                  each high one. Reports take one more cycle.
 W-3   The sample ports' window between functional   medium   Open. The clk tree's insertion delay (306 ps   whole sign-off
       setup (450 ps budget from the mean clock                 at SS) exceeds what the 450 ps budget leaves,  run (slack)
       arrival) and the tester's scan-mode hold                 so the ports are kept out of hold repair to

@@ -67,18 +67,19 @@ reports its bits all the same (they are counted as stale).
 Bit reports
 -----------
 
-A report accepted at edge j reads its planned bits from the plan map in a
-fixed slot two edges later. A QP request that would use the map in that slot
-is held for one cycle in a second register and still answered exactly five
-edges after its acceptance. The report's effect on the answers is seen by
-every request accepted at edge j + 4 or later, and its ``bits_last`` release
-by every request accepted at edge j + 7 or later.
+Every report input is registered at the port, and a report accepted at edge j
+enters the report buffer at edge j + 1. It reads its planned bits from the plan
+map in a fixed slot two edges after that. A QP request that would use the map
+in that slot is held for one cycle in a second register and still answered
+exactly five edges after its acceptance. The report's effect on the answers is
+seen by every request accepted at edge j + 5 or later, and its ``bits_last``
+release by every request accepted at edge j + 8 or later.
 
-``bits_ready`` is registered. It is low while a held request occupies the map,
-and a report is taken at most once every three cycles (a stale one once every
-two). The report buffer keeps a report that is accepted in the cycle that
-ready falls, so no report is lost or taken twice. Note that ``bits_valid``
-enters the logic that computes the next ``bits_ready`` before any register.
+``bits_ready`` is registered and computed from registered state alone, so it
+is low in the cycle after every cycle in which it was high, whether a report
+was taken or not. It is also low while a report or a held request occupies
+the map. A report is taken at most once every four cycles (a stale one once
+every three), and no report is lost or taken twice.
 
 Register port
 -------------

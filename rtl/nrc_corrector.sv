@@ -102,7 +102,26 @@ module nrc_corrector (
   logic        report_take;
   logic        held_next;
 
-  assign push = bits_valid & bits_ready;
+  logic        report_accepted;
+  logic [10:0] port_ctu;
+  logic [23:0] port_count;
+  logic [1:0]  port_frame;
+  logic        port_last;
+
+  // port registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      report_accepted <= 1'b0;
+    end else begin
+      report_accepted <= bits_valid & bits_ready;
+    end
+    port_ctu <= bits_ctu;
+    port_count <= bits_count;
+    port_frame <= bits_frame;
+    port_last <= bits_last;
+  end
+
+  assign push = report_accepted;
   assign report_current = plan_loaded & !plan_closing & (entry_frame == qp_plan_frame)
                         & ({1'b0, entry_ctu} < plan_count);
   assign report_check = report_held & !report_checked;
@@ -111,10 +130,10 @@ module nrc_corrector (
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entry_ctu <= bits_ctu;
-      entry_count <= bits_count;
-      entry_frame <= bits_frame;
-      entry_last <= bits_last;
+      entry_ctu <= port_ctu;
+      entry_count <= port_count;
+      entry_frame <= port_frame;
+      entry_last <= port_last;
     end
   end
 
@@ -122,7 +141,9 @@ module nrc_corrector (
   // A request is read straight from its port register, or one cycle later from the
   // deferred register, and either read meets the answer. A checked report takes the
   // slot and defers the request. bits_ready admits a report only when no deferred
-  // request can meet it, so every report is read two edges after its acceptance.
+  // request can meet it, so every report is read two edges after it enters the entry.
+  // bits_ready is computed without bits_valid, so it falls for a cycle after every
+  // cycle in which it was high, while the port register may hold a report.
   logic        deferred_valid;
   logic [10:0] deferred_ctu;
   logic        deferred_next;
@@ -144,7 +165,7 @@ module nrc_corrector (
       report_held <= held_next;
       report_checked <= report_check & report_current;
       deferred_valid <= deferred_next;
-      bits_ready <= !held_next & !deferred_next;
+      bits_ready <= !held_next & !deferred_next & !bits_ready;
     end
     deferred_ctu <= request_ctu;
   end

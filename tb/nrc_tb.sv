@@ -116,6 +116,8 @@ module nrc_tb;
     end
   end
 
+  logic previous_bits_ready = 1'b0;
+
   function automatic void check_core_ready(longint s);
     if (s >= score.reset_edge + 5 && (score.in_reset || s <= score.rise_edge + 4)) begin
       if (port.smp_ready !== 1'b0 || port.qp_req_ready !== 1'b0 || port.bits_ready !== 1'b0)
@@ -129,7 +131,10 @@ module nrc_tb;
                        port.qp_req_ready, s, score.rise_edge));
       if ($isunknown({port.smp_ready, port.bits_ready}))
         fail($sformatf("smp_ready %b bits_ready %b at edge %0d", port.smp_ready, port.bits_ready, s));
+      if (port.bits_ready === 1'b1 && previous_bits_ready === 1'b1)
+        fail($sformatf("bits_ready high in two cycles running at edge %0d", s));
     end
+    previous_bits_ready = port.bits_ready;
   endfunction
 
   // register port
