@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second reading later added five cases. Each
 row below gives the failing case, its severity, the fix taken in the
 specification or the RTL, and the testbench run (``+test=NAME``) or layout run
-that covers it. Runs are listed in :doc:`verification`.
+that covers it. Runs are listed in *Verification*.
 
 First review
 ------------
@@ -15,35 +15,35 @@ id    failing case                                   severity fix               
 ===== ============================================== ======== ============================================== ====================
 DR-1  Flat content (letterbox bars, black frames,    high     Floors on n and on the denominator, overflow   dr1
       colour bars) gives a zero denominator and               test before the division, a programmed
-      numerator, so a restoring divider returns all            default slope, every slope clamped to a
-      ones and the search is pinned near the probe.            positive range, log2 of zero as a floor
-                                                               code and a saturating exp2, all inside the
-                                                               fixed fit schedule.
+      numerator, so a restoring divider returns all           default slope, every slope clamped to a
+      ones and the search is pinned near the probe.           positive range, log2 of zero as a floor
+                                                              code and a saturating exp2, all inside the
+                                                              fixed fit schedule.
 DR-2  BIST start state survives rst_n, so a pulse    high     The BIST enable is a clk register cleared by   dr2
-      of rst_n with TCK stopped re-runs March C-               rst_n and set only by a synchronized 0-to-1
+      of rst_n with TCK stopped re-runs March C-              rst_n and set only by a synchronized 0-to-1
       over live data.                                         change of the TAP's start bit seen outside
-                                                               reset. Test-Logic-Reset clears the start bit.
+                                                              reset. Test-Logic-Reset clears the start bit.
 DR-3  Plan write reads the banks after a clear has   medium   The allocator owns the CTU and region banks    dr3
-      wiped them, when the encoder's last report of            from search to the end of plan write, and the
+      wiped them, when the encoder's last report of           from search to the end of plan write, and the
       the previous frame comes late.                          clear follows the plan write.
 DR-4  rst_n during a final pass pairs later plans    medium   A frame number in the stream marks, stored     dr4
-      with the wrong frames, and neither side can              with the plan, shown on ``qp_plan_frame``,
+      with the wrong frames, and neither side can             with the plan, shown on ``qp_plan_frame``,
       tell.                                                   checked on ``bits_frame`` and on
-                                                               ``qp_req_frame``. After rst_n beats are
-                                                               discarded until the next frame start.
+                                                              ``qp_req_frame``. After rst_n beats are
+                                                              discarded until the next frame start.
 DR-5  Reset effects stated at the pin cannot hold    medium   Reset effects are counted in clock edges       resets
-      with synchronous resets, and a core reset                after the pin edge with the fate of a transfer
-      during a register access breaks the handshake.           in that window. The crossing is reset from
-                                                               the register side alone.
+      with synchronous resets, and a core reset               after the pin edge with the fate of a
+      during a register access breaks the handshake.          transfer in that window. The crossing is
+                                                              reset from the register side alone.
 DR-6  From all unknown, TMS high never resolves the  medium   A five-flop TMS-high detector forces           four-state check
-      TAP state in four-state simulation, and clock            Test-Logic-Reset, and the synchronized reset
+      TAP state in four-state simulation, and clock           Test-Logic-Reset, and the synchronized reset
       gates enabled from unit state block the                 forces every clock gate on.
       synchronous reset.
 DR-7  The IR-drop limit was converted at the wrong   high     The drop is computed at the slow corner with   power and ir run
-      corner and with a macro power that is the                each macro's power set to at least its stated
+      corner and with a macro power that is the               each macro's power set to at least its stated
       same for all three macro sizes.                         3, 5 or 6 mW.
 DR-8  A registered ``bits_ready`` lets a second      medium   Two-entry skid buffers behind every            dr8
-      report in over one that waits for the plan               registered ready that can fall (bit reports,
+      report in over one that waits for the plan              registered ready that can fall (bit reports,
       map.                                                    sample stream).
 ===== ============================================== ======== ============================================== ====================
 
@@ -54,23 +54,23 @@ Second review
 id    failing case                                   severity fix                                            covered by
 ===== ============================================== ======== ============================================== ====================
 R2-1  A degenerate fit with intercept ``sy / n``     high     The intercept is ``(sy - b * sx) / n`` with    dr1, model self-test
-      predicts bits orders of magnitude off (four              the stored slope for every region, so the
-      points at x = 10, y = 12 predict 2**22 bits              line passes through the mean point.
+      predicts bits orders of magnitude off (four             the stored slope for every region, so the
+      points at x = 10, y = 12 predict 2**22 bits             line passes through the mean point.
       where 2**12 were measured).
 R2-2  A TAP reset after an earlier run turns a       high     The TAP holds a start level that               dr2
-      start toggle from 1 to 0, which the core                 Test-Logic-Reset clears to 0, and the core
+      start toggle from 1 to 0, which the core                Test-Logic-Reset clears to 0, and the core
       takes as a start.                                       starts only on its 0-to-1 change.
 R2-3  QP requests carry no frame number, so after    medium   ``qp_req_frame`` is added; a request of        dr4
-      rst_n the rest of one frame is answered from             another frame than the loaded plan's is
-      the next frame's plan without the fallback               answered with the fallback QP.
+      rst_n the rest of one frame is answered from            another frame than the loaded plan's is
+      the next frame's plan without the fallback              answered with the fallback QP.
       flag.
 R2-4  Region points taken at a change of CTU are     medium   The frame store must send every block of a     workload
-      wrong when a CTU arrives in several runs.                CTU contiguously (interface rule). Bench
-                                                               frames carry several blocks per CTU.
+      wrong when a CTU arrives in several runs.               CTU contiguously (interface rule). Bench
+                                                              frames carry several blocks per CTU.
 R2-5  A configuration write takes effect at once,    medium   Configuration goes to a shadow set, loaded at  regs
-      in mid-frame or mid-plan.                                the next accepted frame-start block after a
-                                                               commit; the corrector's settings and the
-                                                               geometry travel with the plan.
+      in mid-frame or mid-plan.                               the next accepted frame-start block after a
+                                                              commit; the corrector's settings and the
+                                                              geometry travel with the plan.
 ===== ============================================== ======== ============================================== ====================
 
 Weaknesses found later
@@ -82,18 +82,18 @@ These were found while the units were written and tested.
 id    failing case                                   severity state                                          covered by
 ===== ============================================== ======== ============================================== ====================
 W-1   A frame-start block during a first pass (the   low      Fixed: every block carries a frame bit that    restart
-      frame store dropped a frame end) restarted the           the accumulator checks, and the lanes' round
-      frame while blocks of the cut-off frame were             robin runs on across frames. The sequencer
-      still in the lanes, which hung the drain or              waits 256 cycles, clears the banks and
-      mixed them into the new frame.                           resumes.
+      frame store dropped a frame end) restarted the          the accumulator checks, and the lanes' round
+      frame while blocks of the cut-off frame were            robin runs on across frames. The sequencer
+      still in the lanes, which hung the drain or             waits 256 cycles, clears the banks and
+      mixed them into the new frame.                          resumes.
 W-2   ``bits_valid`` reached the next-state logic    medium   Fixed: every report input has a port register, bench (dr8, every
-      of ``bits_ready`` and the report entry before            the report enters the buffer one edge after    run checks that
-      a register, against the rule that every input            acceptance, and ``bits_ready`` is computed     bits_ready is never
-      is registered at the port, so its scan-mode              from registered state, low in the cycle after  high twice running)
-      hold window was closed.                                  each high one. Reports take one more cycle.
-W-3   The sample ports' window between functional   medium   Open. The clk tree's insertion delay (306 ps   whole sign-off
-      setup (450 ps budget from the mean clock                 at SS) exceeds what the 450 ps budget leaves,  run (slack)
-      arrival) and the tester's scan-mode hold                 so the ports are kept out of hold repair to
-      (against the pin, minimum delay 0) is closed.            keep functional setup. Three attempts are in
-                                                               the run records (005, 006 to 008, 009).
+      of ``bits_ready`` and the report entry before           the report enters the buffer one edge after    run checks that
+      a register, against the rule that every input           acceptance, and ``bits_ready`` is computed     bits_ready is never
+      is registered at the port, so its scan-mode             from registered state, low in the cycle after  high twice running)
+      hold window was closed.                                 each high one. Reports take one more cycle.
+W-3   The sample ports' window between functional    medium   Open. The clk tree's insertion delay (306 ps   whole sign-off
+      setup (450 ps budget from the mean clock                at SS) exceeds what the 450 ps budget leaves,  run (slack)
+      arrival) and the tester's scan-mode hold                so the ports are kept out of hold repair to
+      (against the pin, minimum delay 0) is closed.           keep functional setup. Three attempts are in
+                                                              the run records (005, 006 to 008, 009).
 ===== ============================================== ======== ============================================== ====================

@@ -9,8 +9,9 @@ come back. It is one flat block in ASAP7, clocked at 1.1 GHz (909 ps), with
 eleven single-port SRAM macros, full scan and a memory BIST behind an IEEE
 1149.1 TAP.
 
-The ports and registers are specified in :doc:`interface`, the TAP and the
-BIST in :doc:`test`, and the floorplan and clocking in :doc:`floorplan`. The
+The ports and registers are specified in *Nickeline-RC interface*, the TAP
+and the BIST in *Nickeline-RC test*, and the floorplan and clocking in
+*Floorplan and clocking*. The
 reference model in ``model/`` computes every value defined here bit for bit.
 
 Frame geometry

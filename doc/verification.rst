@@ -89,12 +89,12 @@ accumulator checks, so results of a cut-off frame are dropped.
 Surviving mutants
 -----------------
 
-These mutants of the mutant check, drawn on the RTL before the two fixes
-above, change no value at the ports under any stimulus that the
-specification allows, so no testbench run can catch them. The draw on the
-fixed RTL is in the runs table.
-The reasons follow from the RTL, except for the lane 1 frame-end flag, which
-is only observed.
+These mutants of the mutant check change no value at the ports under any
+stimulus that the specification allows, so no testbench run can catch them.
+The draw on the RTL with the registered report port (commit 9bd5f37) leaves
+seven of them, four of 30 and three of 20 control mutants; the ``turn`` row
+below survived an earlier draw and is not in this one. The reasons follow
+from the RTL, except for the lane 1 frame-end flag, which is only observed.
 
 ========================= ===================================== =======================================================
 place                     change                                reason

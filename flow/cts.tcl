@@ -328,10 +328,6 @@ set cells_before [count_cells]
 repair_timing -setup -setup_margin $setup_margin
 set setup_cells [expr {[count_cells] - $cells_before}]
 
-set cells_before [count_cells]
-repair_timing -hold -hold_margin $hold_margin
-set hold_cells [expr {[count_cells] - $cells_before}]
-
 # hold in the scan modes, where the tester times every port against its clock pin
 load_modes $hold_modes
 set scan_hold_before {}
@@ -339,7 +335,8 @@ foreach mode $hold_modes {
   lappend scan_hold_before [worst_slack -min -scene ${mode}_slow] [worst_slack -min -scene ${mode}_fast]
 }
 
-# port delay, ahead of the general repair so that it finds the port paths met
+# Port delay comes ahead of every hold repair, which would otherwise pad the port paths with
+# RVT buffers for functional hold, paying twice their FF delay in SS setup.
 proc port_slack {port side scenes} {
   set worst {}
   foreach scene $scenes {
@@ -449,12 +446,13 @@ dict for {port item} $port_delays {
 }
 
 set cells_before [count_cells]
-set kept_nets [hold_kept_nets]
-set_dont_touch $kept_nets
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [expr {[count_cells] - $cells_before}]
+
+set cells_before [count_cells]
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use_cells
-unset_dont_touch $kept_nets
 set scan_hold_cells [expr {[count_cells] - $cells_before}]
 
 detailed_placement

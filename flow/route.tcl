@@ -82,12 +82,9 @@ set rows [list [timing_row "global route"]]
 set cells_before [llength [$block getInsts]]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-set kept_nets [hold_kept_nets]
-set_dont_touch $kept_nets
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use_cells
-unset_dont_touch $kept_nets
 detailed_placement
 
 # routed again in full, since an incremental route leaves the few overfull edges that it meets

@@ -182,7 +182,9 @@ proc set_kit_rc {} {
 set place_density 0.62
 set place_utilization_max 0.80
 set global_route_adjustment 0.25
-set port_buffer BUFx2_ASAP7_75t_R
+# The port buffers are SLVT, whose delay at FF is the largest share of their delay at SS. An input
+# port path pays its SS delay in functional setup and gains its FF delay in scan-mode hold.
+set port_buffer BUFx2_ASAP7_75t_SL
 set setup_margin 5
 set hold_margin 10
 
@@ -193,16 +195,18 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set synchronizer_pattern {*sync*}
 
 # clock trees
-set clock_buffer BUFx12_ASAP7_75t_R
-# Every RVT buffer stage costs some 35 ps at SS even when lightly loaded, and the branches without
-# a clock gate are padded to the depth of the gated ones. A strong root and trunk and full leaf
-# clusters take out a stage's worth of that.
-set clock_root_buffer BUFx24_ASAP7_75t_R
-set clock_tree_buffers {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# The tree is SLVT, because the tester's scan-mode hold on the sample ports needs about one clock
+# insertion delay on each port path, and their 450 ps functional budget leaves room for that only
+# below some 260 ps at SS. In RVT the tree took 306 ps at SS (run 009) and in SLVT 226 ps (run 011),
+# for some 300 cells. The branches without a clock gate are padded to the depth of the gated ones,
+# so a strong root and trunk and full leaf clusters take out a stage.
+set clock_buffer BUFx12_ASAP7_75t_SL
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_tree_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_cluster_size 64
 set clock_cluster_diameter 60
 # macro taps start three nets below the port and are drawn to the nets near their macro
-set macro_tap_buffer BUFx8_ASAP7_75t_R
+set macro_tap_buffer BUFx8_ASAP7_75t_SL
 set macro_tap_min_depth 3
 set macro_tap_distance_weight 0.5
 # macros are clocked ahead of their wrapper registers at the fast corner, where their hold binds
@@ -229,22 +233,8 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R}
 # functional setup from it keeps the margin. Hold binds at FF and setup at SS, so the cell is the
 # one that keeps most of its SS delay at FF: BUFx2 in SLVT keeps 58%, HB1xp67 and RVT BUFx2 49%.
 set port_delay_cell BUFx2_ASAP7_75t_SL
-# The window between functional setup and scan-mode hold is closed for the sample ports
-# (run 008) and for bits_valid, which reaches the report entry before a register. Those
-# ports take no delay at all, since padding cannot close their hold and costs their
-# setup and about 3,000 cells, and the general hold repair leaves the nets from them to
-# their registers alone. Their scan-mode hold stays an open item.
-set port_delay_ports {qp_* bits_ctu* bits_count* bits_frame* bits_last}
+set port_delay_ports {smp_* qp_* bits_*}
 set port_delay_max_cells 24
-set hold_kept_registers {
-  u_input.port_data*/D u_input.port_mark*/D u_input.port_valid*/D
-  u_corrector.entry_*/D u_corrector.report_held*/D
-}
-
-proc hold_kept_nets {} {
-  return [get_nets -of_objects [get_fanin -to [get_pins $::hold_kept_registers] -flat]]
-}
-
 # routing; detailed routing starts only above this share of the core period in setup slack
 set detail_route_wns_floor -0.12
 set fill_cells {}
