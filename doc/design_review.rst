@@ -91,9 +91,10 @@ W-2   ``bits_valid`` reached the next-state logic    medium   Fixed: every repor
       a register, against the rule that every input           acceptance, and ``bits_ready`` is computed     bits_ready is never
       is registered at the port, so its scan-mode             from registered state, low in the cycle after  high twice running)
       hold window was closed.                                 each high one. Reports take one more cycle.
-W-3   The sample ports' window between functional    medium   Open. The clk tree's insertion delay (306 ps   whole sign-off
-      setup (450 ps budget from the mean clock                at SS) exceeds what the 450 ps budget leaves,  run (slack)
-      arrival) and the tester's scan-mode hold                so the ports are kept out of hold repair to
-      (against the pin, minimum delay 0) is closed.           keep functional setup. Three attempts are in
-                                                              the run records (005, 006 to 008, 009).
+W-3   The sample ports' window between functional    medium   Fixed in the layout: the clock tree is SLVT    whole sign-off
+      setup (450 ps budget from the mean clock                and every clock gate is copied for each        run (slack)
+      arrival) and the tester's scan-mode hold                cluster of 24 registers, which takes the mean
+      (against the pin, minimum delay 0) was closed           arrival at SS from 306 to 208 ps, and the
+      at 306 ps of clock insertion delay at SS.               port paths get SLVT delay cells ahead of any
+                                                              hold repair (runs 011 to 013).
 ===== ============================================== ======== ============================================== ====================

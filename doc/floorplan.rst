@@ -30,8 +30,8 @@ north-east corner is kept free for the chip's process monitor.
 In the sketch, c marks a channel between facing pin edges and /// a strip
 without rows.
 
-The figures in this section come from the synthesized netlist of run 009
-(46,771 cells, 11,627 flip-flops) at the default of two lanes. The floorplan script derives
+The figures in this section come from the synthesized netlist of run 013
+(47,017 cells, 11,666 flip-flops) at the default of two lanes. The floorplan script derives
 every size and position from the netlist and the macros, so a new netlist moves
 them by the same rules.
 
@@ -46,12 +46,12 @@ figure. Taps, scan flip-flops, the repair and the clock tree come on top.
 quantity                         value
 ================================ ================
 macro area                       11,813.9 um2
-standard cells (netlist)         6,884.1 um2
-core area needed at 53%          35,281 um2
+standard cells (netlist)         6,909.1 um2
+core area needed at 53%          35,326 um2
 core                             132.30 x 266.76 um
 die                              134.46 x 268.92 um
-starting utilization             52.98%
-utilization after routing        57.87%
+starting utilization             53.05%
+utilization after routing        58.55%
 ================================ ================
 
 The core starts 1.08 um inside the die on every side, which is a whole number
@@ -231,22 +231,42 @@ must be read again once the tree is built.
 Clocks
 ------
 
-The core clock ``clk`` enters at the middle of the south edge. Its tree is
-built from that pin, with the clock gates (``nrc_clock_gate`` in each lane, the
-fitter, the allocator and the BIST) at the roots of their units, so that each
-gated branch is balanced below its own gate. The skew among the core's
-registers must stay within 80 ps. Flip-flops and clock buffers are RVT.
+The core clock ``clk`` enters at the middle of the south edge. The skew among
+the core's registers must stay within 80 ps. Flip-flops and clock gates are
+RVT, and the clock buffers are SLVT.
 
-Every RVT buffer stage costs 35 to 60 ps at SS, however lightly it is loaded,
-so the insertion delay follows the number of stages. The gated branches have
-the most: the root buffer at the pin, one trunk buffer, the clock gate and
-three stages below it, and the tree builder pads the other branches to the
-same depth. The tree is therefore built with a BUFx24 at the root, BUFx12,
-BUFx16f and BUFx24 in the tree, and sink clusters of up to 64 registers within
-60 um. Against a tree of BUFx12 alone this takes out about one stage (26.8 ps
-of mean arrival at SS in run 006). About half of the routed clock wire lies on
-M2 and M3 near the pins, and the rest is spread over M4 to M7, but the layer
-of the estimate does not move the tree.
+The insertion delay of the tree sets how much delay each sample port path
+needs in the scan modes, where the tester applies the ports against the clk
+pin with no minimum delay, and that delay must still fit the 450 ps functional
+budget at SS (see Ports below). The tree is therefore built as shallow and as
+fast as the registers allow. Every buffer stage costs 30 to 40 ps at SS in
+SLVT and 35 to 60 ps in RVT, however lightly it is loaded, so the insertion
+delay follows the number of stages, and the tree builder pads the ungated
+branches to the depth of the gated ones.
+
+Each unit has one clock gate in the RTL (``nrc_clock_gate`` in each lane, the
+fitter, the allocator and the BIST), which clocks up to 2,738 registers. Before
+the tree is built, every gate is copied for each cluster of at most 24 of its
+registers within 30 um (width plus height). The clusters are cut by halving
+the registers along the longer side of their box. Each copy, an ICGx4, is
+placed at its cluster's centre, shares the gate's clock, enable and test
+enable, and drives its registers directly. The tree is then built on the three
+clock port nets alone, with a BUFx24 at the root, BUFx12, BUFx16f and BUFx24
+in the tree, and sink clusters of up to 64 within 60 um.
+
+============================================ ========= ========= =========
+tree                                         run 009   run 011   run 013
+============================================ ========= ========= =========
+clock gates                                  5         5         322
+buffer Vt                                    RVT       SLVT      SLVT
+cells from the clk pin to a register         6 to 7    6         5
+mean arrival at SS (ps)                      306.5     226.2     208.0
+mean arrival at FF (ps)                      172.2     149.9     137.0
+spread of arrivals at SS (ps)                26.5      23.2      31.9
+============================================ ========= ========= =========
+
+The figures are the flow's estimates at the clock tree stage, with the macro
+clocks and root delays in place.
 
 The macros' clock pins are taken off the core tree before it is built, because
 the tree builder would otherwise put them on a separate macro tree. After the
@@ -257,33 +277,33 @@ would cover the macros' 50 ps hold time. Taps are taken from the third net
 below the clock port on, and nearby nets are preferred, because a tap on the
 root or trunk net adds its load to every register's clock path. The macro
 clocks then cost 2.8 ps of mean arrival at SS (run 008), against 13.8 ps with
-taps on the trunk (run 006), but the macros come only 13 to 36 ps ahead of
-their wrappers at FF. The functional hold repair pads the macro inputs for the
-rest.
+taps on the trunk (run 006). With the shallow tree of run 013 no tap is early
+enough: the macros come 5 to 13 ps ahead of their wrappers at FF, and
+``u_plan_ram`` 5.8 ps behind. The functional hold repair pads the macro inputs
+for the rest.
 
 ``reg_clk`` and ``tck`` have small trees of their own from their south-edge
 pins, near the register port and the TAP. In the functional and BIST modes
 their crossings into ``clk`` are bounded in the constraints. In the scan modes
 the tester drives all three clocks as one, so these crossings carry a hold
 check. A chain of BUFx4 buffers is therefore placed at the root of each of the
-two trees until its mean arrival lies within 10 ps of the core tree's at the
-slow corner. The crossings have no hold check in the functional modes, so this
+two trees until its mean arrival is no more than 10 ps below the core tree's
+at the slow corner. The crossings have no hold check in the functional modes, so this
 costs no functional timing.
 
 =========== ======= ============================ ============================
 clock       buffers mean arrival at SS (ps)      mean arrival at FF (ps)
                     before and after             after
 =========== ======= ============================ ============================
-``clk``     tree    307.9                        174.8
-``reg_clk`` 5       145.6, 300.4                 162.7
-``tck``     4       186.5, 309.5                 174.9
+``clk``     tree    208.0                        137.0
+``reg_clk`` 5       71.9, 222.2                  123.0
+``tck``     3       131.5, 222.5                 138.7
 =========== ======= ============================ ============================
 
-The figures are the flow's estimates of run 008 at the clock tree stage, where
-the arrivals of the core's registers spread over 26.0 ps at SS and 28.0 ps at
-FF (41.0 and 37.8 ps in run 005). The sign-off probe of run 008 reads a mean
-``clk`` arrival of 299.7 ps at SS, 216.6 ps at TT and 169.4 ps at FF, a skew of
-46.5 ps and a clock pin slew at TT of 39.5 ps.
+The figures are the flow's estimates of run 013 at the clock tree stage. The
+root delays are RVT BUFx4 cells, which keep less of their SS delay at FF than
+the SLVT tree does, so ``reg_clk`` comes 14 ps after ``clk`` at SS and 14 ps
+before it at FF.
 
 Scan chains
 -----------
@@ -310,42 +330,27 @@ each chain's tail drives its ``scan_out`` port through a buffer.
 Ports
 -----
 
-Every input port that reaches logic, the clocks aside, drives it through a
-BUFx2 placed at the pin, which later repairs keep. Run 004 placed 304 of them.
+Every input port that reaches logic, the clocks aside, drives it through an
+SLVT BUFx2 placed at the pin, which later repairs keep. Every output is driven
+by one too.
 
 In shift and capture the sample and encoder ports are timed against the clock
 pin with a minimum input delay of 0, while their functional budgets count from
 the mean clock arrival. A port path must therefore be about one insertion
 delay long at both corners in the scan modes, and still fit its functional
 budget at SS. Hold binds at FF and setup at SS, so what a delay cell is worth
-is the share of its SS delay that it keeps at FF.
+is the share of its SS delay that it keeps at FF: 58% for an SLVT BUFx2, 49%
+for an RVT BUFx2 or HB1xp67, and 38% for an RVT HB4xp67 (Liberty tables at a
+light load). With the 5% derates, 27.3 ps of setup uncertainty and the tree of
+run 013, the window between the two checks is some 25 to 35 ps wide on the
+sample ports at the clock tree stage.
 
-Input ports whose registers miss hold in the scan modes get delay cells on the
-net behind their port buffer, where no register path sees them. This is done
-in the clock tree stage, ahead of the general scan-mode hold repair. Each such
-port takes one cell a round while hold misses at SS or FF and its functional
-setup keeps 5 ps. The cell is an SLVT BUFx2, which keeps 58% of its SS delay
-at FF, like the RVT clock tree, against 49% for HB1xp67. Run 008 placed 3,281
-of them on 230 ports.
-
-============================== ===== ============ ============ =============
-ports                          cells scan hold at scan hold at func setup at
-                                     SS (ps)      FF (ps)      SS (ps)
-============================== ===== ============ ============ =============
-``qp_*``                       265   +41.7        +22.4        +9.3
-``bits_*`` but ``bits_valid``  711   +33.8        +11.0        +9.0
-``bits_valid``                 7     -124.8       -79.7        +19.3
-``smp_*``                      2,298 -55.8        -36.8        +10.2
-============================== ===== ============ ============ =============
-
-The figures are the flow's, on the extracted SPEF of run 008. ``bits_valid``
-reaches its 40 ``u_corrector.entry_*`` registers through the AND2 that also
-starts its long path to ``bits_ready``, so delay on its port net spends that
-path's setup. The ``smp_*`` ports have no delay that meets both checks at the
-present insertion delay. From run 009 on, neither they nor ``bits_valid`` take
-any delay, and the hold repairs leave their nets alone, so their functional
-setup is kept and their scan-mode hold stays open (-243 ps at SS in the whole
-sign-off run of run 009).
+Input ports whose registers miss hold in the scan modes get SLVT BUFx2 delay
+cells on the net behind their port buffer, where no register path sees them.
+This is done in the clock tree stage, ahead of every hold repair, so that no
+repair pads a port path with cells that keep less of their delay at FF. Each
+such port takes one cell a round while its hold misses the 10 ps margin at SS
+or FF and its functional setup keeps 5 ps, up to 24 cells.
 
 Layout picture
 --------------

@@ -133,9 +133,79 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock trees
+# clock gate copies
+# Each unit's clock gate clocked up to 2,738 registers, and the tree under it put three buffer
+# levels behind the gate, to which the ungated branches were padded. A copy of the gate for each
+# small cluster of its registers, driving them directly, takes a level out of every branch.
+proc split_sinks {sinks size span} {
+  set xs [lmap item $sinks {lindex $item 1}]
+  set ys [lmap item $sinks {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $size && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set groups [expr {max(2, int(ceil(double([llength $sinks]) / $size)))}]
+  set cut [expr {int(round(double([llength $sinks]) * ($groups / 2) / $groups))}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size $span] [split_sinks [lrange $sorted $cut end] $size $span]]
+}
+
+set gate_rows {}
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks [list $iterm {*}[iterm_location $iterm]]
+    }
+  }
+  set groups [split_sinks $sinks $clock_gate_fanout $clock_gate_span]
+  set name [$inst getName]
+  $inst swapMaster $gate_master
+  set index 0
+  foreach group $groups {
+    set xs [lmap item $group {lindex $item 1}]
+    set ys [lmap item $group {lindex $item 2}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] * $dbu)}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] * $dbu)}]
+    if {$index == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $gate_master ${name}_copy_$index]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_gclk_$index]
+      [$gate findITerm GCLK] connect $net
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+  lappend gate_rows [list $name [llength $sinks] [llength $groups]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+# the copies' test enables load the scan_en tree, which is repaired released from its case value
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# clock trees, on the port nets alone, so that the gate copies keep their registers
 set cells_before [count_cells]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
+set tree_nets [lmap clock {clk reg_clk tck} {[[$block findBTerm $clock] getNet] getName}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers -clk_nets $tree_nets \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts -out_file $reports/cts.txt
 
@@ -492,6 +562,9 @@ foreach clock {clk reg_clk tck} {
 set file [open $reports/cts.txt a]
 puts $file ""
 puts $file "clock buffers      $clock_buffers ([join [lmap cell $clock_tree_buffers {regsub {_ASAP7.*} $cell {}}] {, }], root $clock_root_buffer)[expr {[llength $mended] ? ", root buffer added on [join $mended {, }]" : ""}]"
+foreach row $gate_rows {
+  puts $file [format "clock gate copies  %d of %s for %d registers (%s)" [lindex $row 2] [lindex $row 0] [lindex $row 1] $clock_gate_cell]
+}
 puts $file "macro clock cells  [expr {2 * [llength $hookups]}] ($macro_tap_buffer at the tap, $macro_buffer at the pin)"
 puts $file "clock cells        $clock_cell_count, [llength $rvt_misses] of them not RVT [lrange $rvt_misses 0 4]"
 puts $file "setup repair cells $setup_cells"

@@ -28,6 +28,10 @@ read_spef $build_dir/6_final.spef
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/hold_fast.txt
 report_check_types -violators > $reports/violators.txt
+# scan_en's case value hides the slew of its tree
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators > $reports/violators_scan_en.txt
+set_case_analysis 0 [get_ports scan_en]
 
 # failing endpoints by kind, which tells a port budget from a register path
 proc failing_endpoints {side scene} {

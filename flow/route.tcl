@@ -80,7 +80,9 @@ set rows [list [timing_row "global route"]]
 
 # repair on the global routes, hold in every loaded mode
 set cells_before [llength [$block getInsts]]
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -204,6 +204,9 @@ set clock_buffer BUFx12_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_tree_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_cluster_size 64
+set clock_gate_cell ICGx4_ASAP7_75t_R
+set clock_gate_fanout 24
+set clock_gate_span 30.0
 set clock_cluster_diameter 60
 # macro taps start three nets below the port and are drawn to the nets near their macro
 set macro_tap_buffer BUFx8_ASAP7_75t_SL
