@@ -355,7 +355,7 @@ or FF and its functional setup keeps 5 ps, up to 24 cells.
 Layout picture
 --------------
 
-``doc/layout.png`` is the routed layout of run 009, drawn by
+``doc/layout.png`` is the routed layout of run 014, drawn by
 ``flow/picture.tcl`` (``make picture``) and scaled to 600 pixels wide.
 
 .. image:: layout.png

@@ -91,27 +91,28 @@ Results
 -------
 
 The figures below come from the sign-off power and drop checks on the final
-layout (die 134.19 x 268.38 um, 3 x 6 bumps, 64 feed points a rail). They rest
-on the typical-only macro view and are estimates.
+layout of run 014 (die 134.46 x 268.92 um, 3 x 6 bumps, 64 feed points a
+rail). They rest on the typical-only macro view and are estimates.
 
 =============================== ======================
 quantity                        value
 =============================== ======================
 workload window                 132,728 to 160,590 ns
-total power                     61.51 mW
+total power                     62.12 mW
 macros, ``macro_mw`` included   40.73 mW
-clock network                   5.12 mW
-leakage                         1.67 mW
+clock network                   5.18 mW
+leakage                         2.02 mW
 =============================== ======================
 
 ====== =========== ============= ====== =======================
 rail   worst drop  share of      limit  at 1.25 times the power
                    0.63 V
 ====== =========== ============= ====== =======================
-VDD    4.54 mV     0.72%         2.4%   0.90%
-VSS    4.58 mV     0.73%         2.4%   0.91%
+VDD    4.76 mV     0.76%         2.4%   0.94%
+VSS    5.47 mV     0.87%         2.4%   1.09%
 ====== =========== ============= ====== =======================
 
-The worst points on both rails lie at the BUFx12 cells that drive the clock
-pins of ``u_ctu_ram_0`` (VDD, y = 266.5 um) and ``u_ctu_ram_2`` (VSS,
-y = 220.9 um), at the west end of the two rows of CTU banks.
+The worst points on both rails lie at the buffers that clock the CTU banks at
+the west end of their two rows: the pin buffer of ``u_ctu_ram_0`` (VDD,
+y = 266.5 um) and the tap buffer of ``u_ctu_ram_1`` (VSS, y = 189.5 um).
+Leakage rose from 1.67 mW with the SLVT clock tree and port delay cells.

@@ -109,8 +109,8 @@ use.
 =================================================== ==============
 interval                                            core cycles
 =================================================== ==============
-start of the run to done (the count in BIST_STATUS)  20,484
-Update-DR of BIST_CONTROL to done                    20,488
+start of the run to done (the count in BIST_STATUS) 20,484
+Update-DR of BIST_CONTROL to done                   20,488
 =================================================== ==============
 
 The run is 20,480 operations, three cycles of read latency and one cycle to
@@ -188,11 +188,11 @@ To run the BIST again after ``rst_n``, the test program scans a 0 and then a
 Scan
 ----
 
-Every flip-flop of the block is a scan flip-flop, 11,627 in all, and they
+Every flip-flop of the block is a scan flip-flop, 11,666 in all, and they
 are stitched into 24 chains after the first global placement. The rising-edge
 flip-flops are SDFH cells and the two falling-edge TAP outputs (``tdo`` and
 ``tdo_en``) are SDFL cells. These cells have a QN output only, so every
-flip-flop inverts the bit that it passes on. The chains hold 484 or 485
+flip-flop inverts the bit that it passes on. The chains hold 486 or 487
 flip-flops each, as the specification asks (within one flip-flop of equal
 length).
 
@@ -227,7 +227,7 @@ Chains
 The chains follow placement, as the section *Scan chains* of *Floorplan and
 clocking* describes. Chain 0 opens with the 55 ``tck`` flip-flops, headed by
 ``tdo`` and ``tdo_en``, continues with the 84 ``reg_clk`` flip-flops and ends
-with 346 ``clk`` flip-flops. Chains 1 to 23 hold ``clk`` flip-flops only. The
+with 348 ``clk`` flip-flops. Chains 1 to 23 hold ``clk`` flip-flops only. The
 ``clk`` flip-flops of every chain come from one column of the core, and the
 columns are taken in the order of the chains' pins along the south edge. No
 chain ends on the first stage of a synchronizer.
@@ -240,15 +240,14 @@ path and never a whole one, and it does not invert.
 =================== ================================ ================ ========= ==================
 latch               after flip-flop                  clocks           cell      placed at (um)
 =================== ================================ ================ ========= ==================
-``scan_lockup_0_0`` 55th, ``u_tap.data_shift[6]``    ``tck`` to       DLLx2     (96.82, 173.07)
+``scan_lockup_0_0`` 55th, ``u_tap.data_shift[15]``   ``tck`` to       DLLx1     (93.10, 174.15)
                                                      ``reg_clk``
-``scan_lockup_0_1`` 139th, ``u_regs.reg_rdata[14]``  ``reg_clk`` to   DLLx1     (65.66, 33.48)
-                                                     ``clk``
+``scan_lockup_0_1`` 139th,                           ``reg_clk`` to   DLLx1     (68.80, 32.94)
+                    ``u_regs.port_geometry_fits``    ``clk``
 =================== ================================ ================ ========= ==================
 
 Each latch is clocked by the clock of the flip-flop before it and placed
-beside that flip-flop. The repair after placement sized the first one up from
-DLLx1.
+beside that flip-flop.
 
 Latency and parity
 ~~~~~~~~~~~~~~~~~~
@@ -256,9 +255,9 @@ Latency and parity
 A bit applied at ``scan_in[n]`` appears at ``scan_out[n]`` a number of shift
 cycles later that equals the chain length, except on chain 0. The two SDFL
 flip-flops at its head take the bit at the falling edge of the cycle that
-applies it, so chain 0 returns a bit after 484 cycles for 485 flip-flops. A
-complete load or unload of all chains takes 485 shift cycles, and the pattern
-tool pads the chains with a latency of 484 by one leading bit.
+applies it, so chain 0 returns a bit after 486 cycles for 487 flip-flops. A
+complete load or unload of all chains takes 487 shift cycles, and the pattern
+tool pads the chains with a latency of 486 by one leading bit.
 
 Every SDFH and SDFL stage inverts. The lockup latches, the output buffers and
 the buffers and inverter pairs that the repair put on chain nets do not change
@@ -270,15 +269,15 @@ times. A chain of odd length returns the complement of what it was given.
 chain      flip-flops  lockup  latency         ``scan_out`` against
                        latches (shift cycles)  ``scan_in``
 ========== =========== ======= =============== ==========================
-0          485         2       484             inverted
-1 to 10    485         0       485             inverted
-11 to 23   484         0       484             true
+0          487         2       486             inverted
+1          487         0       487             inverted
+2 to 23    486         0       486             true
 ========== =========== ======= =============== ==========================
 
 The lengths, the lockup latches and the clock of each flip-flop come from the
 chain report of the placement stage (``reports/place/scan_chains.txt``), and
 the latencies and parities were measured by the shift simulation below. Both
-are from the final layout of run 009 (``6_final.v``, 55,205 cells and eleven
+are from the final layout of run 014 (``6_final.v``, 57,954 cells and eleven
 macros, fill and tap cells left out).
 
 Shift simulation
@@ -294,10 +293,10 @@ clock, applies ``scan_in`` 2 ns after the rising edge and strobes
 the chain report, by walking each chain edge by edge with the latches as
 above.
 
-The run first flushes all 24 chains with 0 and then with 1, each for 501
+The run first flushes all 24 chains with 0 and then with 1, each for 503
 cycles (the longest latency and 16). The first change at a chain's output
 after the run of 1 starts gives its measured latency, and the level left by
-the run of 0 gives its parity. It then shifts 1,509 cycles of pseudo-random
+the run of 0 gives its parity. It then shifts 1,511 cycles of pseudo-random
 bits through all chains at once. From the end of each chain's unknown start,
 every strobe must equal the bit applied one latency earlier, inverted on a
 chain of odd length. The run ends with ``SCAN SHIFT PASS`` and exit 0, or
@@ -307,10 +306,12 @@ too.
 =========================================== ================================================
 run                                         result
 =========================================== ================================================
-``make scan-shift``, run 009, seed 1        PASS: 24 chains at the latency and parity above,
-                                            no wrong bit in 2,511 shift cycles, 1 s
+``make signoff``, run 014, seed 1           PASS: 24 chains at the latency and parity above,
+                                            no wrong bit in 2,517 shift cycles
+``make scan-shift``, run 009, seed 1        PASS: 24 chains of 484 or 485, no wrong bit in
+                                            2,511 shift cycles, 1 s
 the same with ``+seed=7``                   PASS
-the same netlist with the SI of             FAIL (exit 1): chain 7 measured at 484 cycles
+the run 009 netlist with the SI of          FAIL (exit 1): chain 7 measured at 484 cycles
 ``u_alloc.product_low[5]``, the second      and true, 1,503 wrong bits; every other chain
 flip-flop of chain 7, moved to the net      passes
 that ``scan_in[7]`` drives

@@ -40,7 +40,7 @@ bench_bist_cycles        20,484    25,000       bist
 The gap is the sum of the drain, the fit (510 regions at 54 cycles and 2),
 the search (six passes, 12,349 cycles) and the plan write (2,059 cycles).
 
-In the whole sign-off run on layout run 009, every run passed on the RTL and
+In the whole sign-off run on layout run 014, every run passed on the RTL and
 on both netlists (gate-level check 24 of 24), coverage reached 98.4% of lines
 and 97.5% of branches, and the drawn mutants were caught 26 of 30 over all
 modules and 17 of 20 in control logic, against bars of 26 and 14.
@@ -51,7 +51,8 @@ Own checks
 The four-state check (``make xcheck``) starts the block from all unknown,
 holds both resets and TMS high, and requires every control output to be known
 (design review DR-6). It passes on the RTL and on the placed netlist, and it
-fails, as it must, when the TMS reset is left out.
+fails, as it must, when the TMS reset is left out. It also passes on the final
+netlist of run 014, with its 322 clock gates.
 
 The scan shift simulation (``make scan-shift``) flushes all 24 chains of the
 final netlist and shifts a pseudo-random pattern through them, and it checks
@@ -63,11 +64,11 @@ fails when one chain skips a flip-flop.
 of the final netlist's instances, fill and tap cells excluded (at most 28%),
 and the core clock skew that the sign-off report gives as ``clock_skew_ns``
 (at most 80 ps). A missing report or figure fails. The macros count as
-instances. On the final netlist of run 009 the SLVT share is 4.28% (2,365 of
-55,216 instances). No sign-off report of that layout existed yet, so the check
-failed on the missing report.
-Against the kept sign-off report of commit b3df357, which is of an earlier
-layout, it read 58.1 ps and passed. It failed, as it must, on a copy of that
+instances. On the final netlist of run 014 the SLVT share is 10.71% (6,209 of
+57,965 instances) and the skew 36.7 ps, and the check passes. On the final
+netlist of run 009, before any sign-off report of that layout existed, it
+failed on the missing report, and against the kept sign-off report of commit
+b3df357, which is of an earlier layout, it read 58.1 ps and passed. It failed, as it must, on a copy of that
 report with the skew set to 81.2 ps and on a copy of the netlist with three
 common cell types renamed to SLVT (34.85%).
 
