@@ -13,3 +13,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 012,2026-12-23,b07f6d6,final,-3.3,-6.3,+4.8,0,0,8622,port delay ahead of every hold repair and SLVT port buffers; every hold check met; four sample port paths miss func setup at SS after an RVT hold cell at global route
 013,2026-12-23,before 9955b25,final,+2.4,0,+10.6,0,0,8694,copies of every clock gate for 24 registers (322 gates); clk mean 208 ps at SS; every mode met in the flow; whole sign-off: slack met everywhere, electrical fails on 27 scan_en pins (0.4465 ns slew at SS)
 014,2026-12-23,9058d4b,final,+1.9,0,+10.9,0,0,8695,scan_en tree repaired with its case value released; whole sign-off: SIGNOFF PASS (28 checks; setup +8.6 and hold +11.0 ps there) and the own checks pass; RTL frozen at 9bd5f37
+015,2026-12-23,0027ae5,place,+32.9,0,,0,,8126,CI run of make ci in a clean checkout with an empty HOME in 5 min 42 s: bench 17 of 17; mutants 26 of 30 and 17 of 20; coverage passes; early pass in all modes; placed netlist equivalent; floorplan and four-state checks pass
