@@ -99,3 +99,8 @@ max = 25000
 [[goal]]
 figure = "bench_qp_latency_cycles"
 max = 5
+
+# outline at 53% starting utilization of the netlist frozen for layout
+[[goal]]
+figure = "die_area_um2"
+max = 36160
