@@ -6,6 +6,13 @@ if {![info exists ::env(NRC_CORNER)] || $::env(NRC_CORNER) ni {slow fast}} {
 }
 set corner $::env(NRC_CORNER)
 
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 read_kit_views
 read_kit_libraries [list $corner]
 read_db [stage_odb 6_final]
@@ -25,8 +32,10 @@ proc inline_sdc {path out} {
   }
   close $file
 }
-file mkdir $build_dir/views
-set sdc $build_dir/views/[file rootname [file tail $::env(NRC_SDC)]]_ideal_inputs.sdc
+set work [env_or NRC_WORK $build_dir/views]
+file mkdir $work
+set mode [file rootname [file tail $::env(NRC_SDC)]]
+set sdc $work/${mode}_${corner}_ideal_inputs.sdc
 set out [open $sdc w]
 inline_sdc $::env(NRC_SDC) $out
 close $out
@@ -34,6 +43,12 @@ close $out
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/6_final.spef
+read_spef [env_or NRC_SPEF $build_dir/6_final.spef]
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/6_final_$corner.lib
+# a hand-off view names its library after its file, which carries the mode and corner
+set liberty [env_or NRC_LIBERTY $build_dir/6_final_$corner.lib]
+set library ${design}_$corner
+if {[env_or NRC_LIBERTY ""] ne ""} {
+  set library [file rootname [file tail $liberty]]
+}
+write_timing_model -library_name $library -cell_name $design $liberty
