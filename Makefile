@@ -65,7 +65,7 @@ include tools/tools.mk
 run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power place cts route final gds views picture eco layout bench mutants early early-synth equiv equiv-synth \
+.PHONY: all synth floorplan power place cts route final gds views picture eco layout handoff bench mutants early early-synth equiv equiv-synth \
 	check-floorplan xcheck scan-shift check-targets ci signoff versions clean FORCE
 
 all: place
@@ -171,6 +171,85 @@ $(ECO): $(STAMPS)/eco
 	$(call run_layout,flow/eco.tcl,$(LAYOUT_DIR)/7_eco.log)
 
 layout: $(FINAL) $(GDS) $(VIEWS) $(PICTURE)
+
+# hand-off views of the final layout
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_REPORTS := $(HANDOFF)/reports
+MODES := func shift capture bist
+HANDOFF_SPEF := $(HANDOFF)/$(TOP)_max.spef $(HANDOFF)/$(TOP)_min.spef
+HANDOFF_LIBERTY := $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,ss ff,$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
+SDC_SLACKS := $(foreach mode,$(MODES),$(foreach corner,ss ff,$(foreach source,source written,\
+	$(HANDOFF_WORK)/slack_$(mode)_$(corner)_$(source).txt)))
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF_SPEF) \
+	$(HANDOFF_LIBERTY) $(HANDOFF_SDC)
+# fields of a stem such as func_ss_written, and the flow's corner and RC file of ss or ff
+field = $(word $(1),$(subst _, ,$(2)))
+corner_of = $(if $(filter ss,$(1)),slow,fast)
+rc_of = $(if $(filter ss,$(1)),max,min)
+
+export NRC_HANDOFF := $(HANDOFF)
+export NRC_WORK := $(HANDOFF_WORK)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)/abstract.txt $(HANDOFF_REPORTS)/sdc_timing.txt
+
+$(STAMPS)/handoff_gds: $(GDS) FORCE
+	@$(STAMP)
+
+$(HANDOFF)/$(TOP).gds: $(STAMPS)/handoff_gds
+	mkdir -p $(HANDOFF)
+	cp $(GDS) $@
+
+$(STAMPS)/handoff_abstract: $(FINAL) flow/settings.tcl flow/abstract.tcl FORCE
+	@$(STAMP)
+
+$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef &: $(STAMPS)/handoff_abstract
+	mkdir -p $(HANDOFF_WORK)
+	$(call run_layout,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+
+$(HANDOFF_REPORTS)/abstract.txt: $(HANDOFF)/$(TOP).lef scripts/check_abstract.py flow/settings.tcl
+	mkdir -p $(HANDOFF_REPORTS)
+	$(PYTHON) scripts/check_abstract.py $< > $@ || (cat $@; exit 1)
+	cat $@
+
+$(STAMPS)/handoff_spef: $(FINAL) flow/settings.tcl flow/extract.tcl FORCE
+	@$(STAMP)
+
+$(HANDOFF_SPEF) &: $(STAMPS)/handoff_spef
+	mkdir -p $(HANDOFF_WORK)
+	$(call run_layout,flow/extract.tcl,$(HANDOFF_WORK)/extract.log)
+
+# one corner a session, from constraints without a driving cell
+$(STAMPS)/handoff_liberty: $(FINAL) $(HANDOFF_SPEF) $(SDC) flow/settings.tcl flow/timing_model.tcl FORCE
+	@$(STAMP)
+
+$(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/handoff_liberty
+	NRC_SDC=constraints/$(call field,1,$*).sdc NRC_CORNER=$(call corner_of,$(call field,2,$*)) \
+	NRC_SPEF=$(HANDOFF)/$(TOP)_$(call rc_of,$(call field,2,$*)).spef NRC_LIBERTY=$@ \
+	$(call run_layout,flow/timing_model.tcl,$(HANDOFF_WORK)/liberty_$*.log)
+
+$(STAMPS)/handoff_sdc: $(FINAL) $(HANDOFF_SPEF) $(SDC) flow/settings.tcl flow/integration_sdc.tcl FORCE
+	@$(STAMP)
+
+$(HANDOFF)/$(TOP)_%.sdc: $(STAMPS)/handoff_sdc
+	NRC_MODE=$(call field,1,$*) NRC_CORNER=$(call corner_of,$(call field,2,$*)) \
+	NRC_SPEF=$(HANDOFF)/$(TOP)_$(call rc_of,$(call field,2,$*)).spef NRC_SDC_OUT=$@ \
+	$(call run_layout,flow/integration_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log)
+
+# each mode timed at each corner with the written constraints and with the source ones
+$(STAMPS)/sdc_timing: $(FINAL) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(SDC) flow/settings.tcl flow/sdc_timing.tcl FORCE
+	@$(STAMP)
+
+$(HANDOFF_WORK)/slack_%.txt: $(STAMPS)/sdc_timing
+	NRC_CORNER=$(call corner_of,$(call field,2,$*)) NRC_SPEF=$(HANDOFF)/$(TOP)_$(call rc_of,$(call field,2,$*)).spef \
+	NRC_SDC=$(if $(filter source,$(call field,3,$*)),constraints/$(call field,1,$*),$(HANDOFF)/$(TOP)_$(call field,1,$*)_$(call field,2,$*)).sdc \
+	NRC_REPORT=$@ $(call run_layout,flow/sdc_timing.tcl,$(HANDOFF_WORK)/slack_$*.log)
+
+$(HANDOFF_REPORTS)/sdc_timing.txt: $(SDC_SLACKS) $(HANDOFF_SDC) scripts/check_sdc.py
+	mkdir -p $(HANDOFF_REPORTS)
+	$(PYTHON) scripts/check_sdc.py --slacks $(HANDOFF_WORK) $(HANDOFF_SDC) > $@ || (cat $@; exit 1)
+	cat $@
 
 # checks; each leaves a marker only when it passes
 bench: $(CHECKS)/bench
