@@ -65,7 +65,7 @@ include tools/tools.mk
 run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power place cts route final gds views picture eco layout handoff bench mutants early early-synth equiv equiv-synth \
+.PHONY: all synth floorplan power place cts route final gds views picture eco layout handoff scan-description bench mutants early early-synth equiv equiv-synth \
 	check-floorplan xcheck scan-shift check-targets ci signoff versions clean FORCE
 
 all: place
@@ -192,7 +192,7 @@ rc_of = $(if $(filter ss,$(1)),max,min)
 export NRC_HANDOFF := $(HANDOFF)
 export NRC_WORK := $(HANDOFF_WORK)
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)/abstract.txt $(HANDOFF_REPORTS)/sdc_timing.txt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)/abstract.txt $(HANDOFF_REPORTS)/sdc_timing.txt scan-description
 
 $(STAMPS)/handoff_gds: $(GDS) FORCE
 	@$(STAMP)
@@ -249,6 +249,25 @@ $(HANDOFF_WORK)/slack_%.txt: $(STAMPS)/sdc_timing
 $(HANDOFF_REPORTS)/sdc_timing.txt: $(SDC_SLACKS) $(HANDOFF_SDC) scripts/check_sdc.py
 	mkdir -p $(HANDOFF_REPORTS)
 	$(PYTHON) scripts/check_sdc.py --slacks $(HANDOFF_WORK) $(HANDOFF_SDC) > $@ || (cat $@; exit 1)
+	cat $@
+
+# scan chains traced on the final layout, against the stitching report of placement
+SCAN_DESCRIPTION := $(HANDOFF)/$(TOP)_scan.def $(HANDOFF)/$(TOP)_scan_cells.csv
+
+scan-description: $(HANDOFF_REPORTS)/scan_description.txt
+
+$(STAMPS)/scan_description: $(FINAL) flow/settings.tcl flow/scan.tcl flow/scan_description.tcl FORCE
+	@$(STAMP)
+
+$(SCAN_DESCRIPTION) &: $(STAMPS)/scan_description
+	mkdir -p $(HANDOFF_WORK)
+	$(call run_layout,flow/scan_description.tcl,$(HANDOFF_WORK)/scan_description.log)
+
+$(HANDOFF_REPORTS)/scan_description.txt: $(SCAN_DESCRIPTION) $(LAYOUT_DIR)/reports/place/scan_chains.txt \
+		scripts/check_scan_description.py
+	mkdir -p $(HANDOFF_REPORTS)
+	$(PYTHON) scripts/check_scan_description.py $(SCAN_DESCRIPTION) $(LAYOUT_DIR)/reports/place/scan_chains.txt > $@ \
+		|| (cat $@; exit 1)
 	cat $@
 
 # checks; each leaves a marker only when it passes
