@@ -190,7 +190,6 @@ corner_of = $(if $(filter ss,$(1)),slow,fast)
 rc_of = $(if $(filter ss,$(1)),max,min)
 
 export NRC_HANDOFF := $(HANDOFF)
-export NRC_WORK := $(HANDOFF_WORK)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)/abstract.txt $(HANDOFF_REPORTS)/sdc_timing.txt scan-description
 
@@ -220,13 +219,13 @@ $(HANDOFF_SPEF) &: $(STAMPS)/handoff_spef
 	mkdir -p $(HANDOFF_WORK)
 	$(call run_layout,flow/extract.tcl,$(HANDOFF_WORK)/extract.log)
 
-# one corner a session, from constraints without a driving cell
+# one corner a run, from constraints without a driving cell
 $(STAMPS)/handoff_liberty: $(FINAL) $(HANDOFF_SPEF) $(SDC) flow/settings.tcl flow/timing_model.tcl FORCE
 	@$(STAMP)
 
 $(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/handoff_liberty
 	NRC_SDC=constraints/$(call field,1,$*).sdc NRC_CORNER=$(call corner_of,$(call field,2,$*)) \
-	NRC_SPEF=$(HANDOFF)/$(TOP)_$(call rc_of,$(call field,2,$*)).spef NRC_LIBERTY=$@ \
+	NRC_SPEF=$(HANDOFF)/$(TOP)_$(call rc_of,$(call field,2,$*)).spef NRC_LIBERTY=$@ NRC_WORK=$(HANDOFF_WORK) \
 	$(call run_layout,flow/timing_model.tcl,$(HANDOFF_WORK)/liberty_$*.log)
 
 $(STAMPS)/handoff_sdc: $(FINAL) $(HANDOFF_SPEF) $(SDC) flow/settings.tcl flow/integration_sdc.tcl FORCE
@@ -234,7 +233,7 @@ $(STAMPS)/handoff_sdc: $(FINAL) $(HANDOFF_SPEF) $(SDC) flow/settings.tcl flow/in
 
 $(HANDOFF)/$(TOP)_%.sdc: $(STAMPS)/handoff_sdc
 	NRC_MODE=$(call field,1,$*) NRC_CORNER=$(call corner_of,$(call field,2,$*)) \
-	NRC_SPEF=$(HANDOFF)/$(TOP)_$(call rc_of,$(call field,2,$*)).spef NRC_SDC_OUT=$@ \
+	NRC_SPEF=$(HANDOFF)/$(TOP)_$(call rc_of,$(call field,2,$*)).spef NRC_SDC_OUT=$@ NRC_WORK=$(HANDOFF_WORK) \
 	$(call run_layout,flow/integration_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log)
 
 # each mode timed at each corner with the written constraints and with the source ones
