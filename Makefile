@@ -66,7 +66,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power place cts route final gds views picture eco layout bench mutants early early-synth equiv equiv-synth \
-	check-floorplan xcheck scan-shift check-targets ci signoff versions clean FORCE
+	check-floorplan xcheck scan-shift check-targets clock-arrivals ci signoff versions clean FORCE
 
 all: place
 
@@ -261,6 +261,18 @@ CHECK_TARGETS = $(PYTHON) scripts/check_targets.py --netlist $(LAYOUT_DIR)/6_fin
 
 scan-shift:
 	$(SCAN_SHIFT)
+
+# clock arrivals at the port registers, on the final layout with sign-off's parasitics
+ARRIVALS_DIR := $(BUILD)/clock_arrivals
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+
+clock-arrivals:
+	mkdir -p $(ARRIVALS_DIR)
+	NRC_CORNER=slow NRC_DB=$(FINAL) NRC_SPEF=$(SIGNOFF_PARASITICS)/SS.spef NRC_REPORT=$(ARRIVALS_DIR)/slow.rpt \
+		$(call run_layout,scripts/clock_arrivals.tcl,$(ARRIVALS_DIR)/slow.log)
+	NRC_CORNER=fast NRC_DB=$(FINAL) NRC_SPEF=$(SIGNOFF_PARASITICS)/FF.spef NRC_REPORT=$(ARRIVALS_DIR)/fast.rpt \
+		$(call run_layout,scripts/clock_arrivals.tcl,$(ARRIVALS_DIR)/fast.log)
+	cat $(ARRIVALS_DIR)/slow.rpt $(ARRIVALS_DIR)/fast.rpt
 
 check-targets:
 	$(CHECK_TARGETS)
