@@ -94,9 +94,11 @@ foreach {group patterns} $groups {
 }
 
 # every flip-flop; the macros are clocked through taps of their own and are no registers here
+set block [ord::get_db_block]
 set registers {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
-  if {![get_property [get_property $pin instance] is_macro]} {
+  set master [[$block findInst [get_full_name [get_property $pin instance]]] getMaster]
+  if {![$master isBlock]} {
     lappend registers $pin
   }
 }
