@@ -1,0 +1,437 @@
+Chip integration
+================
+
+Nickeline-RC is handed to the chip as one hard ASAP7 block, ``nickeline_rc``,
+with its own clock trees, power grid up to M9, scan chains and TAP. The block
+is signed off on the layout of run 014, built from the files of commit
+9058d4b, and the RTL is frozen at commit 9bd5f37. Every figure below names
+the run or the measurement that made it. The ports and registers are
+specified in *Nickeline-RC interface*, and the test logic in *Nickeline-RC
+test*.
+
+Outline
+-------
+
+The block is a rectangle with its origin at the lower left corner. The core
+starts 1.08 um inside the die on every side.
+
+=================================== ================================
+quantity                            run 014
+=================================== ================================
+die                                 134.46 x 268.92 um (36,159 um2)
+core                                132.30 x 266.76 um
+standard cells placed               57,954 (fill, decap, taps left out)
+SRAM macros                         11
+signal layers                       M1 to M7
+supply layers of the block's grid   M1, M2 and M5 to M9
+pin layers                          M4 and M6 (west and east), M5 and M7 (south)
+=================================== ================================
+
+The pins lie on three edges, and the north edge has none. The table gives the
+spans that the LEF of run 014 shows. The placer chose the order within each
+group, so the LEF is the only source of pin positions. The hand-off LEF is
+``build/handoff/nickeline_rc.lef``, written by ``make handoff`` from the same
+final database.
+
+============== ====== ======== ============================================ ==================
+group          edge   layers   ports                                        span (um)
+============== ====== ======== ============================================ ==================
+sample         west   M4, M6   ``smp_*``                                    y 40.40 to 85.20
+encoder        east   M4, M6   ``qp_*``, ``bits_*``                         y 49.81 to 69.07
+register       south  M5, M7   ``reg_*``, ``reg_clk``, ``reg_rst_n``        x 2.03 to 64.14
+core           south  M5       ``clk``, ``rst_n``                           x 67.21, 68.22
+test           south  M5, M7   ``tck``, ``tms``, ``tdi``, ``tdo``,          x 71.31 to 102.25
+                               ``tdo_en``, ``scan_*``
+============== ====== ======== ============================================ ==================
+
+Keep-out
+--------
+
+The 30 x 30 um square at the north-east corner, from (104.46, 238.92) to
+(134.46, 268.92) um, is kept free for the chip's process monitor. The block
+has no cells, no rows and no shapes of its own on M1 to M5 there, and the
+final DEF of run 014 has no signal wire anywhere in the square. The chip may
+place the monitor in the square and wire it on M1 to M5. Those wires reach it
+across the north or east edge of the block, since the block's macros and
+wiring lie against the square on its west and south sides.
+
+Above M5 the square carries only the block's supply straps, on M6, M7, M8 and
+M9, which the chip must leave in place. A chip wire over the square on these
+layers must keep to the gaps that the LEF leaves between the straps.
+
+The LEF of run 014 obstructs the square on M1 to M5 as well, because the
+floorplan's routing obstructions are written into the abstract. The chip's
+placement of the monitor must therefore override these obstructions.
+
+Supplies
+--------
+
+The block has one supply, VDD with its ground VSS, at 0.63 V at the SS
+corner. The chip feeds it from bumps on the M9 straps, which are the only
+supply pins in the LEF.
+
+===== ========== =========== =========== ================================= ===========================
+layer direction  width (um)  pitch (um)  VDD centres (um)                  VSS centres (um)
+===== ========== =========== =========== ================================= ===========================
+M9    vertical   1.9         6.0 a net   x = 6.08 + 6 k, k = 0 to 21       x = 3.08 + 6 k, k = 0 to 21
+M8    horizontal 1.9         6.0 a net   y = 6.08 + 6 k, k = 0 to 43       y = 3.08 + 6 k, k = 0 to 44
+===== ========== =========== =========== ================================= ===========================
+
+The positions come from the final DEF of run 014. VDD and VSS straps
+alternate 3 um apart, which leaves 1.1 um between neighbours. The M9 straps
+run from y = 1.07 um to 267.85 (VDD) or 268.03 um (VSS), and the M8 straps
+from x = 1.81 (VSS) or 5.13 um (VDD) to 130.35 (VSS) or 133.03 um (VDD). The grid below
+M8 is described in *Floorplan and clocking*, section Power grid and bumps.
+
+Bumps
+~~~~~
+
+The drop figures assume one bump pattern, and they hold for that pattern
+alone. The bumps form an array of 3 x 6 at a 50 um pitch, centred on the die,
+with the first bump at (17.09, 9.19) um. Bump (column, row) is VDD when
+column + row is even and VSS otherwise, so the nets alternate in both
+directions. Each bump is a 16 um pad, modelled by one feed point at every
+crossing of an M9 and an M8 strap of its own net under the pad. That gives 64
+feed points a rail, which the sign-off configuration lists in its table
+``[power.sources]``. A chip whose bumps over the block differ in pitch,
+position or net order must have the drop computed again with its own feed
+points.
+
+Static drop
+~~~~~~~~~~~
+
+Sign-off computed the static drop of run 014 at the SS corner with the
+extracted final netlist, at the power of the testbench's workload run over the
+last first pass (62.12 mW, of which the macros take 40.73 mW). The drop is
+proportional to the current, so the figure at 1.25 times that power, the
+specification's condition, is 1.25 times the measured one.
+
+====== ============== ============= ===========================
+rail   worst drop at  share of      at 1.25 times the power
+       the workload   0.63 V
+====== ============== ============= ===========================
+VDD    4.76 mV        0.76%         5.95 mV, 0.94%
+VSS    5.47 mV        0.87%         6.84 mV, 1.09%
+====== ============== ============= ===========================
+
+The specification allows 3% of the supply (18.9 mV) on each rail at 1.25
+times the workload's power. That limit covers the whole path from the bump to
+the cells, and the drops of the chip and of the block add, so the two levels
+share it. Sign-off held the block alone to the whole limit (2.4% at the
+workload's power). The block's own share and what remains for the chip are:
+
+====== ================ ============ ==================================
+rail   block at 1.25 x  share of 3%  left for the chip at 1.25 x
+====== ================ ============ ==================================
+VDD    0.94%            31%          2.06% (12.9 mV)
+VSS    1.09%            36%          1.91% (12.1 mV)
+====== ================ ============ ==================================
+
+The chip's part is the drop from its supply to the block's feed points, that
+is, through the package, the bumps and whatever lies between the pads and the
+M9 straps. The worst points of the block lie at the clock buffers of the CTU
+banks in the north-west of the core (*Power and static drop*, Results).
+
+Clocks
+------
+
+The block has three clocks, each with its own tree from its south-edge pin.
+
+=========== ========= ===================================================
+clock       period    use
+=========== ========= ===================================================
+``clk``     909 ps    core, sample stream, encoder ports, scan ports
+``reg_clk`` 4 ns      register port, asynchronous to ``clk``
+``tck``     20 ns     TAP, asynchronous to ``clk``
+=========== ========= ===================================================
+
+In shift and capture the three pins are driven together as one 100 MHz
+tester clock. The ``reg_clk`` and ``tck`` trees start with a chain of delay
+buffers that brings their mean arrival close to that of the core tree at SS,
+because the scan-mode crossings between the domains carry a hold check. The
+chip must deliver the three edges to the pins together in these modes. Any
+skew between the pins adds to the crossings' hold, and the worst hold slack of
+the scan modes at sign-off is +11.0 ps at FF.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The table gives the arrival of the active clock edge at the register clock
+pins, measured from the block's clock pin, in ps. A port register is one that
+an input port reaches without passing another register, or one that reaches
+an output port in the same way. The figures are midway between the early and
+the late arrival, so they carry no derate, and the spread is the maximum less
+the minimum.
+
+=========== =========== ========= ======================== ========================
+group       clock       registers SS min, mean, max        FF min, mean, max
+                                  (spread)                 (spread)
+=========== =========== ========= ======================== ========================
+sample      ``clk``     178       188.6, 195.9, 201.3      125.9, 131.8, 136.1
+                                  (12.8)                   (10.2)
+encoder     ``clk``     66        184.9, 187.8, 193.8      126.2, 128.7, 132.3
+                                  (8.9)                    (6.1)
+register    ``reg_clk`` 77        219.7, 220.5, 221.2      120.9, 121.7, 122.3
+                                  (1.5)                    (1.4)
+TAP         ``tck``     16        216.2, 220.5, 242.2      134.1, 134.7, 134.9
+                                  (26.0)                   (0.9)
+scan        ``clk``     47        190.9, 199.6, 205.4      129.6, 132.6, 135.6
+                                  (14.5)                   (6.1)
+scan        ``tck``     1         242.2                    134.9
+all         ``clk``     11,527    184.9, 199.8, 217.5      119.4, 131.7, 150.9
+                                  (32.6)                   (31.5)
+all         ``reg_clk`` 84        219.7, 220.5, 221.2      120.9, 121.7, 122.5
+                                  (1.5)                    (1.5)
+all         ``tck``     55        216.1, 218.3, 242.2      134.0, 134.7, 135.1
+                                  (26.1)                   (1.2)
+=========== =========== ========= ======================== ========================
+
+The figures were measured on the final database of run 014 with the SS and FF
+parasitics that sign-off extracted from it, under the functional constraints,
+by ``make clock-arrivals`` at commit b609267 (one corner a session). The SRAM
+macros are no registers here. They are clocked through taps of their own,
+ahead of their wrapper registers. The scan row on ``tck`` is the head of
+chain 0, the ``tdo`` flip-flop. The two flip-flops that drive ``tdo`` and
+``tdo_en`` take the falling edge of ``tck``, and their figures are counted
+from that edge. Their rising and falling delays differ at SS, which is what
+sets the TAP spread there.
+
+Sign-off's own mean arrivals of run 014 agree within 0.5 ps (``clk`` 199.8
+and 131.7 ps, ``reg_clk`` 220.9 and 121.8 ps, ``tck`` 218.7 and 134.8 ps at SS
+and FF), and they are the same in all four modes. Its core skew figure, 36.7
+ps at SS, is its own measure and is wider than the spread above.
+
+Balancing
+~~~~~~~~~
+
+For the sample, encoder and register ports the chip should clock its own
+registers on these interfaces at the block's mean arrival, which is the
+instant that the port budgets count from (see Port timing). That is the
+chip's delay to the block's clock pin plus 199.8 ps at SS and 131.7 ps at FF
+for ``clk``, and plus about 221 ps and 122 ps for ``reg_clk``. The block's
+port registers stand within the spread above around that instant, and the
+block's own timing already covers them. The TAP and scan ports are timed at
+the pins, so their registers need no balancing against the block's trees.
+
+The block's Liberty views carry its clock trees, so the chip's timing analysis
+with those views sees the insertion delay by itself. The figures here serve
+to plan the chip's trees.
+
+Port timing
+-----------
+
+The block was closed against a budget on every port. The chip's side of each
+port path must fit what the budget leaves to it. Minimum delays are 0 on
+every port.
+
+======================================= ============ ======== ========== ======================
+ports                                   modes        clock    budget     counts from
+======================================= ============ ======== ========== ======================
+``smp_*``                               func, bist   clk      450 ps     mean arrival at the
+                                                                         registers
+``qp_*``, ``bits_*``                    func, bist   clk      330 ps     mean arrival at the
+                                                                         registers
+``reg_*``                               func, bist   reg_clk  1.8 ns     mean arrival at the
+                                                                         registers
+``tms``, ``tdi``, ``tdo``, ``tdo_en``   func, bist   tck      8 ns (40%) the ``tck`` pin
+``scan_*``                              func, bist   clk      363.6 ps   the ``clk`` pin
+                                                              (40%)
+every port but the clocks               shift,       its      4 ns (40%) its clock pin
+                                        capture      clock
+======================================= ============ ======== ========== ======================
+
+The budget is the input delay of an input and the output delay of an output,
+as the constraints give them (*Nickeline-RC constraints*, Port budgets).
+
+For an input counted from the mean arrival, the chip must present the data at
+the block's pin at most the budget after the clock edge reaches the block's
+mean register arrival, at SS. For an output, the chip has the budget from the
+block's pin to the setup of its capture register, counted to the next edge at
+the same instant. With the chip's registers balanced to that instant as above,
+the chip's clock-to-output and wire to the pin must fit in 450 ps on the
+sample stream, 330 ps on the encoder ports and 1.8 ns on the register port,
+and so must the wire from an output pin with the setup of the capture
+register. A minimum delay of 0 means that an input may change no earlier than
+that instant at FF, and that the chip's path from an output pin must cover its
+own hold time from it.
+
+For the TAP and scan ports the tester drives and strobes the pins. An input
+must settle within 40% of the period after the clock edge at the block's pin
+and must not change before that edge. An output is valid from 40% of the
+period before the next edge at the pin. ``tdo`` is launched on the falling
+edge of ``tck`` and strobed on the rising one, so the block has half a period
+less 8 ns (2 ns) to bring it to the pin, and the chip has 8 ns from the pin to
+the strobe.
+
+Every input, the clocks included, was timed as driven by a
+``BUFx2_ASAP7_75t_R``, and every output as loading 5 fF. A port with another
+driver or load must be timed again at the chip, for hold as well as setup.
+
+The three clocks are asynchronous in the functional and BIST modes. The
+crossings between them pass synchronizers inside the block and are bounded
+there, so the chip times none of them.
+
+Resets
+------
+
+The flip-flops have no reset pin. Each reset pin is synchronized into its clock
+by two flip-flops and one fan-out register, so its clock must run while the
+reset is low. The lengths below are from *Nickeline-RC specification*, section
+Resets. Both reset pins are asynchronous in the functional and BIST modes,
+since they feed synchronizers alone, so the chip's reset sources need no
+timing against the block's clocks there.
+
+============= =========== ============================================ =====================
+reset         clock       clears                                       minimum length
+============= =========== ============================================ =====================
+``rst_n``     ``clk``     all core state and the BIST enable, not the  8 ``clk`` cycles
+                          core end of the register crossing and not
+                          the memories
+``reg_rst_n`` ``reg_clk`` the register front end and, through a        4 ``reg_clk`` cycles
+                          synchronizer, the core end of the crossing   and 8 ``clk`` cycles
+TMS high      ``tck``     the TAP (Test-Logic-Reset, IDCODE selected,  5 ``tck`` cycles
+                          BIST control cleared)
+============= =========== ============================================ =====================
+
+At power-up the chip must apply both ``rst_n`` and ``reg_rst_n`` with both
+clocks running, because neither clears the other's part. The TAP has no TRST
+pin and powers up in an arbitrary state, so the chip resets it with TMS high
+at five rising ``tck`` edges before it first uses the TAP. ``tdo_en`` is known
+only from the falling edge after that.
+
+After ``rst_n`` rises the core leaves reset at the fourth ``clk`` edge.
+``qp_req_ready`` and ``bits_ready`` are high after that edge, and the first
+transfer can be accepted at the fifth. ``smp_ready`` stays low until the clear
+that follows every reset has ended (256 cycles). Beats are then accepted and
+discarded until the next frame-start block. The register port's behaviour
+across both resets is given in *Nickeline-RC interface*, section Register
+port.
+After a BIST run ``rst_n`` must be applied again before functional use
+(*Nickeline-RC test*, sections Test sequence and Resets and the BIST).
+
+Test-mode hook-up
+-----------------
+
+The chip drives the block's test ports from its test controller or from pins.
+The table gives the level of each in each use.
+
+================== ============= ================== ================== ==================
+port               function      BIST               scan shift         scan capture
+================== ============= ================== ================== ==================
+``scan_mode``      0             0                  1                  1
+``scan_en``        0             0                  1                  0
+``scan_in[23:0]``  any, ignored  any, ignored       pattern            pattern
+``scan_out[23:0]`` not used      not used           response           response
+``clk``            1.1 GHz       1.1 GHz            tester clock,      tester clock,
+                                                    100 MHz            100 MHz
+``reg_clk``        250 MHz       250 MHz            the same clock     the same clock
+``tck``            50 MHz        50 MHz             the same clock     the same clock
+================== ============= ================== ================== ==================
+
+``scan_mode`` is held at 1 through the whole scan test, which keeps every
+SRAM macro disabled. ``scan_en`` also enables every clock gate, and it reaches
+every flip-flop through a buffer tree. Neither is registered in the block, and
+both are timed like the other scan ports, against the ``clk`` pin. The
+clock frequencies of the table are those that the block was timed at. The 24
+chains hold 486 or 487 flip-flops each. Chain 0 opens with the ``tck`` and ``reg_clk`` flip-flops
+and changes clock twice through lockup latches. The latency and the parity of
+each chain are in *Nickeline-RC test*, section Scan, and the scan
+description below gives the chains to the pattern tool.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register (IDCODE,
+BIST_CONTROL, BIST_STATUS, BYPASS) and no boundary register. ``tdo`` and
+``tdo_en`` are two-state outputs from flip-flops on the falling ``tck`` edge.
+``tdo_en`` is high in Shift-IR and Shift-DR, and ``tdo`` holds its last
+value while it is low. The block never drives a shared line itself. The chip
+owns the TDO pad or the multiplexer of its TAP chain, and it drives the
+shared TDO from ``tdo`` with ``tdo_en`` as the enable or select. The BIST is
+started and read through the TAP as *Nickeline-RC test* describes, and the
+test sequence is also given as an SVF file (see Hand-off views).
+
+Parameters
+----------
+
+Three top-level parameters set the IDCODE (*Nickeline-RC test*, section
+IDCODE). Their defaults give the IDCODE 0x14E52001.
+
+=========================== ======== ============ ============================================
+parameter                   bits     default      field
+=========================== ======== ============ ============================================
+``IDCODE_VERSION``          4        0x1          version, IDCODE bits 31:28
+``IDCODE_PART``             16       0x4E52       part number, bits 27:12
+``IDCODE_MANUFACTURER``     11       0x000        JEP106 manufacturer code, bits 11:1
+=========================== ======== ============ ============================================
+
+The default manufacturer code names no manufacturer, and the chip must
+replace it with its own. The views of run 014 carry the defaults, because the
+parameters are fixed in the netlist. The flow passes no IDCODE parameter to
+synthesis, so other values need a new synthesis, layout and sign-off of the
+block.
+
+``LANES`` sets the number of measuring lanes, and its default is 2. Each lane
+takes one 8 x 8 block every 16 cycles, which is 4 samples a cycle or 4.4
+Gsample/s at 1.1 GHz. The specification asks for 3.98 Gsample/s, and the
+workload run of the testbench measured 8.807 Gsample/s with two lanes. The
+Makefile passes the value to synthesis (``make LANES=N``). Every layout, timing and
+power figure in this manual is for two lanes, and no other value was laid out
+or signed off.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final database of run 014 into
+``build/handoff/``. The scan description is built by ``make
+scan-description``, which ``make handoff`` also runs. The SVF file of the
+BIST sequence is kept in the repository.
+
+========================================= ============================== ===========================
+view                                      file                           corners and modes
+========================================= ============================== ===========================
+GDS, the SRAM macros as empty boxes       ``nickeline_rc.gds``           --
+netlist without fill, decap and tap cells ``nickeline_rc.v``             --
+abstract LEF                              ``nickeline_rc.lef``           --
+Liberty timing model                      ``nickeline_rc_MODE_CORNER``   SS and FF, func and shift
+                                          ``.lib``
+SPEF                                      ``nickeline_rc_max.spef``,     max RC, min RC
+                                          ``nickeline_rc_min.spef``
+SDC, each written to read alone           ``nickeline_rc_MODE.sdc``      func, shift, capture, bist
+scan description                          ``nickeline_rc_scan.def``      --
+BIST test sequence (SVF)                  ``tests/cases/bist/bist.svf``  --
+========================================= ============================== ===========================
+
+SS is the slow corner (0.63 V) and FF the fast one. The kit has one set of
+extraction rules, so the max and min RC files are extracted with the same
+rules and carry the same values. Sign-off's SS and FF parasitics of run 014
+are identical files for the same reason. The corners of the views therefore
+differ in the cells alone, and no RC spread is modelled. The Liberty models
+are timed from ideal inputs, without the driving cell of the constraints.
+
+Estimates and unchecked items
+-----------------------------
+
+The following rest on estimates or were not checked, in sign-off of run 014
+or in the measurements of this manual.
+
+* The SRAM macros have a typical Liberty view only, which is read at both
+  corners with twice the derate of the cells (10% against 5%). Every path,
+  power and drop figure that touches a macro is therefore an estimate, and
+  the macros take 40.73 of the 62.12 mW behind the drop figures.
+* The kit has no GDS of the SRAM macros, so they stand in the block's GDS as
+  empty boxes. The chip must merge the SRAM GDS at the macro positions of
+  *Floorplan and clocking*, section Macros. DRC and LVS of the merged macros
+  were not run.
+* The kit has no antenna rules, so antennas were not checked, inside the
+  block or on the chip's wires to its pins.
+* LVS traced the metal and vias of the GDS to the cells' pins and extracted no
+  device. The macros were taken as their LEF pins.
+* The DRC deck ran on 76 of the die's 378 windows. 90,001 markers in 14 rules
+  that the kit's own blocks also break were not judged.
+* 113 of 35,996 compare points of the RTL check rest on random simulation,
+  and equivalence was checked with ``scan_en`` and ``scan_mode`` at 0 and
+  without ``scan_out``.
+* The drop is static and holds for the bump pattern above. The clock
+  arrivals were measured under the functional constraints only, with one set
+  of parasitics for both corners.
+* The hand-off views had not been built when these figures were taken. Pin
+  positions, obstructions and strap positions were read from the LEF and DEF
+  that the layout stage wrote for run 014.
