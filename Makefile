@@ -66,7 +66,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power place cts route final gds views picture eco layout bench mutants early early-synth equiv equiv-synth \
-	check-floorplan xcheck scan-shift check-targets ci signoff versions clean FORCE
+	check-floorplan xcheck scan-shift check-targets paths ci signoff versions clean FORCE
 
 all: place
 
@@ -264,6 +264,29 @@ scan-shift:
 
 check-targets:
 	$(CHECK_TARGETS)
+
+# worst paths by class, one corner a session; PATHS_SPEF_DIR names a folder with sign-off's SS.spef
+# and FF.spef, else the flow's own SPEF is read
+PATHS_DIR := $(BUILD)/paths
+PATHS_THREADS := 4
+PATHS_SPEF_DIR ?=
+PATHS_SESSIONS := func_slow bist_slow func_fast shift_fast capture_fast bist_fast
+path_spef = $(if $(PATHS_SPEF_DIR),$(PATHS_SPEF_DIR)/$(if $(filter slow,$(1)),SS,FF).spef)
+run_paths = $(let NRC_THREADS,$(PATHS_THREADS),$(call run_layout,$(1),$(2)))
+
+paths: $(FINAL)
+	mkdir -p $(PATHS_DIR)
+	$(foreach session,$(PATHS_SESSIONS),$(let mode corner,$(subst _, ,$(session)),\
+	NRC_THREADS=$(PATHS_THREADS) NRC_PATHS_MODE=$(mode) NRC_PATHS_CORNER=$(corner) NRC_PATHS_SPEF=$(call path_spef,$(corner)) \
+	NRC_PATHS_OUT=$(PATHS_DIR)/$(session).tsv NRC_PATHS_MACRO_OUT=$(if $(filter func,$(mode)),$(PATHS_DIR)/macros_$(corner).tsv) \
+	$(call run_paths,scripts/worst_paths.tcl,$(PATHS_DIR)/$(session).log) > /dev/null || exit 1;))
+	NRC_THREADS=$(PATHS_THREADS) NRC_PATHS_OUT=$(PATHS_DIR)/hold_cells.tsv \
+	$(call run_paths,scripts/hold_cells.tcl,$(PATHS_DIR)/hold_cells.log) > /dev/null
+	$(PYTHON) scripts/path_classes.py $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).tsv) \
+	  --macros $(PATHS_DIR)/macros_slow.tsv $(PATHS_DIR)/macros_fast.tsv --hold-cells $(PATHS_DIR)/hold_cells.tsv \
+	  --parasitics "$(or $(PATHS_SPEF_DIR),the flow's 6_final.spef)" \
+	  $(if $(PATHS_SPEF_DIR),--signoff $(PATHS_SPEF_DIR)/../report.json) > $(PATHS_DIR)/worst_paths.rpt; \
+	  status=$$?; cat $(PATHS_DIR)/worst_paths.rpt; exit $$status
 
 # what CI runs on every landing
 ci: bench mutants place early equiv check-floorplan xcheck

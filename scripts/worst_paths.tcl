@@ -1,0 +1,199 @@
+source flow/settings.tcl
+
+foreach name {NRC_PATHS_MODE NRC_PATHS_CORNER NRC_PATHS_OUT} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set"
+  }
+}
+set mode $::env(NRC_PATHS_MODE)
+set corner $::env(NRC_PATHS_CORNER)
+if {$corner ni {slow fast}} {
+  error "NRC_PATHS_CORNER must name one corner, slow or fast"
+}
+set database [expr {[info exists ::env(NRC_PATHS_DB)] ? $::env(NRC_PATHS_DB) : [stage_odb 6_final]}]
+set spef [expr {[info exists ::env(NRC_PATHS_SPEF)] && $::env(NRC_PATHS_SPEF) ne "" ? $::env(NRC_PATHS_SPEF) : "$build_dir/6_final.spef"}]
+set window_slack 50.0
+set worst_count 10
+
+# The clock gates' Liberty conditions their clock arc on the enables, so OpenSTA passes no edge
+# through a gate whose SE is held at 1 (shift) and leaves its registers untimed. A run-time copy
+# without that condition times them, as sign-off does.
+set liberty_dir $build_dir/paths/liberty
+file mkdir $liberty_dir
+read_kit_views
+foreach lib [corner_libraries $corner] {
+  if {[string match *_SEQ_* [file tail $lib]]} {
+    set copy $liberty_dir/[file tail $lib]
+    if {![file exists $copy] || [file mtime $copy] < [file mtime $lib]} {
+      set file [open $lib]
+      set text [read $file]
+      close $file
+      regsub -all {(timing_type : combinational_(?:rise|fall);\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+      set file [open $copy w]
+      puts -nonewline $file $text
+      close $file
+    }
+    set lib $copy
+  }
+  read_liberty $lib
+}
+
+if {[string match *.def $database]} {
+  read_def $database
+} else {
+  read_db $database
+}
+read_spef $spef
+
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+# the port budgets asked for arrivals before the loads were set, so the parasitics are read again
+read_spef $spef
+
+set block [ord::get_db_block]
+
+# early and late arrival of the active clock edge at a pin
+proc clock_arrival {pin} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  foreach line [split $text \n] {
+    if {[regexp {^\((\S+) ([\^v])\) [rf] ([-0-9.]+):([-0-9.]+)} $line -> clock edge early late]} {
+      return [list $clock $early $late]
+    }
+  }
+  return {}
+}
+
+proc clock_pin {instance} {
+  foreach pin [get_pins -of_objects $instance] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return {}
+}
+
+proc instance_kind {instance} {
+  set master [$::block findInst [get_full_name $instance]]
+  if {$master eq "NULL"} {
+    return cell
+  }
+  set master [$master getMaster]
+  if {[$master isBlock]} {
+    return macro
+  }
+  if {[regexp {^ICG} [$master getName]]} {
+    return gate
+  }
+  return cell
+}
+
+# one row a path; the cells are every instance that drives a pin of the data path
+proc path_row {path side} {
+  set points [get_property $path points]
+  set start_pin [get_property [lindex $points 0] pin]
+  set end_pin [get_property $path endpoint]
+  set cells {}
+  foreach point [lrange $points 1 end] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set instance [$pin instance]
+    lappend cells [get_full_name $instance]:[get_property $instance ref_name]
+  }
+
+  # launch and capture latency: late and early for setup, early and late for hold
+  set launch -
+  set capture -
+  set pick [expr {$side eq "max" ? {2 1} : {1 2}}]
+  if {[get_property $start_pin is_port]} {
+    set start_kind port
+    set start_name [get_full_name $start_pin]
+  } else {
+    set instance [$start_pin instance]
+    set start_kind [instance_kind $instance]
+    if {$start_kind eq "cell"} {
+      set start_kind register
+    }
+    set start_name [get_full_name $instance]
+    set clock [clock_pin $instance]
+    if {$clock ne ""} {
+      set arrival [clock_arrival [get_full_name $clock]]
+      if {$arrival ne ""} {
+        set launch [lindex $arrival [lindex $pick 0]]
+      }
+    }
+  }
+  if {[get_property $end_pin is_port]} {
+    set end_kind port
+    set end_name [get_full_name $end_pin]
+  } else {
+    set instance [$end_pin instance]
+    set end_kind [instance_kind $instance]
+    if {$end_kind eq "cell"} {
+      set end_kind register
+    }
+    set end_name [get_full_name $end_pin]
+    set clock [clock_pin $instance]
+    if {$clock ne ""} {
+      set arrival [clock_arrival [get_full_name $clock]]
+      if {$arrival ne ""} {
+        set capture [lindex $arrival [lindex $pick 1]]
+      }
+    }
+  }
+  return [list [format %.2f [get_property $path slack]] $start_kind $start_name $end_kind $end_name \
+    $launch $capture [join $cells " "]]
+}
+
+set sides [expr {$corner eq "slow" ? {max} : {min}}]
+set out [open $::env(NRC_PATHS_OUT) w]
+puts $out [join {mode corner side slack start_kind start end_kind end launch_ps capture_ps cells} \t]
+foreach side $sides {
+  set seen {}
+  set paths [concat \
+    [find_timing_paths -path_delay $side -group_path_count $worst_count -endpoint_path_count 1] \
+    [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max $window_slack]]
+  foreach path $paths {
+    set key [get_full_name [get_property $path endpoint]]
+    if {[dict exists $seen $key]} {
+      continue
+    }
+    dict set seen $key 1
+    puts $out [join [concat $mode $corner $side [path_row $path $side]] \t]
+  }
+  puts [format "%s %s %s: %d paths, worst slack %.2f ps" $mode $corner $side [dict size $seen] [worst_slack -$side]]
+}
+close $out
+
+# macro clocks against the registers that drive their inputs
+if {[info exists ::env(NRC_PATHS_MACRO_OUT)] && $::env(NRC_PATHS_MACRO_OUT) ne ""} {
+  set out [open $::env(NRC_PATHS_MACRO_OUT) w]
+  puts $out [join {corner macro macro_ps wrapper_min_ps wrapper_mean_ps wrapper_max_ps registers ahead_ps} \t]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    lassign [clock_arrival $name/clk] - early late
+    set macro_time [expr {($early + $late) / 2.0}]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set times {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[get_property $start is_port] || ![get_property $start is_register_clock]
+          || [get_property [$start instance] ref_name] in $macro_cells} {
+        continue
+      }
+      set arrival [clock_arrival [get_full_name $start]]
+      if {$arrival ne "" && [lindex $arrival 0] eq "clk"} {
+        lappend times [expr {([lindex $arrival 1] + [lindex $arrival 2]) / 2.0}]
+      }
+    }
+    set times [lsort -real $times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $out [join [list $corner $name [format %.1f $macro_time] [format %.1f [lindex $times 0]] [format %.1f $mean] \
+      [format %.1f [lindex $times end]] [llength $times] [format %.1f [expr {$mean - $macro_time}]]] \t]
+  }
+  close $out
+}
