@@ -1,5 +1,5 @@
-016 Worst paths by class (draft)
-================================
+017 Worst paths by class
+=========================
 
 Sign-off passed run 014 with +8.6 ps of setup at SS and +11.0 ps of hold at
 FF, but kept no path of the layout on record. ``make paths`` now times the
