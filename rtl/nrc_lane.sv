@@ -172,6 +172,8 @@ module nrc_lane (
   logic       array_active;
   logic       array_odd;
   logic       array_across;
+  logic       array_columns;
+  logic [3:0] array_cycle;
 
   always_ff @(posedge gated_clk) begin
     for (int j = 0; j < 4; j++) begin
@@ -189,15 +191,18 @@ module nrc_lane (
     end else begin
       array_active <= step_active;
     end
-    array_odd <= step_cycle[0];
     array_across <= step_across;
   end
+
+  assign array_odd = array_cycle[0];
 
   // row transform of four
   logic signed [12:0] row_partial [4];
   logic signed [13:0] row_half [4];
   logic signed [13:0] row_first [4];
   logic signed [13:0] row_new [8];
+  logic [12:0]        row_first_high [4];
+  logic               row_first_odd;
 
   always_comb begin
     row_partial[0] = 13'(row_pair[0]) + 13'(row_pair[1]);
@@ -210,12 +215,18 @@ module nrc_lane (
     row_half[3] = 14'(row_partial[1]) - 14'(row_partial[3]);
   end
 
+  // every output of a butterfly of four has the parity of its inputs, so one
+  // flip-flop holds the low bit of all four
   always_ff @(posedge gated_clk) begin
-    row_first <= row_half;
+    for (int v = 0; v < 4; v++) begin
+      row_first_high[v] <= row_half[v][13:1];
+    end
+    row_first_odd <= row_half[0][0];
   end
 
   always_comb begin
     for (int v = 0; v < 4; v++) begin
+      row_first[v] = {row_first_high[v], row_first_odd};
       row_new[v] = row_first[v];
       row_new[v + 4] = row_half[v];
     end
@@ -264,9 +275,6 @@ module nrc_lane (
     end
   end
 
-  logic       array_columns;
-  logic [3:0] array_cycle;
-
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       array_columns <= 1'b0;
@@ -282,6 +290,8 @@ module nrc_lane (
   // column transform of four
   logic signed [15:0] column_partial [4];
   logic signed [16:0] coefficient [4];
+  logic [15:0]        coefficient_high [4];
+  logic               coefficient_odd;
   logic               coefficient_valid;
   logic [3:0]         coefficient_cycle;
 
@@ -292,11 +302,19 @@ module nrc_lane (
     column_partial[3] = 16'(column_pair[2]) - 16'(column_pair[3]);
   end
 
+  // low bit shared as in the row transform
   always_ff @(posedge gated_clk) begin
-    coefficient[0] <= 17'(column_partial[0]) + 17'(column_partial[2]);
-    coefficient[1] <= 17'(column_partial[1]) + 17'(column_partial[3]);
-    coefficient[2] <= 17'(column_partial[0]) - 17'(column_partial[2]);
-    coefficient[3] <= 17'(column_partial[1]) - 17'(column_partial[3]);
+    coefficient_high[0] <= 16'((17'(column_partial[0]) + 17'(column_partial[2])) >> 1);
+    coefficient_high[1] <= 16'((17'(column_partial[1]) + 17'(column_partial[3])) >> 1);
+    coefficient_high[2] <= 16'((17'(column_partial[0]) - 17'(column_partial[2])) >> 1);
+    coefficient_high[3] <= 16'((17'(column_partial[1]) - 17'(column_partial[3])) >> 1);
+    coefficient_odd <= column_partial[0][0] ^ column_partial[2][0];
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      coefficient[n] = {coefficient_high[n], coefficient_odd};
+    end
   end
 
   always_ff @(posedge gated_clk) begin
@@ -343,7 +361,8 @@ module nrc_lane (
   // satd terms, levels and their costs
   logic [12:0] level [4];
   logic [17:0] satd_term;
-  logic [7:0]  cost [4];
+  logic [7:0]  full_cost [4];
+  logic [6:0]  cost [4];
   logic [3:0]  nonzero;
   logic        cost_valid;
   logic [3:0]  cost_cycle;
@@ -393,6 +412,7 @@ module nrc_lane (
     for (int n = 0; n < 4; n++) begin
       quarter[n] = 15'(magnitude[n] >> (4'(shift) + 4'd1));
       level[n] = 13'((16'(quarter[n]) + 16'd1) >> 2);
+      full_cost[n] = level_cost(level[n]);
     end
   end
 
@@ -400,7 +420,7 @@ module nrc_lane (
     // the dc coefficient counts in the levels but not in satd
     satd_term <= 18'(magnitude_cycle == 4'd0 ? 16'd0 : magnitude[0]) + 18'(magnitude[1]) + 18'(magnitude[2]) + 18'(magnitude[3]);
     for (int n = 0; n < 4; n++) begin
-      cost[n] <= level_cost(level[n]);
+      cost[n] <= full_cost[n][7:1];
       nonzero[n] <= level[n] != 13'd0;
     end
   end
@@ -416,29 +436,30 @@ module nrc_lane (
 
   // block sums
   logic [20:0] sum_satd;
-  logic [13:0] sum_cost;
+  logic [13:1] sum_cost;
   logic [6:0]  sum_nz;
   logic [13:0] sum_mark;
   logic        cost_first;
   logic        cost_final;
   logic        sum_land;
   logic [20:0] satd_base;
-  logic [13:0] cost_base;
+  logic [13:1] cost_base;
   logic [6:0]  nz_base;
 
   assign cost_first = cost_valid & (cost_cycle == 4'd0);
   assign cost_final = cost_valid & (cost_cycle == 4'd15);
   assign sum_land = sum_full & (!res_valid | res_ready);
 
-  // the cost sum starts at 4 so that bits is its upper 11 bits
+  // Costs are even and are summed in units of two. The sum starts at 4 so
+  // that bits is its upper 11 bits.
   assign satd_base = cost_first ? 21'd0 : sum_satd;
-  assign cost_base = cost_first ? 14'd4 : sum_cost;
+  assign cost_base = cost_first ? 13'd2 : sum_cost;
   assign nz_base = cost_first ? 7'd0 : sum_nz;
 
   always_ff @(posedge gated_clk) begin
     if (cost_valid) begin
       sum_satd <= satd_base + 21'(satd_term);
-      sum_cost <= cost_base + 14'(cost[0]) + 14'(cost[1]) + 14'(cost[2]) + 14'(cost[3]);
+      sum_cost <= cost_base + 13'(cost[0]) + 13'(cost[1]) + 13'(cost[2]) + 13'(cost[3]);
       sum_nz <= nz_base + 7'(nonzero[0]) + 7'(nonzero[1]) + 7'(nonzero[2]) + 7'(nonzero[3]);
     end
     if (cost_first) begin
