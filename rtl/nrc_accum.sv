@@ -108,11 +108,15 @@ module nrc_accum #(
   logic [12:0]           bits_log;
   logic signed [13:0]    point_x [7:9];
   logic [12:0]           point_y [7:9];
-  logic [20:0]           xx_partial_low;
+  logic [20:2]           xx_partial_low;
+  logic                  xx_partial_odd;
   logic [18:0]           xx_partial_high;
   logic [20:0]           xy_partial_low;
   logic [19:0]           xy_partial_high;
-  logic [25:0]           point_xx;
+  logic [20:0]           xx_square_low;
+  logic [25:0]           xx_sum;
+  logic [25:2]           point_xx;
+  logic                  point_xx_odd;
   logic [26:0]           point_xy;
 
   logic [99:0]           region_word;
@@ -320,12 +324,12 @@ module nrc_accum #(
   always_ff @(posedge clk) begin
     if (reset) begin
       ctu_ce <= 1'b0;
-      ctu_we <= 1'b0;
     end else begin
       ctu_ce <= issue || stage_valid[5];
-      ctu_we <= stage_valid[5];
     end
   end
+
+  assign ctu_we = stage_valid[6];
 
   always_ff @(posedge clk) begin
     if (issue) begin
@@ -363,15 +367,22 @@ module nrc_accum #(
   end
 
   // x * x and x * y from partial products
+  // Bit 1 of x * x and of its low partial product is 0 for every x, so it
+  // has no flip-flop.
+  assign xx_square_low = 21'(point_x[7]) * 21'(point_x[7][6:0]);
+  assign xx_sum = 26'($signed({xx_partial_low, 1'b0, xx_partial_odd})) + {xx_partial_high, 7'd0};
+
   always_ff @(posedge clk) begin
-    xx_partial_low <= 21'(point_x[7]) * 21'(point_x[7][6:0]);
+    xx_partial_low <= xx_square_low[20:2];
+    xx_partial_odd <= xx_square_low[0];
     xx_partial_high <= 19'(point_x[7]) * 19'($signed(point_x[7][13:7]));
     xy_partial_low <= 21'(point_x[7]) * 21'(point_y[7][6:0]);
     xy_partial_high <= 20'(point_x[7]) * 20'(point_y[7][12:7]);
   end
 
   always_ff @(posedge clk) begin
-    point_xx <= 26'($signed(xx_partial_low)) + {xx_partial_high, 7'd0};
+    point_xx <= xx_sum[25:2];
+    point_xx_odd <= xx_sum[0];
     point_xy <= 27'($signed(xy_partial_low)) + {xy_partial_high, 7'd0};
   end
 
@@ -382,7 +393,7 @@ module nrc_accum #(
     count_sum <= region_old[2:0] + 3'd1;
     x_sum <= region_old[19:3] + 17'(point_x[9]);
     y_sum <= region_old[36:20] + 17'(point_y[9]);
-    xx_low <= {1'b0, region_old[52:37]} + {1'b0, point_xx[15:0]};
+    xx_low <= {1'b0, region_old[52:37]} + {1'b0, point_xx[15:2], 1'b0, point_xx_odd};
     xy_low <= {1'b0, region_old[83:68]} + {1'b0, point_xy[15:0]};
     xx_old_high <= region_old[67:53];
     xy_old_high <= region_old[99:84];
