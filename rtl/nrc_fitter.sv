@@ -57,17 +57,17 @@ module nrc_fitter (
   logic [30:0]        word_sxx;
   logic signed [31:0] word_sxy;
 
-  logic signed [17:0] multiplicand;
-  logic signed [32:0] multiplier;
-  logic [25:0]        partial_0;
-  logic [25:0]        partial_1;
+  logic signed [16:0] multiplicand;
+  logic signed [31:0] multiplier;
+  logic [24:0]        partial_0;
+  logic [24:0]        partial_1;
   logic [19:0]        partial_2;
   logic [11:0]        partial_3;
-  logic [35:0]        pair_low;
+  logic [33:0]        pair_low;
   logic [19:0]        pair_high;
   logic [35:0]        product;
 
-  logic [35:0]        held;
+  logic [17:0]        held;
   logic [18:0]        difference_low;
   logic [17:0]        minuend_high;
   logic [17:0]        subtrahend_high;
@@ -178,24 +178,24 @@ module nrc_fitter (
   always_ff @(posedge gated_clk) begin
     case (step)
       STEP_PRODUCTS: begin
-        multiplicand <= 18'(word_n);
-        multiplier <= 33'(word_sxx);
+        multiplicand <= 17'(word_n);
+        multiplier <= 32'(word_sxx);
       end
       STEP_PRODUCTS + 6'd1: begin
-        multiplicand <= 18'(word_sx);
-        multiplier <= 33'(word_sx);
+        multiplicand <= 17'(word_sx);
+        multiplier <= 32'(word_sx);
       end
       STEP_PRODUCTS + 6'd2: begin
-        multiplicand <= 18'(word_n);
-        multiplier <= 33'(word_sxy);
+        multiplicand <= 17'(word_n);
+        multiplier <= 32'(word_sxy);
       end
       STEP_PRODUCTS + 6'd3: begin
-        multiplicand <= 18'(word_sx);
-        multiplier <= 33'(word_sy);
+        multiplicand <= 17'(word_sx);
+        multiplier <= 32'(word_sy);
       end
       STEP_INTERCEPT_PRODUCT: begin
-        multiplicand <= 18'(slope);
-        multiplier <= 33'(word_sx);
+        multiplicand <= 17'(slope);
+        multiplier <= 32'(word_sx);
       end
       default: begin
       end
@@ -204,21 +204,25 @@ module nrc_fitter (
 
   // product modulo 2**36, exact for every product taken: byte partial
   // products, then pairs, then the sum, four cycles from the operands
+  // Every operand fits 17 and 32 bits signed, so the partial products and
+  // the low pair are kept only as wide as their values and sign-extended.
   always_ff @(posedge gated_clk) begin
-    partial_0 <= 26'(multiplicand) * 26'(multiplier[7:0]);
-    partial_1 <= 26'(multiplicand) * 26'(multiplier[15:8]);
+    partial_0 <= 25'(multiplicand) * 25'(multiplier[7:0]);
+    partial_1 <= 25'(multiplicand) * 25'(multiplier[15:8]);
     partial_2 <= 20'(multiplicand) * 20'(multiplier[23:16]);
-    partial_3 <= 12'(multiplicand) * 12'($signed(multiplier[32:24]));
-    pair_low <= {28'($signed(partial_0[25:8])) + 28'($signed(partial_1)), partial_0[7:0]};
+    partial_3 <= 12'(multiplicand) * 12'($signed(multiplier[31:24]));
+    pair_low <= {26'($signed(partial_0[24:8])) + 26'($signed(partial_1)), partial_0[7:0]};
     pair_high <= {partial_2[19:8] + partial_3, partial_2[7:0]};
-    product <= {pair_low[35:16] + pair_high, pair_low[15:0]};
+    product <= {20'($signed(pair_low[33:16])) + pair_high, pair_low[15:0]};
   end
 
   // difference of two successive products, in two halves
+  // The upper half of the held product is subtrahend_high, so only the lower
+  // half is held.
   always_ff @(posedge gated_clk) begin
-    held <= product;
-    difference_low <= {1'b0, held[17:0]} - {1'b0, product[17:0]};
-    minuend_high <= held[35:18];
+    held <= product[17:0];
+    difference_low <= {1'b0, held} - {1'b0, product[17:0]};
+    minuend_high <= subtrahend_high;
     subtrahend_high <= product[35:18];
   end
 
