@@ -63,7 +63,7 @@ module nrc_alloc (
 
   // offset search
   logic [5:0] found;
-  logic [5:0] below;
+  logic [4:0] below;
   logic [5:0] trial;
   logic [5:0] probe_bit;
   logic [7:0] qp_probe;
@@ -77,8 +77,8 @@ module nrc_alloc (
   logic       last_col;
   logic       last_ctu;
 
-  assign trial = found | below;
-  assign probe_bit = {below[4:0], 1'b1} & ~below;
+  assign trial = found | {1'b0, below};
+  assign probe_bit = {below, 1'b1} & ~{1'b0, below};
   assign offset = {~found[5], found[4:0]};
   assign qp_probe = 8'd6 * {5'd0, probe_shift} + 8'd4;
   assign over = total_top | upper_greater | (upper_equal & lower_greater);
@@ -117,7 +117,7 @@ module nrc_alloc (
           if (planning) begin
             plan_done <= 1'b1;
             state <= IDLE;
-          end else if (below == 6'd0) begin
+          end else if (below == 5'd0) begin
             search_done <= 1'b1;
             state <= IDLE;
           end else begin
@@ -134,10 +134,10 @@ module nrc_alloc (
   always_ff @(posedge gated_clk) begin
     if (state == IDLE && search_start) begin
       found <= 6'd0;
-      below <= 6'b011111;
+      below <= 5'b11111;
       planning <= 1'b0;
     end else if (state == IDLE && plan_start) begin
-      below <= 6'd0;
+      below <= 5'd0;
       planning <= 1'b1;
     end else if (state == DECIDE && !planning) begin
       if (over) begin
@@ -252,10 +252,16 @@ module nrc_alloc (
   logic signed [8:0]  qp_sum;
   logic [5:0]         qp [5:11];
   logic signed [6:0]  qp_centred;
+  logic signed [12:0] step_product;
+  logic [11:0]        step_log_bits;
   logic signed [12:0] step_log;
 
   assign qp_sum = $signed({qp_base[7], qp_base}) + 9'(act);
   assign qp_centred = $signed({1'b0, qp[5]}) - 7'sd4;
+  assign step_product = 13'((17'(qp_centred) * 17'sd683) >>> 4);
+
+  // bit 5 of the step equals bit 3 for every qp of 0 to 63, so it has no flip-flop
+  assign step_log = $signed({step_log_bits[11:5], step_log_bits[3], step_log_bits[4:0]});
 
   always_ff @(posedge gated_clk) begin
     if (qp_sum < $signed({3'b000, qp_min})) begin
@@ -268,18 +274,25 @@ module nrc_alloc (
     for (int stage = 6; stage <= 11; stage++) begin
       qp[stage] <= qp[stage - 1];
     end
-    step_log <= 13'((17'(qp_centred) * 17'sd683) >>> 4);
+    step_log_bits <= {step_product[12:6], step_product[4:0]};
   end
 
   // exponent a + ((b * xq) >>> 8), product from three partial products
   logic signed [13:0] xq;
   logic [10:0]        slope;
   logic signed [19:0] intercept [7:9];
-  logic signed [17:0] product_low;
+  logic signed [17:0] product_low_full;
+  logic signed [17:4] product_low;
   logic signed [17:0] product_middle;
   logic signed [16:0] product_high;
-  logic signed [24:0] product;
+  logic signed [24:0] product_sum;
+  logic signed [24:8] product;
   logic signed [20:0] exponent;
+
+  // The sum is read from bit 8 up, so the low four bits of the low product,
+  // which no carry leaves, and the sum's low byte have no flip-flops.
+  assign product_low_full = xq * $signed({1'b0, slope[3:0]});
+  assign product_sum = 25'($signed({product_low, 4'd0})) + (25'(product_middle) <<< 4) + (25'(product_high) <<< 8);
 
   always_ff @(posedge gated_clk) begin
     xq <= $signed({1'b0, log_satd[6]}) - step_log;
@@ -287,11 +300,11 @@ module nrc_alloc (
     intercept[7] <= rgn_model[19:0];
     intercept[8] <= intercept[7];
     intercept[9] <= intercept[8];
-    product_low <= xq * $signed({1'b0, slope[3:0]});
+    product_low <= product_low_full[17:4];
     product_middle <= xq * $signed({1'b0, slope[7:4]});
     product_high <= xq * $signed({1'b0, slope[10:8]});
-    product <= 25'(product_low) + (25'(product_middle) <<< 4) + (25'(product_high) <<< 8);
-    exponent <= 21'(intercept[9]) + 21'(product >>> 8);
+    product <= product_sum[24:8];
+    exponent <= 21'(intercept[9]) + 21'(product);
   end
 
   // predicted bits, exp2 of the exponent

@@ -277,7 +277,7 @@ module nrc_corrector (
   logic               update_last;
   logic [19:0]        dev_low;
   logic signed [1:0]  dev_carry;
-  logic signed [21:0] dev_high_part;
+  logic signed [20:0] dev_high_part;
   logic               dev_low_zero;
   logic [21:0]        rem_low;
   logic               rem_borrow;
@@ -288,7 +288,7 @@ module nrc_corrector (
   assign pred = plan_rdata[38:6];
   assign dev_low_sum = {2'b00, dev[19:0]} + {2'b00, report_count[3][19:0]} - {2'b00, pred[19:0]};
   assign rem_low_difference = {1'b0, rem[21:0]} - {1'b0, pred[21:0]};
-  assign dev_high_sum = dev_high_part + 22'(dev_carry);
+  assign dev_high_sum = 22'(dev_high_part) + 22'(dev_carry);
   assign dev_low_zero = dev_low == 20'd0;
   assign rem_high_difference = rem_high_part - {22'd0, rem_borrow};
 
@@ -301,8 +301,8 @@ module nrc_corrector (
     update_last <= report_last[3];
     dev_low <= dev_low_sum[19:0];
     dev_carry <= dev_low_sum[21:20];
-    dev_high_part <= 22'($signed(dev[39:20])) + 22'($signed({1'b0, report_count[3][23:20]}))
-                   - 22'($signed({1'b0, pred[32:20]}));
+    dev_high_part <= 21'($signed(dev[39:20])) + 21'($signed({1'b0, report_count[3][23:20]}))
+                   - 21'($signed({1'b0, pred[32:20]}));
     rem_low <= rem_low_difference[21:0];
     rem_borrow <= rem_low_difference[22];
     rem_high_part <= {1'b0, rem[43:22]} - {12'd0, pred[32:22]};
