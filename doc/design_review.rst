@@ -97,4 +97,11 @@ W-3   The sample ports' window between functional    medium   Fixed in the layou
       (against the pin, minimum delay 0) was closed           arrival at SS from 306 to 208 ps, and the
       at 306 ps of clock insertion delay at SS.               port paths get SLVT delay cells ahead of any
                                                               hold repair (runs 011 to 013).
+W-4   Registers that serve no function: 66 bits of   low      Fixed in the RTL: the bits are removed or      bench, mutants,
+      the RTL were constant (the even level costs,            taken from the register they copy, at the      coverage; synthesis
+      bit 1 of x squared, a search bit), read by no           same paths. A synthesis free to drop or join   without the keep
+      logic (low product and cost sum bits) or                registers then removes only the SRAM input     policy
+      copies of another register (butterfly parity,           registers, which stay for placement (see
+      sign copies in the fitter, ``ctu_we``). The             *Microarchitecture*, *Equal registers*).
+      keep policy of synthesis held them as cells.
 ===== ============================================== ======== ============================================== ====================

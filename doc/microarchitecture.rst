@@ -118,3 +118,30 @@ the plan's frame number, total and settings), back ``plan_released`` (pulse).
 and takes the status, counters and figures. ``nrc_tap`` gives ``bist_start``
 (a tck-domain level) and takes the BIST status, and ``nrc_bist`` gives
 ``bist_active``, ``bist_done``, ``bist_fail[10:0]`` and ``bist_cycles[15:0]``.
+
+Equal registers
+---------------
+
+Every register of the RTL serves the function, and only the input registers
+of the SRAM wrappers are equal to others by design. The banks of a port share
+address, write data and write enable, and only the chip enable selects a bank,
+so these registers hold the same value in every cycle. In the region banks
+the word has 100 bits, and bits 100 to 127 carry only the BIST background,
+which is the same on every bit.
+
+================ ======================================= ======= ======================================
+unit             registers                               count   equal to
+================ ======================================= ======= ======================================
+u_ctu_ram_1..7   ``address``, ``write_data``,            511     the same bit of ``u_ctu_ram_0``
+                 ``write_enable`` (73 a bank)
+u_region_ram_1   ``address``, ``write_data``,            137     the same bit of ``u_region_ram_0``
+                 ``write_enable``
+u_region_ram_0   ``write_data[101]`` to ``[127]``        27      ``write_data[100]``
+================ ======================================= ======= ======================================
+
+They are kept because each one is placed at the pins of its own macro, which
+samples it one cycle later. A shared register would drive the pins of several
+macros along the north edge or in the centre. In a synthesis that was allowed
+to join them, the joined ``write_data[100]`` of the region banks drove 56 data
+pins of both macros through one inverter, 1,263 ps late before any buffering.
+Synthesis is told to keep every register, so that sign-off pairs them by name.
