@@ -75,6 +75,33 @@ common cell types renamed to SLVT (34.85%).
 Both run in ``make signoff`` after the sign-off command and the other own
 checks.
 
+Compare points left to simulation
+---------------------------------
+
+The sign-off RTL check proves the netlist register by register, and every
+point it cannot prove within its effort rests on 20,000 random cycles. Each
+such point is an output bit of a multiplier. Synthesis builds a product in
+another structure than the reference, and the proof does not reach the middle
+bits of the two. The operand registers of every multiplier are proved, and no
+group holds an unreachable state or a hidden encoding, so the RTL is not
+changed for them.
+
+======================================================== ======= =======
+group                                                    run 014 now
+======================================================== ======= =======
+CTU and region index (row times columns) in u_accum      10      8
+CTU count (rows times columns) in u_corrector            5       5
+partial products of x * x and x * y in u_accum           40      39
+partial products of the region fit in u_fitter           58      54
+total, of 35,996 points (run 014) and 35,816 (now)       113     106
+======================================================== ======= =======
+
+The run 014 column is of the final netlist. The other is of the placed netlist
+of the RTL with the register trim of review row W-4, whose narrower fitter
+partial products and missing bit 1 of x * x take away seven points. A
+synthesis that may drop or join registers leaves 107 points to simulation on
+its placed netlist, and the check still pairs every register.
+
 Faults found by the bench
 -------------------------
 
