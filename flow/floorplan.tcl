@@ -49,6 +49,10 @@ for {set steps 100} {$steps < 2000} {incr steps} {
   }
 }
 lassign $best - core_width core_height
+if {[info exists frozen_core_width]} {
+  set core_width $frozen_core_width
+  set core_height [expr {$die_aspect * ($core_width + $margin_sum) - $margin_sum}]
+}
 set die_width [expr {$core_width + $margin_sum}]
 set die_height [expr {$core_height + $margin_sum}]
 set core_x0 $core_margin

@@ -82,6 +82,9 @@ set site_width 0.054
 set row_height 0.270
 set start_utilization 0.53
 set die_aspect 2.0
+# The outline was fixed at the RTL freeze (run 014), where 53% gave a core 132.30 um wide.
+# A later netlist keeps that die, and the floorplan reports the utilization that results.
+set frozen_core_width 132.30
 # the margin is a whole number of sites and rows, and a multiple of the M1 pitch
 set core_margin 1.08
 # macro origins step by 2.16 um in y, where rows (0.27) and M4 tracks (0.048) meet
