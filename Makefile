@@ -39,6 +39,7 @@ PLACE := $(LAYOUT_DIR)/3_place.odb
 PLACE_NETLIST := $(LAYOUT_DIR)/3_place.v
 CTS := $(LAYOUT_DIR)/4_cts.odb
 ROUTE := $(LAYOUT_DIR)/5_route.odb
+TRIM := $(LAYOUT_DIR)/5_1_trim.odb
 FINAL := $(LAYOUT_DIR)/6_final.odb
 GDS := $(LAYOUT_DIR)/6_final.gds
 VIEWS := $(LAYOUT_DIR)/6_final_slow.lib $(LAYOUT_DIR)/6_final_fast.lib
@@ -65,7 +66,7 @@ include tools/tools.mk
 run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power place cts route final gds views picture eco layout handoff scan-description bench mutants \
+.PHONY: all synth floorplan power place cts route trim final gds views picture eco layout handoff scan-description bench mutants \
 	early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals paths ci signoff versions \
 	clean FORCE
 
@@ -119,7 +120,7 @@ $(PLACE_NETLIST): $(STAMPS)/place_netlist
 # clock trees, routing and hand-off views
 cts: $(CTS)
 
-$(STAMPS)/cts: $(PLACE) $(FUNC_SDC) flow/settings.tcl flow/cts.tcl FORCE
+$(STAMPS)/cts: $(PLACE) $(FUNC_SDC) flow/settings.tcl flow/ports.tcl flow/cts.tcl FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
 $(CTS): $(STAMPS)/cts
@@ -133,9 +134,17 @@ $(STAMPS)/route: $(CTS) $(FUNC_SDC) flow/settings.tcl flow/route.tcl FORCE
 $(ROUTE): $(STAMPS)/route
 	$(call run_layout,flow/route.tcl,$(LAYOUT_DIR)/5_route.log)
 
+trim: $(TRIM)
+
+$(STAMPS)/trim: $(ROUTE) $(SDC) flow/settings.tcl flow/ports.tcl flow/trim.tcl FORCE
+	@$(STAMP) --set threads=$(NRC_THREADS)
+
+$(TRIM): $(STAMPS)/trim
+	$(call run_layout,flow/trim.tcl,$(LAYOUT_DIR)/5_1_trim.log)
+
 final: $(FINAL)
 
-$(STAMPS)/final: $(ROUTE) $(FUNC_SDC) flow/settings.tcl flow/finish.tcl FORCE
+$(STAMPS)/final: $(TRIM) $(FUNC_SDC) flow/settings.tcl flow/finish.tcl FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
 $(FINAL): $(STAMPS)/final

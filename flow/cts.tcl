@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/ports.tcl
 
 read_kit_views
 read_kit_libraries {slow fast}
@@ -407,53 +408,6 @@ foreach mode $hold_modes {
 
 # Port delay comes ahead of every hold repair, which would otherwise pad the port paths with
 # RVT buffers for functional hold, paying twice their FF delay in SS setup.
-proc port_slack {port side scenes} {
-  set worst {}
-  foreach scene $scenes {
-    foreach path [find_timing_paths -from [get_ports $port] -path_delay $side -scenes $scene -group_path_count 1] {
-      set slack [get_property $path slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
-
-# the net that the port buffer drives, past any buffers that repair put in line with it
-proc port_tail_net {port} {
-  set net [[$::block findBTerm $port] getNet]
-  while {1} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1} {
-      return $net
-    }
-    set inst [[lindex $loads 0] getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      return $net
-    }
-    set net [[$inst findITerm Y] getNet]
-  }
-}
-
-proc remove_port_delay {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
 set scan_scenes [lrange [mode_scenes $hold_modes] 2 end]
 set port_delay_rows {}
 set port_delays {}

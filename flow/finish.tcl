@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 read_kit_views
 read_kit_libraries {slow fast}
-read_db [stage_odb 5_route]
+read_db [stage_odb 5_1_trim]
 set ::clock_tree_built 1
 set_mode func
 read_sdc $::env(NRC_SDC)

@@ -241,6 +241,10 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R}
 set port_delay_cell BUFx2_ASAP7_75t_SL
 set port_delay_ports {smp_* qp_* bits_*}
 set port_delay_max_cells 24
+# routed port paths with less setup than this in the flow's own timing give up the delay that
+# their hold can spare, down to the hold margin plus a guard for the new wire
+set trim_setup_below 25
+set trim_hold_guard 0.5
 # routing; detailed routing starts only above this share of the core period in setup slack
 set detail_route_wns_floor -0.12
 set fill_cells {}
