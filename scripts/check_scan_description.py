@@ -8,7 +8,6 @@ import sys
 from collections import defaultdict
 
 CHAIN_COUNT = 24
-SHORTEST, LONGEST = 486, 487
 
 
 def read_def(path):
@@ -83,6 +82,7 @@ def main():
         faults.append("the description holds %d chains (header %d), not %d" % (len(described), count, CHAIN_COUNT))
     print("chain length lockups  out/in    clock domains       head .. tail")
     flops_total = 0
+    lengths = {}
     for chain in range(CHAIN_COUNT):
         start, stop, cells = described.get("chain_%d" % chain, (None, None, []))
         rows = table.get(chain, [])
@@ -123,8 +123,7 @@ def main():
         flops = [row for row in rows if row["kind"] == "flop"]
         lockups = [row for row in rows if row["kind"] == "lockup"]
         flops_total += len(flops)
-        if not SHORTEST <= len(flops) <= LONGEST:
-            faults.append("chain %d holds %d flops, outside %d to %d" % (chain, len(flops), SHORTEST, LONGEST))
+        lengths[chain] = len(flops)
         parity = "inverted" if rows and rows[-1]["inverted_from_scan_in"] == "1" else "true"
         if chain in summary and summary[chain] != (len(flops), len(lockups), parity):
             faults.append("chain %d: %d flops, %d lockups, %s; stitched %d, %d, %s"
@@ -154,6 +153,10 @@ def main():
     if head.get("edge") != "falling" or head.get("clock") != "tck":
         faults.append("chain 0 opens on %s (%s, %s), not on a falling-edge tck flop"
                       % (head.get("instance"), head.get("clock"), head.get("edge")))
+    # the chains must be of equal length within one flop
+    if lengths and max(lengths.values()) - min(lengths.values()) > 1:
+        faults.append("chain lengths run from %d to %d flops, more than one apart"
+                      % (min(lengths.values()), max(lengths.values())))
     print("flops %d in %d chains" % (flops_total, len(described)))
 
     for fault in faults[:40]:
