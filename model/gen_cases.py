@@ -322,9 +322,9 @@ def write_case(name, frames, script=None, dumps=()):
             plan_result.total, below, frame.config.budget]
         write_lines(folder / f"plan_f{position}.hex", hex_lines(plan_result.words, 10))
         write_lines(folder / f"model_f{position}.hex", hex_lines(result.models, 8))
+        write_lines(folder / f"ctu_f{position}.hex",
+                    hex_lines(result.measured.ctu_words, 16))
         if position in dumps:
-            write_lines(folder / f"ctu_f{position}.hex",
-                        hex_lines(result.measured.ctu_words, 16))
             write_lines(folder / f"sums_f{position}.hex",
                         hex_lines(result.measured.region_sums, 32))
         for word in result.measured.region_sums:
