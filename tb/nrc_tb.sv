@@ -103,9 +103,12 @@ module nrc_tb;
     s = port.cycle;
     if (s >= 4 && score != null) begin
       score.plan_seen(s, port.qp_plan_ready, port.qp_plan_frame);
+      // the clear that follows the plan load writes the CTU banks from this edge on,
+      // and the bank copy still holds the words of the edges before it
       if (score.plans_loaded != plans_seen) begin
         plans_seen = score.plans_loaded;
         plan_edge[score.loaded_position] = s;
+        if (ctu_listed[score.loaded_position]) check_ctu_banks(score.loaded_position);
       end
       if (port.bits_valid === 1'b1 && port.bits_ready === 1'b1)
         score.report_accepted(s, int'(port.bits_frame), int'(port.bits_ctu), longint'(port.bits_count), port.bits_last);
@@ -311,6 +314,8 @@ module nrc_tb;
   task automatic check_all_planned(int expected_plans);
     if (score.plans_loaded != expected_plans)
       fail($sformatf("%0d plans loaded, %0d expected", score.plans_loaded, expected_plans));
+    if (ctu_checks != expected_plans)
+      fail($sformatf("the CTU banks were checked at %0d of %0d plan loads", ctu_checks, expected_plans));
     if (score.expected.size() != 0)
       fail($sformatf("%0d measured frames never got a plan", score.expected.size()));
   endtask

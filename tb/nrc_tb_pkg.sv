@@ -51,6 +51,7 @@ package nrc_tb_pkg;
   localparam int BIST_CYCLE_LIMIT        = 25000;
 
   localparam int MACROS = 11;
+  localparam int CTU_BANKS = 8;
 
   // limits of the stored vectors
   localparam int BLOCK_LIMIT  = 32768;
@@ -65,6 +66,9 @@ package nrc_tb_pkg;
   int fault_bit = 0;
   logic fault_value = 1'b0;
   int fault_serial = 0;
+
+  // every CTU word as the bank models hold it, word c at [c[10:8]][c[7:0]]
+  logic [63:0] ctu_bank [CTU_BANKS][256];
 
   function automatic string macro_name(int index);
     if (index < 8) return $sformatf("u_ctu_ram_%0d", index);
@@ -227,6 +231,12 @@ package nrc_tb_pkg;
   logic [63:0] frame_line [4 * FRAME_LIMIT + 1];
   logic [38:0] plan_buffer [CTU_LIMIT];
 
+  // CTU words that the first pass of each frame leaves, zero past the geometry
+  bit ctu_listed [FRAME_LIMIT];
+  logic [63:0] ctu_expected [FRAME_LIMIT][CTU_LIMIT];
+  logic [64:0] ctu_buffer [CTU_LIMIT];
+  int ctu_checks = 0;
+
   function automatic bit file_exists(string path);
     int fd = $fopen(path, "r");
     if (fd == 0) return 1'b0;
@@ -336,6 +346,20 @@ package nrc_tb_pkg;
       for (int c = 0; c < CTU_LIMIT; c++) plan_word[k][c] = plan_buffer[c];
     end
 
+    for (int k = 0; k < frame_total; k++) begin
+      string path = $sformatf("%sctu_f%0d.hex", folder, k);
+      int lines = 0;
+      ctu_listed[k] = file_exists(path);
+      if (!ctu_listed[k]) continue;
+      // bit 64 marks the words that the file leaves unwritten, since a saturated word is all ones
+      for (int c = 0; c < CTU_LIMIT; c++) ctu_buffer[c] = {1'b1, 64'h0};
+      $readmemh(path, ctu_buffer);
+      while (lines < CTU_LIMIT && !ctu_buffer[lines][64]) lines++;
+      if (lines != ctu_count(case_settings[k]))
+        fail($sformatf("case %s: ctu_f%0d.hex holds %0d words for %0d CTUs", name, k, lines, ctu_count(case_settings[k])));
+      for (int c = 0; c < CTU_LIMIT; c++) ctu_expected[k][c] = c < lines ? ctu_buffer[c][63:0] : '0;
+    end
+
     note($sformatf("case %s: %0d blocks, %0d frames, %0d register writes, %0d script events",
                    name, block_total, frame_total, write_total, script_total));
     return 1'b1;
@@ -347,6 +371,23 @@ package nrc_tb_pkg;
 
   function automatic longint plan_pred(int position, int ctu);
     return longint'(plan_word[position][ctu][38:6]);
+  endfunction
+
+  // every word of the CTU banks against the words that the first pass of the frame leaves
+  function automatic void check_ctu_banks(int position);
+    int wrong = 0;
+    ctu_checks++;
+    for (int c = 0; c < CTU_LIMIT; c++) begin
+      logic [63:0] seen = ctu_bank[c >> 8][c & 255];
+      logic [63:0] expected = ctu_expected[position][c];
+      if (seen === expected) continue;
+      wrong++;
+      if (wrong <= 4)
+        fail($sformatf("frame position %0d CTU %0d: word satd %0d bits %0d nz %0d, expected satd %0d bits %0d nz %0d",
+                       position, c, seen[63:36], seen[35:16], seen[15:0], expected[63:36], expected[35:16], expected[15:0]));
+    end
+    if (wrong > 4) fail($sformatf("frame position %0d: %0d of %0d CTU words differ", position, wrong, CTU_LIMIT));
+    if (wrong == 0) note($sformatf("CTU banks of frame position %0d: all %0d words as expected", position, CTU_LIMIT));
   endfunction
 
   // samples of a block descriptor
