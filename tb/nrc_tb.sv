@@ -1130,6 +1130,27 @@ module nrc_tb;
         finish_frame(1);
       join
     end
+
+    note("frame ends on lane 1 with the lanes in phase");
+    for (int gap = 0; gap < 16; gap++) begin
+      registers.program_settings(case_settings[1]);
+      fork
+        send_frame_end_in_phase(1, gap);
+        finish_frame(1);
+      join
+    end
+  endtask
+
+  // the last four blocks of a frame sent after the lanes have emptied, the second one
+  // `gap` cycles late, so that for some gap both lanes run their steps in phase and the
+  // frame-end result of lane 1 lands in the same cycle as the lane 0 result before it
+  task automatic send_frame_end_in_phase(int position, int gap);
+    int last = frame_last_block[position];
+    stream.send_blocks(frame_first_block[position], last - 4, position);
+    step(64);
+    stream.send_blocks(last - 3, last - 3, position);
+    step(gap);
+    stream.send_blocks(last - 2, last, position);
   endtask
 
   task automatic run_geometry();
@@ -1145,7 +1166,7 @@ module nrc_tb;
       "geometry": return 400.0;
       "resets": return 400.0;
       "dr2": return 300.0;
-      "restart": return 100.0;
+      "restart": return 250.0;
       default: return 200.0;
     endcase
   endfunction
