@@ -65,7 +65,7 @@ include tools/tools.mk
 run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power place cts route final gds views picture eco layout bench mutants early early-synth equiv equiv-synth \
+.PHONY: all synth floorplan power place cts route final gds views picture eco layout svf bench mutants early early-synth equiv equiv-synth \
 	check-floorplan xcheck scan-shift check-targets ci signoff versions clean FORCE
 
 all: place
@@ -171,6 +171,10 @@ $(ECO): $(STAMPS)/eco
 	$(call run_layout,flow/eco.tcl,$(LAYOUT_DIR)/7_eco.log)
 
 layout: $(FINAL) $(GDS) $(VIEWS) $(PICTURE)
+
+# the BIST sequence for the tester, replayed by the bench
+svf:
+	$(PYTHON) scripts/bist_svf.py -o tests/cases/bist/bist.svf
 
 # checks; each leaves a marker only when it passes
 bench: $(CHECKS)/bench
