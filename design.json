@@ -67,7 +67,6 @@
     "plusargs": [
       "+test=workload",
       "+test=bist",
-      "+test=tap",
       "+test=regs",
       "+test=resets",
       "+test=dr1",
@@ -76,7 +75,8 @@
       "+test=dr4",
       "+test=dr8",
       "+test=geometry",
-      "+test=restart"
+      "+test=restart",
+      "+test=svf"
     ]
   },
   "spec": "doc/specification.rst",

@@ -925,10 +925,14 @@ module nrc_tb;
   endtask
 
   task automatic run_tap();
+    start_bench(1'b1);
+    check_tap();
+  endtask
+
+  task automatic check_tap();
     logic [63:0] data;
     logic [3:0] captured;
     logic [63:0] pattern;
-    start_bench(1'b1);
 
     note("IDCODE after a TMS reset");
     pattern = {random.next(), random.next()};
@@ -1006,6 +1010,7 @@ module nrc_tb;
     int cycles;
     require_case("geometry");
     start_bench(1'b1);
+    check_tap();
 
     note("BIST on clean macros");
     registers.expect_value(REG_STATUS, 32'h0, 32'h1 << STATUS_BIST_ACTIVE, "STATUS before BIST");
@@ -1153,6 +1158,201 @@ module nrc_tb;
     stream.send_blocks(last - 2, last, position);
   endtask
 
+  // SVF replay: the statements of the BIST file, every scan compared under its mask
+  int svf_statements = 0;
+  int svf_scans = 0;
+
+  function automatic bit svf_hex(string text, int length, output logic [63:0] value);
+    value = '0;
+    if (text.len() == 0 || text.len() > 16 || length < 1 || length > 64) return 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      byte c = text[i];
+      int digit;
+      if (c >= "0" && c <= "9") digit = int'(c - "0");
+      else if (c >= "A" && c <= "F") digit = int'(c - "A") + 10;
+      else if (c >= "a" && c <= "f") digit = int'(c - "a") + 10;
+      else return 1'b0;
+      value = (value << 4) | 64'(digit);
+    end
+    if (length < 64 && (value >> length) != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit svf_number(string text, output int value);
+    value = 0;
+    if (text.len() == 0 || text.len() > 9) return 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] < "0" || text[i] > "9") return 1'b0;
+      value = value * 10 + int'(text[i] - "0");
+    end
+    return 1'b1;
+  endfunction
+
+  // parentheses count as spaces, so a value follows its keyword
+  function automatic void svf_words(string statement, ref string words [$]);
+    string word = "";
+    words.delete();
+    for (int i = 0; i <= statement.len(); i++) begin
+      byte c = i < statement.len() ? statement[i] : " ";
+      if (c == " " || c == "\t" || c == "(" || c == ")" || c == "\r" || c == "\n") begin
+        if (word.len() > 0) words.push_back(word.toupper());
+        word = "";
+      end else begin
+        word = {word, string'(c)};
+      end
+    end
+  endfunction
+
+  task automatic svf_scan(bit instruction, int length, logic [63:0] tdi, output logic [63:0] tdo);
+    logic bit_out;
+    tdo = '0;
+    tap.goto(instruction ? SHIFT_IR : SHIFT_DR);
+    for (int i = 0; i < length; i++) begin
+      tap.clock(i == length - 1, tdi[i], bit_out);
+      tdo[i] = bit_out;
+    end
+    tap.goto(RUN_TEST_IDLE);
+  endtask
+
+  task automatic svf_statement(string statement, int line);
+    string words [$];
+    string where = $sformatf("SVF line %0d", line);
+    svf_words(statement, words);
+    if (words.size() == 0) return;
+    statement = words[0];
+    for (int i = 1; i < words.size(); i++) statement = {statement, " ", words[i]};
+    svf_statements++;
+    case (words[0])
+      "TRST": if (words.size() != 2 || words[1] != "OFF") fail($sformatf("%s: only TRST OFF is supported: %s", where, statement));
+      "ENDIR", "ENDDR":
+        if (words.size() != 2 || words[1] != "IDLE") fail($sformatf("%s: only an end state of IDLE is supported: %s", where, statement));
+      "HIR", "HDR", "TIR", "TDR":
+        if (words.size() != 2 || words[1] != "0") fail($sformatf("%s: only a header or trailer of 0 is supported: %s", where, statement));
+      "FREQUENCY": begin
+        real hz;
+        if (words.size() != 3 || words[2] != "HZ" || $sscanf(words[1], "%f", hz) != 1)
+          fail($sformatf("%s: unreadable frequency: %s", where, statement));
+        else note($sformatf("%s: TCK at %0.1f MHz in the file, %0.1f MHz in the bench", where, hz / 1.0e6, 1.0e3 / 20.0));
+      end
+      "STATE": begin
+        if (words.size() < 2) fail($sformatf("%s: STATE without a state", where));
+        for (int i = 1; i < words.size(); i++) begin
+          if (words[i] == "RESET") tap.reset();
+          else if (words[i] == "IDLE") tap.idle();
+          else fail($sformatf("%s: state %s is not supported", where, words[i]));
+        end
+      end
+      "RUNTEST": begin
+        int i = 1;
+        int cycles;
+        logic tdo;
+        if (i < words.size() && words[i] == "IDLE") i++;
+        if (i + 1 >= words.size() || !svf_number(words[i], cycles) || words[i + 1] != "TCK") begin
+          fail($sformatf("%s: only RUNTEST [IDLE] n TCK [ENDSTATE IDLE] is supported: %s", where, statement));
+        end else begin
+          i += 2;
+          if (i < words.size() && !(i + 2 == words.size() && words[i] == "ENDSTATE" && words[i + 1] == "IDLE"))
+            fail($sformatf("%s: only RUNTEST [IDLE] n TCK [ENDSTATE IDLE] is supported: %s", where, statement));
+          tap.idle();
+          repeat (cycles) tap.clock(1'b0, 1'b0, tdo);
+        end
+      end
+      "SIR", "SDR": begin
+        int length;
+        bit have_tdi = 1'b0;
+        bit have_tdo = 1'b0;
+        bit readable = 1'b1;
+        logic [63:0] tdi;
+        logic [63:0] expected;
+        logic [63:0] mask;
+        logic [63:0] seen;
+        if (words.size() < 2 || !svf_number(words[1], length) || length < 1 || length > 64) begin
+          fail($sformatf("%s: scan length unreadable or above 64: %s", where, statement));
+          return;
+        end
+        mask = length == 64 ? '1 : (64'd1 << length) - 1;
+        for (int i = 2; i < words.size(); i += 2) begin
+          logic [63:0] value;
+          if (i + 1 >= words.size() || !svf_hex(words[i + 1], length, value)) begin
+            readable = 1'b0;
+            break;
+          end
+          case (words[i])
+            "TDI": begin tdi = value; have_tdi = 1'b1; end
+            "TDO": begin expected = value; have_tdo = 1'b1; end
+            "MASK": mask = value;
+            default: readable = 1'b0;
+          endcase
+        end
+        if (!readable || !have_tdi) begin
+          fail($sformatf("%s: unreadable scan: %s", where, statement));
+          return;
+        end
+        svf_scan(words[0] == "SIR", length, tdi, seen);
+        svf_scans++;
+        if (have_tdo && ((seen ^ expected) & mask) != 0)
+          fail($sformatf("%s: %s %0d reads 0x%0h, expected 0x%0h under mask 0x%0h",
+                         where, words[0], length, seen, expected, mask));
+      end
+      default: fail($sformatf("%s: statement not supported: %s", where, statement));
+    endcase
+  endtask
+
+  task automatic replay_svf(string path);
+    int fd = $fopen(path, "r");
+    string line;
+    string statement = "";
+    int line_number = 0;
+    int start_line = 1;
+    bit open = 1'b0;
+    if (fd == 0) begin
+      fail($sformatf("SVF file %s cannot be read", path));
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      int cut = line.len();
+      line_number++;
+      for (int i = 0; i < line.len(); i++) begin
+        if (line[i] == "!" || (line[i] == "/" && i + 1 < line.len() && line[i + 1] == "/")) begin
+          cut = i;
+          break;
+        end
+      end
+      line = line.substr(0, cut - 1);
+      for (int i = 0; i < line.len(); i++) begin
+        if (line[i] == ";") begin
+          svf_statement(statement, start_line);
+          statement = "";
+          open = 1'b0;
+        end else begin
+          if (!open && line[i] != " " && line[i] != "\t" && line[i] != "\n" && line[i] != "\r") begin
+            open = 1'b1;
+            start_line = line_number;
+          end
+          statement = {statement, string'(line[i])};
+        end
+      end
+      statement = {statement, " "};
+    end
+    $fclose(fd);
+    begin
+      string rest [$];
+      svf_words(statement, rest);
+      if (rest.size() != 0) fail($sformatf("SVF file %s ends inside a statement: %s", path, statement));
+    end
+    if (svf_scans == 0) fail($sformatf("SVF file %s holds no scan", path));
+    note($sformatf("SVF file %s: %0d statements, %0d scans replayed", path, svf_statements, svf_scans));
+  endtask
+
+  task automatic run_svf();
+    string path = "tests/cases/bist/bist.svf";
+    void'($value$plusargs("svf=%s", path));
+    start_bench(1'b0);
+    replay_svf(path);
+    step(16);
+    registers.expect_value(REG_STATUS, 32'h0, 32'h1 << STATUS_BIST_ACTIVE, "STATUS after the SVF replay");
+  endtask
+
   task automatic run_geometry();
     run_case_test("geometry");
   endtask
@@ -1212,6 +1412,7 @@ module nrc_tb;
       "bist": run_bist();
       "dr2": run_dr2();
       "restart": run_restart();
+      "svf": run_svf();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (encoder.plan_checked.size() != score.plans_loaded)
