@@ -407,8 +407,16 @@ module nrc_tb;
     check_counters();
   endtask
 
+  // frame 3 fits a region to b_max, so a slope range written without a commit while it
+  // is measured must not reach its plan
   task automatic run_dr1();
-    run_case_test("dr1");
+    fork
+      run_case_test("dr1");
+      begin
+        while (frame_total == 0 || !stream.start_seen[frame_total - 1]) @(posedge clk);
+        registers.write(REG_SLOPE_RANGE, 32'h0064_0040);
+      end
+    join
     for (int p = 0; p < frame_total; p++)
       if (frame_offset[p] != -6) fail($sformatf("dr1 frame position %0d has offset %0d in the vectors, -6 expected", p, frame_offset[p]));
   endtask
@@ -970,6 +978,14 @@ module nrc_tb;
       end
     end
 
+    // the capture value must come from Capture-IR itself, with no DR scan in between
+    note("IR scans back to back");
+    for (int i = 0; i < 2; i++) begin
+      tap.shift_ir(i == 0 ? IR_BYPASS : IR_IDCODE, captured);
+      if (captured !== IR_CAPTURE)
+        fail($sformatf("IR capture reads %b in the IR scan after an IR scan, %b expected", captured, IR_CAPTURE));
+    end
+
     note("TMS reset from every state");
     for (int target = 0; target < 16; target++) begin
       tap.load_ir(IR_BYPASS);
@@ -1142,6 +1158,17 @@ module nrc_tb;
       fork
         send_frame_end_in_phase(1, gap);
         finish_frame(1);
+      join
+    end
+
+    // frame 2 has an odd number of blocks with one a CTU, so its frame end falls on
+    // each lane in turn and the results that land together start new CTUs
+    note("frame ends on either lane with the lanes in phase, one block a CTU");
+    for (int i = 0; i < 32; i++) begin
+      registers.program_settings(case_settings[2]);
+      fork
+        send_frame_end_in_phase(2, i / 2);
+        finish_frame(2);
       join
     end
   endtask
@@ -1366,7 +1393,7 @@ module nrc_tb;
       "geometry": return 400.0;
       "resets": return 400.0;
       "dr2": return 300.0;
-      "restart": return 250.0;
+      "restart": return 400.0;
       default: return 200.0;
     endcase
   endfunction
