@@ -1185,7 +1185,7 @@ module nrc_tb;
     stream.send_blocks(last - 2, last, position);
   endtask
 
-  // SVF replay: the statements of the BIST file, every scan compared under its mask
+  // svf replay
   int svf_statements = 0;
   int svf_scans = 0;
 
