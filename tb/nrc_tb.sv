@@ -1161,14 +1161,19 @@ module nrc_tb;
       join
     end
 
-    // frame 2 has an odd number of blocks with one a CTU, so its frame end falls on
-    // each lane in turn and the results that land together start new CTUs
-    note("frame ends on either lane with the lanes in phase, one block a CTU");
-    for (int i = 0; i < 32; i++) begin
-      registers.program_settings(case_settings[2]);
+    // frame 2 has an odd number of blocks, so frame 1 then starts on lane 1 and its
+    // frame end, a block inside the geometry, falls on lane 0
+    note("frame ends on lane 0 with the lanes in phase");
+    registers.program_settings(case_settings[2]);
+    fork
+      stream.send_frame(2);
+      finish_frame(2);
+    join
+    for (int gap = 0; gap < 16; gap++) begin
+      registers.program_settings(case_settings[1]);
       fork
-        send_frame_end_in_phase(2, i / 2);
-        finish_frame(2);
+        send_frame_end_in_phase(1, gap);
+        finish_frame(1);
       join
     end
   endtask
