@@ -976,6 +976,11 @@ package nrc_tb_pkg;
     task send_blocks(int first, int last, int position);
       active++;
       abort = 1'b0;
+      // A caller that returns on a reg_clk edge can start the stream in the time step of a
+      // clk edge, where the block takes a beat that this driver does not count, so the
+      // first beat waits for the skew after the next clk edge.
+      @(posedge port.clk);
+      #(port.skew);
       for (int i = first; i <= last; i++) begin
         send_block(i, position);
         if (abort) begin
