@@ -63,6 +63,10 @@ interface nrc_port_if (
   real skew = 0.2;
   real reg_skew = 0.5;
 
+  // time of the latest clk edge, for drivers that may start between edges
+  realtime clk_edge_time = 0.0;
+
+  always @(posedge clk) clk_edge_time = $realtime;
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
   always @(posedge tck) tck_cycle <= tck_cycle + 1;

@@ -977,10 +977,13 @@ package nrc_tb_pkg;
       active++;
       abort = 1'b0;
       // A caller that returns on a reg_clk edge can start the stream in the time step of a
-      // clk edge, where the block takes a beat that this driver does not count, so the
-      // first beat waits for the skew after the next clk edge.
-      @(posedge port.clk);
-      #(port.skew);
+      // clk edge, where the block takes a beat that this driver does not count. Such a start
+      // waits for the skew after the next clk edge, and a start at that skew, as after
+      // the previous batch, goes on at once so that frames can follow back to back.
+      if ($realtime < port.clk_edge_time + port.skew - 0.002 || $realtime > port.clk_edge_time + port.skew + 0.002) begin
+        @(posedge port.clk);
+        #(port.skew);
+      end
       for (int i = first; i <= last; i++) begin
         send_block(i, position);
         if (abort) begin
