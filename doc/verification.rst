@@ -54,30 +54,40 @@ run 014.
 ========================================= ======== ==========================================
 check                                     commit   result
 ========================================= ======== ==========================================
-``design,bench`` on the RTL               3d2d790  PASS, 12 runs, 5.1 s of simulation, the
+``design,bench`` on the RTL               e1c0528  PASS, 12 runs, 5.3 s of simulation, the
                                                    figures above unchanged
 ``gatesim``, synthesized and final        4ab5f0c  PASS, 24 of 24, every run from three
 netlists                                           random starts and from all ones (933 s)
 ``gatesim``, synthesized and final        3d2d790  FAIL, 22 of 24: restart from seed 2 and
 netlists                                           from all ones on both netlists (see below)
-``gatesim``, synthesized and final        beb4a1f  GATESIM_FINAL
+``gatesim``, synthesized and final        beb4a1f  PASS, 24 of 24 (937 s)
 netlists
-``mutants,coverage``, default draw        beb4a1f  28 of 30 and 17 of 20 caught, 98.4% of
+``gatesim``, synthesized and final        e1c0528  GATESIM_FINAL3
+netlists
+``mutants,coverage``, default draw        e1c0528  28 of 30 and 17 of 20 caught, 98.4% of
                                                    lines and 97.5% of branches
-``mutants,coverage``, ``--seed 7``        beb4a1f  27 of 30 (one more proved equivalent) and
-                                                   17 of 20 caught, same coverage
-all twelve runs in the simulator, RTL     beb4a1f  PASS, and the svf run fails on the copy
+``mutants,coverage``, ``--seed 7``        e1c0528  27 of 30 (one more proved equivalent) and
+                                                   17 of 20 caught, 98.4% of lines and 97.5%
+                                                   of branches
+all twelve runs in the simulator, RTL     e1c0528  PASS, and the svf run fails on the copy
                                                    with the flipped done bit
 ========================================= ======== ==========================================
 
-The failure at commit 3d2d790 came from a sweep of in-phase frame ends on
-frame 2 of the geometry case, which the restart run had then. From a random
-start state (also on the RTL in Verilator with the same seed) the block took
-five beats of a frame-start block of which the bench drives four, restarted
-the frame, lost its frame end and hung until the watchdog. The cause, in the
-bench's stream driver or in the input, was not found. That sweep was replaced
-at commit beb4a1f by the frame 1 sweep on lane 0, which passes on the RTL from
-eight random starts and from all ones. The failure stays open.
+The failure at commit 3d2d790 was in the bench. The restart run then swept
+in-phase frame ends on frame 2 of the geometry case, and each frame's stream
+started right after a register access, which returns on a ``reg_clk`` edge.
+Where that edge fell in the same picosecond as a ``clk`` edge (both at
+133,345.300 ns in the run from seed 2, on the RTL in Verilator too), the block
+took the first beat at that edge while the driver counted it from the next
+one. The block saw five beats of the frame-start block, restarted the frame,
+lost its frame end and hung until the watchdog. Inputs are meant to change a
+quarter period after a ``clk`` edge. The stream driver now holds a batch of
+blocks that would start at any other time until that point after the next
+``clk`` edge (commit e1c0528), and the run of commit 3d2d790 with that driver
+passes from seed 2. A first form of the fix (commit 1e2a63e) waited at
+every batch, which put a cycle between the frames that dr3 sends back to back,
+and two mutants of the input in the seed 7 draw (the ready hold after a
+frame-end beat) were then no longer caught.
 
 CTU bank check
 --------------
@@ -89,7 +99,7 @@ model, which copies every write. The words are compared as they stand at the
 edge that first reads ``qp_plan_ready`` high, because the CTU banks are not
 written between the end of the drain and the clear that follows the plan load
 (testbench notes, CTU bank check). Every case now has the CTU words of every
-frame, so the check runs at every plan load of every run but svf, 99 times
+frame, so the check runs at every plan load of every run but svf, 84 times
 over the sign-off list, and the runs that count their plans require one check
 a plan.
 
