@@ -229,10 +229,10 @@ lands, so the flag is lost when a frame-end result of lane 1 is not taken at
 the first edge after it lands. The earlier notes held that a lane 1 result
 never waits. That no longer holds for the RTL as it stands. A probe of the
 lane handshakes, run outside the bench, counted lane 1 results that waited up
-to 10 cycles in dr8, and frame-end results of lane 1 that waited in 2 to 7 of
-150 frames sent with random stalls. The waits come from the lanes stepping in
-phase. Both lanes then land results in the same cycle, and the accumulator
-takes lane 0 first.
+to 10 cycles in dr8. In 150 frames sent with random stalls, a frame-end result
+of lane 1 waited in 2 to 7 cycles for each of four seeds. The waits come from
+the lanes stepping in phase. Both lanes then land results in the same cycle,
+and the accumulator takes lane 0 first.
 
 The restart run now reaches that state on purpose. It sends the last four
 blocks of frame 1 of the geometry case after the lanes have emptied, with the
