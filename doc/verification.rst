@@ -62,7 +62,7 @@ netlists                                           random starts and from all on
 netlists                                           from all ones on both netlists (see below)
 ``gatesim``, synthesized and final        beb4a1f  PASS, 24 of 24 (937 s)
 netlists
-``gatesim``, synthesized and final        e1c0528  GATESIM_FINAL3
+``gatesim``, synthesized and final        e1c0528  PASS, 24 of 24 (1,023 s)
 netlists
 ``mutants,coverage``, default draw        e1c0528  28 of 30 and 17 of 20 caught, 98.4% of
                                                    lines and 97.5% of branches
