@@ -66,9 +66,9 @@ include tools/tools.mk
 run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power place cts route trim final gds views picture eco layout handoff scan-description bench mutants \
-	early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals paths ci signoff versions \
-	clean FORCE
+.PHONY: all synth floorplan power place cts route trim final gds views picture eco layout handoff scan-description svf \
+	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals paths ci \
+	signoff versions clean FORCE
 
 all: place
 
@@ -278,6 +278,10 @@ $(HANDOFF_REPORTS)/scan_description.txt: $(SCAN_DESCRIPTION) $(LAYOUT_DIR)/repor
 	$(PYTHON) scripts/check_scan_description.py $(SCAN_DESCRIPTION) $(LAYOUT_DIR)/reports/place/scan_chains.txt > $@ \
 		|| (cat $@; exit 1)
 	cat $@
+
+# the BIST sequence for the tester, replayed by the bench
+svf:
+	$(PYTHON) scripts/bist_svf.py -o tests/cases/bist/bist.svf
 
 # checks; each leaves a marker only when it passes
 bench: $(CHECKS)/bench
