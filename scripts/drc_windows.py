@@ -12,6 +12,8 @@ import klayout.db as db
 
 WINDOW_UM = 10.0
 BOUNDARY_LAYER = (235, 0)
+# V3, the first layer that no standard cell draws
+WIRE_LAYER_MIN = 35
 
 
 def window_of(path):
@@ -19,22 +21,29 @@ def window_of(path):
     layout.read(path)
     top = layout.top_cell()
     die = top.dbbox()
-    # clipped layers lie within about one window on both axes; rails and
-    # straps that cross the window span the die on one axis and are left out there
-    xs = []
-    ys = []
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if (info.layer, info.datatype) == BOUNDARY_LAYER:
-            continue
-        region = db.Region(top.begin_shapes_rec(index))
-        if region.count() < 100:
-            continue
-        extent = region.bbox().to_dtype(layout.dbu)
-        if extent.width() < 2 * WINDOW_UM:
-            xs.append(extent.center().x)
-        if extent.height() < 2 * WINDOW_UM:
-            ys.append(extent.center().y)
+    # Clipped wires lie within about one window on both axes. Cells are clipped whole, so the
+    # layers that cells draw (M3 and below) are used only where no wire above them is found.
+    # Rails and straps that cross the window span the die on one axis and are left out there.
+    def centres(lowest):
+        xs = []
+        ys = []
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if (info.layer, info.datatype) == BOUNDARY_LAYER or info.layer < lowest:
+                continue
+            region = db.Region(top.begin_shapes_rec(index))
+            if region.count() < 100:
+                continue
+            extent = region.bbox().to_dtype(layout.dbu)
+            if extent.width() < 2 * WINDOW_UM:
+                xs.append(extent.center().x)
+            if extent.height() < 2 * WINDOW_UM:
+                ys.append(extent.center().y)
+        return xs, ys
+
+    xs, ys = centres(WIRE_LAYER_MIN)
+    if not xs or not ys:
+        xs, ys = centres(0)
     if not xs or not ys:
         raise SystemExit(f"{path}: no shapes to place the window by")
     # the die is cut into equal windows of at most 10 um on each axis
