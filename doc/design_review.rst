@@ -100,8 +100,14 @@ W-3   The sample ports' window between functional    medium   Fixed in the layou
 W-4   Registers that serve no function: 66 bits of   low      Fixed in the RTL: the bits are removed or      bench, mutants,
       the RTL were constant (the even level costs,            taken from the register they copy, at the      coverage; synthesis
       bit 1 of x squared, a search bit), read by no           same paths. A synthesis free to drop or join   without the keep
-      logic (low product and cost sum bits) or                registers then removes only the SRAM input     policy
-      copies of another register (butterfly parity,           registers, which stay for placement (see
+      logic (low product and cost sum bits) or                registers then removes only the SRAM input     policy; whole
+      copies of another register (butterfly parity,           registers, which stay for placement (see       sign-off run 020
       sign copies in the fitter, ``ctu_we``). The             *Microarchitecture*, *Equal registers*).
       keep policy of synthesis held them as cells.
+W-5   The routing stage's hold repair put RVT        medium   Fixed in the layout: a port trim stage on the  whole sign-off
+      buffers on sample port chains whose routed              routed layout swaps the chains' RVT and LVT    run 020 (slack)
+      hold then had 22 to 26 ps to spare, and the             cells for SLVT and removes spare port delay
+      flow's two-corner session read their setup              cells while hold at FF stays at the repair
+      13 ps high, so 87 sample ports missed setup             margin (runs 018 and 019).
+      by up to 14.7 ps at sign-off.
 ===== ============================================== ======== ============================================== ====================

@@ -219,14 +219,39 @@ TMS high      Test-Logic-Reset, IDCODE,            a run in progress continues, 
 To run the BIST again after ``rst_n``, the test program scans a 0 and then a
 1 into BIST_CONTROL, or resets the TAP and scans a 1.
 
+Test modes
+----------
+
+The block has four modes, set by two pins and by the TAP. The test clocks
+are ``clk`` at 1.1 GHz for BIST, TCK at 50 MHz for the TAP in every mode,
+and one 100 MHz tester clock on ``clk``, ``reg_clk`` and ``tck`` for scan
+shift and capture.
+
+=========== ============= ============= =================================== ====================================
+mode        ``scan_mode`` ``scan_en``   ``tdo_en``                          clocks
+=========== ============= ============= =================================== ====================================
+functional  0             0             high only in Shift-IR and Shift-DR  ``clk`` 1.1 GHz, ``reg_clk``
+                                                                            250 MHz, ``tck`` 50 MHz
+BIST        0             0             as in functional                    as in functional; the run is
+                                                                            started and read through the TAP
+scan shift  1             1             a scan cell (chain 0), not driven   ``clk``, ``reg_clk``, ``tck``
+                                        by the TAP                          together at 100 MHz
+capture     1             0             a scan cell, loaded from the TAP    as in scan shift, one or more
+                                        state                               pulses
+=========== ============= ============= =================================== ====================================
+
+In shift and capture ``tdo_en`` and ``tdo`` are the first two cells of
+chain 0, so the chip must not let ``tdo_en`` drive a shared TDO line while
+``scan_mode`` is high.
+
 Scan
 ----
 
-Every flip-flop of the block is a scan flip-flop, 11,666 in all, and they
+Every flip-flop of the block is a scan flip-flop, 11,612 in all, and they
 are stitched into 24 chains after the first global placement. The rising-edge
 flip-flops are SDFH cells and the two falling-edge TAP outputs (``tdo`` and
 ``tdo_en``) are SDFL cells. These cells have a QN output only, so every
-flip-flop inverts the bit that it passes on. The chains hold 486 or 487
+flip-flop inverts the bit that it passes on. The chains hold 483 or 484
 flip-flops each, as the specification asks (within one flip-flop of equal
 length).
 
@@ -245,6 +270,19 @@ port                           width shift      use
                                                 driven together
 ============================== ===== ========== ==================================
 
+Scan description
+~~~~~~~~~~~~~~~~
+
+``make scan-description`` traces every chain on the final database from its
+``scan_in`` port to its ``scan_out`` port and writes two files into
+``build/handoff/``. ``nickeline_rc_scan.def`` holds the chains as the
+SCANCHAINS section of a DEF (start and stop pin, and an ordered list of every
+cell with its scan input and output pin). ``nickeline_rc_scan_cells.csv``
+gives for every cell, in chain order, its kind (flip-flop or lockup latch),
+clock, active edge, whether it inverts and the parity from ``scan_in``. The
+same target holds both files to the chain report of the placement stage and
+fails on any difference.
+
 Shift clocking
 ~~~~~~~~~~~~~~
 
@@ -260,8 +298,8 @@ Chains
 
 The chains follow placement, as the section *Scan chains* of *Floorplan and
 clocking* describes. Chain 0 opens with the 55 ``tck`` flip-flops, headed by
-``tdo`` and ``tdo_en``, continues with the 84 ``reg_clk`` flip-flops and ends
-with 348 ``clk`` flip-flops. Chains 1 to 23 hold ``clk`` flip-flops only. The
+``tdo_en`` and ``tdo``, continues with the 84 ``reg_clk`` flip-flops and ends
+with 345 ``clk`` flip-flops. Chains 1 to 23 hold ``clk`` flip-flops only. The
 ``clk`` flip-flops of every chain come from one column of the core, and the
 columns are taken in the order of the chains' pins along the south edge. No
 chain ends on the first stage of a synchronizer.
@@ -274,9 +312,9 @@ path and never a whole one, and it does not invert.
 =================== ================================ ================ ========= ==================
 latch               after flip-flop                  clocks           cell      placed at (um)
 =================== ================================ ================ ========= ==================
-``scan_lockup_0_0`` 55th, ``u_tap.data_shift[15]``   ``tck`` to       DLLx1     (93.10, 174.15)
+``scan_lockup_0_0`` 55th, ``u_tap.data_shift[6]``    ``tck`` to       DLLx1     (92.99, 174.42)
                                                      ``reg_clk``
-``scan_lockup_0_1`` 139th,                           ``reg_clk`` to   DLLx1     (68.80, 32.94)
+``scan_lockup_0_1`` 139th,                           ``reg_clk`` to   DLLx1     (66.53, 33.75)
                     ``u_regs.port_geometry_fits``    ``clk``
 =================== ================================ ================ ========= ==================
 
@@ -289,9 +327,9 @@ Latency and parity
 A bit applied at ``scan_in[n]`` appears at ``scan_out[n]`` a number of shift
 cycles later that equals the chain length, except on chain 0. The two SDFL
 flip-flops at its head take the bit at the falling edge of the cycle that
-applies it, so chain 0 returns a bit after 486 cycles for 487 flip-flops. A
-complete load or unload of all chains takes 487 shift cycles, and the pattern
-tool pads the chains with a latency of 486 by one leading bit.
+applies it, so chain 0 returns a bit after 483 cycles for 484 flip-flops. A
+complete load or unload of all chains takes 484 shift cycles, and the pattern
+tool pads the chains with a latency of 483 by one leading bit.
 
 Every SDFH and SDFL stage inverts. The lockup latches, the output buffers and
 the buffers and inverter pairs that the repair put on chain nets do not change
@@ -303,15 +341,15 @@ times. A chain of odd length returns the complement of what it was given.
 chain      flip-flops  lockup  latency         ``scan_out`` against
                        latches (shift cycles)  ``scan_in``
 ========== =========== ======= =============== ==========================
-0          487         2       486             inverted
-1          487         0       487             inverted
-2 to 23    486         0       486             true
+0          484         2       483             true
+1 to 19    484         0       484             true
+20 to 23   483         0       483             inverted
 ========== =========== ======= =============== ==========================
 
 The lengths, the lockup latches and the clock of each flip-flop come from the
 chain report of the placement stage (``reports/place/scan_chains.txt``), and
 the latencies and parities were measured by the shift simulation below. Both
-are from the final layout of run 014 (``6_final.v``, 57,954 cells and eleven
+are from the final layout of run 020 (``6_final.v``, 57,049 cells and eleven
 macros, fill and tap cells left out).
 
 Shift simulation
@@ -327,8 +365,8 @@ clock, applies ``scan_in`` 2 ns after the rising edge and strobes
 the chain report, by walking each chain edge by edge with the latches as
 above.
 
-The run first flushes all 24 chains with 0 and then with 1, each for 503
-cycles (the longest latency and 16). The first change at a chain's output
+The run first flushes all 24 chains with 0 and then with 1, each for the
+longest latency and 16 cycles. The first change at a chain's output
 after the run of 1 starts gives its measured latency, and the level left by
 the run of 0 gives its parity. It then shifts 1,511 cycles of pseudo-random
 bits through all chains at once. From the end of each chain's unknown start,
@@ -340,8 +378,10 @@ too.
 =========================================== ================================================
 run                                         result
 =========================================== ================================================
-``make signoff``, run 014, seed 1           PASS: 24 chains at the latency and parity above,
-                                            no wrong bit in 2,517 shift cycles
+``make signoff``, run 020, seed 1           PASS: 24 chains at the latency and parity above,
+                                            no wrong bit in 2,508 shift cycles
+``make signoff``, run 014, seed 1           PASS: 24 chains of 486 or 487, no wrong bit in
+                                            2,517 shift cycles
 ``make scan-shift``, run 009, seed 1        PASS: 24 chains of 484 or 485, no wrong bit in
                                             2,511 shift cycles, 1 s
 the same with ``+seed=7``                   PASS

@@ -11,6 +11,11 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 010,2026-12-23,f2586bf,place,+38.9,0,,0,,,CI run of make ci in a clean checkout with an empty HOME: bench 17 of 17; mutants 26 of 30 and 17 of 20; coverage 98.4% lines; early pass in all modes; placed netlist equivalent; floorplan and four-state checks pass
 011,2026-12-23,before b07f6d6,final,+2.1,0,-10.8,0,0,8556,registered report port; SLVT clock tree (mean 226 ps at SS against 306); sample ports and bits_valid back in port delay; scan-mode hold -10.8 at FF on 177 sample port registers
 012,2026-12-23,b07f6d6,final,-3.3,-6.3,+4.8,0,0,8622,port delay ahead of every hold repair and SLVT port buffers; every hold check met; four sample port paths miss func setup at SS after an RVT hold cell at global route
-013,2026-12-23,before 9955b25,final,+2.4,0,+10.6,0,0,8694,copies of every clock gate for 24 registers (322 gates); clk mean 208 ps at SS; every mode met in the flow; whole sign-off: slack met everywhere, electrical fails on 27 scan_en pins (0.4465 ns slew at SS)
+013,2026-12-23,before 9955b25,final,+2.4,0,+10.6,0,0,8694,copies of every clock gate for 24 registers (322 gates); clk mean 208 ps at SS; every mode met in the flow; whole sign-off: slack met everywhere; electrical fails on 27 scan_en pins (0.4465 ns slew at SS)
 014,2026-12-23,9058d4b,final,+1.9,0,+10.9,0,0,8695,scan_en tree repaired with its case value released; whole sign-off: SIGNOFF PASS (28 checks; setup +8.6 and hold +11.0 ps there) and the own checks pass; RTL frozen at 9bd5f37
 015,2026-12-23,0027ae5,place,+32.9,0,,0,,8126,CI run of make ci in a clean checkout with an empty HOME in 5 min 42 s: bench 17 of 17; mutants 26 of 30 and 17 of 20; coverage passes; early pass in all modes; placed netlist equivalent; floorplan and four-state checks pass
+016,2026-12-23,5fd7e92,views,,,,,,,hand-off views of the run 014 layout by make handoff; integration constraints by mode and corner timed against the source ones and equal in every mode and corner; scan description traced on the database matches the stitching
+017,2026-12-23,18c5e1f,report,+6.5,,+11.0,,,,worst paths of run 014 by class with sign-off's parasitics; setup limited by the sample ports' delay cells; 3118 hold and 4516 port delay cells counted by what they protect; trunk taps for the macros rejected at the tree stage (scan hold +1.0)
+018,2026-12-23,93dd086,final,-2.6,-9.7,+10.6,0,0,8606,RTL without 66 register bits that served no function (46583 cells); die kept at the freeze; sign-off timing: setup -14.7 ps on 87 sample ports that kept 22 to 26 ps of scan hold
+019,2026-12-23,0dc5dde,final,+12.8,0,+10.6,0,0,8600,port trim stage on the routed layout (117 ports; 117 cells to SLVT; 81 removed); sign-off timing: setup +0.6 and hold +9.5 ps
+020,2026-12-23,2d24162,final,+12.8,0,+10.6,0,0,8600,whole sign-off (--record) in a clean checkout of 2d24162: SIGNOFF PASS (28 checks) and the own checks pass; sign-off figures setup +0.6 and hold +9.5 ps; DRC seeds 1 to 6 pass and the union of draws covers 197 of 378 windows
