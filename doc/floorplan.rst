@@ -32,8 +32,8 @@ without rows.
 
 The figures in this section come from the synthesized netlist of run 013
 (47,017 cells, 11,666 flip-flops) at the default of two lanes. The floorplan script derives
-every size and position from the netlist and the macros, so a new netlist moves
-them by the same rules.
+every position from the netlist and the macros, so a new netlist moves them by
+the same rules. The die is the exception, as the next section states.
 
 Die and core
 ------------
@@ -61,6 +61,13 @@ therefore taken in steps of 0.27 um, which keeps both sides on the site and row
 grids, and the step nearest the needed area is chosen. One step moves the
 utilization by about 0.4%. The starting utilization must lie within 1% of 53%
 and the die aspect within 0.5% of 2:1.
+
+The die was fixed at the RTL freeze, and the outline joined the limits as a
+goal of at most 36,160 um2. The floorplan settings therefore give the core
+width of 132.30 um, and a later netlist keeps that die. The netlist of run 020,
+without the 66 register bits that served no function (46,572 cells, 11,612
+flip-flops, 6,857.9 um2 of standard cells), starts at 52.91% and ends at
+58.29% after routing.
 
 Macros
 ------
@@ -355,7 +362,7 @@ or FF and its functional setup keeps 5 ps, up to 24 cells.
 Layout picture
 --------------
 
-``doc/layout.png`` is the routed layout of run 014, drawn by
+``doc/layout.png`` is the routed layout of run 020, drawn by
 ``flow/picture.tcl`` (``make picture``) and scaled to 600 pixels wide.
 
 .. image:: layout.png

@@ -3,11 +3,13 @@ Chip integration
 
 Nickeline-RC is handed to the chip as one hard ASAP7 block, ``nickeline_rc``,
 with its own clock trees, power grid up to M9, scan chains and TAP. The block
-is signed off on the layout of run 014, built from the files of commit
-9058d4b, and the RTL is frozen at commit 9bd5f37. Every figure below names
-the run or the measurement that made it. The ports and registers are
-specified in *Nickeline-RC interface*, and the test logic in *Nickeline-RC
-test*.
+is signed off on the layout of run 020, built by ``make layout`` from a clean
+checkout of commit 2d24162. The RTL was frozen at commit 9bd5f37 and has
+changed once since, when 66 register bits without function were removed
+(*Design review*, finding W-4, merged at commit eadff9a). The floorplan keeps
+the die of the freeze. Every figure below names the run or the measurement
+that made it. The ports and registers are specified in *Nickeline-RC
+interface*, and the test logic in *Nickeline-RC test*.
 
 Outline
 -------
@@ -16,11 +18,11 @@ The block is a rectangle with its origin at the lower left corner. The core
 starts 1.08 um inside the die on every side.
 
 =================================== ================================
-quantity                            run 014
+quantity                            run 020
 =================================== ================================
 die                                 134.46 x 268.92 um (36,159 um2)
 core                                132.30 x 266.76 um
-standard cells placed               57,954 (fill, decap, taps left out)
+standard cells placed               57,049 (fill, decap, taps left out)
 SRAM macros                         11
 signal layers                       M1 to M7
 supply layers of the block's grid   M1, M2 and M5 to M9
@@ -28,16 +30,17 @@ pin layers                          M4 and M6 (west and east), M5 and M7 (south)
 =================================== ================================
 
 The pins lie on three edges, and the north edge has none. The table gives the
-spans that the LEF of run 014 shows. The placer chose the order within each
-group, so the LEF is the only source of pin positions. The hand-off LEF is
-``build/handoff/nickeline_rc.lef``, written by ``make handoff`` from the same
-final database.
+spans of the pin centres in the LEF of run 020. The placer chose the order
+within each group, so the LEF is the only source of pin positions. The
+hand-off LEF is ``build/handoff/nickeline_rc.lef``, written by ``make
+handoff`` from the same final database, and for run 020 it is byte for byte
+the LEF of the layout stage.
 
 ============== ====== ======== ============================================ ==================
 group          edge   layers   ports                                        span (um)
 ============== ====== ======== ============================================ ==================
-sample         west   M4, M6   ``smp_*``                                    y 40.40 to 85.20
-encoder        east   M4, M6   ``qp_*``, ``bits_*``                         y 49.81 to 69.07
+sample         west   M4, M6   ``smp_*``                                    y 40.40 to 110.89
+encoder        east   M4, M6   ``qp_*``, ``bits_*``                         y 51.15 to 69.07
 register       south  M5, M7   ``reg_*``, ``reg_clk``, ``reg_rst_n``        x 2.03 to 64.14
 core           south  M5       ``clk``, ``rst_n``                           x 67.21, 68.22
 test           south  M5, M7   ``tck``, ``tms``, ``tdi``, ``tdo``,          x 71.31 to 102.25
@@ -50,7 +53,7 @@ Keep-out
 The 30 x 30 um square at the north-east corner, from (104.46, 238.92) to
 (134.46, 268.92) um, is kept free for the chip's process monitor. The block
 has no cells, no rows and no shapes of its own on M1 to M5 there, and the
-final DEF of run 014 has no signal wire anywhere in the square. The chip may
+final DEF of run 020 has no signal wire anywhere in the square. The chip may
 place the monitor in the square and wire it on M1 to M5. Those wires reach it
 across the north or east edge of the block, since the block's macros and
 wiring lie against the square on its west and south sides.
@@ -59,7 +62,7 @@ Above M5 the square carries only the block's supply straps, on M6, M7, M8 and
 M9, which the chip must leave in place. A chip wire over the square on these
 layers must keep to the gaps that the LEF leaves between the straps.
 
-The LEF of run 014 obstructs the square on M1 to M5 as well, because the
+The LEF of run 020 obstructs the square on M1 to M5 as well, because the
 floorplan's routing obstructions are written into the abstract. The chip's
 placement of the monitor must therefore override these obstructions.
 
@@ -77,7 +80,7 @@ M9    vertical   1.9         6.0 a net   x = 6.08 + 6 k, k = 0 to 21       x = 3
 M8    horizontal 1.9         6.0 a net   y = 6.08 + 6 k, k = 0 to 43       y = 3.08 + 6 k, k = 0 to 44
 ===== ========== =========== =========== ================================= ===========================
 
-The positions come from the final DEF of run 014. VDD and VSS straps
+The positions come from the final DEF of run 020. VDD and VSS straps
 alternate 3 um apart, which leaves 1.1 um between neighbours. The M9 straps
 run from y = 1.07 um to 267.85 (VDD) or 268.03 um (VSS), and the M8 straps
 from x = 1.81 (VSS) or 5.13 um (VDD) to 130.35 (VSS) or 133.03 um (VDD). The grid below
@@ -100,9 +103,9 @@ points.
 Static drop
 ~~~~~~~~~~~
 
-Sign-off computed the static drop of run 014 at the SS corner with the
+Sign-off computed the static drop of run 020 at the SS corner with the
 extracted final netlist, at the power of the testbench's workload run over the
-last first pass (62.12 mW, of which the macros take 40.73 mW). The drop is
+last first pass (62.33 mW, of which the macros take 40.73 mW). The drop is
 proportional to the current, so the figure at 1.25 times that power, the
 specification's condition, is 1.25 times the measured one.
 
@@ -110,8 +113,8 @@ specification's condition, is 1.25 times the measured one.
 rail   worst drop at  share of      at 1.25 times the power
        the workload   0.63 V
 ====== ============== ============= ===========================
-VDD    4.76 mV        0.76%         5.95 mV, 0.94%
-VSS    5.47 mV        0.87%         6.84 mV, 1.09%
+VDD    4.82 mV        0.77%         6.03 mV, 0.96%
+VSS    4.81 mV        0.76%         6.01 mV, 0.95%
 ====== ============== ============= ===========================
 
 The specification allows 3% of the supply (18.9 mV) on each rail at 1.25
@@ -123,8 +126,8 @@ workload's power). The block's own share and what remains for the chip are:
 ====== ================ ============ ==================================
 rail   block at 1.25 x  share of 3%  left for the chip at 1.25 x
 ====== ================ ============ ==================================
-VDD    0.94%            31%          2.06% (12.9 mV)
-VSS    1.09%            36%          1.91% (12.1 mV)
+VDD    0.96%            32%          2.04% (12.9 mV)
+VSS    0.95%            32%          2.05% (12.9 mV)
 ====== ================ ============ ==================================
 
 The chip's part is the drop from its supply to the block's feed points, that
@@ -151,7 +154,7 @@ buffers that brings their mean arrival close to that of the core tree at SS,
 because the scan-mode crossings between the domains carry a hold check. The
 chip must deliver the three edges to the pins together in these modes. Any
 skew between the pins adds to the crossings' hold, and the worst hold slack of
-the scan modes at sign-off is +11.0 ps at FF.
+the scan modes in the sign-off of run 020 is +9.5 ps at FF.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -167,39 +170,39 @@ the minimum.
 group       clock       registers SS min, mean, max        FF min, mean, max
                                   (spread)                 (spread)
 =========== =========== ========= ======================== ========================
-sample      ``clk``     178       188.6, 195.9, 201.3      125.9, 131.8, 136.1
-                                  (12.8)                   (10.2)
-encoder     ``clk``     66        184.9, 187.8, 193.8      126.2, 128.7, 132.3
-                                  (8.9)                    (6.1)
-register    ``reg_clk`` 77        219.7, 220.5, 221.2      120.9, 121.7, 122.3
-                                  (1.5)                    (1.4)
-TAP         ``tck``     16        216.2, 220.5, 242.2      134.1, 134.7, 134.9
-                                  (26.0)                   (0.9)
-scan        ``clk``     47        190.9, 199.6, 205.4      129.6, 132.6, 135.6
-                                  (14.5)                   (6.1)
-scan        ``tck``     1         242.2                    134.9
-all         ``clk``     11,527    184.9, 199.8, 217.5      119.4, 131.7, 150.9
-                                  (32.6)                   (31.5)
-all         ``reg_clk`` 84        219.7, 220.5, 221.2      120.9, 121.7, 122.5
-                                  (1.5)                    (1.5)
-all         ``tck``     55        216.1, 218.3, 242.2      134.0, 134.7, 135.1
-                                  (26.1)                   (1.2)
+sample      ``clk``     178       199.4, 205.0, 207.6      136.5, 140.1, 141.4
+                                  (8.2)                    (5.0)
+encoder     ``clk``     66        200.2, 202.5, 207.2      134.1, 135.8, 137.7
+                                  (7.1)                    (3.6)
+register    ``reg_clk`` 77        219.6, 221.1, 222.7      120.6, 122.2, 123.8
+                                  (3.1)                    (3.2)
+TAP         ``tck``     16        197.3, 201.2, 225.7      118.5, 119.8, 127.2
+                                  (28.5)                   (8.7)
+scan        ``clk``     47        195.9, 201.8, 208.0      126.7, 131.9, 141.1
+                                  (12.0)                   (14.5)
+scan        ``tck``     1         225.7                    127.2
+all         ``clk``     11,473    189.8, 202.2, 216.0      119.2, 133.2, 150.8
+                                  (26.3)                   (31.6)
+all         ``reg_clk`` 84        219.6, 221.1, 222.7      120.6, 122.2, 123.8
+                                  (3.1)                    (3.2)
+all         ``tck``     55        194.7, 199.5, 225.7      118.2, 120.3, 127.2
+                                  (31.1)                   (9.0)
 =========== =========== ========= ======================== ========================
 
-The figures were measured on the final database of run 014 with the SS and FF
+The figures were measured on the final database of run 020 with the SS and FF
 parasitics that sign-off extracted from it, under the functional constraints,
-by ``make clock-arrivals`` at commit b609267 (one corner a session). The SRAM
+by ``make clock-arrivals`` at commit a0243b1 (one corner a session). The SRAM
 macros are no registers here. They are clocked through taps of their own,
 ahead of their wrapper registers. The scan row on ``tck`` is the head of
-chain 0, the ``tdo`` flip-flop. The two flip-flops that drive ``tdo`` and
+chain 0, the ``tdo_en`` flip-flop. The two flip-flops that drive ``tdo`` and
 ``tdo_en`` take the falling edge of ``tck``, and their figures are counted
 from that edge. Their rising and falling delays differ at SS, which is what
 sets the TAP spread there.
 
-Sign-off's own mean arrivals of run 014 agree within 0.5 ps (``clk`` 199.8
-and 131.7 ps, ``reg_clk`` 220.9 and 121.8 ps, ``tck`` 218.7 and 134.8 ps at SS
-and FF), and they are the same in all four modes. Its core skew figure, 36.7
-ps at SS, is its own measure and is wider than the spread above.
+Sign-off's own mean arrivals of run 020 agree within 0.5 ps (``clk`` 202.2
+and 133.2 ps, ``reg_clk`` 221.5 and 122.2 ps, ``tck`` 199.9 and 120.5 ps at SS
+and FF), and they are the same in all four modes. Its core skew figure of run
+020, 38.1 ps, is its own measure and is wider than the spread above.
 
 Balancing
 ~~~~~~~~~
@@ -207,10 +210,10 @@ Balancing
 For the sample, encoder and register ports the chip should clock its own
 registers on these interfaces at the block's mean arrival, which is the
 instant that the port budgets count from (see Port timing). That is the
-chip's delay to the block's clock pin plus 199.8 ps at SS and 131.7 ps at FF
-for ``clk``, and plus about 221 ps and 122 ps for ``reg_clk``. The block's
-port registers stand within the spread above around that instant, and the
-block's own timing already covers them. The TAP and scan ports are timed at
+chip's delay to the block's clock pin plus 202.2 ps at SS and 133.2 ps at FF
+for ``clk``, and plus about 221 ps and 122 ps for ``reg_clk`` (run 020). The
+block's port registers stand within the spread above around that instant, and
+the block's own timing already covers them. The TAP and scan ports are timed at
 the pins, so their registers need no balancing against the block's trees.
 
 The block's Liberty views carry its clock trees, so the chip's timing analysis
@@ -332,11 +335,12 @@ port               function      BIST               scan shift         scan capt
 SRAM macro disabled. ``scan_en`` also enables every clock gate, and it reaches
 every flip-flop through a buffer tree. Neither is registered in the block, and
 both are timed like the other scan ports, against the ``clk`` pin. The
-clock frequencies of the table are those that the block was timed at. The 24
-chains hold 486 or 487 flip-flops each. Chain 0 opens with the ``tck`` and ``reg_clk`` flip-flops
-and changes clock twice through lockup latches. The latency and the parity of
-each chain are in *Nickeline-RC test*, section Scan, and the scan
-description below gives the chains to the pattern tool.
+clock frequencies of the table are those that the block was timed at. In run
+020 the 24 chains hold 483 or 484 flip-flops each. Chain 0 opens with the
+``tck`` and ``reg_clk`` flip-flops and changes clock twice through lockup
+latches. The latency and the parity of each chain are in *Nickeline-RC
+test*, section Scan, and the scan description below gives the chains to the
+pattern tool.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register (IDCODE,
 BIST_CONTROL, BIST_STATUS, BYPASS) and no boundary register. ``tdo`` and
@@ -363,7 +367,7 @@ parameter                   bits     default      field
 =========================== ======== ============ ============================================
 
 The default manufacturer code names no manufacturer, and the chip must
-replace it with its own. The views of run 014 carry the defaults, because the
+replace it with its own. The views of run 020 carry the defaults, because the
 parameters are fixed in the netlist. The flow passes no IDCODE parameter to
 synthesis, so other values need a new synthesis, layout and sign-off of the
 block.
@@ -371,15 +375,16 @@ block.
 ``LANES`` sets the number of measuring lanes, and its default is 2. Each lane
 takes one 8 x 8 block every 16 cycles, which is 4 samples a cycle or 4.4
 Gsample/s at 1.1 GHz. The specification asks for 3.98 Gsample/s, and the
-workload run of the testbench measured 8.807 Gsample/s with two lanes. The
-Makefile passes the value to synthesis (``make LANES=N``). Every layout, timing and
+workload run of the testbench measured 8.807 Gsample/s with two lanes in the
+sign-off of run 020. The Makefile passes the value to synthesis (``make
+LANES=N``). Every layout, timing and
 power figure in this manual is for two lanes, and no other value was laid out
 or signed off.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database of run 014 into
+``make handoff`` builds the views from the final database of run 020 into
 ``build/handoff/``. The scan description is built by ``make
 scan-description``, which ``make handoff`` also runs. The SVF file of the
 BIST sequence is kept in the repository.
@@ -394,14 +399,15 @@ Liberty timing model                      ``nickeline_rc_MODE_CORNER``   SS and 
                                           ``.lib``
 SPEF                                      ``nickeline_rc_max.spef``,     max RC, min RC
                                           ``nickeline_rc_min.spef``
-SDC, each written to read alone           ``nickeline_rc_MODE.sdc``      func, shift, capture, bist
+SDC, each written to read alone           ``nickeline_rc_MODE_CORNER``   SS and FF, func, shift,
+                                          ``.sdc``                       capture and bist
 scan description                          ``nickeline_rc_scan.def``      --
 BIST test sequence (SVF)                  ``tests/cases/bist/bist.svf``  --
 ========================================= ============================== ===========================
 
 SS is the slow corner (0.63 V) and FF the fast one. The kit has one set of
 extraction rules, so the max and min RC files are extracted with the same
-rules and carry the same values. Sign-off's SS and FF parasitics of run 014
+rules and carry the same values. Sign-off's SS and FF parasitics of run 020
 are identical files for the same reason. The corners of the views therefore
 differ in the cells alone, and no RC spread is modelled. The Liberty models
 are timed from ideal inputs, without the driving cell of the constraints.
@@ -409,13 +415,13 @@ are timed from ideal inputs, without the driving cell of the constraints.
 Estimates and unchecked items
 -----------------------------
 
-The following rest on estimates or were not checked, in sign-off of run 014
-or in the measurements of this manual.
+The following rest on estimates or were not checked, in the sign-off of run
+020 or in the measurements of this manual.
 
 * The SRAM macros have a typical Liberty view only, which is read at both
   corners with twice the derate of the cells (10% against 5%). Every path,
   power and drop figure that touches a macro is therefore an estimate, and
-  the macros take 40.73 of the 62.12 mW behind the drop figures.
+  the macros take 40.73 of the 62.33 mW behind the drop figures.
 * The kit has no GDS of the SRAM macros, so they stand in the block's GDS as
   empty boxes. The chip must merge the SRAM GDS at the macro positions of
   *Floorplan and clocking*, section Macros. DRC and LVS of the merged macros
@@ -424,14 +430,17 @@ or in the measurements of this manual.
   block or on the chip's wires to its pins.
 * LVS traced the metal and vias of the GDS to the cells' pins and extracted no
   device. The macros were taken as their LEF pins.
-* The DRC deck ran on 76 of the die's 378 windows. 90,001 markers in 14 rules
-  that the kit's own blocks also break were not judged.
-* 113 of 35,996 compare points of the RTL check rest on random simulation,
+* The DRC deck of the whole run ran on 76 of the die's 378 windows. 89,452
+  markers in 13 rules that the kit's own blocks also break were not judged.
+  Six further draws on the same layout passed as well, and the seven together
+  checked 197 windows. The other 181 were not checked.
+* 108 of 35,816 compare points of the RTL check rest on random simulation,
   and equivalence was checked with ``scan_en`` and ``scan_mode`` at 0 and
   without ``scan_out``.
 * The drop is static and holds for the bump pattern above. The clock
   arrivals were measured under the functional constraints only, with one set
   of parasitics for both corners.
-* The hand-off views had not been built when these figures were taken. Pin
-  positions, obstructions and strap positions were read from the LEF and DEF
-  that the layout stage wrote for run 014.
+* The hand-off views were built from a second build of run 020, not from the
+  one that sign-off read. The two final DEF files are identical, the LEF and
+  the netlist are byte for byte the same, and the GDS differs from the
+  signed-off one only in its time stamps.

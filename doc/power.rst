@@ -35,6 +35,7 @@ counts 3 mW for each 256x64 macro, 5 mW for each 256x128 macro and 6 mW for the
 2048x39 plan map. Sign-off adds ``macro_mw`` of the macro's type to the Liberty
 power of every instance, so ``macro_mw`` is the stated figure less the lowest
 Liberty power of that type in ``power/instances.tsv``, rounded up to 0.01 mW.
+The Liberty figures of the table are those of the sign-off of run 020.
 Note that ``instances.tsv`` lists the Liberty power alone, and the total of an
 instance is its ``total_w`` plus ``macro_mw``.
 
@@ -43,18 +44,18 @@ macro            instances stated (mW)    least Liberty  ``macro_mw`` least tota
                                           power (mW)     (mW)         (mW)
 ================ ========= ============== ============== ============ ===============
 fakeram_256x64   8         3.0            3.0904         none         3.0904
-fakeram_256x128  2         5.0            3.0918         1.91         5.0018
-fakeram7_2048x39 1         6.0            3.0926         2.91         6.0026
+fakeram_256x128  2         5.0            3.0919         1.91         5.0019
+fakeram7_2048x39 1         6.0            3.0927         2.91         6.0027
 ================ ========= ============== ============== ============ ===============
 
 The Liberty power of a 256x64 macro is already above its 3 mW, so the
 configuration has no ``macro_mw`` entry for it (sign-off refuses a value of
-zero). The eleven macros then total 40.73 mW, against the 40 mW that the
-specification counts. The Liberty power is set by the clock, so it moves
-little between layouts (the final layout and an earlier routed one agree within
-0.0001 mW). A macro clock that is gated for part of the window would lower its
-Liberty power, and the values must then be derived again from the new
-``instances.tsv``.
+zero). The eleven macros then total 40.73 mW in run 020, against the 40 mW
+that the specification counts. The Liberty power is set by the clock, so it
+moves little between layouts (the final layout and an earlier routed one agree
+within 0.0001 mW). A macro clock that is gated for part of the window would
+lower its Liberty power, and the values must then be derived again from the
+new ``instances.tsv``.
 
 Drop limit
 ----------
@@ -91,16 +92,17 @@ Results
 -------
 
 The figures below come from the sign-off power and drop checks on the final
-layout of run 014 (die 134.46 x 268.92 um, 3 x 6 bumps, 64 feed points a
-rail). They rest on the typical-only macro view and are estimates.
+layout of run 020, built from commit 2d24162 (die 134.46 x 268.92 um, 3 x 6
+bumps, 64 feed points a rail). They rest on the typical-only macro view and
+are estimates.
 
 =============================== ======================
 quantity                        value
 =============================== ======================
 workload window                 132,728 to 160,590 ns
-total power                     62.12 mW
+total power                     62.33 mW
 macros, ``macro_mw`` included   40.73 mW
-clock network                   5.18 mW
+clock network                   5.32 mW
 leakage                         2.02 mW
 =============================== ======================
 
@@ -108,11 +110,11 @@ leakage                         2.02 mW
 rail   worst drop  share of      limit  at 1.25 times the power
                    0.63 V
 ====== =========== ============= ====== =======================
-VDD    4.76 mV     0.76%         2.4%   0.94%
-VSS    5.47 mV     0.87%         2.4%   1.09%
+VDD    4.82 mV     0.77%         2.4%   0.96%
+VSS    4.81 mV     0.76%         2.4%   0.95%
 ====== =========== ============= ====== =======================
 
 The worst points on both rails lie at the buffers that clock the CTU banks at
-the west end of their two rows: the pin buffer of ``u_ctu_ram_0`` (VDD,
-y = 266.5 um) and the tap buffer of ``u_ctu_ram_1`` (VSS, y = 189.5 um).
+the west end of their two rows: the pin buffers of ``u_ctu_ram_0`` (VDD,
+y = 266.5 um) and ``u_ctu_ram_2`` (VSS, y = 220.9 um).
 Leakage rose from 1.67 mW with the SLVT clock tree and port delay cells.

@@ -41,10 +41,11 @@ bench_bist_cycles        20,484    25,000       bist
 The gap is the sum of the drain, the fit (510 regions at 54 cycles and 2),
 the search (six passes, 12,349 cycles) and the plan write (2,059 cycles).
 
-In the whole sign-off run on layout run 014, every run passed on the RTL and
-on both netlists (gate-level check 24 of 24), coverage reached 98.4% of lines
-and 97.5% of branches, and the drawn mutants were caught 26 of 30 over all
-modules and 17 of 20 in control logic, against bars of 26 and 14.
+In the whole sign-off run on layout run 020 (layout from commit 2d24162),
+every run passed on the RTL and on both netlists (gate-level check 24 of 24),
+coverage reached 98.4% of lines and 97.5% of branches, and the drawn mutants
+were caught 28 of 30 over all modules and 17 of 20 in control logic, against
+bars of 26 and 14.
 
 The checks of the function were run again, with their own output folders, on
 the bench with the CTU bank check, the svf run and the answers to the mutant
@@ -143,20 +144,20 @@ The four-state check (``make xcheck``) starts the block from all unknown,
 holds both resets and TMS high, and requires every control output to be known
 (design review DR-6). It passes on the RTL and on the placed netlist, and it
 fails, as it must, when the TMS reset is left out. It also passes on the final
-netlist of run 014, with its 322 clock gates.
+netlist of run 020, with its 316 clock gates.
 
 The scan shift simulation (``make scan-shift``) flushes all 24 chains of the
 final netlist and shifts a pseudo-random pattern through them, and it checks
 the latency and parity of every chain against the chain report. *Nickeline-RC
-test*, section *Scan*, gives its runs. It passes on the final netlist, and it
-fails when one chain skips a flip-flop.
+test*, section *Scan*, gives its runs. It passes on the final netlist of run
+020, and it fails when one chain skips a flip-flop.
 
 ``make check-targets`` holds two figures to the specification: the SLVT share
 of the final netlist's instances, fill and tap cells excluded (at most 28%),
 and the core clock skew that the sign-off report gives as ``clock_skew_ns``
 (at most 80 ps). A missing report or figure fails. The macros count as
-instances. On the final netlist of run 014 the SLVT share is 10.71% (6,209 of
-57,965 instances) and the skew 36.7 ps, and the check passes. On the final
+instances. On the final netlist of run 020 the SLVT share is 10.84% (6,186 of
+57,060 instances) and the skew 38.1 ps, and the check passes. On the final
 netlist of run 009, before any sign-off report of that layout existed, it
 failed on the missing report, and against the kept sign-off report of commit
 b3df357, which is of an earlier layout, it read 58.1 ps and passed. It failed, as it must, on a copy of that
@@ -178,20 +179,20 @@ group holds an unreachable state or a hidden encoding, so the RTL is not
 changed for them.
 
 ======================================================== ======= =======
-group                                                    run 014 now
+group                                                    run 020 placed
 ======================================================== ======= =======
-CTU and region index (row times columns) in u_accum      10      8
+CTU and region index (row times columns) in u_accum      8       8
 CTU count (rows times columns) in u_corrector            5       5
-partial products of x * x and x * y in u_accum           40      39
-partial products of the region fit in u_fitter           58      54
-total, of 35,996 points (run 014) and 35,816 (now)       113     106
+partial products of x * x and x * y in u_accum           39      39
+partial products of the region fit in u_fitter           56      54
+total, of 35,816 points                                  108     106
 ======================================================== ======= =======
 
-The run 014 column is of the final netlist. The other is of the placed netlist
-of the RTL with the register trim of review row W-4, whose narrower fitter
-partial products and missing bit 1 of x * x take away seven points. A
-synthesis that may drop or join registers leaves 107 points to simulation on
-its placed netlist, and the check still pairs every register.
+Both columns are of the RTL with the register trim of review row W-4. The run
+020 column is of its final netlist, and the other of a placed netlist of the
+same RTL that was checked before that layout was built. A synthesis that may
+drop or join registers leaves 107 points to simulation on its placed netlist,
+and the check still pairs every register.
 
 Faults found by the bench
 -------------------------
