@@ -5,6 +5,7 @@ PYTHON ?= python3
 PYTHON_EXE ?= python3
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
