@@ -19,3 +19,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 018,2026-12-23,93dd086,final,-2.6,-9.7,+10.6,0,0,8606,RTL without 66 register bits that served no function (46583 cells); die kept at the freeze; sign-off timing: setup -14.7 ps on 87 sample ports that kept 22 to 26 ps of scan hold
 019,2026-12-23,0dc5dde,final,+12.8,0,+10.6,0,0,8600,port trim stage on the routed layout (117 ports; 117 cells to SLVT; 81 removed); sign-off timing: setup +0.6 and hold +9.5 ps
 020,2026-12-23,2d24162,final,+12.8,0,+10.6,0,0,8600,whole sign-off (--record) in a clean checkout of 2d24162: SIGNOFF PASS (28 checks) and the own checks pass; sign-off figures setup +0.6 and hold +9.5 ps; DRC seeds 1 to 6 pass and the union of draws covers 197 of 378 windows
+021,2026-12-23,29a62c3,final,+12.8,0,+10.6,0,0,8600,release 1.0: make signoff with --release in a clean checkout of the tag; SIGNOFF PASS (29 checks; record check: all 21 figures equal run 020's) and the own checks pass; make handoff passes in the same checkout
+022,2026-12-23,12361f4,place,,,,0,,,CI run of .ci/run in a clean checkout with a cleared environment and an empty HOME in 6 min 32 s: bench 17 of 17; mutants 28 of 30 and 17 of 20; coverage passes; early pass in all modes; placed netlist equivalent; floorplan and four-state checks pass
