@@ -321,9 +321,18 @@ bank 1                                                          power.
                                                                 frame 1 starts on lane 1, and then ends frame 1 with
                                                                 the lanes in phase and its frame-end result on lane 0,
                                                                 where it waits one to four cycles.
-``nrc_accum``             the input register's ``in_satd``      Open. It shows only when a result inside the geometry
-                          loaded in every cycle                 that starts a new CTU waits in the input register for
-                                                                the pending update, while the other lane's result is
-                                                                on the inputs. No run reaches that, the in-phase frame
-                                                                ends included. A better test is still owed.
+``nrc_accum``             the input register's ``in_satd``      The input register holds a result only when three
+                          loaded in every cycle                 CTU-changing results arrive within six cycles, since the
+                                                                pending update blocks only the first, second and fifth
+                                                                cycle after the one before it. The accumulator takes
+                                                                the two lanes in turn and a lane finishes one block in
+                                                                16 cycles, so a lane's results are accepted at least 16
+                                                                cycles apart and the register never holds. A load
+                                                                outside ``accept`` is then never read. This rests on the
+                                                                RTL and on a cycle model of the update logic searched
+                                                                over every gap sequence that the lanes allow, and a
+                                                                stress run of 3,000 blocks with the CTU changing at
+                                                                every block and stalls up to 95% never held the
+                                                                register. It is not proved, and coverage reports the
+                                                                hold branch (line 166) as never reached.
 ========================= ===================================== =======================================================
