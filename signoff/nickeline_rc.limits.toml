@@ -70,13 +70,23 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 against = "pin"
 
-# functional ports in the scan modes, applied and strobed by the tester
+# resets in the scan modes: the chip's reset sources are not balanced to the
+# block's registers, so they stay against the clock pin; listed first because
+# "reg_*" below also matches reg_rst_n
 [[timing.port]]
-name = ["smp_*", "qp_*", "bits_*", "reg_*", "rst_n"]
+name = ["rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+against = "pin"
+
+# functional ports in the scan modes, driven and sampled by the chip's own
+# registers on the test clock, balanced to the mean arrival as in func
+[[timing.port]]
+name = ["smp_*", "qp_*", "bits_*", "reg_*"]
 modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
-against = "pin"
+against = "mean"
 
 [[timing.port]]
 name = ["*"]
