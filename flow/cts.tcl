@@ -399,16 +399,16 @@ set cells_before [count_cells]
 repair_timing -setup -setup_margin $setup_margin
 set setup_cells [expr {[count_cells] - $cells_before}]
 
-# hold in the scan modes, where the tester times every port against its clock pin
+# hold in the scan modes, where the scan ports and the resets are timed against their clock pins
 load_modes $hold_modes
 set scan_hold_before {}
 foreach mode $hold_modes {
   lappend scan_hold_before [worst_slack -min -scene ${mode}_slow] [worst_slack -min -scene ${mode}_fast]
 }
 
-# Port delay comes ahead of every hold repair, which would otherwise pad the port paths with
-# RVT buffers for functional hold, paying twice their FF delay in SS setup.
-set scan_scenes [lrange [mode_scenes $hold_modes] 2 end]
+# Port delay comes ahead of every hold repair, so that a port's hold is mended on the net that
+# only the port path uses. Hold binds at FF in every mode.
+set port_hold_scenes [concat fast [lsearch -all -inline [mode_scenes $hold_modes] *_fast]]
 set port_delay_rows {}
 set port_delays {}
 foreach pattern $port_delay_ports {
@@ -416,7 +416,7 @@ foreach pattern $port_delay_ports {
     if {[[$block findBTerm $port] getIoType] ne "INPUT"} {
       continue
     }
-    set hold [port_slack $port min $scan_scenes]
+    set hold [port_slack $port min $port_hold_scenes]
     if {$hold eq "" || $hold >= $hold_margin} {
       continue
     }
@@ -453,7 +453,7 @@ while {[llength $open_ports] > 0} {
       dict set port_delays $port [lreplace [dict get $port_delays $port] 0 1 $net [lrange $cells 0 end-1]]
       continue
     }
-    if {[port_slack $port min $scan_scenes] < $hold_margin && [llength $cells] < $port_delay_max_cells} {
+    if {[port_slack $port min $port_hold_scenes] < $hold_margin && [llength $cells] < $port_delay_max_cells} {
       lappend still_open $port
     }
   }
@@ -466,7 +466,7 @@ dict for {port item} $port_delays {
     set_dont_touch [get_cells [lmap inst $cells {$inst getName}]]
   }
   lappend port_delay_rows [format "%-18s %5d %9.1f %9.1f %9.1f %9.1f" $port [llength $cells] $hold \
-    [port_slack $port min $scan_scenes] $setup [port_slack $port max {slow fast}]]
+    [port_slack $port min $port_hold_scenes] $setup [port_slack $port max {slow fast}]]
 }
 
 set cells_before [count_cells]
@@ -555,7 +555,7 @@ foreach row $offset_rows {
   puts $file [format "%-22s %-30s %7s %8s %9s %8s %9s" {*}$row]
 }
 puts $file ""
-puts $file "port               cells  hold_was  hold_now setup_was setup_now (ps; hold in the scan modes, setup in func)"
+puts $file "port               cells  hold_was  hold_now setup_was setup_now (ps; hold at FF in every mode, setup in func)"
 foreach row $port_delay_rows {
   puts $file $row
 }

@@ -185,9 +185,9 @@ proc set_kit_rc {} {
 set place_density 0.62
 set place_utilization_max 0.80
 set global_route_adjustment 0.25
-# The port buffers are SLVT, whose delay at FF is the largest share of their delay at SS. An input
-# port path pays its SS delay in functional setup and gains its FF delay in scan-mode hold.
-set port_buffer BUFx2_ASAP7_75t_SL
+# Every port path is timed from the mean clock arrival, so an input's hold needs only the lag of its
+# register behind the mean, and its setup has some 430 ps to spare: the port buffers are RVT.
+set port_buffer BUFx2_ASAP7_75t_R
 set setup_margin 5
 set hold_margin 10
 
@@ -198,10 +198,11 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set synchronizer_pattern {*sync*}
 
 # clock trees
-# The tree is SLVT, because the tester's scan-mode hold on the sample ports needs about one clock
-# insertion delay on each port path, and their 450 ps functional budget leaves room for that only
-# below some 260 ps at SS. In RVT the tree took 306 ps at SS (run 009) and in SLVT 226 ps (run 011),
-# for some 300 cells. The branches without a clock gate are padded to the depth of the gated ones,
+# The tree is SLVT. In RVT it took 306 ps at SS (run 009) and in SLVT 226 ps (run 011), for some
+# 300 cells. A shorter insertion delay shortens the hold that the reset, scan and TAP inputs need at
+# their pins, and the time by which a chip must hold a port that a tester drives (see the
+# integration notes). It was chosen for the port timing of release 1.0; no other tree has been
+# built since. The branches without a clock gate are padded to the depth of the gated ones,
 # so a strong root and trunk and full leaf clusters take out a stage.
 set clock_buffer BUFx12_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
@@ -227,18 +228,17 @@ set root_delay_tolerance 10.0
 # modes besides func, each timed at both corners in a scene of its own
 set hold_modes {shift capture}
 set report_modes {bist shift capture}
-# The tester's port timing in the scan modes needs about one clock insertion delay on every
-# input path, which buffers alone would take some 15 cells a port to give. HB1xp67, which the
-# platform keeps out, is freed for hold repair alone. The larger delay cells are not, because
-# their fall delay is up to 1.4 times their rise delay, and a port path pays the slow edge in
-# functional setup for the fast edge in scan hold.
+# The scan inputs and the resets are timed against their clock pins in the scan modes, so their
+# hold needs about one clock insertion delay, which buffers alone would take some 15 cells a path
+# to give. HB1xp67, which the platform keeps out, is freed for hold repair alone. The larger delay
+# cells are not, because their fall delay is up to 1.4 times their rise delay.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R}
 
-# Port registers that miss hold in the scan modes get delay cells on the net behind their port
-# buffer, where no register path sees them. Each port takes cells while hold misses anywhere and
-# functional setup from it keeps the margin. Hold binds at FF and setup at SS, so the cell is the
-# one that keeps most of its SS delay at FF: BUFx2 in SLVT keeps 58%, HB1xp67 and RVT BUFx2 49%.
-set port_delay_cell BUFx2_ASAP7_75t_SL
+# Port registers that lag the mean arrival and miss hold get delay cells on the net behind their
+# port buffer, where no register path sees them. Each port takes cells while hold misses in any
+# mode at FF and setup from it keeps the margin. Setup has hundreds of ps to spare on these ports,
+# so the cell is RVT, which gives the most delay for its leakage.
+set port_delay_cell BUFx2_ASAP7_75t_R
 set port_delay_ports {smp_* qp_* bits_*}
 set port_delay_max_cells 24
 # routed port paths with less setup than this in the flow's own timing give up the delay that

@@ -58,7 +58,7 @@ proc cell_delay {arrivals name} {
 }
 
 # Port delay and hold cells are sized on placement and global-route parasitics, and the routed
-# port paths can come out with more hold than the tester's scan-mode check needs. Where a port's
+# port paths can come out with more hold than their check needs. Where a port's
 # setup is short, its RVT and LVT cells first become SLVT, which keeps more of their FF delay
 # for their SS delay, and then cells are taken out from the register end. Each step stops once
 # the port's setup reaches the threshold, and none takes its hold below the repair margin plus
