@@ -395,7 +395,12 @@ PATHS_DIR := $(BUILD)/paths
 PATHS_THREADS := 4
 PATHS_SPEF_DIR ?=
 PATHS_SESSIONS := func_slow bist_slow func_fast shift_fast capture_fast bist_fast
-path_spef = $(if $(PATHS_SPEF_DIR),$(PATHS_SPEF_DIR)/$(if $(filter slow,$(1)),SS,FF).spef)
+signoff_corner = $(if $(filter slow,$(1)),SS,FF)
+path_spef = $(if $(PATHS_SPEF_DIR),$(PATHS_SPEF_DIR)/$(call signoff_corner,$(1)).spef)
+# the sign-off run above the parasitics folder, with its constraints as read in each mode and corner,
+# whose reference registers the port budgets then count from
+PATHS_SIGNOFF = $(if $(PATHS_SPEF_DIR),$(PATHS_SPEF_DIR)/..)
+path_signoff_sdc = $(if $(PATHS_SIGNOFF),$(PATHS_SIGNOFF)/timing/$(1)/$(call signoff_corner,$(2))/effective.sdc)
 run_paths = $(let NRC_THREADS,$(PATHS_THREADS),$(call run_layout,$(1),$(2)))
 
 paths: $(FINAL)
@@ -403,13 +408,15 @@ paths: $(FINAL)
 	$(foreach session,$(PATHS_SESSIONS),$(let mode corner,$(subst _, ,$(session)),\
 	NRC_THREADS=$(PATHS_THREADS) NRC_PATHS_MODE=$(mode) NRC_PATHS_CORNER=$(corner) NRC_PATHS_SPEF=$(call path_spef,$(corner)) \
 	NRC_PATHS_OUT=$(PATHS_DIR)/$(session).tsv NRC_PATHS_MACRO_OUT=$(if $(filter func,$(mode)),$(PATHS_DIR)/macros_$(corner).tsv) \
+	NRC_PATHS_SIGNOFF_SDC=$(call path_signoff_sdc,$(mode),$(corner)) NRC_PATHS_REFERENCE_OUT=$(PATHS_DIR)/$(session)_reference.tsv \
 	$(call run_paths,scripts/worst_paths.tcl,$(PATHS_DIR)/$(session).log) > /dev/null || exit 1;))
 	NRC_THREADS=$(PATHS_THREADS) NRC_PATHS_OUT=$(PATHS_DIR)/hold_cells.tsv \
 	$(call run_paths,scripts/hold_cells.tcl,$(PATHS_DIR)/hold_cells.log) > /dev/null
 	$(PYTHON) scripts/path_classes.py $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).tsv) \
 	  --macros $(PATHS_DIR)/macros_slow.tsv $(PATHS_DIR)/macros_fast.tsv --hold-cells $(PATHS_DIR)/hold_cells.tsv \
+	  --references $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session)_reference.tsv) \
 	  --parasitics "$(or $(PATHS_SPEF_DIR),the flow's 6_final.spef)" \
-	  $(if $(PATHS_SPEF_DIR),--signoff $(PATHS_SPEF_DIR)/../report.json) > $(PATHS_DIR)/worst_paths.rpt; \
+	  $(if $(PATHS_SIGNOFF),--signoff $(PATHS_SIGNOFF)/report.json) > $(PATHS_DIR)/worst_paths.rpt; \
 	  status=$$?; cat $(PATHS_DIR)/worst_paths.rpt; exit $$status
 
 # what CI runs on every landing

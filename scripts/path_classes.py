@@ -10,6 +10,12 @@ from collections import Counter, defaultdict
 CLASSES = ["macro read", "macro write", "port", "clock gate enable", "scan shift", "fitter", "other"]
 BUFFER = re.compile(r"^(BUF|INV|HB)")
 SIGNOFF_CORNER = {"slow": "SS", "fast": "FF"}
+SOURCES = {
+    "signoff": "sign-off's register",
+    "session": "this session's register nearest the mean",
+    "pin": "the clock pin",
+    "signoff_only": "the clock pin, where sign-off counts from a register",
+}
 
 
 def path_class(row):
@@ -62,6 +68,7 @@ def main():
     parser.add_argument("tables", nargs="+", help="path tables of the analysis sessions")
     parser.add_argument("--macros", nargs="*", default=[], help="macro clock tables")
     parser.add_argument("--hold-cells", help="hold repair cell table")
+    parser.add_argument("--references", nargs="*", default=[], help="reference register tables of the sessions")
     parser.add_argument("--signoff", help="sign-off report.json to compare the worst slacks with")
     parser.add_argument("--tolerance", type=float, default=3.0, help="allowed difference from sign-off (ps)")
     parser.add_argument("--near", type=float, default=20.0, help="slack below which a path counts as near (ps)")
@@ -100,6 +107,20 @@ def main():
             cells.append(f"{min(row['slack'] for row in members):.1f} ({near})" if members else "-")
         print(f"{name:<18}" + "".join(f"{cell:>22}" for cell in cells))
     print()
+
+    references = defaultdict(list)
+    for path in args.references:
+        with open(path) as handle:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                references[(row["mode"], row["corner"])].append(row)
+    if references:
+        print("registers that the port budgets count from (ps: early and late clock arrival at the register)")
+        print(f"{'mode':<8} {'corner':<6} {'clock':<8} {'register':<44} {'early':>7} {'late':>7}  from")
+        for (mode, corner), rows in sorted(references.items()):
+            for row in rows:
+                print(f"{mode:<8} {SIGNOFF_CORNER[corner]:<6} {row['clock']:<8} {short(row['register']):<44} "
+                      f"{latency(row['early_ps']):>7} {latency(row['late_ps']):>7}  {SOURCES[row['source']]}")
+        print()
 
     for path in args.macros:
         with open(path) as handle:
@@ -147,6 +168,22 @@ def main():
         verdict = "agrees" if abs(ours - theirs) <= args.tolerance else "DIFFERS"
         misses += verdict != "agrees"
         print(f"{check:<6} {mode:<8} {SIGNOFF_CORNER[corner]}  here {ours:7.1f}  sign-off {theirs:7.1f}  {verdict}")
+    print()
+
+    # A slack compares with sign-off's only where both count the port budgets from the same point.
+    print("port budgets against sign-off's constraints as read")
+    for mode, corner in sorted({key[:2] for key in groups}):
+        rows = references.get((mode, corner))
+        if not rows:
+            print(f"{mode:<8} {SIGNOFF_CORNER[corner]}: no reference table for this session  DIFFERS")
+            misses += 1
+            continue
+        for row in rows:
+            if row["source"] == "pin":
+                continue
+            verdict = "agrees" if row["source"] == "signoff" else "DIFFERS"
+            misses += verdict != "agrees"
+            print(f"{mode:<8} {SIGNOFF_CORNER[corner]:<3} {row['clock']:<8} {SOURCES[row['source']]:<46} {verdict}")
     return 1 if misses else 0
 
 

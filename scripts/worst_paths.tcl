@@ -45,6 +45,61 @@ if {[string match *.def $database]} {
 }
 read_spef $spef
 
+# sign-off's reference registers, from its constraints as read in this mode and corner
+set signoff_references {}
+if {[info exists ::env(NRC_PATHS_SIGNOFF_SDC)] && $::env(NRC_PATHS_SIGNOFF_SDC) ne ""} {
+  set file [open $::env(NRC_PATHS_SIGNOFF_SDC)]
+  set text [read $file]
+  close $file
+  foreach line [split $text \n] {
+    if {[string first -reference_pin $line] < 0} {
+      continue
+    }
+    if {![regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{?([^\s\}\]]+)\}?\].*-reference_pin \[get_pins (?:\{([^\}]+)\}|([^\s\]]+))\]} \
+        $line -> clock braced bare]} {
+      error "cannot read the reference pin of: $line"
+    }
+    set pin [expr {$braced ne "" ? $braced : $bare}]
+    if {[dict exists $signoff_references $clock] && [dict get $signoff_references $clock] ne $pin} {
+      error "sign-off counts $clock from two registers, [dict get $signoff_references $clock] and $pin"
+    }
+    dict set signoff_references $clock $pin
+  }
+}
+
+# The helper that the SDC sources picks the register nearest the mean arrival by this session's own
+# timing, which differs from sign-off's timer by up to 0.05 ps a clock pin and also counts the SRAM clock
+# pins, while some ten registers lie within 0.01 ps of the mean. Where sign-off names a register, the
+# port budgets count from it instead.
+set references {}
+proc counted_delay {command args} {
+  set at [lsearch -exact $args -reference_pin]
+  if {$at >= 0} {
+    set clock_at [lsearch -exact $args -clock]
+    if {$clock_at < 0} {
+      error "$command names a reference pin without a clock: $args"
+    }
+    set clock [lindex $args $clock_at+1]
+    set own [get_full_name [lindex $args $at+1]]
+    if {[dict exists $::signoff_references $clock]} {
+      set name [dict get $::signoff_references $clock]
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        error "sign-off's reference register $name is not in this layout"
+      }
+      lset args $at+1 $pin
+      dict set ::references $clock [list $name signoff $own]
+    } else {
+      dict set ::references $clock [list $own session $own]
+    }
+  }
+  ::sta::$command {*}$args
+}
+foreach command {set_input_delay set_output_delay} {
+  rename ::$command {}
+  interp alias {} ::$command {} counted_delay $command
+}
+
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -194,6 +249,26 @@ if {[info exists ::env(NRC_PATHS_MACRO_OUT)] && $::env(NRC_PATHS_MACRO_OUT) ne "
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     puts $out [join [list $corner $name [format %.1f $macro_time] [format %.1f [lindex $times 0]] [format %.1f $mean] \
       [format %.1f [lindex $times end]] [llength $times] [format %.1f [expr {$mean - $macro_time}]]] \t]
+  }
+  close $out
+}
+
+# the register that each clock's port budgets count from
+if {[info exists ::env(NRC_PATHS_REFERENCE_OUT)] && $::env(NRC_PATHS_REFERENCE_OUT) ne ""} {
+  set out [open $::env(NRC_PATHS_REFERENCE_OUT) w]
+  puts $out [join {mode corner clock register source early_ps late_ps own_register} \t]
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    if {[dict exists $references $clock]} {
+      lassign [dict get $references $clock] name source own
+    } elseif {[dict exists $signoff_references $clock]} {
+      # sign-off counted this clock's ports from a register, and these constraints count them from the pin
+      lassign [list [dict get $signoff_references $clock] signoff_only -] name source own
+    } else {
+      lassign {- pin -} name source own
+    }
+    set arrival [expr {$name eq "-" ? "" : [clock_arrival $name]}]
+    lassign [expr {$arrival eq "" ? {- - -} : $arrival}] - early late
+    puts $out [join [list $mode $corner $clock $name $source $early $late $own] \t]
   }
   close $out
 }
