@@ -7,7 +7,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-CLASSES = ["macro read", "macro write", "port", "clock gate enable", "scan shift", "fitter", "other"]
+CLASSES = ["macro read", "macro write", "reset", "port", "clock gate enable", "scan shift", "fitter", "other"]
+RESETS = {"rst_n", "reg_rst_n"}
 BUFFER = re.compile(r"^(BUF|INV|HB)")
 SIGNOFF_CORNER = {"slow": "SS", "fast": "FF"}
 SOURCES = {
@@ -24,6 +25,8 @@ def path_class(row):
         return "macro read"
     if row["end_kind"] == "macro":
         return "macro write"
+    if row["start_kind"] == "port" and start in RESETS:
+        return "reset"
     if row["start_kind"] == "port" or row["end_kind"] == "port":
         return "port"
     if row["end_kind"] == "gate":
@@ -95,7 +98,8 @@ def main():
         print()
 
     print("by class: worst slack (ps) and, in parentheses, endpoints below the near limit; a dash marks a class")
-    print("with no endpoint in the tables, which hold every endpoint within 50 ps and the ten worst of each group")
+    print("with no endpoint in the tables, which hold every endpoint within 50 ps, the ten worst of each group and")
+    print("every hold endpoint of the resets")
     columns = sorted(groups, key=lambda key: (key[2], key[0]))
     labels = [f"{'setup' if side == 'max' else 'hold'} {mode} {SIGNOFF_CORNER[corner]}" for mode, corner, side in columns]
     print(f"{'class':<18}" + "".join(f"{label:>22}" for label in labels))
@@ -106,6 +110,21 @@ def main():
             near = sum(1 for row in members if row["slack"] < args.near)
             cells.append(f"{min(row['slack'] for row in members):.1f} ({near})" if members else "-")
         print(f"{name:<18}" + "".join(f"{cell:>22}" for cell in cells))
+    print()
+
+    print("hold endpoints of rst_n and reg_rst_n (ps; clock: late arrival at the endpoint's clock pin, data: early")
+    print("arrival at the endpoint)")
+    print(f"{'mode':<8} {'corner':<6} {'slack':>7} {'start':<10} {'endpoint':<44} {'clock':>7} {'data':>7}")
+    for mode, corner, side in columns:
+        if side != "min":
+            continue
+        members = sorted((row for row in groups[(mode, corner, side)] if row["class"] == "reset"),
+                         key=lambda row: row["slack"])
+        if not members:
+            print(f"{mode:<8} {SIGNOFF_CORNER[corner]:<6} no hold path timed")
+        for row in members:
+            print(f"{mode:<8} {SIGNOFF_CORNER[corner]:<6} {row['slack']:7.1f} {row['start']:<10} {short(row['end']):<44} "
+                  f"{latency(row['capture_ps']):>7} {latency(row['data_ps']):>7}")
     print()
 
     references = defaultdict(list)

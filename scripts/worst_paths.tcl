@@ -198,13 +198,14 @@ proc path_row {path side} {
       }
     }
   }
+  set data [format %.2f [get_property [lindex $points end] arrival]]
   return [list [format %.2f [get_property $path slack]] $start_kind $start_name $end_kind $end_name \
-    $launch $capture [join $cells " "]]
+    $launch $capture $data [join $cells " "]]
 }
 
 set sides [expr {$corner eq "slow" ? {max} : {min}}]
 set out [open $::env(NRC_PATHS_OUT) w]
-puts $out [join {mode corner side slack start_kind start end_kind end launch_ps capture_ps cells} \t]
+puts $out [join {mode corner side slack start_kind start end_kind end launch_ps capture_ps data_ps cells} \t]
 foreach side $sides {
   set seen {}
   set paths [concat \
@@ -215,10 +216,26 @@ foreach side $sides {
     if {[dict exists $seen $key]} {
       continue
     }
-    dict set seen $key 1
-    puts $out [join [concat $mode $corner $side [path_row $path $side]] \t]
+    set row [path_row $path $side]
+    dict set seen $key [lindex $row 2]
+    puts $out [join [concat $mode $corner $side $row] \t]
   }
-  puts [format "%s %s %s: %d paths, worst slack %.2f ps" $mode $corner $side [dict size $seen] [worst_slack -$side]]
+  set count [dict size $seen]
+
+  # every hold endpoint of the resets, whatever its slack
+  if {$side eq "min"} {
+    foreach path [find_timing_paths -from [get_ports {rst_n reg_rst_n}] -path_delay min -group_path_count 1000 \
+        -endpoint_path_count 1] {
+      set key [get_full_name [get_property $path endpoint]]
+      set row [path_row $path $side]
+      if {[dict exists $seen $key] && [dict get $seen $key] eq [lindex $row 2]} {
+        continue
+      }
+      puts $out [join [concat $mode $corner $side $row] \t]
+      incr count
+    }
+  }
+  puts [format "%s %s %s: %d paths, worst slack %.2f ps" $mode $corner $side $count [worst_slack -$side]]
 }
 close $out
 
