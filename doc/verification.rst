@@ -167,6 +167,55 @@ common cell types renamed to SLVT (34.85%).
 Both run in ``make signoff`` after the sign-off command and the other own
 checks.
 
+``make paths`` records the worst setup and hold paths of the final layout by
+class in ``build/paths/worst_paths.rpt``, one mode and corner a session. With
+``PATHS_SPEF_DIR`` set to the parasitics folder of a whole sign-off run, it
+reads that run's SPEF, and every port budget that counts from the mean clock
+arrival counts from the register that the run's constraints as read name for
+that mode and corner. The layout tool's timer differs from sign-off's by up to
+0.05 ps at a clock pin at SS, while some ten registers lie within 0.01 ps of the
+mean, so the tool's own choice is used only where sign-off names no register.
+On release 1.0 its own choice counted the sample budget from a register 3.7 ps
+earlier than sign-off's. The report lists the register that each clock's
+budgets count from, and every hold endpoint of ``rst_n`` and ``reg_rst_n``
+(class reset) with its clock and data arrival.
+
+The run ends with a comparison against the sign-off report, which fails when
+a worst slack differs from sign-off's by more than 3 ps, or when a session
+counts a clock's budgets from another point than sign-off did. Slacks timed
+from different points do not compare. A missing or unreadable constraints
+file of the sign-off run, or a named register that the layout lacks, stops the
+session. The figures below are from the release 1.0 layout, its sign-off run
+and its constraints.
+
+================================ ============ ============ ============
+worst slack (ps)                 before       now          sign-off
+================================ ============ ============ ============
+setup, func and bist, SS         +4.3         +0.7         +0.6
+hold, shift and capture, FF      +9.5         +9.5         +9.5
+hold, func and bist, FF          +10.3        +10.3        +10.3
+================================ ============ ============ ============
+
+With the constraints of release 1.0 the comparison passes. With the
+scan-mode constraints that time the functional ports of shift and capture
+from the mean arrival, it fails for those two modes, because the release 1.0
+sign-off run counted those ports from the clock pin. It also failed, as it
+must, against a copy of the sign-off report with the func setup at SS set to
++4.6 ps. The hold endpoints of the resets are the same with both constraint
+sets, since both time the resets against their clock pins.
+
+========================================= ============= ======= ======= =======
+endpoint (shift and capture, FF)          start         slack   clock   data
+========================================= ============= ======= ======= =======
+``u_regs.u_crossing_reset.u_sync.meta``   ``reg_rst_n`` +45.0   146.5   204.8
+``u_regs.u_front_reset.u_sync.meta``      ``reg_rst_n`` +81.2   128.4   218.5
+``u_reset_sync.u_sync.meta``              ``rst_n``     +91.4   148.5   255.3
+========================================= ============= ======= ======= =======
+
+The clock is the late arrival at the flip-flop's clock pin and the data the
+early arrival at its D pin, both in ps. ``u_crossing_reset`` is clocked by
+``clk`` and its input is timed from ``reg_rst_n`` against ``reg_clk``.
+
 Compare points left to simulation
 ---------------------------------
 
