@@ -7,9 +7,16 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-CLASSES = ["macro read", "macro write", "port", "clock gate enable", "scan shift", "fitter", "other"]
+CLASSES = ["macro read", "macro write", "reset", "port", "clock gate enable", "scan shift", "fitter", "other"]
+RESETS = {"rst_n", "reg_rst_n"}
 BUFFER = re.compile(r"^(BUF|INV|HB)")
 SIGNOFF_CORNER = {"slow": "SS", "fast": "FF"}
+SOURCES = {
+    "signoff": "sign-off's register",
+    "session": "this session's register nearest the mean",
+    "pin": "the clock pin",
+    "signoff_only": "the clock pin, where sign-off counts from a register",
+}
 
 
 def path_class(row):
@@ -18,6 +25,8 @@ def path_class(row):
         return "macro read"
     if row["end_kind"] == "macro":
         return "macro write"
+    if row["start_kind"] == "port" and start in RESETS:
+        return "reset"
     if row["start_kind"] == "port" or row["end_kind"] == "port":
         return "port"
     if row["end_kind"] == "gate":
@@ -62,6 +71,7 @@ def main():
     parser.add_argument("tables", nargs="+", help="path tables of the analysis sessions")
     parser.add_argument("--macros", nargs="*", default=[], help="macro clock tables")
     parser.add_argument("--hold-cells", help="hold repair cell table")
+    parser.add_argument("--references", nargs="*", default=[], help="reference register tables of the sessions")
     parser.add_argument("--signoff", help="sign-off report.json to compare the worst slacks with")
     parser.add_argument("--tolerance", type=float, default=3.0, help="allowed difference from sign-off (ps)")
     parser.add_argument("--near", type=float, default=20.0, help="slack below which a path counts as near (ps)")
@@ -88,7 +98,8 @@ def main():
         print()
 
     print("by class: worst slack (ps) and, in parentheses, endpoints below the near limit; a dash marks a class")
-    print("with no endpoint in the tables, which hold every endpoint within 50 ps and the ten worst of each group")
+    print("with no endpoint in the tables, which hold every endpoint within 50 ps, the ten worst of each group and")
+    print("every hold endpoint of the resets")
     columns = sorted(groups, key=lambda key: (key[2], key[0]))
     labels = [f"{'setup' if side == 'max' else 'hold'} {mode} {SIGNOFF_CORNER[corner]}" for mode, corner, side in columns]
     print(f"{'class':<18}" + "".join(f"{label:>22}" for label in labels))
@@ -100,6 +111,35 @@ def main():
             cells.append(f"{min(row['slack'] for row in members):.1f} ({near})" if members else "-")
         print(f"{name:<18}" + "".join(f"{cell:>22}" for cell in cells))
     print()
+
+    print("hold endpoints of rst_n and reg_rst_n (ps; clock: late arrival at the endpoint's clock pin, data: early")
+    print("arrival at the endpoint)")
+    print(f"{'mode':<8} {'corner':<6} {'slack':>7} {'start':<10} {'endpoint':<44} {'clock':>7} {'data':>7}")
+    for mode, corner, side in columns:
+        if side != "min":
+            continue
+        members = sorted((row for row in groups[(mode, corner, side)] if row["class"] == "reset"),
+                         key=lambda row: row["slack"])
+        if not members:
+            print(f"{mode:<8} {SIGNOFF_CORNER[corner]:<6} no hold path timed")
+        for row in members:
+            print(f"{mode:<8} {SIGNOFF_CORNER[corner]:<6} {row['slack']:7.1f} {row['start']:<10} {short(row['end']):<44} "
+                  f"{latency(row['capture_ps']):>7} {latency(row['data_ps']):>7}")
+    print()
+
+    references = defaultdict(list)
+    for path in args.references:
+        with open(path) as handle:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                references[(row["mode"], row["corner"])].append(row)
+    if references:
+        print("registers that the port budgets count from (ps: early and late clock arrival at the register)")
+        print(f"{'mode':<8} {'corner':<6} {'clock':<8} {'register':<44} {'early':>7} {'late':>7}  from")
+        for (mode, corner), rows in sorted(references.items()):
+            for row in rows:
+                print(f"{mode:<8} {SIGNOFF_CORNER[corner]:<6} {row['clock']:<8} {short(row['register']):<44} "
+                      f"{latency(row['early_ps']):>7} {latency(row['late_ps']):>7}  {SOURCES[row['source']]}")
+        print()
 
     for path in args.macros:
         with open(path) as handle:
@@ -147,6 +187,22 @@ def main():
         verdict = "agrees" if abs(ours - theirs) <= args.tolerance else "DIFFERS"
         misses += verdict != "agrees"
         print(f"{check:<6} {mode:<8} {SIGNOFF_CORNER[corner]}  here {ours:7.1f}  sign-off {theirs:7.1f}  {verdict}")
+    print()
+
+    # A slack compares with sign-off's only where both count the port budgets from the same point.
+    print("port budgets against sign-off's constraints as read")
+    for mode, corner in sorted({key[:2] for key in groups}):
+        rows = references.get((mode, corner))
+        if not rows:
+            print(f"{mode:<8} {SIGNOFF_CORNER[corner]}: no reference table for this session  DIFFERS")
+            misses += 1
+            continue
+        for row in rows:
+            if row["source"] == "pin":
+                continue
+            verdict = "agrees" if row["source"] == "signoff" else "DIFFERS"
+            misses += verdict != "agrees"
+            print(f"{mode:<8} {SIGNOFF_CORNER[corner]:<3} {row['clock']:<8} {SOURCES[row['source']]:<46} {verdict}")
     return 1 if misses else 0
 
 

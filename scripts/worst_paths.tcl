@@ -45,6 +45,61 @@ if {[string match *.def $database]} {
 }
 read_spef $spef
 
+# sign-off's reference registers, from its constraints as read in this mode and corner
+set signoff_references {}
+if {[info exists ::env(NRC_PATHS_SIGNOFF_SDC)] && $::env(NRC_PATHS_SIGNOFF_SDC) ne ""} {
+  set file [open $::env(NRC_PATHS_SIGNOFF_SDC)]
+  set text [read $file]
+  close $file
+  foreach line [split $text \n] {
+    if {[string first -reference_pin $line] < 0} {
+      continue
+    }
+    if {![regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{?([^\s\}\]]+)\}?\].*-reference_pin \[get_pins (?:\{([^\}]+)\}|([^\s\]]+))\]} \
+        $line -> clock braced bare]} {
+      error "cannot read the reference pin of: $line"
+    }
+    set pin [expr {$braced ne "" ? $braced : $bare}]
+    if {[dict exists $signoff_references $clock] && [dict get $signoff_references $clock] ne $pin} {
+      error "sign-off counts $clock from two registers, [dict get $signoff_references $clock] and $pin"
+    }
+    dict set signoff_references $clock $pin
+  }
+}
+
+# The helper that the SDC sources picks the register nearest the mean arrival by this session's own
+# timing, which differs from sign-off's timer by up to 0.05 ps a clock pin and also counts the SRAM clock
+# pins, while some ten registers lie within 0.01 ps of the mean. Where sign-off names a register, the
+# port budgets count from it instead.
+set references {}
+proc counted_delay {command args} {
+  set at [lsearch -exact $args -reference_pin]
+  if {$at >= 0} {
+    set clock_at [lsearch -exact $args -clock]
+    if {$clock_at < 0} {
+      error "$command names a reference pin without a clock: $args"
+    }
+    set clock [lindex $args $clock_at+1]
+    set own [get_full_name [lindex $args $at+1]]
+    if {[dict exists $::signoff_references $clock]} {
+      set name [dict get $::signoff_references $clock]
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        error "sign-off's reference register $name is not in this layout"
+      }
+      lset args $at+1 $pin
+      dict set ::references $clock [list $name signoff $own]
+    } else {
+      dict set ::references $clock [list $own session $own]
+    }
+  }
+  ::sta::$command {*}$args
+}
+foreach command {set_input_delay set_output_delay} {
+  rename ::$command {}
+  interp alias {} ::$command {} counted_delay $command
+}
+
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -143,13 +198,14 @@ proc path_row {path side} {
       }
     }
   }
+  set data [format %.2f [get_property [lindex $points end] arrival]]
   return [list [format %.2f [get_property $path slack]] $start_kind $start_name $end_kind $end_name \
-    $launch $capture [join $cells " "]]
+    $launch $capture $data [join $cells " "]]
 }
 
 set sides [expr {$corner eq "slow" ? {max} : {min}}]
 set out [open $::env(NRC_PATHS_OUT) w]
-puts $out [join {mode corner side slack start_kind start end_kind end launch_ps capture_ps cells} \t]
+puts $out [join {mode corner side slack start_kind start end_kind end launch_ps capture_ps data_ps cells} \t]
 foreach side $sides {
   set seen {}
   set paths [concat \
@@ -160,10 +216,26 @@ foreach side $sides {
     if {[dict exists $seen $key]} {
       continue
     }
-    dict set seen $key 1
-    puts $out [join [concat $mode $corner $side [path_row $path $side]] \t]
+    set row [path_row $path $side]
+    dict set seen $key [lindex $row 2]
+    puts $out [join [concat $mode $corner $side $row] \t]
   }
-  puts [format "%s %s %s: %d paths, worst slack %.2f ps" $mode $corner $side [dict size $seen] [worst_slack -$side]]
+  set count [dict size $seen]
+
+  # every hold endpoint of the resets, whatever its slack
+  if {$side eq "min"} {
+    foreach path [find_timing_paths -from [get_ports {rst_n reg_rst_n}] -path_delay min -group_path_count 1000 \
+        -endpoint_path_count 1] {
+      set key [get_full_name [get_property $path endpoint]]
+      set row [path_row $path $side]
+      if {[dict exists $seen $key] && [dict get $seen $key] eq [lindex $row 2]} {
+        continue
+      }
+      puts $out [join [concat $mode $corner $side $row] \t]
+      incr count
+    }
+  }
+  puts [format "%s %s %s: %d paths, worst slack %.2f ps" $mode $corner $side $count [worst_slack -$side]]
 }
 close $out
 
@@ -194,6 +266,26 @@ if {[info exists ::env(NRC_PATHS_MACRO_OUT)] && $::env(NRC_PATHS_MACRO_OUT) ne "
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     puts $out [join [list $corner $name [format %.1f $macro_time] [format %.1f [lindex $times 0]] [format %.1f $mean] \
       [format %.1f [lindex $times end]] [llength $times] [format %.1f [expr {$mean - $macro_time}]]] \t]
+  }
+  close $out
+}
+
+# the register that each clock's port budgets count from
+if {[info exists ::env(NRC_PATHS_REFERENCE_OUT)] && $::env(NRC_PATHS_REFERENCE_OUT) ne ""} {
+  set out [open $::env(NRC_PATHS_REFERENCE_OUT) w]
+  puts $out [join {mode corner clock register source early_ps late_ps own_register} \t]
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    if {[dict exists $references $clock]} {
+      lassign [dict get $references $clock] name source own
+    } elseif {[dict exists $signoff_references $clock]} {
+      # sign-off counted this clock's ports from a register, and these constraints count them from the pin
+      lassign [list [dict get $signoff_references $clock] signoff_only -] name source own
+    } else {
+      lassign {- pin -} name source own
+    }
+    set arrival [expr {$name eq "-" ? "" : [clock_arrival $name]}]
+    lassign [expr {$arrival eq "" ? {- - -} : $arrival}] - early late
+    puts $out [join [list $mode $corner $clock $name $source $early $late $own] \t]
   }
   close $out
 }
