@@ -241,10 +241,14 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R}
 set port_delay_cell BUFx2_ASAP7_75t_R
 set port_delay_ports {smp_* qp_* bits_*}
 set port_delay_max_cells 24
-# routed port paths with less setup than this in the flow's own timing give up the delay that
-# their hold can spare, down to the hold margin plus a guard for the new wire
+# Routed port paths with less setup than this in the flow's own timing give up the delay that
+# their hold can spare, down to the hold margin plus a guard, and those below that take a cell.
+# The guard covers the flow's extraction against sign-off's: on the worst port path of run 023
+# the flow read 1.6 ps more hold than sign-off, besides the reference register's offset.
 set trim_setup_below 25
-set trim_hold_guard 0.5
+set trim_hold_guard 2.0
+# input ports whose routed hold is topped up, by the clock that their budget counts from
+set top_up_ports {clk {smp_* qp_* bits_*} reg_clk {reg_req reg_we reg_addr* reg_wdata*}}
 # routing; detailed routing starts only above this share of the core period in setup slack
 set detail_route_wns_floor -0.12
 set fill_cells {}

@@ -138,7 +138,77 @@ foreach pattern $port_delay_ports {
   }
 }
 
-# the nets that lost a cell are routed again; a removal upstream may have merged one away
+# The port budgets count from the register nearest the mean clock arrival. This session of two
+# corners picks one register for both, while sign-off picks one at each corner alone, so the FF
+# hold of a port path here reads high by the difference of the two registers' early arrivals.
+proc fast_reference_offset {clock} {
+  set reference [get_full_name [lindex [at_mean_arrival $clock] end]]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $clock]] {
+    if {![[[$::block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_min_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set nearest [lindex $arrivals 0]
+  foreach arrival $arrivals {
+    if {abs($arrival - $mean) < abs($nearest - $mean)} {
+      set nearest $arrival
+    }
+  }
+  return [expr {[get_property [get_pins $reference] arrival_min_rise] - $nearest}]
+}
+
+# The routed port paths whose hold at FF falls below the repair margin plus the guard, counted
+# from sign-off's FF register, take one more port delay cell at the register end. Only the new
+# cells may move in legalisation.
+set offsets {}
+set topped {}
+dict for {clock patterns} $top_up_ports {
+  dict set offsets $clock [expr {max(0.0, [fast_reference_offset $clock])}]
+  foreach port [lsort -dictionary [lmap object [get_ports $patterns] {get_full_name $object}]] {
+    if {[[$block findBTerm $port] getIoType] ne "INPUT"} {
+      continue
+    }
+    set hold [port_slack $port min $fast_scenes]
+    if {$hold eq "" || $hold >= $hold_floor + [dict get $offsets $clock]} {
+      continue
+    }
+    set net [port_tail_net $port]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set name port_hold_[llength $topped]
+    set cell [insert_buffer -load_pins $loads -buffer_cell $port_delay_cell -buffer_name $name -net_name $name]
+    set inst [$block findInst [get_full_name $cell]]
+    $inst setDoNotTouch 1
+    lappend topped [list $port $hold $inst]
+    foreach changed [list [$net getName] [[[$inst findITerm Y] getNet] getName]] {
+      if {$changed ni $changed_nets} {
+        lappend changed_nets $changed
+      }
+    }
+  }
+}
+if {[llength $topped] > 0} {
+  set new_insts [lmap row $topped {lindex $row 2}]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_insts} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# the nets that lost or gained a cell are routed again; a removal upstream may have merged one away
 set rerouted 0
 foreach name $changed_nets {
   set net [$block findNet $name]
@@ -180,6 +250,8 @@ set file [open $reports/trim.txt w]
 puts $file "ports trimmed      [llength $rows] (setup below $trim_setup_below ps in the flow)"
 puts $file "cells swapped      $swapped_count (to SLVT)"
 puts $file "cells removed      $removed_count"
+puts $file [format "ports topped up    %d (hold below %.1f ps at FF plus the FF reference register's offset, %s; one %s each)" \
+  [llength $topped] $hold_floor [join [lmap {clock offset} $offsets {format "%s %.1f ps" $clock $offset}] {, }] $port_delay_cell]
 puts $file "nets rerouted      $rerouted"
 puts $file "router violations  $drc_count"
 puts $file ""
@@ -188,6 +260,12 @@ foreach row $rows {
   lassign $row port setup hold_before hold_estimate count taken
   puts $file [format "%-18s %6d %10.1f %10.1f %10.1f %9.1f %9.1f" $port $count $setup [port_slack $port max $slow_scenes] \
     $hold_before $hold_estimate [port_slack $port min $fast_scenes]]
+}
+puts $file ""
+puts $file "port               hold_was  hold_now (ps; hold fast, every mode; topped up)"
+foreach row $topped {
+  lassign $row port hold
+  puts $file [format "%-18s %9.1f %9.1f" $port $hold [port_slack $port min $fast_scenes]]
 }
 puts $file ""
 puts $file "scene           setup WNS  setup TNS  hold WNS   hold TNS (ps)"
