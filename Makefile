@@ -68,7 +68,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power place cts route trim final gds views picture eco layout handoff scan-description svf \
-	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals paths ci \
+	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
 	signoff versions clean FORCE
 
 all: place
@@ -385,6 +385,16 @@ clock-arrivals:
 	NRC_CORNER=fast NRC_DB=$(FINAL) NRC_SPEF=$(SIGNOFF_PARASITICS)/FF.spef NRC_REPORT=$(ARRIVALS_DIR)/fast.rpt \
 		$(call run_layout,scripts/clock_arrivals.tcl,$(ARRIVALS_DIR)/fast.log)
 	cat $(ARRIVALS_DIR)/slow.rpt $(ARRIVALS_DIR)/fast.rpt
+
+# earliest change of a functional input that a tester may drive in capture, held to hold at SS
+TESTER_DIR := $(BUILD)/tester_hold
+TESTER_TRIALS ?= sample 131.3 encoder 131.3 register 121.5
+
+tester-hold:
+	mkdir -p $(TESTER_DIR)
+	NRC_DB=$(FINAL) NRC_SPEF=$(SIGNOFF_PARASITICS)/SS.spef NRC_REPORT=$(TESTER_DIR)/slow.rpt NRC_TRIALS="$(TESTER_TRIALS)" \
+		$(call run_layout,scripts/tester_hold.tcl,$(TESTER_DIR)/slow.log) > /dev/null
+	cat $(TESTER_DIR)/slow.rpt
 
 check-targets:
 	$(CHECK_TARGETS)

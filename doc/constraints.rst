@@ -47,8 +47,13 @@ Port budgets
 ------------
 
 Sample, encoder and register budgets count from the mean clock arrival at the
-registers. TAP and scan budgets count from the clock pin, since the tester
-drives and strobes them. Minimum delays are 0.
+registers, in every mode. In the chip these ports are driven and sampled by
+registers of the frame store, the encoder core and the register bus, whose
+clocks are balanced to the block's mean arrival in the scan modes as well. TAP
+and scan budgets count from the clock pin, since the tester drives and strobes
+them. The resets count from the clock pin in the scan modes, because the
+chip's reset sources are not balanced to the block's trees. Minimum delays are
+0.
 
 ============================== ============ ========= =========================
 ports                          modes        clock     input and output delay
@@ -59,8 +64,13 @@ ports                          modes        clock     input and output delay
 ``tms``, ``tdi``, ``tdo``,     func, bist   tck       8,000 (40%), at the pin
 ``tdo_en``
 ``scan_*``                     func, bist   clk       363.6 (40%), at the pin
-every port but the clocks      shift,       its clock 4,000 (40%), at the pin
+``smp_*``, ``qp_*``,           shift,       its clock 4,000 (40%), at the mean
+``bits_*``, ``reg_*``          capture                arrival
+``rst_n``, ``reg_rst_n``       shift,       its clock 4,000 (40%), at the pin
                                capture
+``tms``, ``tdi``, ``tdo``,     shift,       tck       4,000 (40%), at the pin
+``tdo_en``, ``scan_*``         capture      (scan:
+                                            clk)
 ============================== ============ ========= =========================
 
 ``tdo`` is launched on the falling edge of ``tck`` and strobed on the rising
@@ -88,4 +98,6 @@ crossing                          reason
 ================================= ============================================
 
 The reset pins also get an input delay of 0 on their own clock, so that the
-timer starts paths at them. The bound above is what holds them.
+timer starts paths at them. The bound above is what holds them. In the scan
+modes no exception applies to them, so they keep a setup and a hold check
+against their clock pin.
