@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the abstract LEF to the keep-out, the pin sides and the pin layers of the floorplan."""
+"""Holds the abstract LEF to the keep-out, the pin sides and the pin layers of the floorplan, and to the
+block's own metal: every signal pin open on its layer, every other drawn shape obstructed."""
 
 import argparse
 import fnmatch
@@ -7,6 +8,7 @@ import os
 import re
 import sys
 
+import klayout.db as db
 import numpy
 
 from check_floorplan import EDGE_LAYERS, InputError, read_settings, split_patterns
@@ -59,16 +61,72 @@ def coverage(rects, box):
     return covered.mean()
 
 
+def overlap(first, second):
+    width = min(first[2], second[2]) - max(first[0], second[0])
+    height = min(first[3], second[3]) - max(first[1], second[1])
+    return width * height if width > 0 and height > 0 else 0.0
+
+
+def read_spacings(tech_lef):
+    """Minimum spacing of each routing layer of the technology LEF, in um."""
+    spacings = {}
+    layer = routing = None
+    with open(tech_lef) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and words[0] == "LAYER":
+                layer, routing = words[1], False
+            elif words[:2] == ["TYPE", "ROUTING"]:
+                routing = True
+            elif routing and layer not in spacings:
+                # a plain SPACING, else the first entry of the spacing table
+                if words[:1] == ["SPACING"]:
+                    spacings[layer] = float(words[1])
+                elif words[:2] == ["WIDTH", "0.0"] and len(words) > 2:
+                    spacings[layer] = float(words[2])
+    if not spacings:
+        raise InputError("%s gives no routing layer a spacing" % tech_lef)
+    return spacings
+
+
+def unobstructed_metal(drawn_path, block_size, obstructions, pins, spacings):
+    """Pieces of drawn metal that the obstructions leave open, by layer.
+
+    A piece is allowed when it touches a signal pin of its layer and stays within the layer's
+    spacing of it, which makes it the pin's own wire inside the clearance that a router needs."""
+    def region(rects):
+        result = db.Region()
+        for rect in rects:
+            result.insert(db.Box(*(int(round(value * 1000)) for value in rect)))
+        return result
+
+    size, _, drawn = read_abstract(drawn_path)
+    if size != block_size:
+        raise InputError("%s is %.3f x %.3f um, not the abstract's size" % ((drawn_path,) + size))
+    if not set(drawn) & set(spacings):
+        raise InputError("%s has no obstruction on a routing layer" % drawn_path)
+    pieces = {}
+    for layer in sorted(set(drawn) & set(spacings), key=lambda name: (len(name), name)):
+        pin_region = region(pins.get(layer, []))
+        clearance = pin_region.sized(int(round(spacings[layer] * 1000)))
+        left = (region(drawn[layer]) - region(obstructions.get(layer, [])) - pin_region).merged()
+        allowed = left.interacting(pin_region).inside(clearance)
+        pieces[layer] = (left.count(), [piece.bbox() for piece in (left - allowed).each()])
+    return pieces
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
+    parser.add_argument("--drawn", help="abstract of the same block with every shape as drawn (bloat factor 0)")
     options = parser.parse_args()
 
     faults = []
     try:
         values, lists = read_settings(options.settings)
         (width, height), pins, obstructions = read_abstract(options.lef)
+        spacings = read_spacings(values["tech_lef"])
     except (InputError, OSError) as error:
         print("check_abstract: cannot run: %s" % error)
         return 2
@@ -115,6 +173,40 @@ def main():
         sides.setdefault((group[1], group[0]), []).append(name)
     for (side, group), names in sorted(sides.items()):
         print("  %-6s %-9s %3d pins" % (side, group, len(names)))
+
+    # pins: none under an obstruction of its own layer
+    buried = 0
+    signal_shapes = {}
+    for name, (use, shapes) in sorted(pins.items()):
+        if use != "SIGNAL":
+            continue
+        for layer, rect in shapes:
+            signal_shapes.setdefault(layer, []).append(rect)
+            area = sum(overlap(rect, other) for other in obstructions.get(layer, []))
+            if area > 0:
+                buried += 1
+                share = min(1.0, area / ((rect[2] - rect[0]) * (rect[3] - rect[1])))
+                faults.append("pin %s lies under the obstructions of %s (%.0f %% of its shape)"
+                              % (name, layer, 100 * share))
+    print("signal pin shapes under an obstruction of their layer: %d of %d"
+          % (buried, sum(len(rects) for rects in signal_shapes.values())))
+
+    # drawn metal: all of it obstructed but the pins and their clearance
+    if options.drawn:
+        try:
+            pieces = unobstructed_metal(options.drawn, (width, height), obstructions, signal_shapes, spacings)
+        except (InputError, OSError) as error:
+            print("check_abstract: cannot run: %s" % error)
+            return 2
+        print("drawn metal left open, against %s" % options.drawn)
+        for layer, (count, stray) in pieces.items():
+            print("  %-3s %5d pieces, %d of them away from a pin's own clearance" % (layer, count, len(stray)))
+            for box in stray:
+                faults.append("drawn metal on %s from (%.3f, %.3f) to (%.3f, %.3f) um is not obstructed"
+                              % (layer, box.left / 1000, box.bottom / 1000, box.right / 1000, box.top / 1000))
+    else:
+        print("drawn metal not compared (no --drawn)")
+
     supplies = sorted(name for name, (use, shapes) in pins.items() if use in ("POWER", "GROUND"))
     print("supply pins: %s" % (", ".join(supplies) or "none"))
     if supplies != ["VDD", "VSS"]:
