@@ -214,13 +214,20 @@ $(HANDOFF)/$(TOP).gds: $(STAMPS)/handoff_gds
 $(STAMPS)/handoff_abstract: $(FINAL) flow/settings.tcl flow/abstract.tcl FORCE
 	@$(STAMP)
 
-$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef &: $(STAMPS)/handoff_abstract
-	mkdir -p $(HANDOFF_WORK)
-	$(call run_layout,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+# the layout tool's merged abstract, whose pins are opened from a second one with every shape as drawn
+ABSTRACT_MERGED := $(HANDOFF_WORK)/$(TOP)_merged.lef
+ABSTRACT_DRAWN := $(HANDOFF_WORK)/$(TOP)_drawn.lef
 
-$(HANDOFF_REPORTS)/abstract.txt: $(HANDOFF)/$(TOP).lef scripts/check_abstract.py flow/settings.tcl
+$(HANDOFF)/$(TOP).v $(ABSTRACT_MERGED) $(ABSTRACT_DRAWN) &: $(STAMPS)/handoff_abstract
+	mkdir -p $(HANDOFF_WORK)
+	NRC_WORK=$(HANDOFF_WORK) $(call run_layout,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+
+$(HANDOFF)/$(TOP).lef: $(ABSTRACT_MERGED) $(ABSTRACT_DRAWN) scripts/abstract_pins.py flow/settings.tcl
+	$(PYTHON_EXE) scripts/abstract_pins.py $(ABSTRACT_MERGED) $(ABSTRACT_DRAWN) $@
+
+$(HANDOFF_REPORTS)/abstract.txt: $(HANDOFF)/$(TOP).lef $(ABSTRACT_DRAWN) scripts/check_abstract.py flow/settings.tcl
 	mkdir -p $(HANDOFF_REPORTS)
-	$(PYTHON) scripts/check_abstract.py $< > $@ || (cat $@; exit 1)
+	$(PYTHON_EXE) scripts/check_abstract.py $< --drawn $(ABSTRACT_DRAWN) > $@ || (cat $@; exit 1)
 	cat $@
 
 $(STAMPS)/handoff_spef: $(FINAL) flow/settings.tcl flow/extract.tcl FORCE
