@@ -67,7 +67,8 @@ include tools/tools.mk
 run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power place cts route trim final gds views picture eco layout handoff scan-description svf \
+.PHONY: all synth floorplan power place cts route trim final gds views picture eco layout handoff abstract-access \
+	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals paths ci \
 	signoff versions clean FORCE
 
@@ -202,7 +203,8 @@ rc_of = $(if $(filter ss,$(1)),max,min)
 
 export NRC_HANDOFF := $(HANDOFF)
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)/abstract.txt $(HANDOFF_REPORTS)/sdc_timing.txt scan-description
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)/abstract.txt $(HANDOFF_REPORTS)/abstract_access.txt \
+	$(HANDOFF_REPORTS)/sdc_timing.txt scan-description
 
 $(STAMPS)/handoff_gds: $(GDS) FORCE
 	@$(STAMP)
@@ -228,6 +230,15 @@ $(HANDOFF)/$(TOP).lef: $(ABSTRACT_MERGED) $(ABSTRACT_DRAWN) scripts/abstract_pin
 $(HANDOFF_REPORTS)/abstract.txt: $(HANDOFF)/$(TOP).lef $(ABSTRACT_DRAWN) scripts/check_abstract.py flow/settings.tcl
 	mkdir -p $(HANDOFF_REPORTS)
 	$(PYTHON_EXE) scripts/check_abstract.py $< --drawn $(ABSTRACT_DRAWN) > $@ || (cat $@; exit 1)
+	cat $@
+
+# pin access of the router to the abstract alone, on an empty die
+abstract-access: $(HANDOFF_REPORTS)/abstract_access.txt
+
+$(HANDOFF_REPORTS)/abstract_access.txt: $(HANDOFF)/$(TOP).lef scripts/abstract_access.tcl flow/settings.tcl
+	mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_WORK)
+	NRC_ABSTRACT=$< NRC_REPORT=$@ $(call run_layout,scripts/abstract_access.tcl,$(HANDOFF_WORK)/abstract_access.log) \
+		> /dev/null || (cat $@ 2> /dev/null || tail -5 $(HANDOFF_WORK)/abstract_access.log; exit 1)
 	cat $@
 
 $(STAMPS)/handoff_spef: $(FINAL) flow/settings.tcl flow/extract.tcl FORCE
