@@ -33,8 +33,9 @@ The pins lie on three edges, and the north edge has none. The table gives the
 spans of the pin centres in the LEF of run 020. The placer chose the order
 within each group, so the LEF is the only source of pin positions. The
 hand-off LEF is ``build/handoff/nickeline_rc.lef``, written by ``make
-handoff`` from the same final database, and for run 020 it is byte for byte
-the LEF of the layout stage.
+handoff`` from the same final database. Its pins are those of the layout
+stage's LEF, and its obstructions differ around the signal pins (see Abstract
+LEF).
 
 ============== ====== ======== ============================================ ==================
 group          edge   layers   ports                                        span (um)
@@ -65,6 +66,77 @@ layers must keep to the gaps that the LEF leaves between the straps.
 The LEF of run 020 obstructs the square on M1 to M5 as well, because the
 floorplan's routing obstructions are written into the abstract. The chip's
 placement of the monitor must therefore override these obstructions.
+
+Abstract LEF
+------------
+
+The abstract LEF gives the die outline, the 382 signal pins, the M9 straps of
+VDD and VSS as supply pins, and obstructions on M1 to M9 (and on the cells'
+implant layers). The obstructions stand for every shape of the block that a
+chip router must avoid: wires, vias, the cells' pins and obstructions, the
+macros and the floorplan's obstructions over the keep-out.
+
+The layout tool writes the obstructions merged. Every shape is grown by ten
+track pitches, the shapes are joined and shrunk back, so gaps narrower than
+20 pitches (about 1 um on M4 and M5) are closed. ``make handoff`` keeps this
+merged view except near the signal pins. Within 1 um of a signal pin its
+layer carries the shapes as drawn, and the pin itself with a clearance of one
+minimum spacing around it carries no obstruction. Inside that clearance the
+only metal left open is the pin's own wire.
+
+===== ============ ===== ================= ==============
+layer edges        pins  pin shape (um)    clearance (um)
+===== ============ ===== ================= ==============
+M4    west, east   126   0.084 x 0.024     0.024
+M6    west, east   118   0.069 x 0.032     0.032
+M5    south        70    0.024 x 0.084     0.024
+M7    south        68    0.032 x 0.069     0.032
+===== ============ ===== ================= ==============
+
+Every signal pin touches its edge, and a chip wire reaches it on the pin's
+own layer and track, across that edge. The drawn shapes near the pins are
+needed because a merged obstruction is wide metal, and the kit asks 0.072 um
+between a wire and metal wider than the minimum on M4 to M7. With the merged
+view up to the clearance, the router found access points for 41 of the 382
+pins. Drawn shapes from 0.1 um around each pin were enough for all of them,
+and 1 um is kept.
+
+``make handoff`` writes both views with the layout tool, the merged one and
+one with every shape as drawn, and builds the hand-off LEF from them. Its
+check of the abstract (``build/handoff/reports/abstract.txt``) fails when a
+signal pin overlaps an obstruction of its own layer, or when drawn metal lies
+outside the obstructions anywhere but on a pin's own wire within the
+clearance.
+
+Router access
+~~~~~~~~~~~~~
+
+``make abstract-access``, which ``make handoff`` also runs, reads the kit's
+technology LEF and the abstract alone. It places the block 8.64 um inside an
+otherwise empty die, puts a net on every signal pin and runs the router's pin
+access. It fails unless every signal pin has an access point that opens across
+the pin's own edge, and its report is
+``build/handoff/reports/abstract_access.txt``. On the final database of
+release 1.0 the abstract of the release and the one that ``make handoff`` now
+writes give:
+
+===================================== ================ ================
+figure                                release 1.0      ``make handoff``
+===================================== ================ ================
+signal pins under an obstruction of   380              0
+their own layer
+pins with an access point             372              382
+pins reached across their edge        371              382
+pins without an access point          10               0
+drawn metal left open                 none             264 pieces, all
+                                                       pins' own wire
+                                                       in the clearance
+===================================== ================ ================
+
+Note that the router's pin access accepts an obstruction that lies on the pin
+itself. It found access points for 370 of the 380 covered pins of release
+1.0, so a covered pin is found by the check of the abstract rather than by
+the access run.
 
 Supplies
 --------
@@ -440,6 +512,9 @@ The following rest on estimates or were not checked, in the sign-off of run
 * The drop is static and holds for the bump pattern above. The clock
   arrivals were measured under the functional constraints only, with one set
   of parasitics for both corners.
+* The abstract was tried with the router's pin access alone, on an empty die.
+  No chip has routed to the block, and the access from above the pins was not
+  judged.
 * The hand-off views were built from a second build of run 020, not from the
   one that sign-off read. The two final DEF files are identical, the LEF and
   the netlist are byte for byte the same, and the GDS differs from the
