@@ -12,9 +12,9 @@ foreach lib [corner_libraries fast] {
 read_db $database
 set block [ord::get_db_block]
 
-# hold repair cells and the port delay cells of the clock tree stage
+# hold repair cells, the port delay cells of the clock tree stage and those of the port trim stage
 proc is_repair {inst} {
-  return [regexp {^(hold\d+|port_delay_\d+)$} [$inst getName]]
+  return [regexp {^(hold\d+|port_delay_\d+|port_hold_\d+)$} [$inst getName]]
 }
 
 # register and macro pins that a data input reaches with no register between; the clocks, scan_en and
@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
   if {![is_repair $inst]} {
     continue
   }
-  set kind [expr {[string match port_delay_* [$inst getName]] ? "port delay" : "hold"}]
+  set kind [expr {[string match port_* [$inst getName]] ? "port delay" : "hold"}]
   set class other
   set unit -
   set rank 0
