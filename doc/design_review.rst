@@ -76,7 +76,8 @@ R2-5  A configuration write takes effect at once,    medium   Configuration goes
 Weaknesses found later
 ----------------------
 
-These were found while the units were written and tested.
+These were found while the units were written and tested, and while the
+scan-mode port timing was changed for release 1.1.
 
 ===== ============================================== ======== ============================================== ====================
 id    failing case                                   severity state                                          covered by
@@ -96,7 +97,10 @@ W-3   The sample ports' window between functional    medium   Fixed in the layou
       arrival) and the tester's scan-mode hold                cluster of 24 registers, which takes the mean
       (against the pin, minimum delay 0) was closed           arrival at SS from 306 to 208 ps, and the
       at 306 ps of clock insertion delay at SS.               port paths get SLVT delay cells ahead of any
-                                                              hold repair (runs 011 to 013).
+                                                              hold repair (runs 011 to 013). Release 1.1
+                                                              times these ports from the mean arrival in
+                                                              the scan modes, so the window is gone and
+                                                              the delay cells with it (run 024).
 W-4   Registers that serve no function: 66 bits of   low      Fixed in the RTL: the bits are removed or      bench, mutants,
       the RTL were constant (the even level costs,            taken from the register they copy, at the      coverage; synthesis
       bit 1 of x squared, a search bit), read by no           same paths. A synthesis free to drop or join   without the keep
@@ -110,4 +114,18 @@ W-5   The routing stage's hold repair put RVT        medium   Fixed in the layou
       flow's two-corner session read their setup              cells while hold at FF stays at the repair
       13 ps high, so 87 sample ports missed setup             margin (runs 018 and 019).
       by up to 14.7 ps at sign-off.
+W-6   Timed from the mean arrival in the scan        medium   Kept at the pin: the scan-mode constraints     whole sign-off
+      modes like the functional ports, the resets             time ``rst_n`` and ``reg_rst_n`` against       run 024 (slack,
+      would get no delay. A reset controller flop             their clock pins with a minimum delay of 0,    shift and capture
+      on the block's clock pin changes the reset              so the layout pads their paths. Their first    at FF); make paths
+      some 25 ps after the edge, while the first              synchronizer stages keep +84.2 to +95.4 ps     in run 024 (class
+      synchronizer stage needs it no earlier than             of hold at FF in run 024.                      reset)
+      150 ps at FF (run 024), so capture would
+      take the new reset one cycle early.
+W-7   A chip that drives ``reg_*`` from a tester     medium   Fixed in the integration notes: each port      make tester-hold,
+      pin and changes them at the block's FF mean             group's inputs must hold until the latest SS   run 024
+      arrival (121.5 ps after the edge at the pin)            register arrival plus 8 ps (242.7 ps for the
+      misses hold by 46.1 ps on an SS die, whose              register port), and ``make tester-hold``
+      register clocks arrive up to 234.7 ps after             times capture at SS with that change.
+      the edge.
 ===== ============================================== ======== ============================================== ====================

@@ -242,11 +242,11 @@ The core clock ``clk`` enters at the middle of the south edge. The skew among
 the core's registers must stay within 80 ps. Flip-flops and clock gates are
 RVT, and the clock buffers are SLVT.
 
-The insertion delay of the tree sets how much delay each sample port path
-needs in the scan modes, where the tester applies the ports against the clk
-pin with no minimum delay, and that delay must still fit the 450 ps functional
-budget at SS (see Ports below). The tree is therefore built as shallow and as
-fast as the registers allow. Every buffer stage costs 30 to 40 ps at SS in
+The tree is built as shallow and as fast as the registers allow. Its
+insertion delay sets the hold that the resets, the scan inputs and the TAP
+inputs need at their pins in the scan modes, and the time for which a chip
+that drives a functional port from a tester pin must hold it (see *Chip
+integration*, Port timing). Every buffer stage costs 30 to 40 ps at SS in
 SLVT and 35 to 60 ps in RVT, however lightly it is loaded, so the insertion
 delay follows the number of stages, and the tree builder pads the ungated
 branches to the depth of the gated ones.
@@ -338,31 +338,35 @@ Ports
 -----
 
 Every input port that reaches logic, the clocks aside, drives it through an
-SLVT BUFx2 placed at the pin, which later repairs keep. Every output is driven
+RVT BUFx2 placed at the pin, which later repairs keep. Every output is driven
 by one too.
 
-In shift and capture the sample and encoder ports are timed against the clock
-pin with a minimum input delay of 0, while their functional budgets count from
-the mean clock arrival. A port path must therefore be about one insertion
-delay long at both corners in the scan modes, and still fit its functional
-budget at SS. Hold binds at FF and setup at SS, so what a delay cell is worth
-is the share of its SS delay that it keeps at FF: 58% for an SLVT BUFx2, 49%
-for an RVT BUFx2 or HB1xp67, and 38% for an RVT HB4xp67 (Liberty tables at a
-light load). With the 5% derates, 27.3 ps of setup uncertainty and the tree of
-run 013, the window between the two checks is some 25 to 35 ps wide on the
-sample ports at the clock tree stage.
+The budgets of the sample, encoder and register ports count from the mean
+clock arrival in every mode (*Nickeline-RC constraints*, Port budgets). The
+hold of such an input at FF then needs only the lag of its register behind
+the mean, the 8 ps hold uncertainty and the register's hold time, less the
+port buffer, while its setup keeps some 430 ps at SS. Input ports whose
+registers miss hold by the 10 ps margin get RVT BUFx2 delay cells on the net
+behind their port buffer, where no register path sees them. This is done in
+the clock tree stage, ahead of every hold repair, one cell a round while hold
+misses the margin at FF in any mode and functional setup keeps 5 ps, up to 24
+cells.
 
-Input ports whose registers miss hold in the scan modes get SLVT BUFx2 delay
-cells on the net behind their port buffer, where no register path sees them.
-This is done in the clock tree stage, ahead of every hold repair, so that no
-repair pads a port path with cells that keep less of their delay at FF. Each
-such port takes one cell a round while its hold misses the 10 ps margin at SS
-or FF and its functional setup keeps 5 ps, up to 24 cells.
+The flow times both corners in one session, so its port budgets count from
+one register near the mean for both, while sign-off picks one at each corner.
+On the routed layout of run 023 the flow read up to 3.4 ps more hold at FF on
+port paths than sign-off did (``smp_mark[5]``, 11.4 against 8.0 ps). The port
+trim stage on the routed layout therefore measures how far the session's
+register lies from the register nearest the FF mean, and gives one more port
+delay cell to each sample, encoder or register input whose hold at FF is below
+the margin plus a 2 ps guard plus that offset. The nets that gain a cell are
+routed again. The same stage takes delay cells out of port paths whose setup
+is below 25 ps, which no port of release 1.1 comes near.
 
 Layout picture
 --------------
 
-``doc/layout.png`` is the routed layout of run 020, drawn by
+``doc/layout.png`` is the routed layout of run 024, drawn by
 ``flow/picture.tcl`` (``make picture``) and scaled to 600 pixels wide.
 
 .. image:: layout.png

@@ -3,8 +3,8 @@ Chip integration
 
 Nickeline-RC is handed to the chip as one hard ASAP7 block, ``nickeline_rc``,
 with its own clock trees, power grid up to M9, scan chains and TAP. The block
-is signed off on the layout of run 020, built by ``make layout`` from a clean
-checkout of commit 2d24162. The RTL was frozen at commit 9bd5f37 and has
+is signed off on the layout of run 024, built by ``make layout`` from a clean
+checkout of commit e63cf87 (release 1.1). The RTL was frozen at commit 9bd5f37 and has
 changed once since, when 66 register bits without function were removed
 (*Design review*, finding W-4, merged at commit eadff9a). The floorplan keeps
 the die of the freeze. Every figure below names the run or the measurement
@@ -18,11 +18,11 @@ The block is a rectangle with its origin at the lower left corner. The core
 starts 1.08 um inside the die on every side.
 
 =================================== ================================
-quantity                            run 020
+quantity                            run 024
 =================================== ================================
 die                                 134.46 x 268.92 um (36,159 um2)
 core                                132.30 x 266.76 um
-standard cells placed               57,049 (fill, decap, taps left out)
+standard cells placed               52,989 (fill, decap, taps left out)
 SRAM macros                         11
 signal layers                       M1 to M7
 supply layers of the block's grid   M1, M2 and M5 to M9
@@ -30,10 +30,10 @@ pin layers                          M4 and M6 (west and east), M5 and M7 (south)
 =================================== ================================
 
 The pins lie on three edges, and the north edge has none. The table gives the
-spans of the pin centres in the LEF of run 020. The placer chose the order
-within each group, so the LEF is the only source of pin positions. The
-hand-off LEF is ``build/handoff/nickeline_rc.lef``, written by ``make
-handoff`` from the same final database. Its pins are those of the layout
+spans of the pin centres in the LEF of run 024, the same as in release 1.0.
+The placer chose the order within each group, so the LEF is the only source
+of pin positions. The hand-off LEF is ``build/handoff/nickeline_rc.lef``,
+written by ``make handoff`` from the same final database. Its pins are those of the layout
 stage's LEF, and its obstructions differ around the signal pins (see Abstract
 LEF).
 
@@ -54,7 +54,7 @@ Keep-out
 The 30 x 30 um square at the north-east corner, from (104.46, 238.92) to
 (134.46, 268.92) um, is kept free for the chip's process monitor. The block
 has no cells, no rows and no shapes of its own on M1 to M5 there, and the
-final DEF of run 020 has no signal wire anywhere in the square. The chip may
+final DEF of run 024 has no signal wire anywhere in the square. The chip may
 place the monitor in the square and wire it on M1 to M5. Those wires reach it
 across the north or east edge of the block, since the block's macros and
 wiring lie against the square on its west and south sides.
@@ -63,7 +63,7 @@ Above M5 the square carries only the block's supply straps, on M6, M7, M8 and
 M9, which the chip must leave in place. A chip wire over the square on these
 layers must keep to the gaps that the LEF leaves between the straps.
 
-The LEF of run 020 obstructs the square on M1 to M5 as well, because the
+The LEF of run 024 obstructs the square on M1 to M5 as well, because the
 floorplan's routing obstructions are written into the abstract. The chip's
 placement of the monitor must therefore override these obstructions.
 
@@ -133,6 +133,10 @@ drawn metal left open                 none             264 pieces, all
                                                        in the clearance
 ===================================== ================ ================
 
+On the final database of run 024 the abstract of ``make handoff`` again has
+no signal pin under an obstruction of its own layer, and the access run finds
+an access point across the edge on all 382 signal pins.
+
 Note that the router's pin access accepts an obstruction that lies on the pin
 itself. It found access points for 370 of the 380 covered pins of release
 1.0, so a covered pin is found by the check of the abstract rather than by
@@ -152,7 +156,7 @@ M9    vertical   1.9         6.0 a net   x = 6.08 + 6 k, k = 0 to 21       x = 3
 M8    horizontal 1.9         6.0 a net   y = 6.08 + 6 k, k = 0 to 43       y = 3.08 + 6 k, k = 0 to 44
 ===== ========== =========== =========== ================================= ===========================
 
-The positions come from the final DEF of run 020. VDD and VSS straps
+The positions come from the final DEF of run 024. VDD and VSS straps
 alternate 3 um apart, which leaves 1.1 um between neighbours. The M9 straps
 run from y = 1.07 um to 267.85 (VDD) or 268.03 um (VSS), and the M8 straps
 from x = 1.81 (VSS) or 5.13 um (VDD) to 130.35 (VSS) or 133.03 um (VDD). The grid below
@@ -175,9 +179,9 @@ points.
 Static drop
 ~~~~~~~~~~~
 
-Sign-off computed the static drop of run 020 at the SS corner with the
+Sign-off computed the static drop of run 024 at the SS corner with the
 extracted final netlist, at the power of the testbench's workload run over the
-last first pass (62.33 mW, of which the macros take 40.73 mW). The drop is
+last first pass (62.29 mW, of which the macros take 40.73 mW). The drop is
 proportional to the current, so the figure at 1.25 times that power, the
 specification's condition, is 1.25 times the measured one.
 
@@ -185,8 +189,8 @@ specification's condition, is 1.25 times the measured one.
 rail   worst drop at  share of      at 1.25 times the power
        the workload   0.63 V
 ====== ============== ============= ===========================
-VDD    4.82 mV        0.77%         6.03 mV, 0.96%
-VSS    4.81 mV        0.76%         6.01 mV, 0.95%
+VDD    4.78 mV        0.76%         5.98 mV, 0.95%
+VSS    4.84 mV        0.77%         6.05 mV, 0.96%
 ====== ============== ============= ===========================
 
 The specification allows 3% of the supply (18.9 mV) on each rail at 1.25
@@ -198,8 +202,8 @@ workload's power). The block's own share and what remains for the chip are:
 ====== ================ ============ ==================================
 rail   block at 1.25 x  share of 3%  left for the chip at 1.25 x
 ====== ================ ============ ==================================
-VDD    0.96%            32%          2.04% (12.9 mV)
-VSS    0.95%            32%          2.05% (12.9 mV)
+VDD    0.95%            32%          2.05% (12.9 mV)
+VSS    0.96%            32%          2.04% (12.9 mV)
 ====== ================ ============ ==================================
 
 The chip's part is the drop from its supply to the block's feed points, that
@@ -226,7 +230,7 @@ buffers that brings their mean arrival close to that of the core tree at SS,
 because the scan-mode crossings between the domains carry a hold check. The
 chip must deliver the three edges to the pins together in these modes. Any
 skew between the pins adds to the crossings' hold, and the worst hold slack of
-the scan modes in the sign-off of run 020 is +9.5 ps at FF.
+the scan modes in the sign-off of run 024 is +9.8 ps at FF.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -242,28 +246,28 @@ the minimum.
 group       clock       registers SS min, mean, max        FF min, mean, max
                                   (spread)                 (spread)
 =========== =========== ========= ======================== ========================
-sample      ``clk``     178       199.4, 205.0, 207.6      136.5, 140.1, 141.4
-                                  (8.2)                    (5.0)
-encoder     ``clk``     66        200.2, 202.5, 207.2      134.1, 135.8, 137.7
-                                  (7.1)                    (3.6)
-register    ``reg_clk`` 77        219.6, 221.1, 222.7      120.6, 122.2, 123.8
-                                  (3.1)                    (3.2)
-TAP         ``tck``     16        197.3, 201.2, 225.7      118.5, 119.8, 127.2
-                                  (28.5)                   (8.7)
-scan        ``clk``     47        195.9, 201.8, 208.0      126.7, 131.9, 141.1
-                                  (12.0)                   (14.5)
-scan        ``tck``     1         225.7                    127.2
-all         ``clk``     11,473    189.8, 202.2, 216.0      119.2, 133.2, 150.8
-                                  (26.3)                   (31.6)
-all         ``reg_clk`` 84        219.6, 221.1, 222.7      120.6, 122.2, 123.8
-                                  (3.1)                    (3.2)
-all         ``tck``     55        194.7, 199.5, 225.7      118.2, 120.3, 127.2
-                                  (31.1)                   (9.0)
+sample      ``clk``     178       197.5, 202.9, 206.8      131.0, 134.3, 137.7
+                                  (9.4)                    (6.8)
+encoder     ``clk``     66        196.1, 197.5, 202.6      129.3, 130.5, 134.0
+                                  (6.4)                    (4.8)
+register    ``reg_clk`` 77        218.2, 219.5, 220.6      120.0, 121.5, 122.9
+                                  (2.4)                    (2.8)
+TAP         ``tck``     16        198.6, 202.1, 222.1      119.8, 121.0, 123.8
+                                  (23.5)                   (4.0)
+scan        ``clk``     47        194.5, 200.7, 208.6      124.1, 129.5, 138.0
+                                  (14.1)                   (13.9)
+scan        ``tck``     1         222.1                    123.8
+all         ``clk``     11,473    191.8, 202.2, 217.0      117.9, 131.3, 151.0
+                                  (25.3)                   (33.0)
+all         ``reg_clk`` 84        218.2, 219.4, 220.6      120.0, 121.5, 122.9
+                                  (2.4)                    (2.8)
+all         ``tck``     55        198.0, 200.3, 222.1      119.7, 121.6, 124.4
+                                  (24.1)                   (4.8)
 =========== =========== ========= ======================== ========================
 
-The figures were measured on the final database of run 020 with the SS and FF
-parasitics that sign-off extracted from it, under the functional constraints,
-by ``make clock-arrivals`` at commit a0243b1 (one corner a session). The SRAM
+The figures were measured on the final database of run 024 with the SS and FF
+parasitics that its sign-off extracted, under the functional constraints, by
+``make clock-arrivals`` (one corner a session). The SRAM
 macros are no registers here. They are clocked through taps of their own,
 ahead of their wrapper registers. The scan row on ``tck`` is the head of
 chain 0, the ``tdo_en`` flip-flop. The two flip-flops that drive ``tdo`` and
@@ -271,19 +275,20 @@ chain 0, the ``tdo_en`` flip-flop. The two flip-flops that drive ``tdo`` and
 from that edge. Their rising and falling delays differ at SS, which is what
 sets the TAP spread there.
 
-Sign-off's own mean arrivals of run 020 agree within 0.5 ps (``clk`` 202.2
-and 133.2 ps, ``reg_clk`` 221.5 and 122.2 ps, ``tck`` 199.9 and 120.5 ps at SS
+Sign-off's own mean arrivals of run 024 agree within 0.5 ps (``clk`` 202.3
+and 131.3 ps, ``reg_clk`` 219.9 and 121.6 ps, ``tck`` 200.7 and 121.8 ps at SS
 and FF), and they are the same in all four modes. Its core skew figure of run
-020, 38.1 ps, is its own measure and is wider than the spread above.
+024, 38.2 ps, is its own measure and is wider than the spread above.
 
 Balancing
 ~~~~~~~~~
 
 For the sample, encoder and register ports the chip should clock its own
 registers on these interfaces at the block's mean arrival, which is the
-instant that the port budgets count from (see Port timing). That is the
-chip's delay to the block's clock pin plus 202.2 ps at SS and 133.2 ps at FF
-for ``clk``, and plus about 221 ps and 122 ps for ``reg_clk`` (run 020). The
+instant that the port budgets count from in every mode, the scan modes
+included (see Port timing). That is the
+chip's delay to the block's clock pin plus 202.3 ps at SS and 131.3 ps at FF
+for ``clk``, and plus about 220 ps and 122 ps for ``reg_clk`` (run 024). The
 block's port registers stand within the spread above around that instant, and
 the block's own timing already covers them. The TAP and scan ports are timed at
 the pins, so their registers need no balancing against the block's trees.
@@ -311,7 +316,13 @@ ports                                   modes        clock    budget     counts 
 ``tms``, ``tdi``, ``tdo``, ``tdo_en``   func, bist   tck      8 ns (40%) the ``tck`` pin
 ``scan_*``                              func, bist   clk      363.6 ps   the ``clk`` pin
                                                               (40%)
-every port but the clocks               shift,       its      4 ns (40%) its clock pin
+``smp_*``, ``qp_*``, ``bits_*``         shift,       clk      4 ns (40%) mean arrival at the
+                                        capture                          registers
+``reg_*`` but ``reg_rst_n``             shift,       reg_clk  4 ns (40%) mean arrival at the
+                                        capture                          registers
+``rst_n``, ``reg_rst_n``                shift,       its      4 ns (40%) its clock pin
+                                        capture      clock
+TAP and ``scan_*``                      shift,       its      4 ns (40%) its clock pin
                                         capture      clock
 ======================================= ============ ======== ========== ======================
 
@@ -338,6 +349,43 @@ edge of ``tck`` and strobed on the rising one, so the block has half a period
 less 8 ns (2 ns) to bring it to the pin, and the chip has 8 ns from the pin to
 the strobe.
 
+Functional ports in the scan modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift and capture the sample, encoder and register ports keep the
+functional rule: they count from the block's mean arrival, with a budget of
+40% of the 10 ns tester period. The chip must drive and sample them with its
+own registers on the test clock, clocked at the block's mean arrival as in the
+functional mode (see Balancing). The block adds no delay to these ports for
+any other source.
+
+A chip that wires such a port straight to a tester pin must hold the input
+until the latest SS arrival of that port group's registers plus the 8 ps hold
+uncertainty after the clock edge at the block's pin, since a slow die clocks
+its registers later than the FF figures of the insertion table. The table
+gives that instant for each group, from the final layout of run 024 with the
+SS parasitics of its sign-off. ``make tester-hold`` derives it from the late
+arrival at each group's register clock pins and times capture at SS with
+every input of the group changing at that instant against the pin. It fails
+if any input then misses hold.
+
+=========== =========== ===================== ================ ====================
+group       clock       latest register       earliest change  hold at SS with a
+                        clock at SS (late)    after the edge   change at that
+                                                               instant
+=========== =========== ===================== ================ ====================
+sample      ``clk``     223.9 ps              231.9 ps         +93.9 ps
+encoder     ``clk``     213.1 ps              221.1 ps         +105.0 ps
+register    ``reg_clk`` 234.7 ps              242.7 ps         +75.2 ps
+=========== =========== ===================== ================ ====================
+
+The FF mean arrival is too early for this. With the inputs changing at the FF
+mean (131.3 ps on ``clk``, 121.5 ps on ``reg_clk``), the same run finds hold
+at SS missed by 46.1 ps on the register port and by 6.7 ps on the sample
+stream, while the encoder ports keep +15.2 ps. An output may be strobed up to
+the next edge less the 40% budget, as in the functional mode. The TAP, scan
+and reset ports are timed at the pins and need no such rule.
+
 Every input, the clocks included, was timed as driven by a
 ``BUFx2_ASAP7_75t_R``, and every output as loading 5 fF. A port with another
 driver or load must be timed again at the chip, for hold as well as setup.
@@ -355,6 +403,14 @@ reset is low. The lengths below are from *Nickeline-RC specification*, section
 Resets. Both reset pins are asynchronous in the functional and BIST modes,
 since they feed synchronizers alone, so the chip's reset sources need no
 timing against the block's clocks there.
+
+In shift and capture both resets are timed against their clock pins, as in
+release 1.0, because the chip's reset sources are not balanced to the block's
+trees. A reset may change no earlier than the clock edge at the block's pin
+and must settle within 4 ns (40%) after it. The block carries the delay that
+this needs on the reset paths. In the sign-off of run 024 the first
+synchronizer flip-flops keep between +84.2 and +95.4 ps of hold at FF in both
+scan modes (``make paths``, section Worst paths of run 024's record).
 
 ============= =========== ============================================ =====================
 reset         clock       clears                                       minimum length
@@ -439,7 +495,7 @@ parameter                   bits     default      field
 =========================== ======== ============ ============================================
 
 The default manufacturer code names no manufacturer, and the chip must
-replace it with its own. The views of run 020 carry the defaults, because the
+replace it with its own. The views of run 024 carry the defaults, because the
 parameters are fixed in the netlist. The flow passes no IDCODE parameter to
 synthesis, so other values need a new synthesis, layout and sign-off of the
 block.
@@ -448,7 +504,7 @@ block.
 takes one 8 x 8 block every 16 cycles, which is 4 samples a cycle or 4.4
 Gsample/s at 1.1 GHz. The specification asks for 3.98 Gsample/s, and the
 workload run of the testbench measured 8.807 Gsample/s with two lanes in the
-sign-off of run 020. The Makefile passes the value to synthesis (``make
+sign-off of run 024. The Makefile passes the value to synthesis (``make
 LANES=N``). Every layout, timing and
 power figure in this manual is for two lanes, and no other value was laid out
 or signed off.
@@ -456,7 +512,7 @@ or signed off.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database of run 020 into
+``make handoff`` builds the views from the final database of run 024 into
 ``build/handoff/``. The scan description is built by ``make
 scan-description``, which ``make handoff`` also runs. The SVF file of the
 BIST sequence is kept in the repository.
@@ -479,7 +535,7 @@ BIST test sequence (SVF)                  ``tests/cases/bist/bist.svf``  --
 
 SS is the slow corner (0.63 V) and FF the fast one. The kit has one set of
 extraction rules, so the max and min RC files are extracted with the same
-rules and carry the same values. Sign-off's SS and FF parasitics of run 020
+rules and carry the same values. Sign-off's SS and FF parasitics of run 024
 are identical files for the same reason. The corners of the views therefore
 differ in the cells alone, and no RC spread is modelled. The Liberty models
 are timed from ideal inputs, without the driving cell of the constraints.
@@ -488,12 +544,12 @@ Estimates and unchecked items
 -----------------------------
 
 The following rest on estimates or were not checked, in the sign-off of run
-020 or in the measurements of this manual.
+024 or in the measurements of this manual.
 
 * The SRAM macros have a typical Liberty view only, which is read at both
   corners with twice the derate of the cells (10% against 5%). Every path,
   power and drop figure that touches a macro is therefore an estimate, and
-  the macros take 40.73 of the 62.33 mW behind the drop figures.
+  the macros take 40.73 of the 62.29 mW behind the drop figures.
 * The kit has no GDS of the SRAM macros, so they stand in the block's GDS as
   empty boxes. The chip must merge the SRAM GDS at the macro positions of
   *Floorplan and clocking*, section Macros. DRC and LVS of the merged macros
@@ -506,7 +562,7 @@ The following rest on estimates or were not checked, in the sign-off of run
   markers in 13 rules that the kit's own blocks also break were not judged.
   Six further draws on the same layout passed as well, and the seven together
   checked 197 windows. The other 181 were not checked.
-* 108 of 35,816 compare points of the RTL check rest on random simulation,
+* 109 of 35,816 compare points of the RTL check rest on random simulation,
   and equivalence was checked with ``scan_en`` and ``scan_mode`` at 0 and
   without ``scan_out``.
 * The drop is static and holds for the bump pattern above. The clock
@@ -515,7 +571,7 @@ The following rest on estimates or were not checked, in the sign-off of run
 * The abstract was tried with the router's pin access alone, on an empty die.
   No chip has routed to the block, and the access from above the pins was not
   judged.
-* The hand-off views were built from a second build of run 020, not from the
-  one that sign-off read. The two final DEF files are identical, the LEF and
-  the netlist are byte for byte the same, and the GDS differs from the
-  signed-off one only in its time stamps.
+* The hand-off views were built by ``make handoff`` in the checkout of the
+  release run (run 025), from a second build of the layout, not from the one
+  that the sign-off of run 024 read. The final DEF files of the two builds are
+  identical.

@@ -35,7 +35,7 @@ counts 3 mW for each 256x64 macro, 5 mW for each 256x128 macro and 6 mW for the
 2048x39 plan map. Sign-off adds ``macro_mw`` of the macro's type to the Liberty
 power of every instance, so ``macro_mw`` is the stated figure less the lowest
 Liberty power of that type in ``power/instances.tsv``, rounded up to 0.01 mW.
-The Liberty figures of the table are those of the sign-off of run 020.
+The Liberty figures of the table are those of the sign-off of run 024.
 Note that ``instances.tsv`` lists the Liberty power alone, and the total of an
 instance is its ``total_w`` plus ``macro_mw``.
 
@@ -50,7 +50,7 @@ fakeram7_2048x39 1         6.0            3.0927         2.91         6.0027
 
 The Liberty power of a 256x64 macro is already above its 3 mW, so the
 configuration has no ``macro_mw`` entry for it (sign-off refuses a value of
-zero). The eleven macros then total 40.73 mW in run 020, against the 40 mW
+zero). The eleven macros then total 40.73 mW in run 024, against the 40 mW
 that the specification counts. The Liberty power is set by the clock, so it
 moves little between layouts (the final layout and an earlier routed one agree
 within 0.0001 mW). A macro clock that is gated for part of the window would
@@ -92,7 +92,7 @@ Results
 -------
 
 The figures below come from the sign-off power and drop checks on the final
-layout of run 020, built from commit 2d24162 (die 134.46 x 268.92 um, 3 x 6
+layout of run 024, built from commit e63cf87 (die 134.46 x 268.92 um, 3 x 6
 bumps, 64 feed points a rail). They rest on the typical-only macro view and
 are estimates.
 
@@ -100,21 +100,27 @@ are estimates.
 quantity                        value
 =============================== ======================
 workload window                 132,728 to 160,590 ns
-total power                     62.33 mW
+total power                     62.29 mW
 macros, ``macro_mw`` included   40.73 mW
-clock network                   5.32 mW
-leakage                         2.02 mW
+clock network                   5.74 mW
+leakage                         1.65 mW
 =============================== ======================
 
 ====== =========== ============= ====== =======================
 rail   worst drop  share of      limit  at 1.25 times the power
                    0.63 V
 ====== =========== ============= ====== =======================
-VDD    4.82 mV     0.77%         2.4%   0.96%
-VSS    4.81 mV     0.76%         2.4%   0.95%
+VDD    4.78 mV     0.76%         2.4%   0.95%
+VSS    4.84 mV     0.77%         2.4%   0.96%
 ====== =========== ============= ====== =======================
 
 The worst points on both rails lie at the buffers that clock the CTU banks at
 the west end of their two rows: the pin buffers of ``u_ctu_ram_0`` (VDD,
 y = 266.5 um) and ``u_ctu_ram_2`` (VSS, y = 220.9 um).
-Leakage rose from 1.67 mW with the SLVT clock tree and port delay cells.
+
+Against release 1.0 (run 020), the 4,546 SLVT port delay cells gave way to
+735 RVT ones, and leakage fell from 2.02 to 1.65 mW and the power of the
+combinational cells from 4.65 to 4.17 mW. The clock network rose from 5.32
+to 5.74 mW, because the tree builder put 229 buffers on the new placement
+against 182, so the total fell by 0.05 mW only. The tree's buffer count was
+not investigated further.

@@ -293,6 +293,16 @@ strobed from 6 ns until the next rising edge (40% of the period on both
 sides). ``scan_in[0]`` must therefore arrive before the falling edge, because
 the head of chain 0 takes its bit there.
 
+The resets are timed the same way against their clock pins. The sample,
+encoder and register ports count from the block's mean clock arrival in shift
+and capture, as in the functional mode, because the chip drives and samples
+them with its own registers on the test clock. A test program that drives
+them straight from tester pins in capture must hold each input until the
+latest SS register arrival of its group plus 8 ps after the clock edge at the
+pin (231.9 ps for the sample stream, 221.1 ps for the encoder ports and
+242.7 ps for the register port in run 024). *Chip integration*, section
+Functional ports in the scan modes, gives the derivation.
+
 Chains
 ~~~~~~
 
@@ -312,9 +322,9 @@ path and never a whole one, and it does not invert.
 =================== ================================ ================ ========= ==================
 latch               after flip-flop                  clocks           cell      placed at (um)
 =================== ================================ ================ ========= ==================
-``scan_lockup_0_0`` 55th, ``u_tap.data_shift[6]``    ``tck`` to       DLLx1     (92.99, 174.42)
+``scan_lockup_0_0`` 55th, ``u_tap.data_shift[6]``    ``tck`` to       DLLx1     (92.77, 175.50)
                                                      ``reg_clk``
-``scan_lockup_0_1`` 139th,                           ``reg_clk`` to   DLLx1     (66.53, 33.75)
+``scan_lockup_0_1`` 139th,                           ``reg_clk`` to   DLLx1     (65.99, 34.56)
                     ``u_regs.port_geometry_fits``    ``clk``
 =================== ================================ ================ ========= ==================
 
@@ -349,7 +359,7 @@ chain      flip-flops  lockup  latency         ``scan_out`` against
 The lengths, the lockup latches and the clock of each flip-flop come from the
 chain report of the placement stage (``reports/place/scan_chains.txt``), and
 the latencies and parities were measured by the shift simulation below. Both
-are from the final layout of run 020 (``6_final.v``, 57,049 cells and eleven
+are from the final layout of run 024 (``6_final.v``, 52,989 cells and eleven
 macros, fill and tap cells left out).
 
 Shift simulation
@@ -378,8 +388,10 @@ too.
 =========================================== ================================================
 run                                         result
 =========================================== ================================================
-``make signoff``, run 020, seed 1           PASS: 24 chains at the latency and parity above,
+``make signoff``, run 024, seed 1           PASS: 24 chains at the latency and parity above,
                                             no wrong bit in 2,508 shift cycles
+``make signoff``, run 020, seed 1           PASS: the same chains, no wrong bit in 2,508
+                                            shift cycles
 ``make signoff``, run 014, seed 1           PASS: 24 chains of 486 or 487, no wrong bit in
                                             2,517 shift cycles
 ``make scan-shift``, run 009, seed 1        PASS: 24 chains of 484 or 485, no wrong bit in

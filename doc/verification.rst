@@ -41,7 +41,7 @@ bench_bist_cycles        20,484    25,000       bist
 The gap is the sum of the drain, the fit (510 regions at 54 cycles and 2),
 the search (six passes, 12,349 cycles) and the plan write (2,059 cycles).
 
-In the whole sign-off run on layout run 020 (layout from commit 2d24162),
+In the whole sign-off run on layout run 024 (layout from commit e63cf87),
 every run passed on the RTL and on both netlists (gate-level check 24 of 24),
 coverage reached 98.4% of lines and 97.5% of branches, and the drawn mutants
 were caught 28 of 30 over all modules and 17 of 20 in control logic, against
@@ -144,20 +144,21 @@ The four-state check (``make xcheck``) starts the block from all unknown,
 holds both resets and TMS high, and requires every control output to be known
 (design review DR-6). It passes on the RTL and on the placed netlist, and it
 fails, as it must, when the TMS reset is left out. It also passes on the final
-netlist of run 020, with its 316 clock gates.
+netlist of run 024, with its 317 clock gates.
 
 The scan shift simulation (``make scan-shift``) flushes all 24 chains of the
 final netlist and shifts a pseudo-random pattern through them, and it checks
 the latency and parity of every chain against the chain report. *Nickeline-RC
 test*, section *Scan*, gives its runs. It passes on the final netlist of run
-020, and it fails when one chain skips a flip-flop.
+024, and it fails when one chain skips a flip-flop.
 
 ``make check-targets`` holds two figures to the specification: the SLVT share
 of the final netlist's instances, fill and tap cells excluded (at most 28%),
 and the core clock skew that the sign-off report gives as ``clock_skew_ns``
 (at most 80 ps). A missing report or figure fails. The macros count as
-instances. On the final netlist of run 020 the SLVT share is 10.84% (6,186 of
-57,060 instances) and the skew 38.1 ps, and the check passes. On the final
+instances. On the final netlist of run 024 the SLVT share is 2.22% (1,175 of
+53,000 instances) and the skew 38.2 ps, and the check passes (10.84% and
+38.1 ps in run 020). On the final
 netlist of run 009, before any sign-off report of that layout existed, it
 failed on the missing report, and against the kept sign-off report of commit
 b3df357, which is of an earlier layout, it read 58.1 ps and passed. It failed, as it must, on a copy of that
@@ -216,6 +217,15 @@ The clock is the late arrival at the flip-flop's clock pin and the data the
 early arrival at its D pin, both in ps. ``u_crossing_reset`` is clocked by
 ``clk`` and its input is timed from ``reg_rst_n`` against ``reg_clk``.
 
+On the layout of run 024 with the parasitics and constraints of its sign-off,
+the comparison passes in every mode and corner: setup +35.8 ps against
+sign-off's +35.9 ps (func and bist, SS) and hold +9.8 ps against +9.8 ps (FF,
+every mode), and every port budget counts from sign-off's register. The
+resets' hold endpoints read +84.2 ps (``u_reset_sync``), +94.2 ps
+(``u_front_reset``) and +95.4 ps (``u_crossing_reset``) in shift and capture
+at FF. The report also counts the port delay cells that the port trim stage
+adds (``port_hold_*``) since run 024.
+
 Compare points left to simulation
 ---------------------------------
 
@@ -227,19 +237,21 @@ bits of the two. The operand registers of every multiplier are proved, and no
 group holds an unreachable state or a hidden encoding, so the RTL is not
 changed for them.
 
-======================================================== ======= =======
-group                                                    run 020 placed
-======================================================== ======= =======
-CTU and region index (row times columns) in u_accum      8       8
-CTU count (rows times columns) in u_corrector            5       5
-partial products of x * x and x * y in u_accum           39      39
-partial products of the region fit in u_fitter           56      54
-total, of 35,816 points                                  108     106
-======================================================== ======= =======
+======================================================== ======= ======= =======
+group                                                    run 024 run 020 placed
+======================================================== ======= ======= =======
+CTU and region index (row times columns) in u_accum      9       8       8
+CTU count (rows times columns) in u_corrector            5       5       5
+partial products of x * x and x * y in u_accum           39      39      39
+partial products of the region fit in u_fitter           56      56      54
+total, of 35,816 points                                  109     108     106
+======================================================== ======= ======= =======
 
-Both columns are of the RTL with the register trim of review row W-4. The run
-020 column is of its final netlist, and the other of a placed netlist of the
-same RTL that was checked before that layout was built. A synthesis that may
+Every column is of the RTL with the register trim of review row W-4. The run
+024 and run 020 columns are of their final netlists, which differ in the
+cells that the layout adds, and the third of a placed netlist of the same RTL
+that was checked before the layout of run 020 was built. Run 024 adds
+``u_accum.stage_ctu[1][9]`` to the points left to simulation. A synthesis that may
 drop or join registers leaves 107 points to simulation on its placed netlist,
 and the check still pairs every register.
 
