@@ -23,3 +23,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 022,2026-12-23,12361f4,place,,,,0,,,CI run of .ci/run in a clean checkout with a cleared environment and an empty HOME in 6 min 32 s: bench 17 of 17; mutants 28 of 30 and 17 of 20; coverage passes; early pass in all modes; placed netlist equivalent; floorplan and four-state checks pass
 023,2026-12-23,de4efb7,final,+30.4,0,+9.2,0,0,8294,functional ports from the mean arrival in the scan modes; RVT port buffers and delay cells; 52962 placed cells and 708 port delay cells; whole sign-off in the working tree: 28 checks pass and record fails on release 1.0 figures; sign-off setup +35.9 and hold +8.0 ps (smp_mark[5]) against the flow's +11.4
 024,2026-12-23,e63cf87,final,+30.4,0,+11.0,0,0,8296,whole sign-off (--record) in a clean checkout of e63cf87: SIGNOFF PASS (28 checks) and the own checks pass; trim stage tops up 27 port inputs; sign-off setup +35.9 (fitter) and hold +9.8 ps; 52989 placed cells; SLVT 2.22%; power 62.29 mW
+025,2026-12-23,5caf69d,final,+30.4,0,+11.0,0,0,8296,release 1.1: make signoff with --release in a clean checkout of the tag; SIGNOFF PASS (29 checks; record check: all 21 figures within run 024's); final DEF identical to run 024's; the own checks pass; make handoff passes in the same checkout
+026,2026-12-23,5caf69d,place,,,,0,,,CI run of .ci/run in a clean checkout of the tag with a cleared environment and an empty HOME in 434 s: bench 17 of 17; mutants 28 of 30 and 17 of 20; coverage passes; early pass in all modes; placed netlist equivalent; floorplan and four-state checks pass
