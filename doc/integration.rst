@@ -367,7 +367,9 @@ gives that instant for each group, from the final layout of run 024 with the
 SS parasitics of its sign-off. ``make tester-hold`` derives it from the late
 arrival at each group's register clock pins and times capture at SS with
 every input of the group changing at that instant against the pin. It fails
-if any input then misses hold.
+if any input then misses hold. The rule takes the late arrival, with the 5%
+derate that the timer applies to hold checks, so it lies above the midway
+maxima of the insertion table (206.8, 202.6 and 220.6 ps).
 
 =========== =========== ===================== ================ ====================
 group       clock       latest register       earliest change  hold at SS with a
