@@ -122,7 +122,7 @@ Against release 1.0 (run 020), the 4,546 SLVT port delay cells gave way to
 735 RVT ones, and leakage fell from 2.02 to 1.65 mW and the power of the
 combinational cells from 4.65 to 4.17 mW. The clock network rose from 5.32
 to 5.74 mW, because the tree builder put 229 buffers on the new placement
-against 182, so the total fell by 0.05 mW only. It cut the sinks that no clock
-gate copy serves into smaller leaf clusters (31 sinks a leaf on average
-against 46), with the tree's settings unchanged. Why the new placement gives
+against 182, so the total fell by 0.05 mW only. Its leaf nets with 25 or more
+sinks drive 31 sinks on average against 46, with the tree's settings
+unchanged. Why the new placement gives
 smaller clusters was not looked into.

@@ -73,7 +73,7 @@ clocked 11 to 22 ps ahead of the registers that drive their inputs at FF and
 new tree and placement give them less room. The wire length grew by 2.4% on
 a placement with 4,060 fewer cells, which was not investigated further. The
 clock tree came out with 229 buffers against 182, because the tree builder
-cut the sinks that no clock gate copy serves into smaller clusters on the new
+cut part of the sinks into smaller clusters on the new
 placement: its leaf nets with 25 or more sinks were 148 with 31 sinks on
 average, against 102 with 46 in run 020 (fanout distribution of the clock
 tree stage's log). The tree settings are unchanged, and the reason for the
