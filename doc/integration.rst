@@ -560,10 +560,11 @@ The following rest on estimates or were not checked, in the sign-off of run
   block or on the chip's wires to its pins.
 * LVS traced the metal and vias of the GDS to the cells' pins and extracted no
   device. The macros were taken as their LEF pins.
-* The DRC deck of the whole run ran on 76 of the die's 378 windows. 89,452
+* The DRC deck of the whole run ran on 76 of the die's 378 windows. 89,359
   markers in 13 rules that the kit's own blocks also break were not judged.
-  Six further draws on the same layout passed as well, and the seven together
-  checked 197 windows. The other 181 were not checked.
+  62 further draws on the same layout passed as well, and the 63 together
+  checked 310 windows. The other 68 were not checked, 41 of them mostly over
+  SRAM macros and 5 in the keep-out (run 027).
 * 109 of 35,816 compare points of the RTL check rest on random simulation,
   and equivalence was checked with ``scan_en`` and ``scan_mode`` at 0 and
   without ``scan_out``.

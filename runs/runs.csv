@@ -25,3 +25,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 024,2026-12-23,e63cf87,final,+30.4,0,+11.0,0,0,8296,whole sign-off (--record) in a clean checkout of e63cf87: SIGNOFF PASS (28 checks) and the own checks pass; trim stage tops up 27 port inputs; sign-off setup +35.9 (fitter) and hold +9.8 ps; 52989 placed cells; SLVT 2.22%; power 62.29 mW
 025,2026-12-23,5caf69d,final,+30.4,0,+11.0,0,0,8296,release 1.1: make signoff with --release in a clean checkout of the tag; SIGNOFF PASS (29 checks; record check: all 21 figures within run 024's); final DEF identical to run 024's; the own checks pass; make handoff passes in the same checkout
 026,2026-12-23,5caf69d,place,,,,0,,,CI run of .ci/run in a clean checkout of the tag with a cleared environment and an empty HOME in 434 s: bench 17 of 17; mutants 28 of 30 and 17 of 20; coverage passes; early pass in all modes; placed netlist equivalent; floorplan and four-state checks pass
+027,2026-12-24,5caf69d,final,,,,,0,8296,DRC draws with seeds 1 to 62 on the release 1.1 layout: all pass; the union with the whole run covers 310 of 378 windows; seeds 54 to 56 first added no window three times in a row (union 302); 68 windows unchecked (41 mostly SRAM; 20 with fewer than 20 cells; 5 keep-out; 2 with 57 cells)
