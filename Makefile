@@ -68,6 +68,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power place cts route trim final gds views picture eco layout handoff abstract-access \
+	eco-source eco-synth eco-layout eco-bench eco-mutants eco-signoff \
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
 	signoff versions clean FORCE
@@ -183,6 +184,120 @@ $(ECO): $(STAMPS)/eco
 	$(call run_layout,flow/eco.tcl,$(LAYOUT_DIR)/7_eco.log)
 
 layout: $(FINAL) $(GDS) $(VIEWS) $(PICTURE)
+
+# release 1.2: the deviation readback, a functional change on the release 1.1 database. The
+# patches in eco/ go onto a copy of the sources, which is synthesized with the same script;
+# the changed registers' cones are then copied into the routed database.
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests scripts/bist_svf.py
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_PATCH := $(ECO_LAYOUT)/patch.tcl
+ECO_FINAL := $(ECO_LAYOUT)/7_3_route.odb
+ECO_GDS := $(ECO_LAYOUT)/7_3_route.gds
+ECO_PICTURE := $(ECO_LAYOUT)/reports/pictures/7_3_route.png
+# the units whose modules the patches edit
+ECO_UNITS := u_corrector u_regs u_tap
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SIGNOFF := signoff run $(ECO_CONFIG) -j $(NRC_THREADS)
+ECO_FILES := $(ECO_PATCHES) eco/design.json $(ECO_CONFIG)
+
+export NRC_ECO_BUILD := $(ECO_LAYOUT)
+
+eco-source: $(ECO_SOURCE)/.patched
+
+$(STAMPS)/eco_source: $(ECO_PATCHES) $(RTL) $(TB_FILES) $(shell find model tests -type f -not -name '*.pyc' | sort) \
+		scripts/bist_svf.py FORCE
+	@$(STAMP)
+
+$(ECO_SOURCE)/.patched: $(STAMPS)/eco_source
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/scripts
+	cp -r rtl tb model tests $(ECO_SOURCE)/
+	cp scripts/bist_svf.py $(ECO_SOURCE)/scripts/
+	set -e; for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch; done
+	$(PYTHON) $(ECO_SOURCE)/scripts/bist_svf.py -o $(ECO_SOURCE)/tests/cases/bist/bist.svf
+	touch $@
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_RTL): $(ECO_SOURCE)/.patched ;
+
+$(STAMPS)/eco_synth: $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl FORCE
+	@$(STAMP) --set lanes=$(LANES) --set extra_vt="$(EXTRA_VT)" --set rtl="$(ECO_RTL)"
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth
+	mkdir -p $(ECO_SYNTH_DIR)
+	NRC_RTL="$(ECO_RTL)" NRC_SYNTH_DIR=$(ECO_SYNTH_DIR) $(run_synthesis) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+		|| (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	$(PYTHON) scripts/cell_report.py $@ > $(ECO_SYNTH_DIR)/units.rpt
+
+# the changed registers and the gates that their cones need, by random simulation of both netlists
+$(STAMPS)/eco_cones: $(NETLIST) $(ECO_NETLIST) $(FINAL) scripts/eco_cones.py FORCE
+	@$(STAMP) --set units="$(ECO_UNITS)"
+
+$(ECO_PATCH): $(STAMPS)/eco_cones
+	mkdir -p $(ECO_LAYOUT)/reports
+	$(PYTHON) scripts/eco_cones.py $(NETLIST) $(ECO_NETLIST) --lib $(LIBS) --def $(LAYOUT_DIR)/6_final.def \
+		--units $(ECO_UNITS) --out $(ECO_LAYOUT)/patch.json > $(ECO_LAYOUT)/reports/cones.txt
+	cat $(ECO_LAYOUT)/reports/cones.txt
+
+$(STAMPS)/eco_patch: $(FINAL) $(ECO_PATCH) flow/settings.tcl flow/eco_common.tcl flow/eco_patch.tcl FORCE
+	@$(STAMP) --set threads=$(NRC_THREADS)
+
+$(ECO_LAYOUT)/7_1_patch.odb: $(STAMPS)/eco_patch
+	NRC_ECO_PATCH=$(ECO_PATCH) $(call run_layout,flow/eco_patch.tcl,$(ECO_LAYOUT)/7_1_patch.log)
+
+$(STAMPS)/eco_scan: $(ECO_LAYOUT)/7_1_patch.odb $(LAYOUT_DIR)/reports/place/scan_chains.txt flow/scan.tcl \
+		flow/eco_common.tcl flow/eco_scan.tcl scripts/scan_recut.py FORCE
+	@$(STAMP) --set threads=$(NRC_THREADS)
+
+$(ECO_LAYOUT)/7_2_scan.odb: $(STAMPS)/eco_scan
+	NRC_ECO_START_CHAINS=$(LAYOUT_DIR)/reports/place/scan_chains.txt \
+		$(call run_layout,flow/eco_scan.tcl,$(ECO_LAYOUT)/7_2_scan.log)
+
+$(STAMPS)/eco_route: $(ECO_LAYOUT)/7_2_scan.odb $(SDC) flow/settings.tcl flow/eco_common.tcl flow/eco_route.tcl FORCE
+	@$(STAMP) --set threads=$(NRC_THREADS)
+
+$(ECO_FINAL): $(STAMPS)/eco_route
+	NRC_ECO_START_SPEF=$(LAYOUT_DIR)/6_final.spef $(call run_layout,flow/eco_route.tcl,$(ECO_LAYOUT)/7_3_route.log)
+
+$(STAMPS)/eco_gds: $(ECO_FINAL) flow/gds_merge.py FORCE
+	@$(STAMP)
+
+$(ECO_GDS): $(STAMPS)/eco_gds
+	$(PYTHON_EXE) flow/gds_merge.py $(ECO_LAYOUT)/7_3_route.def $@
+
+$(ECO_PICTURE): $(STAMPS)/eco_gds flow/picture.tcl
+	NRC_BUILD=$(ECO_LAYOUT) NRC_PICTURE=7_3_route QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
+		> $(ECO_LAYOUT)/picture.log 2>&1
+
+eco-layout: $(ECO_FINAL) $(ECO_GDS) $(ECO_PICTURE)
+
+# the patched copy's bench, mutants and coverage, which need only the sources
+eco-bench: $(CHECKS)/eco_bench
+
+$(STAMPS)/eco_bench: $(ECO_SOURCE)/.patched $(ECO_FILES) $(SIGNOFF_FILES) FORCE
+	@$(STAMP)
+
+$(CHECKS)/eco_bench: $(STAMPS)/eco_bench
+	@rm -f $@
+	$(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
+	@mkdir -p $(CHECKS) && touch $@
+
+eco-mutants: $(CHECKS)/eco_mutants
+
+$(STAMPS)/eco_mutants: $(ECO_SOURCE)/.patched $(ECO_FILES) $(SIGNOFF_FILES) FORCE
+	@$(STAMP)
+
+$(CHECKS)/eco_mutants: $(STAMPS)/eco_mutants $(CHECKS)/eco_bench
+	@rm -f $@
+	$(ECO_SIGNOFF) --only mutants,coverage --out $(BUILD)/signoff/eco_mutants
+	@mkdir -p $(CHECKS) && touch $@
 
 # hand-off views of the final layout
 HANDOFF := $(BUILD)/handoff
@@ -448,14 +563,26 @@ paths: $(FINAL)
 	  status=$$?; cat $(PATHS_DIR)/worst_paths.rpt; exit $$status
 
 # what CI runs on every landing
-ci: bench mutants place early equiv check-floorplan xcheck
+ci: bench mutants place early equiv check-floorplan xcheck eco-bench eco-mutants
 
-signoff: layout
+signoff: layout eco-layout
 	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)
 	NRC_XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v bash tools/xcheck.sh
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/6_final.def
 	$(SCAN_SHIFT)
 	$(CHECK_TARGETS)
+	$(MAKE) eco-signoff
+
+# the release 1.2 layout, with its own configuration and the same own checks
+ECO_SCAN_SHIFT = NRC_SCAN_NETLIST=$(ECO_LAYOUT)/7_3_route.v NRC_SCAN_CHAINS=$(ECO_LAYOUT)/reports/scan_chains.txt \
+	NRC_SCAN_BUILD=$(BUILD)/eco_scan_shift bash tools/scan_shift.sh
+
+eco-signoff: eco-layout $(ECO_SOURCE)/.patched
+	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(TOP)_eco
+	NRC_XCHECK_NETLIST=$(ECO_LAYOUT)/7_3_route.v bash tools/xcheck.sh
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT)/7_3_route.def --netlist $(ECO_NETLIST)
+	$(ECO_SCAN_SHIFT)
+	$(PYTHON) scripts/check_targets.py --netlist $(ECO_LAYOUT)/7_3_route.v --report $(BUILD)/signoff/$(TOP)_eco/report.json
 
 versions:
 	@$(tool_versions)
