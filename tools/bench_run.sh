@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+# One run of the testbench of a design description in poppy, for a run that the
+# sign-off list leaves out. Usage: tools/bench_run.sh DESIGN_JSON PLUSARGS...
+# It passes when the run's last line is BENCH PASS.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+design_json=$1
+shift
+name=$(echo "$*" | tr -c 'A-Za-z0-9_\n' '_' | sed 's/^_*//; s/_*$//')
+build=build/bench_run/$name
+mkdir -p "$build"
+log=$build/run.log
+
+models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_json")
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design_json")
+tb_dir=$(dirname "${bench[0]}")
+
+status=0
+poppy sim --timescale 1ns/1ps --threads 1 "$tb_dir"/sram/*.v "$tb_dir"/cells/*.v "${rtl[@]}" "${bench[@]}" \
+  --top "$top" "$@" +period_ns=0.909 > "$log" 2>&1 || status=$?
+
+tail -3 "$log"
+if [ "$status" -ne 0 ] || [ "$(grep -v '^\s*$' "$log" | tail -1)" != "BENCH PASS" ]; then
+  echo "bench run $* failed (exit $status), log in $log"
+  exit 1
+fi
