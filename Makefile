@@ -68,7 +68,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power place cts route trim final gds views picture eco layout handoff abstract-access \
-	eco-source eco-synth eco-layout eco-bench eco-mutants eco-signoff \
+	eco-source eco-synth eco-layout eco-handoff eco-bench eco-mutants eco-signoff eco-held-request \
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
 	signoff versions clean FORCE
@@ -198,8 +198,10 @@ ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_PATCH := $(ECO_LAYOUT)/patch.tcl
 ECO_FINAL := $(ECO_LAYOUT)/7_3_route.odb
-ECO_GDS := $(ECO_LAYOUT)/7_3_route.gds
-ECO_PICTURE := $(ECO_LAYOUT)/reports/pictures/7_3_route.png
+ECO_GDS := $(ECO_LAYOUT)/6_final.gds
+ECO_PICTURE := $(ECO_LAYOUT)/reports/pictures/6_final.png
+ECO_CHAINS := $(ECO_LAYOUT)/reports/place/scan_chains.txt
+ECO_HANDOFF := $(ECO_DIR)/handoff
 # the units whose modules the patches edit
 ECO_UNITS := u_corrector u_regs u_tap
 ECO_CONFIG := signoff/$(TOP)_eco.toml
@@ -270,13 +272,19 @@ $(STAMPS)/eco_gds: $(ECO_FINAL) flow/gds_merge.py FORCE
 	@$(STAMP)
 
 $(ECO_GDS): $(STAMPS)/eco_gds
-	$(PYTHON_EXE) flow/gds_merge.py $(ECO_LAYOUT)/7_3_route.def $@
+	$(PYTHON_EXE) flow/gds_merge.py $(ECO_LAYOUT)/6_final.def $@
 
 $(ECO_PICTURE): $(STAMPS)/eco_gds flow/picture.tcl
-	NRC_BUILD=$(ECO_LAYOUT) NRC_PICTURE=7_3_route QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
+	NRC_BUILD=$(ECO_LAYOUT) NRC_PICTURE=6_final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
 		> $(ECO_LAYOUT)/picture.log 2>&1
 
 eco-layout: $(ECO_FINAL) $(ECO_GDS) $(ECO_PICTURE)
+
+# hand-off views of the ECO database, by the same rules as release 1.1's, with the release 1.2 SVF
+eco-handoff: eco-layout $(ECO_SOURCE)/.patched
+	$(MAKE) handoff LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF=$(ECO_HANDOFF) STAMPS=$(ECO_DIR)/stamps \
+		-o $(ECO_LAYOUT)/6_final.odb -o $(ECO_GDS) -o $(ECO_CHAINS)
+	cp $(ECO_SOURCE)/tests/cases/bist/bist.svf $(ECO_HANDOFF)/$(TOP)_bist.svf
 
 # the patched copy's bench, mutants and coverage, which need only the sources
 eco-bench: $(CHECKS)/eco_bench
@@ -574,15 +582,22 @@ signoff: layout eco-layout
 	$(MAKE) eco-signoff
 
 # the release 1.2 layout, with its own configuration and the same own checks
-ECO_SCAN_SHIFT = NRC_SCAN_NETLIST=$(ECO_LAYOUT)/7_3_route.v NRC_SCAN_CHAINS=$(ECO_LAYOUT)/reports/scan_chains.txt \
+ECO_SCAN_SHIFT = NRC_SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v NRC_SCAN_CHAINS=$(ECO_CHAINS) \
 	NRC_SCAN_BUILD=$(BUILD)/eco_scan_shift bash tools/scan_shift.sh
 
 eco-signoff: eco-layout $(ECO_SOURCE)/.patched
 	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(TOP)_eco
-	NRC_XCHECK_NETLIST=$(ECO_LAYOUT)/7_3_route.v bash tools/xcheck.sh
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT)/7_3_route.def --netlist $(ECO_NETLIST)
+	NRC_XCHECK_NETLIST=$(ECO_LAYOUT)/6_final.v bash tools/xcheck.sh
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT)/6_final.def --netlist $(ECO_NETLIST)
 	$(ECO_SCAN_SHIFT)
-	$(PYTHON) scripts/check_targets.py --netlist $(ECO_LAYOUT)/7_3_route.v --report $(BUILD)/signoff/$(TOP)_eco/report.json
+	$(PYTHON) scripts/check_targets.py --netlist $(ECO_LAYOUT)/6_final.v --report $(BUILD)/signoff/$(TOP)_eco/report.json
+	$(MAKE) eco-held-request
+
+# A run of the patched bench that the sign-off list of twelve leaves out: a write request held
+# high through reg_rst_n must not be served again. It fails on the release 1.1 register front
+# end, which the release 1.2 patches leave as it was, and stands in signoff/pending.
+eco-held-request: $(ECO_SOURCE)/.patched
+	bash tools/bench_run.sh eco/design.json +test=held_request
 
 versions:
 	@$(tool_versions)

@@ -198,11 +198,13 @@ if {$drc_count > 0} {
   lappend failures "$drc_count router violations (drc.rpt)"
 }
 
+# the stage's database, and the same under the final name that the hand-off views read
 write_db $eco_dir/7_3_route.odb
-write_def $eco_dir/7_3_route.def
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $eco_dir/7_3_route.v
+write_db $eco_dir/6_final.odb
+write_def $eco_dir/6_final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $eco_dir/6_final.v
 
-read_extraction $eco_dir/7_3_route.spef
+read_extraction $eco_dir/6_final.spef
 lappend rows [timing_row "round 2, extracted"]
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/setup_slow.txt
 report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/hold.txt

@@ -6,6 +6,7 @@ read_kit_views
 read_kit_libraries {slow fast}
 set eco_dir $::env(NRC_ECO_BUILD)
 set reports $eco_dir/reports
+file mkdir $reports/place
 read_db $eco_dir/7_1_patch.odb
 
 set block [ord::get_db_block]
@@ -41,7 +42,7 @@ close $file
 
 set summary [exec python3 scripts/scan_recut.py --report $::env(NRC_ECO_START_CHAINS) \
   --flops $eco_dir/scan_flops.tsv --pins $eco_dir/scan_pins.tsv \
-  --out $reports/scan_chains.txt --links $eco_dir/scan_links.tsv]
+  --out $reports/place/scan_chains.txt --links $eco_dir/scan_links.tsv]
 
 # the signal that a link starts from, and the pin that it ends on
 proc link_source {name} {

@@ -8,8 +8,8 @@ patience = 2
 # the resynthesized patched RTL, and the database after the ECO's last stage
 [files]
 synth = "build/eco/synth/nickeline_rc.v"
-def = "build/eco/layout/7_3_route.def"
-gds = "build/eco/layout/7_3_route.gds"
+def = "build/eco/layout/6_final.def"
+gds = "build/eco/layout/6_final.gds"
 
 # the release 1.1 database as the ECO started from it
 [frozen]
@@ -154,6 +154,56 @@ reason = "BIST running and done levels from clk into u_status_sync on tck"
 scheme = "qualified"
 from = ["u_bist.bist_fail", "u_bist.bist_cycles"]
 reason = "stand still while done is high, and are masked by the synchronized done before the TAP captures them"
+
+# mutants: the draw goes to the units that the patches edit; the others are mutated in the
+# release 1.1 configuration
+[[mutants.keep]]
+module = "nrc_sync"
+reason = "not edited by the release 1.2 patches, and mutated in the release 1.1 configuration"
+
+[[mutants.keep]]
+module = "nrc_reset_sync"
+reason = "not edited by the release 1.2 patches, and mutated in the release 1.1 configuration"
+
+[[mutants.keep]]
+module = "nrc_sram_ctu"
+reason = "not edited by the release 1.2 patches, and mutated in the release 1.1 configuration"
+
+[[mutants.keep]]
+module = "nrc_sram_region"
+reason = "not edited by the release 1.2 patches, and mutated in the release 1.1 configuration"
+
+[[mutants.keep]]
+module = "nrc_sram_plan"
+reason = "not edited by the release 1.2 patches, and mutated in the release 1.1 configuration"
+
+[[mutants.keep]]
+module = "nrc_input"
+reason = "not edited by the release 1.2 patches, and mutated in the release 1.1 configuration"
+
+[[mutants.keep]]
+module = "nrc_lane"
+reason = "not edited by the release 1.2 patches, and mutated in the release 1.1 configuration"
+
+[[mutants.keep]]
+module = "nrc_accum"
+reason = "not edited by the release 1.2 patches, and mutated in the release 1.1 configuration"
+
+[[mutants.keep]]
+module = "nrc_fitter"
+reason = "not edited by the release 1.2 patches, and mutated in the release 1.1 configuration"
+
+[[mutants.keep]]
+module = "nrc_alloc"
+reason = "not edited by the release 1.2 patches, and mutated in the release 1.1 configuration"
+
+[[mutants.keep]]
+module = "nrc_seq"
+reason = "not edited by the release 1.2 patches, and mutated in the release 1.1 configuration"
+
+[[mutants.keep]]
+module = "nrc_bist"
+reason = "not edited by the release 1.2 patches, and mutated in the release 1.1 configuration"
 
 # power and drop
 [power]
