@@ -76,8 +76,9 @@ R2-5  A configuration write takes effect at once,    medium   Configuration goes
 Weaknesses found later
 ----------------------
 
-These were found while the units were written and tested, and while the
-scan-mode port timing was changed for release 1.1.
+These were found while the units were written and tested, while the
+scan-mode port timing was changed for release 1.1, and while the release 1.2
+bench was written.
 
 ===== ============================================== ======== ============================================== ====================
 id    failing case                                   severity state                                          covered by
@@ -128,4 +129,57 @@ W-7   A chip that drives ``reg_*`` from a tester     medium   Fixed in the integ
       misses hold by 46.1 ps on an SS die, whose              register port), and ``make tester-hold``
       register clocks arrive up to 234.7 ps after             times capture at SS with that change.
       the edge.
+W-8   A host that holds a write request high         medium   Open. The front end's reset clears its         held_request (fails),
+      through ``reg_rst_n`` gets it served a second           request register, so the core end's blocked    make eco-held-request
+      time: ``reg_ack`` rises 9 reg_clk edges after           flag clears before the held request crosses
+      the reset ends, against the interface notes'            again. The fix needs a reg_clk flip-flop that
+      rule that a held request is not served again.           remembers a request held through the reset.
+      A write to CONTROL then acts twice.                     Release 1.1 has the same front end, which the
+                                                              release 1.2 patches leave as it was.
 ===== ============================================== ======== ============================================== ====================
+
+Review of the release 1.2 change
+--------------------------------
+
+One reviewer read the requirements, the plan with its new section and the
+release 1.1 RTL of the corrector, register block and TAP, and the record of
+run 024. Five faults were shown and fixed in the plan before any work. The
+bench runs named below are those of the patched copy of the sources, and the
+ECO sign-off is run 028.
+
+===== ============================================== ======== ============================================== ==================================
+id    failing case                                   severity fix                                            covered by
+===== ============================================== ======== ============================================== ==================================
+DR-11 A running DEVIATION is overwritten within      high     DEVIATION holds the final figure of the last   Bench on the patched copy. The
+      microseconds of the frame's end, because the            ended plan. PLAN_END, written at the same      workload checks the next plan's
+      next plan loads about 2,090 cycles after the            edge, gives the count of ended plans, the      first applied report, and every
+      last report and its first report follows                plan's frame and whether CONTROL released it.  run ends with a plan-end read.
+      within one CTU's coding time. A host that               A count of 0 after rst_n, and a count that     dr8: CONTROL releases in each
+      reads once a frame then sees one CTU's                  does not move over a fallback-only frame, tell phase of the update pipeline. dr4:
+      deviation of the next frame. A frame coded on           those cases apart.                             fallback-only frames. resets:
+      fallback answers alone, and the value after                                                            rst_n alone in mid-frame. regs:
+      rst_n, read like real figures.                                                                         reads across the write edge.
+DR-12 The 53 new flip-flops change every scan chain, medium   The ECO recuts all 24 chains by the release    Scan shift simulation and
+      because 20 chains of 484 and 4 of 483 (11,612           1.1 rule with as few changed scan links as     floorplan check on the ECO layout,
+      in all) cannot take them without every chain            that allows, writes a new chain report for     shift hold at FF in the ECO
+      growing. Stitched into the nearest chains,              both scan checks and repairs shift hold on     sign-off (run 028), and the count
+      they would break the balance within one                 every changed link. The latency and parity     of changed links in the ECO
+      flip-flop, and both scan checks would still             table of the test notes gives both releases.   record.
+      read the release 1.1 chain report.
+DR-13 The [frozen] layers of the ECO sign-off cannot medium   The [frozen] table keeps M8, M9 and the vias   ECO sign-off (run 028): frozen,
+      keep M1 to M7, since signals and the power              above M7, which carry power alone. The grid    grid, lvs, ir.
+      grid share them and the new nets of the ECO             below M8 is held by the grid, LVS and IR
+      are routed there.                                       checks of the ECO sign-off.
+DR-14 The nearest clock leaf to the new flip-flops   medium   The new flip-flops take the ungated leaf that  Equivalence of the ECO netlist
+      can be a gated one (one of the fitter's clock           clocks the corrector's deviation register,     with the resynthesized patched
+      gate copies), which would clock DEVIATION only          found by a query on its clock pin and checked  RTL, and the bench's DEVIATION
+      during a fit.                                           against the cluster size and slew limit, or    checks on the ECO netlist
+                                                              one new leaf buffer on its parent net. The ECO (gate-level simulation in the ECO
+                                                              took the new buffer, because the leaf had 32   sign-off, run 028).
+                                                              sinks and 85 would exceed the cluster size of
+                                                              64.
+DR-15 The test program still expects the release 1.1 low      The SVF generator, the SVF, the bench's        Bench on the patched copy: svf,
+      IDCODE (0x14E52001 under a full mask), so a             expected values and the test and integration   and the IDCODE and ID reads.
+      release 1.2 part fails at the first data scan.          notes change with the revision marks. The
+      The bench expects the release 1.1 ID as well.           hand-off SVF comes from the ECO build.
+===== ============================================== ======== ============================================== ==================================

@@ -329,7 +329,12 @@ and back south through the nearer half. Every chain thus starts and ends
 within a few um of the south edge, beside its pins. Columns are given to the
 chains in the order of their pins along the edge.
 
-The chains hold 484 or 485 flip-flops each. No chain ends on the first stage of
+In release 1.1 the chains hold 483 or 484 flip-flops each. The release 1.2 ECO
+adds 53 ``clk`` flip-flops and recuts the chains by the same rule, changing as
+few links as it can: a new flip-flop goes into the column that holds it, at its
+place in the leg, and chains then pass the flip-flops at their ends, which lie
+by the pins, to their neighbours until chain 0 holds 487 and the others 486.
+No chain ends on the first stage of
 a synchronizer (the first flip-flop of ``nrc_sync``, also inside
 ``nrc_reset_sync``). ``scan_en`` drives every SE pin through a buffer tree, and
 each chain's tail drives its ``scan_out`` port through a buffer.

@@ -7,9 +7,14 @@ is signed off on the layout of run 024, built by ``make layout`` from a clean
 checkout of commit e63cf87 (release 1.1). The RTL was frozen at commit 9bd5f37 and has
 changed once since, when 66 register bits without function were removed
 (*Design review*, finding W-4, merged at commit eadff9a). The floorplan keeps
-the die of the freeze. Every figure below names the run or the measurement
-that made it. The ports and registers are specified in *Nickeline-RC
-interface*, and the test logic in *Nickeline-RC test*.
+the die of the freeze. Release 1.2 adds the deviation readback
+(*Nickeline-RC specification*, section Plan end) as an ECO on the release 1.1
+database. Its RTL change is a patch that the build applies to a copy of the
+sources, so the RTL in the repository stays that of release 1.1. Every figure
+below names the run or the measurement that made it, and the figures of run
+024 and earlier runs are those of release 1.1. The ports and registers are
+specified in *Nickeline-RC interface*, and the test logic in *Nickeline-RC
+test*.
 
 Outline
 -------
@@ -465,12 +470,13 @@ port               function      BIST               scan shift         scan capt
 SRAM macro disabled. ``scan_en`` also enables every clock gate, and it reaches
 every flip-flop through a buffer tree. Neither is registered in the block, and
 both are timed like the other scan ports, against the ``clk`` pin. The
-clock frequencies of the table are those that the block was timed at. In run
-020 the 24 chains hold 483 or 484 flip-flops each. Chain 0 opens with the
-``tck`` and ``reg_clk`` flip-flops and changes clock twice through lockup
-latches. The latency and the parity of each chain are in *Nickeline-RC
-test*, section Scan, and the scan description below gives the chains to the
-pattern tool.
+clock frequencies of the table are those that the block was timed at. In
+release 1.2 the 24 chains hold 486 or 487 flip-flops each (483 or 484 in
+release 1.1), and every chain has a latency of 486 shift cycles. Chain 0
+opens with the ``tck`` and ``reg_clk`` flip-flops and changes clock twice
+through lockup latches. The latency and the parity of each chain are in
+*Nickeline-RC test*, section Scan, and the scan description below gives the
+chains to the pattern tool.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register (IDCODE,
 BIST_CONTROL, BIST_STATUS, BYPASS) and no boundary register. ``tdo`` and
@@ -486,21 +492,25 @@ Parameters
 ----------
 
 Three top-level parameters set the IDCODE (*Nickeline-RC test*, section
-IDCODE). Their defaults give the IDCODE 0x14E52001.
+IDCODE). Their defaults give the IDCODE 0x24E52001 in release 1.2
+(0x14E52001 in release 1.1).
 
 =========================== ======== ============ ============================================
 parameter                   bits     default      field
 =========================== ======== ============ ============================================
-``IDCODE_VERSION``          4        0x1          version, IDCODE bits 31:28
+``IDCODE_VERSION``          4        0x2          version, IDCODE bits 31:28
 ``IDCODE_PART``             16       0x4E52       part number, bits 27:12
 ``IDCODE_MANUFACTURER``     11       0x000        JEP106 manufacturer code, bits 11:1
 =========================== ======== ============ ============================================
 
 The default manufacturer code names no manufacturer, and the chip must
-replace it with its own. The views of run 024 carry the defaults, because the
-parameters are fixed in the netlist. The flow passes no IDCODE parameter to
-synthesis, so other values need a new synthesis, layout and sign-off of the
-block.
+replace it with its own. The parameters are fixed in the netlist, so the views
+of a release carry the defaults of that release (version 0x1 in the views of
+run 024). The
+flow passes no IDCODE parameter to synthesis, so other values need a new
+synthesis, layout and sign-off of the block. The ID register of the register
+port is not a parameter. It reads 0x4E520102 in release 1.2 (0x4E520100 in
+release 1.1).
 
 ``LANES`` sets the number of measuring lanes, and its default is 2. Each lane
 takes one 8 x 8 block every 16 cycles, which is 4 samples a cycle or 4.4
@@ -514,10 +524,18 @@ or signed off.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database of run 024 into
-``build/handoff/``. The scan description is built by ``make
-scan-description``, which ``make handoff`` also runs. The SVF file of the
-BIST sequence is kept in the repository.
+``make eco-handoff`` builds the release 1.2 views from the ECO's final
+database (``build/eco/layout/6_final.odb``) into ``build/eco/handoff/``, by
+the same rules with which ``make handoff`` builds the release 1.1 views from
+the final database of run 024 into ``build/handoff/``. Both run the scan
+description (``make scan-description``), the abstract check, the router's pin
+access to the abstract and the timing of the written constraints. For release
+1.2 the scan description is traced on the ECO database and held to the chain
+report of the ECO's recut. The release 1.2 SVF file of the BIST sequence is
+written by the build into the patched copy of the sources and copied into the
+hand-off folder. It checks the IDCODE 0x24E52001. The file in the repository
+is that of release 1.1, which checks 0x14E52001 and fails on a release 1.2
+part.
 
 ========================================= ============================== ===========================
 view                                      file                           corners and modes
@@ -532,7 +550,7 @@ SPEF                                      ``nickeline_rc_max.spef``,     max RC,
 SDC, each written to read alone           ``nickeline_rc_MODE_CORNER``   SS and FF, func, shift,
                                           ``.sdc``                       capture and bist
 scan description                          ``nickeline_rc_scan.def``      --
-BIST test sequence (SVF)                  ``tests/cases/bist/bist.svf``  --
+BIST test sequence (SVF), release 1.2     ``nickeline_rc_bist.svf``      --
 ========================================= ============================== ===========================
 
 SS is the slow corner (0.63 V) and FF the fast one. The kit has one set of

@@ -111,7 +111,7 @@ Configuration and shadow registers section states.
 ====== ============== ==== ========================================================= ============
 addr   name           type fields                                                    reset
 ====== ============== ==== ========================================================= ============
-0x000  ID             RO   [31:0] block identifier                                   0x4E520100
+0x000  ID             RO   [31:0] block identifier                                   0x4E520102
 0x004  CONTROL        W    [0] commit, [1] release plan, [2] clear counters           0
                            (write 1; each bit acts once); reads [0] commit pending
 0x008  STATUS         RO   [3:0] phase, [4] plan loaded, [6:5] plan frame,            --
@@ -121,6 +121,9 @@ addr   name           type fields                                               
 0x014  OFFSET         RO   [5:0] last frame offset, sign-extended                     0
 0x018  PLAN_TOTAL     RO   [31:0] last plan total in bits (saturating)               0
 0x01C  FRAMES         RO   [15:0] frames planned                                      0
+0x020  DEVIATION      RO   [31:0] final deviation of the last ended plan, signed     0
+0x024  PLAN_END       RO   [15:0] ended plans (wrapping), [17:16] frame of the       0
+                           plan, [18] released by CONTROL
 0x040  GEOMETRY       RW   [5:0] ctu_cols - 1, [13:8] ctu_rows - 1                   59, 33
 0x044  PROBE          RW   [2:0] probe_shift                                          4
 0x048  BUDGET         RW   [31:0] frame budget in bits                                16,000,000
@@ -134,3 +137,33 @@ addr   name           type fields                                               
 A geometry whose CTU count exceeds 2,048, or whose region count exceeds 512,
 is not loaded at the commit: the previous geometry stays and STATUS bit 8 is
 set until a geometry is loaded. A b_min of 0 is taken as 1.
+
+Release 1.1 reads 0x4E520100 at ID and 0 at 0x020 and 0x024.
+
+Plan end registers
+~~~~~~~~~~~~~~~~~~
+
+DEVIATION and PLAN_END hold the final figures of the last plan that ended, as
+the specification's Plan end section defines. Both are written at the same
+``clk`` edge. DEVIATION is a two's complement value. PLAN_END bit 18 is 0 when
+the plan ended with the update of its ``bits_last`` report, also when a CONTROL
+release came in the same cycle. Bits 31:19 of PLAN_END read 0.
+
+A plan can end between two reads, so software reads the pair in this order:
+
+1. Read PLAN_END.
+2. Read DEVIATION.
+3. Read PLAN_END again. If its bits 15:0 equal those of the first read,
+   DEVIATION belongs to the plan that PLAN_END describes. Otherwise start
+   again at step 1.
+
+A count that has not moved since the previous pair means that no plan has
+ended in between, for example over a frame coded wholly on fallback answers.
+After ``rst_n`` both registers read 0, and a count of 0 means that no plan has
+ended. ``reg_rst_n`` alone and the clear-counters bit of CONTROL leave them.
+
+The registers and the read register are all in the ``clk`` domain, and a read
+is captured into the read register at one ``clk`` edge. A read served at the
+edge that writes DEVIATION and PLAN_END returns the values from before that
+edge, and a read served later returns the new ones. A read therefore returns
+all old or all new bits, and never a mix.

@@ -114,6 +114,17 @@ write pending).
 ``offset[5:0]``. ``nrc_seq`` to ``nrc_corrector``: ``plan_load`` (pulse, with
 the plan's frame number, total and settings), back ``plan_released`` (pulse).
 
+``nrc_corrector`` to ``nrc_regs`` (release 1.2): ``deviation[31:0]``,
+``plan_end_count[15:0]``, ``plan_end_frame[1:0]`` and ``plan_end_released``,
+registers of the corrector. The edge that raises ``plan_released`` also sets
+``end_pending``, and ``end_by_control`` unless the ``bits_last`` update ended
+the plan. The four registers are written at the first later edge at which
+``report_checked``, ``report_valid[1:3]`` and ``update_valid`` are all low, or
+at which ``plan_load`` is high, from ``dev`` saturated to 32 bits and from
+``qp_plan_frame``, which still holds the frame of the ended plan. The count
+then steps by one. After a ``bits_last`` release no later report reaches the
+pipeline, so the write falls on the edge after that report's update.
+
 ``nrc_regs`` gives the working configuration (all fields of the register map)
 and takes the status, counters and figures. ``nrc_tap`` gives ``bist_start``
 (a tck-domain level) and takes the BIST status, and ``nrc_bist`` gives

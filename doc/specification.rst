@@ -228,6 +228,41 @@ The corrector's settings (``qp_min``, ``qp_max``, ``fallback_qp``) and the
 geometry are copied into the plan when it is written, so the final pass keeps
 the settings of its own frame while the next frame is measured.
 
+Plan end
+--------
+
+A plan ends when it is released, by the update of the report that carries
+``bits_last`` or by a write of 1 to the release bit of CONTROL. Its final
+figures are then written into two read-only registers, which hold them until
+the next plan ends:
+
+* DEVIATION is the final ``dev`` of the plan, saturated to 32 bits as
+  ``clamp(dev, -2**31, 2**31 - 1)``.
+* PLAN_END counts the ended plans modulo 2**16, and gives the frame number of
+  the plan and whether CONTROL released it.
+
+Both are written at one clock edge, once a plan, when the last update of the
+plan has been applied. After a release by ``bits_last`` this is the edge after
+that report's update, and later reports of the frame are dropped as stale. A
+release by CONTROL leaves the reports that are already in the update pipeline
+(the checked entry, the three report stages and the update stage) to update
+``dev``, and the figures are written at the first edge at which none of them
+remains, or at the edge that loads the next plan if that comes first. PLAN_END
+records a release by CONTROL only when the release bit alone ended the plan.
+When the ``bits_last`` update and a CONTROL release fall in one cycle, the plan
+counts as ended by its last report.
+
+A release while no plan is loaded, or in the cycle in which a plan is loaded,
+ends no plan. A frame coded wholly on fallback answers therefore leaves both
+registers as they were, and so do the load and the reports of the next plan.
+
+The figures are held rather than running because the next plan starts soon
+after a frame ends. At the 8K geometry it is loaded about 2,090 cycles after
+the last report of a frame, and its first report follows within one CTU's
+coding time, so a running deviation would be overwritten within microseconds.
+Software that sets the budget of later frames reads the pair as described in
+*Nickeline-RC interface*, section Plan end registers.
+
 Frame phases
 ------------
 
@@ -300,6 +335,10 @@ TMS high    tck        the TAP: Test-Logic-Reset, IR = IDCODE,          5 TCK cy
                        BIST control cleared
 =========== ========== ================================================ ================
 
+``rst_n`` clears DEVIATION and PLAN_END to 0, and a count of 0 means that no
+plan has ended since the reset. ``reg_rst_n`` and the clear-counters bit of
+CONTROL leave both.
+
 For ``rst_n`` falling between clk edges 0 and 1, the core is in reset from
 edge 4 on: the ready outputs are low after edge 4, and transfers accepted at
 edges 1 to 3 are dropped (no response, no count). After ``rst_n`` rises between
@@ -312,3 +351,12 @@ completes its handshake. ``reg_rst_n`` is treated alike on reg_clk edges, and
 ``reg_ack`` is low while the front end is in reset. The synchronized core
 reset forces every clock gate on, so the synchronous reset reaches every
 register.
+
+Releases
+--------
+
+Release 1.2 adds DEVIATION and PLAN_END and changes the revision marks of the
+ID register and the IDCODE. Release 1.1 has neither register and reads 0 at
+their addresses, as at every unused address. The two releases do not differ in
+the ports, the rest of the register map, the timing budgets or the frame
+phases.

@@ -397,3 +397,75 @@ bank 1                                                          power.
                                                                 register. It is not proved, and coverage reports the
                                                                 hold branch (line 166) as never reached.
 ========================= ===================================== =======================================================
+
+Release 1.2
+-----------
+
+Release 1.2 is verified on the patched copy of the sources that
+``make eco-source`` writes (``build/eco/src``), with the patched testbench.
+Its sign-off configuration (``signoff/nickeline_rc_eco.toml``) runs the same
+twelve runs on the patched RTL, on the resynthesized netlist and on the ECO
+netlist. Every run of the release 1.1 bench is kept. The new checks are:
+
+* every run ends with a read of PLAN_END, DEVIATION and PLAN_END, held to the
+  bench's record of every plan end since ``rst_n``, and a read in flight is
+  checked against every plan end that may have been written meanwhile;
+* the workload checks the previous plan's end after the next plan's first
+  report has been applied;
+* dr8 releases plans by CONTROL in each phase of the update pipeline, sends a
+  report in the first free slot after ``bits_last``, which must be dropped as
+  stale, and saturates the stale counter;
+* dr4 codes frames on fallback answers alone, which must end no plan;
+* resets reads both registers across ``rst_n`` in mid-frame and after
+  ``reg_rst_n`` alone;
+* regs reads across the write edge in 14 frames, at one edge a step, and
+  checks that clear-counters leaves both registers;
+* geometry saturates DEVIATION at 0x80000000 and 0x7FFFFFFF;
+* every run holds the region banks to the case's fitted models at each plan
+  load;
+* the ID and IDCODE reads and the SVF replay expect 0x4E520102 and
+  0x24E52001.
+
+The model computes both registers, and its self-test has 40 tests (10 new).
+
+The ECO configuration draws its mutants from the units that the patches edit
+(the top, the corrector, the register block and the TAP) and keeps the
+others, which the release 1.1 configuration mutates. A first draw left four
+survivors of 30 and four of 20. Five of them got new checks (a report after
+``bits_last``, the stale counter's saturation, a ``qp_max`` above the planned
+QPs, commit-gated slope settings, the fitted models at every plan load). Three
+stay, each without a port that shows it:
+
+========================= ===================================== =======================================================
+unit                      mutant                                reason
+========================= ===================================== =======================================================
+``nrc_corrector``         bit 8 of ``dev_low`` stuck at 1 in    Only a deviation of exactly -2^39 reads it, which
+                          the zero test                         takes some 600,000 reports against the largest
+                                                                prediction of any case. Not proved.
+``nrc_regs``              ``blocked`` not cleared after the     A reset of the minimum length leaves the synchronized
+                          crossing reset                        request low when ``blocked`` could first clear, so the
+                                                                RTL and the mutant act alike. Not proved.
+``nrc_regs``              ``reg_rdata`` loaded while            Only a host that raises a new request before
+                          ``reg_ack`` is high                   ``reg_ack`` falls shows it. Not proved.
+========================= ===================================== =======================================================
+
+The held-request run (``+test=held_request``) is outside the sign-off list of
+twelve runs and is run by ``make eco-held-request``. It holds a write request
+high through ``reg_rst_n`` and fails: ``reg_ack`` rises again 9 reg_clk edges
+after the reset ends, so the write is served twice, against the interface
+notes. The register front end is that of release 1.1, which the patches leave
+as it was. The miss stands in ``signoff/pending`` and in the design review
+table (W-8).
+
+The ECO's patch is found by simulating the release 1.1 and the patched
+synthesized netlists on the same 65,536 random patterns, a quarter of them
+with each bus mostly 0 and a quarter mostly 1, so that address decoders are
+reached. A register whose data input takes other values is changed, and so is
+one of an edited unit whose cone reads other signals. Random simulation proves
+nothing. With 1,024 patterns it missed one IDCODE capture flip-flop, which the
+equivalence check then showed. Before a reused gate had to read the same
+signals as the copied one, the patch read a register-block gate whose value
+differed from the wanted one only during a rare write, which the timing report
+showed as a path from the register port's write flag into DEVIATION. The equivalence check of the ECO netlist against the
+resynthesized patched RTL (``equiv``) and against the patched RTL (``rtl``)
+is what shows the patch right, and both pass in the ECO sign-off.
