@@ -18,3 +18,22 @@ nickeline_rc,setup_slack_ns,0.035913
 nickeline_rc,synth_cells,46572
 nickeline_rc,timed_endpoints,98086
 nickeline_rc,wire_length_um,297983
+nickeline_rc_eco,bench_bist_cycles,20484
+nickeline_rc_eco,bench_gap_cycles,42024
+nickeline_rc_eco,bench_gsample_per_s,8.807
+nickeline_rc_eco,bench_power_from_ns,132728
+nickeline_rc_eco,bench_power_to_ns,160590
+nickeline_rc_eco,bench_qp_latency_cycles,5
+nickeline_rc_eco,cell_area_um2,8339.42
+nickeline_rc_eco,core_area_um2,35292.3
+nickeline_rc_eco,die_area_um2,36159
+nickeline_rc_eco,excepted_endpoints,1014
+nickeline_rc_eco,exceptions,19
+nickeline_rc_eco,hold_slack_ns,0.009972
+nickeline_rc_eco,max_delays_ns,0.909
+nickeline_rc_eco,period_ns,0.909
+nickeline_rc_eco,power_mw,62.3731
+nickeline_rc_eco,setup_slack_ns,0.036045
+nickeline_rc_eco,synth_cells,46734
+nickeline_rc_eco,timed_endpoints,98510
+nickeline_rc_eco,wire_length_um,304902
