@@ -145,7 +145,7 @@ One reviewer read the requirements, the plan with its new section and the
 release 1.1 RTL of the corrector, register block and TAP, and the record of
 run 024. Five faults were shown and fixed in the plan before any work. The
 bench runs named below are those of the patched copy of the sources, and the
-ECO sign-off is run 028.
+ECO sign-off is run 029.
 
 ===== ============================================== ======== ============================================== ==================================
 id    failing case                                   severity fix                                            covered by
@@ -162,11 +162,11 @@ DR-11 A running DEVIATION is overwritten within      high     DEVIATION holds th
 DR-12 The 53 new flip-flops change every scan chain, medium   The ECO recuts all 24 chains by the release    Scan shift simulation and
       because 20 chains of 484 and 4 of 483 (11,612           1.1 rule with as few changed scan links as     floorplan check on the ECO layout,
       in all) cannot take them without every chain            that allows, writes a new chain report for     shift hold at FF in the ECO
-      growing. Stitched into the nearest chains,              both scan checks and repairs shift hold on     sign-off (run 028), and the count
+      growing. Stitched into the nearest chains,              both scan checks and repairs shift hold on     sign-off (run 029), and the count
       they would break the balance within one                 every changed link. The latency and parity     of changed links in the ECO
       flip-flop, and both scan checks would still             table of the test notes gives both releases.   record.
       read the release 1.1 chain report.
-DR-13 The [frozen] layers of the ECO sign-off cannot medium   The [frozen] table keeps M8, M9 and the vias   ECO sign-off (run 028): frozen,
+DR-13 The [frozen] layers of the ECO sign-off cannot medium   The [frozen] table keeps M8, M9 and the vias   ECO sign-off (run 029): frozen,
       keep M1 to M7, since signals and the power              above M7, which carry power alone. The grid    grid, lvs, ir.
       grid share them and the new nets of the ECO             below M8 is held by the grid, LVS and IR
       are routed there.                                       checks of the ECO sign-off.
@@ -175,7 +175,7 @@ DR-14 The nearest clock leaf to the new flip-flops   medium   The new flip-flops
       gate copies), which would clock DEVIATION only          found by a query on its clock pin and checked  RTL, and the bench's DEVIATION
       during a fit.                                           against the cluster size and slew limit, or    checks on the ECO netlist
                                                               one new leaf buffer on its parent net. The ECO (gate-level simulation in the ECO
-                                                              took the new buffer, because the leaf had 32   sign-off, run 028).
+                                                              took the new buffer, because the leaf had 32   sign-off, run 029).
                                                               sinks and 85 would exceed the cluster size of
                                                               64.
 DR-15 The test program still expects the release 1.1 low      The SVF generator, the SVF, the bench's        Bench on the patched copy: svf,

@@ -312,6 +312,12 @@ root delays are RVT BUFx4 cells, which keep less of their SS delay at FF than
 the SLVT tree does, so ``reg_clk`` comes 14 ps after ``clk`` at SS and 14 ps
 before it at FF.
 
+The release 1.2 ECO hangs its 53 new flip-flops on one more BUFx12 leaf
+buffer, ``eco_clock_buffer``, on the parent net of the ungated leaf that clocks
+the corrector's deviation register. That leaf already had 32 sinks, and 85
+would pass the cluster size of 64. The buffer stands at the middle of its
+flip-flops, and the skew stays 38.2 ps (run 029).
+
 Scan chains
 -----------
 

@@ -126,3 +126,12 @@ against 182, so the total fell by 0.05 mW only. Its leaf nets with 25 or more
 sinks drive 31 sinks on average against 46, with the tree's settings
 unchanged. Why the new placement gives
 smaller clusters was not looked into.
+
+The release 1.2 ECO (run 029) adds 53 flip-flops, 322 gates, a leaf clock
+buffer and 61 repair cells, and removes 135 cells. In its sign-off the
+workload power is 62.37 mW (release 1.1: 62.29 mW), with 11.70 mW in the
+sequential cells (11.65), 5.77 mW in the clock network (5.74) and the same
+leakage, 1.65 mW. The worst static drop is 4.84 mV on VSS, 0.77% of 0.63 V,
+as in release 1.1. The workload writes DEVIATION and PLAN_END once a plan, so
+the new registers add little switching. The ECO did not edit the grid, and
+the ECO sign-off's [frozen] table holds M8 and M9 unchanged.

@@ -374,9 +374,10 @@ release  chain      flip-flops  lockup  latency         ``scan_out`` against
 1.1      20 to 23   483         0       483             inverted
 ======== ========== =========== ======= =============== ==========================
 
-The release 1.2 figures come from the chain report that the ECO writes when
-it recuts the chains (``build/eco/layout/reports/scan_chains.txt``), and the
-shift simulation checks them on the ECO layout. The release 1.1 lengths, lockup
+The release 1.2 lengths come from the chain report that the ECO writes when
+it recuts the chains (``build/eco/layout/reports/place/scan_chains.txt``), and
+their latencies and parities were measured by the shift simulation on the ECO
+layout of run 029 (``6_final.v``, 53,291 cells). The release 1.1 lengths, lockup
 latches and clocks come from the chain report of the placement stage
 (``reports/place/scan_chains.txt``), and their latencies and parities were
 measured by the shift simulation below. They are from the final layout of run

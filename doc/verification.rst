@@ -428,6 +428,12 @@ netlist. Every run of the release 1.1 bench is kept. The new checks are:
 
 The model computes both registers, and its self-test has 40 tests (10 new).
 
+In the whole ECO sign-off of run 029 every run passed on the patched RTL, on
+the resynthesized netlist and on the ECO netlist (gate-level check 24 of 24),
+coverage reached 98.4% of lines and 97.6% of branches, the mutants were
+caught 28 of 30 and 19 of 20 in control logic, and 107 of 35,975 compare
+points of the RTL check rested on random simulation.
+
 The ECO configuration draws its mutants from the units that the patches edit
 (the top, the corrector, the register block and the TAP) and keeps the
 others, which the release 1.1 configuration mutates. A first draw left four

@@ -26,3 +26,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 025,2026-12-23,5caf69d,final,+30.4,0,+11.0,0,0,8296,release 1.1: make signoff with --release in a clean checkout of the tag; SIGNOFF PASS (29 checks; record check: all 21 figures within run 024's); final DEF identical to run 024's; the own checks pass; make handoff passes in the same checkout
 026,2026-12-23,5caf69d,place,,,,0,,,CI run of .ci/run in a clean checkout of the tag with a cleared environment and an empty HOME in 434 s: bench 17 of 17; mutants 28 of 30 and 17 of 20; coverage passes; early pass in all modes; placed netlist equivalent; floorplan and four-state checks pass
 027,2026-12-24,5caf69d,final,,,,,0,8296,DRC draws with seeds 1 to 62 on the release 1.1 layout: all pass; the union with the whole run covers 310 of 378 windows; seeds 54 to 56 first added no window three times in a row (union 302); 68 windows unchecked (41 mostly SRAM; 20 with fewer than 20 cells; 5 keep-out; 2 with 57 cells)
+028,2026-12-24,da6f955,eco,+26.3,0,+10.8,0,0,8339,release 1.2 ECO on the release 1.1 database in the working tree: 87 changed registers (53 new); 322 gates copied and 98 reused; 133 dead cells removed; 119 scan links changed; two repair rounds on the changed nets (round 1 routed -12.7 ps); whole ECO sign-off: 29 checks pass and record fails (no row yet); setup +36.0 and hold +10.0 ps
+029,2026-12-24,fbb184c,eco,+26.3,0,+10.8,0,0,8339,make signoff in a clean checkout: release 1.1 SIGNOFF PASS (29; record 21 of 21) and ECO SIGNOFF PASS (29; --record); own checks pass on both; held_request run fails (listed); cells added 437 removed 135 resized 0 moved 0; nets rerouted 1131; power 62.37 mW
