@@ -419,14 +419,21 @@ netlist. Every run of the release 1.1 bench is kept. The new checks are:
 * resets reads both registers across ``rst_n`` in mid-frame and after
   ``reg_rst_n`` alone;
 * regs reads across the write edge in 14 frames, at one edge a step, and
-  checks that clear-counters leaves both registers;
+  checks that clear-counters leaves both registers. The bench cannot see the
+  edge that serves a read, so it asks for reads on both sides of the write
+  and holds each to the values before or after it. A probe on a copy of the
+  bench showed that 2 of the 14 reads were served at the write edge itself;
 * geometry saturates DEVIATION at 0x80000000 and 0x7FFFFFFF;
 * every run holds the region banks to the case's fitted models at each plan
   load;
 * the ID and IDCODE reads and the SVF replay expect 0x4E520102 and
   0x24E52001.
 
-The model computes both registers, and its self-test has 40 tests (10 new).
+No run reaches the capture at the next plan load, since the update pipeline
+empties within about 8 cycles and no plan load comes that soon, nor a
+``bits_last`` update and a CONTROL release in the same cycle, nor the wrap of
+the 16-bit count. The model computes both registers, and its self-test has 40
+tests (10 new).
 
 In the whole ECO sign-off of run 029 every run passed on the patched RTL, on
 the resynthesized netlist and on the ECO netlist (gate-level check 24 of 24),
