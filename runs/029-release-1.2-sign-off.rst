@@ -81,4 +81,4 @@ What failed or went unchecked
 * 107 of 35,975 compare points of the RTL check rest on random simulation.
 * The DRC deck ran on 76 of 378 windows, as in run 024. No DRC draws were run
   on the ECO layout.
-* No ``--release`` run was made from this checkout.
+* No ``--release`` run was made from this checkout. Run 031 is the release run.

@@ -28,3 +28,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027,2026-12-24,5caf69d,final,,,,,0,8296,DRC draws with seeds 1 to 62 on the release 1.1 layout: all pass; the union with the whole run covers 310 of 378 windows; seeds 54 to 56 first added no window three times in a row (union 302); 68 windows unchecked (41 mostly SRAM; 20 with fewer than 20 cells; 5 keep-out; 2 with 57 cells)
 028,2026-12-24,da6f955,eco,+26.3,0,+10.8,0,0,8339,release 1.2 ECO on the release 1.1 database in the working tree: 87 changed registers (53 new); 322 gates copied and 98 reused; 133 dead cells removed; 119 scan links changed; two repair rounds on the changed nets (round 1 routed -12.7 ps); whole ECO sign-off: 29 checks pass and record fails (no row yet); setup +36.0 and hold +10.0 ps
 029,2026-12-24,fbb184c,eco,+26.3,0,+10.8,0,0,8339,make signoff in a clean checkout: release 1.1 SIGNOFF PASS (29; record 21 of 21) and ECO SIGNOFF PASS (29; --record); own checks pass on both; held_request run fails (listed); cells added 437 removed 135 resized 0 moved 0; nets rerouted 1131; power 62.37 mW
+030,2026-12-24,6b084c1,place,,,,0,,,CI run of .ci/run in a clean checkout with a cleared environment and an empty HOME in 566 s: release 1.1 bench mutants and coverage; early pass in all modes; placed netlist equivalent; floorplan and four-state checks; ECO configuration's lock design bench (17 of 17) mutants (28 of 30 and 19 of 20) and coverage on the patched copy
+031,2026-12-24,143524a,eco,+26.3,0,+10.8,0,0,8339,release 1.2: make signoff with --release on both configurations in a clean checkout of the tag; SIGNOFF PASS for release 1.1 (29) and the ECO (30; record passes); final DEF files identical to run 029's; own checks pass; held_request fails (listed)
