@@ -79,6 +79,6 @@ What failed or went unchecked
 * Three mutants of the patched units survive with reasons from the RTL and
   not proofs (verification notes, Release 1.2).
 * 107 of 35,975 compare points of the RTL check rest on random simulation.
-* The DRC deck ran on 76 of 378 windows, as in run 024. No DRC draws were run
-  on the ECO layout.
+* The DRC deck ran on 76 of 378 windows, as in run 024. Four further draws on the ECO
+  layout are in run 032.
 * No ``--release`` run was made from this checkout. Run 031 is the release run.

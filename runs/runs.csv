@@ -30,3 +30,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 029,2026-12-24,fbb184c,eco,+26.3,0,+10.8,0,0,8339,make signoff in a clean checkout: release 1.1 SIGNOFF PASS (29; record 21 of 21) and ECO SIGNOFF PASS (29; --record); own checks pass on both; held_request run fails (listed); cells added 437 removed 135 resized 0 moved 0; nets rerouted 1131; power 62.37 mW
 030,2026-12-24,6b084c1,place,,,,0,,,CI run of .ci/run in a clean checkout with a cleared environment and an empty HOME in 566 s: release 1.1 bench mutants and coverage; early pass in all modes; placed netlist equivalent; floorplan and four-state checks; ECO configuration's lock design bench (17 of 17) mutants (28 of 30 and 19 of 20) and coverage on the patched copy
 031,2026-12-24,143524a,eco,+26.3,0,+10.8,0,0,8339,release 1.2: make signoff with --release on both configurations in a clean checkout of the tag; SIGNOFF PASS for release 1.1 (29) and the ECO (30; record passes); final DEF files identical to run 029's; own checks pass; held_request fails (listed)
+032,2026-12-24,7a791c5,eco,,,,,0,8339,DRC draws with seeds 1 to 4 on the ECO layout: all pass; with run 029's draw 181 of 378 windows and 24 of the 26 windows that the ECO changed are checked; (2 7) and (10 10) with 3 new cells between them are not
