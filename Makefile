@@ -190,7 +190,9 @@ layout: $(FINAL) $(GDS) $(VIEWS) $(PICTURE)
 # the changed registers' cones are then copied into the routed database.
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCE := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# pinned, so that later patches in eco/ never reach the release 1.2 copy
+ECO_PATCHES := eco/0001-deviation-readback-rtl.patch eco/0002-deviation-readback-bench.patch \
+	eco/0003-deviation-readback-model.patch eco/0004-revision-marks-svf.patch
 ECO_COPIED := rtl tb model tests scripts/bist_svf.py
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -305,6 +307,66 @@ $(STAMPS)/eco_mutants: $(ECO_SOURCE)/.patched $(ECO_FILES) $(SIGNOFF_FILES) FORC
 $(CHECKS)/eco_mutants: $(STAMPS)/eco_mutants $(CHECKS)/eco_bench
 	@rm -f $@
 	$(ECO_SIGNOFF) --only mutants,coverage --out $(BUILD)/signoff/eco_mutants
+	@mkdir -p $(CHECKS) && touch $@
+
+# release 1.3: a register request held through reg_rst_n is served once, a second ECO on the
+# release 1.2 database. Its patches go onto a copy of the release 1.2 sources, in a folder of its own.
+R13_DIR := $(BUILD)/eco13
+R13_SOURCE := $(R13_DIR)/src
+R13_PATCHES := $(sort $(wildcard eco/release-1.3/*.patch))
+R13_RTL := $(addprefix $(R13_SOURCE)/,$(RTL))
+R13_SYNTH_DIR := $(R13_DIR)/synth
+R13_NETLIST := $(R13_SYNTH_DIR)/$(TOP).v
+R13_CONFIG := signoff/$(TOP)_release_1_3.toml
+R13_SIGNOFF := signoff run $(R13_CONFIG) -j $(NRC_THREADS)
+R13_FILES := $(R13_PATCHES) eco/release-1.3/design.json $(R13_CONFIG)
+
+eco13-source: $(R13_SOURCE)/.patched
+
+$(STAMPS)/eco13_source: $(ECO_SOURCE)/.patched $(R13_PATCHES) FORCE
+	@$(STAMP)
+
+$(R13_SOURCE)/.patched: $(STAMPS)/eco13_source
+	rm -rf $(R13_SOURCE)
+	mkdir -p $(R13_DIR)
+	cp -r $(ECO_SOURCE) $(R13_SOURCE)
+	rm -f $(R13_SOURCE)/.patched
+	set -e; for patch in $(R13_PATCHES); do patch -p1 -s -d $(R13_SOURCE) < $$patch; done
+	$(PYTHON) $(R13_SOURCE)/scripts/bist_svf.py -o $(R13_SOURCE)/tests/cases/bist/bist.svf
+	touch $@
+
+eco13-synth: $(R13_NETLIST)
+
+$(R13_RTL): $(R13_SOURCE)/.patched ;
+
+$(STAMPS)/eco13_synth: $(R13_RTL) $(FUNC_SDC) tools/synth.tcl FORCE
+	@$(STAMP) --set lanes=$(LANES) --set extra_vt="$(EXTRA_VT)" --set rtl="$(R13_RTL)"
+
+$(R13_NETLIST): $(STAMPS)/eco13_synth
+	mkdir -p $(R13_SYNTH_DIR)
+	NRC_RTL="$(R13_RTL)" NRC_SYNTH_DIR=$(R13_SYNTH_DIR) $(run_synthesis) > $(R13_SYNTH_DIR)/synth.log 2>&1 \
+		|| (tail -20 $(R13_SYNTH_DIR)/synth.log; exit 1)
+	$(PYTHON) scripts/cell_report.py $@ > $(R13_SYNTH_DIR)/units.rpt
+
+# the release 1.3 copy's bench, mutants and coverage
+eco13-bench: $(CHECKS)/eco13_bench
+
+$(STAMPS)/eco13_bench: $(R13_SOURCE)/.patched $(R13_FILES) $(SIGNOFF_FILES) FORCE
+	@$(STAMP)
+
+$(CHECKS)/eco13_bench: $(STAMPS)/eco13_bench
+	@rm -f $@
+	$(R13_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco13_bench
+	@mkdir -p $(CHECKS) && touch $@
+
+eco13-mutants: $(CHECKS)/eco13_mutants
+
+$(STAMPS)/eco13_mutants: $(R13_SOURCE)/.patched $(R13_FILES) $(SIGNOFF_FILES) FORCE
+	@$(STAMP)
+
+$(CHECKS)/eco13_mutants: $(STAMPS)/eco13_mutants $(CHECKS)/eco13_bench
+	@rm -f $@
+	$(R13_SIGNOFF) --only mutants,coverage --out $(BUILD)/signoff/eco13_mutants
 	@mkdir -p $(CHECKS) && touch $@
 
 # hand-off views of the final layout
