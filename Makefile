@@ -68,7 +68,8 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power place cts route trim final gds views picture eco layout handoff abstract-access \
-	eco-source eco-synth eco-layout eco-handoff eco-bench eco-mutants eco-signoff eco-held-request \
+	eco-source eco-synth eco-layout eco-handoff eco-bench eco-mutants eco-signoff \
+	eco13-source eco13-synth eco13-layout eco13-handoff eco13-bench eco13-mutants eco13-signoff \
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
 	signoff versions clean FORCE
@@ -347,6 +348,66 @@ $(R13_NETLIST): $(STAMPS)/eco13_synth
 	NRC_RTL="$(R13_RTL)" NRC_SYNTH_DIR=$(R13_SYNTH_DIR) $(run_synthesis) > $(R13_SYNTH_DIR)/synth.log 2>&1 \
 		|| (tail -20 $(R13_SYNTH_DIR)/synth.log; exit 1)
 	$(PYTHON) scripts/cell_report.py $@ > $(R13_SYNTH_DIR)/units.rpt
+
+# The release 1.2 database is the start: its synthesized netlist gives the old register
+# functions and its own netlist the cells that the patch reads. The reset gates ahead of the
+# request pipeline stay, each with its reset input joined to its data input.
+R13_LAYOUT := $(R13_DIR)/layout
+R13_PATCH := $(R13_LAYOUT)/patch.tcl
+R13_FINAL := $(R13_LAYOUT)/8_2_route.odb
+R13_GDS := $(R13_LAYOUT)/6_final.gds
+R13_PICTURE := $(R13_LAYOUT)/reports/pictures/6_final.png
+R13_HANDOFF := $(R13_DIR)/handoff
+R13_CHAINS := $(R13_LAYOUT)/reports/place/scan_chains.txt
+R13_UNITS := u_regs u_tap
+R13_JOINED := u_regs.port_request u_regs.request
+
+$(STAMPS)/eco13_cones: $(ECO_NETLIST) $(R13_NETLIST) $(ECO_FINAL) scripts/eco_cones.py FORCE
+	@$(STAMP) --set units="$(R13_UNITS)" --set joined="$(R13_JOINED)"
+
+$(R13_PATCH): $(STAMPS)/eco13_cones
+	mkdir -p $(R13_LAYOUT)/reports
+	$(PYTHON) scripts/eco_cones.py $(ECO_NETLIST) $(R13_NETLIST) --lib $(CHECK_LIBS) --def $(ECO_LAYOUT)/6_final.def \
+		--layout $(ECO_LAYOUT)/6_final.v --units $(R13_UNITS) --join $(R13_JOINED) --prefix eco13 \
+		--out $(R13_LAYOUT)/patch.json > $(R13_LAYOUT)/reports/cones.txt
+	cat $(R13_LAYOUT)/reports/cones.txt
+
+$(STAMPS)/eco13_patch: $(ECO_FINAL) $(R13_PATCH) flow/settings.tcl flow/eco_common.tcl flow/eco_patch.tcl FORCE
+	@$(STAMP) --set threads=$(NRC_THREADS)
+
+$(R13_LAYOUT)/8_1_patch.odb: $(STAMPS)/eco13_patch
+	NRC_BUILD=$(ECO_LAYOUT) NRC_ECO_BUILD=$(R13_LAYOUT) NRC_ECO_STAGE=8_1_patch NRC_ECO_PATCH=$(R13_PATCH) \
+		$(call run_layout,flow/eco_patch.tcl,$(R13_LAYOUT)/8_1_patch.log)
+
+$(STAMPS)/eco13_route: $(R13_LAYOUT)/8_1_patch.odb $(SDC) flow/settings.tcl flow/eco_common.tcl flow/eco_route.tcl FORCE
+	@$(STAMP) --set threads=$(NRC_THREADS)
+
+$(R13_FINAL): $(STAMPS)/eco13_route
+	NRC_ECO_BUILD=$(R13_LAYOUT) NRC_ECO_STAGES="8_1_patch 8_2_route" NRC_ECO_NEW_CELLS="^eco13_" \
+		NRC_ECO_START_SPEF=$(ECO_LAYOUT)/6_final.spef $(call run_layout,flow/eco_route.tcl,$(R13_LAYOUT)/8_2_route.log)
+
+$(STAMPS)/eco13_gds: $(R13_FINAL) flow/gds_merge.py FORCE
+	@$(STAMP)
+
+$(R13_GDS): $(STAMPS)/eco13_gds
+	$(PYTHON_EXE) flow/gds_merge.py $(R13_LAYOUT)/6_final.def $@
+
+$(R13_PICTURE): $(STAMPS)/eco13_gds flow/picture.tcl
+	NRC_BUILD=$(R13_LAYOUT) NRC_PICTURE=6_final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
+		> $(R13_LAYOUT)/picture.log 2>&1
+
+# no flip-flop is added, so the chains are release 1.2's
+$(R13_CHAINS): $(ECO_CHAINS)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+eco13-layout: $(R13_FINAL) $(R13_GDS) $(R13_PICTURE) $(R13_CHAINS)
+
+# hand-off views of the release 1.3 database, with its SVF; the chains are release 1.2's
+eco13-handoff: eco13-layout $(R13_SOURCE)/.patched
+	$(MAKE) handoff LAYOUT_DIR=$(R13_LAYOUT) HANDOFF=$(R13_HANDOFF) STAMPS=$(R13_DIR)/stamps \
+		-o $(R13_LAYOUT)/6_final.odb -o $(R13_GDS) -o $(R13_CHAINS)
+	cp $(R13_SOURCE)/tests/cases/bist/bist.svf $(R13_HANDOFF)/$(TOP)_bist.svf
 
 # the release 1.3 copy's bench, mutants and coverage
 eco13-bench: $(CHECKS)/eco13_bench
@@ -633,15 +694,17 @@ paths: $(FINAL)
 	  status=$$?; cat $(PATHS_DIR)/worst_paths.rpt; exit $$status
 
 # what CI runs on every landing
-ci: bench mutants place early equiv check-floorplan xcheck eco-bench eco-mutants
+ci: bench mutants place early equiv check-floorplan xcheck eco13-bench eco13-mutants
 
-signoff: layout eco-layout
+# releases 1.1 and 1.3 are signed off; release 1.2's database is built as release 1.3's start,
+# and make eco-signoff signs it off from the same checkout
+signoff: layout eco-layout eco13-layout
 	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)
 	NRC_XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v bash tools/xcheck.sh
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/6_final.def
 	$(SCAN_SHIFT)
 	$(CHECK_TARGETS)
-	$(MAKE) eco-signoff
+	$(MAKE) eco13-signoff
 
 # the release 1.2 layout, with its own configuration and the same own checks
 ECO_SCAN_SHIFT = NRC_SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v NRC_SCAN_CHAINS=$(ECO_CHAINS) \
@@ -653,13 +716,18 @@ eco-signoff: eco-layout $(ECO_SOURCE)/.patched
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT)/6_final.def --netlist $(ECO_NETLIST)
 	$(ECO_SCAN_SHIFT)
 	$(PYTHON) scripts/check_targets.py --netlist $(ECO_LAYOUT)/6_final.v --report $(BUILD)/signoff/$(TOP)_eco/report.json
-	$(MAKE) eco-held-request
 
-# A run of the patched bench that the sign-off list of twelve leaves out: a write request held
-# high through reg_rst_n must not be served again. It fails on the release 1.1 register front
-# end, which the release 1.2 patches leave as it was, and stands in signoff/pending.
-eco-held-request: $(ECO_SOURCE)/.patched
-	bash tools/bench_run.sh eco/design.json +test=held_request
+# the release 1.3 layout, with its own configuration and the same own checks; its chains are release 1.2's
+R13_SCAN_SHIFT = NRC_SCAN_NETLIST=$(R13_LAYOUT)/6_final.v NRC_SCAN_CHAINS=$(R13_CHAINS) \
+	NRC_SCAN_BUILD=$(BUILD)/eco13_scan_shift bash tools/scan_shift.sh
+
+eco13-signoff: eco13-layout $(R13_SOURCE)/.patched
+	$(R13_SIGNOFF) --out $(BUILD)/signoff/$(TOP)_release_1_3
+	NRC_XCHECK_NETLIST=$(R13_LAYOUT)/6_final.v bash tools/xcheck.sh
+	$(PYTHON) scripts/check_floorplan.py --def $(R13_LAYOUT)/6_final.def --netlist $(R13_NETLIST)
+	$(R13_SCAN_SHIFT)
+	$(PYTHON) scripts/check_targets.py --netlist $(R13_LAYOUT)/6_final.v \
+		--report $(BUILD)/signoff/$(TOP)_release_1_3/report.json
 
 versions:
 	@$(tool_versions)

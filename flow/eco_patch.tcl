@@ -3,6 +3,11 @@ source flow/eco_common.tcl
 
 read_kit_views
 read_kit_libraries {slow fast}
+# the start database is the final one of the build folder; the stage's name follows the ECO
+set stage_name 7_1_patch
+if {[info exists ::env(NRC_ECO_STAGE)] && $::env(NRC_ECO_STAGE) ne ""} {
+  set stage_name $::env(NRC_ECO_STAGE)
+}
 read_db [stage_odb 6_final]
 set ::clock_tree_built 1
 set_mode func
@@ -68,6 +73,14 @@ proc port_signal {name} {
   }
 }
 
+set new_insts {}
+set new_registers {}
+set changed_nets {}
+set adding [llength [lmap entry [dict get $patch registers] {expr {[dict get $entry new] ? 1 : [continue]}}]]
+set scan_enable {}
+set clock_net {}
+set leaf_buffer {}
+
 # new registers: the scan twin of the synthesized flop, its clock from the leaf net of
 # the corrector's deviation register, which is ungated
 set deviation_flops [lsort -dictionary [lmap inst [$block getInsts] {
@@ -76,77 +89,76 @@ if {[llength $deviation_flops] == 0} {
   error "no flop of u_corrector.dev in the database"
 }
 set corrector_flop [lindex $deviation_flops 0]
-set leaf_net [pin_net $corrector_flop CLK]
-set leaf_driver {}
-foreach iterm [$leaf_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set leaf_driver [$iterm getInst]
+if {$adding} {
+  set leaf_net [pin_net $corrector_flop CLK]
+  set leaf_driver {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
   }
-}
-if {$leaf_driver eq "" || [regexp {^ICG} [[$leaf_driver getMaster] getName]]} {
-  error "the clock of [$corrector_flop getName] does not come from a clock buffer"
-}
-set leaf_sinks [llength [$leaf_net getITerms]]
-incr leaf_sinks -1
-set scan_enable [pin_net $corrector_flop SE]
+  if {$leaf_driver eq "" || [regexp {^ICG} [[$leaf_driver getMaster] getName]]} {
+    error "the clock of [$corrector_flop getName] does not come from a clock buffer"
+  }
+  set leaf_sinks [llength [$leaf_net getITerms]]
+  incr leaf_sinks -1
+  set scan_enable [pin_net $corrector_flop SE]
 
-set eco_tie [odb::dbInst_create $block [find_master TIELOx1_ASAP7_75t_R] eco_scan_tie_cell]
-set eco_tie_net [odb::dbNet_create $block eco_scan_tie]
-[$eco_tie findITerm L] connect $eco_tie_net
+  set eco_tie [odb::dbInst_create $block [find_master TIELOx1_ASAP7_75t_R] eco_scan_tie_cell]
+  set eco_tie_net [odb::dbNet_create $block eco_scan_tie]
+  [$eco_tie findITerm L] connect $eco_tie_net
 
-set new_insts {}
-set new_registers {}
-set changed_nets {}
-set net_index 0
-foreach entry [dict get $patch registers] {
-  if {![dict get $entry new]} {
-    continue
+  set net_index 0
+  foreach entry [dict get $patch registers] {
+    if {![dict get $entry new]} {
+      continue
+    }
+    set name [dict get $entry name]
+    if {![regexp {^(DFFHQN|DFFLQN)x(\d)_ASAP7_75t_} [dict get $entry master] -> kind size]} {
+      error "register $name is a [dict get $entry master], which has no scan twin here"
+    }
+    if {[dict get $entry clock] ne "port:clk"} {
+      error "register $name is clocked by [dict get $entry clock], not by clk"
+    }
+    set target [expr {$kind eq "DFFHQN" ? "SDFH" : "SDFL"}]x${size}_ASAP7_75t_R
+    set inst [odb::dbInst_create $block [find_master $target] [db_name $name]]
+    [$inst findITerm CLK] connect $leaf_net
+    [$inst findITerm SE] connect $scan_enable
+    [$inst findITerm SI] connect $eco_tie_net
+    set output [odb::dbNet_create $block eco_q_[incr net_index]]
+    [$inst findITerm QN] connect $output
+    lappend new_insts $inst
+    lappend new_registers $inst
+    lappend changed_nets [$output getName]
   }
-  set name [dict get $entry name]
-  if {![regexp {^(DFFHQN|DFFLQN)x(\d)_ASAP7_75t_} [dict get $entry master] -> kind size]} {
-    error "register $name is a [dict get $entry master], which has no scan twin here"
+  # Where the leaf cluster would grow past the tree's cluster size, the new flops get a leaf
+  # buffer of their own, a copy of the corrector's on the same parent net.
+  set leaf_after [expr {$leaf_sinks + [llength $new_registers]}]
+  set leaf_buffer {}
+  if {$leaf_after > $clock_cluster_size} {
+    set parent_net [pin_net $leaf_driver A]
+    set leaf_buffer [odb::dbInst_create $block [$leaf_driver getMaster] eco_clock_buffer]
+    set new_leaf [odb::dbNet_create $block eco_clock_leaf]
+    $new_leaf setSigType CLOCK
+    [$leaf_buffer findITerm A] connect $parent_net
+    [$leaf_buffer findITerm Y] connect $new_leaf
+    foreach inst $new_registers {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $new_leaf
+    }
+    set leaf_after [llength $new_registers]
+    lappend new_insts $leaf_buffer
+    lappend changed_nets [$parent_net getName] eco_clock_leaf
+    set clock_net $new_leaf
+  } else {
+    lappend changed_nets [$leaf_net getName]
+    set clock_net $leaf_net
   }
-  if {[dict get $entry clock] ne "port:clk"} {
-    error "register $name is clocked by [dict get $entry clock], not by clk"
+  if {$leaf_after > $clock_cluster_size} {
+    error "the new flops alone are [llength $new_registers], over the tree's cluster size of $clock_cluster_size"
   }
-  set target [expr {$kind eq "DFFHQN" ? "SDFH" : "SDFL"}]x${size}_ASAP7_75t_R
-  set inst [odb::dbInst_create $block [find_master $target] [db_name $name]]
-  [$inst findITerm CLK] connect $leaf_net
-  [$inst findITerm SE] connect $scan_enable
-  [$inst findITerm SI] connect $eco_tie_net
-  set output [odb::dbNet_create $block eco_q_[incr net_index]]
-  [$inst findITerm QN] connect $output
-  lappend new_insts $inst
-  lappend new_registers $inst
-  lappend changed_nets [$output getName]
+  lappend changed_nets [$scan_enable getName] eco_scan_tie
 }
-# Where the leaf cluster would grow past the tree's cluster size, the new flops get a leaf
-# buffer of their own, a copy of the corrector's on the same parent net.
-set leaf_after [expr {$leaf_sinks + [llength $new_registers]}]
-set leaf_buffer {}
-if {$leaf_after > $clock_cluster_size} {
-  set parent_net [pin_net $leaf_driver A]
-  set leaf_buffer [odb::dbInst_create $block [$leaf_driver getMaster] eco_clock_buffer]
-  set new_leaf [odb::dbNet_create $block eco_clock_leaf]
-  $new_leaf setSigType CLOCK
-  [$leaf_buffer findITerm A] connect $parent_net
-  [$leaf_buffer findITerm Y] connect $new_leaf
-  foreach inst $new_registers {
-    [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect $new_leaf
-  }
-  set leaf_after [llength $new_registers]
-  lappend new_insts $leaf_buffer
-  lappend changed_nets [$parent_net getName] eco_clock_leaf
-  set clock_net $new_leaf
-} else {
-  lappend changed_nets [$leaf_net getName]
-  set clock_net $leaf_net
-}
-if {$leaf_after > $clock_cluster_size} {
-  error "the new flops alone are [llength $new_registers], over the tree's cluster size of $clock_cluster_size"
-}
-lappend changed_nets [$scan_enable getName] eco_scan_tie
 
 # copied gates, with their outputs first, then every input by reference
 set created_nets {}
@@ -207,6 +219,22 @@ foreach gate [dict get $patch gates] {
   }
 }
 
+# Joined gates stay in place with one input moved onto the net of another, so that they pass
+# their data; the net that they leave keeps its other loads.
+set joined {}
+if {[dict exists $patch joins]} {
+  foreach join [dict get $patch joins] {
+    set inst [find_inst [dict get $join gate]]
+    set iterm [$inst findITerm [dict get $join pin]]
+    set old [$iterm getNet]
+    set net [pin_net $inst [dict get $join from]]
+    $iterm disconnect
+    $iterm connect $net
+    lappend changed_nets [$old getName] [$net getName]
+    lappend joined "[dict get $join gate]/[dict get $join pin] ([[$inst getMaster] getName]) onto [$net getName], ahead of [dict get $join register]"
+  }
+}
+
 # register inputs to their new cones; the old cones are swept below
 set candidates {}
 set rewired 0
@@ -246,8 +274,9 @@ foreach inst $new_insts {
   set others {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] eq [$scan_enable getName]
-        || [$net getName] eq "eco_scan_tie" || [$net getName] eq [$clock_net getName]} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || ($adding && ([$net getName] eq [$scan_enable getName] || [$net getName] eq "eco_scan_tie"
+                        || [$net getName] eq [$clock_net getName]))} {
       continue
     }
     foreach other [$net getITerms] {
@@ -309,10 +338,12 @@ foreach inst $new_insts {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
 }
-lassign [inst_position $corrector_flop] x y
-$eco_tie setLocation [expr {int($x)}] [expr {int($y)}]
-$eco_tie setPlacementStatus PLACED
-lappend new_insts $eco_tie
+if {$adding} {
+  lassign [inst_position $corrector_flop] x y
+  $eco_tie setLocation [expr {int($x)}] [expr {int($y)}]
+  $eco_tie setPlacementStatus PLACED
+  lappend new_insts $eco_tie
+}
 
 legalize_new $block $new_insts
 set failures {}
@@ -322,7 +353,7 @@ if {[catch {check_placement -verbose -report_file_name $reports/patch_placement.
 
 set unwired [unroute_changed $block $changed_nets $eco_dir/changed_nets_patch.txt]
 
-write_db $eco_dir/7_1_patch.odb
+write_db $eco_dir/$stage_name.odb
 
 set moved 0
 set distance 0.0
@@ -336,7 +367,9 @@ foreach inst $new_insts {
 }
 set file [open $reports/patch.txt w]
 puts $file "registers added      [llength $new_registers]"
-puts $file "corrector's leaf     [$leaf_net getName], driven by [$leaf_driver getName] ([[$leaf_driver getMaster] getName]), $leaf_sinks sinks; cluster size $clock_cluster_size"
+if {$adding} {
+  puts $file "corrector's leaf     [$leaf_net getName], driven by [$leaf_driver getName] ([[$leaf_driver getMaster] getName]), $leaf_sinks sinks; cluster size $clock_cluster_size"
+}
 if {$leaf_buffer ne ""} {
   puts $file "new leaf buffer      eco_clock_buffer ([[$leaf_buffer getMaster] getName]) on [[pin_net $leaf_buffer A] getName], beside [$leaf_driver getName], $leaf_after sinks"
 }
@@ -344,7 +377,13 @@ puts $file "registers rewired    [expr {[llength [dict get $patch registers]] - 
 puts $file "gates copied         $gate_count"
 puts $file "signals reused       [dict size $reused]"
 puts $file "cells removed        [llength $removed]"
-puts $file "scan tie             eco_scan_tie_cell (new shift inputs until the chains are recut)"
+if {$adding} {
+  puts $file "scan tie             eco_scan_tie_cell (new shift inputs until the chains are recut)"
+}
+puts $file "gates joined         [llength $joined]"
+foreach line $joined {
+  puts $file "  $line"
+}
 puts $file "legalizer distance   [format %.2f $distance] um at most from the cells' mean position"
 puts $file "nets unrouted        $unwired of [llength [lsort -unique $changed_nets]] changed"
 puts $file "run time             [expr {[clock seconds] - $started}] s"

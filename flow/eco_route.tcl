@@ -5,7 +5,17 @@ read_kit_views
 read_kit_libraries {slow fast}
 set eco_dir $::env(NRC_ECO_BUILD)
 set reports $eco_dir/reports
-read_db $eco_dir/7_2_scan.odb
+# the stages of this ECO before the route, the last one first, and the route stage's name
+set earlier_stages {7_2_scan 7_1_patch}
+set stage_name 7_3_route
+# cells of the start database, by name; new ones are the ECO's own
+set new_cell_pattern {^eco_|^u_corrector\.(deviation|plan_end|end_)}
+if {[info exists ::env(NRC_ECO_STAGES)] && $::env(NRC_ECO_STAGES) ne ""} {
+  set earlier_stages [lreverse [lrange $::env(NRC_ECO_STAGES) 0 end-1]]
+  set stage_name [lindex $::env(NRC_ECO_STAGES) end]
+  set new_cell_pattern $::env(NRC_ECO_NEW_CELLS)
+}
+read_db $eco_dir/[lindex $earlier_stages 0].odb
 set ::clock_tree_built 1
 set_mode func
 read_sdc $::env(NRC_SDC)
@@ -28,8 +38,8 @@ foreach scene [mode_scenes $report_modes] {
 }
 
 set changed_nets {}
-foreach stage {patch scan} {
-  set file [open $eco_dir/changed_nets_$stage.txt]
+foreach stage [lreverse $earlier_stages] {
+  set file [open $eco_dir/changed_nets_[regsub {^\d+_\d+_} $stage {}].txt]
   lappend changed_nets {*}[split [string trim [read $file]] \n]
   close $file
 }
@@ -68,7 +78,7 @@ foreach name $changed_nets {
 }
 set start_insts {}
 foreach inst [$block getInsts] {
-  if {![string match eco_* [$inst getName]] && ![regexp {^u_corrector\.(deviation|plan_end|end_)} [$inst getName]]} {
+  if {![regexp $new_cell_pattern [$inst getName]]} {
     dict set start_insts $inst 1
   }
 }
@@ -186,7 +196,7 @@ estimate_parasitics -placement
 lappend rows [timing_row "patched, estimated"]
 set rounds {}
 lappend rounds [repair_round "round 1 (estimates)"]
-read_extraction $eco_dir/7_3_round1.spef
+read_extraction $eco_dir/${stage_name}_round1.spef
 lappend rows [timing_row "round 1, extracted"]
 lappend rounds [repair_round "round 2 (extraction)"]
 set drc_count [lindex $rounds end 2]
@@ -199,7 +209,7 @@ if {$drc_count > 0} {
 }
 
 # the stage's database, and the same under the final name that the hand-off views read
-write_db $eco_dir/7_3_route.odb
+write_db $eco_dir/$stage_name.odb
 write_db $eco_dir/6_final.odb
 write_def $eco_dir/6_final.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $eco_dir/6_final.v

@@ -316,6 +316,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True,
                         help="the database's DEF, whose cells the patch may read from")
     parser.add_argument("--units", nargs="+", required=True, help="the instances whose modules the patch edits")
+    parser.add_argument("--layout", help="the database's own netlist, where an earlier ECO made it differ from the old "
+                        "netlist: kept gates and register names are then taken from it")
+    parser.add_argument("--join", nargs="*", default=[],
+                        help="changed registers whose gate ahead of the data input stays, with one input joined to another")
+    parser.add_argument("--prefix", default="eco", help="the start of new cell and net names")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -336,6 +341,8 @@ def main():
     directions, functions = read_libraries(args.lib)
     old = Netlist(args.old, directions, functions, args.width)
     new = Netlist(args.new, directions, functions, args.width)
+    # the netlist whose cells the patch reads and rewires
+    base = Netlist(args.layout, directions, functions, args.width) if args.layout else old
 
     # every sink: register, macro and clock gate inputs, and outputs
     def sinks(netlist):
@@ -386,14 +393,50 @@ def main():
 
     # old signals by value: a gate's or register's output, never a buffer's or a constant
     old_by_value = defaultdict(list)
-    for net, (name, pin) in old.driver.items():
-        if name not in kept or (old.is_logic(name) and re.match(r"^(BUF|HB)", old.cells[name][0])):
+    for net, (name, pin) in base.driver.items():
+        if name not in kept or (base.is_logic(name) and re.match(r"^(BUF|HB)", base.cells[name][0])):
             continue
-        value, support = old.signal(net)
-        if value in (0, old.mask):
+        value, support = base.signal(net)
+        if value in (0, base.mask):
             continue
         if len(old_by_value[value, support]) < 4:
             old_by_value[value, support].append((name, pin))
+
+    # A joined register keeps its gate, with one input pin moved onto the net of another, when
+    # the gate then gives the new data input's values from the same signals.
+    joins = []
+    for register in args.join:
+        if register not in changed_registers:
+            raise SystemExit(f"register {register} to be joined is not changed by the patch")
+        if changed_registers[register] != ["D"] or register not in base.registers:
+            raise SystemExit(f"register {register} to be joined has other changed inputs: {changed_registers[register]}")
+        wanted = new.signal(new.inputs(new.registers[register])["D"])
+        net = base.inputs(base.registers[register])["D"]
+        gate, output_pin = base.driver[net]
+        while base.is_logic(gate) and re.match(r"^(BUF|HB)", base.cells[gate][0]):
+            net = list(base.inputs(gate).values())[0]
+            gate, output_pin = base.driver[net]
+        if not base.is_logic(gate):
+            raise SystemExit(f"the data input of {register} comes from no gate")
+        master = base.cells[gate][0]
+        expression = Expression(functions[master][output_pin])
+        inputs = base.inputs(gate)
+        found = None
+        for pin in sorted(inputs):
+            for source in sorted(inputs):
+                if source == pin:
+                    continue
+                values = {name: base.signal(each)[0] for name, each in inputs.items()}
+                values[pin] = values[source]
+                support = 0
+                for name in expression.pins():
+                    support |= base.signal(inputs[source if name == pin else name])[1]
+                if (expression.evaluate(values, base.mask), support) == wanted:
+                    found = found or (pin, source)
+        if found is None:
+            raise SystemExit(f"no join of two inputs of {gate} ({master}) gives the new data input of {register}")
+        joins.append({"register": base.registers[register], "gate": gate, "pin": found[0], "from": found[1]})
+        del changed_registers[register]
 
     gates = []
     copied = {}
@@ -405,7 +448,7 @@ def main():
         origin = new.origin(net)
         if origin is not None and origin.startswith("reg:"):
             register, pin = origin[4:].rsplit("/", 1)
-            return {"kind": "pin", "inst": old.registers.get(register, new.registers[register]), "pin": pin}
+            return {"kind": "pin", "inst": base.registers.get(register, new.registers[register]), "pin": pin}
         if origin is not None and origin.startswith("port:"):
             return {"kind": "port", "name": origin[5:]}
         if origin is not None:
@@ -419,9 +462,9 @@ def main():
         name, pin = new.driver[net]
         master, connections = new.cells[name]
         counter[0] += 1
-        output = {"kind": "new", "name": f"eco_net_{counter[0]}"}
+        output = {"kind": "new", "name": f"{args.prefix}_net_{counter[0]}"}
         copied[net] = output
-        gate = {"name": f"eco_cell_{counter[0]}", "master": master, "from": name, "pins": {}}
+        gate = {"name": f"{args.prefix}_cell_{counter[0]}", "master": master, "from": name, "pins": {}}
         for output_pin, output_net in connections.items():
             if new.directions[master].get(output_pin) == "output":
                 if output_net == net:
@@ -437,8 +480,8 @@ def main():
     for register in sorted(changed_registers):
         name = new.registers[register]
         master = new.cells[name][0]
-        entry = {"name": old.registers.get(register, name), "master": master,
-                 "new": register not in old.registers, "pins": {}}
+        entry = {"name": base.registers.get(register, name), "master": master,
+                 "new": register not in base.registers, "pins": {}}
         for pin, net in sorted(new.inputs(name).items()):
             if pin == "CLK":
                 entry["clock"] = new.origin(net) or "logic"
@@ -451,14 +494,16 @@ def main():
         "new": args.new,
         "registers": registers,
         "gates": gates,
+        "joins": joins,
         "summary": {
             "registers_changed": sum(1 for entry in registers if not entry["new"]),
             "registers_added": sum(1 for entry in registers if entry["new"]),
+            "registers_joined": len(joins),
             "gates_copied": len(gates),
             "signals_reused": len(reused),
             "sinks_restructured": len(restructured),
-            "old_cells_kept": sum(1 for name in old.cells if name in kept),
-            "old_cells": len(old.cells),
+            "old_cells_kept": sum(1 for name in base.cells if name in kept),
+            "old_cells": len(base.cells),
             "old_registers": len(old.registers),
             "new_registers": len(new.registers),
         },
@@ -466,7 +511,7 @@ def main():
     with open(args.out, "w") as handle:
         json.dump(patch, handle, indent=1)
     with open(re.sub(r"\.json$", "", args.out) + ".tcl", "w") as handle:
-        handle.write(tcl({"registers": registers, "gates": gates})[1:-1] + "\n")
+        handle.write(tcl({"registers": registers, "gates": gates, "joins": joins})[1:-1] + "\n")
     for key, value in patch["summary"].items():
         print(f"{key:20s} {value}")
     by_unit = defaultdict(int)
@@ -478,6 +523,8 @@ def main():
     for gate in gates:
         by_master[gate["master"]] += 1
     print("copied gates: " + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items())))
+    for join in joins:
+        print(f"joined: {join['gate']}/{join['pin']} onto the net of {join['from']}, ahead of {join['register']}")
 
 
 if __name__ == "__main__":

@@ -17,8 +17,14 @@ start = "build/eco/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # signals and the grid share M1 to M7, so only the layers that carry power alone are held
 layers = ["M8", "M9", "V7", "V8", "V9"]
-except = []
-reason = "removed by the ECO"
+# The cells that the ECO removed, as its patch report lists them: the old next-state gates
+# of u_regs.read_data[0] and u_tap.data_shift[28], whose registers took new cones, and the
+# hold buffers that fed only those gates. Fill is redrawn around new cells and is not held.
+except = [
+  "eco_cell_156", "eco_cell_157", "eco_cell_163", "eco_cell_318", "eco_cell_321", "hold8043", "hold8056",
+  "hold8064", "hold8071", "u_regs._1841_",
+]
+reason = "removed by the ECO: next-state logic of the two registers that the revision marks changed, no longer read, and the hold buffers that fed only that logic"
 
 # modes
 [[mode]]
@@ -323,14 +329,15 @@ VSS = [
   ["M9", 123.080, 267.080],
 ]
 
-# the change's own figures, derived in the ECO record from the patch's size
+# the change's own figures, derived in the ECO record from the patch's size: 10 copied gates,
+# 2 joined gates, 25 kept signals read and 2 register data inputs
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 15
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 20
 
 [[goal]]
 figure = "cells_resized"
@@ -342,4 +349,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 80
