@@ -69,7 +69,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power place cts route trim final gds views picture eco layout handoff abstract-access \
 	eco-source eco-synth eco-layout eco-handoff eco-bench eco-mutants eco-signoff \
-	eco13-source eco13-synth eco13-layout eco13-handoff eco13-bench eco13-mutants eco13-signoff \
+	eco13-source eco13-synth eco13-layout eco13-handoff eco13-bench eco13-mutants eco13-signoff eco-picture \
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
 	signoff versions clean FORCE
@@ -402,6 +402,21 @@ $(R13_CHAINS): $(ECO_CHAINS)
 	cp $< $@
 
 eco13-layout: $(R13_FINAL) $(R13_GDS) $(R13_PICTURE) $(R13_CHAINS)
+
+# the cells and nets that each ECO changed, drawn on the release 1.3 layout
+ECO_CHANGES := $(R13_LAYOUT)/reports/pictures/eco_changes.png
+ECO_CHANGE_PAIRS := --change $(LAYOUT_DIR)/6_final.def $(ECO_LAYOUT)/6_final.def "release 1.2" \
+	--change $(ECO_LAYOUT)/6_final.def $(R13_LAYOUT)/6_final.def "release 1.3"
+
+eco-picture: $(ECO_CHANGES)
+
+$(STAMPS)/eco_picture: $(FINAL) $(ECO_FINAL) $(R13_FINAL) scripts/eco_picture.py scripts/check_floorplan.py FORCE
+	@$(STAMP) --set pairs='$(ECO_CHANGE_PAIRS)'
+
+$(ECO_CHANGES): $(STAMPS)/eco_picture
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO_CHANGE_PAIRS) --out $@ --zoom $(@:.png=_zoom.png) > $(@:.png=.txt)
+	cat $(@:.png=.txt)
 
 # hand-off views of the release 1.3 database, with its SVF; the chains are release 1.2's
 eco13-handoff: eco13-layout $(R13_SOURCE)/.patched

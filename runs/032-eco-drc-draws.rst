@@ -31,3 +31,13 @@ draws of run 027 checked 310 windows of the release 1.1 layout, whose cells
 the ECO left in place in all but the 26 windows above. A fifth draw was
 stopped unfinished, because each draw took 22 to 24 minutes beside the
 release run.
+
+Correction
+----------
+
+The window named (2,7) above is (7,2), column 7 and row 2, between the
+register block and the corrector. It holds 3 added and 6 removed cells, so
+one window with more than two new cells was left unchecked. The windows were
+counted by cells alone, and the rerouted wires of the ECO reach 73 windows in
+all, of which these five draws checked 60. Run 037 gives the count by cells
+and wires.
