@@ -129,13 +129,12 @@ W-7   A chip that drives ``reg_*`` from a tester     medium   Fixed in the integ
       misses hold by 46.1 ps on an SS die, whose              register port), and ``make tester-hold``
       register clocks arrive up to 234.7 ps after             times capture at SS with that change.
       the edge.
-W-8   A host that holds a write request high         medium   Open. The front end's reset clears its         held_request (fails),
-      through ``reg_rst_n`` gets it served a second           request register, so the core end's blocked    make eco-held-request
-      time: ``reg_ack`` rises 9 reg_clk edges after           flag clears before the held request crosses
-      the reset ends, against the interface notes'            again. The fix needs a reg_clk flip-flop that
-      rule that a held request is not served again.           remembers a request held through the reset.
-      A write to CONTROL then acts twice.                     Release 1.1 has the same front end, which the
-                                                              release 1.2 patches leave as it was.
+W-8   A host that holds a write request high         medium   Fixed in release 1.3: the front end's reset    resets (held-request
+      through ``reg_rst_n`` gets it served a second           no longer clears its request pipeline, so the  section) on the
+      time: ``reg_ack`` rises 9 reg_clk edges after           held request stays up at the core end, whose   release 1.3 copy and
+      the reset ends, against the interface notes'            blocked flag holds it until it falls. Releases netlists (run 034)
+      rule that a held request is not served again.           1.1 and 1.2 keep the fault.
+      A write to CONTROL then acts twice.
 ===== ============================================== ======== ============================================== ====================
 
 Review of the release 1.2 change
@@ -182,4 +181,46 @@ DR-15 The test program still expects the release 1.1 low      The SVF generator,
       IDCODE (0x14E52001 under a full mask), so a             expected values and the test and integration   and the IDCODE and ID reads.
       release 1.2 part fails at the first data scan.          notes change with the revision marks. The
       The bench expects the release 1.1 ID as well.           hand-off SVF comes from the ECO build.
+===== ============================================== ======== ============================================== ==================================
+
+Review of the release 1.3 change
+--------------------------------
+
+One reviewer read the requirements, the plan with its release 1.3 section, the
+release 1.1 RTL of the register block and its synchronizers with the release
+1.2 patch, the interface, specification, integration, constraints and review
+notes on the register port and its resets, and the bench's register driver and
+reset tasks. Five faults were shown and fixed in the plan before any work.
+
+===== ============================================== ======== ============================================== ==================================
+id    failing case                                   severity fix                                            covered by
+===== ============================================== ======== ============================================== ==================================
+DR-16 A reg_clk flag that remembers a request held   high     No flag. The request pipeline is left out of   The resets run on the release 1.3
+      through ``reg_rst_n`` is set while the front            the front end's reset, and the core end's      copy: the access in the first
+      end is still in reset (edges 4 to 7 after a             blocked flag holds a request that was up       cycle after each reset and the
+      minimum reset that falls after edge 0), so it           across the crossing reset.                     held-request section, in RTL and
+      also catches a request raised after edge 5                                                             gate simulation (run 034).
+      for the first access after the reset, which
+      then never gets ``reg_ack``.
+DR-17 A thirteenth bench run for the held request    high     The held-request case is a section of the      Design and bench checks of the
+      fails the design check, which takes twelve              resets run, and its own make target and        release 1.3 configuration, in CI
+      runs at most, so no sign-off could pass.                pending row are removed.                       and in its sign-off (run 034).
+DR-18 The revision marks give the registers        medium   [frozen] keeps the placement of every start    Frozen check of the release 1.3
+      ``u_regs.read_data[0]`` and                             cell that the patch does not remove, with the  sign-off, and the cell counts of
+      ``u_tap.data_shift[28]`` new cones, and their           removed cells listed under except, and the     the ECO record (run 033).
+      old gates are swept. Sign-off counts a removed          clock tree. The change is stated as not
+      cell as a placement change, so a [frozen]               metal-only, with the spare and revision cells
+      placement of every start cell fails whatever            that would have made it so.
+      the fix.
+DR-19 With the reset gone from the request           medium   Both reset gates stay in place, each with its  Hold at FF on ``reg_req`` in the
+      pipeline, the gates ahead of ``port_request``           reset input joined to its data input, and are  release 1.3 sign-off,
+      and ``request`` die. Swept, they leave                  kept out of the sweep. The FF hold on          ``make tester-hold`` on the
+      ``reg_req`` running from its port buffer into           ``reg_req`` and the tester rule are measured   release 1.3 layout, and the
+      a flop, which needed delay cells for hold on            again.                                         ECO record's cell counts (run
+      ``reg_addr`` and ``reg_wdata`` in run 024.                                                             033).
+DR-20 A fifth patch in eco/ also patches the release medium   The release 1.3 patches stand in a folder of   ``make signoff`` in a clean
+      1.2 copy, so the release 1.2 database would             their own with their own design description    checkout, with the release 1.1
+      hold the fix, its final DEF would no longer be          and copy, and the release 1.2 patch list is    and 1.2 final DEFs identical to
+      run 029's, and the release 1.3 ECO would start          pinned to its four patches.                    runs 024 and 029 (run 035).
+      from a base that already holds its change.
 ===== ============================================== ======== ============================================== ==================================

@@ -9,8 +9,11 @@ changed once since, when 66 register bits without function were removed
 (*Design review*, finding W-4, merged at commit eadff9a). The floorplan keeps
 the die of the freeze. Release 1.2 adds the deviation readback
 (*Nickeline-RC specification*, section Plan end) as an ECO on the release 1.1
-database. Its RTL change is a patch that the build applies to a copy of the
-sources, so the RTL in the repository stays that of release 1.1. Every figure
+database. Release 1.3 serves a register request held through ``reg_rst_n``
+once, as a second ECO on the release 1.2 database, and is the release handed
+to the chip. The RTL changes of both ECOs are patches that the build applies to
+copies of the sources, so the RTL in the repository stays that of release 1.1.
+Every figure
 below names the run or the measurement that made it, and the figures of run
 024 and earlier runs are those of release 1.1. The ports and registers are
 specified in *Nickeline-RC interface*, and the test logic in *Nickeline-RC
@@ -386,6 +389,14 @@ encoder     ``clk``     213.1 ps              221.1 ps         +105.0 ps
 register    ``reg_clk`` 234.7 ps              242.7 ps         +75.2 ps
 =========== =========== ===================== ================ ====================
 
+On the release 1.2 and 1.3 layouts ``make tester-hold``, run with the SS
+parasitics of their sign-offs (runs 029 and 034), gives the same register
+group rule, 242.8 ps with +75.3 ps of hold at that instant, and the same
+sample rule. The encoder group's latest register clock is 217.8 ps there
+(225.8 ps earliest change, +105.1 ps). The release 1.3 ECO added one delay
+cell on ``reg_req``, which is not the register group's worst input, and took
+its FF hold from +15.1 to +29.4 ps.
+
 The FF mean arrival is too early for this. With the inputs changing at the FF
 mean (131.3 ps on ``clk``, 121.5 ps on ``reg_clk``), the same run finds hold
 at SS missed by 46.1 ps on the register port and by 6.7 ps on the sample
@@ -432,7 +443,12 @@ TMS high      ``tck``     the TAP (Test-Logic-Reset, IDCODE selected,  5 ``tck``
 ============= =========== ============================================ =====================
 
 At power-up the chip must apply both ``rst_n`` and ``reg_rst_n`` with both
-clocks running, because neither clears the other's part. The TAP has no TRST
+clocks running, because neither clears the other's part. ``reg_req`` must be
+driven whenever ``reg_clk`` runs, power-up included, because in release 1.3
+the request pipeline has no reset and samples it at every edge. A request
+that the host holds high through ``reg_rst_n`` is served once in release 1.3.
+Releases 1.1 and 1.2 serve it again 9 ``reg_clk`` edges after the reset ends,
+so a host of those releases must drop ``reg_req`` at ``reg_rst_n``. The TAP has no TRST
 pin and powers up in an arbitrary state, so the chip resets it with TMS high
 at five rising ``tck`` edges before it first uses the TAP. ``tdo_en`` is known
 only from the falling edge after that.
@@ -492,13 +508,13 @@ Parameters
 ----------
 
 Three top-level parameters set the IDCODE (*Nickeline-RC test*, section
-IDCODE). Their defaults give the IDCODE 0x24E52001 in release 1.2
-(0x14E52001 in release 1.1).
+IDCODE). Their defaults give the IDCODE 0x34E52001 in release 1.3
+(0x24E52001 in release 1.2, 0x14E52001 in release 1.1).
 
 =========================== ======== ============ ============================================
 parameter                   bits     default      field
 =========================== ======== ============ ============================================
-``IDCODE_VERSION``          4        0x2          version, IDCODE bits 31:28
+``IDCODE_VERSION``          4        0x3          version, IDCODE bits 31:28
 ``IDCODE_PART``             16       0x4E52       part number, bits 27:12
 ``IDCODE_MANUFACTURER``     11       0x000        JEP106 manufacturer code, bits 11:1
 =========================== ======== ============ ============================================
@@ -509,8 +525,8 @@ of a release carry the defaults of that release (version 0x1 in the views of
 run 024). The
 flow passes no IDCODE parameter to synthesis, so other values need a new
 synthesis, layout and sign-off of the block. The ID register of the register
-port is not a parameter. It reads 0x4E520102 in release 1.2 (0x4E520100 in
-release 1.1).
+port is not a parameter. It reads 0x4E520103 in release 1.3 (0x4E520102 in
+release 1.2, 0x4E520100 in release 1.1).
 
 ``LANES`` sets the number of measuring lanes, and its default is 2. Each lane
 takes one 8 x 8 block every 16 cycles, which is 4 samples a cycle or 4.4
@@ -524,18 +540,20 @@ or signed off.
 Hand-off views
 --------------
 
-``make eco-handoff`` builds the release 1.2 views from the ECO's final
-database (``build/eco/layout/6_final.odb``) into ``build/eco/handoff/``, by
-the same rules with which ``make handoff`` builds the release 1.1 views from
-the final database of run 024 into ``build/handoff/``. Both run the scan
+``make eco13-handoff`` builds the release 1.3 views from its final database
+(``build/eco13/layout/6_final.odb``) into ``build/eco13/handoff/``, and
+``make eco-handoff`` builds the release 1.2 views into ``build/eco/handoff/``,
+by the same rules with which ``make handoff`` builds the release 1.1 views
+from the final database of run 024 into ``build/handoff/``. Both run the scan
 description (``make scan-description``), the abstract check, the router's pin
 access to the abstract and the timing of the written constraints. For release
 1.2 the scan description is traced on the ECO database and held to the chain
-report of the ECO's recut. The release 1.2 SVF file of the BIST sequence is
-written by the build into the patched copy of the sources and copied into the
-hand-off folder. It checks the IDCODE 0x24E52001. The file in the repository
-is that of release 1.1, which checks 0x14E52001 and fails on a release 1.2
-part.
+report of the ECO's recut, and release 1.3 keeps those chains. The SVF file
+of the BIST sequence of each release is written by the build into that
+release's copy of the sources and copied into its hand-off folder. The
+release 1.3 file checks the IDCODE 0x34E52001. The file in the repository is
+that of release 1.1, which checks 0x14E52001 and fails on a part of a later
+release.
 
 ========================================= ============================== ===========================
 view                                      file                           corners and modes
@@ -550,7 +568,7 @@ SPEF                                      ``nickeline_rc_max.spef``,     max RC,
 SDC, each written to read alone           ``nickeline_rc_MODE_CORNER``   SS and FF, func, shift,
                                           ``.sdc``                       capture and bist
 scan description                          ``nickeline_rc_scan.def``      --
-BIST test sequence (SVF), release 1.2     ``nickeline_rc_bist.svf``      --
+BIST test sequence (SVF) of the release   ``nickeline_rc_bist.svf``      --
 ========================================= ============================== ===========================
 
 SS is the slow corner (0.63 V) and FF the fast one. The kit has one set of

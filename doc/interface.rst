@@ -101,6 +101,51 @@ holds the core in reset, a new request waits and is served after the reset,
 and a served request completes its handshake. A write served before the core
 reset is then cleared by it.
 
+``reg_req`` must be driven whenever ``reg_clk`` runs, power-up and
+``reg_rst_n`` included, because the request pipeline is sampled at every
+``reg_clk`` edge and has no reset.
+
+Register port reset
+~~~~~~~~~~~~~~~~~~~
+
+For ``reg_rst_n`` falling between ``reg_clk`` edges 0 and 1, the front end is
+in reset from edge 3 on and ``reg_ack`` is low after edge 4. For ``reg_rst_n``
+rising between edges k and k + 1, the front end leaves reset at edge k + 3,
+and ``reg_ack`` follows the core end again from edge k + 4. The core end of
+the crossing is reset on ``clk`` from the third edge after the pin falls to
+the third edge after it rises, and a request that is high at the core end
+when that reset ends is not served until the core end has seen ``reg_req``
+low.
+
+The request pipeline samples ``reg_req`` at every edge, in reset or not. A
+request that the host holds high through ``reg_rst_n`` is therefore never
+served again: the host sees ``reg_ack`` low, drops ``reg_req``, and the
+``reg_req`` low that the edge m samples reaches the core end two ``clk`` edges
+after edge m + 1. A request raised after that is served with the latency
+above. A request that the host drops at the reset, and a new one raised in the
+first ``reg_clk`` cycle after the reset ends, are handled alike, since the
+core end leaves reset within 3.6 ns of the pin's rise and sees the new request
+no earlier than 4.9 ns after it.
+
+================================= ================================================
+host at ``reg_rst_n``             outcome
+================================= ================================================
+no request up                     the first request after the reset is served
+                                  with the latency above
+request up and not yet served     dropped; ``reg_ack`` does not rise for it
+request served, ``reg_ack`` not   the access has taken effect; ``reg_ack`` is low
+yet seen                          after edge 4 and does not rise again for it
+``reg_req`` held through the      not served again; the next request is served
+reset and dropped after it        once ``reg_req`` has been low for one edge
+``reg_req`` dropped at the reset  not served again; a new request, also in the
+                                  first cycle after the reset, is served
+================================= ================================================
+
+Releases 1.1 and 1.2 clear the request pipeline with the front end's reset.
+There a request that the host holds high through ``reg_rst_n`` is served a
+second time, with ``reg_ack`` rising again 9 ``reg_clk`` edges after the reset
+ends, and a write acts twice.
+
 Registers
 ---------
 
@@ -111,7 +156,7 @@ Configuration and shadow registers section states.
 ====== ============== ==== ========================================================= ============
 addr   name           type fields                                                    reset
 ====== ============== ==== ========================================================= ============
-0x000  ID             RO   [31:0] block identifier                                   0x4E520102
+0x000  ID             RO   [31:0] block identifier                                   0x4E520103
 0x004  CONTROL        W    [0] commit, [1] release plan, [2] clear counters           0
                            (write 1; each bit acts once); reads [0] commit pending
 0x008  STATUS         RO   [3:0] phase, [4] plan loaded, [6:5] plan frame,            --
@@ -138,7 +183,8 @@ A geometry whose CTU count exceeds 2,048, or whose region count exceeds 512,
 is not loaded at the commit: the previous geometry stays and STATUS bit 8 is
 set until a geometry is loaded. A b_min of 0 is taken as 1.
 
-Release 1.1 reads 0x4E520100 at ID and 0 at 0x020 and 0x024.
+Release 1.2 reads 0x4E520102 at ID. Release 1.1 reads 0x4E520100 at ID and 0
+at 0x020 and 0x024.
 
 Plan end registers
 ~~~~~~~~~~~~~~~~~~

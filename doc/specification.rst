@@ -348,15 +348,22 @@ is made at edge 4, so ``qp_req_ready`` and ``bits_ready`` are high after edge
 until the clear that follows every reset has ended. While the core is in reset, a register
 request waits and is served after the reset; a request already served
 completes its handshake. ``reg_rst_n`` is treated alike on reg_clk edges, and
-``reg_ack`` is low while the front end is in reset. The synchronized core
+``reg_ack`` is low while the front end is in reset. The front end's request
+pipeline is left out of its reset, so a request that the host holds through
+``reg_rst_n`` stays up at the core end, whose blocked flag keeps it from being
+served again until it has fallen (*Nickeline-RC interface*, section Register
+port reset). The synchronized core
 reset forces every clock gate on, so the synchronous reset reaches every
 register.
 
 Releases
 --------
 
-Release 1.2 adds DEVIATION and PLAN_END and changes the revision marks of the
-ID register and the IDCODE. Release 1.1 has neither register and reads 0 at
-their addresses, as at every unused address. The two releases do not differ in
-the ports, the rest of the register map, the timing budgets or the frame
-phases.
+Release 1.3 leaves the front end's request pipeline out of its reset, so a
+request held high through ``reg_rst_n`` is served once, and changes the
+revision marks (ID 0x4E520103, IDCODE version 3). Release 1.2 adds DEVIATION
+and PLAN_END and changes the revision marks of the ID register and the
+IDCODE. Release 1.1 has neither register and reads 0 at their addresses, as at
+every unused address. Releases 1.1 and 1.2 serve a request held through
+``reg_rst_n`` a second time. The three releases do not differ in the ports, the
+rest of the register map, the timing budgets or the frame phases.
