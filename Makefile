@@ -69,7 +69,8 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power place cts route trim final gds views picture eco layout handoff abstract-access \
 	eco-source eco-synth eco-layout eco-handoff eco-bench eco-mutants eco-signoff \
-	eco13-source eco13-synth eco13-layout eco13-handoff eco13-bench eco13-mutants eco13-signoff eco-picture \
+	eco13-source eco13-synth eco13-layout eco13-handoff eco13-bench eco13-mutants eco13-corrector eco13-signoff \
+	eco-picture \
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
 	signoff versions clean FORCE
@@ -424,6 +425,12 @@ eco13-handoff: eco13-layout $(R13_SOURCE)/.patched
 		-o $(R13_LAYOUT)/6_final.odb -o $(R13_GDS) -o $(R13_CHAINS)
 	cp $(R13_SOURCE)/tests/cases/bist/bist.svf $(R13_HANDOFF)/$(TOP)_bist.svf
 
+# A bench of the corrector alone, outside the sign-off list, which reaches the DEVIATION capture
+# at an early plan load, a bits_last update in the cycle of a CONTROL release and the wrap of
+# the PLAN_END count; the top-level bench reaches none of them from the ports.
+eco13-corrector: $(R13_SOURCE)/.patched
+	bash tools/bench_run.sh eco/release-1.3/corrector.json +test=corrector
+
 # the release 1.3 copy's bench, mutants and coverage
 eco13-bench: $(CHECKS)/eco13_bench
 
@@ -709,7 +716,7 @@ paths: $(FINAL)
 	  status=$$?; cat $(PATHS_DIR)/worst_paths.rpt; exit $$status
 
 # what CI runs on every landing
-ci: bench mutants place early equiv check-floorplan xcheck eco13-bench eco13-mutants
+ci: bench mutants place early equiv check-floorplan xcheck eco13-bench eco13-mutants eco13-corrector
 
 # releases 1.1 and 1.3 are signed off; release 1.2's database is built as release 1.3's start,
 # and make eco-signoff signs it off from the same checkout
@@ -743,6 +750,7 @@ eco13-signoff: eco13-layout $(R13_SOURCE)/.patched
 	$(R13_SCAN_SHIFT)
 	$(PYTHON) scripts/check_targets.py --netlist $(R13_LAYOUT)/6_final.v \
 		--report $(BUILD)/signoff/$(TOP)_release_1_3/report.json
+	$(MAKE) eco13-corrector
 
 versions:
 	@$(tool_versions)

@@ -89,9 +89,10 @@ The register port is a four-phase handshake on reg_clk. The host raises
 block performs the access in the core clock and raises ``reg_ack``, with
 ``reg_rdata`` valid while it is high; the host drops ``reg_req``; the block
 drops ``reg_ack``. A new request may start once ``reg_ack`` is low. Unmapped
-addresses read 0 and ignore writes. ``reg_ack`` rises after the fifth reg_clk
-edge from the edge that first samples ``reg_req``, and falls after the fifth
-edge from the one that samples it low.
+addresses read 0 and ignore writes. Counting the ``reg_clk`` edge that first
+samples ``reg_req`` high as edge 0, ``reg_ack`` rises after edge 4, so the host
+samples it high at edge 5. It falls in the same way, after the fourth edge
+from the one that samples ``reg_req`` low.
 
 At ``reg_rst_n``, a request that the core end has already served takes effect
 even if its acknowledge never reaches the host, and a request not yet served
@@ -206,7 +207,7 @@ A plan can end between two reads, so software reads the pair in this order:
 A count that has not moved since the previous pair means that no plan has
 ended in between, for example over a frame coded wholly on fallback answers.
 After ``rst_n`` both registers read 0, and a count of 0 means that no plan has
-ended. ``reg_rst_n`` alone and the clear-counters bit of CONTROL leave them.
+ended, until the count wraps after 65,536 plan ends. ``reg_rst_n`` alone and the clear-counters bit of CONTROL leave them.
 
 The registers and the read register are all in the ``clk`` domain, and a read
 is captured into the read register at one ``clk`` edge. A read served at the

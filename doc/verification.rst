@@ -462,13 +462,10 @@ unit                      mutant                                reason
                           ``reg_ack`` is high                   ``reg_ack`` falls shows it. Not proved.
 ========================= ===================================== =======================================================
 
-The held-request run (``+test=held_request``) is outside the sign-off list of
-twelve runs and is run by ``make eco-held-request``. It holds a write request
-high through ``reg_rst_n`` and fails: ``reg_ack`` rises again 9 reg_clk edges
-after the reset ends, so the write is served twice, against the interface
-notes. The register front end is that of release 1.1, which the patches leave
-as it was. The miss stands in ``signoff/pending`` and in the design review
-table (W-8).
+The release 1.2 bench also had a held-request run outside the sign-off list,
+which held a write request high through ``reg_rst_n``. It failed on the
+release 1.2 front end, which served the write twice (W-8), and release 1.3
+folds it into the resets run.
 
 The ECO's patch is found by simulating the release 1.1 and the patched
 synthesized netlists on the same 65,536 random patterns, a quarter of them
@@ -482,3 +479,96 @@ differed from the wanted one only during a rare write, which the timing report
 showed as a path from the register port's write flag into DEVIATION. The equivalence check of the ECO netlist against the
 resynthesized patched RTL (``equiv``) and against the patched RTL (``rtl``)
 is what shows the patch right, and both pass in the ECO sign-off.
+
+Release 1.3
+-----------
+
+Release 1.3 is verified on the copy that ``make eco13-source`` writes
+(``build/eco13/src``): the release 1.2 copy with the release 1.3 patches,
+whose bench patch keeps every release 1.2 check and still has twelve runs.
+The ID and IDCODE reads and the SVF replay expect 0x4E520103 and 0x34E52001.
+The held-request case is a section of the resets run, which cuts register
+requests with ``reg_rst_n``:
+
+* ``reg_rst_n`` at its minimum length (4 ``reg_clk`` cycles) falls 1 ns after
+  each of the 12 ``reg_clk`` edges from the rise of ``reg_req`` to the fall of
+  ``reg_ack``, on a read of ID and on a write of CONTROL's clear-counters bit;
+* each case runs with a host that holds ``reg_req`` through the reset and 40
+  edges after it, and with one that drops it at the reset;
+* the 48 cases run three times: with ``reg_rst_n`` alone, with ``rst_n``
+  falling within a ``clk`` cycle of it, and from random start states drawn
+  from the bench's seed (a delay of 0 to 11 ``clk`` cycles, up to two reads
+  before the request, a hold of 1 to 40 edges, and ``rst_n`` or not).
+
+The bench counts the clear through stale bit reports, sent in every free slot
+with their edges recorded, so STALE shows whether the clear acted and when.
+After each case it checks that ``reg_ack`` does not rise from 5 edges after
+the reset falls until the next request, that the clear acted at most once,
+that a write cut before ``reg_req`` was sampled, or cut with ``rst_n``, did
+not act, that an acknowledged write acted and an acknowledged read returned
+ID, and that a new request (a PROBE write and reads of STALE and PROBE, or an
+ID read) is acknowledged 5 edges after ``reg_req`` is sampled and dropped 5
+edges after it is sampled low. Every wait is bounded. The access in the first
+cycle after each reset is kept. The resets run takes 124 us of simulated time
+(75 us before), and the twelve runs take 10.7 s together.
+
+The section was seen to fail on the release 1.2 front end (the release 1.3
+copy with the release 1.2 ``nrc_regs``): 70 of the 72 cases with a held
+request fail, where the held write clears the counters a second time after
+the reset. The two that pass are random starts whose host drops the request
+after 2 and 3 edges, before it crosses again. None of the 72 cases with a
+dropped request fail there.
+
+A bench of the corrector alone (``tb/nrc_corrector_tb.sv`` of the copy, run
+by ``make eco13-corrector`` outside the sign-off list, since the sign-off
+bench drives the top alone) reaches the three release 1.2 cases that the
+top-level runs cannot:
+
+* the capture at the next plan load, by a plan load 1 to 7 edges after a
+  CONTROL release with three updates still pending, where the top-level plan
+  write takes at least 20 cycles and the update pipeline empties within 6
+  edges of the release;
+* a ``bits_last`` update in the cycle of a CONTROL release, by releases 1 to 9
+  edges after the report, where edge 7 is that cycle and the plan must count
+  as ended by the report (PLAN_END bit 18 at 0);
+* the wrap of the PLAN_END count, by 65,539 releases: the count goes from
+  65,535 to 0 and reads 3 at the end.
+
+Each of its checks was seen to fail on a changed copy of the corrector (one
+that writes the figures only once the pipeline is empty, one that takes the
+release flag from the release input alone, one that holds the count at
+65,535). It runs in 180 us of simulated time.
+
+The release 1.3 configuration draws its mutants from the same units as
+release 1.2. The draw catches 29 of 30 and 19 of 20 in control logic, and
+coverage reaches 98.4% of lines (1,360 of 1,382) and 97.6% of branches (601
+of 616). Release 1.2's survivor in ``blocked`` is now caught by the resets
+run, since with the request pipeline left out of the reset the mutant serves
+the held request again. Two survivors remain:
+
+========================= ===================================== =======================================================
+unit                      mutant                                reason
+========================= ===================================== =======================================================
+``nrc_corrector``         bit 8 of ``dev_low`` stuck at 1 in    The top-level runs need some 600,000 reports to reach
+                          the zero test                         a deviation of exactly -2^39. The corrector bench
+                                                                reaches it in 65 reports and fails on a copy with
+                                                                this change (QP 30 answered, 28 expected), but it is
+                                                                outside the sign-off list.
+``nrc_regs``              ``reg_rdata`` loaded while            The read data change only when the core serves a
+                          ``reg_ack`` is high                   request, a new request may start only once
+                                                                ``reg_ack`` is low, and neither reset changes the
+                                                                read data, so no host within the protocol shows it.
+                                                                Not proved.
+========================= ===================================== =======================================================
+
+Weaknesses of the release 1.3 bench:
+
+* The lower bound on STALE assumes that a clear served before the reset acts
+  within 8 ``clk`` edges of the pin. The specification gives no such figure
+  for the crossing reset.
+* Reports still in the update pipeline when a plan loads early are applied to
+  the next plan's deviation. The specification does not say so, and the
+  corrector bench does not check that plan's deviation.
+* The PLAN_END count also reads 0 after 65,536 plan ends, so a count of 0
+  means that no plan has ended only until the count wraps.
+
