@@ -613,8 +613,27 @@ index 0000000..10d11b2
 +  end
 +
 +endmodule
+diff --git a/tb/nrc_port_if.sv b/tb/nrc_port_if.sv
+index b1450bf..7b1526a 100644
+--- a/tb/nrc_port_if.sv
++++ b/tb/nrc_port_if.sv
+@@ -67,6 +67,14 @@ interface nrc_port_if (
+   realtime clk_edge_time = 0.0;
+ 
+   always @(posedge clk) clk_edge_time = $realtime;
++
++  // whether now is the time of a clk edge, taken or still to come in this time step
++  real period = 0.909;
++
++  function automatic bit at_clk_edge();
++    realtime since = $realtime - clk_edge_time;
++    return since < 0.0005 || since > period - 0.0005;
++  endfunction
+   always @(posedge clk) cycle <= cycle + 1;
+   always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
+   always @(posedge tck) tck_cycle <= tck_cycle + 1;
 diff --git a/tb/nrc_tb.sv b/tb/nrc_tb.sv
-index d7a7905..e4a3317 100644
+index d7a7905..4820620 100644
 --- a/tb/nrc_tb.sv
 +++ b/tb/nrc_tb.sv
 @@ -221,9 +221,12 @@ module nrc_tb;
@@ -875,7 +894,15 @@ index d7a7905..e4a3317 100644
    // svf replay
    int svf_statements = 0;
    int svf_scans = 0;
-@@ -1754,7 +1919,6 @@ module nrc_tb;
+@@ -1721,6 +1886,7 @@ module nrc_tb;
+     limit = watchdog_us(test);
+     void'($value$plusargs("watchdog_us=%f", limit));
+     port.skew = period_ns * 0.25;
++    port.period = period_ns;
+     for (int i = 0; i < FRAME_LIMIT; i++) plan_edge[i] = -1;
+ 
+     random = new(0);
+@@ -1754,7 +1920,6 @@ module nrc_tb;
        "dr2": run_dr2();
        "restart": run_restart();
        "svf": run_svf();
@@ -884,7 +911,7 @@ index d7a7905..e4a3317 100644
      endcase
      if (encoder.plan_checked.size() != score.plans_loaded)
 diff --git a/tb/nrc_tb_pkg.sv b/tb/nrc_tb_pkg.sv
-index 7834211..b4d0168 100644
+index 7834211..1c1fa78 100644
 --- a/tb/nrc_tb_pkg.sv
 +++ b/tb/nrc_tb_pkg.sv
 @@ -20,7 +20,11 @@ package nrc_tb_pkg;
@@ -949,6 +976,24 @@ index 7834211..b4d0168 100644
          waited++;
          if (waited == timeout) begin
            fail($sformatf("reg_ack stays high %0d reg_clk cycles after reg_req fell (0x%03h)", timeout, address));
+@@ -1328,6 +1342,9 @@ package nrc_tb_pkg;
+ 
+     task request(int frame, int ctu, output longint at);
+       int waited = 0;
++      // A start in the time step of a clk edge, as after a register access, races the port
++      // register, which may take the request at that edge or the next. It waits for the skew.
++      if (port.at_clk_edge()) #(port.skew);
+       port.qp_req_frame = 2'(frame);
+       port.qp_req_ctu = 11'(ctu);
+       port.qp_req_valid = 1'b1;
+@@ -1350,6 +1367,7 @@ package nrc_tb_pkg;
+ 
+     task report(int frame, int ctu, longint count, bit last, output longint at);
+       int waited = 0;
++      if (port.at_clk_edge()) #(port.skew);
+       port.bits_frame = 2'(frame);
+       port.bits_ctu = 11'(ctu);
+       port.bits_count = 24'(count);
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
 index f43392a..cad352a 100644
 --- a/tests/cases/README.rst
