@@ -316,7 +316,9 @@ The release 1.2 ECO hangs its 53 new flip-flops on one more BUFx12 leaf
 buffer, ``eco_clock_buffer``, on the parent net of the ungated leaf that clocks
 the corrector's deviation register. That leaf already had 32 sinks, and 85
 would pass the cluster size of 64. The buffer stands at the middle of its
-flip-flops, and the skew stays 38.2 ps (run 029).
+flip-flops, and the skew stays 38.2 ps (run 029). The release 1.3 ECO adds no
+flip-flop and leaves the clock tree as it was, which its sign-off's [frozen]
+table holds (run 034).
 
 Scan chains
 -----------
@@ -340,6 +342,7 @@ adds 53 ``clk`` flip-flops and recuts the chains by the same rule, changing as
 few links as it can: a new flip-flop goes into the column that holds it, at its
 place in the leg, and chains then pass the flip-flops at their ends, which lie
 by the pins, to their neighbours until chain 0 holds 487 and the others 486.
+Release 1.3 keeps these chains.
 No chain ends on the first stage of
 a synchronizer (the first flip-flop of ``nrc_sync``, also inside
 ``nrc_reset_sync``). ``scan_en`` drives every SE pin through a buffer tree, and

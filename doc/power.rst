@@ -135,3 +135,8 @@ leakage, 1.65 mW. The worst static drop is 4.84 mV on VSS, 0.77% of 0.63 V,
 as in release 1.1. The workload writes DEVIATION and PLAN_END once a plan, so
 the new registers add little switching. The ECO did not edit the grid, and
 the ECO sign-off's [frozen] table holds M8 and M9 unchanged.
+
+The release 1.3 ECO (runs 033 and 034) adds 10 gates and 2 hold buffers and
+removes 10 cells. Its workload power is 62.37 mW, with the same sequential,
+clock and leakage figures as release 1.2, and the worst static drop stays
+4.84 mV on VSS (0.77%).

@@ -561,6 +561,22 @@ unit                      mutant                                reason
                                                                 Not proved.
 ========================= ===================================== =======================================================
 
+The first whole sign-off of release 1.3 failed one gate-level run: the
+resets run on the final netlist from random start 2 missed the answer to a QP
+request. The request had been started by the encoder driver in the time step
+of a ``clk`` edge, right after a register access, and the final netlist's
+port register took it one edge later than the bench counted, while the RTL
+and the synthesized netlist took it at that edge. The stream driver already
+waited for the skew in that case, and the encoder's request and report tasks
+now do the same. The release 1.2 bench has the same drivers, and none of its
+sign-off runs met the coincidence.
+
+In the whole sign-off of run 034 every run passed on the release 1.3 RTL, on
+the resynthesized netlist and on the ECO netlist (gate-level check 24 of 24),
+and 267 of 35,975 compare points of the RTL check rested on random
+simulation, against 107 in release 1.2, since the resynthesized netlist is
+restructured (the lanes' SATD terms among them).
+
 Weaknesses of the release 1.3 bench:
 
 * The lower bound on STALE assumes that a clear served before the reset acts
