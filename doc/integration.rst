@@ -600,9 +600,10 @@ The following rest on estimates or were not checked, in the sign-off of run
   markers in 13 rules that the kit's own blocks also break were not judged.
   62 further draws on the same layout passed as well, and the 63 together
   checked 310 windows. The other 68 were not checked, 41 of them mostly over
-  SRAM macros and 5 in the keep-out (run 027). On the release 1.2 layout five
-  draws checked 181 windows, among them 24 of the 26 whose cells the ECO
-  changed (run 032).
+  SRAM macros and 5 in the keep-out (run 027). On the release 1.3 layout 17
+  draws checked 257 windows, among them 76 of the 77 that hold a cell or a
+  rerouted wire of either ECO. The one left, (10,13), holds 6 rerouted wires
+  and 5 cells (run 037).
 * 109 of 35,816 compare points of the RTL check rest on random simulation,
   and equivalence was checked with ``scan_en`` and ``scan_mode`` at 0 and
   without ``scan_out``.

@@ -33,3 +33,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 032,2026-12-24,7a791c5,eco,,,,,0,8339,DRC draws with seeds 1 to 4 on the ECO layout: all pass; with run 029's draw 181 of 378 windows and 24 of the 26 windows that the ECO changed are checked; (2 7) and (10 10) with 3 new cells between them are not
 033,2026-12-24,b2b9dba,eco,+26.3,0,+10.8,0,0,8340,release 1.3 ECO on the release 1.2 database in the working tree: 4 changed registers (2 joined gates kept; 2 new cones of 10 copied gates); 10 cells removed; 2 hold cells (one on reg_req); 0 router violations; release 1.2 DEF unchanged; sign-off without function checks: frozen equiv rtl slack drc pass; goals fail on bench figures only; cells added 12 removed 10 nets rerouted 62
 034,2026-12-24,5c8ea0a,eco,+26.3,0,+10.8,0,0,8340,release 1.3 whole sign-off with --record in the working tree: SIGNOFF PASS (29); own checks and corrector bench pass; mutants 29 of 30 and 19 of 20; coverage 98.4% and 97.6%; 267 compare points on random simulation; first attempt at 9e235ef failed gatesim on a bench race (resets from random start 2 on the final netlist)
+037,2026-12-24,3dd2c32,eco,,,,,0,8340,DRC draws on the release 1.3 layout: run 034 whole draw and 16 seeds all pass; 257 of 378 windows; 76 of the 77 windows with a cell or rerouted wire of either ECO checked; (10,13) with 6 rerouted wires and 5 cells unchecked
