@@ -34,3 +34,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 033,2026-12-24,b2b9dba,eco,+26.3,0,+10.8,0,0,8340,release 1.3 ECO on the release 1.2 database in the working tree: 4 changed registers (2 joined gates kept; 2 new cones of 10 copied gates); 10 cells removed; 2 hold cells (one on reg_req); 0 router violations; release 1.2 DEF unchanged; sign-off without function checks: frozen equiv rtl slack drc pass; goals fail on bench figures only; cells added 12 removed 10 nets rerouted 62
 034,2026-12-24,5c8ea0a,eco,+26.3,0,+10.8,0,0,8340,release 1.3 whole sign-off with --record in the working tree: SIGNOFF PASS (29); own checks and corrector bench pass; mutants 29 of 30 and 19 of 20; coverage 98.4% and 97.6%; 267 compare points on random simulation; first attempt at 9e235ef failed gatesim on a bench race (resets from random start 2 on the final netlist)
 037,2026-12-24,3dd2c32,eco,,,,,0,8340,DRC draws on the release 1.3 layout: run 034 whole draw and 16 seeds all pass; 257 of 378 windows; 76 of the 77 windows with a cell or rerouted wire of either ECO checked; (10,13) with 6 rerouted wires and 5 cells unchecked
+035,2026-12-24,3dd2c32,eco,+26.3,0,+10.8,0,0,8340,release 1.3: make signoff with --release in a clean checkout of the tag; SIGNOFF PASS for release 1.1 (29) and release 1.3 (30; record passes); release 1.2 eco-signoff with --release in the same checkout passes (30); final DEFs identical to runs 024 029 and 034; own checks and corrector bench pass; eco13-handoff checks pass
+036,2026-12-24,3dd2c32,place,,,,0,,,CI run of .ci/run in a clean checkout of the tag with a cleared environment and an empty HOME in 509 s: release 1.1 bench mutants and coverage; early pass; placed netlist equivalent; floorplan and four-state checks; release 1.3 lock design bench mutants (29 of 30 and 19 of 20) coverage and the corrector bench
