@@ -6,6 +6,8 @@ from typing import List, Optional, Tuple
 PRED_MAX = (1 << 33) - 1
 DEV_MAX = (1 << 39) - 1
 STALE_MAX = (1 << 16) - 1
+DEVIATION_MIN = -(1 << 31)
+DEVIATION_MAX = (1 << 31) - 1
 
 COST = (4, 24, 36, 44, 52, 56, 60, 64, 68, 72, 76, 78, 80, 82, 84, 86)
 
@@ -469,6 +471,16 @@ def split_frames(blocks):
 
 # corrector
 
+def deviation_register(dev):
+    """DEVIATION as read: dev saturated to 32 bits, two's complement."""
+    return clamp(dev, DEVIATION_MIN, DEVIATION_MAX) & 0xFFFFFFFF
+
+
+def plan_end_register(count, frame, by_control):
+    """PLAN_END as read: the count of ended plans, the frame number and the release kind."""
+    return int(by_control) << 18 | (frame & 3) << 16 | (count & 0xFFFF)
+
+
 @dataclass
 class Corrector:
     fallback_qp: int = 32
@@ -478,12 +490,36 @@ class Corrector:
     delta: int = 0
     stale: int = 0
     released: List[int] = field(default_factory=list)
+    ended: int = 0
+    deviation: int = 0
+    plan_end: int = 0
 
     def load(self, plan):
         self.plan = plan
         self.dev = 0
         self.rem = plan.total
         self.delta = 0
+
+    def reset(self):
+        """rst_n: no plan, and every counter and register of the corrector back at 0."""
+        self.plan = None
+        self.dev = self.rem = self.delta = self.stale = 0
+        self.ended = self.deviation = self.plan_end = 0
+
+    def end(self, by_control):
+        self.ended += 1
+        self.deviation = deviation_register(self.dev)
+        self.plan_end = plan_end_register(self.ended, self.plan.frame, by_control)
+        self.released.append(self.plan.frame)
+        self.plan = None
+
+    def release(self):
+        """CONTROL release, after the reports that reached the update before it.
+
+        With no plan loaded it does nothing.
+        """
+        if self.plan is not None:
+            self.end(by_control=True)
 
     def accepts(self, frame, ctu):
         return (self.plan is not None and frame == self.plan.frame
@@ -500,8 +536,7 @@ class Corrector:
         self.delta = steer(self.dev, self.rem)
 
         if last:
-            self.released.append(self.plan.frame)
-            self.plan = None
+            self.end(by_control=False)
 
     def request(self, frame, ctu):
         """Return (qp, fallback) for a QP request."""
@@ -510,6 +545,28 @@ class Corrector:
             return fallback, True
         plan_qp = self.plan.qp[ctu]
         return clamp(plan_qp + self.delta, self.plan.qp_min, self.plan.qp_max), False
+
+
+def plan_end(plan, reports, by_control=False, ended=0):
+    """DEVIATION and PLAN_END after the plan ends, with `ended` plans ended before it.
+
+    `reports` are the (ctu, count) pairs that reach the plan's update, in order. On a
+    release by bits_last the last of them carries bits_last. On a release by CONTROL
+    they are the reports checked before the release, those still in the update
+    pipeline included. A report still in the entry at the release is stale.
+    """
+    if not by_control and not reports:
+        raise ValueError("a bits_last release needs its report")
+    corrector = Corrector(ended=ended)
+    corrector.load(plan)
+    for index, (ctu, count) in enumerate(reports):
+        last = not by_control and index == len(reports) - 1
+        corrector.report(plan.frame, ctu, count, last)
+    if by_control:
+        corrector.release()
+    if corrector.plan is not None:
+        raise ValueError("the plan did not end: a report is stale")
+    return corrector.deviation, corrector.plan_end
 
 
 def steer(dev, rem):

@@ -236,5 +236,89 @@ class Correction(unittest.TestCase):
         self.assertEqual(corrector.dev, model.DEV_MAX)
 
 
+
+class PlanEnd(unittest.TestCase):
+
+    def test_bits_last_release(self):
+        plan = small_plan([30] * 4, [1000] * 4, frame=2)
+        deviation, plan_end = model.plan_end(plan, [(0, 1200), (1, 700), (3, 1000)])
+        self.assertEqual(deviation, 0xFFFFFF9C)
+        self.assertEqual(plan_end, 2 << 16 | 1)
+
+    def test_saturation_high(self):
+        # 129 reports of 0xFFFFFF bits against 100 take dev just past 2**31
+        plan = small_plan([30], [100])
+        reports = [(0, (1 << 24) - 1)] * 129
+        deviation, _ = model.plan_end(plan, reports)
+        self.assertEqual(deviation, 0x7FFFFFFF)
+        corrector = model.Corrector()
+        corrector.load(plan)
+        for ctu, count in reports:
+            corrector.report(plan.frame, ctu, count)
+        self.assertEqual(corrector.dev, 129 * ((1 << 24) - 101))
+        self.assertGreater(corrector.dev, model.DEVIATION_MAX)
+
+    def test_saturation_low(self):
+        plan = small_plan([30, 30], [915456, 10])
+        deviation, _ = model.plan_end(plan, [(0, 0)] * 2346 + [(1, 10)])
+        self.assertEqual(deviation, 0x80000000)
+
+    def test_register_limits(self):
+        values = {0: 0, -1: 0xFFFFFFFF, (1 << 31) - 1: 0x7FFFFFFF, 1 << 31: 0x7FFFFFFF,
+                  1 << 33: 0x7FFFFFFF, -(1 << 31): 0x80000000, -(1 << 31) + 1: 0x80000001,
+                  -(1 << 31) - 1: 0x80000000, -model.DEV_MAX: 0x80000000}
+        for dev, expected in values.items():
+            self.assertEqual(model.deviation_register(dev), expected, dev)
+
+    def test_control_release(self):
+        plan = small_plan([30] * 4, [1000] * 4, frame=3)
+        deviation, plan_end = model.plan_end(plan, [(0, 1500), (1, 1400)], by_control=True, ended=6)
+        self.assertEqual(deviation, 900)
+        self.assertEqual(plan_end, 1 << 18 | 3 << 16 | 7)
+
+    def test_control_release_drops_later_reports(self):
+        corrector = model.Corrector()
+        corrector.load(small_plan([30] * 4, [1000] * 4))
+        corrector.report(1, 0, 1500)
+        corrector.release()
+        corrector.report(1, 1, 1400)
+        corrector.report(1, 3, 900, last=True)
+        self.assertEqual((corrector.deviation, corrector.plan_end, corrector.stale),
+                         (500, 1 << 18 | 1 << 16 | 1, 2))
+
+    def test_bits_last_then_release_write(self):
+        corrector = model.Corrector()
+        corrector.load(small_plan([30] * 4, [1000] * 4))
+        corrector.report(1, 2, 800, last=True)
+        corrector.release()
+        self.assertEqual((corrector.deviation, corrector.plan_end), (0xFFFFFF38, 1 << 16 | 1))
+
+    def test_fallback_only_frame(self):
+        corrector = model.Corrector()
+        corrector.load(small_plan([30] * 4, [1000] * 4))
+        corrector.report(1, 3, 1100, last=True)
+        before = (corrector.deviation, corrector.plan_end)
+        for ctu in range(4):
+            self.assertEqual(corrector.request(2, ctu), (32, True))
+            corrector.report(2, ctu, 5000, last=ctu == 3)
+        corrector.release()
+        self.assertEqual((corrector.deviation, corrector.plan_end), before)
+        self.assertEqual(corrector.stale, 4)
+        self.assertEqual(before, (100, 1 << 16 | 1))
+
+    def test_count_wraps_and_reset_clears(self):
+        corrector = model.Corrector(ended=0xFFFF)
+        corrector.load(small_plan([30], [1000], frame=0))
+        corrector.release()
+        self.assertEqual(corrector.plan_end, 1 << 18)
+        corrector.reset()
+        self.assertEqual((corrector.deviation, corrector.plan_end, corrector.ended), (0, 0, 0))
+
+    def test_stale_bits_last_ends_nothing(self):
+        plan = small_plan([30] * 4, [1000] * 4)
+        with self.assertRaises(ValueError):
+            model.plan_end(plan, [(0, 1000), (4, 10)])
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -1,6 +1,6 @@
 module nickeline_rc #(
   parameter int LANES = 2,
-  parameter logic [3:0] IDCODE_VERSION = 4'h1,
+  parameter logic [3:0] IDCODE_VERSION = 4'h3,
   parameter logic [15:0] IDCODE_PART = 16'h4e52,
   parameter logic [10:0] IDCODE_MANUFACTURER = 11'h000
 ) (
@@ -131,6 +131,10 @@ module nickeline_rc #(
   logic [5:0] last_offset;
   logic [31:0] last_plan_total;
   logic [15:0] stale_count;
+  logic [31:0] deviation;
+  logic [15:0] plan_end_count;
+  logic [1:0] plan_end_frame;
+  logic plan_end_released;
 
   // bank ports of the units
   logic accum_ctu_ce;
@@ -220,6 +224,10 @@ module nickeline_rc #(
     .offset         (last_offset),
     .plan_total     ({12'd0, last_plan_total}),
     .frame_count    (frame_count),
+    .deviation      (deviation),
+    .plan_end_count (plan_end_count),
+    .plan_end_frame (plan_end_frame),
+    .plan_end_released (plan_end_released),
     .ctu_cols       (ctu_cols),
     .ctu_rows       (ctu_rows),
     .probe_shift    (probe_shift),
@@ -402,7 +410,11 @@ module nickeline_rc #(
     .qp_min          (qp_min),
     .qp_max          (qp_max),
     .fallback_qp     (fallback_qp),
-    .stale_count     (stale_count)
+    .stale_count     (stale_count),
+    .deviation       (deviation),
+    .plan_end_count  (plan_end_count),
+    .plan_end_frame  (plan_end_frame),
+    .plan_end_released (plan_end_released)
   );
 
   nrc_seq u_seq (

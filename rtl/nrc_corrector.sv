@@ -40,7 +40,13 @@ module nrc_corrector (
   input  logic [5:0]  qp_min,
   input  logic [5:0]  qp_max,
   input  logic [5:0]  fallback_qp,
-  output logic [15:0] stale_count
+  output logic [15:0] stale_count,
+
+  // last ended plan
+  output logic [31:0] deviation,
+  output logic [15:0] plan_end_count,
+  output logic [1:0]  plan_end_frame,
+  output logic        plan_end_released
 );
 
   localparam logic signed [39:0] DEV_MAX = 40'sh7f_ffff_ffff;
@@ -391,6 +397,52 @@ module nrc_corrector (
         if (report_check && report_current && entry_last) begin
           plan_closing <= 1'b1;
         end
+      end
+    end
+  end
+
+  // final deviation of the last ended plan
+  // A plan released by CONTROL may still have reports between the entry and the update,
+  // so the figure is taken once none is left, or at the next plan load at the latest.
+  logic        end_pending;
+  logic        end_by_control;
+  logic        updates_pending;
+  logic        end_capture;
+  logic [31:0] dev_saturated;
+
+  assign updates_pending = report_checked | report_valid[1] | report_valid[2] | report_valid[3] | update_valid;
+  assign end_capture = end_pending & (!updates_pending | plan_load);
+
+  always_comb begin
+    if (dev[39:31] == 9'h000 || dev[39:31] == 9'h1ff) begin
+      dev_saturated = dev[31:0];
+    end else if (dev[39]) begin
+      dev_saturated = 32'h8000_0000;
+    end else begin
+      dev_saturated = 32'h7fff_ffff;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      end_pending <= 1'b0;
+      end_by_control <= 1'b0;
+      deviation <= 32'd0;
+      plan_end_count <= 16'd0;
+      plan_end_frame <= 2'd0;
+      plan_end_released <= 1'b0;
+    end else begin
+      if (plan_loaded & !plan_load & ending) begin
+        end_pending <= 1'b1;
+        end_by_control <= !(update_valid & update_last);
+      end else if (end_capture) begin
+        end_pending <= 1'b0;
+      end
+      if (end_capture) begin
+        deviation <= dev_saturated;
+        plan_end_count <= plan_end_count + 16'd1;
+        plan_end_frame <= qp_plan_frame;
+        plan_end_released <= end_by_control;
       end
     end
   end

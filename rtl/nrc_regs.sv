@@ -26,6 +26,10 @@ module nrc_regs (
   input  logic [5:0]  offset,
   input  logic [43:0] plan_total,
   input  logic [15:0] frame_count,
+  input  logic [31:0] deviation,
+  input  logic [15:0] plan_end_count,
+  input  logic [1:0]  plan_end_frame,
+  input  logic        plan_end_released,
 
   // working configuration
   output logic [6:0]  ctu_cols,
@@ -55,6 +59,8 @@ module nrc_regs (
   localparam logic [9:0] WORD_OFFSET = 10'h005;
   localparam logic [9:0] WORD_PLAN_TOTAL = 10'h006;
   localparam logic [9:0] WORD_FRAMES = 10'h007;
+  localparam logic [9:0] WORD_DEVIATION = 10'h008;
+  localparam logic [9:0] WORD_PLAN_END = 10'h009;
   localparam logic [9:0] WORD_GEOMETRY = 10'h010;
   localparam logic [9:0] WORD_PROBE = 10'h011;
   localparam logic [9:0] WORD_BUDGET = 10'h012;
@@ -64,7 +70,7 @@ module nrc_regs (
   localparam logic [9:0] WORD_SLOPE = 10'h016;
   localparam logic [9:0] WORD_SLOPE_RANGE = 10'h017;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4e52_0100;
+  localparam logic [31:0] BLOCK_ID = 32'h4e52_0103;
 
   logic        front_reset;
   logic        crossing_reset;
@@ -137,14 +143,18 @@ module nrc_regs (
     port_geometry_fits <= (port_ctu_count <= 14'd2048) & (port_region_count <= 12'd512);
   end
 
+  // The request pipeline is left out of the front end's reset. A request that
+  // the host holds through reg_rst_n then stays up at the core end, whose
+  // blocked flag keeps it from being served again until it has fallen.
+  always_ff @(posedge reg_clk) begin
+    port_request <= reg_req;
+    request <= port_request;
+  end
+
   always_ff @(posedge reg_clk) begin
     if (front_reset) begin
-      port_request <= 1'b0;
-      request <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
-      port_request <= reg_req;
-      request <= port_request;
       reg_ack <= acknowledge_sync;
     end
   end
@@ -211,6 +221,8 @@ module nrc_regs (
       WORD_OFFSET: read_value = {{26{offset[5]}}, offset};
       WORD_PLAN_TOTAL: read_value = (plan_total[43:32] != 12'd0) ? 32'hffff_ffff : plan_total[31:0];
       WORD_FRAMES: read_value = {16'd0, frame_count};
+      WORD_DEVIATION: read_value = deviation;
+      WORD_PLAN_END: read_value = {13'd0, plan_end_released, plan_end_frame, plan_end_count};
       WORD_GEOMETRY: read_value = {18'd0, shadow_last_row, 2'd0, shadow_last_column};
       WORD_PROBE: read_value = {29'd0, shadow_probe_shift};
       WORD_BUDGET: read_value = shadow_budget;

@@ -67,6 +67,14 @@ interface nrc_port_if (
   realtime clk_edge_time = 0.0;
 
   always @(posedge clk) clk_edge_time = $realtime;
+
+  // whether now is the time of a clk edge, taken or still to come in this time step
+  real period = 0.909;
+
+  function automatic bit at_clk_edge();
+    realtime since = $realtime - clk_edge_time;
+    return since < 0.0005 || since > period - 0.0005;
+  endfunction
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
   always @(posedge tck) tck_cycle <= tck_cycle + 1;

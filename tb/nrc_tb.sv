@@ -109,6 +109,7 @@ module nrc_tb;
         plans_seen = score.plans_loaded;
         plan_edge[score.loaded_position] = s;
         if (ctu_listed[score.loaded_position]) check_ctu_banks(score.loaded_position);
+        check_region_banks(score.loaded_position);
       end
       if (port.bits_valid === 1'b1 && port.bits_ready === 1'b1)
         score.report_accepted(s, int'(port.bits_frame), int'(port.bits_ctu), longint'(port.bits_count), port.bits_last);
@@ -219,16 +220,19 @@ module nrc_tb;
     return cycles;
   endfunction
 
-  task automatic register_reset(int cycles);
-    longint edge0;
+  task automatic register_reset(int cycles, bit hold_request = 1'b0);
     @(posedge reg_clk);
-    edge0 = port.reg_cycle;
+    register_reset_from(port.reg_cycle, cycles, hold_request);
+  endtask
+
+  // called in the time step of reg_clk edge edge0
+  task automatic register_reset_from(longint edge0, int cycles, bit hold_request);
     #(1.0);
     port.reg_rst_n = 1'b0;
     reg_reset_edge = edge0;
     reg_in_reset = 1'b1;
     registers.abort = 1'b1;
-    port.reg_req = 1'b0;
+    if (!hold_request) port.reg_req = 1'b0;
     repeat (cycles) @(posedge reg_clk);
     edge0 = port.reg_cycle;
     #(1.0);
@@ -316,6 +320,8 @@ module nrc_tb;
       fail($sformatf("%0d plans loaded, %0d expected", score.plans_loaded, expected_plans));
     if (ctu_checks != expected_plans)
       fail($sformatf("the CTU banks were checked at %0d of %0d plan loads", ctu_checks, expected_plans));
+    if (region_checks != expected_plans)
+      fail($sformatf("the region banks were checked at %0d of %0d plan loads", region_checks, expected_plans));
     if (score.expected.size() != 0)
       fail($sformatf("%0d measured frames never got a plan", score.expected.size()));
   endtask
@@ -339,6 +345,7 @@ module nrc_tb;
         encoder.check_plan_registers();
         encoder.sweep(frame_number[position], ctu_count(case_settings[position]));
         encoder.code_frame(frame_number[position], ctu_count(case_settings[position]), 0, release_plan, 10);
+        if (release_plan) registers.check_plan_end($sformatf("plan end of frame position %0d", position));
       end
     join
   endtask
@@ -348,6 +355,7 @@ module nrc_tb;
     encoder.check_plan_registers();
     encoder.sweep(frame_number[position], ctu_count(case_settings[position]));
     encoder.code_frame(frame_number[position], ctu_count(case_settings[position]), 0, 1'b1, 10);
+    registers.check_plan_end($sformatf("plan end of frame position %0d", position));
   endtask
 
   task automatic require_case(string name);
@@ -407,14 +415,15 @@ module nrc_tb;
     check_counters();
   endtask
 
-  // frame 3 fits a region to b_max, so a slope range written without a commit while it
-  // is measured must not reach its plan
+  // frame 3 fits a region to b_max and others to the default slope, so a slope range and a
+  // default slope written without a commit while it is measured must not reach its plan
   task automatic run_dr1();
     fork
       run_case_test("dr1");
       begin
         while (frame_total == 0 || !stream.start_seen[frame_total - 1]) @(posedge clk);
         registers.write(REG_SLOPE_RANGE, 32'h0064_0040);
+        registers.write(REG_SLOPE, 32'h0000_0101);
       end
     join
     for (int p = 0; p < frame_total; p++)
@@ -455,8 +464,19 @@ module nrc_tb;
         if (data[15:0] !== 16'(score.stale))
           fail($sformatf("STALE reads %0d after the frames coded without a plan, the bench counted %0d", data[15:0], score.stale));
         if (score.stale == 0) fail("no stale report was counted after rst_n");
+        registers.check_plan_end("plan end after rst_n and frames coded on fallback answers");
         finish_frame(2);
         finish_frame(3);
+
+        note("a frame coded on fallback answers alone, and a release write with no plan loaded");
+        step(16);
+        if (score.loaded) fail("a plan is loaded after the last frame");
+        encoder.code_frame(frame_number[0], 64, 0, 1'b1, 0);
+        registers.write(REG_CONTROL, CONTROL_RELEASE);
+        step(16);
+        check_counters();
+        registers.check_plan_end("plan end after a frame coded on fallback answers");
+        if (score.plan_ends.size() != 2) fail($sformatf("%0d plan ends after rst_n, 2 expected", score.plan_ends.size()));
       end
     join
     check_all_planned(3);
@@ -479,7 +499,12 @@ module nrc_tb;
         end
       end
       begin
-        stream.send_frame(0);
+        // The last block of frame 0 follows 65 cycles after the others, once the lanes have
+        // emptied, so its fit runs an odd number of cycles later than in the runs that send the
+        // frame whole. A working setting that changes between commits then shows in one of them.
+        stream.send_blocks(frame_first_block[0], frame_last_block[0] - 1, 0);
+        step(65);
+        stream.send_blocks(frame_last_block[0], frame_last_block[0], 0);
         while (!config_done[1]) @(posedge clk);
         stream.send_frame(1);
         while (!config_done[2]) @(posedge clk);
@@ -548,6 +573,7 @@ module nrc_tb;
     join
     step(16);
     check_counters();
+    registers.check_plan_end($sformatf("plan end of frame position %0d", position));
   endtask
 
   // requests and reports meet: same cycle, back to back, with the stream stalling
@@ -584,6 +610,54 @@ module nrc_tb;
     join
     step(16);
     check_counters();
+    if (release_plan) registers.check_plan_end($sformatf("plan end of frame position %0d", position));
+  endtask
+
+  // A release write lands while reports run back to back, so reports are still between the
+  // entry and the update. The registers wait for them, and a report still in the entry is stale.
+  task automatic release_under_reports(int lead, ref bit [3:0] phases);
+    int frame = frame_number[1];
+    int count = ctu_count(case_settings[1]);
+    bit stop = 1'b0;
+    longint last_report;
+    registers.program_settings(case_settings[1]);
+    fork
+      stream.send_frame(1);
+      begin
+        encoder.wait_plan(frame);
+        encoder.check_plan_registers();
+        @(posedge reg_clk);
+        fork
+          begin
+            random_source draw = new(40 + lead);
+            longint at;
+            step(lead);
+            for (int c = 0; !stop; c = (c + 1) % count)
+              encoder.report(frame, c, plan_pred(1, c) * longint'(draw.range(0, 300)) / 100, 1'b0, at);
+          end
+          begin
+            registers.write(REG_CONTROL, CONTROL_RELEASE);
+            while (port.qp_plan_ready !== 1'b0) @(posedge clk);
+            step(12);
+            stop = 1'b1;
+          end
+        join
+      end
+    join
+    step(16);
+    check_counters();
+    registers.check_plan_end($sformatf("plan end of a release write among reports, lead %0d", lead));
+    begin
+      plan_end_t last = score.plan_ends[$];
+      last_report = last.written - 8;
+      if (last.plan_end[18] !== 1'b1 || last.written <= last.fall_edge)
+        fail($sformatf("release write at lead %0d: no report left in the update pipeline when the plan fell at edge %0d",
+                       lead, last.fall_edge));
+      else
+        phases[int'(last.fall_edge - last_report) % 4] = 1'b1;
+      note($sformatf("release write at lead %0d: plan fell at edge %0d, last report applied was accepted at edge %0d",
+                     lead, last.fall_edge, last_report));
+    end
   endtask
 
   task automatic run_dr8();
@@ -609,6 +683,107 @@ module nrc_tb;
     join
     check_all_planned(3);
     if (score.reports_applied == 0 || score.reports_stale == 0) fail("the reports did not reach both the plan and the stale count");
+
+    note("release writes among back-to-back reports");
+    begin
+      bit [3:0] phases = '0;
+      for (int lead = 0; lead < 4; lead++) release_under_reports(lead, phases);
+      if (phases != 4'hF) fail($sformatf("release writes met the report pipeline in phases %b only", phases));
+    end
+
+    note("release writes over a bits_last report");
+    begin
+      int hits = 0;
+      for (int lead = 10; lead < 14; lead++) release_over_last(lead, hits);
+      if (hits == 0) fail("no release write took effect while the bits_last report was in the update pipeline");
+    end
+
+    note("a report right behind bits_last");
+    report_behind_last(1);
+
+    note("STALE saturated");
+    saturate_stale();
+  endtask
+
+  // A release write that takes effect while the bits_last report is between the entry and the
+  // update ends the plan by CONTROL, and the registers wait for that report.
+  task automatic release_over_last(int lead, ref int hits);
+    int frame = frame_number[1];
+    longint at;
+    registers.program_settings(case_settings[1]);
+    fork
+      stream.send_frame(1);
+      begin
+        encoder.wait_plan(frame);
+        encoder.check_plan_registers();
+        @(posedge reg_clk);
+        fork
+          begin
+            step(lead);
+            encoder.report(frame, 0, 5000, 1'b1, at);
+          end
+          registers.write(REG_CONTROL, CONTROL_RELEASE);
+        join
+      end
+    join
+    step(16);
+    check_counters();
+    registers.check_plan_end($sformatf("plan end of a release write over bits_last, lead %0d", lead));
+    begin
+      plan_end_t last = score.plan_ends[$];
+      note($sformatf("release write at lead %0d: plan fell at edge %0d, bits_last accepted at edge %0d",
+                     lead, last.fall_edge, at));
+      if (last.plan_end[18] === 1'b1 && at >= last.fall_edge - 7 && at <= last.fall_edge - 3) hits++;
+    end
+  endtask
+
+  // The report that follows bits_last in the next free slot reaches the plan map before the
+  // plan falls. It must be dropped as stale, and its bits must not reach DEVIATION.
+  task automatic report_behind_last(int position);
+    int frame = frame_number[position];
+    int count = ctu_count(case_settings[position]);
+    registers.program_settings(case_settings[position]);
+    fork
+      stream.send_frame(position);
+      begin
+        longint last_at;
+        longint at;
+        int stale_before;
+        encoder.wait_plan(frame);
+        encoder.check_plan_registers();
+        encoder.sweep(frame, count);
+        encoder.code_frame(frame, count, 0, 1'b1, 0);
+        last_at = encoder.report_edge;
+        stale_before = score.stale;
+        encoder.report(frame, 0, 24'hFFFFFF, 1'b0, at);
+        if (at != last_at + 4)
+          fail($sformatf("the report behind bits_last (edge %0d) was accepted at edge %0d, not in the slot 4 edges later",
+                         last_at, at));
+        if (score.stale != stale_before + 1) fail("the bench did not count the report behind bits_last as stale");
+        step(16);
+        check_counters();
+        registers.check_plan_end("plan end with a report right behind bits_last");
+      end
+    join
+  endtask
+
+  // With no plan loaded every report is stale, and one is taken every three cycles. STALE must
+  // hold at 0xFFFF for the reports beyond its limit.
+  task automatic saturate_stale();
+    longint at;
+    int sent = 0;
+    int beyond = 0;
+    if (score.loaded) fail("a plan is loaded before the stale reports");
+    while (beyond < 4 && !encoder.halt) begin
+      encoder.report(sent % 4, sent % 2048, 24'(sent), 1'b0, at);
+      sent++;
+      if (score.stale == 65535) beyond++;
+    end
+    note($sformatf("%0d stale reports sent", sent));
+    step(16);
+    check_counters();
+    registers.write(REG_CONTROL, CONTROL_CLEAR);
+    check_counters();
   endtask
 
   task automatic run_regs();
@@ -629,6 +804,8 @@ module nrc_tb;
     registers.expect_value(REG_OFFSET, 32'h0, '1, "OFFSET");
     registers.expect_value(REG_PLAN_TOTAL, 32'h0, '1, "PLAN_TOTAL");
     registers.expect_value(REG_FRAMES, 32'h0, 32'hFFFF, "FRAMES");
+    registers.expect_value(REG_DEVIATION, 32'h0, '1, "DEVIATION");
+    registers.expect_value(REG_PLAN_END, 32'h0, '1, "PLAN_END");
     for (int i = 0; i < SETTINGS; i++)
       registers.expect_value(REG_GEOMETRY + 12'(4 * i), SETTING_DEFAULT[i], SETTING_MASK[i], "setting reset value");
 
@@ -642,7 +819,7 @@ module nrc_tb;
     registers.expect_value(REG_CONTROL, 32'h0, 32'h1, "CONTROL before a commit");
 
     note("unmapped addresses and read-only registers");
-    for (int a = 12'h020; a < 12'h040; a += 4) unmapped.push_back(12'(a));
+    for (int a = 12'h028; a < 12'h040; a += 4) unmapped.push_back(12'(a));
     unmapped.push_back(12'h060);
     unmapped.push_back(12'h0FC);
     unmapped.push_back(12'h100);
@@ -652,13 +829,15 @@ module nrc_tb;
     for (int i = 0; i < 4; i++) unmapped.push_back(12'(random.range(12'h060, 12'hFFF)));
     foreach (unmapped[i]) registers.write(unmapped[i], 32'hFFFF_FFFF);
     foreach (unmapped[i]) registers.expect_value(unmapped[i], 32'h0, '1, "unmapped address");
-    for (int a = 0; a < 12'h020; a += 4)
+    for (int a = 0; a < 12'h028; a += 4)
       if (12'(a) != REG_CONTROL) registers.write(12'(a), 32'hFFFF_FFFF);
     registers.expect_value(REG_ID, ID_VALUE, '1, "ID after a write");
     registers.expect_value(REG_STALE, 32'h0, 32'hFFFF, "STALE after a write");
     registers.expect_value(REG_OFFSET, 32'h0, '1, "OFFSET after a write");
     registers.expect_value(REG_PLAN_TOTAL, 32'h0, '1, "PLAN_TOTAL after a write");
     registers.expect_value(REG_FRAMES, 32'h0, 32'hFFFF, "FRAMES after a write");
+    registers.expect_value(REG_DEVIATION, 32'h0, '1, "DEVIATION after a write");
+    registers.expect_value(REG_PLAN_END, 32'h0, '1, "PLAN_END after a write");
     for (int i = 0; i < SETTINGS; i++)
       registers.expect_value(REG_GEOMETRY + 12'(4 * i), values[i], SETTING_MASK[i], "setting after unmapped writes");
 
@@ -701,10 +880,14 @@ module nrc_tb;
     registers.write(REG_CONTROL, CONTROL_CLEAR);
     registers.expect_value(REG_STALE, 32'h0, 32'hFFFF, "STALE after clear");
     registers.expect_value(REG_FRAMES, 32'h0, 32'hFFFF, "FRAMES after clear");
+    registers.check_plan_end("plan end after clear");
     registers.write(REG_CONTROL, CONTROL_RELEASE);
     step(32);
     if (port.qp_plan_ready !== 1'b0) fail("qp_plan_ready still high after a release write");
     registers.expect_value(REG_STATUS, 32'h0, 32'h1 << STATUS_PLAN_LOADED, "STATUS after a release write");
+    registers.check_plan_end("plan end after a release write");
+    if (score.plan_ends.size() == 0 || score.plan_ends[$].plan_end[18] !== 1'b1)
+      fail("the release write did not end the plan by CONTROL");
     begin
       longint at;
       for (int c = 0; c < 8; c++) encoder.request(frame_number[1], c, at);
@@ -726,6 +909,8 @@ module nrc_tb;
     join
     if (registers.ack_time < rise_time)
       fail($sformatf("a register read issued during rst_n was acknowledged at %0.3f ns, before rst_n rose at %0.3f ns", registers.ack_time, rise_time));
+    registers.expect_value(REG_PLAN_END, 32'h0, '1, "PLAN_END after rst_n");
+    registers.expect_value(REG_DEVIATION, 32'h0, '1, "DEVIATION after rst_n");
 
     note("an access in the first cycle after rst_n");
     registers.write(REG_PROBE, 32'h5);
@@ -748,7 +933,62 @@ module nrc_tb;
     join
     registers.expect_value(REG_BUDGET, SETTING_DEFAULT[2], '1, "BUDGET in the first cycle after both resets");
     registers.expect_value(REG_ID, ID_VALUE, '1, "ID after both resets");
-    plain_frame(1, 1'b1);
+
+    note("QP ceiling two above the highest planned QP");
+    narrow_qp_ceiling(1);
+
+    note("PLAN_END read in the cycles around its write");
+    begin
+      int earlier = 0;
+      int later = 0;
+      for (int lead = 0; lead < 14; lead++) begin
+        release_under_read(lead);
+        if (registers.first_plan_end[15:0] == 16'(score.plan_ends.size())) later++;
+        else earlier++;
+      end
+      note($sformatf("first PLAN_END read served before the write in %0d frames, after it in %0d", earlier, later));
+      if (earlier == 0 || later == 0) fail("the reads around the PLAN_END write did not fall on both sides of it");
+    end
+  endtask
+
+  // A ceiling that stays above every QP of the plan leaves its search and its words as the
+  // case gives them. The frame's own settings are changed for the run, since the bench checks
+  // the working set at each frame start against them.
+  task automatic narrow_qp_ceiling(int position);
+    setting_set_t kept = case_settings[position];
+    int top = 0;
+    for (int c = 0; c < ctu_count(kept); c++)
+      if (plan_qp(position, c) > top) top = plan_qp(position, c);
+    case_settings[position][3][13:8] = 6'(top + 2);
+    note($sformatf("frame position %0d planned at most QP %0d, run with qp_max %0d", position, top, top + 2));
+    plain_frame(position, 1'b1);
+    case_settings[position] = kept;
+  endtask
+
+  // The bits_last report is placed `lead` cycles after a reg_clk edge, and the PLAN_END,
+  // DEVIATION, PLAN_END reads start at the next one. Over the leads the first read is served
+  // from before the write, in the very cycle of the write and after it.
+  task automatic release_under_read(int lead);
+    int frame = frame_number[1];
+    registers.program_settings(case_settings[1]);
+    fork
+      stream.send_frame(1);
+      begin
+        longint at;
+        encoder.wait_plan(frame);
+        encoder.check_plan_registers();
+        encoder.code_frame(frame, ctu_count(case_settings[1]), 0, 1'b0, 0);
+        step(16);
+        @(posedge reg_clk);
+        fork
+          registers.check_plan_end($sformatf("plan end read at lead %0d", lead), 1'b0);
+          begin
+            step(lead);
+            encoder.report(frame, 0, 100, 1'b1, at);
+          end
+        join
+      end
+    join
   endtask
 
   // register access against a reset swept over the core cycles of the access
@@ -819,6 +1059,191 @@ module nrc_tb;
     end
   endtask
 
+  // stale reports in every free slot until the encoder is halted, with their edges
+  longint stale_at [$];
+
+  task automatic send_stale_reports();
+    longint at;
+    int ctu = 0;
+    while (!encoder.halt) begin
+      encoder.report(3, ctu, 100, 1'b0, at);
+      if (at >= 0) stale_at.push_back(at);
+      ctu = (ctu + 1) % 2048;
+    end
+  endtask
+
+  function automatic int reports_after(longint edge0);
+    int count = 0;
+    foreach (stale_at[i])
+      if (stale_at[i] > edge0) count++;
+    return count;
+  endfunction
+
+  task automatic check_latency(string what);
+    int rise = int'(registers.ack_reg_edge - registers.sample_reg_edge);
+    int fall = int'(registers.clear_reg_edge - registers.ack_reg_edge - 1);
+    if (registers.clear_reg_edge < 0)
+      fail($sformatf("%s: reg_ack did not fall", what));
+    else if (rise != ACK_EDGES || fall != ACK_EDGES)
+      fail($sformatf("%s: reg_ack read high %0d edges after reg_req was sampled and low %0d edges after it was sampled low, %0d expected",
+                     what, rise, fall, ACK_EDGES));
+  endtask
+
+  int cut_total = 0;
+  int cut_answered = 0;
+
+  // A request is cut by reg_rst_n at its minimum length, falling `lead` reg_clk edges after the
+  // request rises, and by rst_n too when `core` is set. The holding host keeps reg_req up for
+  // `hold_edges` edges after the reset, the other drops it at the reset. The write is a counter
+  // clear made while stale reports run, so STALE shows whether it acted, and when.
+  task automatic cut_request(bit write, bit hold, int lead, bit core, int hold_edges, int delay, int reads);
+    string what = $sformatf("read cut %0d edges in by reg_rst_n", lead);
+    logic [11:0] address = write ? REG_CONTROL : REG_ID;
+    logic [31:0] data;
+    longint raise_cycle;
+    longint fall_cycle = -1;
+    bit fallen = 1'b0;
+    bit risen = 1'b0;
+    bit answered = 1'b0;
+    int late_acks = 0;
+    int stale_none;
+    logic [31:0] probe = 32'((cut_total + 1) % 8);
+
+    if (write) what = $sformatf("write cut %0d edges in by reg_rst_n", lead);
+    if (core) what = {what, " and rst_n"};
+    if (hold) what = $sformatf("%s, held %0d edges after it", what, hold_edges);
+    else what = {what, ", dropped at it"};
+
+    if (write) registers.write(REG_CONTROL, CONTROL_CLEAR);
+    stale_at.delete();
+    encoder.halt = 1'b0;
+    fork
+      send_stale_reports();
+      begin
+        step(24 + delay);
+        for (int i = 0; i < reads; i++) registers.read(i % 2 ? REG_STALE : REG_STATUS, data);
+        @(posedge reg_clk);
+        raise_cycle = port.cycle;
+        fork
+          begin
+            longint edge0 = port.reg_cycle;
+            repeat (lead) @(posedge reg_clk);
+            fork
+              register_reset_from(edge0 + lead, register_reset_cycles(), hold);
+              begin
+                #(1.0);
+                fallen = 1'b1;
+                fall_cycle = port.cycle;
+                if (core) core_reset(8);
+              end
+            join
+            risen = 1'b1;
+          end
+          begin
+            int edges = 0;
+            int after = 0;
+            bit dropped = 1'b0;
+            logic previous = 1'b0;
+            #(port.reg_skew);
+            port.reg_we = write;
+            port.reg_addr = address;
+            port.reg_wdata = CONTROL_CLEAR;
+            port.reg_req = 1'b1;
+            while (!(risen && dropped && after >= (hold ? hold_edges : 0) + 12 && port.reg_ack === 1'b0)) begin
+              @(posedge reg_clk);
+              edges++;
+              if (port.reg_ack === 1'b1) begin
+                if (!fallen || port.reg_cycle <= reg_reset_edge + 4) begin
+                  if (!write && !answered && port.reg_rdata !== ID_VALUE)
+                    fail($sformatf("%s: ID read 0x%08h", what, port.reg_rdata));
+                  answered = 1'b1;
+                end else if (previous !== 1'b1) begin
+                  late_acks++;
+                end
+              end
+              previous = port.reg_ack;
+              if (risen) after++;
+              if (fallen && !hold) dropped = 1'b1;
+              if (!dropped && (hold ? risen && after >= hold_edges : port.reg_ack === 1'b1)) begin
+                #(port.reg_skew);
+                port.reg_req = 1'b0;
+                dropped = 1'b1;
+              end
+              if (edges == 120) begin
+                fail($sformatf("%s: handshake still open after 120 reg_clk edges", what));
+                break;
+              end
+            end
+          end
+        join
+        encoder.halt = 1'b1;
+      end
+    join
+    encoder.halt = 1'b0;
+    if (late_acks > 0)
+      fail($sformatf("%s: reg_ack rose %0d times after the reset, with no new request", what, late_acks));
+    cut_total++;
+    if (answered) cut_answered++;
+    stale_none = score.stale;
+    step(16);
+
+    // the next request
+    if (write) begin
+      registers.write(REG_PROBE, probe);
+      check_latency($sformatf("%s: PROBE write after it", what));
+      registers.read(REG_STALE, data);
+      check_latency($sformatf("%s: STALE read after it", what));
+      // A clear served before the reset acts within a few clk edges of the pin, so every report
+      // from eight edges after it must count. Without a clear, STALE counts them all.
+      if (data[15:0] > stale_none)
+        fail($sformatf("%s: STALE reads %0d, above the %0d stale reports since the last clear", what, data[15:0], stale_none));
+      if ((core || lead == 0) && data[15:0] != stale_none)
+        fail($sformatf("%s: STALE reads %0d, the write must be dropped and leave %0d", what, data[15:0], stale_none));
+      if (data[15:0] < reports_after(fall_cycle + 8))
+        fail($sformatf("%s: STALE reads %0d, %0d stale reports came after the reset fell, so the clear acted after it",
+                       what, data[15:0], reports_after(fall_cycle + 8)));
+      if (answered && data[15:0] > reports_after(raise_cycle))
+        fail($sformatf("%s: STALE reads %0d after the write was acknowledged, at most %0d expected", what, data[15:0], reports_after(raise_cycle)));
+      registers.expect_value(REG_PROBE, probe, 32'h7, $sformatf("%s: PROBE", what));
+    end else begin
+      registers.expect_value(REG_ID, ID_VALUE, '1, $sformatf("%s: ID read after it", what));
+      check_latency($sformatf("%s: ID read after it", what));
+    end
+    if (score.trace) note($sformatf("%s: acknowledged before the reset %0d, %0d stale reports", what, answered, stale_at.size()));
+  endtask
+
+  // every reg_clk cycle of a read and a write, from the rise of reg_req to the fall of reg_ack
+  task automatic sweep_cut_requests(bit core, bit random_start);
+    random_source draw = new(60 + 2 * int'(random_start) + int'(core));
+    logic [31:0] data;
+    int length;
+    registers.read(REG_ID, data);
+    check_latency("ID read before the requests cut by reg_rst_n");
+    length = int'(registers.clear_reg_edge - registers.sample_reg_edge) + 1;
+    if (score.loaded) fail("a plan is loaded before the requests cut by reg_rst_n");
+    cut_total = 0;
+    cut_answered = 0;
+    for (int write = 0; write < 2; write++)
+      for (int lead = 0; lead < length; lead++)
+        for (int hold = 0; hold < 2; hold++) begin
+          // drawn one by one, since the order in which arguments are evaluated is left open
+          bit with_core = core;
+          int hold_edges = 40;
+          int delay = 0;
+          int reads = 0;
+          if (random_start) begin
+            with_core = draw.range(0, 1);
+            hold_edges = draw.range(1, 40);
+            delay = draw.range(0, 11);
+            reads = draw.range(0, 2);
+          end
+          cut_request(write, hold, lead, with_core, hold_edges, delay, reads);
+        end
+    note($sformatf("%0d requests cut over %0d reg_clk cycles, %0d of them acknowledged before the front end's reset",
+                   cut_total, length, cut_answered));
+    registers.write(REG_CONTROL, CONTROL_CLEAR);
+  endtask
+
   // a frame and encoder traffic cut by a reset at a chosen beat
   task automatic cut_traffic(int beat, bit both);
     bit stop = 1'b0;
@@ -871,11 +1296,21 @@ module nrc_tb;
     require_case("geometry");
     start_bench(1'b1);
 
-    note("first frame, its plan kept loaded");
+    note("a frame released by its last report, then one with its plan kept loaded");
+    plain_frame(1, 1'b1);
     plain_frame(1, 1'b0);
 
     note("rst_n alone in mid-traffic");
-    cut_traffic(1, 1'b0);
+    fork
+      cut_traffic(1, 1'b0);
+      begin
+        // raised during rst_n, so served in the first cycle after it
+        @(negedge port.rst_n);
+        step(2);
+        registers.expect_value(REG_PLAN_END, 32'h0, '1, "PLAN_END in the first cycle after rst_n");
+        registers.expect_value(REG_DEVIATION, 32'h0, '1, "DEVIATION after rst_n");
+      end
+    join
     plain_frame(1, 1'b1);
 
     note("reg_rst_n alone in mid-traffic");
@@ -897,6 +1332,7 @@ module nrc_tb;
           end
         join
         registers.expect_value(REG_ID, ID_VALUE, '1, "ID in the first cycle after reg_rst_n");
+        registers.check_plan_end("plan end after reg_rst_n");
         for (int i = 0; i < SETTINGS; i++)
           registers.expect_value(REG_GEOMETRY + 12'(4 * i), case_settings[1][i], SETTING_MASK[i], "setting after reg_rst_n");
       end
@@ -924,6 +1360,13 @@ module nrc_tb;
     note("reg_rst_n swept over a register read and a write");
     sweep_register_access(1'b0, 1'b0);
     sweep_register_access(1'b0, 1'b1);
+
+    note("reg_rst_n over a register request, the request held or dropped");
+    sweep_cut_requests(1'b0, 1'b0);
+    note("reg_rst_n and rst_n over a register request");
+    sweep_cut_requests(1'b1, 1'b0);
+    note("reg_rst_n over a register request from random start states");
+    sweep_cut_requests(1'b0, 1'b1);
 
     note("rst_n swept over the stream, QP and report handshakes");
     for (int j = 0; j < 6; j++) begin
@@ -1387,6 +1830,35 @@ module nrc_tb;
 
   task automatic run_geometry();
     run_case_test("geometry");
+    note("DEVIATION saturated at both ends");
+    saturate_deviation(0, 1'b0);
+    saturate_deviation(1, 1'b1);
+  endtask
+
+  // dev is driven just past the range of DEVIATION, down with no bits against the largest
+  // prediction of the frame and up with 0xFFFFFF bits against the smallest
+  task automatic saturate_deviation(int position, bit upward);
+    int frame = frame_number[position];
+    int count = ctu_count(case_settings[position]);
+    logic [31:0] limit = upward ? 32'h7FFF_FFFF : 32'h8000_0000;
+    longint bits = upward ? 24'hFFFFFF : 0;
+    int ctu = 0;
+    for (int c = 1; c < count; c++)
+      if (upward ? plan_pred(position, c) < plan_pred(position, ctu) : plan_pred(position, c) > plan_pred(position, ctu)) ctu = c;
+    registers.program_settings(case_settings[position]);
+    fork
+      stream.send_frame(position);
+      begin
+        longint at;
+        encoder.wait_plan(frame);
+        encoder.check_plan_registers();
+        while (upward ? score.dev <= longint'(limit) : score.dev >= -longint'(limit)) encoder.report(frame, ctu, bits, 1'b0, at);
+        encoder.report(frame, ctu, bits, 1'b1, at);
+        registers.check_plan_end($sformatf("plan end of frame position %0d at dev %0d", position, score.dev));
+      end
+    join
+    if (score.plan_ends[$].deviation !== limit)
+      fail($sformatf("frame position %0d ended at DEVIATION 0x%08h, not at the limit", position, score.plan_ends[$].deviation));
   endtask
 
   function automatic real watchdog_us(string name);
@@ -1399,6 +1871,8 @@ module nrc_tb;
       "resets": return 400.0;
       "dr2": return 300.0;
       "restart": return 400.0;
+      "regs": return 400.0;
+      "dr8": return 500.0;
       default: return 200.0;
     endcase
   endfunction
@@ -1412,6 +1886,7 @@ module nrc_tb;
     limit = watchdog_us(test);
     void'($value$plusargs("watchdog_us=%f", limit));
     port.skew = period_ns * 0.25;
+    port.period = period_ns;
     for (int i = 0; i < FRAME_LIMIT; i++) plan_edge[i] = -1;
 
     random = new(0);
@@ -1450,6 +1925,7 @@ module nrc_tb;
     if (encoder.plan_checked.size() != score.plans_loaded)
       fail($sformatf("%0d plans loaded, the plan registers were read after %0d of them",
                      score.plans_loaded, encoder.plan_checked.size()));
+    registers.check_plan_end("plan end at the end of the run");
     step(32);
     finish_bench();
   end

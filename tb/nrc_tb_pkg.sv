@@ -9,6 +9,8 @@ package nrc_tb_pkg;
   localparam logic [11:0] REG_OFFSET      = 12'h014;
   localparam logic [11:0] REG_PLAN_TOTAL  = 12'h018;
   localparam logic [11:0] REG_FRAMES      = 12'h01C;
+  localparam logic [11:0] REG_DEVIATION   = 12'h020;
+  localparam logic [11:0] REG_PLAN_END    = 12'h024;
   localparam logic [11:0] REG_GEOMETRY    = 12'h040;
   localparam logic [11:0] REG_PROBE       = 12'h044;
   localparam logic [11:0] REG_BUDGET      = 12'h048;
@@ -18,7 +20,11 @@ package nrc_tb_pkg;
   localparam logic [11:0] REG_SLOPE       = 12'h058;
   localparam logic [11:0] REG_SLOPE_RANGE = 12'h05C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4E52_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4E52_0103;
+
+  // reg_ack is read high at the fifth reg_clk edge after the one that first samples reg_req,
+  // and low at the fifth after the one that samples it low
+  localparam int ACK_EDGES = 5;
 
   localparam logic [31:0] CONTROL_COMMIT  = 32'h1;
   localparam logic [31:0] CONTROL_RELEASE = 32'h2;
@@ -46,17 +52,19 @@ package nrc_tb_pkg;
   localparam logic [3:0] IR_BIST_STATUS  = 4'b0011;
   localparam logic [3:0] IR_BYPASS       = 4'b1111;
   localparam logic [3:0] IR_CAPTURE      = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h14E5_2001;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h34E5_2001;
   localparam int BIST_STATUS_LENGTH      = 29;
   localparam int BIST_CYCLE_LIMIT        = 25000;
 
   localparam int MACROS = 11;
   localparam int CTU_BANKS = 8;
+  localparam int REGION_BANKS = 2;
 
   // limits of the stored vectors
   localparam int BLOCK_LIMIT  = 32768;
   localparam int FRAME_LIMIT  = 8;
   localparam int CTU_LIMIT    = 2048;
+  localparam int REGION_LIMIT = 512;
   localparam int SCRIPT_LIMIT = 16384;
   localparam int WRITE_LIMIT  = 512;
 
@@ -69,6 +77,9 @@ package nrc_tb_pkg;
 
   // every CTU word as the bank models hold it, word c at [c[10:8]][c[7:0]]
   logic [63:0] ctu_bank [CTU_BANKS][256];
+
+  // every region word, region r at [r[8]][r[7:0]]
+  logic [127:0] region_bank [REGION_BANKS][256];
 
   function automatic string macro_name(int index);
     if (index < 8) return $sformatf("u_ctu_ram_%0d", index);
@@ -181,6 +192,10 @@ package nrc_tb_pkg;
     return ctu_rows(s) * ctu_cols(s);
   endfunction
 
+  function automatic int region_count(setting_set_t s);
+    return ((ctu_rows(s) + 1) / 2) * ((ctu_cols(s) + 1) / 2);
+  endfunction
+
   function automatic bit geometry_fits(logic [31:0] geometry);
     int cols = int'(geometry[5:0]) + 1;
     int rows = int'(geometry[13:8]) + 1;
@@ -236,6 +251,11 @@ package nrc_tb_pkg;
   logic [63:0] ctu_expected [FRAME_LIMIT][CTU_LIMIT];
   logic [64:0] ctu_buffer [CTU_LIMIT];
   int ctu_checks = 0;
+
+  // fitted region models of each frame, zero past the geometry
+  logic [30:0] region_expected [FRAME_LIMIT][REGION_LIMIT];
+  logic [31:0] region_buffer [REGION_LIMIT];
+  int region_checks = 0;
 
   function automatic bit file_exists(string path);
     int fd = $fopen(path, "r");
@@ -360,6 +380,19 @@ package nrc_tb_pkg;
       for (int c = 0; c < CTU_LIMIT; c++) ctu_expected[k][c] = c < lines ? ctu_buffer[c][63:0] : '0;
     end
 
+    for (int k = 0; k < frame_total; k++) begin
+      string path = $sformatf("%smodel_f%0d.hex", folder, k);
+      int lines = 0;
+      if (!read_vectors(path)) return 1'b0;
+      // bit 31 marks the lines that the file leaves unwritten, as for the CTU words
+      for (int r = 0; r < REGION_LIMIT; r++) region_buffer[r] = 32'h8000_0000;
+      $readmemh(path, region_buffer);
+      while (lines < REGION_LIMIT && !region_buffer[lines][31]) lines++;
+      if (lines != region_count(case_settings[k]))
+        fail($sformatf("case %s: model_f%0d.hex holds %0d words for %0d regions", name, k, lines, region_count(case_settings[k])));
+      for (int r = 0; r < REGION_LIMIT; r++) region_expected[k][r] = r < lines ? region_buffer[r][30:0] : '0;
+    end
+
     note($sformatf("case %s: %0d blocks, %0d frames, %0d register writes, %0d script events",
                    name, block_total, frame_total, write_total, script_total));
     return 1'b1;
@@ -388,6 +421,24 @@ package nrc_tb_pkg;
     end
     if (wrong > 4) fail($sformatf("frame position %0d: %0d of %0d CTU words differ", position, wrong, CTU_LIMIT));
     if (wrong == 0) note($sformatf("CTU banks of frame position %0d: all %0d words as expected", position, CTU_LIMIT));
+  endfunction
+
+  // the fitted model of every region against the case's, the rest of each word and every
+  // word past the geometry zero
+  function automatic void check_region_banks(int position);
+    int wrong = 0;
+    region_checks++;
+    for (int r = 0; r < REGION_LIMIT; r++) begin
+      logic [127:0] seen = region_bank[r >> 8][r & 255];
+      logic [127:0] expected = {97'd0, region_expected[position][r]};
+      if (seen === expected) continue;
+      wrong++;
+      if (wrong <= 4)
+        fail($sformatf("frame position %0d region %0d: word 0x%032h, expected slope %0d offset %0d",
+                       position, r, seen, expected[30:20], $signed(expected[19:0])));
+    end
+    if (wrong > 4) fail($sformatf("frame position %0d: %0d of %0d region words differ", position, wrong, REGION_LIMIT));
+    if (wrong == 0) note($sformatf("region banks of frame position %0d: all %0d words as expected", position, REGION_LIMIT));
   endfunction
 
   // samples of a block descriptor
@@ -448,6 +499,12 @@ package nrc_tb_pkg;
 
   // corrector steering
   localparam longint DEV_LIMIT = (longint'(1) << 39) - 1;
+
+  function automatic logic [31:0] deviation_word(longint dev);
+    if (dev > 64'sh7FFF_FFFF) return 32'h7FFF_FFFF;
+    if (dev < -64'sh8000_0000) return 32'h8000_0000;
+    return 32'(dev);
+  endfunction
 
   function automatic int steer(longint dev, longint rem);
     if (dev > 0) begin
@@ -528,6 +585,14 @@ package nrc_tb_pkg;
 
   typedef enum int {ANSWER_REQUIRED, ANSWER_OPTIONAL, ANSWER_FORBIDDEN} answer_mode_t;
 
+  // a plan end as DEVIATION and PLAN_END record it
+  typedef struct {
+    longint fall_edge;
+    longint written;
+    logic [31:0] deviation;
+    logic [31:0] plan_end;
+  } plan_end_t;
+
   localparam int CHOICE_LIMIT = 16;
   localparam int REQUEST_RING = 16;
 
@@ -576,6 +641,11 @@ package nrc_tb_pkg;
     int answers_checked;
     int latency_max;
 
+    // plan ends since the last rst_n, and the reports that reached the loaded plan
+    plan_end_t plan_ends [$];
+    longint applied_edge [$];
+    longint applied_dev [$];
+
     function new(settings_model settings);
       this.settings = settings;
       trace = $test$plusargs("trace");
@@ -618,6 +688,9 @@ package nrc_tb_pkg;
       frames_planned = 0;
       release_pending = 1'b0;
       register_release = 1'b0;
+      plan_ends.delete();
+      applied_edge.delete();
+      applied_dev.delete();
     endfunction
 
     function void expect_plan(plan_entry_t entry);
@@ -775,6 +848,8 @@ package nrc_tb_pkg;
         if (trace) note($sformatf("report at edge %0d frame %0d CTU %0d count %0d: pred %0d dev %0d rem %0d delta %0d",
                                   at, frame, ctu, count, pred, dev, rem, delta));
         reports_applied++;
+        applied_edge.push_back(at);
+        applied_dev.push_back(dev);
         if (last) begin
           loaded = 1'b0;
           release_pending = 1'b1;
@@ -802,6 +877,9 @@ package nrc_tb_pkg;
             fail($sformatf("qp_plan_frame is %0d at edge %0d, the plan of frame position %0d has frame number %0d",
                            frame, at, plan.position, plan.frame));
           loaded = 1'b1;
+          if (plan_ends.size() > 0 && plan_ends[$].written > at - 1) plan_ends[$].written = at - 1;
+          applied_edge.delete();
+          applied_dev.delete();
           dev = 0;
           rem = longint'(frame_plan_total[plan.position]);
           delta = 0;
@@ -817,12 +895,22 @@ package nrc_tb_pkg;
       end else if (ready !== 1'b1 && previous_ready === 1'b1) begin
         if (in_reset_window(at)) begin
           loaded = 1'b0;
-        end else if (release_pending) begin
+        end else if (release_pending && at == release_edge + 8) begin
           release_pending = 1'b0;
-        end else if (register_release) begin
           register_release = 1'b0;
+          end_plan(at, 1'b0, release_edge);
+        end else if (register_release) begin
+          // the write came first, so a report still in the entry is dropped as stale
+          register_release = 1'b0;
+          release_pending = 1'b0;
           loaded = 1'b0;
           push_state(at - 16, at + 8);
+          end_plan(at, 1'b1, at - 3);
+        end else if (release_pending) begin
+          fail($sformatf("qp_plan_ready fell at edge %0d, the bits_last report accepted at edge %0d releases at edge %0d",
+                         at, release_edge, release_edge + 8));
+          release_pending = 1'b0;
+          end_plan(at, 1'b0, release_edge);
         end else begin
           fail($sformatf("qp_plan_ready fell at edge %0d with no bits_last report, release write or reset", at));
           loaded = 1'b0;
@@ -836,6 +924,48 @@ package nrc_tb_pkg;
       if (ready !== 1'b1 && ready !== 1'b0 && !in_reset_window(at))
         fail($sformatf("qp_plan_ready is %b at edge %0d", ready, at));
       previous_ready = ready;
+    endfunction
+
+    // The plan fell at edge `at`. Reports accepted after `cutoff` never reached it and count as
+    // stale. The registers are written once the last report that did reach it has been applied.
+    function void end_plan(longint at, bit by_control, longint cutoff);
+      plan_end_t entry;
+      string cause = by_control ? "CONTROL" : "bits_last";
+      longint final_dev = 0;
+      longint last_update = -1;
+      while (applied_edge.size() > 0 && applied_edge[$] > cutoff) begin
+        void'(applied_edge.pop_back());
+        void'(applied_dev.pop_back());
+        reports_applied--;
+        reports_stale++;
+        if (stale < 65535) stale++;
+      end
+      if (applied_edge.size() > 0) begin
+        final_dev = applied_dev[$];
+        last_update = applied_edge[$] + 8;
+      end
+      entry.fall_edge = at;
+      entry.written = at > last_update ? at : last_update;
+      entry.deviation = deviation_word(final_dev);
+      entry.plan_end = {13'd0, by_control, 2'(plan.frame), 16'(plan_ends.size() + 1)};
+      plan_ends.push_back(entry);
+      applied_edge.delete();
+      applied_dev.delete();
+      note($sformatf("plan of frame %0d ended at edge %0d by %s: DEVIATION 0x%08h, PLAN_END 0x%08h from edge %0d",
+                     plan.frame, at, cause, entry.deviation, entry.plan_end, entry.written));
+    endfunction
+
+    // plan ends written before edge `limit`
+    function int plan_ends_before(longint limit);
+      int count = 0;
+      foreach (plan_ends[i])
+        if (plan_ends[i].written < limit) count = i + 1;
+      return count;
+    endfunction
+
+    function logic [31:0] plan_end_value(int count, bit deviation);
+      if (count == 0) return 32'h0;
+      return deviation ? plan_ends[count - 1].deviation : plan_ends[count - 1].plan_end;
     endfunction
 
     // rst_n fell between edge0 and edge0 + 1
@@ -1015,7 +1145,13 @@ package nrc_tb_pkg;
     bit abort;
     int timeout;
     realtime ack_time;
+    longint request_edge;
+    longint ack_edge;
+    longint sample_reg_edge;
+    longint ack_reg_edge;
+    longint clear_reg_edge;
     longint accesses;
+    logic [31:0] first_plan_end;
 
     function new(virtual nrc_port_if port, settings_model settings, answer_scoreboard score);
       this.port = port;
@@ -1039,6 +1175,9 @@ package nrc_tb_pkg;
       port.reg_addr = address;
       port.reg_wdata = data;
       port.reg_req = 1'b1;
+      request_edge = port.cycle;
+      sample_reg_edge = port.reg_cycle;
+      clear_reg_edge = -1;
       if (write && {address[11:2], 2'b00} == REG_CONTROL) begin
         if (data[1] && score.loaded) score.register_release = 1'b1;
         if (data[2]) begin
@@ -1062,6 +1201,8 @@ package nrc_tb_pkg;
       if (done) begin
         rdata = port.reg_rdata;
         ack_time = $realtime;
+        ack_edge = port.cycle;
+        ack_reg_edge = port.reg_cycle;
         accesses++;
         if (write) settings.write(address, data);
         if (score.trace) note($sformatf("register %s 0x%03h: 0x%08h", write ? "write" : "read", address, write ? data : rdata));
@@ -1071,7 +1212,11 @@ package nrc_tb_pkg;
       waited = 0;
       while (done && !abort) begin
         @(posedge port.reg_clk);
-        if (abort || port.reg_ack === 1'b0) break;
+        if (abort) break;
+        if (port.reg_ack === 1'b0) begin
+          clear_reg_edge = port.reg_cycle;
+          break;
+        end
         waited++;
         if (waited == timeout) begin
           fail($sformatf("reg_ack stays high %0d reg_clk cycles after reg_req fell (0x%03h)", timeout, address));
@@ -1097,6 +1242,57 @@ package nrc_tb_pkg;
       read(address, data);
       if ((data & mask) !== (value & mask))
         fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data, value, mask));
+    endtask
+
+    // a read of PLAN_END or DEVIATION must show one of the plan ends written before some edge
+    // between its request and its acknowledge, with every end written before the request
+    task read_plan_end(bit deviation, output logic [31:0] data, output int count, input string what);
+      string name = deviation ? "DEVIATION" : "PLAN_END";
+      int low;
+      int high;
+      read(deviation ? REG_DEVIATION : REG_PLAN_END, data);
+      low = score.plan_ends_before(request_edge);
+      high = score.plan_ends_before(ack_edge);
+      count = -1;
+      for (int n = low; n <= high; n++)
+        if (data === score.plan_end_value(n, deviation)) count = n;
+      if (count < 0)
+        fail($sformatf("%s: %s reads 0x%08h, expected 0x%08h after %0d plan ends%s", what,
+                       name, data, score.plan_end_value(high, deviation), high,
+                       high > low ? $sformatf(" or an earlier value from %0d on", low) : ""));
+    endtask
+
+    // PLAN_END, DEVIATION and PLAN_END as software reads them, kept when both counts agree
+    task check_plan_end(string what, bit settle = 1'b1);
+      logic [31:0] first;
+      logic [31:0] deviation;
+      logic [31:0] second;
+      int first_count;
+      int deviation_count;
+      int second_count;
+      int waited = 0;
+
+      // a plan end under way is waited for, so that the reads must show it
+      while (settle && (score.release_pending || score.register_release) && waited < 4000) begin
+        @(posedge port.clk);
+        waited++;
+      end
+      if (waited == 4000) fail($sformatf("%s: no plan end 4000 cycles after its release", what));
+      while (settle && score.plan_ends.size() > 0 && port.cycle <= score.plan_ends[$].written) @(posedge port.clk);
+
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        read_plan_end(1'b0, first, first_count, what);
+        read_plan_end(1'b1, deviation, deviation_count, what);
+        read_plan_end(1'b0, second, second_count, what);
+        if (attempt == 0) first_plan_end = first;
+        if (first[15:0] !== second[15:0]) continue;
+        if (first_count >= 0 && deviation !== score.plan_end_value(first_count, 1'b1))
+          fail($sformatf("%s: DEVIATION reads 0x%08h between two PLAN_END reads of 0x%08h, 0x%08h expected",
+                         what, deviation, first, score.plan_end_value(first_count, 1'b1)));
+        if (score.trace) note($sformatf("%s: PLAN_END 0x%08h DEVIATION 0x%08h", what, first, deviation));
+        return;
+      end
+      fail($sformatf("%s: the PLAN_END count changed between the reads of four attempts", what));
     endtask
 
     // every setting that differs from the current shadow value, then the commit
@@ -1146,6 +1342,9 @@ package nrc_tb_pkg;
 
     task request(int frame, int ctu, output longint at);
       int waited = 0;
+      // A start in the time step of a clk edge, as after a register access, races the port
+      // register, which may take the request at that edge or the next. It waits for the skew.
+      if (port.at_clk_edge()) #(port.skew);
       port.qp_req_frame = 2'(frame);
       port.qp_req_ctu = 11'(ctu);
       port.qp_req_valid = 1'b1;
@@ -1168,6 +1367,7 @@ package nrc_tb_pkg;
 
     task report(int frame, int ctu, longint count, bit last, output longint at);
       int waited = 0;
+      if (port.at_clk_edge()) #(port.skew);
       port.bits_frame = 2'(frame);
       port.bits_ctu = 11'(ctu);
       port.bits_count = 24'(count);
@@ -1247,6 +1447,7 @@ package nrc_tb_pkg;
     task run_script();
       int section = -1;
       int pace = 0;
+      bit end_due = 1'b0;
       longint at;
       for (int i = 0; i < script_total && !halt; i++) begin
         logic [63:0] w = script_word[i];
@@ -1256,12 +1457,19 @@ package nrc_tb_pkg;
           1: begin
             wait_plan(frame);
             section++;
+            end_due = section > 0;
             pace = section < FRAME_LIMIT ? section_pace[section] : 0;
             if (check_registers_on_wait) check_plan_registers();
             if (sweep_on_wait && score.loaded) sweep(frame, ctu_count(score.plan.settings));
           end
           2: begin
             report(frame, int'(w[42:32]), longint'(w[23:0]), w[52], at);
+            // the previous plan's end, read once the first report of this plan has been applied
+            if (end_due) begin
+              wait_report_spacing();
+              registers.check_plan_end($sformatf("plan end before script event %0d", i));
+              end_due = 1'b0;
+            end
             if (pace > 0) step(pace);
           end
           3: begin
@@ -1281,6 +1489,10 @@ package nrc_tb_pkg;
           end
           default: fail($sformatf("script event %0d has unknown kind %0d", i, kind));
         endcase
+      end
+      if (!halt) begin
+        wait_report_spacing();
+        registers.check_plan_end("plan end after the script");
       end
     endtask
 

@@ -24,7 +24,14 @@ module fakeram_256x128 (
   int fault_serial = -1;
   bit faulty = 1'b0;
 
-  initial path = $sformatf("%m");
+  // region bank that this instance holds, for the bench's copy of the banks
+  int bank = -1;
+
+  initial begin
+    path = $sformatf("%m");
+    for (int i = 0; i < nrc_tb_pkg::REGION_BANKS; i++)
+      if (nrc_tb_pkg::names_instance(path, nrc_tb_pkg::macro_name(nrc_tb_pkg::CTU_BANKS + i))) bank = i;
+  end
 
   always @(posedge clk) begin
     if (fault_serial != nrc_tb_pkg::fault_serial) begin
@@ -34,6 +41,7 @@ module fakeram_256x128 (
     if (ce_in === 1'b1) begin
       if (we_in === 1'b1) begin
         mem[addr_in] <= wd_in;
+        if (bank >= 0) nrc_tb_pkg::region_bank[bank][addr_in] <= wd_in;
       end else if (we_in === 1'b0) begin
         if (faulty && (nrc_tb_pkg::fault_address < 0 || nrc_tb_pkg::fault_address == int'(addr_in))) begin
           reg [BITS-1:0] word;
