@@ -4,6 +4,7 @@
     "rtl/nrc_sync.sv",
     "rtl/nrc_reset_sync.sv",
     "rtl/nrc_clock_gate.sv",
+    "rtl/nrc_revision_bit.sv",
     "rtl/nrc_log2.sv",
     "rtl/nrc_sram_ctu.sv",
     "rtl/nrc_sram_region.sv",

@@ -70,7 +70,8 @@ module nrc_regs (
   localparam logic [9:0] WORD_SLOPE = 10'h016;
   localparam logic [9:0] WORD_SLOPE_RANGE = 10'h017;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4e52_0103;
+  // the low byte, the minor revision, comes from revision cells
+  localparam logic [31:0] BLOCK_ID = 32'h4e52_0200;
 
   logic        front_reset;
   logic        crossing_reset;
@@ -94,6 +95,7 @@ module nrc_regs (
   logic        write;
   logic [31:0] read_value;
   logic [31:0] read_data;
+  logic [7:0]  minor_revision;
 
   logic [5:0]  shadow_last_column;
   logic [5:0]  shadow_last_row;
@@ -210,10 +212,19 @@ module nrc_regs (
     end
   end
 
+  // revision cells
+  for (genvar index = 0; index < 8; index++) begin : revision
+    nrc_revision_bit #(
+      .VALUE(BLOCK_ID[index])
+    ) u_bit (
+      .value(minor_revision[index])
+    );
+  end
+
   // read mux
   always_comb begin
     case (port_word)
-      WORD_ID: read_value = BLOCK_ID;
+      WORD_ID: read_value = {BLOCK_ID[31:8], minor_revision};
       WORD_CONTROL: read_value = {31'd0, commit_pending};
       WORD_STATUS: read_value = {23'd0, geometry_refused, bist_active, plan_frame, plan_loaded, phase};
       WORD_STALE: read_value = {16'd0, stale_count};

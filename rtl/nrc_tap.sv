@@ -1,5 +1,5 @@
 module nrc_tap #(
-  parameter logic [3:0]  IDCODE_VERSION = 4'h3,
+  parameter logic [3:0]  IDCODE_VERSION = 4'h4,
   parameter logic [15:0] IDCODE_PART = 16'h4e52,
   parameter logic [10:0] IDCODE_MANUFACTURER = 11'h000
 ) (
@@ -41,7 +41,6 @@ module nrc_tap #(
   localparam logic [3:0] IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
 
-  localparam logic [31:0] IDCODE = {IDCODE_VERSION, IDCODE_PART, IDCODE_MANUFACTURER, 1'b1};
 
   tap_state_t  state;
   tap_state_t  state_next;
@@ -57,6 +56,7 @@ module nrc_tap #(
   logic        done_sync;
   logic        running_sync;
   logic [28:0] status;
+  logic [3:0]  version;
 
   // state walk
   always_comb begin
@@ -128,6 +128,15 @@ module nrc_tap #(
   // they are taken only then and read as zero otherwise.
   assign status = {bist_cycles & {16{done_sync}}, bist_fail & {11{done_sync}}, running_sync, done_sync};
 
+  // revision cells: the version field of IDCODE
+  for (genvar index = 0; index < 4; index++) begin : revision
+    nrc_revision_bit #(
+      .VALUE(IDCODE_VERSION[index])
+    ) u_bit (
+      .value(version[index])
+    );
+  end
+
   // data registers share one shift register, entered by tdi at the length
   // of the selected register
   always_comb begin
@@ -143,7 +152,7 @@ module nrc_tap #(
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
       if (select_idcode) begin
-        data_shift <= IDCODE;
+        data_shift <= {version, IDCODE_PART, IDCODE_MANUFACTURER, 1'b1};
       end else if (select_status) begin
         data_shift <= {3'd0, status};
       end else begin
