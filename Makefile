@@ -36,6 +36,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 LAYOUT_DIR := $(BUILD)/layout
 FLOORPLAN := $(LAYOUT_DIR)/1_floorplan.odb
 POWER := $(LAYOUT_DIR)/2_power.odb
+SPARES := $(LAYOUT_DIR)/2_1_spares.odb
 PLACE := $(LAYOUT_DIR)/3_place.odb
 PLACE_NETLIST := $(LAYOUT_DIR)/3_place.v
 CTS := $(LAYOUT_DIR)/4_cts.odb
@@ -67,10 +68,8 @@ include tools/tools.mk
 run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power place cts route trim final gds views picture eco layout handoff abstract-access \
-	eco-source eco-synth eco-layout eco-handoff eco-bench eco-mutants eco-signoff \
-	eco13-source eco13-synth eco13-layout eco13-handoff eco13-bench eco13-mutants eco13-corrector eco13-signoff \
-	eco-picture \
+.PHONY: all synth floorplan power spares place cts route trim final gds views picture eco layout handoff abstract-access \
+	eco-source eco-synth eco-layout eco-handoff eco-signoff corrector pin-check check-spares \
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
 	signoff versions clean FORCE
@@ -107,9 +106,18 @@ $(STAMPS)/power: $(FLOORPLAN) flow/settings.tcl flow/power.tcl FORCE
 $(POWER): $(STAMPS)/power
 	$(call run_layout,flow/power.tcl,$(LAYOUT_DIR)/2_power.log)
 
+# spare cell groups, placed and fixed ahead of global placement
+spares: $(SPARES)
+
+$(STAMPS)/spares: $(POWER) $(FUNC_SDC) flow/settings.tcl flow/scan.tcl flow/spares.tcl FORCE
+	@$(STAMP) --set threads=$(NRC_THREADS)
+
+$(SPARES): $(STAMPS)/spares
+	$(call run_layout,flow/spares.tcl,$(LAYOUT_DIR)/2_1_spares.log)
+
 place: $(PLACE)
 
-$(STAMPS)/place: $(POWER) $(FUNC_SDC) flow/settings.tcl flow/place.tcl FORCE
+$(STAMPS)/place: $(SPARES) $(FUNC_SDC) flow/settings.tcl flow/scan.tcl flow/place.tcl FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
 $(PLACE): $(STAMPS)/place
@@ -187,14 +195,18 @@ $(ECO): $(STAMPS)/eco
 
 layout: $(FINAL) $(GDS) $(VIEWS) $(PICTURE)
 
-# release 1.2: the deviation readback, a functional change on the release 1.1 database. The
-# patches in eco/ go onto a copy of the sources, which is synthesized with the same script;
-# the changed registers' cones are then copied into the routed database.
+# A functional ECO on this tree's final database. The patches in ECO_PATCHES go onto a copy of
+# the sources, which is synthesized with the same script; the registers that ECO_UNITS hold and
+# whose next state changed are copied into the database with their cones, the scan chains are
+# recut, and the changed nets are repaired and routed. Releases 1.2 and 1.3 were built so from
+# release 1.1 (see the README for their tags). ECO_JOINED names gates that stay in place with
+# their reset input joined to the data input.
+ECO_PATCHES ?=
+ECO_UNITS ?=
+ECO_JOINED ?=
+ECO_CONFIG ?=
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCE := $(ECO_DIR)/src
-# pinned, so that later patches in eco/ never reach the release 1.2 copy
-ECO_PATCHES := eco/0001-deviation-readback-rtl.patch eco/0002-deviation-readback-bench.patch \
-	eco/0003-deviation-readback-model.patch eco/0004-revision-marks-svf.patch
 ECO_COPIED := rtl tb model tests scripts/bist_svf.py
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -206,19 +218,17 @@ ECO_GDS := $(ECO_LAYOUT)/6_final.gds
 ECO_PICTURE := $(ECO_LAYOUT)/reports/pictures/6_final.png
 ECO_CHAINS := $(ECO_LAYOUT)/reports/place/scan_chains.txt
 ECO_HANDOFF := $(ECO_DIR)/handoff
-# the units whose modules the patches edit
-ECO_UNITS := u_corrector u_regs u_tap
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-ECO_SIGNOFF := signoff run $(ECO_CONFIG) -j $(NRC_THREADS)
-ECO_FILES := $(ECO_PATCHES) eco/design.json $(ECO_CONFIG)
+ECO_SIGNOFF = signoff run $(ECO_CONFIG) -j $(NRC_THREADS)
 
 export NRC_ECO_BUILD := $(ECO_LAYOUT)
+
+eco_inputs = $(if $(ECO_PATCHES),,$(error ECO_PATCHES names no patch))$(if $(ECO_UNITS),,$(error ECO_UNITS names no unit))
 
 eco-source: $(ECO_SOURCE)/.patched
 
 $(STAMPS)/eco_source: $(ECO_PATCHES) $(RTL) $(TB_FILES) $(shell find model tests -type f -not -name '*.pyc' | sort) \
 		scripts/bist_svf.py FORCE
-	@$(STAMP)
+	@$(eco_inputs)$(STAMP)
 
 $(ECO_SOURCE)/.patched: $(STAMPS)/eco_source
 	rm -rf $(ECO_SOURCE)
@@ -244,12 +254,13 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth
 
 # the changed registers and the gates that their cones need, by random simulation of both netlists
 $(STAMPS)/eco_cones: $(NETLIST) $(ECO_NETLIST) $(FINAL) scripts/eco_cones.py FORCE
-	@$(STAMP) --set units="$(ECO_UNITS)"
+	@$(STAMP) --set units="$(ECO_UNITS)" --set joined="$(ECO_JOINED)"
 
 $(ECO_PATCH): $(STAMPS)/eco_cones
 	mkdir -p $(ECO_LAYOUT)/reports
-	$(PYTHON) scripts/eco_cones.py $(NETLIST) $(ECO_NETLIST) --lib $(LIBS) --def $(LAYOUT_DIR)/6_final.def \
-		--units $(ECO_UNITS) --out $(ECO_LAYOUT)/patch.json > $(ECO_LAYOUT)/reports/cones.txt
+	$(PYTHON) scripts/eco_cones.py $(NETLIST) $(ECO_NETLIST) --lib $(CHECK_LIBS) --def $(LAYOUT_DIR)/6_final.def \
+		--layout $(LAYOUT_DIR)/6_final.v --units $(ECO_UNITS) $(if $(ECO_JOINED),--join $(ECO_JOINED)) \
+		--out $(ECO_LAYOUT)/patch.json > $(ECO_LAYOUT)/reports/cones.txt
 	cat $(ECO_LAYOUT)/reports/cones.txt
 
 $(STAMPS)/eco_patch: $(FINAL) $(ECO_PATCH) flow/settings.tcl flow/eco_common.tcl flow/eco_patch.tcl FORCE
@@ -284,173 +295,23 @@ $(ECO_PICTURE): $(STAMPS)/eco_gds flow/picture.tcl
 
 eco-layout: $(ECO_FINAL) $(ECO_GDS) $(ECO_PICTURE)
 
-# hand-off views of the ECO database, by the same rules as release 1.1's, with the release 1.2 SVF
+# hand-off views of the ECO database, by the same rules as the release's, with the patched SVF
 eco-handoff: eco-layout $(ECO_SOURCE)/.patched
 	$(MAKE) handoff LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF=$(ECO_HANDOFF) STAMPS=$(ECO_DIR)/stamps \
 		-o $(ECO_LAYOUT)/6_final.odb -o $(ECO_GDS) -o $(ECO_CHAINS)
 	cp $(ECO_SOURCE)/tests/cases/bist/bist.svf $(ECO_HANDOFF)/$(TOP)_bist.svf
 
-# the patched copy's bench, mutants and coverage, which need only the sources
-eco-bench: $(CHECKS)/eco_bench
+# the ECO's own configuration, with the same limits, a [frozen] table and its own goals
+ECO_SCAN_SHIFT = NRC_SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v NRC_SCAN_CHAINS=$(ECO_CHAINS) \
+	NRC_SCAN_BUILD=$(BUILD)/eco_scan_shift bash tools/scan_shift.sh
 
-$(STAMPS)/eco_bench: $(ECO_SOURCE)/.patched $(ECO_FILES) $(SIGNOFF_FILES) FORCE
-	@$(STAMP)
-
-$(CHECKS)/eco_bench: $(STAMPS)/eco_bench
-	@rm -f $@
-	$(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
-	@mkdir -p $(CHECKS) && touch $@
-
-eco-mutants: $(CHECKS)/eco_mutants
-
-$(STAMPS)/eco_mutants: $(ECO_SOURCE)/.patched $(ECO_FILES) $(SIGNOFF_FILES) FORCE
-	@$(STAMP)
-
-$(CHECKS)/eco_mutants: $(STAMPS)/eco_mutants $(CHECKS)/eco_bench
-	@rm -f $@
-	$(ECO_SIGNOFF) --only mutants,coverage --out $(BUILD)/signoff/eco_mutants
-	@mkdir -p $(CHECKS) && touch $@
-
-# release 1.3: a register request held through reg_rst_n is served once, a second ECO on the
-# release 1.2 database. Its patches go onto a copy of the release 1.2 sources, in a folder of its own.
-R13_DIR := $(BUILD)/eco13
-R13_SOURCE := $(R13_DIR)/src
-R13_PATCHES := $(sort $(wildcard eco/release-1.3/*.patch))
-R13_RTL := $(addprefix $(R13_SOURCE)/,$(RTL))
-R13_SYNTH_DIR := $(R13_DIR)/synth
-R13_NETLIST := $(R13_SYNTH_DIR)/$(TOP).v
-R13_CONFIG := signoff/$(TOP)_release_1_3.toml
-R13_SIGNOFF := signoff run $(R13_CONFIG) -j $(NRC_THREADS)
-R13_FILES := $(R13_PATCHES) eco/release-1.3/design.json $(R13_CONFIG)
-
-eco13-source: $(R13_SOURCE)/.patched
-
-$(STAMPS)/eco13_source: $(ECO_SOURCE)/.patched $(R13_PATCHES) FORCE
-	@$(STAMP)
-
-$(R13_SOURCE)/.patched: $(STAMPS)/eco13_source
-	rm -rf $(R13_SOURCE)
-	mkdir -p $(R13_DIR)
-	cp -r $(ECO_SOURCE) $(R13_SOURCE)
-	rm -f $(R13_SOURCE)/.patched
-	set -e; for patch in $(R13_PATCHES); do patch -p1 -s -d $(R13_SOURCE) < $$patch; done
-	$(PYTHON) $(R13_SOURCE)/scripts/bist_svf.py -o $(R13_SOURCE)/tests/cases/bist/bist.svf
-	touch $@
-
-eco13-synth: $(R13_NETLIST)
-
-$(R13_RTL): $(R13_SOURCE)/.patched ;
-
-$(STAMPS)/eco13_synth: $(R13_RTL) $(FUNC_SDC) tools/synth.tcl FORCE
-	@$(STAMP) --set lanes=$(LANES) --set extra_vt="$(EXTRA_VT)" --set rtl="$(R13_RTL)"
-
-$(R13_NETLIST): $(STAMPS)/eco13_synth
-	mkdir -p $(R13_SYNTH_DIR)
-	NRC_RTL="$(R13_RTL)" NRC_SYNTH_DIR=$(R13_SYNTH_DIR) $(run_synthesis) > $(R13_SYNTH_DIR)/synth.log 2>&1 \
-		|| (tail -20 $(R13_SYNTH_DIR)/synth.log; exit 1)
-	$(PYTHON) scripts/cell_report.py $@ > $(R13_SYNTH_DIR)/units.rpt
-
-# The release 1.2 database is the start: its synthesized netlist gives the old register
-# functions and its own netlist the cells that the patch reads. The reset gates ahead of the
-# request pipeline stay, each with its reset input joined to its data input.
-R13_LAYOUT := $(R13_DIR)/layout
-R13_PATCH := $(R13_LAYOUT)/patch.tcl
-R13_FINAL := $(R13_LAYOUT)/8_2_route.odb
-R13_GDS := $(R13_LAYOUT)/6_final.gds
-R13_PICTURE := $(R13_LAYOUT)/reports/pictures/6_final.png
-R13_HANDOFF := $(R13_DIR)/handoff
-R13_CHAINS := $(R13_LAYOUT)/reports/place/scan_chains.txt
-R13_UNITS := u_regs u_tap
-R13_JOINED := u_regs.port_request u_regs.request
-
-$(STAMPS)/eco13_cones: $(ECO_NETLIST) $(R13_NETLIST) $(ECO_FINAL) scripts/eco_cones.py FORCE
-	@$(STAMP) --set units="$(R13_UNITS)" --set joined="$(R13_JOINED)"
-
-$(R13_PATCH): $(STAMPS)/eco13_cones
-	mkdir -p $(R13_LAYOUT)/reports
-	$(PYTHON) scripts/eco_cones.py $(ECO_NETLIST) $(R13_NETLIST) --lib $(CHECK_LIBS) --def $(ECO_LAYOUT)/6_final.def \
-		--layout $(ECO_LAYOUT)/6_final.v --units $(R13_UNITS) --join $(R13_JOINED) --prefix eco13 \
-		--out $(R13_LAYOUT)/patch.json > $(R13_LAYOUT)/reports/cones.txt
-	cat $(R13_LAYOUT)/reports/cones.txt
-
-$(STAMPS)/eco13_patch: $(ECO_FINAL) $(R13_PATCH) flow/settings.tcl flow/eco_common.tcl flow/eco_patch.tcl FORCE
-	@$(STAMP) --set threads=$(NRC_THREADS)
-
-$(R13_LAYOUT)/8_1_patch.odb: $(STAMPS)/eco13_patch
-	NRC_BUILD=$(ECO_LAYOUT) NRC_ECO_BUILD=$(R13_LAYOUT) NRC_ECO_STAGE=8_1_patch NRC_ECO_PATCH=$(R13_PATCH) \
-		$(call run_layout,flow/eco_patch.tcl,$(R13_LAYOUT)/8_1_patch.log)
-
-$(STAMPS)/eco13_route: $(R13_LAYOUT)/8_1_patch.odb $(SDC) flow/settings.tcl flow/eco_common.tcl flow/eco_route.tcl FORCE
-	@$(STAMP) --set threads=$(NRC_THREADS)
-
-$(R13_FINAL): $(STAMPS)/eco13_route
-	NRC_ECO_BUILD=$(R13_LAYOUT) NRC_ECO_STAGES="8_1_patch 8_2_route" NRC_ECO_NEW_CELLS="^eco13_" \
-		NRC_ECO_START_SPEF=$(ECO_LAYOUT)/6_final.spef $(call run_layout,flow/eco_route.tcl,$(R13_LAYOUT)/8_2_route.log)
-
-$(STAMPS)/eco13_gds: $(R13_FINAL) flow/gds_merge.py FORCE
-	@$(STAMP)
-
-$(R13_GDS): $(STAMPS)/eco13_gds
-	$(PYTHON_EXE) flow/gds_merge.py $(R13_LAYOUT)/6_final.def $@
-
-$(R13_PICTURE): $(STAMPS)/eco13_gds flow/picture.tcl
-	NRC_BUILD=$(R13_LAYOUT) NRC_PICTURE=6_final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
-		> $(R13_LAYOUT)/picture.log 2>&1
-
-# no flip-flop is added, so the chains are release 1.2's
-$(R13_CHAINS): $(ECO_CHAINS)
-	mkdir -p $(dir $@)
-	cp $< $@
-
-eco13-layout: $(R13_FINAL) $(R13_GDS) $(R13_PICTURE) $(R13_CHAINS)
-
-# the cells and nets that each ECO changed, drawn on the release 1.3 layout
-ECO_CHANGES := $(R13_LAYOUT)/reports/pictures/eco_changes.png
-ECO_CHANGE_PAIRS := --change $(LAYOUT_DIR)/6_final.def $(ECO_LAYOUT)/6_final.def "release 1.2" \
-	--change $(ECO_LAYOUT)/6_final.def $(R13_LAYOUT)/6_final.def "release 1.3"
-
-eco-picture: $(ECO_CHANGES)
-
-$(STAMPS)/eco_picture: $(FINAL) $(ECO_FINAL) $(R13_FINAL) scripts/eco_picture.py scripts/check_floorplan.py FORCE
-	@$(STAMP) --set pairs='$(ECO_CHANGE_PAIRS)'
-
-$(ECO_CHANGES): $(STAMPS)/eco_picture
-	mkdir -p $(dir $@)
-	$(PYTHON_EXE) scripts/eco_picture.py $(ECO_CHANGE_PAIRS) --out $@ --zoom $(@:.png=_zoom.png) > $(@:.png=.txt)
-	cat $(@:.png=.txt)
-
-# hand-off views of the release 1.3 database, with its SVF; the chains are release 1.2's
-eco13-handoff: eco13-layout $(R13_SOURCE)/.patched
-	$(MAKE) handoff LAYOUT_DIR=$(R13_LAYOUT) HANDOFF=$(R13_HANDOFF) STAMPS=$(R13_DIR)/stamps \
-		-o $(R13_LAYOUT)/6_final.odb -o $(R13_GDS) -o $(R13_CHAINS)
-	cp $(R13_SOURCE)/tests/cases/bist/bist.svf $(R13_HANDOFF)/$(TOP)_bist.svf
-
-# A bench of the corrector alone, outside the sign-off list, which reaches the DEVIATION capture
-# at an early plan load, a bits_last update in the cycle of a CONTROL release and the wrap of
-# the PLAN_END count; the top-level bench reaches none of them from the ports.
-eco13-corrector: $(R13_SOURCE)/.patched
-	bash tools/bench_run.sh eco/release-1.3/corrector.json +test=corrector
-
-# the release 1.3 copy's bench, mutants and coverage
-eco13-bench: $(CHECKS)/eco13_bench
-
-$(STAMPS)/eco13_bench: $(R13_SOURCE)/.patched $(R13_FILES) $(SIGNOFF_FILES) FORCE
-	@$(STAMP)
-
-$(CHECKS)/eco13_bench: $(STAMPS)/eco13_bench
-	@rm -f $@
-	$(R13_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco13_bench
-	@mkdir -p $(CHECKS) && touch $@
-
-eco13-mutants: $(CHECKS)/eco13_mutants
-
-$(STAMPS)/eco13_mutants: $(R13_SOURCE)/.patched $(R13_FILES) $(SIGNOFF_FILES) FORCE
-	@$(STAMP)
-
-$(CHECKS)/eco13_mutants: $(STAMPS)/eco13_mutants $(CHECKS)/eco13_bench
-	@rm -f $@
-	$(R13_SIGNOFF) --only mutants,coverage --out $(BUILD)/signoff/eco13_mutants
-	@mkdir -p $(CHECKS) && touch $@
+eco-signoff: eco-layout $(ECO_SOURCE)/.patched
+	$(if $(ECO_CONFIG),,$(error ECO_CONFIG names no sign-off configuration))
+	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(TOP)_eco
+	NRC_XCHECK_NETLIST=$(ECO_LAYOUT)/6_final.v bash tools/xcheck.sh
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT)/6_final.def --netlist $(ECO_NETLIST)
+	$(ECO_SCAN_SHIFT)
+	$(PYTHON) scripts/check_targets.py --netlist $(ECO_LAYOUT)/6_final.v --report $(BUILD)/signoff/$(TOP)_eco/report.json
 
 # hand-off views of the final layout
 HANDOFF := $(BUILD)/handoff
@@ -471,8 +332,14 @@ rc_of = $(if $(filter ss,$(1)),max,min)
 
 export NRC_HANDOFF := $(HANDOFF)
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)/abstract.txt $(HANDOFF_REPORTS)/abstract_access.txt \
-	$(HANDOFF_REPORTS)/sdc_timing.txt scan-description
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP)_bist.svf $(HANDOFF_REPORTS)/abstract.txt \
+	$(HANDOFF_REPORTS)/abstract_access.txt $(HANDOFF_REPORTS)/pin_check.txt $(HANDOFF_REPORTS)/sdc_timing.txt \
+	scan-description
+
+# the BIST sequence for the tester, as the bench replays it
+$(HANDOFF)/$(TOP)_bist.svf: tests/cases/bist/bist.svf
+	mkdir -p $(HANDOFF)
+	cp $< $@
 
 $(STAMPS)/handoff_gds: $(GDS) FORCE
 	@$(STAMP)
@@ -715,42 +582,45 @@ paths: $(FINAL)
 	  $(if $(PATHS_SIGNOFF),--signoff $(PATHS_SIGNOFF)/report.json) > $(PATHS_DIR)/worst_paths.rpt; \
 	  status=$$?; cat $(PATHS_DIR)/worst_paths.rpt; exit $$status
 
-# what CI runs on every landing
-ci: bench mutants place early equiv check-floorplan xcheck eco13-bench eco13-mutants eco13-corrector
+# A bench of the corrector alone, outside the sign-off list, which reaches the DEVIATION capture
+# at an early plan load, a bits_last update in the cycle of a CONTROL release and the wrap of
+# the PLAN_END count; the top-level bench reaches none of them from the ports.
+corrector:
+	bash tools/bench_run.sh tb/corrector.json +test=corrector
 
-# releases 1.1 and 1.3 are signed off; release 1.2's database is built as release 1.3's start,
-# and make eco-signoff signs it off from the same checkout
-signoff: layout eco-layout eco13-layout
+# the release 2.0 pins, outline and keep-out against the release 1.3 abstract, which the chip has placed
+PIN_REFERENCE := doc/data/pin_table_release_1_3.csv
+
+pin-check: $(HANDOFF_REPORTS)/pin_check.txt
+
+$(HANDOFF_REPORTS)/pin_table.csv: $(HANDOFF)/$(TOP).lef scripts/pin_table.py
+	mkdir -p $(HANDOFF_REPORTS)
+	$(PYTHON) scripts/pin_table.py $< -o $@ --source "release 2.0 abstract"
+
+$(HANDOFF_REPORTS)/pin_check.txt: $(HANDOFF)/$(TOP).lef $(PIN_REFERENCE) scripts/pin_table.py scripts/check_pins.py \
+		$(HANDOFF_REPORTS)/pin_table.csv
+	$(PYTHON) scripts/check_pins.py $(PIN_REFERENCE) $< > $@ || (cat $@; exit 1)
+	cat $@
+
+# spare groups and revision cells as placed ahead of global placement, on the final layout
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --def $(LAYOUT_DIR)/6_final.def \
+	--spares $(LAYOUT_DIR)/reports/spares/spares.csv --chains $(LAYOUT_DIR)/reports/place/scan_chains.txt
+
+check-spares:
+	$(SPARE_CHECK)
+
+# what CI runs on every landing
+ci: bench mutants place early equiv check-floorplan xcheck corrector
+
+# release 2.0 to GDS, its sign-off and the own checks
+signoff: layout
 	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)
 	NRC_XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v bash tools/xcheck.sh
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/6_final.def
 	$(SCAN_SHIFT)
 	$(CHECK_TARGETS)
-	$(MAKE) eco13-signoff
-
-# the release 1.2 layout, with its own configuration and the same own checks
-ECO_SCAN_SHIFT = NRC_SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v NRC_SCAN_CHAINS=$(ECO_CHAINS) \
-	NRC_SCAN_BUILD=$(BUILD)/eco_scan_shift bash tools/scan_shift.sh
-
-eco-signoff: eco-layout $(ECO_SOURCE)/.patched
-	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(TOP)_eco
-	NRC_XCHECK_NETLIST=$(ECO_LAYOUT)/6_final.v bash tools/xcheck.sh
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT)/6_final.def --netlist $(ECO_NETLIST)
-	$(ECO_SCAN_SHIFT)
-	$(PYTHON) scripts/check_targets.py --netlist $(ECO_LAYOUT)/6_final.v --report $(BUILD)/signoff/$(TOP)_eco/report.json
-
-# the release 1.3 layout, with its own configuration and the same own checks; its chains are release 1.2's
-R13_SCAN_SHIFT = NRC_SCAN_NETLIST=$(R13_LAYOUT)/6_final.v NRC_SCAN_CHAINS=$(R13_CHAINS) \
-	NRC_SCAN_BUILD=$(BUILD)/eco13_scan_shift bash tools/scan_shift.sh
-
-eco13-signoff: eco13-layout $(R13_SOURCE)/.patched
-	$(R13_SIGNOFF) --out $(BUILD)/signoff/$(TOP)_release_1_3
-	NRC_XCHECK_NETLIST=$(R13_LAYOUT)/6_final.v bash tools/xcheck.sh
-	$(PYTHON) scripts/check_floorplan.py --def $(R13_LAYOUT)/6_final.def --netlist $(R13_NETLIST)
-	$(R13_SCAN_SHIFT)
-	$(PYTHON) scripts/check_targets.py --netlist $(R13_LAYOUT)/6_final.v \
-		--report $(BUILD)/signoff/$(TOP)_release_1_3/report.json
-	$(MAKE) eco13-corrector
+	$(SPARE_CHECK)
+	$(MAKE) pin-check corrector
 
 versions:
 	@$(tool_versions)
