@@ -216,30 +216,68 @@ proc group_ports {group} {
   return $names
 }
 
-set die_centre [expr {$die_width / 2}]
-set offset 0.0
-foreach port [group_ports core] {
-  place_pin -pin_name $port -layer [lindex $pin_layers_vertical 0] \
-    -location [list [expr {$die_centre + $offset}] 0] -force_to_die_boundary
-  set offset [expr {$offset + 1.0}]
+# Pins that the chip has placed stay where the interface table puts them. A port that the table
+# lacks would be a new pin, which a drop-in replacement cannot have.
+proc place_table_pins {table} {
+  set placed {}
+  set file [open $table]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || ![string match "pin,*" $line]} {
+      continue
+    }
+    lassign [split $line ,] kind name direction use layer x0 y0 x1 y1
+    if {$use ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$::block findBTerm $name] eq "NULL"} {
+      error "the interface table's pin $name is not a port of the netlist"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+    dict set placed $name 1
+  }
+  close $file
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $placed [$bterm getName]]} {
+      error "port [$bterm getName] has no row in the interface table $table"
+    }
+  }
+  return [dict size $placed]
 }
 
-# the sample band stays below the CTU banks, the encoder ports below the plan map
-set sample_low [expr {0.15 * $die_height}]
-set sample_high [expr {$lower_y - 10.0}]
-set encoder_high [expr {$plan_y - 2.0}]
-set_io_pin_constraint -pin_names [group_ports sample] \
-  -region left:[format %.2f $sample_low]-[format %.2f $sample_high]
-set_io_pin_constraint -pin_names [group_ports encoder] \
-  -region right:2.00-[format %.2f $encoder_high]
-set_io_pin_constraint -pin_names [group_ports register] \
-  -region bottom:2.00-[format %.2f [expr {$die_centre - 3.0}]]
-set_io_pin_constraint -pin_names [group_ports test] \
-  -region bottom:[format %.2f [expr {$die_centre + 4.0}]]-[format %.2f [expr {$keepout_x - 2.0}]]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 0.4 \
-  -exclude top:* \
-  -exclude left:[format %.2f $sample_high]-[format %.2f $die_height] \
-  -exclude right:[format %.2f $encoder_high]-[format %.2f $die_height]
+if {$pin_table ne ""} {
+  set table_pins [place_table_pins $pin_table]
+} else {
+  set die_centre [expr {$die_width / 2}]
+  set offset 0.0
+  foreach port [group_ports core] {
+    place_pin -pin_name $port -layer [lindex $pin_layers_vertical 0] \
+      -location [list [expr {$die_centre + $offset}] 0] -force_to_die_boundary
+    set offset [expr {$offset + 1.0}]
+  }
+
+  # the sample band stays below the CTU banks, the encoder ports below the plan map
+  set sample_low [expr {0.15 * $die_height}]
+  set sample_high [expr {$lower_y - 10.0}]
+  set encoder_high [expr {$plan_y - 2.0}]
+  set_io_pin_constraint -pin_names [group_ports sample] \
+    -region left:[format %.2f $sample_low]-[format %.2f $sample_high]
+  set_io_pin_constraint -pin_names [group_ports encoder] \
+    -region right:2.00-[format %.2f $encoder_high]
+  set_io_pin_constraint -pin_names [group_ports register] \
+    -region bottom:2.00-[format %.2f [expr {$die_centre - 3.0}]]
+  set_io_pin_constraint -pin_names [group_ports test] \
+    -region bottom:[format %.2f [expr {$die_centre + 4.0}]]-[format %.2f [expr {$keepout_x - 2.0}]]
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 0.4 \
+    -exclude top:* \
+    -exclude left:[format %.2f $sample_high]-[format %.2f $die_height] \
+    -exclude right:[format %.2f $encoder_high]-[format %.2f $die_height]
+}
 
 # scan flip-flops
 set swapped [replace_scan_flops]
@@ -254,6 +292,7 @@ puts $file [format "utilization  %.2f %% (target %.1f %%)" \
   [expr {100 * ($macro_area + $cell_area) / ($core_width * $core_height)}] [expr {100 * $start_utilization}]]
 puts $file [format "channels     CTU %.2f um, plan map corridor %.2f um" $channel $narrow_row_min]
 puts $file [format "keep-out     (%.3f, %.3f) to (%.3f, %.3f)" $keepout_x $keepout_y $die_width $die_height]
+puts $file "pins         [expr {$pin_table ne "" ? "$table_pins from $pin_table" : "placed by edge group"}]"
 puts $file "scan swap    [dict get $swapped DFFHQN] rising, [dict get $swapped DFFLQN] falling"
 puts $file ""
 puts $file "macro                                    cell              x        y        orient"
