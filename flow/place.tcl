@@ -3,7 +3,7 @@ source flow/scan.tcl
 
 read_kit_views
 read_kit_libraries slow
-read_db [stage_odb 2_power]
+read_db [stage_odb 2_1_spares]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -41,6 +41,30 @@ global_placement -timing_driven -routability_driven -density $place_density
 set chains [stitch_scan_chains $scan_chain_count $reports/scan_chains.txt]
 global_connect
 
+# revision bits: the tie cell that drives the bit, and its unused neighbour; both stay through
+# every repair
+set revision_pairs {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*\.revision\\?\[\d+\\?\]\.u_bit)\.u_high$} [$inst getName] -> bit]} {
+    continue
+  }
+  set low [$block findInst $bit.u_low]
+  if {$low eq "NULL"} {
+    error "revision bit $bit has no low tie cell"
+  }
+  set high_net [pin_net $inst H]
+  if {$high_net ne "NULL" && [llength [$high_net getITerms]] > 1} {
+    lappend revision_pairs [list $inst $low]
+  } else {
+    lappend revision_pairs [list $low $inst]
+  }
+  $inst setDoNotTouch 1
+  $low setDoNotTouch 1
+}
+if {[llength $revision_pairs] != 12} {
+  error "[llength $revision_pairs] revision bits found, 12 expected"
+}
+
 # a buffer at every input port that reaches logic; later repairs leave these in place
 set port_buffers {}
 foreach bterm [$block getBTerms] {
@@ -77,6 +101,96 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+
+# Each revision bit's two tie cells go side by side into the nearest free stretch of a row and
+# are fixed there, so that a later revision moves one net in M1 and M2.
+set occupied {}
+set macros_placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros_placed $inst
+  }
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach inst $macros_placed {
+    set box [$inst getBBox]
+    if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+      dict lappend occupied [$row_box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+foreach pair $revision_pairs {
+  foreach tie $pair {
+    set box [$tie getBBox]
+    set spans [dict get $occupied [$box yMin]]
+    dict set occupied [$box yMin] [lsearch -all -inline -not -exact $spans [list [$box xMin] [$box xMax]]]
+  }
+}
+proc stretch_is_free {y x0 x1} {
+  if {![dict exists $::occupied $y]} {
+    return 0
+  }
+  foreach span [dict get $::occupied $y] {
+    lassign $span used_x0 used_x1
+    if {$x0 < $used_x1 && $x1 > $used_x0} {
+      return 0
+    }
+  }
+  return 1
+}
+set site_width_dbu [expr {round($site_width * $dbu)}]
+set row_height_dbu [expr {round($row_height * $dbu)}]
+set core_box [$block getCoreArea]
+foreach pair $revision_pairs {
+  lassign $pair used unused
+  lassign [$used getLocation] x y
+  set width [expr {[[$used getMaster] getWidth] + [[$unused getMaster] getWidth]}]
+  set spot {}
+  for {set reach 0} {$reach < 200 && $spot eq ""} {incr reach} {
+    foreach dy [list 0 $reach [expr {-$reach}]] {
+      set row_y [expr {$y + $dy * $row_height_dbu}]
+      foreach dx [list $reach [expr {-$reach}]] {
+        set start [expr {$x + $dx * $site_width_dbu}]
+        if {$start >= [$core_box xMin] && $start + $width <= [$core_box xMax] &&
+            [stretch_is_free $row_y $start [expr {$start + $width}]]} {
+          set spot [list $start $row_y]
+          break
+        }
+      }
+      if {$spot ne ""} {
+        break
+      }
+    }
+  }
+  if {$spot eq ""} {
+    error "no free stretch beside revision tie [$used getName]"
+  }
+  lassign $spot start row_y
+  set orient NONE
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == $row_y && [$row_box xMin] <= $start && [$row_box xMax] >= $start + $width} {
+      set orient [$row getOrient]
+      break
+    }
+  }
+  if {$orient eq "NONE"} {
+    error "no row under the stretch for revision tie [$used getName]"
+  }
+  foreach tie [list $used $unused] {
+    $tie setOrient $orient
+    $tie setLocation $start $row_y
+    $tie setPlacementStatus FIRM
+    dict lappend occupied $row_y [list $start [expr {$start + [[$tie getMaster] getWidth]}]]
+    incr start [[$tie getMaster] getWidth]
+  }
+}
 global_connect
 
 # checks
