@@ -360,26 +360,115 @@ detailed_placement
 estimate_parasitics -placement
 set hung_rows [clock_summary slow]
 
-# register port and TAP trees delayed at their roots to the core tree's mean arrival
-set core_mean [mean_arrival clk slow]
-set root_delays {}
-foreach clock {reg_clk tck} {
-  set port [$block findBTerm $clock]
+# Every tree is delayed at its root toward its mean arrival at SS in the clock arrival targets.
+# A delay cell moves the mean by 20 to 30 ps and a size change by 4 to 10 ps, so the moves are
+# searched for the one that brings the mean closest to the target, until none brings it closer.
+proc remove_root_delay {name} {
+  set inst [$::block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc root_delay_error {clock target} {
+  estimate_parasitics -placement
+  return [expr {abs([mean_arrival $clock slow] - $target)}]
+}
+
+proc add_root_delay {clock cell} {
+  set port [$::block findBTerm $clock]
   lassign [$port getFirstPinLocation] found x y
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.0}]]
+  set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu + 2.0}]]
+  return [get_full_name [insert_buffer -net [[$port getNet] getName] -buffer_cell $cell -location $location \
+    -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay_net]]
+}
+
+# the best size change of an added delay cell or of the tree's own root buffer, as
+# {error {instance cell}}, or the error given when none beats it
+proc best_resize {clock target added error} {
+  set best [list $error {}]
+  set options {}
+  foreach name $added {
+    lappend options $name $::root_delay_cells
+  }
+  set tree_root [$::block findInst clkbuf_0_$clock]
+  if {$tree_root ne "NULL"} {
+    lappend options [$tree_root getName] $::clock_tree_buffers
+  }
+  foreach {name cells} $options {
+    set master [[[$::block findInst $name] getMaster] getName]
+    foreach cell $cells {
+      if {$cell eq $master} {
+        continue
+      }
+      replace_cell $name $cell
+      set trial [root_delay_error $clock $target]
+      if {$trial < [lindex $best 0] - 0.1} {
+        set best [list $trial [list $name $cell]]
+      }
+      replace_cell $name $master
+    }
+  }
+  return $best
+}
+
+# Each step tries every delay cell added at the port, every size change, and when neither gets
+# closer, every added cell together with one size change.
+set root_delays {}
+foreach {clock targets} $clock_arrival_targets {
+  lassign $targets target
   set added {}
-  set mean [mean_arrival $clock slow]
-  while {$core_mean - $mean > $root_delay_tolerance && [llength $added] < 40} {
-    set name ${clock}_root_delay_[llength $added]
-    lappend added [get_full_name [insert_buffer -net [[$port getNet] getName] -buffer_cell $root_delay_buffer \
-      -location $location -buffer_name $name -net_name $name]]
-    estimate_parasitics -placement
-    set mean [mean_arrival $clock slow]
+  set error [root_delay_error $clock $target]
+  while {$error > $clock_arrival_tolerance && [llength $added] < 12} {
+    lassign [best_resize $clock $target $added $error] best resize
+    set move [expr {$resize eq "" ? "" : [list {} $resize]}]
+    foreach pairs {0 1} {
+      foreach cell $root_delay_cells {
+        set name [add_root_delay $clock $cell]
+        set trial [root_delay_error $clock $target]
+        if {$trial < $best - 0.1} {
+          set best $trial
+          set move [list $cell {}]
+        }
+        if {$pairs} {
+          lassign [best_resize $clock $target [concat $added [list $name]] $best] trial resize
+          if {$resize ne ""} {
+            set best $trial
+            set move [list $cell [expr {[lindex $resize 0] eq $name ? [list NEW [lindex $resize 1]] : $resize}]]
+          }
+        }
+        remove_root_delay $name
+      }
+      if {$move ne ""} {
+        break
+      }
+    }
+    puts [format "root delay %s: move {%s}, %.1f ps from the target" $clock $move $best]
+    if {$move eq ""} {
+      break
+    }
+    lassign $move cell resize
+    if {$cell ne ""} {
+      lappend added [add_root_delay $clock $cell]
+    }
+    if {$resize ne ""} {
+      lassign $resize name size
+      replace_cell [expr {$name eq "NEW" ? [lindex $added end] : $name}] $size
+    }
+    set error [root_delay_error $clock $target]
   }
   if {[llength $added] > 0} {
     set_dont_touch [get_cells $added]
   }
-  lappend root_delays [list $clock [llength $added] $mean]
+  set masters [lmap name $added {[[$block findInst $name] getMaster] getName}]
+  set root_master [expr {[$block findInst clkbuf_0_$clock] eq "NULL" ? "" : [[[$block findInst clkbuf_0_$clock] getMaster] getName]}]
+  lappend root_delays [list $clock $masters [mean_arrival $clock slow] $target $root_master]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -526,8 +615,9 @@ puts $file "hold repair cells  $hold_cells (margin $hold_margin ps)"
 puts $file "port delay cells   [tcl::mathop::+ 0 {*}[lmap row $port_delay_rows {lindex $row 1}]] ($port_delay_cell on [llength $port_delay_rows] ports)"
 puts $file "scan hold cells    $scan_hold_cells ([join $hold_modes {, }], before: [join [lmap value $scan_hold_before {format %.1f $value}] {, }] ps)"
 foreach item $root_delays {
-  lassign $item clock count mean
-  puts $file [format "root delay         %s %d x %s, mean arrival %.1f ps against %.1f ps on clk" $clock $count $root_delay_buffer $mean $core_mean]
+  lassign $item clock masters mean target root_master
+  puts $file [format "root delay         %-7s %d cells, mean arrival at SS %.1f ps against a target of %.1f ps (%s; tree root %s)" \
+    $clock [llength $masters] $mean $target [join $masters {, }] $root_master]
 }
 puts $file ""
 puts $file "clock    scene  registers  mean_ps   min_ps   max_ps  spread_ps"

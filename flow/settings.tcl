@@ -106,6 +106,10 @@ set power_only_layers {M8 M9}
 set keepout_blocked_layers {M1 M2 M3 M4 M5}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
+# Release 2.0 replaces release 1.3 in the chip, so every signal pin takes its name, layer and
+# place from release 1.3's abstract, committed as interface data. Without a table the groups
+# below place the pins.
+set pin_table doc/data/pin_table_release_1_3.csv
 # port groups by die edge; clk and rst_n sit at the middle of the south edge
 set pin_groups {
   sample   left   {smp_*}
@@ -191,6 +195,9 @@ set port_buffer BUFx2_ASAP7_75t_R
 set setup_margin 5
 set hold_margin 10
 
+# spare cell groups: every row point lies within reach of a group
+set spare_reach 20.0
+
 # scan
 set scan_chain_count 24
 set lockup_latch DLLx1_ASAP7_75t_R
@@ -219,11 +226,25 @@ set macro_tap_distance_weight 0.5
 # macros are clocked ahead of their wrapper registers at the fast corner, where their hold binds
 set macro_clock_offset 50.0
 set macro_clock_scene fast
-# In the scan modes all three clocks are one tester clock, so the register port and TAP trees
-# are delayed at their roots to the core tree's mean arrival. Their crossings carry no hold check
-# in the functional modes, so the delay costs nothing there.
-set root_delay_buffer BUFx4_ASAP7_75t_R
-set root_delay_tolerance 10.0
+# The chip balances its trees to the block's mean clock arrivals, so each tree aims at those of
+# release 1.3 at SS, with delay cells at its root where it falls short. The targets are the
+# arrivals that this stage measured for the release 1.1 tree (run 024), which releases 1.2 and
+# 1.3 kept, and whose final figures with sign-off's parasitics are those of the integration
+# notes. The reg_clk and tck trees stand near the core tree's arrival because the three pins
+# take one tester clock in the scan modes, where the crossings between the domains carry a
+# hold check; in the functional modes they carry none, so the delay costs nothing there. FF
+# figures are checked, not aimed at.
+set clock_arrival_targets {
+  clk     {209.1 136.0}
+  reg_clk {220.9 122.1}
+  tck     {202.8 123.9}
+}
+set clock_arrival_tolerance 2.5
+# the three flavours of a size differ by some 4 ps, which sets the step of the aim
+set root_delay_cells {
+  BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+  BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+}
 
 # modes besides func, each timed at both corners in a scene of its own
 set hold_modes {shift capture}
