@@ -69,7 +69,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power spares place cts route trim final gds views picture eco layout handoff abstract-access \
-	eco-source eco-synth eco-layout eco-handoff eco-signoff corrector pin-check check-spares \
+	eco-source eco-synth eco-layout eco-handoff eco-signoff corrector pin-check check-spares spare-map \
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
 	signoff versions clean FORCE
@@ -608,6 +608,12 @@ SPARE_CHECK = $(PYTHON) scripts/check_spares.py --def $(LAYOUT_DIR)/6_final.def 
 
 check-spares:
 	$(SPARE_CHECK)
+
+# the release 1.2 and 1.3 cones mapped onto the spare gates near their registers
+spare-map:
+	$(PYTHON) scripts/spare_map.py map --spares $(LAYOUT_DIR)/reports/spares/spares.csv \
+		--def $(LAYOUT_DIR)/6_final.def > $(LAYOUT_DIR)/reports/spares/spare_map.txt
+	cat $(LAYOUT_DIR)/reports/spares/spare_map.txt
 
 # what CI runs on every landing
 ci: bench mutants place early equiv check-floorplan xcheck corrector
