@@ -205,7 +205,7 @@ DR-16 A reg_clk flag that remembers a request held   high     No flag. The reque
 DR-17 A thirteenth bench run for the held request    high     The held-request case is a section of the      Design and bench checks of the
       fails the design check, which takes twelve              resets run, and its own make target and        release 1.3 configuration, in CI
       runs at most, so no sign-off could pass.                pending row are removed.                       and in its sign-off (run 034).
-DR-18 The revision marks give the registers        medium   [frozen] keeps the placement of every start    Frozen check of the release 1.3
+DR-18 The revision marks give the registers          medium   [frozen] keeps the placement of every start    Frozen check of the release 1.3
       ``u_regs.read_data[0]`` and                             cell that the patch does not remove, with the  sign-off, and the cell counts of
       ``u_tap.data_shift[28]`` new cones, and their           removed cells listed under except, and the     the ECO record (run 033).
       old gates are swept. Sign-off counts a removed          clock tree. The change is stated as not
@@ -219,8 +219,46 @@ DR-19 With the reset gone from the request           medium   Both reset gates s
       a flop, which needed delay cells for hold on            again.                                         ECO record's cell counts (run
       ``reg_addr`` and ``reg_wdata`` in run 024.                                                             033).
 DR-20 A fifth patch in eco/ also patches the release medium   The release 1.3 patches stand in a folder of   ``make signoff`` in a clean
-      1.2 copy, so the release 1.2 database would             their own with their own design description    checkout, with the release 1.1
-      hold the fix, its final DEF would no longer be          and copy, and the release 1.2 patch list is    and 1.2 final DEFs identical to
-      run 029's, and the release 1.3 ECO would start          pinned to its four patches.                    runs 024 and 029 (run 035).
+      1.2 copy, so the release 1.2 database would             their own with their own design description    checkout, with the release 1.1 and
+      hold the fix, its final DEF would no longer be          and copy, and the release 1.2 patch list is    1.2 final DEFs identical to runs
+      run 029's, and the release 1.3 ECO would start          pinned to its four patches.                    024 and 029 (run 035).
       from a base that already holds its change.
+===== ============================================== ======== ============================================== ==================================
+
+Review of release 2.0
+---------------------
+
+Four faults were found in the plan of release 2.0, a full mask set with the
+function of release 1.3, and fixed in it. The runs named below are those of
+the release 2.0 layout.
+
+===== ============================================== ======== ============================================== ==================================
+id    failing case                                   severity fix                                            covered by
+===== ============================================== ======== ============================================== ==================================
+DR-21 A new clock tree moves the mean clock arrivals high     Each tree is built to the release 1.3 mean     ``make clock-arrivals`` and ``make
+      to which the chip has balanced its own trees.           arrival at SS, with delay cells at its root    tester-hold`` on the release 2.0
+      The sample inputs keep +10.0 ps of hold from            where it falls short, and must stay within 5   layout against the release 1.3
+      the block's mean with a minimum delay of 0,             ps of the release 1.3 means of ``clk``,        tables (run 038).
+      and earlier rebuilds moved the mean by up to            ``reg_clk`` and ``tck`` at SS and FF and of
+      8.6 ps at FF and 24 ps at SS and the register           the tester rule. A figure that moves further
+      port's tester rule by 7 ps.                             is published in *Chip integration*, and the
+                                                              README states that the chip must rebalance.
+DR-22 With spare flip-flops on ``clk`` alone, a fix  medium   The spare group of the register front end      The scan shift simulation and the
+      in the ``reg_clk`` or TAP domain must move a            holds a ``reg_clk`` flip-flop and that of the  chain report on the release 2.0
+      spare's clock pin to another tree, which                TAP a ``tck`` flip-flop. Each is stitched      layout, and the spare table of run
+      changes two trees and needs a lockup latch.             among the flip-flops of its clock in chain 0,  038 with the clock of each spare
+                                                              whose lockup latches stand at the changes of   flip-flop.
+                                                              clock, and is counted in the chain balance.
+DR-23 The spare groups hold none of the cells that   medium   The groups hold generic gates, onto which a    The spare mapping count of run
+      the ECOs used (four AO32, one AO331 and one             patch is mapped by function. The release 2.0   038. The frozen check of the first
+      AND5 in release 1.3), so a patch as                     record maps the release 1.2 and 1.3 cones onto metal-only release with the base
+      synthesized does not fit them, and the ECO              the gates near their registers and counts what layers kept (not yet run).
+      stages add new cells in any case.                       they take. An ECO stage that maps a patch onto
+                                                              spare cells is left to the first metal-only
+                                                              release.
+DR-24 The release 1.3 pin table cannot be rebuilt    low      The table is committed as interface data that  ``make pin-check`` in ``make
+      from the main branch, which no longer holds             names the tag and the command that wrote it.   signoff`` on the release 2.0
+      the release 1.2 and 1.3 patches.                        The same table script reads the release 2.0    layout, and its failing trial on a
+                                                              abstract in every build, and an own check      moved pin (run 038).
+                                                              compares the two.
 ===== ============================================== ======== ============================================== ==================================

@@ -30,17 +30,20 @@ north-east corner is kept free for the chip's process monitor.
 In the sketch, c marks a channel between facing pin edges and /// a strip
 without rows.
 
-The figures in this section come from the synthesized netlist of run 013
-(47,017 cells, 11,666 flip-flops) at the default of two lanes. The floorplan script derives
-every position from the netlist and the macros, so a new netlist moves them by
-the same rules. The die is the exception, as the next section states.
+Unless another run is named, the figures in this section come from the
+synthesized netlist of run 013 (47,017 cells, 11,666 flip-flops) at the
+default of two lanes. The floorplan script derives every position from the
+netlist and the macros, so a new netlist moves them by the same rules. The
+die and the pins are the exceptions, as the sections Die and core and Pins
+state.
 
 Die and core
 ------------
 
 Utilization is the area of the macros and of the synthesized standard cells
 over the core area. It starts at 53%, and the core is sized from that
-figure. Taps, scan flip-flops, the repair and the clock tree come on top.
+figure. Taps, scan flip-flops, spare cells, the repair and the clock tree come
+on top.
 
 ================================ ================
 quantity                         value
@@ -67,7 +70,9 @@ goal of at most 36,160 um2. The floorplan settings therefore give the core
 width of 132.30 um, and a later netlist keeps that die. The netlist of run 020,
 without the 66 register bits that served no function (46,572 cells, 11,612
 flip-flops, 6,857.9 um2 of standard cells), starts at 52.91% and ends at
-58.29% after routing.
+58.29% after routing. Release 2.0 keeps the outline, the keep-out, the macro
+placement and the power grid of release 1.1, and is placed, clocked and
+routed anew.
 
 Macros
 ------
@@ -159,26 +164,40 @@ placed. The power grid crosses it on M6 to M9 only.
 Pins
 ----
 
-Pins lie on M4 and M6 on the west and east edges, and on M5 and M7 on the
-south edge. The north edge has none.
+Release 2.0 replaces release 1.3 in the chip, so every signal pin keeps the
+name, layer, shape and position that it has in the release 1.3 abstract. Pins
+lie on M4 and M6 on the west and east edges, and on M5 and M7 on the south
+edge. The north edge has none. The spans are those of the pin centres.
 
 ============== ====== ======== ============================================ ==================
 group          edge   layers   ports                                        span (um)
 ============== ====== ======== ============================================ ==================
-sample         west   M4, M6   ``smp_*``                                    y 40.40 to 95.50
-encoder        east   M4, M6   ``qp_*``, ``bits_*``                         y 54.74 to 69.07
-register       south  M5, M7   ``reg_*``                                    x 2.03 to 63.80
-test           south  M5, M7   ``tck``, ``tms``, ``tdi``, ``tdo``,          x 71.15 to 101.82
+sample         west   M4, M6   ``smp_*``                                    y 40.40 to 110.89
+encoder        east   M4, M6   ``qp_*``, ``bits_*``                         y 51.15 to 69.07
+register       south  M5, M7   ``reg_*``                                    x 2.03 to 64.14
+test           south  M5, M7   ``tck``, ``tms``, ``tdi``, ``tdo``,          x 71.31 to 102.25
                                ``tdo_en``, ``scan_*``
-core           south  M5       ``clk``, ``rst_n``                           x 67.12, 68.08
+core           south  M5       ``clk``, ``rst_n``                           x 67.21, 68.22
 ============== ====== ======== ============================================ ==================
 
-The sample pins may use the west edge from 15% of the die height up to 10 um
-below the CTU banks. No other pin, macro or blockage lies in that band, so the
-176-bit stream reaches the input registers without crossing anything. The
-encoder ports stay below the plan map. ``clk`` is placed at the middle of the
-south edge and ``rst_n`` beside it. The placer chooses the order within each
-group.
+The floorplan places each signal pin from the interface table
+``doc/data/pin_table_release_1_3.csv`` (the ``pin_table`` setting), and fails
+on a port that the table lacks and on a table pin that the netlist lacks.
+``scripts/pin_table.py`` wrote the table from the release 1.3 abstract, built
+by ``make eco13-handoff`` at the tag ``release-1.3``, and its header names
+that command and the abstract's checksum. It holds the outline, every pin
+shape and the keep-out rectangle of each blocked layer. ``make pin-check``
+writes the same table from the release 2.0 abstract and compares the two with
+``scripts/check_pins.py``, which fails on any difference, down to a pin moved
+by one track. ``make signoff`` runs it.
+
+Without a table the pins are placed by group, by the rules that placed them
+in releases 1.0 to 1.3. The sample pins may use the west edge from 15% of the
+die height up to 10 um below the CTU banks. No other pin, macro or blockage
+lies in that band, so the 176-bit stream reaches the input registers without
+crossing anything. The encoder ports stay below the plan map. ``clk`` is
+placed at the middle of the south edge and ``rst_n`` beside it. The placer
+chooses the order within each group.
 
 Power grid and bumps
 --------------------
@@ -234,6 +253,80 @@ figure stays when the power of every standard cell is set to zero, so it does
 not come from the grid's load. Before the clock tree is built each of these
 gates drives the clock pins of 2,700 flip-flops directly, and the drop there
 must be read again once the tree is built.
+
+Spare cells
+-----------
+
+Release 2.0 carries spare cells, so that a later revision can patch the logic
+in the metal layers alone. The spare stage (``flow/spares.tcl``, stage
+2_1_spares) adds 45 groups to the netlist between the power grid and global
+placement. Each group is 15 cells in one row, about 6 um wide:
+
+=========== ===== ========================================================
+cell        count use
+=========== ===== ========================================================
+INVx1       2     spare gates
+NAND2x1     2
+NOR2x1      1
+AOI22x1     1
+OAI22x1     1
+AO22x1      1
+AND3x1      1
+XOR2x1      1
+BUFx2       1
+HB1xp67     2     hold delay cells
+SDFHx1      1     scan flip-flop
+TIELOx1     1     holds every spare gate input and the flip-flop's D low
+=========== ===== ========================================================
+
+No spare output is connected. The spare gates are marked do-not-touch and
+every group is placed FIRM before any logic cell is placed, so no repair,
+optimization or filler removes, resizes or moves them. The 675 cells are
+1.28% of the 52,920 instances before the clock tree.
+
+41 groups stand on a grid of 5 x 9 points over the core, at a pitch of 26.46
+x 29.64 um. It is the grid with the fewest points whose cells keep every row
+point within 20 um of a grid point (the ``spare_reach`` setting), since half
+the diagonal of a cell is 19.87 um. Four grid points over macros are dropped,
+because the points around them already reach their rows. Four more groups
+stand at the register front end (the centre of its ``reg_clk`` flip-flops),
+the TAP, the corrector and the sequencer. The stage finds these units by a
+trial global placement, which it then undoes. Each group takes the free row
+stretch nearest its point.
+
+The spare flip-flop of each group is clocked from the tree of its area's
+clock, ``reg_clk`` in the register front end's group, ``tck`` in the TAP's,
+and in a grid group the clock of most flip-flops within 14 um of its point
+in the trial placement: ``reg_clk`` for ``grid_02`` beside the register
+front end, ``tck`` for ``grid_23`` beside the TAP, and ``clk`` for the other
+39. Its SE pin is on ``scan_en``, and it is stitched
+into the chains like any other flip-flop (see Scan chains).
+
+Each of the twelve revision bits (*Nickeline-RC microarchitecture*, section
+Revision cells) keeps both of its tie cells. Both are marked do-not-touch
+after global placement, so that no repair removes the unused one, and after
+the last detailed placement of the placement stage they move together into
+the free stretch of a row nearest the tie that drives the bit and are fixed
+there, side by side. A bit is then changed by moving its output net to the neighbouring
+cell's pin in M1 and M2.
+
+A metal-only revision maps its patch onto the spare gates by function.
+``scripts/spare_map.py`` maps the cones of the release 1.2 and 1.3 changes
+(``doc/data/eco_cones.json``) onto the gates near their registers and counts
+the spares that they would take (run 038). The ECO stages in ``flow/`` still
+add cells and repair with new buffers, so they cannot make a metal-only
+change. A stage that maps a patch onto spare cells and leaves every cell and
+the filler in place is left to the first metal-only release.
+
+``make check-spares`` (``scripts/check_spares.py``), which ``make signoff``
+runs, holds the final layout to the stage's list of spare cells. It fails
+unless every group is complete and fixed where the list puts it, every spare
+input is on the group's tie and no spare output drives anything, and each
+spare flip-flop sits on an ungated branch of its listed clock, takes
+``scan_en`` and is in a chain. It also fails on a logic cell farther than 24
+um from every group centre, on a unit group farther than 20 um from its unit,
+and on a revision bit whose tie cells are not side by side or do not have
+exactly one driving the bit.
 
 Clocks
 ------
@@ -293,32 +386,42 @@ for the rest.
 pins, near the register port and the TAP. In the functional and BIST modes
 their crossings into ``clk`` are bounded in the constraints. In the scan modes
 the tester drives all three clocks as one, so these crossings carry a hold
-check. A chain of BUFx4 buffers is therefore placed at the root of each of the
-two trees until its mean arrival is no more than 10 ps below the core tree's
-at the slow corner. The crossings have no hold check in the functional modes, so this
-costs no functional timing.
+check, and the two trees are kept near the core tree's mean arrival. The
+crossings have no hold check in the functional modes, so this costs no
+functional timing.
 
-=========== ======= ============================ ============================
-clock       buffers mean arrival at SS (ps)      mean arrival at FF (ps)
-                    before and after             after
-=========== ======= ============================ ============================
-``clk``     tree    208.0                        137.0
-``reg_clk`` 5       71.9, 222.2                  123.0
-``tck``     3       131.5, 222.5                 138.7
-=========== ======= ============================ ============================
+The chip balances its own trees to the block's mean arrivals (*Chip
+integration*, section Balancing), so every tree of release 2.0 aims at the
+mean arrival of release 1.3 at SS, which the ``clock_arrival_targets``
+setting holds. Where a tree falls short, delay cells are put at its root. Each
+step tries a BUFx4, BUFx3, BUFx2 or HB1xp67 added at the clock port, and every
+change of size of a cell already added, and keeps the one that brings the
+mean nearest the target. The steps end when the mean is within 2.5 ps of the
+target, when no step brings it nearer, or at 12 cells. The FF arrivals are
+checked, not aimed at.
 
-The figures are the flow's estimates of run 013 at the clock tree stage. The
-root delays are RVT BUFx4 cells, which keep less of their SS delay at FF than
-the SLVT tree does, so ``reg_clk`` comes 14 ps after ``clk`` at SS and 14 ps
+=========== ========================== ==========================
+clock       mean arrival at SS (ps),   mean arrival at FF (ps),
+            target                     checked
+=========== ========================== ==========================
+``clk``     209.1                      136.0
+``reg_clk`` 220.9                      122.1
+``tck``     202.8                      123.9
+=========== ========================== ==========================
+
+The targets are the clock tree stage's estimates for the release 1.1 tree of
+run 024, which releases 1.2 and 1.3 kept. The final arrivals, with
+sign-off's parasitics, must stay within 5 ps of those of release 1.3 at SS
+and FF, and the tester rule with them (*Design review*, DR-21). The figures
+of the release 2.0 layout are given in *Chip integration* (run 038). Delay
+cells at a root keep less of their SS delay at FF than the SLVT tree does,
+so in the targets ``reg_clk`` comes 12 ps after ``clk`` at SS and 14 ps
 before it at FF.
 
-The release 1.2 ECO hangs its 53 new flip-flops on one more BUFx12 leaf
-buffer, ``eco_clock_buffer``, on the parent net of the ungated leaf that clocks
-the corrector's deviation register. That leaf already had 32 sinks, and 85
-would pass the cluster size of 64. The buffer stands at the middle of its
-flip-flops, and the skew stays 38.2 ps (run 029). The release 1.3 ECO adds no
-flip-flop and leaves the clock tree as it was, which its sign-off's [frozen]
-table holds (run 034).
+Each spare flip-flop is a sink of the tree of its clock, on an ungated
+branch. Release 1.2 hung its 53 new flip-flops on one more leaf buffer of the
+release 1.1 tree, and release 1.3 kept that tree unchanged. Release 2.0
+builds a new one.
 
 Scan chains
 -----------
@@ -337,16 +440,17 @@ and back south through the nearer half. Every chain thus starts and ends
 within a few um of the south edge, beside its pins. Columns are given to the
 chains in the order of their pins along the edge.
 
-In release 1.1 the chains hold 483 or 484 flip-flops each. The release 1.2 ECO
-adds 53 ``clk`` flip-flops and recuts the chains by the same rule, changing as
-few links as it can: a new flip-flop goes into the column that holds it, at its
-place in the leg, and chains then pass the flip-flops at their ends, which lie
-by the pins, to their neighbours until chain 0 holds 487 and the others 486.
-Release 1.3 keeps these chains.
-No chain ends on the first stage of
-a synchronizer (the first flip-flop of ``nrc_sync``, also inside
-``nrc_reset_sync``). ``scan_en`` drives every SE pin through a buffer tree, and
-each chain's tail drives its ``scan_out`` port through a buffer.
+In release 2.0 the chains hold 487 or 488 flip-flops each, the 45 spare
+flip-flops among them. Those of the register front end's and the TAP's
+groups stand in the ``reg_clk`` and ``tck`` parts of chain 0, so the chain
+still changes clock twice, and those of the grid groups in the columns of
+``clk`` flip-flops. Release 1.1 had chains of 483 or 484, which the release
+1.2 ECO recut with as few changed links as it could to take its 53 new
+flip-flops, to 487 in chain 0 and 486 in the others. Release 1.3 kept them.
+No chain ends on the first stage of a synchronizer (the first flip-flop of
+``nrc_sync``, also inside ``nrc_reset_sync``). ``scan_en`` drives every SE
+pin through a buffer tree, and each chain's tail drives its ``scan_out`` port
+through a buffer.
 
 Ports
 -----
@@ -380,7 +484,7 @@ is below 25 ps, which no port of release 1.1 comes near.
 Layout picture
 --------------
 
-``doc/layout.png`` is the routed layout of run 024, drawn by
+``doc/layout.png`` is the routed layout of release 1.3, drawn by
 ``flow/picture.tcl`` (``make picture``) and scaled to 600 pixels wide.
 
 .. image:: layout.png

@@ -157,7 +157,7 @@ Configuration and shadow registers section states.
 ====== ============== ==== ========================================================= ============
 addr   name           type fields                                                    reset
 ====== ============== ==== ========================================================= ============
-0x000  ID             RO   [31:0] block identifier                                   0x4E520103
+0x000  ID             RO   [31:8] block and major revision, [7:0] minor revision     0x4E520200
 0x004  CONTROL        W    [0] commit, [1] release plan, [2] clear counters           0
                            (write 1; each bit acts once); reads [0] commit pending
 0x008  STATUS         RO   [3:0] phase, [4] plan loaded, [6:5] plan frame,            --
@@ -184,8 +184,11 @@ A geometry whose CTU count exceeds 2,048, or whose region count exceeds 512,
 is not loaded at the commit: the previous geometry stays and STATUS bit 8 is
 set until a geometry is loaded. A b_min of 0 is taken as 1.
 
-Release 1.2 reads 0x4E520102 at ID. Release 1.1 reads 0x4E520100 at ID and 0
-at 0x020 and 0x024.
+ID bits 31:8 (0x4E5202 in release 2.0) change only with a full mask set. The
+minor revision in bits 7:0 comes from revision cells and is 0x00 in release
+2.0. A revision made in the metal layers alone raises it, so its first would
+read 0x4E520201. Release 1.3 reads 0x4E520103 at ID, release 1.2 0x4E520102,
+and release 1.1 0x4E520100 and 0 at 0x020 and 0x024.
 
 Plan end registers
 ~~~~~~~~~~~~~~~~~~

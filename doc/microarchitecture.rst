@@ -35,7 +35,30 @@ Common cells
 ``reset`` high active) and ``nrc_clock_gate`` (ports ``clk``, ``enable``,
 ``test_enable``, ``gated_clk``; it holds the kit's ICG cell, so no other
 mapping is needed). Every unit with a clock gate enables it with ``busy | reset``, and
-``test_enable`` is ``scan_en``.
+``test_enable`` is ``scan_en``. ``nrc_revision_bit`` (parameter VALUE, output
+``value``) is one revision cell, described below.
+
+Revision cells
+--------------
+
+The minor revision in the low byte of the ID register and the version field
+of the IDCODE come from twelve instances of ``nrc_revision_bit``:
+``u_regs.revision[0..7].u_bit`` for ID bits 7:0 and
+``u_tap.revision[0..3].u_bit`` for IDCODE bits 31:28. Each holds a TIEHIx1
+(``u_high``, pin H) and a TIELOx1 (``u_low``, pin L), both marked keep, and
+its output is the one that VALUE selects. The ID bits take VALUE from the low
+byte of ``BLOCK_ID`` in ``nrc_regs`` (0x00 in release 2.0) and the IDCODE
+bits from ``IDCODE_VERSION`` (0x4).
+
+The register read multiplexer and the TAP's IDCODE capture read the bits as
+signals, so synthesis folds none of them into the logic, and the gates that
+read a bit are the same whichever tie cell drives it. The layout keeps both
+tie cells side by side through the flow (*Floorplan and clocking*, section
+Spare cells). A later revision changes a bit, either way, by moving its
+output net from one tie cell's output pin to the other's in M1 and M2, and
+adds, moves or removes no cell. The other bits of both words are constants
+that synthesis folds into the logic, so they change only with a full mask
+set.
 
 SRAM wrappers
 -------------
@@ -114,7 +137,7 @@ write pending).
 ``offset[5:0]``. ``nrc_seq`` to ``nrc_corrector``: ``plan_load`` (pulse, with
 the plan's frame number, total and settings), back ``plan_released`` (pulse).
 
-``nrc_corrector`` to ``nrc_regs`` (release 1.2): ``deviation[31:0]``,
+``nrc_corrector`` to ``nrc_regs``: ``deviation[31:0]``,
 ``plan_end_count[15:0]``, ``plan_end_frame[1:0]`` and ``plan_end_released``,
 registers of the corrector. The edge that raises ``plan_released`` also sets
 ``end_pending``, and ``end_by_control`` unless the ``bits_last`` update ended

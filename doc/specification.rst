@@ -359,11 +359,18 @@ register.
 Releases
 --------
 
-Release 1.3 leaves the front end's request pipeline out of its reset, so a
-request held high through ``reg_rst_n`` is served once, and changes the
-revision marks (ID 0x4E520103, IDCODE version 3). Release 1.2 adds DEVIATION
-and PLAN_END and changes the revision marks of the ID register and the
-IDCODE. Release 1.1 has neither register and reads 0 at their addresses, as at
-every unused address. Releases 1.1 and 1.2 serve a request held through
-``reg_rst_n`` a second time. The three releases do not differ in the ports, the
-rest of the register map, the timing budgets or the frame phases.
+Release 2.0 is a full mask set with exactly the function of release 1.3. Its
+revision marks are ID 0x4E520200 and IDCODE version 4. The low byte of the ID
+and the IDCODE version come from revision cells, which a later revision can
+change in the metal layers alone, and spare cell groups spread over the core
+let such a revision patch the logic as well (*Floorplan and clocking*, section
+Spare cells).
+
+Release 1.3 left the front end's request pipeline out of its reset, so a
+request held high through ``reg_rst_n`` is served once (ID 0x4E520103, IDCODE
+version 3). Release 1.2 added DEVIATION and PLAN_END (ID 0x4E520102, version
+2). Release 1.1 (ID 0x4E520100, version 1) has neither register and reads 0 at
+their addresses, as at every unused address. Releases 1.1 and 1.2 serve a
+request held through ``reg_rst_n`` a second time. The releases do not differ
+in the ports, the rest of the register map, the timing budgets or the frame
+phases.
