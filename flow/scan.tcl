@@ -256,6 +256,24 @@ proc place_near {inst reference} {
   $inst setPlacementStatus PLACED
 }
 
+# a list of flip-flops whose last one is no synchronizer first stage, the nearest such one
+# moved to the end
+proc last_not_first_stage {members} {
+  if {![dict get [lindex $members end] first_stage]} {
+    return $members
+  }
+  for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+    if {![dict get [lindex $members $index] first_stage]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "a chain or a clock domain's part of one holds only synchronizer first stages"
+  }
+  set moved [lindex $members $index]
+  return [concat [lreplace $members $index $index] [list $moved]]
+}
+
 proc stitch_scan_chains {chain_count report_file} {
   set block [scan_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -319,7 +337,9 @@ proc stitch_scan_chains {chain_count report_file} {
         lappend rest $flop
       }
     }
-    lappend opening {*}[serpentine_order $heads $strip] {*}[serpentine_order $rest $strip]
+    # the last flip-flop of a domain feeds a lockup latch, so it is no synchronizer first stage
+    set members [concat [serpentine_order $heads $strip] [serpentine_order $rest $strip]]
+    lappend opening {*}[last_not_first_stage $members]
   }
   set main [dict get $domains [lindex $ranked end 2]]
   if {[llength $opening] > [lindex $lengths 0]} {
@@ -384,19 +404,7 @@ proc stitch_scan_chains {chain_count report_file} {
     }
 
     # no chain ends on the first stage of a synchronizer
-    if {[dict get [lindex $members end] first_stage]} {
-      for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
-        if {![dict get [lindex $members $index] first_stage]} {
-          break
-        }
-      }
-      if {$index < 0} {
-        error "chain $chain holds only synchronizer first stages"
-      }
-      set moved [lindex $members $index]
-      set members [concat [lreplace $members $index $index] [list $moved]]
-    }
-    lset chains $chain $members
+    lset chains $chain [last_not_first_stage $members]
   }
 
   release_scan_inputs
