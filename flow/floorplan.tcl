@@ -229,12 +229,18 @@ proc place_table_pins {table} {
     if {$use ni {SIGNAL CLOCK}} {
       continue
     }
-    if {[$::block findBTerm $name] eq "NULL"} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
       error "the interface table's pin $name is not a port of the netlist"
     }
-    place_pin -pin_name $name -layer $layer \
-      -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+    # drawn as the table gives it, since a pin placed by its centre and size can come out a
+    # grid step longer
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] [um $x0] [um $y0] [um $x1] [um $y1]
+    $bpin setPlacementStatus PLACED
     dict set placed $name 1
   }
   close $file
