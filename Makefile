@@ -69,7 +69,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power spares place cts route trim final gds views picture eco layout handoff abstract-access \
-	eco-source eco-synth eco-layout eco-handoff eco-signoff corrector pin-check check-spares spare-map \
+	eco-source eco-synth eco-layout eco-handoff eco-signoff corrector pin-check check-spares spare-map layout-picture \
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
 	signoff versions clean FORCE
@@ -608,6 +608,15 @@ SPARE_CHECK = $(PYTHON) scripts/check_spares.py --def $(LAYOUT_DIR)/6_final.def 
 
 check-spares:
 	$(SPARE_CHECK)
+
+# the layout picture of the README, with the spare groups and revision cells marked
+MARKED_PICTURE := $(LAYOUT_DIR)/reports/pictures/6_final_marked.png
+
+layout-picture: $(MARKED_PICTURE)
+
+$(MARKED_PICTURE): $(FINAL) scripts/layout_picture.py scripts/check_floorplan.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(LAYOUT_DIR)/6_final.def --out $@
 
 # the release 1.2 and 1.3 cones mapped onto the spare gates near their registers
 spare-map:

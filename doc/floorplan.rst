@@ -298,8 +298,7 @@ The spare flip-flop of each group is clocked from the tree of its area's
 clock, ``reg_clk`` in the register front end's group, ``tck`` in the TAP's,
 and in a grid group the clock of most flip-flops within 14 um of its point
 in the trial placement: ``reg_clk`` for ``grid_02`` beside the register
-front end, ``tck`` for ``grid_23`` beside the TAP, and ``clk`` for the other
-39. Its SE pin is on ``scan_en``, and it is stitched
+front end and ``clk`` for the other 40 (run 038). Its SE pin is on ``scan_en``, and it is stitched
 into the chains like any other flip-flop (see Scan chains).
 
 Each of the twelve revision bits (*Nickeline-RC microarchitecture*, section

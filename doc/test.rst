@@ -336,10 +336,10 @@ Chains
 The chains follow placement, as the section *Scan chains* of *Floorplan and
 clocking* describes. Chain 0 opens with the 56 ``tck`` flip-flops, headed by
 ``tdo_en`` and ``tdo``, continues with the 86 ``reg_clk`` flip-flops and ends
-with 346 ``clk`` flip-flops. The ``tck`` part holds the spare flip-flops of the
-TAP's group and of the grid group ``grid_23``, and the ``reg_clk`` part those
-of the register front end's group and of ``grid_02``, since most flip-flops
-around those two grid points are on these clocks. Chains 1 to 23 hold ``clk``
+with 346 ``clk`` flip-flops. The ``tck`` part holds the spare flip-flop of the
+TAP's group, and the ``reg_clk`` part those of the register front end's group
+and of the grid group ``grid_02``, since most flip-flops around that grid
+point are on ``reg_clk``. Chains 1 to 23 hold ``clk``
 flip-flops only, the spare flip-flops of the other grid groups among them. The ``clk`` flip-flops of every chain come from one
 column of the core, and the columns are taken in the order of the chains'
 pins along the south edge. No chain ends on the first stage of a
