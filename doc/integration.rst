@@ -3,21 +3,25 @@ Chip integration
 
 Nickeline-RC is handed to the chip as one hard ASAP7 block, ``nickeline_rc``,
 with its own clock trees, power grid up to M9, scan chains and TAP. The block
-is signed off on the layout of run 024, built by ``make layout`` from a clean
-checkout of commit e63cf87 (release 1.1). The RTL was frozen at commit 9bd5f37 and has
-changed once since, when 66 register bits without function were removed
-(*Design review*, finding W-4, merged at commit eadff9a). The floorplan keeps
-the die of the freeze. Release 1.2 adds the deviation readback
-(*Nickeline-RC specification*, section Plan end) as an ECO on the release 1.1
-database. Release 1.3 serves a register request held through ``reg_rst_n``
-once, as a second ECO on the release 1.2 database, and is the release handed
-to the chip. The RTL changes of both ECOs are patches that the build applies to
-copies of the sources, so the RTL in the repository stays that of release 1.1.
-Every figure
-below names the run or the measurement that made it, and the figures of run
-024 and earlier runs are those of release 1.1. The ports and registers are
-specified in *Nickeline-RC interface*, and the test logic in *Nickeline-RC
-test*.
+handed to the chip is release 2.0, a full mask set signed off on the layout of
+run 038, which ``make layout`` builds. Its RTL has the function of release
+1.3, with the deviation readback of release 1.2 (*Nickeline-RC
+specification*, section Plan end) and the register request served once
+through ``reg_rst_n``, and it carries the revision marks of release 2.0 (ID
+0x4E520200, IDCODE 0x44E52001). The sources hold that RTL as it stands, and
+the build applies no patches. The layout has a new placement, clock tree and
+routing, 45 groups of spare cells and twelve revision cells, so that a later
+revision can change the logic and the revision marks in the metal layers
+alone. The outline, keep-out, macro placement and power grid are those of
+release 1.1.
+
+Release 1.2 was an ECO on the release 1.1 layout of run 024 and release 1.3
+an ECO on release 1.2, and both kept the clock trees of run 024, so the chip
+has balanced its own trees to the arrivals of run 024. The clock and tester
+figures below are therefore given for run 038 against those of release 1.3.
+Earlier releases are built from their tags. Every figure below names the run
+or the measurement that made it. The ports and registers are specified in
+*Nickeline-RC interface*, and the test logic in *Nickeline-RC test*.
 
 Outline
 -------
@@ -26,24 +30,35 @@ The block is a rectangle with its origin at the lower left corner. The core
 starts 1.08 um inside the die on every side.
 
 =================================== ================================
-quantity                            run 024
+quantity                            run 038
 =================================== ================================
 die                                 134.46 x 268.92 um (36,159 um2)
 core                                132.30 x 266.76 um
-standard cells placed               52,989 (fill, decap, taps left out)
+standard cells placed               54,171 (fill, decap, taps left out),
+                                    675 spare and 24 revision cells
+                                    among them
 SRAM macros                         11
 signal layers                       M1 to M7
 supply layers of the block's grid   M1, M2 and M5 to M9
 pin layers                          M4 and M6 (west and east), M5 and M7 (south)
 =================================== ================================
 
-The pins lie on three edges, and the north edge has none. The table gives the
-spans of the pin centres in the LEF of run 024, the same as in release 1.0.
-The placer chose the order within each group, so the LEF is the only source
-of pin positions. The hand-off LEF is ``build/handoff/nickeline_rc.lef``,
-written by ``make handoff`` from the same final database. Its pins are those of the layout
-stage's LEF, and its obstructions differ around the signal pins (see Abstract
-LEF).
+The die is the outline fixed at the RTL freeze. The synthesized netlist of
+release 2.0 starts at 53.09% utilization in its core, and at 53.30% with the
+675 spare cells (73.5 um2) added (floorplan report of run 038). The patched
+netlist of release 1.3 started at 53.04%.
+
+The pins lie on three edges, and the north edge has none. Every pin of
+release 2.0 is placed from the interface table of release 1.3
+(``doc/data/pin_table_release_1_3.csv``), so each pin keeps the layer, shape
+and position that it had in release 1.3. ``make pin-check``, which ``make
+signoff`` runs, compares the pins, keep-out layers and outline of the
+release 2.0 abstract with the table and fails on any difference. In run 038 it
+compared 432 rows and found none that differ. The table gives the spans of the
+pin centres, which are those of every release since 1.0. The hand-off LEF is
+``build/handoff/nickeline_rc.lef``, written by ``make handoff`` from the final
+database. Its pins are those of the layout stage's LEF, and its obstructions
+differ around the signal pins (see Abstract LEF).
 
 ============== ====== ======== ============================================ ==================
 group          edge   layers   ports                                        span (um)
@@ -62,7 +77,7 @@ Keep-out
 The 30 x 30 um square at the north-east corner, from (104.46, 238.92) to
 (134.46, 268.92) um, is kept free for the chip's process monitor. The block
 has no cells, no rows and no shapes of its own on M1 to M5 there, and the
-final DEF of run 024 has no signal wire anywhere in the square. The chip may
+final DEF of run 038 has no signal wire anywhere in the square. The chip may
 place the monitor in the square and wire it on M1 to M5. Those wires reach it
 across the north or east edge of the block, since the block's macros and
 wiring lie against the square on its west and south sides.
@@ -71,7 +86,7 @@ Above M5 the square carries only the block's supply straps, on M6, M7, M8 and
 M9, which the chip must leave in place. A chip wire over the square on these
 layers must keep to the gaps that the LEF leaves between the straps.
 
-The LEF of run 024 obstructs the square on M1 to M5 as well, because the
+The LEF of run 038 obstructs the square on M1 to M5 as well, because the
 floorplan's routing obstructions are written into the abstract. The chip's
 placement of the monitor must therefore override these obstructions.
 
@@ -143,7 +158,10 @@ drawn metal left open                 none             264 pieces, all
 
 On the final database of run 024 the abstract of ``make handoff`` again has
 no signal pin under an obstruction of its own layer, and the access run finds
-an access point across the edge on all 382 signal pins.
+an access point across the edge on all 382 signal pins. The abstract of
+release 2.0 has the same pins, layers and shapes (``make pin-check``, run
+038), but the check of the abstract and the access run have no result on
+the release 2.0 database in run 038.
 
 Note that the router's pin access accepts an obstruction that lies on the pin
 itself. It found access points for 370 of the 380 covered pins of release
@@ -164,7 +182,9 @@ M9    vertical   1.9         6.0 a net   x = 6.08 + 6 k, k = 0 to 21       x = 3
 M8    horizontal 1.9         6.0 a net   y = 6.08 + 6 k, k = 0 to 43       y = 3.08 + 6 k, k = 0 to 44
 ===== ========== =========== =========== ================================= ===========================
 
-The positions come from the final DEF of run 024. VDD and VSS straps
+The positions come from the final DEF of run 024. The supply shapes on M1,
+M2 and M5 to M9 of the final DEF of run 038 are the same, shape for shape.
+VDD and VSS straps
 alternate 3 um apart, which leaves 1.1 um between neighbours. The M9 straps
 run from y = 1.07 um to 267.85 (VDD) or 268.03 um (VSS), and the M8 straps
 from x = 1.81 (VSS) or 5.13 um (VDD) to 130.35 (VSS) or 133.03 um (VDD). The grid below
@@ -187,9 +207,9 @@ points.
 Static drop
 ~~~~~~~~~~~
 
-Sign-off computed the static drop of run 024 at the SS corner with the
+Sign-off computed the static drop of run 038 at the SS corner with the
 extracted final netlist, at the power of the testbench's workload run over the
-last first pass (62.29 mW, of which the macros take 40.73 mW). The drop is
+last first pass (62.40 mW, of which the macros take 40.73 mW). The drop is
 proportional to the current, so the figure at 1.25 times that power, the
 specification's condition, is 1.25 times the measured one.
 
@@ -197,9 +217,11 @@ specification's condition, is 1.25 times the measured one.
 rail   worst drop at  share of      at 1.25 times the power
        the workload   0.63 V
 ====== ============== ============= ===========================
-VDD    4.78 mV        0.76%         5.98 mV, 0.95%
-VSS    4.84 mV        0.77%         6.05 mV, 0.96%
+VDD    4.77 mV        0.76%         5.96 mV, 0.95%
+VSS    4.87 mV        0.77%         6.09 mV, 0.97%
 ====== ============== ============= ===========================
+
+Release 1.3 dropped 4.84 mV (0.77%) at worst, on VSS, at 62.37 mW (run 034).
 
 The specification allows 3% of the supply (18.9 mV) on each rail at 1.25
 times the workload's power. That limit covers the whole path from the bump to
@@ -211,12 +233,12 @@ workload's power). The block's own share and what remains for the chip are:
 rail   block at 1.25 x  share of 3%  left for the chip at 1.25 x
 ====== ================ ============ ==================================
 VDD    0.95%            32%          2.05% (12.9 mV)
-VSS    0.96%            32%          2.04% (12.9 mV)
+VSS    0.97%            32%          2.03% (12.8 mV)
 ====== ================ ============ ==================================
 
 The chip's part is the drop from its supply to the block's feed points, that
 is, through the package, the bumps and whatever lies between the pads and the
-M9 straps. The worst points of the block lie at the clock buffers of the CTU
+M9 straps. The worst points of the block lie at clock buffers among the CTU
 banks in the north-west of the core (*Power and static drop*, Results).
 
 Clocks
@@ -233,12 +255,19 @@ clock       period    use
 =========== ========= ===================================================
 
 In shift and capture the three pins are driven together as one 100 MHz
-tester clock. The ``reg_clk`` and ``tck`` trees start with a chain of delay
-buffers that brings their mean arrival close to that of the core tree at SS,
-because the scan-mode crossings between the domains carry a hold check. The
-chip must deliver the three edges to the pins together in these modes. Any
-skew between the pins adds to the crossings' hold, and the worst hold slack of
-the scan modes in the sign-off of run 024 is +9.8 ps at FF.
+tester clock. The scan-mode crossings between the domains carry a hold check,
+so the ``reg_clk`` and ``tck`` trees are kept close to the core tree's mean
+arrival at SS. The chip must deliver the three edges to the pins together in
+these modes. Any skew between the pins adds to the crossings' hold, and the
+worst hold slack of the scan modes in the sign-off of run 038 is +10.3 ps
+at FF.
+
+Each tree of release 2.0 is built to the mean arrival of release 1.3 at SS,
+to which the chip has balanced its own trees (*Floorplan and clocking*,
+section Clocks). Where a tree falls short of its target, delay cells stand
+between the clock pin and the tree's root buffer, a BUFx24. In run 038 the
+``clk`` tree needed none, the ``reg_clk`` tree has four (an HB1xp67 and three
+BUFx4) and the ``tck`` tree two (an HB1xp67 and a BUFx4), all of them RVT.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -254,39 +283,79 @@ the minimum.
 group       clock       registers SS min, mean, max        FF min, mean, max
                                   (spread)                 (spread)
 =========== =========== ========= ======================== ========================
-sample      ``clk``     178       197.5, 202.9, 206.8      131.0, 134.3, 137.7
-                                  (9.4)                    (6.8)
-encoder     ``clk``     66        196.1, 197.5, 202.6      129.3, 130.5, 134.0
-                                  (6.4)                    (4.8)
-register    ``reg_clk`` 77        218.2, 219.5, 220.6      120.0, 121.5, 122.9
-                                  (2.4)                    (2.8)
-TAP         ``tck``     16        198.6, 202.1, 222.1      119.8, 121.0, 123.8
-                                  (23.5)                   (4.0)
-scan        ``clk``     47        194.5, 200.7, 208.6      124.1, 129.5, 138.0
-                                  (14.1)                   (13.9)
-scan        ``tck``     1         222.1                    123.8
-all         ``clk``     11,473    191.8, 202.2, 217.0      117.9, 131.3, 151.0
-                                  (25.3)                   (33.0)
-all         ``reg_clk`` 84        218.2, 219.4, 220.6      120.0, 121.5, 122.9
-                                  (2.4)                    (2.8)
-all         ``tck``     55        198.0, 200.3, 222.1      119.7, 121.6, 124.4
-                                  (24.1)                   (4.8)
+sample      ``clk``     178       198.9, 202.9, 206.7      133.6, 137.0, 139.4
+                                  (7.8)                    (5.8)
+encoder     ``clk``     66        192.4, 195.2, 196.2      128.3, 131.4, 132.4
+                                  (3.7)                    (4.1)
+register    ``reg_clk`` 77        216.5, 217.1, 217.7      115.9, 116.6, 117.4
+                                  (1.2)                    (1.5)
+TAP         ``tck``     16        195.3, 196.6, 203.1      122.0, 122.8, 125.1
+                                  (7.8)                    (3.1)
+scan        ``clk``     47        196.9, 202.8, 208.6      126.0, 132.9, 141.7
+                                  (11.7)                   (15.7)
+scan        ``tck``     1         203.0                    125.0
+all         ``clk``     11,568    192.1, 202.7, 214.4      121.7, 133.1, 149.2
+                                  (22.3)                   (27.5)
+all         ``reg_clk`` 86        216.5, 217.1, 217.7      115.9, 116.6, 117.6
+                                  (1.2)                    (1.7)
+all         ``tck``     56        194.8, 196.0, 203.1      122.0, 122.8, 125.1
+                                  (8.2)                    (3.1)
 =========== =========== ========= ======================== ========================
 
-The figures were measured on the final database of run 024 with the SS and FF
+The figures were measured on the final database of run 038 with the SS and FF
 parasitics that its sign-off extracted, under the functional constraints, by
-``make clock-arrivals`` (one corner a session). The SRAM
-macros are no registers here. They are clocked through taps of their own,
-ahead of their wrapper registers. The scan row on ``tck`` is the head of
-chain 0, the ``tdo_en`` flip-flop. The two flip-flops that drive ``tdo`` and
-``tdo_en`` take the falling edge of ``tck``, and their figures are counted
-from that edge. Their rising and falling delays differ at SS, which is what
-sets the TAP spread there.
+``make clock-arrivals`` (one corner a session). The SRAM macros are no
+registers here. They are clocked through taps of their own, ahead of their
+wrapper registers. The spare flip-flops are counted with the registers of
+their clocks. The scan row on ``tck`` is the head of chain 0, the ``tdo_en``
+flip-flop. The two flip-flops that drive ``tdo`` and ``tdo_en`` take the
+falling edge of ``tck``, and their figures are counted from that edge.
 
-Sign-off's own mean arrivals of run 024 agree within 0.5 ps (``clk`` 202.3
-and 131.3 ps, ``reg_clk`` 219.9 and 121.6 ps, ``tck`` 200.7 and 121.8 ps at SS
-and FF), and they are the same in all four modes. Its core skew figure of run
-024, 38.2 ps, is its own measure and is wider than the spread above.
+The mean arrivals of release 2.0 against those of release 1.3 are given
+below in ps. The release 1.3 figures are those of the same measurement on the
+final database of run 024, whose trees releases 1.2 and 1.3 kept.
+
+=========== =========== ========= ========= ======= ========= ========= =======
+group       clock       SS, 1.3   SS, 2.0   change  FF, 1.3   FF, 2.0   change
+=========== =========== ========= ========= ======= ========= ========= =======
+sample      ``clk``     202.9     202.9     0.0     134.3     137.0     +2.7
+encoder     ``clk``     197.5     195.2     -2.3    130.5     131.4     +0.9
+register    ``reg_clk`` 219.5     217.1     -2.4    121.5     116.6     -4.9
+TAP         ``tck``     202.1     196.6     -5.5    121.0     122.8     +1.8
+scan        ``clk``     200.7     202.8     +2.1    129.5     132.9     +3.4
+scan        ``tck``     222.1     203.0     -19.1   123.8     125.0     +1.2
+all         ``clk``     202.2     202.7     +0.5    131.3     133.1     +1.8
+all         ``reg_clk`` 219.4     217.1     -2.3    121.5     116.6     -4.9
+all         ``tck``     200.3     196.0     -4.3    121.6     122.8     +1.2
+=========== =========== ========= ========= ======= ========= ========= =======
+
+Sign-off's own mean arrivals of run 038 agree within 0.2 ps (``clk`` 202.8
+and 133.1 ps, ``reg_clk`` 217.3 and 116.7 ps, ``tck`` 196.1 and 122.9 ps at
+SS and FF), and they are the same in all four modes. Its core skew figure of
+run 038, 27.5 ps, is its own measure (38.2 ps in run 024).
+
+Figures against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mean arrival of each clock must stay within 5 ps of that of release 1.3
+at SS and at FF, and the tester rule of each port group with it (*Design
+review*, DR-21). The means of ``clk``, ``reg_clk`` and ``tck`` keep to that,
+the largest change being the 4.9 ps by which ``reg_clk`` comes earlier at FF.
+One figure moves further, the tester rule of the encoder group, which is 5.2
+ps earlier than in release 1.3 (see Functional ports in the scan modes):
+
+================== =========== =========== ======= ==================================
+figure             release 1.3 release 2.0 change  what the chip must do
+================== =========== =========== ======= ==================================
+tester rule of the 225.8 ps    220.6 ps    -5.2 ps hold the encoder inputs at least
+encoder group                                      until 220.6 ps after the ``clk``
+(``qp_*``,                                         edge at the pin (a program that
+``bits_*``)                                        holds them until 225.8 ps meets it)
+================== =========== =========== ======= ==================================
+
+The TAP group's mean comes 5.5 ps earlier at SS, and the head of chain 0 19.1
+ps earlier. The TAP and scan ports are timed at the pins, so the chip balances
+nothing to these registers and needs no change for them.
 
 Balancing
 ~~~~~~~~~
@@ -294,12 +363,19 @@ Balancing
 For the sample, encoder and register ports the chip should clock its own
 registers on these interfaces at the block's mean arrival, which is the
 instant that the port budgets count from in every mode, the scan modes
-included (see Port timing). That is the
-chip's delay to the block's clock pin plus 202.3 ps at SS and 131.3 ps at FF
-for ``clk``, and plus about 220 ps and 122 ps for ``reg_clk`` (run 024). The
-block's port registers stand within the spread above around that instant, and
-the block's own timing already covers them. The TAP and scan ports are timed at
-the pins, so their registers need no balancing against the block's trees.
+included (see Port timing). That is the chip's delay to the block's clock pin
+plus 202.8 ps at SS and 133.1 ps at FF for ``clk``, and plus 217.3 ps and
+116.7 ps for ``reg_clk`` (sign-off of run 038). A chip balanced to release 1.3
+(``clk`` 202.3 and 131.3 ps, ``reg_clk`` 219.9 and 121.6 ps in the sign-off
+of run 024) lies within 5 ps of these (DR-21) and need not rebalance. The
+largest difference is that of ``reg_clk`` at FF, where the chip's registers
+now clock 4.9 ps after the block's mean. That adds to the hold of the
+register port's inputs and is taken from the hold of the chip's registers
+that capture ``reg_ack`` and ``reg_rdata``. The block's port registers stand
+within the spread above around that instant, and the block's own timing
+already covers them.
+The TAP and scan ports are timed at the pins, so their registers need no
+balancing against the block's trees.
 
 The block's Liberty views carry its clock trees, so the chip's timing analysis
 with those views sees the insertion delay by itself. The figures here serve
@@ -371,38 +447,42 @@ A chip that wires such a port straight to a tester pin must hold the input
 until the latest SS arrival of that port group's registers plus the 8 ps hold
 uncertainty after the clock edge at the block's pin, since a slow die clocks
 its registers later than the FF figures of the insertion table. The table
-gives that instant for each group, from the final layout of run 024 with the
-SS parasitics of its sign-off. ``make tester-hold`` derives it from the late
-arrival at each group's register clock pins and times capture at SS with
-every input of the group changing at that instant against the pin. It fails
-if any input then misses hold. The rule takes the late arrival, with the 5%
-derate that the timer applies to hold checks, so it lies above the midway
-maxima of the insertion table (206.8, 202.6 and 220.6 ps).
+gives that instant for each group, from the final layout of run 038 with the
+SS parasitics of its sign-off, against the rule of release 1.3. ``make
+tester-hold`` derives it from the late arrival at each group's register clock
+pins and times capture at SS with every input of the group changing at that
+instant against the pin. It fails if any input then misses hold. The rule
+takes the late arrival, with the 5% derate that the timer applies to hold
+checks, so it lies above the midway maxima of the insertion table (206.7,
+196.2 and 217.7 ps).
 
-=========== =========== ===================== ================ ====================
-group       clock       latest register       earliest change  hold at SS with a
-                        clock at SS (late)    after the edge   change at that
-                                                               instant
-=========== =========== ===================== ================ ====================
-sample      ``clk``     223.9 ps              231.9 ps         +93.9 ps
-encoder     ``clk``     213.1 ps              221.1 ps         +105.0 ps
-register    ``reg_clk`` 234.7 ps              242.7 ps         +75.2 ps
-=========== =========== ===================== ================ ====================
+=========== =========== ============ =========== =========== ======= ============
+group       clock       latest       earliest    earliest    change  hold at SS
+                        register     change,     change,             with a change
+                        clock at SS  release 1.3 release 2.0         at the release
+                        (late)                                       2.0 instant
+=========== =========== ============ =========== =========== ======= ============
+sample      ``clk``     224.9 ps     231.9 ps    232.9 ps    +1.0 ps +104.6 ps
+encoder     ``clk``     212.6 ps     225.8 ps    220.6 ps    -5.2 ps +96.1 ps
+register    ``reg_clk`` 234.0 ps     242.8 ps    242.0 ps    -0.8 ps +73.3 ps
+=========== =========== ============ =========== =========== ======= ============
 
-On the release 1.2 and 1.3 layouts ``make tester-hold``, run with the SS
-parasitics of their sign-offs (runs 029 and 034), gives the same register
-group rule, 242.8 ps with +75.3 ps of hold at that instant, and the same
-sample rule. The encoder group's latest register clock is 217.8 ps there
-(225.8 ps earliest change, +105.1 ps). The release 1.3 ECO added one delay
-cell on ``reg_req``, which is not the register group's worst input, and took
-its FF hold from +15.1 to +29.4 ps.
+The release 1.3 rules are those of ``make tester-hold`` on the release 1.3
+layout with the SS parasitics of its sign-off (run 034). The release 1.1
+layout of run 024 gave the same sample rule, 221.1 ps for the encoder group
+and 242.7 ps for the register group. The encoder rule of release 2.0 comes
+5.2 ps earlier than that of release 1.3, beyond the 5 ps of DR-21 (see
+Figures against release 1.3). The rule is the earliest instant at which an
+input may change, so a tester program that holds the encoder inputs until
+225.8 ps still meets it. The sample and register rules move by 1 ps or less.
 
 The FF mean arrival is too early for this. With the inputs changing at the FF
-mean (131.3 ps on ``clk``, 121.5 ps on ``reg_clk``), the same run finds hold
-at SS missed by 46.1 ps on the register port and by 6.7 ps on the sample
-stream, while the encoder ports keep +15.2 ps. An output may be strobed up to
-the next edge less the 40% budget, as in the functional mode. The TAP, scan
-and reset ports are timed at the pins and need no such rule.
+mean of release 1.3 (131.3 ps on ``clk``, 121.5 ps on ``reg_clk``), the same
+measurement on run 038 finds hold at SS missed by 47.2 ps on the register
+port, while the sample stream keeps +3.0 ps and the encoder ports +6.8 ps
+(run 024: missed by 46.1 and 6.7 ps, and +15.2 ps). An output may be strobed
+up to the next edge less the 40% budget, as in the functional mode. The TAP,
+scan and reset ports are timed at the pins and need no such rule.
 
 Every input, the clocks included, was timed as driven by a
 ``BUFx2_ASAP7_75t_R``, and every output as loading 5 fF. A port with another
@@ -426,9 +506,9 @@ In shift and capture both resets are timed against their clock pins, as in
 release 1.0, because the chip's reset sources are not balanced to the block's
 trees. A reset may change no earlier than the clock edge at the block's pin
 and must settle within 4 ns (40%) after it. The block carries the delay that
-this needs on the reset paths. In the sign-off of run 024 the first
-synchronizer flip-flops keep between +84.2 and +95.4 ps of hold at FF in both
-scan modes (``make paths``, section Worst paths of run 024's record).
+this needs on the reset paths. On the layout of run 038 the first
+synchronizer flip-flops keep between +84.4 and +88.6 ps of hold at FF in
+both scan modes (``make paths`` with the parasitics of its sign-off).
 
 ============= =========== ============================================ =====================
 reset         clock       clears                                       minimum length
@@ -444,9 +524,10 @@ TMS high      ``tck``     the TAP (Test-Logic-Reset, IDCODE selected,  5 ``tck``
 
 At power-up the chip must apply both ``rst_n`` and ``reg_rst_n`` with both
 clocks running, because neither clears the other's part. ``reg_req`` must be
-driven whenever ``reg_clk`` runs, power-up included, because in release 1.3
-the request pipeline has no reset and samples it at every edge. A request
-that the host holds high through ``reg_rst_n`` is served once in release 1.3.
+driven whenever ``reg_clk`` runs, power-up included, because since release
+1.3 the request pipeline has no reset and samples it at every edge. A request
+that the host holds high through ``reg_rst_n`` is served once since release
+1.3.
 Releases 1.1 and 1.2 serve it again 9 ``reg_clk`` edges after the reset ends,
 so a host of those releases must drop ``reg_req`` at ``reg_rst_n``. The TAP has no TRST
 pin and powers up in an arbitrary state, so the chip resets it with TMS high
@@ -487,10 +568,15 @@ SRAM macro disabled. ``scan_en`` also enables every clock gate, and it reaches
 every flip-flop through a buffer tree. Neither is registered in the block, and
 both are timed like the other scan ports, against the ``clk`` pin. The
 clock frequencies of the table are those that the block was timed at. In
-release 1.2 the 24 chains hold 486 or 487 flip-flops each (483 or 484 in
-release 1.1), and every chain has a latency of 486 shift cycles. Chain 0
-opens with the ``tck`` and ``reg_clk`` flip-flops and changes clock twice
-through lockup latches. The latency and the parity of each chain are in
+release 2.0 the 24 chains hold 487 or 488 flip-flops each, 11,710 in all with
+the 45 spare flip-flops among them (chain report of run 038). A complete load
+or unload takes 488 shift cycles. Chain 0, whose two falling-edge flip-flops
+at its head return a bit one cycle early, and the two chains of 487 have a
+latency of 487 cycles, and the pattern tool pads each of them by one leading
+bit. In releases 1.2 and 1.3 the chains held 486 or 487 flip-flops with a
+latency of 486 cycles each, and in release 1.1 483 or 484. Chain 0 opens with
+the ``tck`` and ``reg_clk`` flip-flops and changes clock twice through lockup
+latches. The latency and the parity of each chain are in
 *Nickeline-RC test*, section Scan, and the scan description below gives the
 chains to the pattern tool.
 
@@ -508,31 +594,39 @@ Parameters
 ----------
 
 Three top-level parameters set the IDCODE (*Nickeline-RC test*, section
-IDCODE). Their defaults give the IDCODE 0x34E52001 in release 1.3
-(0x24E52001 in release 1.2, 0x14E52001 in release 1.1).
+IDCODE). Their defaults give the IDCODE 0x44E52001 in release 2.0
+(0x34E52001 in release 1.3, 0x24E52001 in release 1.2 and 0x14E52001 in
+release 1.1).
 
 =========================== ======== ============ ============================================
 parameter                   bits     default      field
 =========================== ======== ============ ============================================
-``IDCODE_VERSION``          4        0x3          version, IDCODE bits 31:28
+``IDCODE_VERSION``          4        0x4          version, IDCODE bits 31:28
 ``IDCODE_PART``             16       0x4E52       part number, bits 27:12
 ``IDCODE_MANUFACTURER``     11       0x000        JEP106 manufacturer code, bits 11:1
 =========================== ======== ============ ============================================
 
 The default manufacturer code names no manufacturer, and the chip must
-replace it with its own. The parameters are fixed in the netlist, so the views
-of a release carry the defaults of that release (version 0x1 in the views of
-run 024). The
-flow passes no IDCODE parameter to synthesis, so other values need a new
-synthesis, layout and sign-off of the block. The ID register of the register
-port is not a parameter. It reads 0x4E520103 in release 1.3 (0x4E520102 in
-release 1.2, 0x4E520100 in release 1.1).
+replace it with its own. The part number and the manufacturer code are
+constants in the netlist, and the flow passes no IDCODE parameter to
+synthesis, so other values need a new synthesis, layout and sign-off of the
+block. The version field is held in four revision cells, whose values
+``IDCODE_VERSION`` sets, and a revision made in the metal layers alone can
+change it bit by bit (*Nickeline-RC microarchitecture*, section Revision
+cells). The views of a release carry the values of that release (version 0x4
+in the views of run 038).
+
+The ID register of the register port is not a parameter. It reads 0x4E520200
+in release 2.0 (0x4E520103 in release 1.3, 0x4E520102 in release 1.2 and
+0x4E520100 in release 1.1). Its low byte, the minor revision, is held in
+eight revision cells that a metal-only revision can change in the same way,
+and the rest of the word changes only with a full mask set.
 
 ``LANES`` sets the number of measuring lanes, and its default is 2. Each lane
 takes one 8 x 8 block every 16 cycles, which is 4 samples a cycle or 4.4
 Gsample/s at 1.1 GHz. The specification asks for 3.98 Gsample/s, and the
 workload run of the testbench measured 8.807 Gsample/s with two lanes in the
-sign-off of run 024. The Makefile passes the value to synthesis (``make
+sign-off of run 038. The Makefile passes the value to synthesis (``make
 LANES=N``). Every layout, timing and
 power figure in this manual is for two lanes, and no other value was laid out
 or signed off.
@@ -540,20 +634,17 @@ or signed off.
 Hand-off views
 --------------
 
-``make eco13-handoff`` builds the release 1.3 views from its final database
-(``build/eco13/layout/6_final.odb``) into ``build/eco13/handoff/``, and
-``make eco-handoff`` builds the release 1.2 views into ``build/eco/handoff/``,
-by the same rules with which ``make handoff`` builds the release 1.1 views
-from the final database of run 024 into ``build/handoff/``. Both run the scan
-description (``make scan-description``), the abstract check, the router's pin
-access to the abstract and the timing of the written constraints. For release
-1.2 the scan description is traced on the ECO database and held to the chain
-report of the ECO's recut, and release 1.3 keeps those chains. The SVF file
-of the BIST sequence of each release is written by the build into that
-release's copy of the sources and copied into its hand-off folder. The
-release 1.3 file checks the IDCODE 0x34E52001. The file in the repository is
-that of release 1.1, which checks 0x14E52001 and fails on a part of a later
-release.
+``make handoff`` builds the release 2.0 views from the final database
+(``build/layout/6_final.odb``) into ``build/handoff/``. It also traces the
+scan description on that database (``make scan-description``) and holds it
+to the chain report of the placement stage, and it runs the abstract check,
+the router's pin access to the abstract, ``make pin-check`` and the timing of
+the written constraints. The SVF file of the BIST sequence
+(``tests/cases/bist/bist.svf``) is copied into the folder as
+``nickeline_rc_bist.svf``, and it checks the IDCODE 0x44E52001, so it fails on
+a part of an earlier release. The views of releases 1.1 to 1.3 are built from
+their tags, release 1.3's by ``make eco13-handoff`` at the tag
+``release-1.3``.
 
 ========================================= ============================== ===========================
 view                                      file                           corners and modes
@@ -573,7 +664,7 @@ BIST test sequence (SVF) of the release   ``nickeline_rc_bist.svf``      --
 
 SS is the slow corner (0.63 V) and FF the fast one. The kit has one set of
 extraction rules, so the max and min RC files are extracted with the same
-rules and carry the same values. Sign-off's SS and FF parasitics of run 024
+rules and carry the same values. Sign-off's SS and FF parasitics of run 038
 are identical files for the same reason. The corners of the views therefore
 differ in the cells alone, and no RC spread is modelled. The Liberty models
 are timed from ideal inputs, without the driving cell of the constraints.
@@ -582,12 +673,12 @@ Estimates and unchecked items
 -----------------------------
 
 The following rest on estimates or were not checked, in the sign-off of run
-024 or in the measurements of this manual.
+038 or in the measurements of this manual.
 
 * The SRAM macros have a typical Liberty view only, which is read at both
   corners with twice the derate of the cells (10% against 5%). Every path,
   power and drop figure that touches a macro is therefore an estimate, and
-  the macros take 40.73 of the 62.29 mW behind the drop figures.
+  the macros take 40.73 of the 62.40 mW behind the drop figures.
 * The kit has no GDS of the SRAM macros, so they stand in the block's GDS as
   empty boxes. The chip must merge the SRAM GDS at the macro positions of
   *Floorplan and clocking*, section Macros. DRC and LVS of the merged macros
@@ -596,15 +687,11 @@ The following rest on estimates or were not checked, in the sign-off of run
   block or on the chip's wires to its pins.
 * LVS traced the metal and vias of the GDS to the cells' pins and extracted no
   device. The macros were taken as their LEF pins.
-* The DRC deck of the whole run ran on 76 of the die's 378 windows. 89,359
-  markers in 13 rules that the kit's own blocks also break were not judged.
-  62 further draws on the same layout passed as well, and the 63 together
-  checked 310 windows. The other 68 were not checked, 41 of them mostly over
-  SRAM macros and 5 in the keep-out (run 027). On the release 1.3 layout 17
-  draws checked 257 windows, among them 76 of the 77 that hold a cell or a
-  rerouted wire of either ECO. The one left, (10,13), holds 6 rerouted wires
-  and 5 cells (run 037).
-* 109 of 35,816 compare points of the RTL check rest on random simulation,
+* The DRC deck of the whole run ran on 76 of the die's 378 windows, and
+  90,021 markers in 14 rules that the kit's own blocks also break were not
+  judged. The further draws on the release 2.0 layout, and the windows that
+  no draw checked, are given in run 039.
+* 107 of 36,015 compare points of the RTL check rest on random simulation,
   and equivalence was checked with ``scan_en`` and ``scan_mode`` at 0 and
   without ``scan_out``.
 * The drop is static and holds for the bump pattern above. The clock
@@ -612,8 +699,9 @@ The following rest on estimates or were not checked, in the sign-off of run
   of parasitics for both corners.
 * The abstract was tried with the router's pin access alone, on an empty die.
   No chip has routed to the block, and the access from above the pins was not
-  judged.
-* The hand-off views were built by ``make handoff`` in the checkout of the
-  release run (run 025), from a second build of the layout, not from the one
-  that the sign-off of run 024 read. The final DEF files of the two builds are
-  identical.
+  judged. On the release 2.0 database only ``make pin-check`` ran in run 038,
+  and the check of the abstract, the access run and the timing of the written
+  constraints have no result there.
+* The spare and revision cells have not yet served a revision. The ECO
+  stages of the flow add cells and cannot make a metal-only change
+  (*Floorplan and clocking*, section Spare cells).

@@ -35,7 +35,7 @@ counts 3 mW for each 256x64 macro, 5 mW for each 256x128 macro and 6 mW for the
 2048x39 plan map. Sign-off adds ``macro_mw`` of the macro's type to the Liberty
 power of every instance, so ``macro_mw`` is the stated figure less the lowest
 Liberty power of that type in ``power/instances.tsv``, rounded up to 0.01 mW.
-The Liberty figures of the table are those of the sign-off of run 024.
+The Liberty figures of the table are those of the sign-off of run 038.
 Note that ``instances.tsv`` lists the Liberty power alone, and the total of an
 instance is its ``total_w`` plus ``macro_mw``.
 
@@ -44,16 +44,16 @@ macro            instances stated (mW)    least Liberty  ``macro_mw`` least tota
                                           power (mW)     (mW)         (mW)
 ================ ========= ============== ============== ============ ===============
 fakeram_256x64   8         3.0            3.0904         none         3.0904
-fakeram_256x128  2         5.0            3.0919         1.91         5.0019
+fakeram_256x128  2         5.0            3.0918         1.91         5.0018
 fakeram7_2048x39 1         6.0            3.0927         2.91         6.0027
 ================ ========= ============== ============== ============ ===============
 
 The Liberty power of a 256x64 macro is already above its 3 mW, so the
 configuration has no ``macro_mw`` entry for it (sign-off refuses a value of
-zero). The eleven macros then total 40.73 mW in run 024, against the 40 mW
+zero). The eleven macros then total 40.73 mW in run 038, against the 40 mW
 that the specification counts. The Liberty power is set by the clock, so it
-moves little between layouts (the final layout and an earlier routed one agree
-within 0.0001 mW). A macro clock that is gated for part of the window would
+moves little between layouts (the final layouts of runs 024 and 038 agree
+within 0.0001 mW a macro). A macro clock that is gated for part of the window would
 lower its Liberty power, and the values must then be derived again from the
 new ``instances.tsv``.
 
@@ -92,31 +92,70 @@ Results
 -------
 
 The figures below come from the sign-off power and drop checks on the final
-layout of run 024, built from commit e63cf87 (die 134.46 x 268.92 um, 3 x 6
-bumps, 64 feed points a rail). They rest on the typical-only macro view and
-are estimates.
+layout of release 2.0 (run 038, die 134.46 x 268.92 um, 3 x 6 bumps, 64 feed
+points a rail). They rest on the typical-only macro view and are estimates.
+The release 1.3 figures are those of its sign-off (run 034), and a dash marks
+one that its record does not give.
 
-=============================== ======================
-quantity                        value
-=============================== ======================
-workload window                 132,728 to 160,590 ns
-total power                     62.29 mW
-macros, ``macro_mw`` included   40.73 mW
-clock network                   5.74 mW
-leakage                         1.65 mW
-=============================== ======================
+=============================== ====================== ======================
+quantity                        release 2.0 (run 038)  release 1.3 (run 034)
+=============================== ====================== ======================
+workload window                 132,728 to 160,590 ns  132,728 to 160,590 ns
+total power                     62.40 mW               62.37 mW
+macros, ``macro_mw`` included   40.73 mW               \-
+sequential cells                11.73 mW               11.70 mW
+combinational cells             4.13 mW                \-
+clock network                   5.82 mW                5.77 mW
+leakage                         1.65 mW                1.65 mW
+=============================== ====================== ======================
 
 ====== =========== ============= ====== =======================
 rail   worst drop  share of      limit  at 1.25 times the power
                    0.63 V
 ====== =========== ============= ====== =======================
-VDD    4.78 mV     0.76%         2.4%   0.95%
-VSS    4.84 mV     0.77%         2.4%   0.96%
+VDD    4.77 mV     0.76%         2.4%   0.95%
+VSS    4.87 mV     0.77%         2.4%   0.97%
 ====== =========== ============= ====== =======================
 
-The worst points on both rails lie at the buffers that clock the CTU banks at
-the west end of their two rows: the pin buffers of ``u_ctu_ram_0`` (VDD,
-y = 266.5 um) and ``u_ctu_ram_2`` (VSS, y = 220.9 um).
+The worst point of VDD lies at the buffer beside the clock pin of
+``u_ctu_ram_0`` (y = 266.5 um), as in release 1.1, and that of VSS at a BUFx16f
+of the ``clk`` tree at (29.8, 230.6) um, among the CTU banks. Release 1.3
+dropped 4.84 mV on VSS (0.77%) at worst. The grid is that of release 1.1,
+shape for shape, so the drop moves with the current and the placement of the
+cells alone.
+
+Release 2.0 places the netlist of release 1.3 again, with 675 spare cells and
+24 revision cells, and builds a new clock tree. The total is 0.03 mW above
+that of release 1.3. In the sign-off's instance table of run 038 the spare
+cells take 0.046 mW, nearly all of it in the 45 spare flip-flops, which stand
+on ungated branches and are clocked at every edge while their inputs are
+tied low. The revision cells take nothing, and the six root delay cells of
+the ``reg_clk`` and ``tck`` trees 0.002 mW. The cells of the two final layouts
+by class are:
+
+=============================== =========== ===========
+class                           release 1.3 release 2.0
+=============================== =========== ===========
+logic, the 11 macros included   46,570      46,680
+setup repair                    2,973       2,973
+hold and port delay             3,184       3,269
+clock tree                      577         561
+spare                           0           675
+revision                        0           24
+all but fill, decap and taps    53,304      54,182
+=============================== =========== ===========
+
+The counts come from ``scripts/cell_classes.py`` on the final DEF of each
+release.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+The sign-off of release 1.1 (run 024) gave 62.29 mW, of which the macros took
+40.73 mW, the clock network 5.74 mW and leakage 1.65 mW, and a worst static
+drop of 4.78 mV on VDD and 4.84 mV on VSS (0.77%). The worst points lay at the
+pin buffers of ``u_ctu_ram_0`` (VDD, y = 266.5 um) and ``u_ctu_ram_2`` (VSS,
+y = 220.9 um).
 
 Against release 1.0 (run 020), the 4,546 SLVT port delay cells gave way to
 735 RVT ones, and leakage fell from 2.02 to 1.65 mW and the power of the

@@ -8,6 +8,11 @@ names are the ones that the design review table gives. The runs, the checks
 made in every run and the figures are described in the testbench notes (Runs,
 Checks in every run, Figures).
 
+The sections up to Release 1.2 describe the bench as it was built for release
+1.1, and the sections Release 1.2 and Release 1.3 what those releases added.
+Release 2.0, the block handed to the chip, runs the release 1.3 bench, and its
+sign-off figures are given in section Release 2.0.
+
 Reference model
 ---------------
 
@@ -401,9 +406,10 @@ bank 1                                                          power.
 Release 1.2
 -----------
 
-Release 1.2 is verified on the patched copy of the sources that
-``make eco-source`` writes (``build/eco/src``), with the patched testbench.
-Its sign-off configuration (``signoff/nickeline_rc_eco.toml``) runs the same
+Release 1.2 was verified at its tag ``release-1.2`` on the patched copy of
+the sources that ``make eco-source`` wrote there (``build/eco/src``), with the
+patched testbench. Its sign-off configuration
+(``signoff/nickeline_rc_eco.toml`` of the tag) ran the same
 twelve runs on the patched RTL, on the resynthesized netlist and on the ECO
 netlist. Every run of the release 1.1 bench is kept. The new checks are:
 
@@ -483,9 +489,11 @@ is what shows the patch right, and both pass in the ECO sign-off.
 Release 1.3
 -----------
 
-Release 1.3 is verified on the copy that ``make eco13-source`` writes
-(``build/eco13/src``): the release 1.2 copy with the release 1.3 patches,
-whose bench patch keeps every release 1.2 check and still has twelve runs.
+Release 1.3 was verified at its tag ``release-1.3`` on the copy that ``make
+eco13-source`` wrote there (``build/eco13/src``), which is the release 1.2
+copy with the release 1.3 patches. Its sign-off configuration
+(``signoff/nickeline_rc_release_1_3.toml`` of the tag) ran on that copy, and
+its bench patch keeps every release 1.2 check and still has twelve runs.
 The ID and IDCODE reads and the SVF replay expect 0x4E520103 and 0x34E52001.
 The held-request case is a section of the resets run, which cuts register
 requests with ``reg_rst_n``:
@@ -520,9 +528,9 @@ after 2 and 3 edges, before it crosses again. None of the 72 cases with a
 dropped request fail there.
 
 A bench of the corrector alone (``tb/nrc_corrector_tb.sv`` of the copy, run
-by ``make eco13-corrector`` outside the sign-off list, since the sign-off
-bench drives the top alone) reaches the three release 1.2 cases that the
-top-level runs cannot:
+at the tag by ``make eco13-corrector`` outside the sign-off list, since the
+sign-off bench drives the top alone) reaches the three release 1.2 cases that
+the top-level runs cannot:
 
 * the capture at the next plan load, by a plan load 1 to 7 edges after a
   CONTROL release with three updates still pending, where the top-level plan
@@ -588,3 +596,49 @@ Weaknesses of the release 1.3 bench:
 * The PLAN_END count also reads 0 after 65,536 plan ends, so a count of 0
   means that no plan has ended only until the count wraps.
 
+Release 2.0
+-----------
+
+Release 2.0 is verified on the sources as they stand, which hold the RTL,
+bench and model of release 1.3 with the release 1.2 and 1.3 changes folded in.
+The bench is that of release 1.3, unchanged but for the ID and IDCODE that the
+reads and the SVF replay expect, 0x4E520200 and 0x44E52001. It keeps every
+check of releases 1.2 and 1.3 and its twelve runs. The sign-off configuration
+(``signoff/nickeline_rc.toml``) runs them on the RTL, on the synthesized
+netlist and on the final netlist of run 038, and draws its mutants from every
+unit, as the release 1.1 configuration did.
+
+In the whole sign-off of run 038 every run passed on the RTL, with 11.6 s of
+simulation, and on both netlists from three random starts and from all ones
+(gate-level check 24 of 24). The bench gave these figures on the RTL:
+
+======================== ========= ============ =============================
+figure                   measured  limit        run
+======================== ========= ============ =============================
+bench_gsample_per_s      8.807     3.98 or more workload
+bench_gap_cycles         42,024    99,000       workload
+bench_qp_latency_cycles  5         5            workload
+bench_bist_cycles        20,484    25,000       bist
+======================== ========= ============ =============================
+
+They equal those of releases 1.1 to 1.3. Coverage reached 98.4% of lines
+(1,361 of 1,383) and 97.6% of branches (603 of 618). The drawn mutants were
+caught 28 of 30 over all units and 17 of 20 in control logic, against bars of
+26 and 14. The five survivors stand in the places of the default draw on the
+release 1.1 bench (``nrc_seq``, ``nrc_sram_ctu`` bank 3, ``nrc_regs``,
+``nrc_lane`` lane 1 and ``nrc_alloc``), and the reasons of section Surviving
+mutants hold for them, with that of section Release 1.3 for ``nrc_regs``. The
+corrector's survivor of release 1.3 is not among this draw.
+
+107 of 36,015 compare points of the RTL check rest on random simulation,
+against 267 of 35,975 in release 1.3, and the register next states are
+proved for 11,598 of 11,705. ``equiv`` against the synthesized netlist is a
+full proof, with all 11,705 next states proved.
+
+The corrector bench is now ``make corrector``, which reads the design and
+bench files of ``tb/corrector.json`` and runs ``+test=corrector``. ``make
+signoff`` and CI run it after the sign-off command. In run 038 it passed and
+checked 65,556 plan ends, with the PLAN_END count wrapping. The four-state
+check, the floorplan check, the scan shift through the 24 chains, the target
+check (SLVT 2.27%, skew 27.5 ps) and the spare check passed after the sign-off
+command in the same run.
