@@ -165,4 +165,9 @@ Fixes on the way
 * A first sign-off build also failed every netlist reader, because each spare
   group's tie net had its tie cell's name. The nets are now ``spare_*_low``.
 
+The pin check was seen to fail before this run on copies of the release 1.3
+abstract with ``bits_count[0]`` moved by one track (0.048 um) and with
+``tdo`` on M5 in place of M7, and the spare check on copies of a release 2.0
+DEF with one spare cell moved by a site and with one revision tie removed.
+
 Not checked here: the DRC draws beyond sign-off's own (run 039).
