@@ -39,3 +39,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 038,2026-12-24,8ad0585,final,+24.0,0,+10.0,0,0,8454,release 2.0: new layout from rtl/ with 45 spare groups (675 cells) and 12 revision cells; pins from the release 1.3 table; whole sign-off with --record in the working tree: SIGNOFF PASS (28); own checks pass (spares pin check corrector); setup +30.9 hold +10.3 ps; 62.40 mW; drop 0.77%; skew 27.5 ps; SLVT 2.27%; mutants 28 of 30 and 17 of 20; clock means within 5 ps of release 1.3; encoder tester rule -5.2 ps
 040,2026-12-24,42edfd2,final,+24.0,0,+10.0,0,0,8454,release 2.0: make signoff with --release in a clean checkout of the tag; SIGNOFF PASS (29; record 21 of 21 against run 038); final DEF identical to run 038; own checks pass; make handoff passes (abstract access 382 of 382; SDCs; scan description; pin check)
 041,2026-12-24,42edfd2,place,,,,0,,,CI run of .ci/run in a clean checkout of the tag with a cleared environment and an empty HOME in 581 s: bench 17 of 17; mutants and coverage; early pass; placed netlist equivalent; floorplan and four-state checks; corrector bench
+039,2026-12-24,42edfd2,final,,,,,0,8454,DRC draws on the release 2.0 layout: run 038's draw and seeds 1 to 8 all pass with 0 violations; 208 of 378 windows; 57 unchecked windows hold 2354 cells (23 with 20 or more cells hold 1800); 13 spare groups and the 4 TAP revision bits lie in unchecked windows

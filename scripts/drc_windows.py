@@ -123,10 +123,9 @@ def describe(unchecked, die, columns, rows, args):
     for kind, items in sorted(kinds.items(), key=lambda item: -len(item[1])):
         print(f"  {kind}: {len(items)} windows, {sum(item[4] for item in items)} cells in all")
     for kind, items in sorted(kinds.items(), key=lambda item: -len(item[1])):
-        if kind == "standard cells":
-            print(f"  windows with standard cells:")
-            for column, row, macro_share, keepout_share, count in items:
-                print(f"    ({column},{row})  macro {100 * macro_share:3.0f}%  keep-out {100 * keepout_share:3.0f}%  cells {count}")
+        print(f"  {kind}, each window:")
+        for column, row, macro_share, keepout_share, count in items:
+            print(f"    ({column},{row})  macro {100 * macro_share:3.0f}%  keep-out {100 * keepout_share:3.0f}%  cells {count}")
 
 
 def read_tech(path):
