@@ -33,9 +33,18 @@ set_clock_latency 0 [all_clocks]
 # 5% more late derate than sign-off leaves room for the clock tree's skew
 set_layout_estimate -figures {derate 0.05}
 
+# Registers that share an enable of at least eight bits get a clock gate. In layout each gate leads
+# its registers by its own delay and its copy's wire, some 60 ps at SS, which the check margin
+# takes, so that a late enable keeps its multiplexer. The register port's read data and the TAP
+# stay ungated, because a gate level in those small trees would move the arrivals that the chip
+# is balanced to. The test enable is tied here and moved to scan_en by the floorplan stage.
+set_clock_gating_check -setup 60
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -except {u_regs/reg_rdata* u_tap}
+
 synthesize -stages $out/stages
 
 write_netlist -flat -paths $out/$::env(NRC_TOP).v
+write_register_record -flat $out/registers.tsv
 report_results > $out/results.rpt
 report_self_check > $out/self_check.rpt
 report_estimate -path_count 4 > $out/estimate.rpt
