@@ -72,6 +72,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 	eco-source eco-synth eco-layout eco-handoff eco-signoff corrector pin-check check-spares spare-map layout-picture \
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
+	power-record hold-record enable-activity release-to-load \
 	signoff versions clean FORCE
 
 all: place
@@ -91,7 +92,7 @@ $(NETLIST): $(STAMPS)/synth
 # layout through global placement
 floorplan: $(FLOORPLAN)
 
-$(STAMPS)/floorplan: $(NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl FORCE
+$(STAMPS)/floorplan: $(NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl flow/scan.tcl flow/clock_gates.tcl FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
 $(FLOORPLAN): $(STAMPS)/floorplan
@@ -581,6 +582,43 @@ paths: $(FINAL)
 	  --parasitics "$(or $(PATHS_SPEF_DIR),the flow's 6_final.spef)" \
 	  $(if $(PATHS_SIGNOFF),--signoff $(PATHS_SIGNOFF)/report.json) > $(PATHS_DIR)/worst_paths.rpt; \
 	  status=$$?; cat $(PATHS_DIR)/worst_paths.rpt; exit $$status
+
+# power outside the macros by class, unit and clock tree level, and hold repair cells by the
+# hold check that needs them, from the final layout and its sign-off run; RECORD_REFERENCE adds a
+# second layout beside it (LABEL=INSTANCES_TSV,DEF with RECORD_REFERENCE_LEVELS=LABEL=TREE_TSV)
+RECORD_DIR := $(BUILD)/record
+RECORD_LABEL ?= layout
+RECORD_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+RECORD_REFERENCE ?=
+RECORD_REFERENCE_LEVELS ?=
+HOLD_MODES := func bist capture shift
+
+power-record: $(FINAL)
+	mkdir -p $(RECORD_DIR)/levels
+	NRC_LEVELS_OUT=$(RECORD_DIR)/levels/tree.tsv NRC_LEVELS_REPORT=$(RECORD_DIR)/levels/levels.rpt \
+	$(call run_paths,scripts/clock_levels.tcl,$(RECORD_DIR)/levels/levels.log) > /dev/null
+	$(PYTHON) scripts/power_classes.py $(RECORD_REFERENCE) \
+	  $(RECORD_LABEL)=$(RECORD_SIGNOFF)/power/instances.tsv,$(LAYOUT_DIR)/6_final.def \
+	  $(if $(RECORD_REFERENCE_LEVELS),--levels $(RECORD_REFERENCE_LEVELS)) --levels $(RECORD_LABEL)=$(RECORD_DIR)/levels/tree.tsv \
+	  > $(RECORD_DIR)/power.rpt; status=$$?; cat $(RECORD_DIR)/power.rpt; exit $$status
+
+hold-record: $(FINAL)
+	mkdir -p $(RECORD_DIR)/hold
+	$(foreach mode,$(HOLD_MODES),NRC_HOLD_MODE=$(mode) NRC_HOLD_OUT=$(RECORD_DIR)/hold NRC_HOLD_SPEF=$(RECORD_SIGNOFF)/parasitics/FF.spef \
+	$(call run_paths,scripts/hold_classes.tcl,$(RECORD_DIR)/hold/$(mode).log) > /dev/null || exit 1;)
+	NRC_HOLD_MODE=tables NRC_HOLD_OUT=$(RECORD_DIR)/hold \
+	$(call run_paths,scripts/hold_classes.tcl,$(RECORD_DIR)/hold/tables.log) > /dev/null
+	cat $(RECORD_DIR)/hold/hold_classes.rpt
+
+# enable widths and activity of the synthesized netlist's clock gates in the workload run
+enable-activity: $(NETLIST)
+	NRC_ENABLE_BUILD=$(BUILD)/enable_activity bash tools/enable_activity.sh $(NETLIST)
+	$(PYTHON) scripts/enable_activity.py --netlist $(NETLIST) --registers $(SYNTH_DIR)/registers.tsv \
+	  --counts $(BUILD)/enable_activity/enable_counts.txt
+
+# every plan release and the next plan load in the twelve runs of the sign-off list, on the RTL
+release-to-load:
+	bash tools/release_to_load.sh $(BUILD)/release_to_load
 
 # A bench of the corrector alone, outside the sign-off list, which reaches the DEVIATION capture
 # at an early plan load, a bits_last update in the cycle of a CONTROL release and the wrap of

@@ -66,6 +66,33 @@ proc clock_cells {root} {
   return $found
 }
 
+# registers by the cells between the clock pin and them, as a string of B (buffer or delay
+# cell) and G (clock gate) from the pin down
+proc register_depths {root} {
+  set rows {}
+  set queue [list [list $root ""]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net path
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|ICG)} $master]} {
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] $path[expr {[string match ICG* $master] ? "G" : "B"}]]
+        }
+      } elseif {[regexp {^(SDF|DFF|DLL|DHL)} $master]} {
+        dict incr rows $path
+      }
+    }
+  }
+  return $rows
+}
+
 # buffer inputs of a clock's tree, each with its net and the net's depth below the port;
 # gated branches are left out
 proc tree_taps {root} {
@@ -559,11 +586,11 @@ dict for {port item} $port_delays {
 }
 
 set cells_before [count_cells]
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[count_cells] - $cells_before}]
 
 set cells_before [count_cells]
-unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use_cells
 set scan_hold_cells [expr {[count_cells] - $cells_before}]
@@ -588,6 +615,7 @@ foreach hookup $hookups {
 # reports
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/setup_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/hold_fast.txt
+set enable_slack [report_enable_paths $reports/enable_paths.txt slow 50]
 report_clock_skew -scenes slow > $reports/skew.txt
 report_clock_skew -hold -scenes fast >> $reports/skew.txt
 
@@ -611,6 +639,7 @@ foreach row $gate_rows {
 puts $file "macro clock cells  [expr {2 * [llength $hookups]}] ($macro_tap_buffer at the tap, $macro_buffer at the pin)"
 puts $file "clock cells        $clock_cell_count, [llength $rvt_misses] of them not RVT [lrange $rvt_misses 0 4]"
 puts $file "setup repair cells $setup_cells"
+puts $file "enable slack       [expr {$enable_slack eq "" ? "no clock gate enable is timed" : [format "%.1f ps at the worst clock gate enable at SS (enable_paths.txt)" $enable_slack]}]"
 puts $file "hold repair cells  $hold_cells (margin $hold_margin ps)"
 puts $file "port delay cells   [tcl::mathop::+ 0 {*}[lmap row $port_delay_rows {lindex $row 1}]] ($port_delay_cell on [llength $port_delay_rows] ports)"
 puts $file "scan hold cells    $scan_hold_cells ([join $hold_modes {, }], before: [join [lmap value $scan_hold_before {format %.1f $value}] {, }] ps)"
@@ -618,6 +647,14 @@ foreach item $root_delays {
   lassign $item clock masters mean target root_master
   puts $file [format "root delay         %-7s %d cells, mean arrival at SS %.1f ps against a target of %.1f ps (%s; tree root %s)" \
     $clock [llength $masters] $mean $target [join $masters {, }] $root_master]
+}
+puts $file ""
+puts $file "clock    cells from the pin   registers (B buffer or delay cell, G clock gate)"
+foreach clock {clk reg_clk tck} {
+  set depths [register_depths [[$block findBTerm $clock] getNet]]
+  foreach path [lsort [dict keys $depths]] {
+    puts $file [format "%-8s %-20s %9d" $clock $path [dict get $depths $path]]
+  }
 }
 puts $file ""
 puts $file "clock    scene  registers  mean_ps   min_ps   max_ps  spread_ps"

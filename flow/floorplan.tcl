@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/scan.tcl
+source flow/clock_gates.tcl
 
 read_kit_views
 read_kit_libraries slow
@@ -9,6 +10,8 @@ link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports [report_dir floorplan]
+
+set gating [merge_clock_gates $clock_enable_cell]
 
 proc um {value} {
   return [expr {round($value * $::dbu)}]
@@ -300,6 +303,12 @@ puts $file [format "channels     CTU %.2f um, plan map corridor %.2f um" $channe
 puts $file [format "keep-out     (%.3f, %.3f) to (%.3f, %.3f)" $keepout_x $keepout_y $die_width $die_height]
 puts $file "pins         [expr {$pin_table ne "" ? "$table_pins from $pin_table" : "placed by edge group"}]"
 puts $file "scan swap    [dict get $swapped DFFHQN] rising, [dict get $swapped DFFLQN] falling"
+puts $file [format "clock gates  %d read, %d behind a unit gate merged onto its clock with %d enable ANDs, %d joined, %d kept, %d test enables moved to scan_en, %d tie cells removed" \
+  [dict get $gating gates] [dict get $gating stacked] [dict get $gating enables] [dict get $gating joined] \
+  [dict get $gating kept] [dict get $gating tied] [dict get $gating ties]]
+if {[llength [dict get $gating emptied]] > 0} {
+  puts $file "             unit gates left without registers, removed: [join [dict get $gating emptied] {, }]"
+}
 puts $file ""
 puts $file "macro                                    cell              x        y        orient"
 foreach macro $placed_macros {

@@ -291,6 +291,7 @@ foreach path_end $worst_paths {
 }
 close $file
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/timing_paths.txt
+set enable_slack [report_enable_paths $reports/enable_paths.txt "" 50]
 set electrical [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
   fanout [sta::max_fanout_violation_count]]
 
@@ -371,6 +372,7 @@ set file [open $reports/place.txt w]
 puts $file [format "utilization        %.2f %% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization $cell_area $macro_area $core_area]
 puts $file [format "worst slack        %.1f ps" $wns]
+puts $file "enable slack       [expr {$enable_slack eq "" ? "no clock gate enable is timed" : [format "%.1f ps at the worst clock gate enable, with ideal clocks (enable_paths.txt)" $enable_slack]}]"
 puts $file [format "total neg. slack   %.1f ps" $tns]
 puts $file "electrical misses  [dict get $electrical slew] slew, [dict get $electrical capacitance] capacitance, [dict get $electrical fanout] fanout"
 puts $file "scan chains        [dict get $chains chains] chains of [dict get $chains shortest] to [dict get $chains longest] flops, [dict get $chains flops] in all"

@@ -215,9 +215,15 @@ set clock_buffer BUFx12_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_tree_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_cluster_size 64
-set clock_gate_cell ICGx4_ASAP7_75t_R
-set clock_gate_fanout 24
-set clock_gate_span 30.0
+# With the synthesis gates some 78% of the core registers sit behind a gate copy, and each copy
+# loads the tree with a 2 fF clock pin, four times a flip-flop's. Copies of up to 32 registers
+# within 40 um take a third fewer copies than 24 within 30 um, which brings the tree's mean
+# arrival back toward its target (run 043), and the x5 gate drives the larger copies.
+set clock_gate_cell ICGx5_ASAP7_75t_R
+# ANDs the enables of a synthesis gate and the unit gate that would clock it
+set clock_enable_cell AND2x2_ASAP7_75t_R
+set clock_gate_fanout 32
+set clock_gate_span 40.0
 set clock_cluster_diameter 60
 # macro taps start three nets below the port and are drawn to the nets near their macro
 set macro_tap_buffer BUFx8_ASAP7_75t_SL
@@ -251,15 +257,18 @@ set hold_modes {shift capture}
 set report_modes {bist shift capture}
 # The scan inputs and the resets are timed against their clock pins in the scan modes, so their
 # hold needs about one clock insertion delay, which buffers alone would take some 15 cells a path
-# to give. HB1xp67, which the platform keeps out, is freed for hold repair alone. The larger delay
-# cells are not, because their fall delay is up to 1.4 times their rise delay.
-set hold_delay_cells {HB1xp67_ASAP7_75t_R}
+# to give. The delay cells, which the platform keeps out, are freed for hold repair alone. At FF
+# HB4xp67 gives some 40 ps where BUFx2 gives 12, so a path takes one cell in place of three. Their
+# fall delay is up to 1.3 times their rise delay, which costs setup on the path and no hold, and
+# the repair keeps the setup margin on every path that it delays.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Port registers that lag the mean arrival and miss hold get delay cells on the net behind their
 # port buffer, where no register path sees them. Each port takes cells while hold misses in any
 # mode at FF and setup from it keeps the margin. Setup has hundreds of ps to spare on these ports,
-# so the cell is RVT, which gives the most delay for its leakage.
-set port_delay_cell BUFx2_ASAP7_75t_R
+# so the cell is the largest RVT delay cell, which gives the most delay for its area and leakage:
+# one or two a port in place of the four BUFx2 of release 2.0.
+set port_delay_cell HB4xp67_ASAP7_75t_R
 set port_delay_ports {smp_* qp_* bits_*}
 set port_delay_max_cells 24
 # Routed port paths with less setup than this in the flow's own timing give up the delay that
@@ -316,4 +325,26 @@ proc report_dir {stage} {
   set dir $::build_dir/reports/$stage
   file mkdir $dir
   return $dir
+}
+
+# clock gate enables as a class of their own, worst first
+proc report_enable_paths {path scene count} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      lappend pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/ENA]
+    }
+  }
+  set file [open $path w]
+  puts $file "slack_ps  stages  startpoint -> clock gate enable ([expr {$scene eq "" ? "ideal clocks" : $scene}], [llength $pins] gates)"
+  set scenes [expr {$scene eq "" ? {} : [list -scenes $scene]}]
+  set paths [find_timing_paths -to $pins -path_delay max {*}$scenes -group_path_count $count -endpoint_path_count 1 \
+    -sort_by_slack]
+  foreach path_end $paths {
+    puts $file [format "%8.1f  %6d  %s -> %s" [get_property $path_end slack] \
+      [expr {[llength [get_property $path_end points]] / 2}] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  close $file
+  return [expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : ""}]
 }

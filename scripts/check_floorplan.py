@@ -16,7 +16,7 @@ SETTINGS = [
     "start_utilization", "die_aspect", "core_margin", "keepout_size",
     "keepout_blocked_layers", "signal_layers", "power_only_layers",
     "min_routing_layer", "max_routing_layer", "pin_layers_horizontal",
-    "pin_layers_vertical", "pin_groups", "scan_chain_count",
+    "pin_layers_vertical", "pin_groups", "scan_chain_count", "frozen_core_width",
 ]
 
 EDGE_LAYERS = {"left": "pin_layers_horizontal", "right": "pin_layers_horizontal",
@@ -326,7 +326,20 @@ def main():
                     if cell in sizes and cell not in lists["macro_cells"])
     start = (macro_area + cell_area) / core_area
     target = float(values["start_utilization"])
-    if abs(start - target) > 0.01:
+    # The outline sized at the RTL freeze stays for the chip, so a netlist with less logic fills
+    # it below the target; the check then holds the core to the frozen width, and every netlist
+    # must still fit at the target or below.
+    frozen = values["frozen_core_width"]
+    if frozen:
+        if abs((core[2] - core[0]) - float(frozen)) > 0.001:
+            faults.append("core is %.3f um wide, not the frozen %s um" % (core[2] - core[0], frozen))
+        if start > target + 0.01:
+            faults.append("starting utilization %.2f %%, above %.1f %% plus 1 %% in the frozen outline"
+                          % (100 * start, 100 * target))
+        elif start < target - 0.01:
+            notes.append("starting utilization %.2f %% in the frozen outline, below the %.1f %% that sized it"
+                         % (100 * start, 100 * target))
+    elif abs(start - target) > 0.01:
         faults.append("starting utilization %.2f %%, not %.1f %% within 1 %%" % (100 * start, 100 * target))
     notes.append("die %.3f x %.3f um, core %.3f x %.3f um, starting utilization %.2f %% (macros %.0f um2, cells %.0f um2)"
                  % (die_width, die_height, core[2] - core[0], core[3] - core[1], 100 * start, macro_area, cell_area))
