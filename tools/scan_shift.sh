@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${NRC_SCAN_NETLIST:-build/layout/6_final.v}
-report=${NRC_SCAN_CHAINS:-build/layout/reports/place/scan_chains.txt}
+report=${NRC_SCAN_CHAINS:-build/layout/reports/cts/scan_chains.txt}
 build=${NRC_SCAN_BUILD:-build/scan_shift}
 
 for input in "$netlist" "$report"; do
