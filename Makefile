@@ -270,12 +270,12 @@ $(STAMPS)/eco_patch: $(FINAL) $(ECO_PATCH) flow/settings.tcl flow/eco_common.tcl
 $(ECO_LAYOUT)/7_1_patch.odb: $(STAMPS)/eco_patch
 	NRC_ECO_PATCH=$(ECO_PATCH) $(call run_layout,flow/eco_patch.tcl,$(ECO_LAYOUT)/7_1_patch.log)
 
-$(STAMPS)/eco_scan: $(ECO_LAYOUT)/7_1_patch.odb $(LAYOUT_DIR)/reports/place/scan_chains.txt flow/scan.tcl \
+$(STAMPS)/eco_scan: $(ECO_LAYOUT)/7_1_patch.odb $(LAYOUT_DIR)/reports/cts/scan_chains.txt flow/scan.tcl \
 		flow/eco_common.tcl flow/eco_scan.tcl scripts/scan_recut.py FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
 $(ECO_LAYOUT)/7_2_scan.odb: $(STAMPS)/eco_scan
-	NRC_ECO_START_CHAINS=$(LAYOUT_DIR)/reports/place/scan_chains.txt \
+	NRC_ECO_START_CHAINS=$(LAYOUT_DIR)/reports/cts/scan_chains.txt \
 		$(call run_layout,flow/eco_scan.tcl,$(ECO_LAYOUT)/7_2_scan.log)
 
 $(STAMPS)/eco_route: $(ECO_LAYOUT)/7_2_scan.odb $(SDC) flow/settings.tcl flow/eco_common.tcl flow/eco_route.tcl FORCE
@@ -427,10 +427,10 @@ $(SCAN_DESCRIPTION) &: $(STAMPS)/scan_description
 	mkdir -p $(HANDOFF_WORK)
 	$(call run_layout,flow/scan_description.tcl,$(HANDOFF_WORK)/scan_description.log)
 
-$(HANDOFF_REPORTS)/scan_description.txt: $(SCAN_DESCRIPTION) $(LAYOUT_DIR)/reports/place/scan_chains.txt \
+$(HANDOFF_REPORTS)/scan_description.txt: $(SCAN_DESCRIPTION) $(LAYOUT_DIR)/reports/cts/scan_chains.txt \
 		scripts/check_scan_description.py
 	mkdir -p $(HANDOFF_REPORTS)
-	$(PYTHON) scripts/check_scan_description.py $(SCAN_DESCRIPTION) $(LAYOUT_DIR)/reports/place/scan_chains.txt > $@ \
+	$(PYTHON) scripts/check_scan_description.py $(SCAN_DESCRIPTION) $(LAYOUT_DIR)/reports/cts/scan_chains.txt > $@ \
 		|| (cat $@; exit 1)
 	cat $@
 
@@ -520,9 +520,9 @@ $(CHECKS)/xcheck: $(STAMPS)/xcheck
 	@mkdir -p $(CHECKS) && touch $@
 
 # scan shift through every chain, and the targets that sign-off measures but does not hold
-SCAN_SHIFT = NRC_SCAN_NETLIST=$(LAYOUT_DIR)/6_final.v NRC_SCAN_CHAINS=$(LAYOUT_DIR)/reports/place/scan_chains.txt \
+SCAN_SHIFT = NRC_SCAN_NETLIST=$(LAYOUT_DIR)/6_final.v NRC_SCAN_CHAINS=$(LAYOUT_DIR)/reports/cts/scan_chains.txt \
 	NRC_SCAN_BUILD=$(BUILD)/scan_shift bash tools/scan_shift.sh
-CHECK_TARGETS = $(PYTHON) scripts/check_targets.py --netlist $(LAYOUT_DIR)/6_final.v \
+CHECK_TARGETS = $(PYTHON) scripts/check_targets.py --netlist $(LAYOUT_DIR)/6_final.v --def $(LAYOUT_DIR)/6_final.def \
 	--report $(BUILD)/signoff/$(TOP)/report.json
 
 scan-shift:
@@ -642,7 +642,7 @@ $(HANDOFF_REPORTS)/pin_check.txt: $(HANDOFF)/$(TOP).lef $(PIN_REFERENCE) scripts
 
 # spare groups and revision cells as placed ahead of global placement, on the final layout
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py --def $(LAYOUT_DIR)/6_final.def \
-	--spares $(LAYOUT_DIR)/reports/spares/spares.csv --chains $(LAYOUT_DIR)/reports/place/scan_chains.txt
+	--spares $(LAYOUT_DIR)/reports/spares/spares.csv --chains $(LAYOUT_DIR)/reports/cts/scan_chains.txt
 
 check-spares:
 	$(SPARE_CHECK)

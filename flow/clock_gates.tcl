@@ -50,7 +50,7 @@ proc merge_clock_gates {and_cell} {
     if {![dict exists $enables $key]} {
       set name clock_enable_[dict size $enables]
       set net [new_net $name]
-      set cell [odb::dbInst_create $block $and_master $name]
+      set cell [odb::dbInst_create $block $and_master ${name}_and]
       connect_pin $cell A [pin_net $unit ENA]
       connect_pin $cell B [pin_net $gate ENA]
       connect_pin $cell Y $net

@@ -501,6 +501,189 @@ detailed_placement
 estimate_parasitics -placement
 set balanced_rows [clock_summary {slow fast}]
 
+# Chain order by clock arrival. The chains were stitched by placement before the tree, so a link
+# can run from a register to one behind another gate copy or leaf buffer that is clocked later,
+# and that shift path then needs a hold cell. Within windows of neighbouring flip-flops of one
+# chain and clock, those on one clock driver are kept together and the drivers follow each other
+# from the latest to the earliest arrival at FF, so that a link inside a window never runs to a
+# later clock. The first and last flip-flop of every stretch between the scan pins and lockup
+# latches keep their places, so no other connection of the chain changes.
+proc clock_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc read_chain_listing {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set chains {}
+  set chain {}
+  set in_listing 0
+  foreach line [split $text \n] {
+    if {[regexp {^chain (\d+)$} $line -> index]} {
+      if {$in_listing} {
+        lappend chains $chain
+      }
+      set in_listing 1
+      set chain {}
+      continue
+    }
+    if {!$in_listing || $line eq ""} {
+      continue
+    }
+    if {![regexp {^  (\S+)(?: \((.*)\))?$} $line -> name note]} {
+      error "cannot read the chain listing line '$line' of $path"
+    }
+    set kind flop
+    if {[regexp {^scan_(in|out)\[} $name]} {
+      set kind port
+    } elseif {[string match "lockup latch*" $note]} {
+      set kind latch
+    }
+    lappend chain [list $kind $name $line]
+  }
+  if {$in_listing} {
+    lappend chains $chain
+  }
+  return $chains
+}
+
+proc late_links {names arrivals limit} {
+  set count 0
+  for {set index 1} {$index < [llength $names]} {incr index} {
+    set from [dict get $arrivals [string map {\\ {}} [lindex $names [expr {$index - 1}]]]]
+    set to [dict get $arrivals [string map {\\ {}} [lindex $names $index]]]
+    if {$to - $from > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set chain_window 32
+set late_link_limit 5.0
+set arrivals {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  dict set arrivals [string map {\\ {}} [get_full_name [$pin instance]]] [rise_arrival [get_full_name $pin] fast]
+}
+set chains [read_chain_listing [file join [file dirname $reports] place scan_chains.txt]]
+if {[llength $chains] != $scan_chain_count} {
+  error "the place stage's chain listing holds [llength $chains] chains, not $scan_chain_count"
+}
+set late_before 0
+set late_after 0
+set relinked 0
+set new_chains {}
+foreach chain $chains {
+  set entries {}
+  set stretch {}
+  foreach entry [concat $chain [list {end {} {}}]] {
+    if {[lindex $entry 0] eq "flop"} {
+      lappend stretch $entry
+      continue
+    }
+    if {[llength $stretch] > 0} {
+      set names [lmap item $stretch {lindex $item 1}]
+      incr late_before [late_links $names $arrivals $late_link_limit]
+      set order [list [lindex $stretch 0]]
+      set inner [lrange $stretch 1 end-1]
+      for {set start 0} {$start < [llength $inner]} {incr start $chain_window} {
+        set groups {}
+        foreach item [lrange $inner $start [expr {$start + $chain_window - 1}]] {
+          dict lappend groups [clock_driver [$block findInst [lindex $item 1]]] $item
+        }
+        set keyed {}
+        dict for {driver items} $groups {
+          set sum 0.0
+          foreach item $items {
+            set sum [expr {$sum + [dict get $arrivals [string map {\\ {}} [lindex $item 1]]]}]
+          }
+          lappend keyed [list [expr {$sum / [llength $items]}] $items]
+        }
+        foreach group [lsort -real -decreasing -index 0 $keyed] {
+          lappend order {*}[lindex $group 1]
+        }
+      }
+      if {[llength $stretch] > 1} {
+        lappend order [lindex $stretch end]
+      }
+      set names [lmap item $order {lindex $item 1}]
+      incr late_after [late_links $names $arrivals $late_link_limit]
+      for {set index 1} {$index < [llength $names]} {incr index} {
+        set source [$block findInst [lindex $names [expr {$index - 1}]]]
+        set sink [[$block findInst [lindex $names $index]] findITerm SI]
+        set net [[$source findITerm QN] getNet]
+        if {[$sink getNet] ne $net} {
+          $sink connect $net
+          incr relinked
+        }
+      }
+      lappend entries {*}$order
+      set stretch {}
+    }
+    if {[lindex $entry 0] ne "end"} {
+      lappend entries $entry
+    }
+  }
+  lappend new_chains $entries
+}
+
+# The listing of the chains as they now stand, for the scan shift simulation and the hand-off. The
+# head of the place stage's listing stays, with each chain's wire as it now runs.
+proc chain_wire {chain} {
+  set wire 0.0
+  set previous {}
+  foreach entry $chain {
+    if {[lindex $entry 0] ne "flop"} {
+      continue
+    }
+    set box [[$::block findInst [lindex $entry 1]] getBBox]
+    set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    if {$previous ne ""} {
+      set wire [expr {$wire + (abs([lindex $centre 0] - [lindex $previous 0]) + abs([lindex $centre 1] - [lindex $previous 1])) / $::dbu}]
+    }
+    set previous $centre
+  }
+  return $wire
+}
+set file [open [file join [file dirname $reports] place scan_chains.txt]]
+set head {}
+foreach line [split [read $file] \n] {
+  if {[string match "chain *" $line] && ![string match "chain length*" $line]} {
+    break
+  }
+  lappend head $line
+}
+close $file
+set file [open $reports/scan_chains.txt w]
+set wires_before {}
+set wires_after {}
+foreach line $head {
+  if {[string match "scan chains:*" $line]} {
+    append line ", then ordered by clock arrival in windows of $chain_window"
+  } elseif {[regexp {^(\s*(\d+)\s+\d+\s+\d+\s+\d+\s+(?:true|inverted))\s+(\d+)(\s+.*)$} $line -> start index wire rest]} {
+    set line [format "%s %9.0f%s" $start [chain_wire [lindex $new_chains $index]] $rest]
+  }
+  puts $file $line
+}
+set index 0
+foreach chain $new_chains {
+  puts $file "chain $index"
+  foreach entry $chain {
+    puts $file [lindex $entry 2]
+  }
+  incr index
+}
+close $file
+set chain_order_row [list $relinked $late_before $late_after]
+estimate_parasitics -placement
+
 # port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1
 read_sdc $::env(NRC_SDC)
@@ -638,6 +821,7 @@ foreach row $gate_rows {
 }
 puts $file "macro clock cells  [expr {2 * [llength $hookups]}] ($macro_tap_buffer at the tap, $macro_buffer at the pin)"
 puts $file "clock cells        $clock_cell_count, [llength $rvt_misses] of them not RVT [lrange $rvt_misses 0 4]"
+puts $file "chain order        [lindex $chain_order_row 0] scan inputs relinked in windows of $chain_window, links to a clock later by over $late_link_limit ps at FF: [lindex $chain_order_row 1] before, [lindex $chain_order_row 2] after"
 puts $file "setup repair cells $setup_cells"
 puts $file "enable slack       [expr {$enable_slack eq "" ? "no clock gate enable is timed" : [format "%.1f ps at the worst clock gate enable at SS (enable_paths.txt)" $enable_slack]}]"
 puts $file "hold repair cells  $hold_cells (margin $hold_margin ps)"

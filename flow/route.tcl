@@ -78,15 +78,14 @@ if {[catch {global_route -congestion_report_file $reports/congestion.rpt} messag
 estimate_parasitics -global_routing
 set rows [list [timing_row "global route"]]
 
-# repair on the global routes, hold in every loaded mode
+# Repair on the global routes, setup alone. Their hold estimate read some 1,200 register inputs
+# below the margin that the extraction then found met (run 043), so hold is topped up by the trim
+# stage on the routed extraction instead.
 set cells_before [llength [$block getInsts]]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use_cells
 detailed_placement
 
 # routed again in full, since an incremental route leaves the few overfull edges that it meets

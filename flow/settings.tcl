@@ -239,10 +239,12 @@ set macro_clock_scene fast
 # notes. The reg_clk and tck trees stand near the core tree's arrival because the three pins
 # take one tester clock in the scan modes, where the crossings between the domains carry a
 # hold check; in the functional modes they carry none, so the delay costs nothing there. FF
-# figures are checked, not aimed at.
+# figures are checked, not aimed at. The gated tree of release 2.0.1 put the reg_clk mean at FF
+# 5.7 ps before release 1.3's with sign-off's parasitics, where the SS mean had 7 ps in hand
+# (run 043), so its SS target stands 2.4 ps later, which takes the FF mean about 1 ps later.
 set clock_arrival_targets {
   clk     {209.1 136.0}
-  reg_clk {220.9 122.1}
+  reg_clk {223.3 122.1}
   tck     {202.8 123.9}
 }
 set clock_arrival_tolerance 2.5
@@ -257,11 +259,11 @@ set hold_modes {shift capture}
 set report_modes {bist shift capture}
 # The scan inputs and the resets are timed against their clock pins in the scan modes, so their
 # hold needs about one clock insertion delay, which buffers alone would take some 15 cells a path
-# to give. The delay cells, which the platform keeps out, are freed for hold repair alone. At FF
-# HB4xp67 gives some 40 ps where BUFx2 gives 12, so a path takes one cell in place of three. Their
-# fall delay is up to 1.3 times their rise delay, which costs setup on the path and no hold, and
-# the repair keeps the setup margin on every path that it delays.
-set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# to give. HB1xp67, which the platform keeps out, is freed for hold repair alone, in every repair.
+# It gives the delay of a BUFx2 in 80% of its area. The larger delay cells are not, because hold
+# gains only their rise delay at FF while setup pays their fall delay at SS, up to 2.6 times as
+# much against 2.0 for HB1xp67, and the scan inputs' hold cells are timed in func at SS too.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R}
 
 # Port registers that lag the mean arrival and miss hold get delay cells on the net behind their
 # port buffer, where no register path sees them. Each port takes cells while hold misses in any
@@ -277,6 +279,11 @@ set port_delay_max_cells 24
 # the flow read 1.6 ps more hold than sign-off, besides the reference register's offset.
 set trim_setup_below 25
 set trim_hold_guard 2.0
+# setup at SS that a register input must keep beyond the margin to take a hold cell after routing,
+# the SS delay of one HB1xp67 and its wire
+set register_top_up_setup 35.0
+# the FF delay that one HB1xp67 is counted to add, a little under its own
+set register_top_up_step 12.0
 # input ports whose routed hold is topped up, by the clock that their budget counts from
 set top_up_ports {clk {smp_* qp_* bits_*} reg_clk {reg_req reg_we reg_addr* reg_wdata*}}
 # routing; detailed routing starts only above this share of the core period in setup slack

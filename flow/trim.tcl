@@ -193,8 +193,53 @@ dict for {clock patterns} $top_up_ports {
     }
   }
 }
-if {[llength $topped] > 0} {
-  set new_insts [lmap row $topped {lindex $row 2}]
+# Register and macro inputs whose routed hold at FF falls below the floor in any mode take hold
+# delay cells in front of the pin, as many as their miss asks for, where their setup at SS can
+# spare the cells' delay. The clock tree stage repairs hold on placement estimates, and this
+# stage mends what the routed extraction leaves.
+set register_topped {}
+set register_skipped 0
+set hold_cell [lindex $hold_delay_cells 0]
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -scenes $fast_scenes -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $hold_floor] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  dict set endpoints [get_full_name $pin] 1
+}
+unset_dont_use $hold_delay_cells
+foreach name [dict keys $endpoints] {
+  set pin [get_pins $name]
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup < $setup_margin + $register_top_up_setup} {
+    incr register_skipped
+    continue
+  }
+  set hold [get_property $pin slack_min]
+  set count [expr {max(1, int(ceil(($hold_floor - $hold) / $register_top_up_step)))}]
+  if {$setup < $setup_margin + $count * $register_top_up_setup} {
+    incr register_skipped
+    continue
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set cell_name hold_top_[llength $register_topped]
+    set cell [insert_buffer -load_pins $pin -buffer_cell $hold_cell -buffer_name $cell_name -net_name $cell_name]
+    set inst [$block findInst [get_full_name $cell]]
+    lappend register_topped $inst
+    foreach changed [list $net [[[$inst findITerm Y] getNet] getName]] {
+      if {$changed ni $changed_nets} {
+        lappend changed_nets $changed
+      }
+    }
+  }
+}
+set_dont_use $dont_use_cells
+
+set new_insts [concat [lmap row $topped {lindex $row 2}] $register_topped]
+if {[llength $new_insts] > 0} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_insts} {
@@ -252,6 +297,8 @@ puts $file "cells swapped      $swapped_count (to SLVT)"
 puts $file "cells removed      $removed_count"
 puts $file [format "ports topped up    %d (hold below %.1f ps at FF plus the FF reference register's offset, %s; one %s each)" \
   [llength $topped] $hold_floor [join [lmap {clock offset} $offsets {format "%s %.1f ps" $clock $offset}] {, }] $port_delay_cell]
+puts $file [format "registers topped up %d (inputs with hold below %.1f ps at FF in any mode, one %s each; %d left for their setup)" \
+  [llength $register_topped] $hold_floor $hold_cell $register_skipped]
 puts $file "nets rerouted      $rerouted"
 puts $file "router violations  $drc_count"
 puts $file ""

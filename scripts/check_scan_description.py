@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the scan description of the final layout to the chains that placement stitched."""
+"""Holds the scan description of the final layout to the chains as the clock tree stage left them."""
 
 import argparse
 import csv
@@ -66,7 +66,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("table")
-    parser.add_argument("stitching", help="scan chain report of the placement stage")
+    parser.add_argument("stitching", help="scan chain report of the clock tree stage")
     options = parser.parse_args()
 
     faults = []

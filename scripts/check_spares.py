@@ -273,7 +273,7 @@ def main():
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--def", dest="def_file", help="layout (default: $NRC_BUILD/6_final.def)")
     parser.add_argument("--spares", help="spare cell list (default: $NRC_BUILD/reports/spares/spares.csv)")
-    parser.add_argument("--chains", help="stitching report (default: $NRC_BUILD/reports/place/scan_chains.txt)")
+    parser.add_argument("--chains", help="stitching report (default: $NRC_BUILD/reports/cts/scan_chains.txt)")
     parser.add_argument("--reach-bar", type=float, default=24.0,
                         help="farthest a logic cell may lie from a group centre, um (default 24)")
     options = parser.parse_args()
@@ -286,7 +286,7 @@ def main():
         def_file = options.def_file or os.path.join(build_dir, "6_final.def")
         cells = read_cells(lists["cell_lefs"] + lists["macro_lefs"])
         spares = read_spares(options.spares or os.path.join(build_dir, "reports", "spares", "spares.csv"))
-        chain_members = read_chains(options.chains or os.path.join(build_dir, "reports", "place", "scan_chains.txt"))
+        chain_members = read_chains(options.chains or os.path.join(build_dir, "reports", "cts", "scan_chains.txt"))
         layout = Layout(def_file)
         unknown = sorted({entry["cell"] for entry in layout.components.values() if entry["cell"] not in cells})
         if unknown:

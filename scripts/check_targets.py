@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the final netlist and the sign-off report to the SLVT share and core skew targets."""
+"""Holds the final netlist, DEF and sign-off report to the SLVT share, core skew, slack margin and
+hold cell targets."""
 
 import argparse
 import json
@@ -8,10 +9,19 @@ import os
 import re
 import sys
 
+from cell_classes import classify, read_def
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 SLVT_SHARE_MAX_PCT = 28.0
 CLOCK_SKEW_MAX_PS = 80.0
+# 2% of the core period at SS in the modes at speed, and hold at FF in every mode
+SETUP_MARGIN_PS = 18.0
+SETUP_MODES = ("func", "bist")
+HOLD_MARGIN_PS = 10.0
+HOLD_MODES = ("func", "bist", "shift", "capture")
+# the hold class aim that the release 2.0 record set from its count by class (run 042)
+HOLD_CELLS_MAX = 1800
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
@@ -40,7 +50,7 @@ def count_instances(path):
     return slvt, total
 
 
-def read_skew_ps(path):
+def read_figures(path):
     if not os.path.exists(path):
         raise InputError("sign-off report %s is missing" % path)
     try:
@@ -48,9 +58,16 @@ def read_skew_ps(path):
             report = json.load(handle)
     except (OSError, ValueError) as error:
         raise InputError("sign-off report %s cannot be read: %s" % (path, error))
-    value = report.get("figures", {}).get("clock_skew_ns") if isinstance(report, dict) else None
+    figures = report.get("figures") if isinstance(report, dict) else None
+    if not isinstance(figures, dict):
+        raise InputError("sign-off report %s holds no figures" % path)
+    return figures
+
+
+def figure_ps(figures, name, path):
+    value = figures.get(name)
     if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
-        raise InputError("sign-off report %s gives no clock_skew_ns" % path)
+        raise InputError("sign-off report %s gives no %s" % (path, name))
     return 1000.0 * value
 
 
@@ -58,6 +75,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default=os.path.join(ROOT, "build", "layout", "6_final.v"))
     parser.add_argument("--report", default=os.path.join(ROOT, "build", "signoff", "nickeline_rc", "report.json"))
+    parser.add_argument("--def", dest="def_file", default=os.path.join(ROOT, "build", "layout", "6_final.def"))
     options = parser.parse_args()
 
     faults = []
@@ -73,12 +91,33 @@ def main():
         faults.append(str(error))
 
     try:
-        skew = read_skew_ps(options.report)
+        figures = read_figures(options.report)
+        skew = figure_ps(figures, "clock_skew_ns", options.report)
         print("check_targets: core clock skew %.1f ps, limit %.0f ps" % (skew, CLOCK_SKEW_MAX_PS))
         if skew > CLOCK_SKEW_MAX_PS:
             faults.append("core clock skew %.1f ps is over %.0f ps" % (skew, CLOCK_SKEW_MAX_PS))
+        for mode in SETUP_MODES:
+            slack = figure_ps(figures, "setup_slack_%s_SS_ns" % mode, options.report)
+            print("check_targets: setup slack %s SS %+.1f ps, at least %+.0f ps" % (mode, slack, SETUP_MARGIN_PS))
+            if slack < SETUP_MARGIN_PS:
+                faults.append("setup slack %+.1f ps in %s at SS is under %+.0f ps" % (slack, mode, SETUP_MARGIN_PS))
+        for mode in HOLD_MODES:
+            slack = figure_ps(figures, "hold_slack_%s_FF_ns" % mode, options.report)
+            print("check_targets: hold slack %s FF %+.1f ps, at least %+.0f ps" % (mode, slack, HOLD_MARGIN_PS))
+            if slack < HOLD_MARGIN_PS:
+                faults.append("hold slack %+.1f ps in %s at FF is under %+.0f ps" % (slack, mode, HOLD_MARGIN_PS))
     except InputError as error:
         faults.append(str(error))
+
+    try:
+        components, clock_drivers = read_def(options.def_file)
+        hold = sum(1 for name, master in components.items() if classify(name, master, clock_drivers) == "hold")
+        print("check_targets: %d hold class cells (hold buffers, port delay and port hold cells), at most %d"
+              % (hold, HOLD_CELLS_MAX))
+        if hold > HOLD_CELLS_MAX:
+            faults.append("%d hold class cells are over the aim of %d" % (hold, HOLD_CELLS_MAX))
+    except (OSError, ValueError) as error:
+        faults.append("final DEF: %s" % error)
 
     for fault in faults:
         print("check_targets: FAIL %s" % fault)

@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 
 # hold repair cells, the port delay cells of the clock tree stage and those of the port trim stage
 proc is_repair {inst} {
-  return [regexp {^(hold\d+|port_delay_\d+|port_hold_\d+)$} [$inst getName]]
+  return [regexp {^(hold\d+|hold_top_\d+|port_delay_\d+|port_hold_\d+)$} [$inst getName]]
 }
 
 # register and macro pins that a data input reaches with no register between; the clocks, scan_en and

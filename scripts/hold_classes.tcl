@@ -13,7 +13,7 @@ if {$mode ni [concat $modes tables]} {
 }
 file mkdir $out_dir
 
-set repair_pattern {^(hold\d+|port_delay_\d+|port_hold_\d+)$}
+set repair_pattern {^(hold\d+|hold_top_\d+|port_delay_\d+|port_hold_\d+)$}
 set port_groups {smp {smp_*} qp {qp_*} bits {bits_*} reg {reg_req reg_we reg_addr* reg_wdata*}}
 
 proc instance_of {pin} {
@@ -396,7 +396,7 @@ proc stage_of {cell} {
   if {[dict exists $::clock_tree_cells $cell]} {
     return cts
   }
-  return [expr {[string match port_hold_* $cell] ? "trim" : "route"}]
+  return [expr {[string match port_hold_* $cell] || [string match hold_top_* $cell] ? "trim" : "route"}]
 }
 
 proc cell_class {row} {

@@ -19,7 +19,7 @@ CLASSES = [("sequential", "sequential_power_mw"), ("clock network", "clock_power
 SRAM_WRAPPER = re.compile(r"^(u_ctu_ram_\d+|u_region_ram_\d+|u_plan_ram)$")
 TOP_ROWS = [
     ("clock tree", re.compile(r"^(clkbuf|clkload|macro_clock_)|_root_delay|^(clk|reg_clk|tck)_root$")),
-    ("hold cells", re.compile(r"^hold\d+$")),
+    ("hold cells", re.compile(r"^(hold\d+|hold_top_\d+)$")),
     ("port delay cells", re.compile(r"^port_(delay|hold)_\d+$")),
     ("setup repair", re.compile(r"^(rebuffer|split|remap|load_slew|gate_clone|clone)")),
     ("spare", re.compile(r"^spare_")),
