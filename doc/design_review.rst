@@ -262,3 +262,80 @@ DR-24 The release 1.3 pin table cannot be rebuilt    low      The table is commi
                                                               abstract in every build, and an own check      moved pin (run 038).
                                                               compares the two.
 ===== ============================================== ======== ============================================== ==================================
+
+Review of release 2.1, withdrawn
+--------------------------------
+
+Release 2.1 was planned as a metal-only change that discards the reports still
+in the corrector's update pipeline when a plan loads early. Its review showed
+that the case cannot arise at the block's ports, so the release was withdrawn
+and release 2.0.1 was planned in its place. The other two findings wait for a
+later change of the corrector.
+
+===== ============================================== ======== ============================================== ==================================
+id    failing case                                   severity fix                                            covered by
+===== ============================================== ======== ============================================== ==================================
+DR-25 A metal-only discard of the reports still in   high     The release was withdrawn. The specification   ``make corrector``
+      the corrector's update pipeline at an early             states the bound (section Plan end), and the   (capture_at_load) and ``make
+      plan load cannot be seen at the ports: a                early load stays covered at the corrector's    release-to-load`` on the sign-off
+      release empties the five stages within 6                own boundary.                                  runs (shortest distance 76 cycles,
+      cycles, and the next load follows the plan                                                             in dr3).
+      write, N + 22 cycles after the release at the
+      least.
+DR-26 A report of the next frame checked in the      medium   None now. A later change of the corrector      None now.
+      cycle of a plan load is dropped and counted as          states this cycle's outcome in the
+      stale, while one a cycle later meets the new            specification before it is mapped.
+      plan.
+DR-27 Reports are taken at most once every four      low      None now. A later bench names that pairing     None now.
+      cycles, so two reports stand in the five                alone.
+      stages only as the update stage and the
+      checked entry.
+===== ============================================== ======== ============================================== ==================================
+
+Review of release 2.0.1
+-----------------------
+
+Release 2.0.1 is a layout revision of release 2.0 that gates the registers in
+synthesis and repairs hold at its causes, on the same RTL and bench. Its review
+found five faults in the plan, each fixed in it. Synchronous resets and the TMS
+reset behind an inferred gate, the first cycle after reset, scan shift, the
+BIST, the port registers and the 10% power aim were worked through and nothing
+failed.
+
+===== ============================================== ======== ============================================== ==================================
+id    failing case                                   severity fix                                            covered by
+===== ============================================== ======== ============================================== ==================================
+DR-28 The lanes' block buffers already sit behind    high     No register sits behind two gates. The         The clock tree stage's report of
+      the lane's RTL gate, so a gate that synthesis           floorplan stage merges each inferred gate that the cells from the clock pin to
+      infers for them is clocked by ``gated_clk``             a unit gate clocks into one gate on the unit's each register (four to six buffers
+      and puts them one cell deeper than every other          own clock, with the two enables ANDed and the  and one gate at most) and ``make
+      register: padding the other branches moves the          test enable on ``scan_en``, and joins the      clock-arrivals`` on the release
+      SS mean of ``clk`` far out of the 5 ps window,          gates of one clock and enable before the clock 2.0.1 layout against the release
+      and not padding them spreads the arrivals by            tree stage copies them by cluster.             1.3 tables (runs 043 and 044).
+      over 60 ps.
+DR-29 Synthesis times an inferred gate's enable with high     Synthesis times each inferred gate's enable    The placement and clock tree
+      the gate's clock at the registers' time, while          with a clock-gating setup margin of 60 ps, the stages' enable path reports and
+      in layout each copy leads its registers by its          lead of the placed copies over their registers the routed sign-off's setup by
+      own delay, 35 to 60 ps at SS, so an enable              in release 2.0, so that a late enable keeps    class (runs 043 and 044).
+      that fed a multiplexer select loses 15 to 40            its multiplexer. The placement and clock tree
+      ps.                                                     stages report the enable paths as their own
+                                                              class.
+DR-30 Halving the hold cells had nothing under it:   medium   The hold aim is set in the release 2.0 record  The hold count by endpoint class
+      port register lag saves at most one port delay          from the count by class, each class's          and cause on the release 2.0
+      cell an input, and the plan's own steps                 removable share argued (1,800 cells), and not  layout (run 042), the trials of
+      (gating that removes multiplexers, a tree with          lowered later. The chains are ordered by clock run 043, and the release 2.0.1
+      more skew) add hold need.                               arrival after the tree, the global-route hold  count against the aim in the
+                                                              repair gives way to a top-up on the routed     target check (run 044).
+                                                              extraction, and the hold cost of removing
+                                                              multiplexers enters the minimum gated width.
+                                                              Port register lag is not given as a cause.
+DR-31 An RVT or smaller clock tree moves the         low      The clock buffers stay SLVT at their release   ``make clock-arrivals`` on the
+      arrivals by tens of ps and the FF to SS ratio           2.0 sizes. The gate copies and their clusters  release 2.0.1 layout against the
+      with them, so both corners cannot stay within           change where the gating leaves fewer clocked   release 1.3 tables (run 044).
+      5 ps of release 1.3, and ``clk`` has no root            sinks.
+      delay to trade.
+DR-32 The power breakdown counted leakage twice:     low      The logic is given as three classes,           ``make power-record`` on run 038
+      11.73 + 5.82 + 4.13 + 1.65 mW is 23.33 mW, not          sequential, clock network and combinational,   (run 042) and on the release 2.0.1
+      the 21.67 mW outside the macros, since leakage          that add up to 21.67 mW with leakage inside    layout (run 044).
+      lies inside the three classes.                          them, and the record compares those three.
+===== ============================================== ======== ============================================== ==================================

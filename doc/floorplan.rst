@@ -62,8 +62,8 @@ of sites (0.054 um), rows (0.27 um) and M1 tracks (0.036 um). The die is 2:1
 exactly when the core height is twice its width plus 2.16 um. The core width is
 therefore taken in steps of 0.27 um, which keeps both sides on the site and row
 grids, and the step nearest the needed area is chosen. One step moves the
-utilization by about 0.4%. The starting utilization must lie within 1% of 53%
-and the die aspect within 0.5% of 2:1.
+utilization by about 0.4%. A netlist that sizes the core must start within 1%
+of 53%, and the die aspect must lie within 0.5% of 2:1.
 
 The die was fixed at the RTL freeze, and the outline joined the limits as a
 goal of at most 36,160 um2. The floorplan settings therefore give the core
@@ -73,6 +73,15 @@ flip-flops, 6,857.9 um2 of standard cells), starts at 52.91% and ends at
 58.29% after routing. Release 2.0 keeps the outline, the keep-out, the macro
 placement and the power grid of release 1.1, and is placed, clocked and
 routed anew.
+
+Release 2.0.1 keeps that outline too, since the chip has placed it. Synthesis
+gates its registers (see Clocks), and the multiplexers that the gates replace
+go, so the netlist holds 5,833.6 um2 of standard cells against 6,909.1 um2 and
+starts at 50.00%. The 53% target sized the core at the RTL freeze, and a
+netlist with less logic cannot meet it in the same outline. Where the settings
+give a frozen core width, the floorplan check therefore holds the core to that
+width, fails a netlist that would start above 54%, and reports a start below
+52%.
 
 Macros
 ------
@@ -344,14 +353,30 @@ delay follows the number of stages, and the tree builder pads the ungated
 branches to the depth of the gated ones.
 
 Each unit has one clock gate in the RTL (``nrc_clock_gate`` in each lane, the
-fitter, the allocator and the BIST), which clocks up to 2,738 registers. Before
-the tree is built, every gate is copied for each cluster of at most 24 of its
-registers within 30 um (width plus height). The clusters are cut by halving
-the registers along the longer side of their box. Each copy, an ICGx4, is
-placed at its cluster's centre, shares the gate's clock, enable and test
+fitter, the allocator and the BIST), which clocks up to 2,738 registers. From
+release 2.0.1 synthesis also gates every set of at least eight registers that
+share an enable, on ``clk`` alone (see *Tools*). It writes 950 ICGx1 gates,
+655 of which it puts behind a unit gate. A gate clocked by another gate would
+put its registers one cell deeper than the rest of the tree (*Design review*,
+DR-28), so the floorplan stage gives each such gate the unit gate's own clock
+and the AND of the two enables (46 AND2 cells, one for each pair of unit gate
+and enable), and moves every test enable to ``scan_en``. It then joins the
+gates of one clock and enable, which leaves 86 gates, the five unit gates
+among them. Both latches of a merged pair open in the same low phase of the
+clock, so the merged gate passes exactly the edges at which both enables, or
+``scan_en``, are high.
+
+Before the tree is built, every gate is copied for each cluster of at most 32
+of its registers within 40 um (width plus height). The clusters are cut by
+halving the registers along the longer side of their box. Each copy, an ICGx5,
+is placed at its cluster's centre, shares the gate's clock, enable and test
 enable, and drives its registers directly. The tree is then built on the three
 clock port nets alone, with a BUFx24 at the root, BUFx12, BUFx16f and BUFx24
-in the tree, and sink clusters of up to 64 within 60 um.
+in the tree, and sink clusters of up to 64 within 60 um. Release 2.0 copied
+its five gates for clusters of 24 within 30 um as ICGx4 cells. With 78% of the
+core registers behind a gate, copies of that size took 505 gates in the first
+layout of release 2.0.1, and their 2 fF clock pins, four times a flip-flop's,
+slowed the tree by 8 ps at SS (run 043). The larger clusters take 387 copies.
 
 ============================================ ========= ========= =========
 tree                                         run 009   run 011   run 013
@@ -365,7 +390,12 @@ spread of arrivals at SS (ps)                26.5      23.2      31.9
 ============================================ ========= ========= =========
 
 The figures are the flow's estimates at the clock tree stage, with the macro
-clocks and root delays in place.
+clocks and root delays in place. In release 2.0.1 the stage reports, for
+every register, the cells from the ``clk`` pin to it: 2,562 registers without
+a gate stand behind six buffers, 8,316 behind four buffers and a gate and 690
+behind five buffers and a gate, so no register is behind two gates. The mean
+arrival is 213.4 ps at SS and 138.0 ps at FF, with a spread of 30.3 ps at SS
+(run 044).
 
 The macros' clock pins are taken off the core tree before it is built, because
 the tree builder would otherwise put them on a separate macro tree. After the
@@ -450,6 +480,22 @@ No chain ends on the first stage of a synchronizer (the first flip-flop of
 ``nrc_sync``, also inside ``nrc_reset_sync``). ``scan_en`` drives every SE
 pin through a buffer tree, and each chain's tail drives its ``scan_out`` port
 through a buffer.
+
+A link of a chain from one flip-flop to another that is clocked later needs
+hold cells in shift mode, since the data path is the wire from QN to SI alone.
+Stitched before the tree, with the gated registers spread over several gate
+copies, 617 links ran to a clock more than 5 ps later at FF in release 2.0.1.
+The clock tree stage therefore orders each chain again, in windows of 32
+neighbouring flip-flops of one clock: the flip-flops of one clock driver (a
+gate copy or leaf buffer) stay together in their order, and the drivers follow
+each other from the latest mean arrival at FF to the earliest, so that no link
+inside a window runs to a later clock. The first and last flip-flop of every
+stretch between the scan pins and the lockup latches keep their places, so
+each chain keeps its members, its length, its ends and its lockup latches.
+273 links then run to a later clock, most of them between windows, and the
+scan wire grows from about 20 to 45 mm (run 044). The stage writes the chains
+as they stand to its own listing (``reports/cts/scan_chains.txt``), which the
+scan shift simulation, the scan description and the spare check read.
 
 Ports
 -----

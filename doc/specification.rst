@@ -252,14 +252,29 @@ records a release by CONTROL only when the release bit alone ended the plan.
 When the ``bits_last`` update and a CONTROL release fall in one cycle, the plan
 counts as ended by its last report.
 
+For a release by CONTROL at edge R, the last report that reaches the plan is
+the one checked at edge R, because every report checked later is dropped while
+no plan is loaded. Its update is made at edge R + 5, so the update pipeline is
+empty from edge R + 6 and the figures are written at that edge at the latest.
+After a release by ``bits_last`` the pipeline is already empty, since every
+later report of the plan is dropped at the check. The next plan is loaded only
+after its plan write, which waits for the release and takes N + 19 cycles for
+a geometry of N CTUs. The load therefore comes at least N + 22 edges after the
+release, 23 edges at the smallest geometry (1 x 1) and 2,062 at the 8K
+geometry, and in the block the figures are always written once the last update
+has been made. A load within five edges of a release can only be driven at the
+corrector's own ports, and the updates still pending are then applied to the
+new plan's ``dev`` and ``rem``.
+
 A release while no plan is loaded, or in the cycle in which a plan is loaded,
 ends no plan. A frame coded wholly on fallback answers therefore leaves both
 registers as they were, and so do the load and the reports of the next plan.
 
 The figures are held rather than running because the next plan starts soon
-after a frame ends. At the 8K geometry it is loaded about 2,090 cycles after
-the last report of a frame, and its first report follows within one CTU's
-coding time, so a running deviation would be overwritten within microseconds.
+after a frame ends. At the 8K geometry it can be loaded 2,069 cycles after the
+last report of a frame is accepted, and its first report follows within one
+CTU's coding time, so a running deviation would be overwritten within
+microseconds.
 Software that sets the budget of later frames reads the pair as described in
 *Nickeline-RC interface*, section Plan end registers.
 
@@ -355,6 +370,19 @@ served again until it has fallen (*Nickeline-RC interface*, section Register
 port reset). The synchronized core
 reset forces every clock gate on, so the synchronous reset reaches every
 register.
+
+The core end of the crossing takes ``reg_rst_n`` through a synchronizer of its
+own on ``clk`` (``u_crossing_reset``). For ``reg_rst_n`` falling between
+``clk`` edges 0 and 1, the crossing reset rises at edge 3, and at edge 4 the
+core end drops its acknowledge and sets its blocked flag. The crossing reset
+stops the serving only through the blocked flag, and the request synchronizer
+has no reset, so a request that has reached the core end can still be served at
+edge 4, and none is served from edge 5 on. A counter clear served at edge 4
+acts at edge 5, one edge after it is served, like every bit of CONTROL. When
+the pin falls so close to edge 1 that the first synchronizer flip-flop takes it
+only at edge 2, each of these edges comes one later. A write that the core end
+serves before ``reg_rst_n`` acts has therefore taken effect within 6 ``clk``
+edges of the pin.
 
 Releases
 --------

@@ -343,7 +343,10 @@ point are on ``reg_clk``. Chains 1 to 23 hold ``clk``
 flip-flops only, the spare flip-flops of the other grid groups among them. The ``clk`` flip-flops of every chain come from one
 column of the core, and the columns are taken in the order of the chains'
 pins along the south edge. No chain ends on the first stage of a
-synchronizer.
+synchronizer. From release 2.0.1 the clock tree stage orders each chain again
+by clock arrival within windows of 32 neighbouring flip-flops, with its
+members, ends and lockup latches unchanged, and its listing of the chains is
+the one that the scan description and the shift simulation follow.
 
 Chain 0 is the only one that changes clock, and a lockup latch stands at each
 change. The latch is transparent while its clock is low, so it holds the bit
@@ -359,7 +362,7 @@ latch               after flip-flop clocks                       cell
 
 Each latch is clocked by the clock of the flip-flop before it and placed
 beside that flip-flop. Which flip-flops these are, and where the latches
-stand on the release 2.0 layout, is given by the chain report of run 038. In
+stand, is given by the clock tree stage's chain listing of each layout. In
 releases 1.1 to 1.3 they followed the 55th and the 139th flip-flop
 (``u_tap.data_shift[6]`` and ``u_regs.port_geometry_fits``).
 

@@ -642,3 +642,83 @@ checked 65,556 plan ends, with the PLAN_END count wrapping. The four-state
 check, the floorplan check, the scan shift through the 24 chains, the target
 check (SLVT 2.27%, skew 27.5 ps) and the spare check passed after the sign-off
 command in the same run.
+
+Release 2.0.1
+-------------
+
+The capture of the plan end figures at an early plan load, with reports of the
+released plan still in the update pipeline, is reached only at the corrector's
+own ports (*Design review*, DR-25). In the block the pipeline is empty from the
+sixth edge after a release, and the next plan load follows the plan write, at
+least N + 22 edges after the release for N CTUs and 23 edges at the 1 x 1
+geometry (*Nickeline-RC specification*, section Plan end). The corrector bench
+(``make corrector``) covers the case in ``capture_at_load``, the section "a plan
+load while a release waits for its reports", with plan loads 1 to 7 edges after
+a release by CONTROL while three updates are pending. From 1 to 5 edges the
+figures must be written at the load edge with the updates made before it, and
+at 6 and 7 edges once the last update has been made. The bench passes on the
+RTL in the simulator with 65,556 plan ends checked. It does not check the
+deviation of the plan that is loaded early, to which the pending updates are
+applied.
+
+A probe bound to the corrector (``tests/probes/release_to_load.sv``, run by
+``tools/release_to_load.sh``) records every plan release and plan load, and the
+edges from each release to the next load without a core reset between them.
+It ran the twelve runs of the sign-off list on the RTL at seed 1 in the
+simulator, and in a local Verilator build with the seed and initial values of
+the sign-off bench check, whose dr8 run meets the release writes at the same
+edges as that of run 038. On the corrector bench the probe measures 1 edge,
+the earliest load of ``capture_at_load``.
+
+============ ========== ========== ============== ==================
+run          releases   by CONTROL followed by a  shortest distance
+                                   load           (edges)
+============ ========== ========== ============== ==================
+workload     3          0          2              41,030
+bist         1          0          0              \-
+regs         20         1          18             1,597
+resets       11         0          3              2,993
+dr1          4          0          3              50,423
+dr2          5          0          1              2,812
+dr3          3          0          2              76
+dr4          2          0          1              47,475
+dr8          12         8          11             1,523
+geometry     6          0          5              839
+restart      41         0          40             2,328
+svf          0          0          0              \-
+============ ========== ========== ============== ==================
+
+The shortest distance is 76 edges, in dr3, where the plan of a 6 x 9 frame
+waits in the wait map phase for the release of the frame before it and is
+loaded at exactly N + 22 edges for its 54 CTUs. The shortest distance of
+every run follows a release by ``bits_last``, and the releases by CONTROL are
+followed by a load 3,165 edges later at the least (dr8). No run comes near
+the six edges within which the pipeline empties.
+
+In the simulator dr8 fails at seed 1, with and without the probe, on "release
+writes met the report pipeline in phases 1011 only". In ``hammer`` of frame 2
+the request loop stops on a flag that the report loop sets in the same time
+step, and the simulator runs the report loop first, so the encoder sends one
+request fewer than in Verilator (edge 21,693). The later release writes then
+fall 4 ns earlier and meet the pipeline in other phases, and one of the four
+releases over ``bits_last`` ends its plan by the report (7 releases by CONTROL
+against 8, the shortest of them 3,164 edges). The table gives the Verilator
+figures of dr8. The other eleven runs pass in both with the same figures.
+
+The specification now gives the figure that the lower bound on STALE rests on.
+A write served before ``reg_rst_n`` acts takes effect within 6 ``clk`` edges of
+the pin (*Nickeline-RC specification*, section Resets), so the bench's bound of
+8 edges holds with two edges to spare, and that weakness is closed. In 8,000
+placements of the pin after a counter clear request, simulated on ``nrc_regs``
+alone in a scratch run that the project does not keep, the last request was
+served at edge 4 and the clear acted at edge 5, the figures without a late
+first stage.
+
+Weaknesses of the release 2.0.1 bench:
+
+* The PLAN_END count also reads 0 after 65,536 plan ends, so a count of 0
+  means that no plan has ended only until the count wraps.
+* No bench checks the deviation of a plan loaded while updates of the released
+  plan are pending, which only the corrector's own ports can reach.
+* dr8 depends on the order of two processes that resume in one time step, and
+  fails in the simulator at seed 1.
