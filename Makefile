@@ -335,7 +335,20 @@ export NRC_HANDOFF := $(HANDOFF)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP)_bist.svf $(HANDOFF_REPORTS)/abstract.txt \
 	$(HANDOFF_REPORTS)/abstract_access.txt $(HANDOFF_REPORTS)/pin_check.txt $(HANDOFF_REPORTS)/sdc_timing.txt \
-	scan-description
+	scan-description $(HANDOFF)/release.txt
+
+# The layout revision names this layout. The ID register and IDCODE name the function, which
+# release 2.0.1 keeps from release 2.0, so they stay 0x4E520200 and 0x44E52001.
+LAYOUT_REVISION := 2.0.1
+FUNCTION_ID := 0x4E520200
+FUNCTION_IDCODE := 0x44E52001
+
+$(HANDOFF)/release.txt: FORCE
+	mkdir -p $(HANDOFF)
+	printf '%s\n' "$(TOP) layout revision $(LAYOUT_REVISION)" \
+	  "function revision marks: ID $(FUNCTION_ID), IDCODE $(FUNCTION_IDCODE) (release 2.0 function)" \
+	  "source commit: $$(git rev-parse HEAD 2>/dev/null || echo unknown)" > $@
+	cat $@
 
 # the BIST sequence for the tester, as the bench replays it
 $(HANDOFF)/$(TOP)_bist.svf: tests/cases/bist/bist.svf
@@ -626,14 +639,14 @@ release-to-load:
 corrector:
 	bash tools/bench_run.sh tb/corrector.json +test=corrector
 
-# the release 2.0 pins, outline and keep-out against the release 1.3 abstract, which the chip has placed
+# the pins, outline and keep-out against the release 1.3 abstract, which the chip has placed
 PIN_REFERENCE := doc/data/pin_table_release_1_3.csv
 
 pin-check: $(HANDOFF_REPORTS)/pin_check.txt
 
 $(HANDOFF_REPORTS)/pin_table.csv: $(HANDOFF)/$(TOP).lef scripts/pin_table.py
 	mkdir -p $(HANDOFF_REPORTS)
-	$(PYTHON) scripts/pin_table.py $< -o $@ --source "release 2.0 abstract"
+	$(PYTHON) scripts/pin_table.py $< -o $@ --source "release $(LAYOUT_REVISION) abstract"
 
 $(HANDOFF_REPORTS)/pin_check.txt: $(HANDOFF)/$(TOP).lef $(PIN_REFERENCE) scripts/pin_table.py scripts/check_pins.py \
 		$(HANDOFF_REPORTS)/pin_table.csv
@@ -665,7 +678,7 @@ spare-map:
 # what CI runs on every landing
 ci: bench mutants place early equiv check-floorplan xcheck corrector
 
-# release 2.0 to GDS, its sign-off and the own checks
+# the layout to GDS, its sign-off and the own checks
 signoff: layout
 	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)
 	NRC_XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v bash tools/xcheck.sh

@@ -276,12 +276,18 @@ set port_delay_max_cells 24
 # Routed port paths with less setup than this in the flow's own timing give up the delay that
 # their hold can spare, down to the hold margin plus a guard, and those below that take a cell.
 # The guard covers the flow's extraction against sign-off's: on the worst port path of run 023
-# the flow read 1.6 ps more hold than sign-off, besides the reference register's offset.
+# the flow read 1.6 ps more hold than sign-off, besides the reference register's offset, and on
+# the register port of run 044 2.0 ps.
 set trim_setup_below 25
-set trim_hold_guard 2.0
+set trim_hold_guard 3.0
+# inputs timed from their clock pin that the trim stage tops up, and their guard
+set pin_top_up_ports {scan_in* tdi tms}
+set pin_top_up_guard 5.0
 # setup at SS that a register input must keep beyond the margin to take a hold cell after routing,
 # the SS delay of one HB1xp67 and its wire
 set register_top_up_setup 35.0
+# the guard of register and macro inputs, on which the flow read within 2 ps of sign-off (run 044)
+set register_top_up_guard 2.0
 # the FF delay that one HB1xp67 is counted to add, a little under its own
 set register_top_up_step 12.0
 # input ports whose routed hold is topped up, by the clock that their budget counts from

@@ -193,16 +193,50 @@ dict for {clock patterns} $top_up_ports {
     }
   }
 }
+# The scan and TAP inputs are timed from their clock pin, with a long wire from the south edge to
+# their first register, on which the flow's extraction read up to 4 ps more hold at FF than
+# sign-off's (run 044). Each one below the margin plus a guard of that size takes one more cell.
+set pin_floor [expr {$hold_margin + $pin_top_up_guard}]
+foreach port [lsort -dictionary [lmap object [get_ports $pin_top_up_ports] {get_full_name $object}]] {
+  if {[[$block findBTerm $port] getIoType] ne "INPUT"} {
+    continue
+  }
+  set hold [port_slack $port min $fast_scenes]
+  if {$hold eq "" || $hold >= $pin_floor} {
+    continue
+  }
+  set net [port_tail_net $port]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set name port_hold_[llength $topped]
+  unset_dont_use $hold_delay_cells
+  set cell [insert_buffer -load_pins $loads -buffer_cell [lindex $hold_delay_cells 0] -buffer_name $name -net_name $name]
+  set_dont_use $dont_use_cells
+  set inst [$block findInst [get_full_name $cell]]
+  $inst setDoNotTouch 1
+  lappend topped [list $port $hold $inst]
+  foreach changed [list [$net getName] [[[$inst findITerm Y] getNet] getName]] {
+    if {$changed ni $changed_nets} {
+      lappend changed_nets $changed
+    }
+  }
+}
+
 # Register and macro inputs whose routed hold at FF falls below the floor in any mode take hold
 # delay cells in front of the pin, as many as their miss asks for, where their setup at SS can
 # spare the cells' delay. The clock tree stage repairs hold on placement estimates, and this
 # stage mends what the routed extraction leaves.
+set register_floor [expr {$hold_margin + $register_top_up_guard}]
 set register_topped {}
 set register_skipped 0
 set hold_cell [lindex $hold_delay_cells 0]
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -scenes $fast_scenes -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $hold_floor] {
+    -slack_max $register_floor] {
   set pin [get_property $path endpoint]
   if {[get_property $pin is_port]} {
     continue
@@ -218,7 +252,7 @@ foreach name [dict keys $endpoints] {
     continue
   }
   set hold [get_property $pin slack_min]
-  set count [expr {max(1, int(ceil(($hold_floor - $hold) / $register_top_up_step)))}]
+  set count [expr {max(1, int(ceil(($register_floor - $hold) / $register_top_up_step)))}]
   if {$setup < $setup_margin + $count * $register_top_up_setup} {
     incr register_skipped
     continue
@@ -295,10 +329,11 @@ set file [open $reports/trim.txt w]
 puts $file "ports trimmed      [llength $rows] (setup below $trim_setup_below ps in the flow)"
 puts $file "cells swapped      $swapped_count (to SLVT)"
 puts $file "cells removed      $removed_count"
-puts $file [format "ports topped up    %d (hold below %.1f ps at FF plus the FF reference register's offset, %s; one %s each)" \
-  [llength $topped] $hold_floor [join [lmap {clock offset} $offsets {format "%s %.1f ps" $clock $offset}] {, }] $port_delay_cell]
+puts $file [format "ports topped up    %d (hold below %.1f ps at FF plus the FF reference register's offset, %s; one %s each; scan and TAP inputs below %.1f ps, one %s each)" \
+  [llength $topped] $hold_floor [join [lmap {clock offset} $offsets {format "%s %.1f ps" $clock $offset}] {, }] $port_delay_cell \
+  $pin_floor [lindex $hold_delay_cells 0]]
 puts $file [format "registers topped up %d (inputs with hold below %.1f ps at FF in any mode, one %s each; %d left for their setup)" \
-  [llength $register_topped] $hold_floor $hold_cell $register_skipped]
+  [llength $register_topped] $register_floor $hold_cell $register_skipped]
 puts $file "nets rerouted      $rerouted"
 puts $file "router violations  $drc_count"
 puts $file ""
