@@ -259,6 +259,66 @@ detailed_placement
 estimate_parasitics -placement
 set built_rows [clock_summary slow]
 
+# A gate copy that drives its 32 registers over a long span leaves their clock pins slow (60.9 ps
+# at TT against sign-off's limit of 60 ps in the first build of run 044, where this stage read
+# 98 ps at SS). Every copy whose registers see more than the limit here is split in two halves,
+# the second on a new copy at its centre.
+proc gate_sinks {inst} {
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks [list $iterm {*}[iterm_location $iterm]]
+    }
+  }
+  return $sinks
+}
+
+proc sink_slew {sinks} {
+  set worst 0.0
+  foreach item $sinks {
+    set iterm [lindex $item 0]
+    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+  }
+  return $worst
+}
+
+set split_gates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks [gate_sinks $inst]
+  if {[llength $sinks] < 2 || [sink_slew $sinks] <= $clock_gate_slew_limit} {
+    continue
+  }
+  set halves [split_sinks $sinks [expr {([llength $sinks] + 1) / 2}] 1e9]
+  set name [$inst getName]
+  set gate [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+  foreach pin {CLK ENA SE} {
+    [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block ${name}_split_gclk]
+  $net setSigType CLOCK
+  [$gate findITerm GCLK] connect $net
+  set group [lindex $halves end]
+  foreach item $group {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set xs [lmap item $group {lindex $item 1}]
+  set ys [lmap item $group {lindex $item 2}]
+  $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] * $dbu)}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] * $dbu)}]
+  $gate setPlacementStatus PLACED
+  lappend split_gates $name
+}
+if {[llength $split_gates] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # each macro gets two clock buffers of its own: one at a tap of the register tree, which then sees
 # a single buffer input, and one beside the macro, which drives its 25 fF clock pin. The tap is the
 # one that clocks the macro a fixed offset ahead of its wrapper registers; the offset covers the
@@ -819,6 +879,7 @@ puts $file "clock buffers      $clock_buffers ([join [lmap cell $clock_tree_buff
 foreach row $gate_rows {
   puts $file [format "clock gate copies  %d of %s for %d registers (%s)" [lindex $row 2] [lindex $row 0] [lindex $row 1] $clock_gate_cell]
 }
+puts $file "gate copies split  [llength $split_gates] (slew at their registers over $clock_gate_slew_limit ps at SS)"
 puts $file "macro clock cells  [expr {2 * [llength $hookups]}] ($macro_tap_buffer at the tap, $macro_buffer at the pin)"
 puts $file "clock cells        $clock_cell_count, [llength $rvt_misses] of them not RVT [lrange $rvt_misses 0 4]"
 puts $file "chain order        [lindex $chain_order_row 0] scan inputs relinked in windows of $chain_window, links to a clock later by over $late_link_limit ps at FF: [lindex $chain_order_row 1] before, [lindex $chain_order_row 2] after"

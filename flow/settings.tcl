@@ -224,6 +224,9 @@ set clock_gate_cell ICGx5_ASAP7_75t_R
 set clock_enable_cell AND2x2_ASAP7_75t_R
 set clock_gate_fanout 32
 set clock_gate_span 40.0
+# slew at the registers of a gate copy, in this stage's estimate at SS, above which the copy is
+# split; sign-off's limit of 60 ps at TT answers to some 95 ps here
+set clock_gate_slew_limit 85.0
 set clock_cluster_diameter 60
 # macro taps start three nets below the port and are drawn to the nets near their macro
 set macro_tap_buffer BUFx8_ASAP7_75t_SL
