@@ -45,6 +45,7 @@ synthesize -stages $out/stages
 
 write_netlist -flat -paths $out/$::env(NRC_TOP).v
 write_register_record -flat $out/registers.tsv
+write_hints $out/hints
 report_results > $out/results.rpt
 report_self_check > $out/self_check.rpt
 report_estimate -path_count 4 > $out/estimate.rpt
