@@ -43,6 +43,16 @@ the core tree is later than the register port and TAP trees. The padding lies
 on crossing paths, which the functional mode bounds only by their maximum
 delay, so it costs no functional timing.
 
+The clock gates that synthesis infers from release 2.0.1 are timed like the
+RTL's own gates: their enables get a clock-gating setup check against the
+propagated clock at the gate. Synthesis, which takes the clocks as ideal,
+adds a clock-gating setup margin of 60 ps (``set_clock_gating_check`` in its
+script, not in the mode files), the lead of a placed gate copy over its
+registers in release 2.0, so that an enable which would be late after the
+tree keeps its multiplexer (*Design review*, DR-29). Every gate's test enable
+is ``scan_en``, so ``scan_en`` at 1 opens all gates in shift mode, and in
+capture every gate works on its functional enable.
+
 Port budgets
 ------------
 

@@ -3,8 +3,15 @@ Chip integration
 
 Nickeline-RC is handed to the chip as one hard ASAP7 block, ``nickeline_rc``,
 with its own clock trees, power grid up to M9, scan chains and TAP. The block
-handed to the chip is release 2.0, a full mask set signed off on the layout of
-run 038, which ``make layout`` builds. Its RTL has the function of release
+handed to the chip is layout revision 2.0.1 of release 2.0, signed off on the
+layout of run 044, which ``make layout`` builds. It has the function, RTL and
+revision marks of release 2.0 and a new layout that spends less power and
+fewer cells: synthesis gates the registers that share an enable, and the hold
+repair is mended at its causes (*Floorplan and clocking*, sections Clocks and
+Scan chains). The revision marks name the function, which this revision does
+not change, so the ID register and IDCODE still read 0x4E520200 and
+0x44E52001, and the hand-off names the layout revision in
+``build/handoff/release.txt``. Release 2.0 (run 038) is built from its tag. Its RTL has the function of release
 1.3, with the deviation readback of release 1.2 (*Nickeline-RC
 specification*, section Plan end) and the register request served once
 through ``reg_rst_n``, and it carries the revision marks of release 2.0 (ID
@@ -634,10 +641,12 @@ or signed off.
 Hand-off views
 --------------
 
-``make handoff`` builds the release 2.0 views from the final database
-(``build/layout/6_final.odb``) into ``build/handoff/``. It also traces the
-scan description on that database (``make scan-description``) and holds it
-to the chain report of the placement stage, and it runs the abstract check,
+``make handoff`` builds the views from the final database
+(``build/layout/6_final.odb``) into ``build/handoff/``, with a file
+``release.txt`` that names the layout revision, the function's revision marks
+and the source commit. It also traces the scan description on that database
+(``make scan-description``) and holds it to the chain listing of the clock
+tree stage, and it runs the abstract check,
 the router's pin access to the abstract, ``make pin-check`` and the timing of
 the written constraints. The SVF file of the BIST sequence
 (``tests/cases/bist/bist.svf``) is copied into the folder as
