@@ -25,9 +25,13 @@ release 1.1.
 Release 1.2 was an ECO on the release 1.1 layout of run 024 and release 1.3
 an ECO on release 1.2, and both kept the clock trees of run 024, so the chip
 has balanced its own trees to the arrivals of run 024. The clock and tester
-figures below are therefore given for run 038 against those of release 1.3.
-Earlier releases are built from their tags. Every figure below names the run
-or the measurement that made it. The ports and registers are specified in
+figures of release 2.0.1 are given against those of release 1.3 in section
+Figures against release 1.3 and in section Balancing (run 044). The outline,
+pins, keep-out, grid and bumps of release 2.0.1 are those of release 2.0, and
+the sections that give them, and the detailed insertion delay and port timing
+tables, keep the figures of release 2.0 (run 038), which were not measured
+again on release 2.0.1. Earlier releases are built from their tags. Every
+figure below names the run or the measurement that made it. The ports and registers are specified in
 *Nickeline-RC interface*, and the test logic in *Nickeline-RC test*.
 
 Outline
@@ -346,23 +350,32 @@ Figures against release 1.3
 
 The mean arrival of each clock must stay within 5 ps of that of release 1.3
 at SS and at FF, and the tester rule of each port group with it (*Design
-review*, DR-21). The means of ``clk``, ``reg_clk`` and ``tck`` keep to that,
-the largest change being the 4.9 ps by which ``reg_clk`` comes earlier at FF.
-One figure moves further, the tester rule of the encoder group, which is 5.2
-ps earlier than in release 1.3 (see Functional ports in the scan modes):
+review*, DR-21 and DR-31). On the layout of release 2.0.1 (run 044, sign-off's
+parasitics) the means of ``clk`` and ``tck`` and the ``reg_clk`` mean at SS
+keep to that, and two figures move further:
 
-================== =========== =========== ======= ==================================
-figure             release 1.3 release 2.0 change  what the chip must do
-================== =========== =========== ======= ==================================
-tester rule of the 225.8 ps    220.6 ps    -5.2 ps hold the encoder inputs at least
-encoder group                                      until 220.6 ps after the ``clk``
-(``qp_*``,                                         edge at the pin (a program that
-``bits_*``)                                        holds them until 225.8 ps meets it)
-================== =========== =========== ======= ==================================
+================== =========== ============= ======== ==================================
+figure             release 1.3 release 2.0.1 change   what the chip must do
+================== =========== ============= ======== ==================================
+tester rule of the 225.8 ps    236.1 ps      +10.3 ps hold the encoder inputs at least
+encoder group                                         until 236.1 ps after the ``clk``
+(``qp_*``,                                            edge at the pin, 10.3 ps longer
+``bits_*``)                                           than for release 1.3
+``reg_clk`` mean   121.5 ps    116.2 ps      -5.3 ps  rebalance the chip's register
+arrival at FF                                         port registers to 116.2 ps, or
+                                                      allow 5.3 ps more hold on
+                                                      ``reg_ack`` and ``reg_rdata``
+================== =========== ============= ======== ==================================
 
-The TAP group's mean comes 5.5 ps earlier at SS, and the head of chain 0 19.1
-ps earlier. The TAP and scan ports are timed at the pins, so the chip balances
-nothing to these registers and needs no change for them.
+The gated tree spreads the encoder group's registers over 11.2 ps at SS (198.2
+to 209.4 ps), and the rule follows the latest of them. The ``reg_clk`` tree is
+that of release 2.0 with its root delays searched at SS alone, and its FF mean
+comes 0.3 ps outside the window. The other figures, release 1.3 against
+release 2.0.1: ``clk`` 202.2 and 205.9 ps at SS, 131.3 and 133.4 ps at FF;
+``reg_clk`` 219.4 and 218.5 ps at SS; ``tck`` 200.3 and 198.6 ps at SS, 121.6
+and 126.2 ps at FF; the sample rule 231.9 and 234.2 ps; the register rule
+242.8 and 245.0 ps. Release 2.0 (run 038) kept every mean within 5 ps and
+moved the encoder rule 5.2 ps earlier, to 220.6 ps.
 
 Balancing
 ~~~~~~~~~
@@ -371,18 +384,17 @@ For the sample, encoder and register ports the chip should clock its own
 registers on these interfaces at the block's mean arrival, which is the
 instant that the port budgets count from in every mode, the scan modes
 included (see Port timing). That is the chip's delay to the block's clock pin
-plus 202.8 ps at SS and 133.1 ps at FF for ``clk``, and plus 217.3 ps and
-116.7 ps for ``reg_clk`` (sign-off of run 038). A chip balanced to release 1.3
+plus 205.9 ps at SS and 133.4 ps at FF for ``clk``, and plus 218.5 ps and
+116.2 ps for ``reg_clk`` (sign-off of run 044). A chip balanced to release 1.3
 (``clk`` 202.3 and 131.3 ps, ``reg_clk`` 219.9 and 121.6 ps in the sign-off
-of run 024) lies within 5 ps of these (DR-21) and need not rebalance. The
-largest difference is that of ``reg_clk`` at FF, where the chip's registers
-now clock 4.9 ps after the block's mean. That adds to the hold of the
-register port's inputs and is taken from the hold of the chip's registers
-that capture ``reg_ack`` and ``reg_rdata``. The block's port registers stand
-within the spread above around that instant, and the block's own timing
-already covers them.
-The TAP and scan ports are timed at the pins, so their registers need no
-balancing against the block's trees.
+of run 024) lies within 5 ps of these for ``clk`` and for ``reg_clk`` at SS.
+At FF its ``reg_clk`` registers now clock 5.3 ps after the block's mean. That
+adds to the hold of the register port's inputs and is taken from the hold of
+the chip's registers that capture ``reg_ack`` and ``reg_rdata``, so the chip
+must rebalance that tree or check those paths with the block's views. The
+block's port registers stand within the spread above around that instant, and
+the block's own timing already covers them. The TAP and scan ports are timed
+at the pins, so their registers need no balancing against the block's trees.
 
 The block's Liberty views carry its clock trees, so the chip's timing analysis
 with those views sees the insertion delay by itself. The figures here serve

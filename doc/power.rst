@@ -92,37 +92,47 @@ Results
 -------
 
 The figures below come from the sign-off power and drop checks on the final
-layout of release 2.0 (run 038, die 134.46 x 268.92 um, 3 x 6 bumps, 64 feed
+layout of release 2.0.1 (run 044, die 134.46 x 268.92 um, 3 x 6 bumps, 64 feed
 points a rail). They rest on the typical-only macro view and are estimates.
-The release 1.3 figures are those of its sign-off (run 034), and a dash marks
-one that its record does not give.
+The release 2.0 figures are those of its sign-off (run 038). The logic outside
+the macros is given in three classes, each with its leakage inside it.
 
-=============================== ====================== ======================
-quantity                        release 2.0 (run 038)  release 1.3 (run 034)
-=============================== ====================== ======================
-workload window                 132,728 to 160,590 ns  132,728 to 160,590 ns
-total power                     62.40 mW               62.37 mW
-macros, ``macro_mw`` included   40.73 mW               \-
-sequential cells                11.73 mW               11.70 mW
-combinational cells             4.13 mW                \-
-clock network                   5.82 mW                5.77 mW
-leakage                         1.65 mW                1.65 mW
-=============================== ====================== ======================
+=============================== ======================= ======================
+quantity                        release 2.0.1 (run 044) release 2.0 (run 038)
+=============================== ======================= ======================
+workload window                 132,728 to 160,590 ns   132,728 to 160,590 ns
+total power                     53.22 mW                62.40 mW
+macros, ``macro_mw`` included   40.73 mW                40.73 mW
+sequential cells                6.48 mW                 11.73 mW
+clock network                   3.79 mW                 5.82 mW
+combinational cells             2.22 mW                 4.13 mW
+outside the macros              12.49 mW                21.67 mW
+leakage, in the classes above   1.63 mW                 1.65 mW
+=============================== ======================= ======================
+
+Release 2.0.1 gates in synthesis every set of eight or more registers that
+share an enable (*Floorplan and clocking*, section Clocks). In the workload
+window the enabled bits are on at 16.8% of the edges, and a register behind a
+closed gate no longer clocks its pins or recirculates its value through a
+multiplexer. The configuration's goal holds the power outside the macros to
+19.5 mW, 10% below release 2.0. ``make power-record`` gives the figures by
+class, unit and clock tree level (run 044): each lane falls from 5.4 to
+2.9 mW, and the clock tree buffers from 4.05 to 3.00 mW, while the 412 gate
+copies take 0.79 mW.
 
 ====== =========== ============= ====== =======================
 rail   worst drop  share of      limit  at 1.25 times the power
                    0.63 V
 ====== =========== ============= ====== =======================
-VDD    4.77 mV     0.76%         2.4%   0.95%
-VSS    4.87 mV     0.77%         2.4%   0.97%
+worst  4.68 mV     0.74%         2.4%   0.93%
 ====== =========== ============= ====== =======================
 
-The worst point of VDD lies at the buffer beside the clock pin of
-``u_ctu_ram_0`` (y = 266.5 um), as in release 1.1, and that of VSS at a BUFx16f
-of the ``clk`` tree at (29.8, 230.6) um, among the CTU banks. Release 1.3
-dropped 4.84 mV on VSS (0.77%) at worst. The grid is that of release 1.1,
-shape for shape, so the drop moves with the current and the placement of the
-cells alone.
+Release 2.0 dropped 4.87 mV on VSS (0.77%) at worst. The grid is that of
+release 1.1, shape for shape, so the drop moves with the current and the
+placement of the cells alone.
+
+Release 2.0
+~~~~~~~~~~~
 
 Release 2.0 places the netlist of release 1.3 again, with 675 spare cells and
 24 revision cells, and builds a new clock tree. The total is 0.03 mW above

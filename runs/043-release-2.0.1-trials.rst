@@ -157,9 +157,9 @@ The last column is the layout of release 2.0.1, signed off in run 044.
 What was not tried
 ------------------
 
-The macro clocks still come some 9 ps behind their wrapper registers at FF on
-average against the 50 ps that the settings aim at, because no tap below the
-trunk is early enough. A tap on the trunk slows the whole tree, as the second
+The macro clocks still come only some 9 ps ahead of their wrapper registers at
+FF on average, against the 50 ps that the settings aim at, because no tap below
+the trunk is early enough. A tap on the trunk slows the whole tree, as the second
 synthesis showed. The 635 macro input cells of the chain order trial are
 therefore left to the delay cells. The chain order uses fixed windows, so
 about one link in 32 still meets a later clock.
