@@ -714,6 +714,20 @@ alone in a scratch run that the project does not keep, the last request was
 served at edge 4 and the clear acted at edge 5, the figures without a late
 first stage.
 
+Release 2.0.1 keeps the RTL and bench of release 2.0. Its sign-off (run 044)
+runs the twelve runs on the RTL, on the synthesized netlist, which holds the
+inferred clock gates, and on the final netlist, in which the floorplan stage
+has merged the gates behind the unit gates (gate-level check 24 of 24). The
+BIST run passes on the final netlist, the scan shift simulation shifts through
+the 24 chains in their new order, and the four-state check passes. The
+sign-off's equivalence check proves every register's next state of the final
+netlist against the synthesized one, and its RTL check leaves 109 of 36,015
+compare points to random simulation. The project's own equivalence check
+proves the placed netlist in two steps through the synthesized one. The
+mutant draw and coverage are those of release 2.0: 28 of 30 and 17 of 20
+mutants caught, with the same five survivors, and 98.4% of lines and 97.6% of
+branches.
+
 Weaknesses of the release 2.0.1 bench:
 
 * The PLAN_END count also reads 0 after 65,536 plan ends, so a count of 0
