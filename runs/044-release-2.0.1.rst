@@ -181,4 +181,4 @@ What failed or went unchecked
   50 ps that the settings aim at, and 538 hold cells stand on macro inputs.
 * 109 of 36,015 RTL compare points rest on random simulation. The five
   mutants that survive are those of release 2.0.
-* The DRC draws of this layout are recorded in run 045.
+* The DRC draws of this layout are recorded in run 045: 187 of 378 windows checked, 69 unchecked windows hold cells.

@@ -43,3 +43,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 042,2026-12-24,3024e98,final,,,,,,,record of release 2.0 (run 038 layout and sign-off) before release 2.0.1: power outside the macros 21.67 mW as sequential 11.73 clock 5.82 combinational 4.13; 7506 of 11665 flip-flops have an enable (101 enables; 16.8% active in the workload window); hold class 3269 by endpoint class scan 634 ports 1352 macro 1200 crossings 28 functional 55; hold aim 1800; minimum gated width 8 bits
 043,2026-12-24,c051e5a,final,+28.8,0,+12.0,0,0,,release 2.0.1 trials: synthesis gates merged onto unit gate clocks; copies of 32 within 40 um on ICGx5 bring the clk mean from 217.5 to 213.3 ps at the clock tree stage; first sign-off failed on AND cells named as their nets (setup +15.5 hold +9.0 ps); HB1xp67 alone for hold; chains ordered by clock arrival; global-route hold repair replaced by a routed top-up; hold class 4382 then 3375 then 2595 then 1525 (flow figures)
 044,2026-12-24,4b8b7f6,final,+29.2,0,+10.5,0,0,7203,release 2.0.1: synthesis clock gating merged onto unit gate clocks; chains ordered by clock arrival; hold topped up on the routed extraction; whole sign-off with --record in the working tree: SIGNOFF PASS (28) with the power and cell goals; own checks pass; power 53.22 mW (outside the macros 12.49 against 21.67); 39667 placed cells; hold class 1539 (aim 1800); skew 41.1 ps; SLVT 2.78%; drop 0.74%; clk and tck means within 5 ps of release 1.3; reg_clk FF -5.3 ps and encoder tester rule +10.3 ps published
+045,2026-12-25,65caed0,final,,,,,0,7203,DRC draws on the release 2.0.1 layout: run 044's draw and seeds 1 to 6 pass with 0 violations; 187 of 378 windows; 69 unchecked windows hold 2437 cells; seeds 7 to 9 stopped unfinished
+046,2026-12-25,65caed0,final,+29.2,0,+10.5,0,0,7203,release 2.0.1: make signoff with --release in a clean checkout of the tag; SIGNOFF PASS (29; record 22 of 22 against run 044); final DEF identical to run 044; own checks pass; make handoff passes with release.txt naming layout revision 2.0.1
+047,2026-12-25,65caed0,place,,,,0,,,CI run of .ci/run in a clean checkout of the tag release-2.0.1 with a cleared environment and an empty HOME in 434 s: bench; mutants and coverage; early pass; placed netlist equivalent in two steps; floorplan and four-state checks; corrector bench
