@@ -24,7 +24,8 @@ if {$::env(NRC_LANES) ne ""} {
     lappend parameters -parameter LANES=$::env(NRC_LANES)
 }
 read_rtl -top $::env(NRC_TOP) {*}$parameters {*}$::env(NRC_RTL)
-read_sdc -read_dir /opt/signoff $::env(NRC_SDC)
+# a grade's constraints source the shared ones from the folder above
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $::env(NRC_SDC)
 
 # Port budgets count from the mean clock arrival at the registers, which this
 # tool would otherwise place a clock tree's depth after the port's edge.
@@ -34,11 +35,12 @@ set_clock_latency 0 [all_clocks]
 set_layout_estimate -figures {derate 0.05}
 
 # Registers that share an enable of at least eight bits get a clock gate. In layout each gate leads
-# its registers by its own delay and its copy's wire, some 60 ps at SS, which the check margin
-# takes, so that a late enable keeps its multiplexer. The register port's read data and the TAP
+# its registers by its own delay and its copy's wire, some 60 ps at SS, and an enable loses more
+# between the ideal-clock placement and the clock tree, some 110 ps in all at 1.1 GHz. The grade
+# sets the check margin (NRC_CLOCK_GATING_SETUP, ps), so that a late enable keeps its multiplexer. The register port's read data and the TAP
 # stay ungated, because a gate level in those small trees would move the arrivals that the chip
 # is balanced to. The test enable is tied here and moved to scan_en by the floorplan stage.
-set_clock_gating_check -setup 60
+set_clock_gating_check -setup $::env(NRC_CLOCK_GATING_SETUP)
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -except {u_regs/reg_rdata* u_tap}
 
 synthesize -stages $out/stages
