@@ -1,4 +1,9 @@
 TOP := nickeline_rc
+# speed grade: 1100 is the specification's clock, 1250 the faster grade; each has its own
+# constraints, design description, build folder and bars in grades/
+GRADE ?= 1100
+GRADES := 1100 1250
+include grades/$(GRADE).mk
 LANES ?=
 NRC_THREADS ?= 8
 PYTHON ?= python3
@@ -19,16 +24,20 @@ LIBS := $(call libs_of,RVT,AO INVBUF OA SEQ SIMPLE) \
 # layout repair may take any flavour
 CHECK_LIBS := $(foreach vt,RVT LVT SLVT,$(call libs_of,$(vt),AO INVBUF OA SEQ SIMPLE)) $(MACRO_LIBS)
 
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC := $(wildcard constraints/*.sdc)
-FUNC_SDC := constraints/func.sdc constraints/clocks.sdc constraints/mission.sdc
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SDC := $(sort $(wildcard constraints/*.sdc $(CONSTRAINTS)/*.sdc))
+FUNC_SDC := $(sort $(CONSTRAINTS)/func.sdc constraints/func.sdc constraints/periods.sdc constraints/clocks.sdc \
+	constraints/mission.sdc)
+LAYOUT_SETTINGS := flow/settings.tcl $(wildcard flow/settings_$(GRADE).tcl)
 TB_FILES := $(shell find tb -type f 2>/dev/null | sort)
-BENCH_FILES := design.json $(RTL) $(TB_FILES) $(shell find model tests -type f -not -name '*.pyc' 2>/dev/null | sort)
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_FILES := $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml $(wildcard signoff/pending tb/pending)
-SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(NRC_THREADS)
+BENCH_FILES := $(DESIGN_JSON) $(RTL) $(TB_FILES) $(shell find model tests -type f -not -name '*.pyc' 2>/dev/null | sort)
+SIGNOFF_CONFIG := signoff/$(NAME).toml
+SIGNOFF_FILES := $(SIGNOFF_CONFIG) $(sort signoff/$(TOP).limits.toml signoff/$(NAME).limits.toml) \
+	$(wildcard signoff/pending tb/pending)
+# SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_FLAGS ?=
+SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(NRC_THREADS) $(SIGNOFF_FLAGS)
 
-BUILD := build
 STAMPS := $(BUILD)/stamps
 CHECKS := $(BUILD)/checks
 SYNTH_DIR := $(BUILD)/synth
@@ -60,7 +69,11 @@ export NRC_CHECK_LIBS := $(CHECK_LIBS)
 export NRC_SYNTH_DIR := $(SYNTH_DIR)
 export NRC_BUILD := $(LAYOUT_DIR)
 export NRC_NETLIST := $(NETLIST)
-export NRC_SDC := constraints/func.sdc
+export NRC_SDC := $(CONSTRAINTS)/func.sdc
+export NRC_CONSTRAINTS := $(CONSTRAINTS)
+export NRC_GRADE := $(GRADE)
+export NRC_DESIGN_JSON := $(DESIGN_JSON)
+export NRC_CLOCK_GATING_SETUP := $(CLOCK_GATING_SETUP)
 
 include tools/tools.mk
 
@@ -73,7 +86,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
 	power-record hold-record enable-activity release-to-load \
-	signoff versions clean FORCE
+	signoff grade-signoff grade-handoff ci-grade versions clean FORCE
 
 all: place
 
@@ -81,7 +94,7 @@ all: place
 synth: $(NETLIST)
 
 $(STAMPS)/synth: $(RTL) $(FUNC_SDC) tools/synth.tcl FORCE
-	@$(STAMP) --set lanes=$(LANES) --set extra_vt="$(EXTRA_VT)"
+	@$(STAMP) --set lanes=$(LANES) --set extra_vt="$(EXTRA_VT)" --set gating=$(CLOCK_GATING_SETUP)
 
 $(NETLIST): $(STAMPS)/synth
 	mkdir -p $(SYNTH_DIR)
@@ -92,7 +105,7 @@ $(NETLIST): $(STAMPS)/synth
 # layout through global placement
 floorplan: $(FLOORPLAN)
 
-$(STAMPS)/floorplan: $(NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl flow/scan.tcl flow/clock_gates.tcl FORCE
+$(STAMPS)/floorplan: $(NETLIST) $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/scan.tcl flow/clock_gates.tcl FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
 $(FLOORPLAN): $(STAMPS)/floorplan
@@ -101,7 +114,7 @@ $(FLOORPLAN): $(STAMPS)/floorplan
 
 power: $(POWER)
 
-$(STAMPS)/power: $(FLOORPLAN) flow/settings.tcl flow/power.tcl FORCE
+$(STAMPS)/power: $(FLOORPLAN) $(LAYOUT_SETTINGS) flow/power.tcl FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
 $(POWER): $(STAMPS)/power
@@ -110,7 +123,7 @@ $(POWER): $(STAMPS)/power
 # spare cell groups, placed and fixed ahead of global placement
 spares: $(SPARES)
 
-$(STAMPS)/spares: $(POWER) $(FUNC_SDC) flow/settings.tcl flow/scan.tcl flow/spares.tcl FORCE
+$(STAMPS)/spares: $(POWER) $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/scan.tcl flow/spares.tcl FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
 $(SPARES): $(STAMPS)/spares
@@ -118,7 +131,7 @@ $(SPARES): $(STAMPS)/spares
 
 place: $(PLACE)
 
-$(STAMPS)/place: $(SPARES) $(FUNC_SDC) flow/settings.tcl flow/scan.tcl flow/place.tcl FORCE
+$(STAMPS)/place: $(SPARES) $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/scan.tcl flow/place.tcl FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
 $(PLACE): $(STAMPS)/place
@@ -134,7 +147,7 @@ $(PLACE_NETLIST): $(STAMPS)/place_netlist
 # clock trees, routing and hand-off views
 cts: $(CTS)
 
-$(STAMPS)/cts: $(PLACE) $(FUNC_SDC) flow/settings.tcl flow/ports.tcl flow/cts.tcl FORCE
+$(STAMPS)/cts: $(PLACE) $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/ports.tcl flow/cts.tcl FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
 $(CTS): $(STAMPS)/cts
@@ -142,7 +155,7 @@ $(CTS): $(STAMPS)/cts
 
 route: $(ROUTE)
 
-$(STAMPS)/route: $(CTS) $(FUNC_SDC) flow/settings.tcl flow/route.tcl FORCE
+$(STAMPS)/route: $(CTS) $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/route.tcl FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
 $(ROUTE): $(STAMPS)/route
@@ -150,7 +163,7 @@ $(ROUTE): $(STAMPS)/route
 
 trim: $(TRIM)
 
-$(STAMPS)/trim: $(ROUTE) $(SDC) flow/settings.tcl flow/ports.tcl flow/trim.tcl FORCE
+$(STAMPS)/trim: $(ROUTE) $(SDC) $(LAYOUT_SETTINGS) flow/ports.tcl flow/trim.tcl FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
 $(TRIM): $(STAMPS)/trim
@@ -158,7 +171,7 @@ $(TRIM): $(STAMPS)/trim
 
 final: $(FINAL)
 
-$(STAMPS)/final: $(TRIM) $(FUNC_SDC) flow/settings.tcl flow/finish.tcl FORCE
+$(STAMPS)/final: $(TRIM) $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/finish.tcl FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
 $(FINAL): $(STAMPS)/final
@@ -264,7 +277,7 @@ $(ECO_PATCH): $(STAMPS)/eco_cones
 		--out $(ECO_LAYOUT)/patch.json > $(ECO_LAYOUT)/reports/cones.txt
 	cat $(ECO_LAYOUT)/reports/cones.txt
 
-$(STAMPS)/eco_patch: $(FINAL) $(ECO_PATCH) flow/settings.tcl flow/eco_common.tcl flow/eco_patch.tcl FORCE
+$(STAMPS)/eco_patch: $(FINAL) $(ECO_PATCH) $(LAYOUT_SETTINGS) flow/eco_common.tcl flow/eco_patch.tcl FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
 $(ECO_LAYOUT)/7_1_patch.odb: $(STAMPS)/eco_patch
@@ -278,7 +291,7 @@ $(ECO_LAYOUT)/7_2_scan.odb: $(STAMPS)/eco_scan
 	NRC_ECO_START_CHAINS=$(LAYOUT_DIR)/reports/cts/scan_chains.txt \
 		$(call run_layout,flow/eco_scan.tcl,$(ECO_LAYOUT)/7_2_scan.log)
 
-$(STAMPS)/eco_route: $(ECO_LAYOUT)/7_2_scan.odb $(SDC) flow/settings.tcl flow/eco_common.tcl flow/eco_route.tcl FORCE
+$(STAMPS)/eco_route: $(ECO_LAYOUT)/7_2_scan.odb $(SDC) $(LAYOUT_SETTINGS) flow/eco_common.tcl flow/eco_route.tcl FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
 $(ECO_FINAL): $(STAMPS)/eco_route
@@ -298,7 +311,7 @@ eco-layout: $(ECO_FINAL) $(ECO_GDS) $(ECO_PICTURE)
 
 # hand-off views of the ECO database, by the same rules as the release's, with the patched SVF
 eco-handoff: eco-layout $(ECO_SOURCE)/.patched
-	$(MAKE) handoff LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF=$(ECO_HANDOFF) STAMPS=$(ECO_DIR)/stamps \
+	$(MAKE) grade-handoff LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF=$(ECO_HANDOFF) STAMPS=$(ECO_DIR)/stamps \
 		-o $(ECO_LAYOUT)/6_final.odb -o $(ECO_GDS) -o $(ECO_CHAINS)
 	cp $(ECO_SOURCE)/tests/cases/bist/bist.svf $(ECO_HANDOFF)/$(TOP)_bist.svf
 
@@ -308,11 +321,12 @@ ECO_SCAN_SHIFT = NRC_SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v NRC_SCAN_CHAINS=$(ECO_
 
 eco-signoff: eco-layout $(ECO_SOURCE)/.patched
 	$(if $(ECO_CONFIG),,$(error ECO_CONFIG names no sign-off configuration))
-	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(TOP)_eco
+	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(NAME)_eco
 	NRC_XCHECK_NETLIST=$(ECO_LAYOUT)/6_final.v bash tools/xcheck.sh
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT)/6_final.def --netlist $(ECO_NETLIST)
 	$(ECO_SCAN_SHIFT)
-	$(PYTHON) scripts/check_targets.py --netlist $(ECO_LAYOUT)/6_final.v --report $(BUILD)/signoff/$(TOP)_eco/report.json
+	$(PYTHON) scripts/check_targets.py --netlist $(ECO_LAYOUT)/6_final.v --report $(BUILD)/signoff/$(NAME)_eco/report.json \
+		--design $(DESIGN_JSON) --hold-cells-max $(HOLD_CELLS_MAX)
 
 # hand-off views of the final layout
 HANDOFF := $(BUILD)/handoff
@@ -333,19 +347,24 @@ rc_of = $(if $(filter ss,$(1)),max,min)
 
 export NRC_HANDOFF := $(HANDOFF)
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP)_bist.svf $(HANDOFF_REPORTS)/abstract.txt \
+# every grade's views, each from its own database into its own folder
+handoff:
+	$(foreach grade,$(GRADES),$(MAKE) grade-handoff GRADE=$(grade) || exit 1;)
+
+grade-handoff: $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP)_bist.svf $(HANDOFF_REPORTS)/abstract.txt \
 	$(HANDOFF_REPORTS)/abstract_access.txt $(HANDOFF_REPORTS)/pin_check.txt $(HANDOFF_REPORTS)/sdc_timing.txt \
 	scan-description $(HANDOFF)/release.txt
 
-# The layout revision names this layout. The ID register and IDCODE name the function, which
-# release 2.0.1 keeps from release 2.0, so they stay 0x4E520200 and 0x44E52001.
-LAYOUT_REVISION := 2.0.1
+# The layout revision names the grade's layout. The ID register and IDCODE name the function,
+# which release 2.0.1 keeps from release 2.0 in both grades, so they stay 0x4E520200 and
+# 0x44E52001, and the chip tells the grades apart by this file and the scan description.
 FUNCTION_ID := 0x4E520200
 FUNCTION_IDCODE := 0x44E52001
 
 $(HANDOFF)/release.txt: FORCE
 	mkdir -p $(HANDOFF)
 	printf '%s\n' "$(TOP) layout revision $(LAYOUT_REVISION)" \
+	  "speed grade: $(GRADE_LABEL)" \
 	  "function revision marks: ID $(FUNCTION_ID), IDCODE $(FUNCTION_IDCODE) (release 2.0 function)" \
 	  "source commit: $$(git rev-parse HEAD 2>/dev/null || echo unknown)" > $@
 	cat $@
@@ -362,7 +381,7 @@ $(HANDOFF)/$(TOP).gds: $(STAMPS)/handoff_gds
 	mkdir -p $(HANDOFF)
 	cp $(GDS) $@
 
-$(STAMPS)/handoff_abstract: $(FINAL) flow/settings.tcl flow/abstract.tcl FORCE
+$(STAMPS)/handoff_abstract: $(FINAL) $(LAYOUT_SETTINGS) flow/abstract.tcl FORCE
 	@$(STAMP)
 
 # the layout tool's merged abstract, whose pins are opened from a second one with every shape as drawn
@@ -390,7 +409,7 @@ $(HANDOFF_REPORTS)/abstract_access.txt: $(HANDOFF)/$(TOP).lef scripts/abstract_a
 		> /dev/null || (cat $@ 2> /dev/null || tail -5 $(HANDOFF_WORK)/abstract_access.log; exit 1)
 	cat $@
 
-$(STAMPS)/handoff_spef: $(FINAL) flow/settings.tcl flow/extract.tcl FORCE
+$(STAMPS)/handoff_spef: $(FINAL) $(LAYOUT_SETTINGS) flow/extract.tcl FORCE
 	@$(STAMP)
 
 $(HANDOFF_SPEF) &: $(STAMPS)/handoff_spef
@@ -398,15 +417,15 @@ $(HANDOFF_SPEF) &: $(STAMPS)/handoff_spef
 	$(call run_layout,flow/extract.tcl,$(HANDOFF_WORK)/extract.log)
 
 # one corner a run, from constraints without a driving cell
-$(STAMPS)/handoff_liberty: $(FINAL) $(HANDOFF_SPEF) $(SDC) flow/settings.tcl flow/timing_model.tcl FORCE
+$(STAMPS)/handoff_liberty: $(FINAL) $(HANDOFF_SPEF) $(SDC) $(LAYOUT_SETTINGS) flow/timing_model.tcl FORCE
 	@$(STAMP)
 
 $(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/handoff_liberty
-	NRC_SDC=constraints/$(call field,1,$*).sdc NRC_CORNER=$(call corner_of,$(call field,2,$*)) \
+	NRC_SDC=$(CONSTRAINTS)/$(call field,1,$*).sdc NRC_CORNER=$(call corner_of,$(call field,2,$*)) \
 	NRC_SPEF=$(HANDOFF)/$(TOP)_$(call rc_of,$(call field,2,$*)).spef NRC_LIBERTY=$@ NRC_WORK=$(HANDOFF_WORK) \
 	$(call run_layout,flow/timing_model.tcl,$(HANDOFF_WORK)/liberty_$*.log)
 
-$(STAMPS)/handoff_sdc: $(FINAL) $(HANDOFF_SPEF) $(SDC) flow/settings.tcl flow/integration_sdc.tcl FORCE
+$(STAMPS)/handoff_sdc: $(FINAL) $(HANDOFF_SPEF) $(SDC) $(LAYOUT_SETTINGS) flow/integration_sdc.tcl FORCE
 	@$(STAMP)
 
 $(HANDOFF)/$(TOP)_%.sdc: $(STAMPS)/handoff_sdc
@@ -415,12 +434,12 @@ $(HANDOFF)/$(TOP)_%.sdc: $(STAMPS)/handoff_sdc
 	$(call run_layout,flow/integration_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log)
 
 # each mode timed at each corner with the written constraints and with the source ones
-$(STAMPS)/sdc_timing: $(FINAL) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(SDC) flow/settings.tcl flow/sdc_timing.tcl FORCE
+$(STAMPS)/sdc_timing: $(FINAL) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(SDC) $(LAYOUT_SETTINGS) flow/sdc_timing.tcl FORCE
 	@$(STAMP)
 
 $(HANDOFF_WORK)/slack_%.txt: $(STAMPS)/sdc_timing
 	NRC_CORNER=$(call corner_of,$(call field,2,$*)) NRC_SPEF=$(HANDOFF)/$(TOP)_$(call rc_of,$(call field,2,$*)).spef \
-	NRC_SDC=$(if $(filter source,$(call field,3,$*)),constraints/$(call field,1,$*),$(HANDOFF)/$(TOP)_$(call field,1,$*)_$(call field,2,$*)).sdc \
+	NRC_SDC=$(if $(filter source,$(call field,3,$*)),$(CONSTRAINTS)/$(call field,1,$*),$(HANDOFF)/$(TOP)_$(call field,1,$*)_$(call field,2,$*)).sdc \
 	NRC_REPORT=$@ $(call run_layout,flow/sdc_timing.tcl,$(HANDOFF_WORK)/slack_$*.log)
 
 $(HANDOFF_REPORTS)/sdc_timing.txt: $(SDC_SLACKS) $(HANDOFF_SDC) scripts/check_sdc.py
@@ -433,7 +452,7 @@ SCAN_DESCRIPTION := $(HANDOFF)/$(TOP)_scan.def $(HANDOFF)/$(TOP)_scan_cells.csv
 
 scan-description: $(HANDOFF_REPORTS)/scan_description.txt
 
-$(STAMPS)/scan_description: $(FINAL) flow/settings.tcl flow/scan.tcl flow/scan_description.tcl FORCE
+$(STAMPS)/scan_description: $(FINAL) $(LAYOUT_SETTINGS) flow/scan.tcl flow/scan_description.tcl FORCE
 	@$(STAMP)
 
 $(SCAN_DESCRIPTION) &: $(STAMPS)/scan_description
@@ -474,7 +493,7 @@ $(CHECKS)/mutants: $(STAMPS)/mutants $(CHECKS)/bench
 
 early: $(CHECKS)/early
 
-$(STAMPS)/early: $(PLACE) $(SDC) $(SIGNOFF_FILES) design.json FORCE
+$(STAMPS)/early: $(PLACE) $(SDC) $(SIGNOFF_FILES) $(DESIGN_JSON) FORCE
 	@$(STAMP)
 
 $(CHECKS)/early: $(STAMPS)/early
@@ -484,7 +503,7 @@ $(CHECKS)/early: $(STAMPS)/early
 
 early-synth: $(CHECKS)/early_synth
 
-$(STAMPS)/early_synth: $(NETLIST) $(SDC) $(SIGNOFF_FILES) design.json FORCE
+$(STAMPS)/early_synth: $(NETLIST) $(SDC) $(SIGNOFF_FILES) $(DESIGN_JSON) FORCE
 	@$(STAMP)
 
 $(CHECKS)/early_synth: $(STAMPS)/early_synth
@@ -514,7 +533,7 @@ $(CHECKS)/equiv_synth: $(STAMPS)/equiv_synth
 
 check-floorplan: $(CHECKS)/floorplan
 
-$(STAMPS)/check_floorplan: $(PLACE) $(NETLIST) scripts/check_floorplan.py flow/settings.tcl FORCE
+$(STAMPS)/check_floorplan: $(PLACE) $(NETLIST) scripts/check_floorplan.py $(LAYOUT_SETTINGS) FORCE
 	@$(STAMP)
 
 $(CHECKS)/floorplan: $(STAMPS)/check_floorplan
@@ -536,14 +555,14 @@ $(CHECKS)/xcheck: $(STAMPS)/xcheck
 SCAN_SHIFT = NRC_SCAN_NETLIST=$(LAYOUT_DIR)/6_final.v NRC_SCAN_CHAINS=$(LAYOUT_DIR)/reports/cts/scan_chains.txt \
 	NRC_SCAN_BUILD=$(BUILD)/scan_shift bash tools/scan_shift.sh
 CHECK_TARGETS = $(PYTHON) scripts/check_targets.py --netlist $(LAYOUT_DIR)/6_final.v --def $(LAYOUT_DIR)/6_final.def \
-	--report $(BUILD)/signoff/$(TOP)/report.json
+	--report $(BUILD)/signoff/$(NAME)/report.json --design $(DESIGN_JSON) --hold-cells-max $(HOLD_CELLS_MAX)
 
 scan-shift:
 	$(SCAN_SHIFT)
 
 # clock arrivals at the port registers, on the final layout with sign-off's parasitics
 ARRIVALS_DIR := $(BUILD)/clock_arrivals
-SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(NAME)/parasitics
 
 clock-arrivals:
 	mkdir -p $(ARRIVALS_DIR)
@@ -601,7 +620,7 @@ paths: $(FINAL)
 # second layout beside it (LABEL=INSTANCES_TSV,DEF with RECORD_REFERENCE_LEVELS=LABEL=TREE_TSV)
 RECORD_DIR := $(BUILD)/record
 RECORD_LABEL ?= layout
-RECORD_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+RECORD_SIGNOFF ?= $(BUILD)/signoff/$(NAME)
 RECORD_REFERENCE ?=
 RECORD_REFERENCE_LEVELS ?=
 HOLD_MODES := func bist capture shift
@@ -675,12 +694,19 @@ spare-map:
 		--def $(LAYOUT_DIR)/6_final.def > $(LAYOUT_DIR)/reports/spares/spare_map.txt
 	cat $(LAYOUT_DIR)/reports/spares/spare_map.txt
 
-# what CI runs on every landing
+# what CI runs on every landing: all of it on the 1.1 GHz grade, and on the 1.25 GHz grade the
+# bench at its clock, the flow through placement, the early sign-off, equivalence and the floorplan
 ci: bench mutants place early equiv check-floorplan xcheck corrector
+	$(MAKE) ci-grade GRADE=1250
 
-# the layout to GDS, its sign-off and the own checks
-signoff: layout
-	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)
+ci-grade: bench place early equiv check-floorplan
+
+# every grade's layout to GDS, its sign-off and the own checks
+signoff:
+	$(foreach grade,$(GRADES),$(MAKE) grade-signoff GRADE=$(grade) || exit 1;)
+
+grade-signoff: layout
+	$(SIGNOFF) --out $(BUILD)/signoff/$(NAME)
 	NRC_XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v bash tools/xcheck.sh
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/6_final.def
 	$(SCAN_SHIFT)

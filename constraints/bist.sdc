@@ -1,4 +1,5 @@
-set clk_period 909
+source constraints/periods.sdc
+set clk_period $core_period
 set reg_clk_period 4000
 set tck_period 20000
 source constraints/clocks.sdc

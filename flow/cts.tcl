@@ -447,9 +447,10 @@ detailed_placement
 estimate_parasitics -placement
 set hung_rows [clock_summary slow]
 
-# Every tree is delayed at its root toward its mean arrival at SS in the clock arrival targets.
-# A delay cell moves the mean by 20 to 30 ps and a size change by 4 to 10 ps, so the moves are
-# searched for the one that brings the mean closest to the target, until none brings it closer.
+# Every tree is delayed at its root toward its mean arrivals in the clock arrival targets, at the
+# corners that the settings aim at, by the larger miss of the two. A delay cell moves the mean by
+# 20 to 30 ps and a size change by 4 to 10 ps, so the moves are searched for the one that brings
+# the mean closest to the target, until none brings it closer.
 proc remove_root_delay {name} {
   set inst [$::block findInst $name]
   set input [[$inst findITerm A] getNet]
@@ -465,7 +466,11 @@ proc remove_root_delay {name} {
 
 proc root_delay_error {clock target} {
   estimate_parasitics -placement
-  return [expr {abs([mean_arrival $clock slow] - $target)}]
+  set error 0.0
+  foreach corner $::clock_arrival_corners corner_target $target {
+    set error [expr {max($error, abs([mean_arrival $clock $corner] - $corner_target))}]
+  }
+  return $error
 }
 
 proc add_root_delay {clock cell} {
@@ -509,7 +514,7 @@ proc best_resize {clock target added error} {
 # closer, every added cell together with one size change.
 set root_delays {}
 foreach {clock targets} $clock_arrival_targets {
-  lassign $targets target
+  set target [lrange $targets 0 [expr {[llength $clock_arrival_corners] - 1}]]
   set added {}
   set error [root_delay_error $clock $target]
   while {$error > $clock_arrival_tolerance && [llength $added] < 12} {
@@ -555,7 +560,7 @@ foreach {clock targets} $clock_arrival_targets {
   }
   set masters [lmap name $added {[[$block findInst $name] getMaster] getName}]
   set root_master [expr {[$block findInst clkbuf_0_$clock] eq "NULL" ? "" : [[[$block findInst clkbuf_0_$clock] getMaster] getName]}]
-  lappend root_delays [list $clock $masters [mean_arrival $clock slow] $target $root_master]
+  lappend root_delays [list $clock $masters [mean_arrival $clock slow] [lindex $target 0] $root_master]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -755,7 +760,7 @@ set hold_before [worst_slack -min -scene fast]
 
 # timing repair at both corners
 set cells_before [count_cells]
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 set setup_cells [expr {[count_cells] - $cells_before}]
 
 # hold in the scan modes, where the scan ports and the resets are timed against their clock pins

@@ -15,7 +15,7 @@ read_spef $::env(NRC_SPEF)
 # to a reference pin once the tree and its parasitics are in. That register differs between SS
 # and FF, so each corner gets a file of its own.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 set raw $work/[file tail $sdc]
 write_sdc -digits 4 $raw

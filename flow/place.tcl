@@ -98,7 +98,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup
 detailed_placement
 optimize_mirroring
 

@@ -85,7 +85,7 @@ set cells_before [llength [$block getInsts]]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 detailed_placement
 
 # routed again in full, since an incremental route leaves the few overfull edges that it meets

@@ -4,6 +4,8 @@ foreach {name default} {
   NRC_THREADS 8
   NRC_NETLIST build/synth/nickeline_rc.v
   NRC_SDC     constraints/func.sdc
+  NRC_CONSTRAINTS constraints
+  NRC_GRADE   1100
 } {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     set ::env($name) $default
@@ -11,6 +13,8 @@ foreach {name default} {
 }
 set build_dir $::env(NRC_BUILD)
 set design nickeline_rc
+set constraints_dir $::env(NRC_CONSTRAINTS)
+set grade $::env(NRC_GRADE)
 set_thread_count $::env(NRC_THREADS)
 
 # kit
@@ -194,6 +198,20 @@ set global_route_adjustment 0.25
 set port_buffer BUFx2_ASAP7_75t_R
 set setup_margin 5
 set hold_margin 10
+# cells that setup repair leaves out on its first pass, for a grade that takes LVT before SLVT
+set setup_first_pass_barred {}
+
+# Setup repair, first without the barred cells and then with every cell the stage allows. Unsetting
+# a pattern frees the registers it matches too, so the stage's own list is set again after it.
+proc repair_setup {args} {
+  if {[llength $::setup_first_pass_barred] > 0} {
+    set_dont_use $::setup_first_pass_barred
+    repair_timing -setup {*}$args
+    unset_dont_use $::setup_first_pass_barred
+    set_dont_use $::dont_use_cells
+  }
+  repair_timing -setup {*}$args
+}
 
 # spare cell groups: every row point lies within reach of a group
 set spare_reach 20.0
@@ -251,6 +269,8 @@ set clock_arrival_targets {
   tck     {202.8 123.9}
 }
 set clock_arrival_tolerance 2.5
+# corners that the root delay search aims at; FF is checked, not aimed at
+set clock_arrival_corners {slow}
 # the three flavours of a size differ by some 4 ps, which sets the step of the aim
 set root_delay_cells {
   BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R
@@ -306,7 +326,7 @@ foreach vt {R L SL} {
 
 proc load_modes {modes} {
   foreach mode $modes {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode $::constraints_dir/$mode.sdc
     foreach corner {slow fast} {
       define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
     }
@@ -363,4 +383,9 @@ proc report_enable_paths {path scene count} {
   }
   close $file
   return [expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : ""}]
+}
+
+# the settings of a faster grade, over those above
+if {$grade ne "1100"} {
+  source flow/settings_$grade.tcl
 }

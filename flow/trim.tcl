@@ -84,6 +84,11 @@ foreach pattern $port_delay_ports {
     set hold_before $hold
     set chain [lrange [lindex [port_chain $port] 0] 1 end]
     set taken {}
+    # the chain's cells are dont_touch from the clock tree stage; a swap changes their master and
+    # a removal reconnects a neighbour
+    foreach inst $chain {
+      $inst setDoNotTouch 0
+    }
 
     # swaps, timed again after each
     foreach inst $chain {
@@ -107,10 +112,6 @@ foreach pattern $port_delay_ports {
     if {$setup < $trim_setup_below} {
       set fast_arrivals [path_arrivals $port min $fast_scenes]
       set slow_arrivals [path_arrivals $port max $slow_scenes]
-      # the chain's cells are dont_touch from the clock tree stage; a removal reconnects its neighbour
-      foreach inst $chain {
-        $inst setDoNotTouch 0
-      }
       foreach inst [lreverse $chain] {
         set name [$inst getName]
         set fast_delay [cell_delay $fast_arrivals $name]
@@ -128,9 +129,9 @@ foreach pattern $port_delay_ports {
         set setup [expr {$setup + $slow_delay}]
         incr removed_count
       }
-      foreach inst [lrange [lindex [port_chain $port] 0] 1 end] {
-        $inst setDoNotTouch 1
-      }
+    }
+    foreach inst [lrange [lindex [port_chain $port] 0] 1 end] {
+      $inst setDoNotTouch 1
     }
     if {[llength $taken] > 0} {
       lappend rows [list $port $setup_before $hold_before $hold [llength $taken] $taken]

@@ -15,13 +15,12 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 SLVT_SHARE_MAX_PCT = 28.0
 CLOCK_SKEW_MAX_PS = 80.0
-# 2% of the core period at SS in the modes at speed, and hold at FF in every mode
-SETUP_MARGIN_PS = 18.0
+# setup at SS in the modes at speed keeps 2% of the core period of the design description, and
+# hold at FF in every mode 10 ps; the hold class bound comes from the grade's settings
+SETUP_MARGIN_SHARE = 0.02
 SETUP_MODES = ("func", "bist")
 HOLD_MARGIN_PS = 10.0
 HOLD_MODES = ("func", "bist", "shift", "capture")
-# the hold class aim that the release 2.0 record set from its count by class (run 042)
-HOLD_CELLS_MAX = 1800
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
@@ -71,11 +70,26 @@ def figure_ps(figures, name, path):
     return 1000.0 * value
 
 
+def core_period_ps(path):
+    try:
+        with open(path) as handle:
+            design = json.load(handle)
+        clock = design["clocks"][0]
+        period = float(clock["target_ns"])
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        raise InputError("design description %s gives no core clock target: %s" % (path, error))
+    if clock.get("port") != "clk" or not math.isfinite(period) or period <= 0:
+        raise InputError("design description %s: the first clock is not clk with a target period" % path)
+    return 1000.0 * period
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default=os.path.join(ROOT, "build", "layout", "6_final.v"))
     parser.add_argument("--report", default=os.path.join(ROOT, "build", "signoff", "nickeline_rc", "report.json"))
     parser.add_argument("--def", dest="def_file", default=os.path.join(ROOT, "build", "layout", "6_final.def"))
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
+    parser.add_argument("--hold-cells-max", type=int, required=True)
     options = parser.parse_args()
 
     faults = []
@@ -91,6 +105,7 @@ def main():
         faults.append(str(error))
 
     try:
+        setup_margin = SETUP_MARGIN_SHARE * core_period_ps(options.design)
         figures = read_figures(options.report)
         skew = figure_ps(figures, "clock_skew_ns", options.report)
         print("check_targets: core clock skew %.1f ps, limit %.0f ps" % (skew, CLOCK_SKEW_MAX_PS))
@@ -98,9 +113,9 @@ def main():
             faults.append("core clock skew %.1f ps is over %.0f ps" % (skew, CLOCK_SKEW_MAX_PS))
         for mode in SETUP_MODES:
             slack = figure_ps(figures, "setup_slack_%s_SS_ns" % mode, options.report)
-            print("check_targets: setup slack %s SS %+.1f ps, at least %+.0f ps" % (mode, slack, SETUP_MARGIN_PS))
-            if slack < SETUP_MARGIN_PS:
-                faults.append("setup slack %+.1f ps in %s at SS is under %+.0f ps" % (slack, mode, SETUP_MARGIN_PS))
+            print("check_targets: setup slack %s SS %+.1f ps, at least %+.1f ps" % (mode, slack, setup_margin))
+            if slack < setup_margin:
+                faults.append("setup slack %+.1f ps in %s at SS is under %+.1f ps" % (slack, mode, setup_margin))
         for mode in HOLD_MODES:
             slack = figure_ps(figures, "hold_slack_%s_FF_ns" % mode, options.report)
             print("check_targets: hold slack %s FF %+.1f ps, at least %+.0f ps" % (mode, slack, HOLD_MARGIN_PS))
@@ -113,9 +128,9 @@ def main():
         components, clock_drivers = read_def(options.def_file)
         hold = sum(1 for name, master in components.items() if classify(name, master, clock_drivers) == "hold")
         print("check_targets: %d hold class cells (hold buffers, port delay and port hold cells), at most %d"
-              % (hold, HOLD_CELLS_MAX))
-        if hold > HOLD_CELLS_MAX:
-            faults.append("%d hold class cells are over the aim of %d" % (hold, HOLD_CELLS_MAX))
+              % (hold, options.hold_cells_max))
+        if hold > options.hold_cells_max:
+            faults.append("%d hold class cells are over the aim of %d" % (hold, options.hold_cells_max))
     except (OSError, ValueError) as error:
         faults.append("final DEF: %s" % error)
 

@@ -16,7 +16,7 @@ read_kit_libraries [list $corner]
 read_db $::env(NRC_DB)
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(NRC_SPEF)
 

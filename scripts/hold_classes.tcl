@@ -163,7 +163,7 @@ if {$mode ne "tables"} {
 
   # port budgets count from the propagated tree's mean arrival
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc $constraints_dir/$mode.sdc
   set_propagated_clock [all_clocks]
   # the budgets asked for arrivals before the loads were set, so the parasitics are read again
   read_spef $spef

@@ -101,7 +101,7 @@ foreach command {set_input_delay set_output_delay} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 # the port budgets asked for arrivals before the loads were set, so the parasitics are read again
 read_spef $spef

@@ -1,0 +1,2 @@
+set grade 1250
+source constraints/bist.sdc

@@ -1,0 +1,16 @@
+# 1.25 GHz grade, over the 1.1 GHz settings
+
+# setup repair takes LVT before SLVT, whose leakage is the highest
+set setup_first_pass_barred {*_ASAP7_75t_SL}
+
+# The grade aims at release 2.0.1's mean arrivals (run 044) at both corners, so that the chip can
+# take either grade. The SS targets are those that gave run 044's figures, and the FF targets keep
+# the difference between the corners that this stage measured on run 044's trees (clk 75.2 ps,
+# reg_clk 105.9 ps, tck 73.5 ps). The clk tree takes no root delay, since its mean lies past the
+# target as built.
+set clock_arrival_targets {
+  clk     {209.1 133.9}
+  reg_clk {223.3 117.4}
+  tck     {202.8 129.3}
+}
+set clock_arrival_corners {slow fast}
