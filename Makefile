@@ -85,7 +85,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 	eco-source eco-synth eco-layout eco-handoff eco-signoff corrector pin-check check-spares spare-map layout-picture \
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
-	power-record hold-record enable-activity release-to-load \
+	power-record hold-record enable-activity release-to-load setup-classes \
 	signoff grade-signoff grade-handoff ci-grade versions clean FORCE
 
 all: place
@@ -614,6 +614,23 @@ paths: $(FINAL)
 	  --parasitics "$(or $(PATHS_SPEF_DIR),the flow's 6_final.spef)" \
 	  $(if $(PATHS_SIGNOFF),--signoff $(PATHS_SIGNOFF)/report.json) > $(PATHS_DIR)/worst_paths.rpt; \
 	  status=$$?; cat $(PATHS_DIR)/worst_paths.rpt; exit $$status
+
+# setup endpoints at SS below TIMING_WINDOW ps by path class and unit, with the make-up of the
+# worst paths, on the final layout with its sign-off's parasitics; TIMING_DB and TIMING_SIGNOFF
+# name another layout and sign-off run, timed with this grade's constraints
+TIMING_DIR := $(BUILD)/setup_classes
+TIMING_DB ?= $(FINAL)
+TIMING_SIGNOFF ?= $(BUILD)/signoff/$(NAME)
+TIMING_WINDOW ?= 0
+
+setup-classes:
+	mkdir -p $(TIMING_DIR)
+	$(foreach mode,func bist,NRC_TIMING_MODE=$(mode) NRC_TIMING_CORNER=slow NRC_TIMING_WINDOW=$(TIMING_WINDOW) \
+	NRC_TIMING_DB=$(TIMING_DB) NRC_TIMING_SPEF=$(TIMING_SIGNOFF)/parasitics/SS.spef \
+	NRC_TIMING_SIGNOFF_SDC=$(TIMING_SIGNOFF)/timing/$(mode)/SS/effective.sdc NRC_TIMING_OUT=$(TIMING_DIR) \
+	$(call run_paths,scripts/setup_classes.tcl,$(TIMING_DIR)/$(mode)_slow.log) > /dev/null || exit 1;)
+	$(PYTHON) scripts/setup_classes.py $(TIMING_DIR) func bist > $(TIMING_DIR)/setup_classes.rpt; \
+	  status=$$?; cat $(TIMING_DIR)/setup_classes.rpt; exit $$status
 
 # power outside the macros by class, unit and clock tree level, and hold repair cells by the
 # hold check that needs them, from the final layout and its sign-off run; RECORD_REFERENCE adds a

@@ -46,3 +46,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 045,2026-12-25,65caed0,final,,,,,0,7203,DRC draws on the release 2.0.1 layout: run 044's draw and seeds 1 to 6 pass with 0 violations; 187 of 378 windows; 69 unchecked windows hold 2437 cells; seeds 7 to 9 stopped unfinished
 046,2026-12-25,65caed0,final,+29.2,0,+10.5,0,0,7203,release 2.0.1: make signoff with --release in a clean checkout of the tag; SIGNOFF PASS (29; record 22 of 22 against run 044); final DEF identical to run 044; own checks pass; make handoff passes with release.txt naming layout revision 2.0.1
 047,2026-12-25,65caed0,place,,,,0,,,CI run of .ci/run in a clean checkout of the tag release-2.0.1 with a cleared environment and an empty HOME in 434 s: bench; mutants and coverage; early pass; placed netlist equivalent in two steps; floorplan and four-state checks; corrector bench
+048,2026-12-25,0c85203,final,-76.5,-7017,,,,7203,release 2.0.1 layout (run 044) timed at 800 ps with the 1.25 GHz grade's constraints and run 044's SS parasitics before any change: 249 endpoints miss in func and bist (project timer 260: lanes 147 worst -76.6 ps; accumulator and the rest 83 worst -74.7 ps; fitter 30 worst -57.3 ps; no macro port enable or scan endpoint misses); worst lane path LVT already with 41 ps between two gate copies; means: synthesis at 800 ps; LVT before SLVT in setup repair; clock gating margin 110 ps
