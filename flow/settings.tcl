@@ -296,6 +296,10 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R}
 set port_delay_cell HB4xp67_ASAP7_75t_R
 set port_delay_ports {smp_* qp_* bits_*}
 set port_delay_max_cells 24
+# the cell of the trim stage's port top-up below, and the setup at SS that a port must keep to take
+# it (none where empty)
+set port_top_up_cell $port_delay_cell
+set port_top_up_setup_min {}
 # Routed port paths with less setup than this in the flow's own timing give up the delay that
 # their hold can spare, down to the hold margin plus a guard, and those below that take a cell.
 # The guard covers the flow's extraction against sign-off's: on the worst port path of run 023

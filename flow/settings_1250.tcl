@@ -14,3 +14,12 @@ set clock_arrival_targets {
   tck     {202.8 129.3}
 }
 set clock_arrival_corners {slow fast}
+
+# Repair aims 20 ps past zero for sign-off's +16 ps (2% of the period), and every port that takes
+# a delay cell keeps that much setup. In run 049's second trial the sample inputs that the trim
+# stage topped up with a second HB4xp67 (114 ps at SS) kept +1.2 ps, so the grade's top-up takes
+# HB1xp67 and only where setup can spare it, and the trim stage gives up port delay below 40 ps.
+set setup_margin 20
+set trim_setup_below 40
+set port_top_up_cell HB1xp67_ASAP7_75t_R
+set port_top_up_setup_min [expr {$setup_margin + $register_top_up_setup}]

@@ -165,6 +165,7 @@ proc fast_reference_offset {clock} {
 # cells may move in legalisation.
 set offsets {}
 set topped {}
+set port_top_up_skipped 0
 dict for {clock patterns} $top_up_ports {
   dict set offsets $clock [expr {max(0.0, [fast_reference_offset $clock])}]
   foreach port [lsort -dictionary [lmap object [get_ports $patterns] {get_full_name $object}]] {
@@ -175,6 +176,10 @@ dict for {clock patterns} $top_up_ports {
     if {$hold eq "" || $hold >= $hold_floor + [dict get $offsets $clock]} {
       continue
     }
+    if {$port_top_up_setup_min ne "" && [port_slack $port max $slow_scenes] < $port_top_up_setup_min} {
+      incr port_top_up_skipped
+      continue
+    }
     set net [port_tail_net $port]
     set loads {}
     foreach iterm [$net getITerms] {
@@ -183,7 +188,7 @@ dict for {clock patterns} $top_up_ports {
       }
     }
     set name port_hold_[llength $topped]
-    set cell [insert_buffer -load_pins $loads -buffer_cell $port_delay_cell -buffer_name $name -net_name $name]
+    set cell [insert_buffer -load_pins $loads -buffer_cell $port_top_up_cell -buffer_name $name -net_name $name]
     set inst [$block findInst [get_full_name $cell]]
     $inst setDoNotTouch 1
     lappend topped [list $port $hold $inst]
@@ -330,9 +335,9 @@ set file [open $reports/trim.txt w]
 puts $file "ports trimmed      [llength $rows] (setup below $trim_setup_below ps in the flow)"
 puts $file "cells swapped      $swapped_count (to SLVT)"
 puts $file "cells removed      $removed_count"
-puts $file [format "ports topped up    %d (hold below %.1f ps at FF plus the FF reference register's offset, %s; one %s each; scan and TAP inputs below %.1f ps, one %s each)" \
-  [llength $topped] $hold_floor [join [lmap {clock offset} $offsets {format "%s %.1f ps" $clock $offset}] {, }] $port_delay_cell \
-  $pin_floor [lindex $hold_delay_cells 0]]
+puts $file [format "ports topped up    %d (hold below %.1f ps at FF plus the FF reference register's offset, %s; one %s each, %d left for their setup; scan and TAP inputs below %.1f ps, one %s each)" \
+  [llength $topped] $hold_floor [join [lmap {clock offset} $offsets {format "%s %.1f ps" $clock $offset}] {, }] $port_top_up_cell \
+  $port_top_up_skipped $pin_floor [lindex $hold_delay_cells 0]]
 puts $file [format "registers topped up %d (inputs with hold below %.1f ps at FF in any mode, one %s each; %d left for their setup)" \
   [llength $register_topped] $register_floor $hold_cell $register_skipped]
 puts $file "nets rerouted      $rerouted"

@@ -7,6 +7,7 @@ LAYOUT_REVISION := 2.0.1-1250
 # synthesis clock gating setup margin, ps: an enable's whole loss from the ideal-clock placement to
 # the clock tree stage (design review DR-35)
 CLOCK_GATING_SETUP := 110
-# own-check bar: hold class cells, set from the grade's first routed count by class
-HOLD_CELLS_MAX := 1800
+# own-check bar: hold class cells, the grade's first routed count (1,849, run 049) rounded up to the
+# next hundred
+HOLD_CELLS_MAX := 1900
 GRADE_LABEL := 1.25 GHz
