@@ -315,6 +315,8 @@ set pin_top_up_guard 5.0
 set register_top_up_setup 35.0
 # the guard of register and macro inputs, on which the flow read within 2 ps of sign-off (run 044)
 set register_top_up_guard 2.0
+# the guard of the SRAM inputs alone, where a grade's extraction differs more
+set macro_top_up_guard $register_top_up_guard
 # the FF delay that one HB1xp67 is counted to add, a little under its own
 set register_top_up_step 12.0
 # input ports whose routed hold is topped up, by the clock that their budget counts from

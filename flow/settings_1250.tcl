@@ -23,3 +23,8 @@ set setup_margin 20
 set trim_setup_below 40
 set port_top_up_cell HB1xp67_ASAP7_75t_R
 set port_top_up_setup_min [expr {$setup_margin + $register_top_up_setup}]
+
+# On the SRAM inputs of run 050's layout the flow's extraction read up to 3.9 ps more hold at FF than
+# sign-off's (2.6 ps on average over 50 pins), and sign-off's worst hold came to +9.4 ps there, so
+# those inputs get a guard of 5 ps.
+set macro_top_up_guard 5.0

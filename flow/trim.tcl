@@ -237,17 +237,25 @@ foreach port [lsort -dictionary [lmap object [get_ports $pin_top_up_ports] {get_
 # spare the cells' delay. The clock tree stage repairs hold on placement estimates, and this
 # stage mends what the routed extraction leaves.
 set register_floor [expr {$hold_margin + $register_top_up_guard}]
+set macro_floor [expr {$hold_margin + $macro_top_up_guard}]
 set register_topped {}
 set register_skipped 0
 set hold_cell [lindex $hold_delay_cells 0]
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -scenes $fast_scenes -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $register_floor] {
+    -slack_max [expr {max($register_floor, $macro_floor)}]] {
   set pin [get_property $path endpoint]
   if {[get_property $pin is_port]} {
     continue
   }
-  dict set endpoints [get_full_name $pin] 1
+  set floor $register_floor
+  if {[[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} {
+    set floor $macro_floor
+  }
+  if {[get_property $path slack] > $floor} {
+    continue
+  }
+  dict set endpoints [get_full_name $pin] $floor
 }
 unset_dont_use $hold_delay_cells
 foreach name [dict keys $endpoints] {
@@ -258,7 +266,7 @@ foreach name [dict keys $endpoints] {
     continue
   }
   set hold [get_property $pin slack_min]
-  set count [expr {max(1, int(ceil(($register_floor - $hold) / $register_top_up_step)))}]
+  set count [expr {max(1, int(ceil(([dict get $endpoints $name] - $hold) / $register_top_up_step)))}]
   if {$setup < $setup_margin + $count * $register_top_up_setup} {
     incr register_skipped
     continue
@@ -340,6 +348,7 @@ puts $file [format "ports topped up    %d (hold below %.1f ps at FF plus the FF 
   $port_top_up_skipped $pin_floor [lindex $hold_delay_cells 0]]
 puts $file [format "registers topped up %d (inputs with hold below %.1f ps at FF in any mode, one %s each; %d left for their setup)" \
   [llength $register_topped] $register_floor $hold_cell $register_skipped]
+puts $file [format "macro inputs       floor %.1f ps at FF" $macro_floor]
 puts $file "nets rerouted      $rerouted"
 puts $file "router violations  $drc_count"
 puts $file ""
