@@ -85,7 +85,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 	eco-source eco-synth eco-layout eco-handoff eco-signoff corrector pin-check check-spares spare-map layout-picture \
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
-	power-record hold-record enable-activity release-to-load setup-classes \
+	power-record hold-record enable-activity release-to-load setup-classes status-read \
 	signoff grade-signoff grade-handoff ci-grade versions clean FORCE
 
 all: place
@@ -668,6 +668,14 @@ enable-activity: $(NETLIST)
 # every plan release and the next plan load in the twelve runs of the sign-off list, on the RTL
 release-to-load:
 	bash tools/release_to_load.sh $(BUILD)/release_to_load
+
+# The bench compares a register read with its model at the read's acknowledge, which comes some
+# 40 ns after the core served it. One run on the RTL at the grade's clock with a probe of the STATUS
+# reads, frame-start blocks and commits gives the edges behind each bench error (STATUS_RUN).
+STATUS_RUN ?= +test=geometry
+
+status-read:
+	bash tools/status_read.sh $(DESIGN_JSON) $(BUILD)/status_read $(STATUS_RUN)
 
 # A bench of the corrector alone, outside the sign-off list, which reaches the DEVIATION capture
 # at an early plan load, a bits_last update in the cycle of a CONTROL release and the wrap of
