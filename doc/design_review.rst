@@ -339,3 +339,43 @@ DR-32 The power breakdown counted leakage twice:     low      The logic is given
       the 21.67 mW outside the macros, since leakage          that add up to 21.67 mW with leakage inside    layout (run 044).
       lies inside the three classes.                          them, and the record compares those three.
 ===== ============================================== ======== ============================================== ==================================
+
+Review of the 1.25 GHz grade
+----------------------------
+
+The 1.25 GHz grade closes the release 2.0.1 function at an 800 ps core clock
+as a second layout in the same footprint. Its review found four faults in the
+plan, each fixed in it. The port budgets, the SRAM access, the BIST cycle
+count and the crossings at 800 ps were worked through and nothing failed.
+
+===== ============================================== ======== ============================================== ==================================
+id    failing case                                   severity fix                                            covered by
+===== ============================================== ======== ============================================== ==================================
+DR-33 The design description gives ``clk`` 0.909     high     The grade has its own design description,      The grade's sign-off bench runs
+      ns, and sign-off runs every bench at that               ``designs/nickeline_rc_1250.json``, with       and power check, with the
+      period, the workload included, so the power             ``clk`` at 0.795 ns and a target of 0.8 ns     workload's period in the record
+      check against the 800 ps constraints fails              (within 1% of the constraints; ratios 5.03     (run 050).
+      (13.6% slow). At exactly 0.8 ns the bench's             and 25.16).
+      ``reg_clk`` and ``tck`` are whole multiples,
+      and every ``reg_clk`` edge falls 0.1 ns after
+      a ``clk`` edge, against DR-5's non-integer
+      ratio.
+DR-34 The target check fixes an 18 ps setup margin   medium   The check takes 2% of the design               The target check on both grades
+      and a 1,800-cell hold bound, so a grade layout          description's core period and the hold bound   (runs 050 and 053), and once on a
+      at +17 ps, which meets the grade's +16 ps aim,          from the grade's settings (``grades/*.mk``).   grade report with setup below
+      fails, as does one with more hold cells for                                                            16 ps, where it fails (run 050).
+      reasons each explained.
+DR-35 The clock-gating margin of 60 ps covers only   medium   The grade's margin is the whole loss of run    The enable paths in the grade's
+      the gate's lead, while run 044's worst enable           044's worst enable between the ideal-clock     placement and clock tree reports
+      lost 109.4 ps from the ideal-clock placement            placement and the clock tree stage, 110 ps.    and the routed sign-off by class
+      (+207.2 ps) to the clock tree stage (+97.8              Synthesis at 800 ps still gates every one of   (runs 049 and 050).
+      ps). At 800 ps an enable gated at +41 ps                the 945 gates of the 1.1 GHz netlist.
+      lands near -8 ps after the tree.
+DR-36 Both grades read ID 0x4E520200 and IDCODE      low      Each hand-off and record names its grade and   Both hand-offs' ``release.txt``
+      0x44E52001 and the hand-off names one layout            layout revision (2.0.1 and 2.0.1-1250), and    and scan descriptions in the
+      revision, while the chains, stitched by                 the integration notes tell the chip to         release run (run 053).
+      placement, differ between grades, so a pattern          identify the grade it fits and use that
+      set built from one grade's scan description             grade's scan description. The revision marks
+      fails on the other.                                     stay, because they name the function and the
+                                                              bench is locked.
+===== ============================================== ======== ============================================== ==================================

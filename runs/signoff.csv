@@ -19,3 +19,23 @@ nickeline_rc,setup_slack_ns,0.029177
 nickeline_rc,synth_cells,35554
 nickeline_rc,timed_endpoints,99078
 nickeline_rc,wire_length_um,274835
+nickeline_rc_1250,bench_bist_cycles,20484
+nickeline_rc_1250,bench_gap_cycles,42024
+nickeline_rc_1250,bench_gsample_per_s,10.069
+nickeline_rc_1250,bench_power_from_ns,116082
+nickeline_rc_1250,bench_power_to_ns,140450
+nickeline_rc_1250,bench_qp_latency_cycles,5
+nickeline_rc_1250,cell_area_um2,7349.79
+nickeline_rc_1250,core_area_um2,35292.3
+nickeline_rc_1250,die_area_um2,36159
+nickeline_rc_1250,excepted_endpoints,1014
+nickeline_rc_1250,exceptions,19
+nickeline_rc_1250,hold_slack_ns,0.010445
+nickeline_rc_1250,logic_power_mw,14.649
+nickeline_rc_1250,max_delays_ns,0.8
+nickeline_rc_1250,period_ns,0.8
+nickeline_rc_1250,power_mw,60.0524
+nickeline_rc_1250,setup_slack_ns,0.041468
+nickeline_rc_1250,synth_cells,36991
+nickeline_rc_1250,timed_endpoints,99056
+nickeline_rc_1250,wire_length_um,284694
