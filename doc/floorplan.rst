@@ -37,6 +37,19 @@ netlist and the macros, so a new netlist moves them by the same rules. The
 die and the pins are the exceptions, as the sections Die and core and Pins
 state.
 
+Both speed grades use this floorplan. The 1.25 GHz grade (layout revision
+2.0.1-1250) keeps the outline, keep-out, pins, macro placement, power grid
+and 41 grid spare groups of the 1.1 GHz grade, so the chip can place either
+grade in the same footprint. Its own placement puts the four unit spare
+groups and the revision cells next to their logic, so these stand elsewhere
+than in the 1.1 GHz grade (section Spare cells). It is synthesized, placed,
+clocked and routed anew from the same RTL in its own build folder
+(``build_1250/``), and
+its flow reads ``flow/settings.tcl`` and then ``flow/settings_1250.tcl``,
+which changes the setup repair, the tree targets and the port trim (sections
+Clocks, Timing repair and Ports). Every other figure and setting here is
+that of the 1.1 GHz grade.
+
 Die and core
 ------------
 
@@ -81,7 +94,11 @@ starts at 50.00%. The 53% target sized the core at the RTL freeze, and a
 netlist with less logic cannot meet it in the same outline. Where the settings
 give a frozen core width, the floorplan check therefore holds the core to that
 width, fails a netlist that would start above 54%, and reports a start below
-52%.
+52%. The netlist of the 1.25 GHz grade, synthesized at 800 ps, is held to the
+same width and starts at 50.37%, with 5,962.7 um2 of standard cells
+(floorplan report). The floorplan check counts the cells as synthesized,
+before the floorplan stage merges the clock gates, and reads 51.00% for this
+netlist (run 050) and 50.63% for that of the 1.1 GHz grade (run 044).
 
 Macros
 ------
@@ -196,9 +213,9 @@ on a port that the table lacks and on a table pin that the netlist lacks.
 by ``make eco13-handoff`` at the tag ``release-1.3``, and its header names
 that command and the abstract's checksum. It holds the outline, every pin
 shape and the keep-out rectangle of each blocked layer. ``make pin-check``
-writes the same table from the release 2.0 abstract and compares the two with
+writes the same table from the grade's abstract and compares the two with
 ``scripts/check_pins.py``, which fails on any difference, down to a pin moved
-by one track. ``make signoff`` runs it.
+by one track. ``make signoff`` and ``make handoff`` run it for each grade.
 
 Without a table the pins are placed by group, by the rules that placed them
 in releases 1.0 to 1.3. The sample pins may use the west edge from 15% of the
@@ -340,8 +357,8 @@ Clocks
 ------
 
 The core clock ``clk`` enters at the middle of the south edge. The skew among
-the core's registers must stay within 80 ps. Flip-flops and clock gates are
-RVT, and the clock buffers are SLVT.
+the core's registers must stay within 80 ps in both grades. Flip-flops and
+clock gates are RVT, and the clock buffers are SLVT.
 
 The tree is built as shallow and as fast as the registers allow. Its
 insertion delay sets the hold that the resets, the scan inputs and the TAP
@@ -394,8 +411,19 @@ clocks and root delays in place. In release 2.0.1 the stage reports, for
 every register, the cells from the ``clk`` pin to it: 2,562 registers without
 a gate stand behind six buffers, 8,316 behind four buffers and a gate and 690
 behind five buffers and a gate, so no register is behind two gates. The mean
-arrival is 213.4 ps at SS and 138.0 ps at FF, with a spread of 30.3 ps at SS
-(run 044).
+arrival is 213.3 ps at SS and 138.1 ps at FF, with spreads of 37.2 and
+35.7 ps (run 044). The 1.25 GHz grade builds its tree with the same structure,
+buffer cells, gate copy rules and cluster sizes, and with no useful skew
+(run 048). Its netlist splits 37 gate copies for slew where release 2.0.1
+splits 25, and its root delay search resizes the ``reg_clk`` tree's root to a
+BUFx12.
+In that grade the stage puts 2,562 registers without a gate behind six
+buffers, 7,578 behind four buffers and a gate and 1,428 behind five buffers
+and a gate. The ``clk`` mean arrival is 217.1 ps at SS and 142.0 ps at FF,
+with spreads of 37.9 and 33.6 ps, and the repair leaves these unchanged. The
+``reg_clk`` and ``tck`` registers stand behind seven cells, root delays
+included, and their means after the repair are 225.1 ps at SS and 120.7 ps
+at FF on ``reg_clk`` and 203.9 and 129.6 ps on ``tck`` (run 050).
 
 The macros' clock pins are taken off the core tree before it is built, because
 the tree builder would otherwise put them on a separate macro tree. After the
@@ -420,32 +448,52 @@ crossings have no hold check in the functional modes, so this costs no
 functional timing.
 
 The chip balances its own trees to the block's mean arrivals (*Chip
-integration*, section Balancing), so every tree of release 2.0 aims at the
-mean arrival of release 1.3 at SS, which the ``clock_arrival_targets``
-setting holds. Where a tree falls short, delay cells are put at its root. Each
-step tries a BUFx4, BUFx3, BUFx2 or HB1xp67 added at the clock port, and every
-change of size of a cell already added, and keeps the one that brings the
-mean nearest the target. The steps end when the mean is within 2.5 ps of the
-target, when no step brings it nearer, or at 12 cells. The FF arrivals are
-checked, not aimed at.
+integration*, section Balancing), so every tree is built to mean arrivals
+that the chip already knows. In the 1.1 GHz grade each tree aims at the mean
+arrival of release 1.3 at SS, and its FF mean is checked, not aimed at. The
+1.25 GHz grade aims at the mean arrivals of the 1.1 GHz grade (run 044) at SS
+and at FF, so that a chip balanced for one grade also holds the other. The
+``clock_arrival_targets`` setting holds the targets, and
+``clock_arrival_corners`` the corners aimed at.
 
-=========== ========================== ==========================
-clock       mean arrival at SS (ps),   mean arrival at FF (ps),
-            target                     checked
-=========== ========================== ==========================
-``clk``     209.1                      136.0
-``reg_clk`` 220.9                      122.1
-``tck``     202.8                      123.9
-=========== ========================== ==========================
+Where a tree falls short, delay cells are put between its clock port and its
+root buffer. Each step tries every cell of the ``root_delay_cells`` setting
+(BUFx4 and BUFx2 in RVT and LVT, BUFx2 in SLVT, and HB1xp67) added at the
+port, and every change of size of a cell already added or of the root
+buffer. When none of these brings the tree nearer, it tries a new cell
+together with one change of size. The step keeps the move with the smallest
+miss, which is the larger of the misses at the corners aimed at. The steps
+end when the miss is within 2.5 ps, when no move reduces it, or at 12 cells.
 
-The targets are the clock tree stage's estimates for the release 1.1 tree of
-run 024, which releases 1.2 and 1.3 kept. The final arrivals, with
-sign-off's parasitics, must stay within 5 ps of those of release 1.3 at SS
-and FF, and the tester rule with them (*Design review*, DR-21). The figures
-of the release 2.0 layout are given in *Chip integration* (run 038). Delay
-cells at a root keep less of their SS delay at FF than the SLVT tree does,
-so in the targets ``reg_clk`` comes 12 ps after ``clk`` at SS and 14 ps
-before it at FF.
+=========== ================= ================= =================
+clock       1.1 GHz, SS       1.1 GHz, FF       1.25 GHz, SS and
+            (aimed, ps)       (checked, ps)     FF (aimed, ps)
+=========== ================= ================= =================
+``clk``     209.1             136.0             209.1, 133.9
+``reg_clk`` 223.3             122.1             223.3, 117.4
+``tck``     202.8             123.9             202.8, 129.3
+=========== ================= ================= =================
+
+The 1.1 GHz targets are the clock tree stage's estimates for the release 1.1
+tree of run 024, which releases 1.2 and 1.3 kept, with one change. The gated
+tree of release 2.0.1 put the ``reg_clk`` mean at FF 5.7 ps before that of
+release 1.3 with sign-off's parasitics, while its SS mean had 7 ps in hand
+(run 043). The ``reg_clk`` SS target therefore stands 2.4 ps later than the
+220.9 ps of run 024, which takes the FF mean about 1 ps later. Delay cells at
+a root keep less of their SS delay at FF than the SLVT tree does, so in these
+targets ``reg_clk`` comes 14 ps after ``clk`` at SS and 14 ps before it at
+FF. The final arrivals, with sign-off's parasitics, must stay within 5 ps of
+those of release 1.3 at SS and FF, and the tester rule with them (*Design
+review*, DR-21). Release 2.0.1 keeps to that except for the ``reg_clk`` mean
+at FF and the encoder group's tester rule, which *Chip integration* publishes
+(section Figures against release 1.3, run 044).
+
+The 1.25 GHz SS targets are those of the 1.1 GHz grade, which gave the
+arrivals of run 044. The grade's FF targets are the SS targets less the difference
+between the corners that the clock tree stage measured on the trees of run
+044 (75.2 ps on ``clk``, 105.9 ps on ``reg_clk`` and 73.5 ps on ``tck``).
+The final arrivals of the grade are given in *Chip integration* beside those
+of run 044.
 
 Each spare flip-flop is a sink of the tree of its clock, on an ungated
 branch. Release 1.2 hung its 53 new flip-flops on one more leaf buffer of the
@@ -457,8 +505,9 @@ Scan chains
 
 The flip-flops become scan flip-flops after the floorplan: SDFHx1 for the
 rising-edge ones and SDFLx1 for the two falling-edge TAP outputs (``tdo``,
-``tdo_en``). These cells have QN only, so every flip-flop inverts the shift
-data. The 24 chains are stitched after global placement in placement order. The
+``tdo_en``), which the repair may size up (both SDFL cells are SDFLx4 in the
+final layout of release 2.0.1). These cells have QN only, so every flip-flop
+inverts the shift data. The 24 chains are stitched after global placement in placement order. The
 ``tck`` and ``reg_clk`` flip-flops open chain 0, headed by the two
 falling-edge flip-flops, so only chain 0 changes clock. It does so twice, and
 a DLLx1 lockup latch, clocked by the clock of the flip-flop before it, stands
@@ -469,8 +518,8 @@ and back south through the nearer half. Every chain thus starts and ends
 within a few um of the south edge, beside its pins. Columns are given to the
 chains in the order of their pins along the edge.
 
-In release 2.0 the chains hold 487 or 488 flip-flops each, the 45 spare
-flip-flops among them. Those of the register front end's and the TAP's
+In release 2.0 and in the 1.1 GHz grade of release 2.0.1 the chains hold 487
+or 488 flip-flops each, the 45 spare flip-flops among them. Those of the register front end's and the TAP's
 groups stand in the ``reg_clk`` and ``tck`` parts of chain 0, so the chain
 still changes clock twice, and those of the grid groups in the columns of
 ``clk`` flip-flops. Release 1.1 had chains of 483 or 484, which the release
@@ -493,9 +542,48 @@ inside a window runs to a later clock. The first and last flip-flop of every
 stretch between the scan pins and the lockup latches keep their places, so
 each chain keeps its members, its length, its ends and its lockup latches.
 273 links then run to a later clock, most of them between windows, and the
-scan wire grows from about 20 to 45 mm (run 044). The stage writes the chains
-as they stand to its own listing (``reports/cts/scan_chains.txt``), which the
-scan shift simulation, the scan description and the spare check read.
+scan wire grows from about 20 to 45 mm (run 044). The new order moved ``tdo``
+from second place in chain 0 to 33rd, with 31 rising-edge ``tck`` flip-flops
+between it and ``tdo_en``, which keeps the head. This shortens chain 0's
+latency by one cycle (*Nickeline-RC test*, section Latency and parity). The
+stage writes the chains as they stand to its own listing
+(``reports/cts/scan_chains.txt``), which the scan shift simulation, the scan
+description and the spare check read.
+
+Each grade stitches and orders its chains on its own placement, so the
+members and the order of a chain differ between the grades, and each
+grade's hand-off carries its own scan description.
+
+Timing repair
+-------------
+
+Setup is repaired after global placement, at the clock tree stage and on the
+global routes, the last two with the ``setup_margin`` setting as their aim.
+Hold is repaired at the clock tree stage with a margin of 10 ps at FF in every
+mode, and the trim stage tops it up on the routed extraction. Registers,
+latches and clock gates stay RVT in both grades.
+
+================================= ================ =========================
+setting                           1.1 GHz grade    1.25 GHz grade
+================================= ================ =========================
+``setup_margin``                  5 ps             20 ps
+``setup_first_pass_barred``       none             SLVT cells
+``trim_setup_below``              25 ps            40 ps
+``port_top_up_cell``              HB4xp67          HB1xp67
+``port_top_up_setup_min``         none             55 ps
+``clock_arrival_corners``         SS               SS and FF
+hold class cells, own check       at most 1,800    at most 1,800
+================================= ================ =========================
+
+At 800 ps the layout of run 044 misses setup by up to 76.5 ps on 249
+endpoints in the lanes, the accumulator and the fitter, and on none at the
+ports, macros, clock gate enables or scan links (run 048). The 1.25 GHz
+grade is therefore synthesized at its own period, and each setup repair
+first runs with the SLVT cells barred, so that LVT takes every path that a
+change of flavour can close and only the rest get SLVT, whose leakage is
+the highest. The ``repair_setup`` procedure of the settings runs the two
+passes. The 20 ps margin covers the target check's aim of 16 ps, 2% of the
+period.
 
 Ports
 -----
@@ -508,12 +596,13 @@ The budgets of the sample, encoder and register ports count from the mean
 clock arrival in every mode (*Nickeline-RC constraints*, Port budgets). The
 hold of such an input at FF then needs only the lag of its register behind
 the mean, the 8 ps hold uncertainty and the register's hold time, less the
-port buffer, while its setup keeps some 430 ps at SS. Input ports whose
-registers miss hold by the 10 ps margin get RVT BUFx2 delay cells on the net
-behind their port buffer, where no register path sees them. This is done in
-the clock tree stage, ahead of every hold repair, one cell a round while hold
-misses the margin at FF in any mode and functional setup keeps 5 ps, up to 24
-cells.
+port buffer. Its setup has what the budget leaves of the period, 431.7 ps on
+the sample stream at 909 ps and 326 ps at 800 ps. Input ports whose registers
+miss hold by the 10 ps margin get HB4xp67 delay cells (RVT) on the net behind
+their port buffer, where no register path sees them. This is done in the
+clock tree stage, ahead of every hold repair, one cell a round while hold
+misses the margin at FF in any mode and functional setup keeps the setup
+margin, up to 24 cells.
 
 The flow times both corners in one session, so its port budgets count from
 one register near the mean for both, while sign-off picks one at each corner.
@@ -521,15 +610,26 @@ On the routed layout of run 023 the flow read up to 3.4 ps more hold at FF on
 port paths than sign-off did (``smp_mark[5]``, 11.4 against 8.0 ps). The port
 trim stage on the routed layout therefore measures how far the session's
 register lies from the register nearest the FF mean, and gives one more port
-delay cell to each sample, encoder or register input whose hold at FF is below
-the margin plus a 2 ps guard plus that offset. The nets that gain a cell are
-routed again. The same stage takes delay cells out of port paths whose setup
-is below 25 ps, which no port of release 1.1 comes near.
+cell (``port_top_up_cell``) to each sample, encoder or register input whose
+hold at FF is below the margin plus a 3 ps guard plus that offset. The nets
+that gain a cell are routed again. The same stage takes delay out of port
+paths whose setup is below ``trim_setup_below``, first by making their RVT
+and LVT cells SLVT and then by removing cells from the register end, and
+never takes a port's hold below the margin plus the guard.
+
+The 1.25 GHz grade tops up with an HB1xp67, and only a port whose setup at SS
+keeps the setup margin and the 35 ps of one HB1xp67 with its wire (55 ps). A
+port below that keeps its hold as routed, and the stage's report counts it. In
+a trial layout of the grade (run 049), the sample inputs that the trim stage
+had topped up with a second HB4xp67 (114 ps at SS) kept only +1.2 ps of setup.
 
 Layout picture
 --------------
 
-``doc/layout.png`` is the routed layout of release 1.3, drawn by
-``flow/picture.tcl`` (``make picture``) and scaled to 600 pixels wide.
+``doc/layout.png`` is the routed layout of release 2.0.1 in the 1.1 GHz
+grade (run 044), drawn by ``scripts/layout_picture.py`` (``make
+layout-picture``) with the spare groups in yellow and the revision cells in
+red, and scaled to 600 pixels wide. The 1.25 GHz grade has a placement of its
+own and is not drawn.
 
 .. image:: layout.png

@@ -131,6 +131,40 @@ Release 2.0 dropped 4.87 mV on VSS (0.77%) at worst. The grid is that of
 release 1.1, shape for shape, so the drop moves with the current and the
 placement of the cells alone.
 
+1.25 GHz grade
+~~~~~~~~~~~~~~
+
+The 1.25 GHz grade runs the same workload with ``clk`` at 0.795 ns, within 1%
+of its 800 ps constraints (*Nickeline-RC constraints*, section Speed grades),
+so the window is shorter in ns and holds the same edges. The figures come from
+its sign-off (run 050) and are estimates for the same reason as above.
+
+=============================== ======================= =========================
+quantity                        1.1 GHz (run 044)       1.25 GHz (run 050)
+=============================== ======================= =========================
+workload window                 132,728 to 160,590 ns   116,082 to 140,450 ns
+total power                     53.22 mW                60.05 mW
+macros, ``macro_mw`` included   40.73 mW                45.40 mW
+sequential cells                6.48 mW                 7.44 mW
+clock network                   3.79 mW                 4.40 mW
+combinational cells             2.22 mW                 2.80 mW
+outside the macros              12.49 mW                14.65 mW
+leakage, in the classes above   1.63 mW                 1.62 mW
+worst static drop               4.68 mV (0.74%)         5.28 mV (0.84%)
+=============================== ======================= =========================
+
+The macros take 2 x 1.345 pJ x 1.25 GHz + 0.129 mW = 3.49 mW each on Liberty
+alone, and the configuration adds the same ``macro_mw`` as at 1.1 GHz, so every
+instance stays above its stated figure. The power outside the macros rises
+17.2% for a clock 13.6% faster, and the grade's configuration holds it to
+16.3 mW, release 2.0.1's 12.49 mW scaled to the faster clock (14.19 mW) plus
+15% for the faster cells and the added sizing. The leakage does not rise,
+because the grade has fewer setup repair cells (1,788 against 2,297) and half
+the SLVT cells (529 against 1,103), while its LVT cells double (6,250 against
+3,064). At 1.25 times the workload's power the worst drop comes to 1.05%,
+within the 3% limit (``make power-record GRADE=1250`` gives the figures by
+unit and clock tree level).
+
 Release 2.0
 ~~~~~~~~~~~
 

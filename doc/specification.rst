@@ -7,7 +7,8 @@ region, plans a QP for every CTU against a constant frame budget, and then
 steers the encoder's QPs within three steps of the plan as the coded bit counts
 come back. It is one flat block in ASAP7, clocked at 1.1 GHz (909 ps), with
 eleven single-port SRAM macros, full scan and a memory BIST behind an IEEE
-1149.1 TAP.
+1149.1 TAP. A second speed grade of the same design runs the core clock at
+1.25 GHz (800 ps), as section Speed grades describes.
 
 The ports and registers are specified in *Nickeline-RC interface*, the TAP
 and the BIST in *Nickeline-RC test*, and the floorplan and clocking in
@@ -387,6 +388,10 @@ edges of the pin.
 Releases
 --------
 
+Release 2.0.1 is a layout revision of release 2.0. It has the RTL, the
+function and the revision marks of release 2.0, and a new netlist and
+layout that take less power and fewer cells.
+
 Release 2.0 is a full mask set with exactly the function of release 1.3. Its
 revision marks are ID 0x4E520200 and IDCODE version 4. The low byte of the ID
 and the IDCODE version come from revision cells, which a later revision can
@@ -402,3 +407,37 @@ their addresses, as at every unused address. Releases 1.1 and 1.2 serve a
 request held through ``reg_rst_n`` a second time. The releases do not differ
 in the ports, the rest of the register map, the timing budgets or the frame
 phases.
+
+Speed grades
+------------
+
+Release 2.0.1 is built in two speed grades from the same RTL and testbench.
+The 1.1 GHz grade runs at the period that this specification is written for,
+and the 1.25 GHz grade is the same design closed at a shorter period. Every
+figure that this specification gives in cycles holds in both grades.
+
+================================ ======================= =======================
+item                             1.1 GHz grade           1.25 GHz grade
+================================ ======================= =======================
+``clk``                          909 ps                  800 ps
+``reg_clk``, ``tck``             4 ns, 20 ns             4 ns, 20 ns
+scan shift and capture           10 ns on all three      10 ns on all three
+                                 clocks                  clocks
+layout revision                  2.0.1                   2.0.1-1250
+ID register, IDCODE              0x4E520200, 0x44E52001  0x4E520200, 0x44E52001
+================================ ======================= =======================
+
+Both grades keep the outline, keep-out, pins, macro placement and power grid
+of release 2.0, so the chip can place either grade in the same footprint, and
+the same spare groups and revision cells, of which the four unit spare groups
+and the revision cell pairs are placed next to their logic in each grade's
+layout. The port budgets are the same in both, except
+that of the scan ports in the functional modes, which is 40% of the ``clk``
+period (*Nickeline-RC constraints*, section Port budgets).
+
+The revision marks name the function, which the grades share, so they cannot
+tell the grades apart. The hand-off of each grade names its layout revision
+and its speed grade in ``release.txt``. The scan chains are stitched by
+placement and differ between the grades, so the chip must give its pattern
+tool the scan description of the grade that it holds. The BIST test sequence
+is one file for both (*Nickeline-RC test*, section SVF file).

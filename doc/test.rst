@@ -49,6 +49,12 @@ with it and reads 0x4E520200 in release 2.0 (0x4E520103, 0x4E520102 and
 0x4E520100 in releases 1.3, 1.2 and 1.1). The three fields are top-level
 parameters and are set at chip integration.
 
+Release 2.0.1 keeps the marks of release 2.0 in both speed grades, because
+the marks name the function and the grades share it. The TAP therefore
+cannot tell the grades apart. A chip places one grade, and its test program
+takes that grade's scan description from the hand-off, whose ``release.txt``
+names the layout revision and the speed grade.
+
 The version field is captured from four revision cells
 (``u_tap.revision[0..3].u_bit``), whose values ``IDCODE_VERSION`` sets, so a
 revision made in the metal layers alone can change it either way, bit by bit
@@ -130,14 +136,22 @@ Update-DR of BIST_CONTROL to done                   20,488
 The run is 20,480 operations, three cycles of read latency and one cycle to
 set done. It starts at the fourth core edge after the TCK edge of Update-DR,
 behind two synchronizer stages and the register that detects the change. The
-requirement is 25,000 cycles. At 1.1 GHz the run lasts 18.6 us, about 930
-cycles of a 50 MHz TCK.
+requirement is 25,000 cycles, which holds in both speed grades:
+
+========= ========= ================ ==============================
+grade     ``clk``   run of 20,484    cycles of a 50 MHz TCK
+                    cycles
+========= ========= ================ ==============================
+1.1 GHz   909 ps    18.6 us          about 930
+1.25 GHz  800 ps    16.4 us          about 820
+========= ========= ================ ==============================
 
 Test sequence
 ~~~~~~~~~~~~~
 
-1. Run ``clk`` at 1.1 GHz with ``scan_mode`` and ``scan_en`` low, keep the
-   functional ports idle, and apply ``rst_n``.
+1. Run ``clk`` at the grade's core clock (1.1 GHz or 1.25 GHz) with
+   ``scan_mode`` and ``scan_en`` low, keep the functional ports idle, and
+   apply ``rst_n``.
 2. Clock TCK with TMS high for five cycles, then with TMS low, to reach
    Run-Test/Idle.
 3. Optionally, scan 32 bits of DR. TDO returns the IDCODE.
@@ -164,21 +178,25 @@ through BIST_CONTROL, reads 0x00000002 (running) 20 TCK cycles later, waits
 the 29 status bits compared. SVF has no loop, so the wait is a bound rather
 than a poll. It covers a run of the full 25,000-cycle requirement at 1.1 GHz
 seen through the three TCK cycles of the status synchronizers, with TCK at
-50 MHz.
+50 MHz. At 1.25 GHz a run of 25,000 cycles lasts 1,000 TCK cycles, inside
+the wait, so one file serves both speed grades.
 
 The file in the repository, which ``make svf`` regenerates, is that of
-release 2.0 and is the one handed to the tester. It fails at the first data
-scan on a part of an earlier release, and on a later revision whose IDCODE
-version differs, which therefore needs a file of its own. The files of
-releases 1.1 to 1.3 are built from their tags.
+releases 2.0 and 2.0.1, and ``make handoff`` copies it into each grade's
+hand-off as ``nickeline_rc_bist.svf``. It fails at the first data scan on a
+part of an earlier release, and on a later revision whose IDCODE version
+differs, which therefore needs a file of its own. The files of releases 1.1
+to 1.3 are built from their tags.
 
 While the file is applied the tester must hold these inputs:
 
 ============================ ==================================================
 input                        state
 ============================ ==================================================
-``clk``                      running at 1.1 GHz (the wait is counted in TCK
-                             cycles, so a slower ``clk`` needs a longer wait)
+``clk``                      running at the grade's core clock, 1.1 GHz or
+                             1.25 GHz (the wait is counted in TCK cycles
+                             for 1.1 GHz, so a slower ``clk`` needs a longer
+                             wait)
 ``tck``                      50 MHz or slower
 ``rst_n``                    high, after a reset as in step 1, because it
                              stops a run and clears the BIST enable
@@ -190,7 +208,8 @@ functional inputs            idle (``smp_valid``, ``qp_req_valid``,
 ============================ ==================================================
 
 The testbench replays the file in its ``svf`` run, as the verification notes
-describe.
+describe, at the ``clk`` of each grade's design description (909 ps, and
+795 ps for the 1.25 GHz grade).
 
 TDO timing
 ----------
@@ -243,15 +262,16 @@ Test modes
 ----------
 
 The block has four modes, set by two pins and by the TAP. The test clocks
-are ``clk`` at 1.1 GHz for BIST, TCK at 50 MHz for the TAP in every mode,
-and one 100 MHz tester clock on ``clk``, ``reg_clk`` and ``tck`` for scan
-shift and capture.
+are ``clk`` at the grade's core clock (1.1 GHz or 1.25 GHz) for BIST, TCK at
+50 MHz for the TAP in every mode, and one 100 MHz tester clock on ``clk``,
+``reg_clk`` and ``tck`` for scan shift and capture, the same in both grades.
 
 =========== ============= ============= =================================== ====================================
 mode        ``scan_mode`` ``scan_en``   ``tdo_en``                          clocks
 =========== ============= ============= =================================== ====================================
-functional  0             0             high only in Shift-IR and Shift-DR  ``clk`` 1.1 GHz, ``reg_clk``
-                                                                            250 MHz, ``tck`` 50 MHz
+functional  0             0             high only in Shift-IR and Shift-DR  ``clk`` 1.1 or 1.25 GHz,
+                                                                            ``reg_clk`` 250 MHz, ``tck``
+                                                                            50 MHz
 BIST        0             0             as in functional                    as in functional; the run is
                                                                             started and read through the TAP
 scan shift  1             1             a scan cell (chain 0), not driven   ``clk``, ``reg_clk``, ``tck``
@@ -260,23 +280,24 @@ capture     1             0             a scan cell, loaded from the TAP    as i
                                         state                               pulses
 =========== ============= ============= =================================== ====================================
 
-In shift and capture ``tdo_en`` and ``tdo`` are the first two cells of
-chain 0, so the chip must not let ``tdo_en`` drive a shared TDO line while
+In shift and capture ``tdo_en`` and ``tdo`` are cells of chain 0, ``tdo_en``
+its head, so the chip must not let ``tdo_en`` drive a shared TDO line while
 ``scan_mode`` is high.
 
 Scan
 ----
 
-Every flip-flop of the block is a scan flip-flop, 11,710 in all in release
-2.0. They are the 11,665 flip-flops of the logic, as in releases 1.2 and 1.3
-(11,612 in release 1.1), and the flip-flop of each of the 45 spare cell groups
-(*Floorplan and clocking*, section Spare cells). They are stitched into 24
-chains after global placement. The rising-edge flip-flops are SDFH cells and
-the two falling-edge TAP outputs (``tdo`` and ``tdo_en``) are SDFL cells.
-These cells have a QN output only, so every flip-flop inverts the bit that it
-passes on. The chains hold 487 or 488 flip-flops each (486 or 487 in releases
-1.2 and 1.3, 483 or 484 in release 1.1), as the specification asks (within
-one flip-flop of equal length).
+Every flip-flop of the block is a scan flip-flop, 11,710 in all in release 2.0
+and in the 1.1 GHz grade of release 2.0.1. They are the 11,665 flip-flops of
+the logic, as in releases 1.2 and 1.3 (11,612 in release 1.1), and the
+flip-flop of each of the 45 spare cell groups (*Floorplan and clocking*,
+section Spare cells). They are stitched into 24 chains after global placement.
+The rising-edge flip-flops are SDFH cells and the two falling-edge TAP outputs
+(``tdo`` and ``tdo_en``) are SDFL cells. These cells have a QN output only, so
+every flip-flop inverts the bit that it passes on. The chains of both hold 487
+or 488 flip-flops each (486 or 487 in releases 1.2 and 1.3, 483 or 484 in
+release 1.1), as the specification asks (within one flip-flop of equal
+length).
 
 A spare flip-flop has its D input tied low and drives only the next scan
 input, so it captures 0 and otherwise shifts like any other flip-flop.
@@ -300,8 +321,9 @@ Scan description
 ~~~~~~~~~~~~~~~~
 
 ``make scan-description`` traces every chain on the final database from its
-``scan_in`` port to its ``scan_out`` port and writes two files into
-``build/handoff/``. ``nickeline_rc_scan.def`` holds the chains as the
+``scan_in`` port to its ``scan_out`` port and writes two files into the
+grade's hand-off folder (``build/handoff/``, or ``build_1250/handoff/`` for
+the 1.25 GHz grade). ``nickeline_rc_scan.def`` holds the chains as the
 SCANCHAINS section of a DEF (start and stop pin, and an ordered list of every
 cell with its scan input and output pin). ``nickeline_rc_scan_cells.csv``
 gives for every cell, in chain order, its kind (flip-flop or lockup latch),
@@ -309,6 +331,11 @@ clock, active edge, whether it inverts and the parity from ``scan_in``. The
 same target holds both files to the chain report of the placement stage and
 fails on any difference. On an ECO database the chains are held to the chain
 report that the ECO writes when it recuts them.
+
+The chains are stitched and ordered on each grade's own placement, so they
+differ between the grades, and the chip's pattern tool must take the scan
+description of the grade that the chip holds. The two files name the design
+and not the grade, which the ``release.txt`` beside them names.
 
 Shift clocking
 ~~~~~~~~~~~~~~
@@ -327,7 +354,7 @@ them with its own registers on the test clock. A test program that drives
 them straight from tester pins in capture must hold each input until the
 latest SS register arrival of its group plus 8 ps after the clock edge at the
 pin. *Chip integration*, section Functional ports in the scan modes, gives the
-derivation and the figures of the release 2.0 layout, which ``make
+derivation and the figures of each grade's layout, which ``make
 tester-hold`` measures.
 
 Chains
@@ -335,8 +362,8 @@ Chains
 
 The chains follow placement, as the section *Scan chains* of *Floorplan and
 clocking* describes. Chain 0 opens with the 56 ``tck`` flip-flops, headed by
-``tdo_en`` and ``tdo``, continues with the 86 ``reg_clk`` flip-flops and ends
-with 346 ``clk`` flip-flops. The ``tck`` part holds the spare flip-flop of the
+``tdo_en``, continues with the 86 ``reg_clk`` flip-flops and ends with 346
+``clk`` flip-flops. The ``tck`` part holds the spare flip-flop of the
 TAP's group, and the ``reg_clk`` part those of the register front end's group
 and of the grid group ``grid_02``, since most flip-flops around that grid
 point are on ``reg_clk``. Chains 1 to 23 hold ``clk``
@@ -346,7 +373,9 @@ pins along the south edge. No chain ends on the first stage of a
 synchronizer. From release 2.0.1 the clock tree stage orders each chain again
 by clock arrival within windows of 32 neighbouring flip-flops, with its
 members, ends and lockup latches unchanged, and its listing of the chains is
-the one that the scan description and the shift simulation follow.
+the one that the scan description and the shift simulation follow. In the
+1.1 GHz grade of release 2.0.1 that order puts ``tdo`` 33rd (see Latency and
+parity).
 
 Chain 0 is the only one that changes clock, and a lockup latch stands at each
 change. The latch is transparent while its clock is low, so it holds the bit
@@ -370,13 +399,23 @@ Latency and parity
 ~~~~~~~~~~~~~~~~~~
 
 A bit applied at ``scan_in[n]`` appears at ``scan_out[n]`` a number of shift
-cycles later that equals the chain length, except on chain 0. The two SDFL
-flip-flops at its head take the bit at the falling edge of the cycle that
-applies it, so chain 0 returns a bit one cycle earlier than its length. In
-release 2.0 a complete load or unload of all chains takes 488 shift cycles,
-and the pattern tool pads the three chains with a latency of 487 by one
-leading bit. In releases 1.2 and 1.3 every chain had a latency of 486 cycles
-and no chain was padded. In release 1.1 a load took 484 cycles.
+cycles later that equals the chain length, except on chain 0. An SDFL
+flip-flop that takes its bit from ``scan_in`` or from a rising-edge
+flip-flop takes it at the falling edge of the same cycle, so the rest of the
+chain receives the bit one cycle early. Two SDFL flip-flops in a row save
+only one cycle, because the second takes the bit a whole cycle after the
+first.
+
+In the 1.1 GHz grade of release 2.0.1 ``tdo_en`` heads chain 0 and ``tdo`` is
+its 33rd flip-flop (position 32 in ``nickeline_rc_scan_cells.csv``, which
+counts from 0), so chain 0 returns a bit two cycles earlier than its length,
+after 486 shift cycles. A complete load or unload of all chains takes 488
+shift cycles, and the pattern tool pads chain 0 by two leading bits and chains
+22 and 23 by one. In release 2.0 the two SDFL flip-flops stood together at the
+head, chain 0 had a latency of 487, and the pattern tool padded the three
+chains with a latency of 487 by one bit. In releases 1.2 and 1.3 every chain
+had a latency of 486 cycles and no chain was padded. In release 1.1 a load
+took 484 cycles.
 
 Every SDFH and SDFL stage inverts. The lockup latches, the output buffers and
 the buffers and inverter pairs that the repair put on chain nets do not change
@@ -388,6 +427,9 @@ times. A chain of odd length returns the complement of what it was given.
 release  chain      flip-flops  lockup  latency         ``scan_out`` against
                                 latches (shift cycles)  ``scan_in``
 ======== ========== =========== ======= =============== ==========================
+2.0.1    0          488         2       486             true
+2.0.1    1 to 21    488         0       488             true
+2.0.1    22, 23     487         0       487             inverted
 2.0      0          488         2       487             true
 2.0      1 to 21    488         0       488             true
 2.0      22, 23     487         0       487             inverted
@@ -398,28 +440,38 @@ release  chain      flip-flops  lockup  latency         ``scan_out`` against
 1.1      20 to 23   483         0       483             inverted
 ======== ========== =========== ======= =============== ==========================
 
-The stitching spreads the 11,710 flip-flops of release 2.0 over the 24
-chains with the first 22 one longer, which gives the lengths above, and the
-latencies and parities follow from them. The chain report of the placement
-stage and the shift simulation measure them on the final layout of run 038.
-The release 1.2 and 1.3 figures come from the chain report of the release
-1.2 ECO's recut and the shift simulation on the layouts of runs 029 and 034,
-and those of release 1.1 from the placement stage's chain report and the
-shift simulation on the final layout of run 024.
+The release 2.0.1 rows are those of the 1.1 GHz grade. The 1.25 GHz grade
+stitches and orders its chains on its own placement, so most flip-flops lie
+in other chains than in the 1.1 GHz grade, but its lengths, latencies and
+parities are the same as in these rows. Its chain 0 is also headed by
+``tdo_en`` and holds ``tdo`` at position 32, behind 31 rising-edge ``tck``
+flip-flops, so it has a latency of 486 (scan description of the grade's
+hand-off and shift simulation, run 050).
+
+The stitching spreads the 11,710 flip-flops of releases 2.0 and 2.0.1 over
+the 24 chains with the first 22 one longer, which gives the lengths above,
+and the parities follow from them. The release 2.0.1 figures come from the
+scan description of the release run (run 046) and the shift simulation on
+its final layout, whose DEF is that of run 044. The release 2.0 figures come
+from the chain report of the placement stage and the shift simulation on the
+final layout of run 038. The release 1.2 and 1.3 figures come from the chain
+report of the release 1.2 ECO's recut and the shift simulation on the layouts
+of runs 029 and 034, and those of release 1.1 from the placement stage's
+chain report and the shift simulation on the final layout of run 024.
 
 Shift simulation
 ~~~~~~~~~~~~~~~~
 
 ``make scan-shift`` runs ``tb/scan/scan_shift_tb.sv`` on the final netlist in
 the simulator, with the PDK's cell models and the SRAM models of ``tb/sram``,
-in four states and with timing checks off. ``make signoff`` runs it after the
-other own checks, and ``make eco-signoff`` on the netlist of an ECO layout
-with the ECO's chain report. The testbench holds ``scan_mode``
-and ``scan_en`` at 1 and every functional input at 0, drives the three clock
-pins from one 10 ns clock, applies ``scan_in`` 2 ns after the rising edge and
-strobes ``scan_out`` at 9 ns. It takes each chain's expected latency and
-parity from the chain report, by walking each chain edge by edge with the
-latches as above.
+in four states and with timing checks off. ``make signoff`` runs it on each
+grade's netlist after the other own checks, and ``make eco-signoff`` on the
+netlist of an ECO layout with the ECO's chain report. The testbench holds
+``scan_mode`` and ``scan_en`` at 1 and every functional input at 0, drives the
+three clock pins from one 10 ns clock, applies ``scan_in`` 2 ns after the
+rising edge and strobes ``scan_out`` at 9 ns. It takes each chain's expected
+latency and parity from the chain report, by walking each chain edge by edge
+with the latches as above.
 
 The run first flushes all 24 chains with 0 and then with 1, each for the
 longest latency and 16 cycles. The first change at a chain's output
@@ -429,12 +481,18 @@ bits through all chains at once. From the end of each chain's unknown start,
 every strobe must equal the bit applied one latency earlier, inverted on a
 chain of odd length. The run ends with ``SCAN SHIFT PASS`` and exit 0, or
 with ``SCAN SHIFT FAIL`` and exit 1. A missing netlist or chain report fails
-too. Its result on the release 2.0 layout is recorded in run 038. Earlier
-runs gave these:
+too. Its result on the release 2.0 layout is recorded in run 038. The
+release 2.0.1 runs and earlier ones gave these:
 
 =========================================== ================================================
 run                                         result
 =========================================== ================================================
+``make signoff``, run 046, seed 1           PASS: 24 chains at the release 2.0.1 latency
+                                            and parity above, no wrong bit in 2,520 shift
+                                            cycles
+the 1.25 GHz grade's sign-off               PASS: 24 chains at the release 2.0.1 latency
+                                            and parity above, no wrong bit in 2,520 shift
+                                            cycles (run 050, seed 1)
 ``make signoff``, run 024, seed 1           PASS: 24 chains at the release 1.1 latency and
                                             parity above, no wrong bit in 2,508 shift
                                             cycles

@@ -736,3 +736,53 @@ Weaknesses of the release 2.0.1 bench:
   plan are pending, which only the corrector's own ports can reach.
 * dr8 depends on the order of two processes that resume in one time step, and
   fails in the simulator at seed 1.
+
+1.25 GHz grade
+--------------
+
+The 1.25 GHz grade has the RTL and bench of release 2.0.1, and its design
+description runs every bench run with ``clk`` at 0.795 ns (*Design review*,
+DR-33), where ``reg_clk`` and ``tck`` stand in ratios of 5.03 and 25.16 to it.
+At that clock eight of the twelve runs pass on the RTL, on the synthesized
+netlist and on the final netlist, the BIST run among them (20,484 cycles), and
+the workload measures 10.069 Gsample/s with the same frame gap (42,024 cycles)
+and QP answer latency (5 cycles) as at 0.909 ns (run 050). Four runs fail:
+
+======== ================================================================
+run      error
+======== ================================================================
+regs     STATUS 0x00000030, geometry refused flag expected 1
+dr3      STATUS 0x00000030, geometry refused flag expected 1
+geometry STATUS 0x00000030, geometry refused flag expected 1, and
+         STATUS 0x00000150, geometry refused flag expected 0
+dr8      STATUS 0x00000030, geometry refused flag expected 1, and
+         release writes met the report pipeline in phases 1110 only
+======== ================================================================
+
+The bench checks STATUS against its model when the read is acknowledged on
+``reg_clk``, some 38 ns after the core served the read, while the model takes
+the commit at the acceptance of the frame-start block. ``make status-read
+GRADE=1250`` runs one of these runs with a probe of the STATUS reads that the
+core serves, the frame-start blocks that it takes and the commits that it
+makes (``tests/probes/status_read.sv``). In every failing check the read was
+served 42 to 45 ``clk`` edges before the frame-start block was taken, for
+example in regs at edge 25,605 against 25,650, with the commit one edge later,
+and it returned the flag as it stood at the serving edge, as *Nickeline-RC
+interface* states for every read. At 0.909 ns no STATUS read of the bench falls
+between the two. In dr8 the bench also asks that four release writes, each
+among reports started 0 to 3 ``clk`` cycles after the write's ``reg_clk``
+edge, meet the report pipeline in four phases, and at a ratio of 5.03 they
+meet three. The bench is
+locked from release 2.0, so the four runs stand as listed misses, and with
+them the gate-level runs of the same four, coverage and the mutant draw, which
+need every run to pass first. At 0.909 ns the same RTL and bench pass all
+twelve runs (run 044).
+
+Weaknesses found at the grade's clock:
+
+* The bench compares a register read with its model at the acknowledge, not
+  at the edge that served the read, so a frame start within some 45 ``clk``
+  edges after a STATUS read gives a false miss. A later bench must take the
+  serving edge, or accept either value in that window.
+* dr8's phase cover rests on the ratio of ``reg_clk`` to ``clk`` at 0.909 ns.
+* No coverage figure and no mutant draw exist at the grade's clock.
