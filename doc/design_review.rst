@@ -361,7 +361,7 @@ DR-33 The design description gives ``clk`` 0.909     high     The grade has its 
       a ``clk`` edge, against DR-5's non-integer
       ratio.
 DR-34 The target check fixes an 18 ps setup margin   medium   The check takes 2% of the design               The target check on both grades
-      and a 1,800-cell hold bound, so a grade layout          description's core period and the hold bound   (runs 050 and 053), and once on a
+      and a 1,800-cell hold bound, so a grade layout          description's core period and the hold bound   (runs 050 and 052), and once on a
       at +17 ps, which meets the grade's +16 ps aim,          from the grade's settings (``grades/*.mk``).   grade report with setup below
       fails, as does one with more hold cells for                                                            16 ps, where it fails (run 050).
       reasons each explained.
@@ -373,7 +373,7 @@ DR-35 The clock-gating margin of 60 ps covers only   medium   The grade's margin
       lands near -8 ps after the tree.
 DR-36 Both grades read ID 0x4E520200 and IDCODE      low      Each hand-off and record names its grade and   Both hand-offs' ``release.txt``
       0x44E52001 and the hand-off names one layout            layout revision (2.0.1 and 2.0.1-1250), and    and scan descriptions in the
-      revision, while the chains, stitched by                 the integration notes tell the chip to         release run (run 053).
+      revision, while the chains, stitched by                 the integration notes tell the chip to         release run (run 052).
       placement, differ between grades, so a pattern          identify the grade it fits and use that
       set built from one grade's scan description             grade's scan description. The revision marks
       fails on the other.                                     stay, because they name the function and the
