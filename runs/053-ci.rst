@@ -2,11 +2,12 @@
 ====================================
 
 ``.ci/run`` ran in a clean clone at the tag ``release-2.0.1-1250`` with a
-cleared environment (``env -i``, PATH alone) and an empty HOME. It exits 0 in
-758 s, some 2.6 minutes over the 10 minutes aimed at, with the release run
-(run 052) building and signing off the 1.25 GHz grade on the same machine.
-The 1.1 GHz part took about eight and a half minutes of it and the 1.25 GHz
-part about four.
+cleared environment (``env -i``, PATH alone) and an empty HOME, twice. It
+exits 0 in 758 s beside the release run (run 052), which was building and
+signing off the 1.25 GHz grade on the same machine, and in 770 s alone on the
+machine afterwards. That is some three minutes over the 10 minutes aimed at:
+in the second run the 1.1 GHz part took about nine minutes (434 s on the tag
+release-2.0.1, run 047) and the 1.25 GHz part four.
 
 ``make ci`` ran, on the 1.1 GHz grade, the lock, design and bench checks
 (17 of 17), mutants and coverage, synthesis and the flow through placement,
@@ -23,4 +24,4 @@ check::
     [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
     [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
     check_floorplan: pass (build_1250/layout/3_place.def)
-    CI exit 0 in 758 s
+    CI exit 0 in 758 s (770 s in the second run)
