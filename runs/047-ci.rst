@@ -17,8 +17,8 @@ of 487 to 488 flip-flops), the four-state check and the corrector bench
 
 ::
 
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+    equivalence: EQUIVALENT, exit 0
+    equivalence: EQUIVALENT, exit 0
     check_floorplan: pass (build/layout/3_place.def)
     XCHECK PASS
     BENCH PASS

@@ -14,19 +14,13 @@ Synthesis
 
 The first synthesis at 800 ps read no constraints: the grade's mode file
 sources the shared one from ``constraints/``, and the synthesis tool reads
-sourced files only from the folders that it is given::
-
-    Warning: [SDC-002] constraints/1250/func.sdc:2: couldn't read "constraints/func.sdc": no such file
-    in the folders that may be read
-    Note: [SEQ-011] module nickeline_rc: 0 clock gates for 0 bits, ... 7376 with a late or untimed enable
-
-It gated nothing and wrote 45,883 cells. With ``constraints/`` given as a
-folder to read, it gates 7,374 bits in 945 gates with the 110 ps margin, as at
-1.1 GHz, and writes 37,002 cells (35,565 at 1.1 GHz), 17.0% of them LVT
-(0.3% without the clock, 2.3% at 1.1 GHz)::
-
-    Note: [FLOW-040] 37002 cells, 11665 of them registers, area 17794.9; the clock of 800 ps is met with
-    14 ps to spare, by an estimate of the layout
+sourced files only from the folders that it is given. It warned that it could
+not read ``constraints/func.sdc``, gated nothing (no enable was timed) and
+wrote 45,883 cells. With ``constraints/`` given as a folder to read, it gates
+7,374 bits in 945 gates with the 110 ps margin, as at 1.1 GHz, and writes
+37,002 cells (35,565 at 1.1 GHz), 17.0% of them LVT (0.3% without the clock,
+2.3% at 1.1 GHz), and its estimate of the layout meets 800 ps with 14 ps to
+spare. The tool's lines are in the tools notes (``tools/log_excerpts.rst``).
 
 Trials
 ------
@@ -49,11 +43,9 @@ SLVT instances                   -            510          529          529
 ================================ ============ ============ ============ ============
 
 Trial 1 used the 1.1 GHz settings with setup repair taking LVT before SLVT.
-The trim stage stopped when it put a swapped port delay cell back::
-
-    [ERROR ODB-0368] Attempt to change master of dont_touch instance port_delay_3411530
-
-The port chain's cells are dont_touch from the clock tree stage, and only the
+The trim stage stopped when it put a swapped port delay cell back, with an
+error that the cell is dont_touch (``tools/log_excerpts.rst``). The port
+chain's cells are dont_touch from the clock tree stage, and only the
 removal step freed them. The stage now frees the chain before the swaps and
 fixes it again after the removals. No port of the 1.1 GHz grade reaches
 either step, so its layout does not change.

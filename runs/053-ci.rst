@@ -21,7 +21,7 @@ check::
 
     OPEN  bench        13 of 17 items passed, 30 s
     SIGNOFF PARTIAL nickeline_rc_1250 (not signed off): 2 passed; open: bench; not run: ...
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+    equivalence: EQUIVALENT, exit 0
+    equivalence: EQUIVALENT, exit 0
     check_floorplan: pass (build_1250/layout/3_place.def)
     CI exit 0 in 758 s (770 s in the second run)

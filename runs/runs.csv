@@ -47,7 +47,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 046,2026-12-25,65caed0,final,+29.2,0,+10.5,0,0,7203,release 2.0.1: make signoff with --release in a clean checkout of the tag; SIGNOFF PASS (29; record 22 of 22 against run 044); final DEF identical to run 044; own checks pass; make handoff passes with release.txt naming layout revision 2.0.1
 047,2026-12-25,65caed0,place,,,,0,,,CI run of .ci/run in a clean checkout of the tag release-2.0.1 with a cleared environment and an empty HOME in 434 s: bench; mutants and coverage; early pass; placed netlist equivalent in two steps; floorplan and four-state checks; corrector bench
 048,2026-12-25,0c85203,final,-76.5,-7017,,,,7203,release 2.0.1 layout (run 044) timed at 800 ps with the 1.25 GHz grade's constraints and run 044's SS parasitics before any change: 249 endpoints miss in func and bist (project timer 260: lanes 147 worst -76.6 ps; accumulator and the rest 83 worst -74.7 ps; fitter 30 worst -57.3 ps; no macro port enable or scan endpoint misses); worst lane path LVT already with 41 ps between two gate copies; means: synthesis at 800 ps; LVT before SLVT in setup repair; clock gating margin 110 ps
-049,2026-12-25,0c37738,final,+41.5,0,+9.4,0,0,7350,1.25 GHz grade trials: synthesis at 800 ps first read no constraints (sourced file outside the read folders); 37002 cells with 945 gates and 17% LVT; trial 1 trim stopped on a dont_touch port cell (ODB-0368); trial 2 sign-off setup +1.2 ps on a sample input behind two HB4xp67; trial 3 repair margin 20 ps and HB1xp67 port top-up gives flow +34.8 ps; its whole sign-off setup +41.5 ps hold +9.4 ps on CTU bank write data (flow read up to 3.9 ps more on SRAM inputs) and four bench runs fail at 0.795 ns on a STATUS read race of the locked bench
+049,2026-12-25,0c37738,final,+41.5,0,+9.4,0,0,7350,1.25 GHz grade trials: synthesis at 800 ps first read no constraints (sourced file outside the read folders); 37002 cells with 945 gates and 17% LVT; trial 1 trim stopped on a dont_touch port cell; trial 2 sign-off setup +1.2 ps on a sample input behind two HB4xp67; trial 3 repair margin 20 ps and HB1xp67 port top-up gives flow +34.8 ps; its whole sign-off setup +41.5 ps hold +9.4 ps on CTU bank write data (flow read up to 3.9 ps more on SRAM inputs) and four bench runs fail at 0.795 ns on a STATUS read race of the locked bench
 050,2026-12-25,705a226,final,+41.5,0,+10.4,0,0,7350,1.25 GHz grade sign-off with --record: SIGNOFF OPEN (24 passed; bench coverage mutants gatesim open on the locked bench's STATUS read race and release-write phase cover at 0.795 ns); own checks pass; power 60.05 mW (outside the macros 14.65 against the goal 16.3); 40937 placed cells; hold class 1863 (bound 1900); skew 38.6 ps; SLVT 1.29%; drop 0.84%; means within 3.6 ps of run 044; sample and encoder tester rules +7.7 and -9.9 ps
 051,2026-12-25,9ee2f2a,final,,,,,0,7350,DRC draws on the 1.25 GHz layout (run 050): its draw and seeds 1 to 6 pass with 0 violations; 191 of 378 windows; 62 unchecked windows hold 2022 cells
 053,2026-12-25,9ee2f2a,place,,,,0,,,CI run of .ci/run in a clean checkout of the tag release-2.0.1-1250 with a cleared environment and an empty HOME in 758 s beside the release run and 770 s alone: 1.1 GHz bench mutants coverage place early equivalence floorplan four-state corrector; 1.25 GHz bench (four runs open on the pending list) place early equivalence floorplan
