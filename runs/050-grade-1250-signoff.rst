@@ -61,6 +61,28 @@ utilization after routing       54.33%           54.74%
 throughput (two lanes)          8.807 Gsample/s  10.069 Gsample/s
 =============================== ================ ================
 
+Cells by class
+--------------
+
+From the final DEFs, by ``scripts/cell_classes.py``:
+
+============= ======= ========
+class         1.1 GHz 1.25 GHz
+============= ======= ========
+logic         34,538  36,003
+setup repair  2,297   1,788
+hold          1,539   1,863
+clock tree    605     595
+spare         675     675
+revision      24      24
+tap           5,363   5,363
+fill          73,317  75,545
+no fill, tap  39,678  40,948
+============= ======= ========
+
+The logic includes the gate copies. Synthesis at 800 ps writes 1,437 more
+cells than at 1.1 GHz, and setup repair then adds 509 fewer.
+
 Setup by class
 --------------
 
