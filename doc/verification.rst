@@ -769,7 +769,8 @@ served 42 to 45 ``clk`` edges before the frame-start block was taken, for
 example in regs at edge 25,605 against 25,650, with the commit one edge later,
 and it returned the flag as it stood at the serving edge, as *Nickeline-RC
 interface* states for every read. At 0.909 ns no STATUS read of the bench falls
-between the two. In dr8 the bench also asks that four release writes, each
+between the two. In the simulator at 0.795 ns these are the only errors of
+the four runs: one each in regs and dr3, two in geometry and two in dr8. In dr8 the bench also asks that four release writes, each
 among reports started 0 to 3 ``clk`` cycles after the write's ``reg_clk``
 edge, meet the report pipeline in four phases, and at a ratio of 5.03 they
 meet three. The bench is
