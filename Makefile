@@ -85,7 +85,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 	eco-source eco-synth eco-layout eco-handoff eco-signoff corrector pin-check check-spares spare-map layout-picture \
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
-	power-record hold-record enable-activity release-to-load setup-classes status-read \
+	power-record hold-record enable-activity release-to-load setup-classes status-read bench-sweep \
 	signoff grade-signoff grade-handoff ci-grade versions clean FORCE
 
 all: place
@@ -676,6 +676,15 @@ STATUS_RUN ?= +test=geometry
 
 status-read:
 	bash tools/status_read.sh $(DESIGN_JSON) $(BUILD)/status_read $(STATUS_RUN)
+
+# the twelve sign-off runs on the RTL at every clk period of SWEEP_PERIODS, which shows bench
+# assumptions that hold at one clock ratio only (outside CI, table in $(BUILD)/bench_sweep/summary.txt)
+SWEEP_PERIODS ?= 0.795 0.83 0.87 0.909 0.95 1.0
+SWEEP_JOBS ?= 8
+
+bench-sweep:
+	bash tools/bench_sweep.sh $(DESIGN_JSON) $(BUILD)/bench_sweep $(SWEEP_JOBS) $(SWEEP_PERIODS)
+	$(PYTHON) scripts/bench_sweep.py $(DESIGN_JSON) $(BUILD)/bench_sweep $(SWEEP_PERIODS)
 
 # A bench of the corrector alone, outside the sign-off list, which reaches the DEVIATION capture
 # at an early plan load, a bits_last update in the cycle of a CONTROL release and the wrap of
