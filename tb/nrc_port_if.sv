@@ -77,6 +77,34 @@ interface nrc_port_if (
   endfunction
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
+
+  // both clocks are periodic from their first two edges, which give the time of every edge
+  realtime clk_origin = -1.0;
+  realtime clk_step = 0.0;
+  realtime reg_origin = -1.0;
+  realtime reg_step = 0.0;
+
+  always @(posedge clk) begin
+    if (cycle == 0) clk_origin = $realtime;
+    if (cycle == 1) clk_step = $realtime - clk_origin;
+  end
+
+  always @(posedge reg_clk) begin
+    if (reg_cycle == 0) reg_origin = $realtime;
+    if (reg_cycle == 1) reg_step = $realtime - reg_origin;
+  end
+
+  function automatic realtime reg_edge_time(longint index);
+    return reg_origin + real'(index) * reg_step;
+  endfunction
+
+  // the number of the first clk edge later than `at`, counted in whole picoseconds
+  function automatic longint clk_edge_after(realtime at);
+    longint since = longint'($rtoi((at - clk_origin) * 1000.0 + 0.5));
+    longint step = longint'($rtoi(clk_step * 1000.0 + 0.5));
+    if (since < 0) return 0;
+    return since / step + 1;
+  endfunction
   always @(posedge tck) tck_cycle <= tck_cycle + 1;
 
 endinterface

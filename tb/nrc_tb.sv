@@ -461,7 +461,7 @@ module nrc_tb;
         encoder.code_frame(frame_number[1], 64, 0, 1'b1, 0);
         step(16);
         registers.read(REG_STALE, data);
-        if (data[15:0] !== 16'(score.stale))
+        if (registers.steady(REG_STALE, 32'hFFFF) && data[15:0] !== 16'(score.stale))
           fail($sformatf("STALE reads %0d after the frames coded without a plan, the bench counted %0d", data[15:0], score.stale));
         if (score.stale == 0) fail("no stale report was counted after rst_n");
         registers.check_plan_end("plan end after rst_n and frames coded on fallback answers");
@@ -867,7 +867,7 @@ module nrc_tb;
     registers.write(REG_CONTROL, CONTROL_COMMIT);
     run_frame(1, 1'b0);
     registers.read(REG_STATUS, data);
-    if (data[STATUS_REFUSED] !== 1'b1) fail($sformatf("STATUS 0x%08h after a 64 x 64 geometry was committed", data));
+    if (registers.steady(REG_STATUS, 32'h100) && data[STATUS_REFUSED] !== 1'b1) fail($sformatf("STATUS 0x%08h after a 64 x 64 geometry was committed", data));
 
     note("counters cleared and plan released by CONTROL");
     begin
@@ -949,6 +949,83 @@ module nrc_tb;
       note($sformatf("first PLAN_END read served before the write in %0d frames, after it in %0d", earlier, later));
       if (earlier == 0 || later == 0) fail("the reads around the PLAN_END write did not fall on both sides of it");
     end
+
+    note("STATUS read in the cycles around a commit");
+    status_around_commit();
+  endtask
+
+  // STATUS reads served at every clk edge from 8 before to 8 after a commit that changes the
+  // geometry refused flag. Each frame-start block is placed against a read already raised, so
+  // that its commit edge falls at the offset wanted. Each read must return the flag of its
+  // serving edge, and both the old and the new flag must be seen.
+  task automatic status_around_commit();
+    int position = 0;
+    int index = frame_first_block[position];
+    logic [31:0] fits = case_settings[position][0];
+    int seen_old = 0;
+    int seen_new = 0;
+    bit offset_seen [int];
+
+    if (!geometry_fits(fits) || !block_word[index][63])
+      fail($sformatf("frame position %0d of the case cannot start the commit trials", position));
+    core_reset(8);
+    registers.program_settings(case_settings[position]);
+    while (port.smp_ready !== 1'b1) @(posedge clk);
+    stream.send_blocks(index, index, position);
+
+    for (int trial = 0; trial < 3 * 17 && offset_seen.size() < 17; trial++) begin
+      int offset = trial % 17 - 8;
+      bit was_refused = settings.refused;
+      logic [31:0] data;
+      longint predicted = -1;
+      longint commit_edge;
+      bit placed = 1'b0;
+
+      registers.write(REG_GEOMETRY, was_refused ? fits : 32'h0000_3F3F);
+      registers.write(REG_CONTROL, CONTROL_COMMIT);
+      // a frame start clears the banks first, and the stream waits for that
+      while (port.smp_ready !== 1'b1) @(posedge clk);
+      step(2);
+      // The read is raised one reg_clk cycle later than it could be, which leaves time to place
+      // the block for the late offsets at the slower clocks.
+      fork
+        begin
+          @(posedge reg_clk);
+          registers.read(REG_STATUS, data);
+        end
+        begin
+          longint target;
+          predicted = port.clk_edge_after(port.reg_edge_time(port.reg_cycle + 3)) + 2;
+          target = predicted - offset - 2;
+          if (target > port.cycle) begin
+            while (port.cycle < target) begin
+              @(posedge clk);
+              #(port.skew);
+            end
+            stream.send_block(index, position);
+            port.smp_valid = 1'b0;
+            placed = 1'b1;
+          end
+        end
+      join
+      if (!placed) continue;
+      if (registers.serve_first != predicted)
+        note($sformatf("commit trial %0d: read served from edge %0d, %0d predicted", trial, registers.serve_first, predicted));
+      commit_edge = stream.start_edge[position] + 2;
+      if (settings.refused == was_refused) fail($sformatf("commit trial %0d did not change the refused flag", trial));
+      if (data[STATUS_REFUSED] === settings.refused) seen_new++;
+      else seen_old++;
+      offset_seen[int'(registers.serve_first - commit_edge)] = 1'b1;
+      note($sformatf("STATUS read served at edge %0d or %0d, commit at edge %0d (offset %0d): refused flag %b, the %s value",
+                     registers.serve_first, registers.serve_last, commit_edge, registers.serve_first - commit_edge,
+                     data[STATUS_REFUSED], data[STATUS_REFUSED] === settings.refused ? "new" : "old"));
+      step(16);
+    end
+    for (int offset = -8; offset <= 8; offset++)
+      if (!offset_seen.exists(offset)) fail($sformatf("no STATUS read was served at offset %0d from a commit", offset));
+    if (seen_old == 0 || seen_new == 0)
+      fail($sformatf("STATUS reads around a commit returned the old flag %0d times and the new %0d times", seen_old, seen_new));
+    core_reset(8);
   endtask
 
   // A ceiling that stays above every QP of the plan leaves its search and its words as the
@@ -1116,6 +1193,11 @@ module nrc_tb;
 
     if (write) registers.write(REG_CONTROL, CONTROL_CLEAR);
     stale_at.delete();
+    // the cut clear may act or not, and the checks below tell which
+    if (write) begin
+      score.image.lose(REG_STALE, port.cycle, '1);
+      score.image.lose(REG_FRAMES, port.cycle, '1);
+    end
     encoder.halt = 1'b0;
     fork
       send_stale_reports();
@@ -1452,6 +1534,13 @@ module nrc_tb;
     registers.expect_value(REG_STATUS, 32'h0, 32'h1 << STATUS_BIST_ACTIVE, "STATUS after TAP traffic");
   endtask
 
+  // STATUS shows BIST active from a crossing that the bench does not time, so the bit is left
+  // to the explicit checks of the BIST runs until the next rst_n
+  task automatic start_bist();
+    score.image.lose(REG_STATUS, port.cycle, 32'h1 << STATUS_BIST_ACTIVE);
+    tap.bist_start();
+  endtask
+
   task automatic wait_bist(output logic [BIST_STATUS_LENGTH-1:0] status, input string what);
     int polls = 0;
     step(19000);
@@ -1473,7 +1562,7 @@ module nrc_tb;
 
     note("BIST on clean macros");
     registers.expect_value(REG_STATUS, 32'h0, 32'h1 << STATUS_BIST_ACTIVE, "STATUS before BIST");
-    tap.bist_start();
+    start_bist();
     step(100);
     registers.read(REG_STATUS, data);
     if (data[STATUS_BIST_ACTIVE] !== 1'b1) fail($sformatf("STATUS 0x%08h shortly after the BIST start", data));
@@ -1491,7 +1580,7 @@ module nrc_tb;
       logic value = logic'(random.range(0, 1));
       set_fault(macro_name(m), address, bit_index, value);
       note($sformatf("BIST with %s word %0d bit %0d stuck at %0d", macro_name(m), address, bit_index, value));
-      tap.bist_start();
+      start_bist();
       wait_bist(status, macro_name(m));
       if (status[12:2] !== 11'(1 << m))
         fail($sformatf("stuck bit in %s: fail flags 0x%03h, 0x%03h expected", macro_name(m), status[12:2], 11'(1 << m)));
@@ -1545,7 +1634,7 @@ module nrc_tb;
     note("rst_n after a finished BIST run");
     port.tck_enable = 1'b1;
     tap.reset();
-    tap.bist_start();
+    start_bist();
     wait_bist(status, "BIST before rst_n");
     port.tck_enable = 1'b0;
     step(100);
@@ -1568,7 +1657,7 @@ module nrc_tb;
     join
 
     note("rst_n stops a running BIST");
-    tap.bist_start();
+    start_bist();
     step(200);
     registers.read(REG_STATUS, data);
     if (data[STATUS_BIST_ACTIVE] !== 1'b1) fail($sformatf("STATUS 0x%08h after a BIST start", data));
@@ -1823,6 +1912,7 @@ module nrc_tb;
     string path = "tests/cases/bist/bist.svf";
     void'($value$plusargs("svf=%s", path));
     start_bench(1'b0);
+    score.image.lose(REG_STATUS, port.cycle, 32'h1 << STATUS_BIST_ACTIVE);
     replay_svf(path);
     step(16);
     registers.expect_value(REG_STATUS, 32'h0, 32'h1 << STATUS_BIST_ACTIVE, "STATUS after the SVF replay");

@@ -549,8 +549,9 @@ package nrc_tb_pkg;
       else if ({address[11:2], 2'b00} == REG_CONTROL && data[0]) pending = 1'b1;
     endfunction
 
-    function void frame_start();
-      if (!pending) return;
+    // whether a commit was pending and is made
+    function bit frame_start();
+      if (!pending) return 1'b0;
       pending = 1'b0;
       for (int i = 1; i < SETTINGS; i++) working[i] = shadow[i];
       if (geometry_fits(shadow[0])) begin
@@ -559,6 +560,7 @@ package nrc_tb_pkg;
       end else begin
         refused = 1'b1;
       end
+      return 1'b1;
     endfunction
   endclass
 
@@ -607,8 +609,226 @@ package nrc_tb_pkg;
     string model_state;
   } request_entry_t;
 
+  // Register words as a read served at a clk edge returns them. A field written at edge e is
+  // returned by a read served at e + 1 or later, so a change is kept with the first serving edge
+  // that shows it. A change whose edge the bench knows only within a span shows from `first` at
+  // the earliest and from `last` at the latest, and a lost field is unknown until it is set again
+  // by a reset or an acknowledged write.
+  typedef struct {
+    longint first;
+    longint last;
+    logic [31:0] mask;
+    logic [31:0] value;
+    bit lose;
+  } word_change_t;
+
+  localparam longint EDGE_NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  class register_image;
+    word_change_t changes [logic [11:0]][$];
+    logic [31:0] lost [logic [11:0]];
+
+    // core resets, rst_n falling after edge reset_fall[i] and rising after reset_rise[i]
+    longint reset_fall [$];
+    longint reset_rise [$];
+
+    function bit tracked(logic [11:0] address);
+      logic [11:0] word = {address[11:2], 2'b00};
+      return word inside {REG_CONTROL, REG_STATUS, REG_STALE, REG_GAP, REG_OFFSET, REG_PLAN_TOTAL,
+                          REG_FRAMES, REG_DEVIATION, REG_PLAN_END};
+    endfunction
+
+    // the bits a read is compared on; the phase field of STATUS is not modelled
+    function logic [31:0] compared(logic [11:0] address);
+      return {address[11:2], 2'b00} == REG_STATUS ? 32'hFFFF_FFF0 : 32'hFFFF_FFFF;
+    endfunction
+
+    function void insert(logic [11:0] address, word_change_t c);
+      int i;
+      if (!changes.exists(address)) changes[address] = {};
+      i = changes[address].size();
+      while (i > 0 && changes[address][i - 1].first > c.first) i--;
+      changes[address].insert(i, c);
+    endfunction
+
+    function void change(logic [11:0] address, longint first, longint last, logic [31:0] mask, logic [31:0] value);
+      word_change_t c;
+      logic [31:0] unknown = lost.exists(address) ? lost[address] & mask : '0;
+      c.first = first;
+      c.last = last < first ? first : last;
+      c.value = value & mask & ~unknown;
+      c.mask = mask & ~unknown;
+      c.lose = 1'b0;
+      if (c.mask != '0) insert(address, c);
+      if (unknown != '0) begin
+        c.mask = unknown;
+        c.value = '0;
+        c.lose = 1'b1;
+        insert(address, c);
+      end
+    endfunction
+
+    function void set(logic [11:0] address, longint first, logic [31:0] mask, logic [31:0] value);
+      change(address, first, first, mask, value);
+    endfunction
+
+    // the field follows writes that the bench does not model until `resync`
+    function void lose(logic [11:0] address, longint first, logic [31:0] mask);
+      word_change_t c;
+      c.first = first;
+      c.last = first;
+      c.mask = mask;
+      c.value = '0;
+      c.lose = 1'b1;
+      insert(address, c);
+      lost[address] = (lost.exists(address) ? lost[address] : '0) | mask;
+    endfunction
+
+    function void resync(logic [11:0] address, longint first, longint last, logic [31:0] mask, logic [31:0] value);
+      if (lost.exists(address)) lost[address] &= ~mask;
+      change(address, first, last, mask, value);
+    endfunction
+
+    // a change made earlier than the bench first took it
+    function void retime(logic [11:0] address, longint old_first, longint new_first);
+      if (!changes.exists(address)) return;
+      for (int i = changes[address].size() - 1; i >= 0; i--) begin
+        if (changes[address][i].first == old_first && !changes[address][i].lose) begin
+          word_change_t c = changes[address][i];
+          changes[address].delete(i);
+          c.first = new_first;
+          c.last = new_first;
+          insert(address, c);
+          return;
+        end
+      end
+    endfunction
+
+    // rst_n fell after edge `edge0`: the core is in reset from edge0 + 4
+    function void core_reset_fall(longint edge0);
+      reset_fall.push_back(edge0);
+      reset_rise.push_back(EDGE_NEVER);
+      foreach (lost[a]) lost[a] = '0;
+      // changes still due from before the reset never take place
+      foreach (changes[a])
+        for (int i = changes[a].size() - 1; i >= 0; i--)
+          if (changes[a][i].first > edge0 + 5) changes[a].delete(i);
+      set(REG_CONTROL, edge0 + 5, '1, '0);
+      set(REG_STATUS, edge0 + 5, '1, '0);
+      set(REG_STALE, edge0 + 5, '1, '0);
+      set(REG_GAP, edge0 + 5, '1, '0);
+      set(REG_OFFSET, edge0 + 5, '1, '0);
+      set(REG_PLAN_TOTAL, edge0 + 5, '1, '0);
+      set(REG_FRAMES, edge0 + 5, '1, '0);
+      set(REG_DEVIATION, edge0 + 5, '1, '0);
+      set(REG_PLAN_END, edge0 + 5, '1, '0);
+    endfunction
+
+    function void core_reset_rise(longint edge0);
+      if (reset_rise.size() > 0) reset_rise[$] = edge0;
+    endfunction
+
+    // The core end serves no request at edges edge0 + 4 to rise + 3 of a core reset, and one
+    // that is due there is served at rise + 4.
+    function longint serving_edge(longint due);
+      foreach (reset_fall[i])
+        if (due >= reset_fall[i] + 4 && due <= reset_rise[i] + 3) return reset_rise[i] + 4;
+      return due;
+    endfunction
+
+    function void word_at(logic [11:0] address, longint serve, output logic [31:0] word, output logic [31:0] known);
+      logic [11:0] key = {address[11:2], 2'b00};
+      word = '0;
+      known = '0;
+      if (!changes.exists(key)) return;
+      foreach (changes[key][i]) begin
+        word_change_t c = changes[key][i];
+        if (c.first > serve) break;
+        if (c.lose) begin
+          known &= ~c.mask;
+        end else if (c.last <= serve) begin
+          word = (word & ~c.mask) | c.value;
+          known |= c.mask;
+        end else begin
+          known &= ~(c.mask & (word ^ c.value));
+        end
+      end
+    endfunction
+
+    // whether a read served at edge `first` or `last` may return `data`, and the serving edge
+    // that matched
+    function bit holds(logic [11:0] address, longint first, longint last, logic [31:0] data, output longint at);
+      logic [31:0] word;
+      logic [31:0] known;
+      for (longint s = first; s <= last; s += (last - first > 1 ? last - first : 1)) begin
+        word_at(address, s, word, known);
+        known &= compared(address);
+        if (((data ^ word) & known) == '0 && !$isunknown(data & known)) begin
+          at = s;
+          return 1'b1;
+        end
+      end
+      at = -1;
+      return 1'b0;
+    endfunction
+
+    // whether the bits under `mask` are alike at both serving edges: no change is due between
+    // them, known or within a span, and a lost bit is lost at both
+    function bit steady(logic [11:0] address, longint first, longint last, logic [31:0] mask);
+      logic [31:0] word [2];
+      logic [31:0] known [2];
+      word_at(address, first, word[0], known[0]);
+      word_at(address, last, word[1], known[1]);
+      return ((known[0] ^ known[1]) & mask) == '0 && ((word[0] ^ word[1]) & known[0] & mask) == '0;
+    endfunction
+
+    function string expected_text(logic [11:0] address, longint first, longint last);
+      string text = "";
+      logic [31:0] word;
+      logic [31:0] known;
+      for (longint s = first; s <= last; s += (last - first > 1 ? last - first : 1)) begin
+        word_at(address, s, word, known);
+        known &= compared(address);
+        text = {text, $sformatf("%s0x%08h at edge %0d (known bits 0x%08h)", s == first ? "" : ", ", word, s, known)};
+      end
+      return text;
+    endfunction
+
+    // changes that every later read shows are folded into one
+    function void forget(longint edge0);
+      foreach (changes[a]) begin
+        word_change_t kept [$];
+        word_change_t base;
+        int folded = 0;
+        base.first = 0;
+        base.mask = '0;
+        base.value = '0;
+        base.lose = 1'b0;
+        foreach (changes[a][i]) begin
+          word_change_t c = changes[a][i];
+          if (c.last < edge0) begin
+            if (c.lose) base.mask &= ~c.mask;
+            else base.mask |= c.mask;
+            base.value = (base.value & ~c.mask) | c.value;
+            base.first = c.first;
+            folded++;
+          end else begin
+            kept.push_back(c);
+          end
+        end
+        if (folded > 1) begin
+          base.last = base.first;
+          base.value &= base.mask;
+          changes[a] = kept;
+          insert(a, base);
+        end
+      end
+    endfunction
+  endclass
+
   class answer_scoreboard;
     settings_model settings;
+    register_image image;
     bit trace;
 
     plan_entry_t expected [$];
@@ -648,6 +868,7 @@ package nrc_tb_pkg;
 
     function new(settings_model settings);
       this.settings = settings;
+      image = new();
       trace = $test$plusargs("trace");
       for (int i = 0; i < REQUEST_RING; i++) requests[i].valid = 1'b0;
       reset_edge = -100;
@@ -859,6 +1080,7 @@ package nrc_tb_pkg;
       end else begin
         if (stale < 65535) stale++;
         reports_stale++;
+        image.set(REG_STALE, at + 3, 32'hFFFF, 32'(stale));
         if (trace) note($sformatf("report at edge %0d frame %0d CTU %0d count %0d: stale %0d", at, frame, ctu, count, stale));
       end
     endfunction
@@ -877,7 +1099,11 @@ package nrc_tb_pkg;
             fail($sformatf("qp_plan_frame is %0d at edge %0d, the plan of frame position %0d has frame number %0d",
                            frame, at, plan.position, plan.frame));
           loaded = 1'b1;
-          if (plan_ends.size() > 0 && plan_ends[$].written > at - 1) plan_ends[$].written = at - 1;
+          if (plan_ends.size() > 0 && plan_ends[$].written > at - 1) begin
+            image.retime(REG_DEVIATION, plan_ends[$].written + 1, at);
+            image.retime(REG_PLAN_END, plan_ends[$].written + 1, at);
+            plan_ends[$].written = at - 1;
+          end
           applied_edge.delete();
           applied_dev.delete();
           dev = 0;
@@ -889,10 +1115,17 @@ package nrc_tb_pkg;
           loaded_position = plan.position;
           loaded_edge = at;
           push_state(at - 8, at);
+          // qp_plan_ready and STATUS are written at edge at - 1, the plan's figures one edge earlier
+          image.set(REG_STATUS, at, 32'h70, {25'd0, 2'(plan.frame), 1'b1, 4'd0});
+          image.set(REG_GAP, at - 1, '1, at - plan.end_edge > 131071 ? 32'd131071 : 32'(at - plan.end_edge));
+          image.set(REG_OFFSET, at - 1, '1, 32'(frame_offset[plan.position]));
+          image.set(REG_PLAN_TOTAL, at - 1, '1, frame_total_register[plan.position]);
+          image.set(REG_FRAMES, at - 1, '1, 32'(16'(frames_planned)));
           note($sformatf("plan of frame position %0d (frame %0d) loaded at edge %0d, %0d edges after its frame end",
                          plan.position, plan.frame, at, at - plan.end_edge));
         end
       end else if (ready !== 1'b1 && previous_ready === 1'b1) begin
+        if (!in_reset_window(at)) image.set(REG_STATUS, at, 32'h10, '0);
         if (in_reset_window(at)) begin
           loaded = 1'b0;
         end else if (release_pending && at == release_edge + 8) begin
@@ -933,12 +1166,17 @@ package nrc_tb_pkg;
       string cause = by_control ? "CONTROL" : "bits_last";
       longint final_dev = 0;
       longint last_update = -1;
+      longint cut [$];
       while (applied_edge.size() > 0 && applied_edge[$] > cutoff) begin
-        void'(applied_edge.pop_back());
+        cut.push_front(applied_edge.pop_back());
         void'(applied_dev.pop_back());
         reports_applied--;
         reports_stale++;
+      end
+      // the reports cut off count at their own check, in order
+      foreach (cut[i]) begin
         if (stale < 65535) stale++;
+        image.set(REG_STALE, cut[i] + 3, 32'hFFFF, 32'(stale));
       end
       if (applied_edge.size() > 0) begin
         final_dev = applied_dev[$];
@@ -949,6 +1187,8 @@ package nrc_tb_pkg;
       entry.deviation = deviation_word(final_dev);
       entry.plan_end = {13'd0, by_control, 2'(plan.frame), 16'(plan_ends.size() + 1)};
       plan_ends.push_back(entry);
+      image.set(REG_DEVIATION, entry.written + 1, '1, entry.deviation);
+      image.set(REG_PLAN_END, entry.written + 1, '1, entry.plan_end);
       applied_edge.delete();
       applied_dev.delete();
       note($sformatf("plan of frame %0d ended at edge %0d by %s: DEVIATION 0x%08h, PLAN_END 0x%08h from edge %0d",
@@ -972,6 +1212,7 @@ package nrc_tb_pkg;
     function void core_reset_fall(longint edge0);
       reset_edge = edge0;
       in_reset = 1'b1;
+      image.core_reset_fall(edge0);
       for (int i = 0; i < REQUEST_RING; i++)
         if (requests[i].valid && requests[i].at >= edge0 - 1 && requests[i].at <= edge0)
           requests[i].mode = ANSWER_OPTIONAL;
@@ -985,6 +1226,7 @@ package nrc_tb_pkg;
     function void core_reset_rise(longint edge0);
       rise_edge = edge0;
       in_reset = 1'b0;
+      image.core_reset_rise(edge0);
     endfunction
   endclass
 
@@ -1047,7 +1289,9 @@ package nrc_tb_pkg;
         frame_open = 1'b1;
         open_position = position;
         open_frame = int'(mark[13:12]);
-        settings.frame_start();
+        // the commit is made at edge at + 2, and the pending bit cleared with it
+        if (settings.frame_start()) score.image.set(REG_STATUS, at + 3, 32'h100, 32'(settings.refused) << 8);
+        score.image.resync(REG_CONTROL, at + 3, at + 3, 32'h1, '0);
         open_settings = settings.working;
         start_seen[position] = 1'b1;
         start_edge[position] = at;
@@ -1150,6 +1394,10 @@ package nrc_tb_pkg;
     longint sample_reg_edge;
     longint ack_reg_edge;
     longint clear_reg_edge;
+    longint serve_first;
+    longint serve_last;
+    longint served_at;
+    longint raised;
     longint accesses;
     logic [31:0] first_plan_end;
 
@@ -1161,6 +1409,7 @@ package nrc_tb_pkg;
       abort = 1'b0;
       timeout = 20000;
       accesses = 0;
+      raised = 0;
     endfunction
 
     task access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] rdata, output bit done);
@@ -1178,6 +1427,12 @@ package nrc_tb_pkg;
       request_edge = port.cycle;
       sample_reg_edge = port.reg_cycle;
       clear_reg_edge = -1;
+      // served at the third clk edge after reg_clk edge 1, or the fourth if the synchronizer
+      // resolves late, and after a core reset that is due then
+      serve_first = port.clk_edge_after(port.reg_edge_time(sample_reg_edge + 1)) + 2;
+      serve_last = serve_first + 1;
+      score.image.forget(request_edge);
+      raised++;
       if (write && {address[11:2], 2'b00} == REG_CONTROL) begin
         if (data[1] && score.loaded) score.register_release = 1'b1;
         if (data[2]) begin
@@ -1198,6 +1453,8 @@ package nrc_tb_pkg;
           break;
         end
       end
+      serve_first = score.image.serving_edge(serve_first);
+      serve_last = score.image.serving_edge(serve_last);
       if (done) begin
         rdata = port.reg_rdata;
         ack_time = $realtime;
@@ -1205,7 +1462,29 @@ package nrc_tb_pkg;
         ack_reg_edge = port.reg_cycle;
         accesses++;
         if (write) settings.write(address, data);
+        if (write && {address[11:2], 2'b00} == REG_CONTROL) begin
+          if (data[0]) score.image.change(REG_CONTROL, serve_first + 1, serve_last + 1, 32'h1, 32'h1);
+          // a clear acts one edge after it is served
+          if (data[2]) begin
+            score.image.resync(REG_STALE, serve_first + 2, serve_last + 2, '1, '0);
+            score.image.resync(REG_FRAMES, serve_first + 2, serve_last + 2, '1, '0);
+          end
+        end
+        if (!write && score.image.tracked(address)) begin
+          if (!score.image.holds(address, serve_first, serve_last, rdata, served_at))
+            fail($sformatf("register 0x%03h reads 0x%08h, served at clk edge %0d or %0d, where the model holds %s",
+                           address, rdata, serve_first, serve_last, score.image.expected_text(address, serve_first, serve_last)));
+          else if (score.trace && serve_first != serve_last && served_at == serve_last)
+            note($sformatf("register 0x%03h read as served at the later edge %0d", address, served_at));
+        end
         if (score.trace) note($sformatf("register %s 0x%03h: 0x%08h", write ? "write" : "read", address, write ? data : rdata));
+      end else if (write && {address[11:2], 2'b00} == REG_CONTROL) begin
+        // a write cut off by reg_rst_n may have acted or not
+        if (data[0]) score.image.lose(REG_CONTROL, serve_first + 1, 32'h1);
+        if (data[2]) begin
+          score.image.lose(REG_STALE, serve_first + 2, '1);
+          score.image.lose(REG_FRAMES, serve_first + 2, '1);
+        end
       end
       #(port.reg_skew);
       port.reg_req = 1'b0;
@@ -1237,22 +1516,33 @@ package nrc_tb_pkg;
       access(1'b1, address, data, ignored, done);
     endtask
 
+    // whether the model's bits under `mask` are alike at both serving edges of the last read
+    function bit steady(logic [11:0] address, logic [31:0] mask);
+      return !score.image.tracked(address) || score.image.steady(address, serve_first, serve_last, mask);
+    endfunction
+
+    // A read that meets a change of a modelled register is held to the model's word at its
+    // serving edge alone, since the value the caller names holds on one side of the change only.
     task expect_value(logic [11:0] address, logic [31:0] value, logic [31:0] mask, string what);
       logic [31:0] data;
       read(address, data);
+      if (!steady(address, mask)) begin
+        note($sformatf("%s: the read of 0x%03h met a change at clk edge %0d or %0d", what, address, serve_first, serve_last));
+        return;
+      end
       if ((data & mask) !== (value & mask))
         fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data, value, mask));
     endtask
 
-    // a read of PLAN_END or DEVIATION must show one of the plan ends written before some edge
-    // between its request and its acknowledge, with every end written before the request
+    // a read of PLAN_END or DEVIATION must show the plan ends written before one of its two
+    // serving edges
     task read_plan_end(bit deviation, output logic [31:0] data, output int count, input string what);
       string name = deviation ? "DEVIATION" : "PLAN_END";
       int low;
       int high;
       read(deviation ? REG_DEVIATION : REG_PLAN_END, data);
-      low = score.plan_ends_before(request_edge);
-      high = score.plan_ends_before(ack_edge);
+      low = score.plan_ends_before(serve_first);
+      high = score.plan_ends_before(serve_last);
       count = -1;
       for (int n = low; n <= high; n++)
         if (data === score.plan_end_value(n, deviation)) count = n;
@@ -1422,20 +1712,12 @@ package nrc_tb_pkg;
       registers.expect_value(REG_OFFSET, 32'(frame_offset[position]), '1, $sformatf("OFFSET of frame position %0d", position));
       registers.expect_value(REG_PLAN_TOTAL, frame_total_register[position], '1, $sformatf("PLAN_TOTAL of frame position %0d", position));
       registers.expect_value(REG_FRAMES, 32'(score.frames_planned), 32'hFFFF, "FRAMES");
+      // plan loaded, plan frame, refused flag and GAP are held to the model at the serving edge
+      // by every read
       registers.read(REG_STATUS, data);
-      if (score.loaded && (data[STATUS_PLAN_LOADED] !== 1'b1 || data[6:5] !== 2'(score.plan.frame)))
-        fail($sformatf("STATUS 0x%08h with the plan of frame %0d loaded", data, score.plan.frame));
       if (data[STATUS_BIST_ACTIVE] !== 1'b0)
         fail($sformatf("STATUS 0x%08h shows BIST active during a frame", data));
-      if (data[STATUS_REFUSED] !== score.settings.refused)
-        fail($sformatf("STATUS 0x%08h, geometry refused flag expected %0d", data, score.settings.refused));
       registers.read(REG_GAP, data);
-      begin
-        longint gap = score.loaded_edge - score.plan.end_edge;
-        if (gap > 131071) gap = 131071;
-        if (longint'(data[16:0]) != gap)
-          fail($sformatf("GAP reads %0d, the bench measured %0d edges for frame position %0d", data[16:0], gap, position));
-      end
     endtask
 
     task wait_report_spacing();
@@ -1482,9 +1764,9 @@ package nrc_tb_pkg;
             logic [31:0] data;
             while (port.cycle < report_edge + 16) @(posedge port.clk);
             registers.read(REG_STALE, data);
-            if (data[15:0] !== w[15:0])
+            if (registers.steady(REG_STALE, 32'hFFFF) && data[15:0] !== w[15:0])
               fail($sformatf("STALE reads %0d at script event %0d, the script expects %0d", data[15:0], i, w[15:0]));
-            if (data[15:0] !== 16'(score.stale))
+            if (registers.steady(REG_STALE, 32'hFFFF) && data[15:0] !== 16'(score.stale))
               fail($sformatf("STALE reads %0d at script event %0d, the bench counted %0d", data[15:0], i, score.stale));
           end
           default: fail($sformatf("script event %0d has unknown kind %0d", i, kind));
