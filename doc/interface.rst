@@ -94,6 +94,55 @@ samples ``reg_req`` high as edge 0, ``reg_ack`` rises after edge 4, so the host
 samples it high at edge 5. It falls in the same way, after the fourth edge
 from the one that samples ``reg_req`` low.
 
+Serving edge
+~~~~~~~~~~~~
+
+The core end serves a request at one ``clk`` edge, where a read captures its
+register and a write updates its register. The request reaches the core end's
+synchronizer after ``reg_clk`` edge 1, and its first stage takes it at the
+first ``clk`` edge after edge 1. The request is served two ``clk`` edges
+later, at the third ``clk`` edge after ``reg_clk`` edge 1. When that first
+``clk`` edge falls within the first stage's setup and hold window, the stage
+can resolve one edge late, and the request is then served at the fourth. These
+two edges are the request's serving window at any phase and any ratio of the
+two clocks. At 909 ps they lie 7 to 9 ``clk`` edges after ``reg_clk`` edge 0,
+and at 795 ps 8 to 10. A request whose serving edge falls while ``rst_n`` holds
+the core in reset is served at the first edge out of reset, edge 4 after the
+pin's rise (*Nickeline-RC specification*, section Resets).
+
+A read returns every bit of its word as the register stood before the serving
+edge, so all bits come from one edge. A register written at edge e is returned
+by a read served at edge e + 1 or later, and a read served at edge e returns
+the value from before it. A read that meets a change in its window therefore
+returns the old or the new word, and never a mix. The registers that change
+during a frame are written at these edges:
+
+============================= ===================================================
+register                      written at
+============================= ===================================================
+STATUS [4] plan loaded,       the edge that changes ``qp_plan_ready`` and
+[6:5] plan frame              ``qp_plan_frame``, which they follow; plan frame
+                              keeps its value after a release
+STATUS [8] geometry refused,  edge a + 2, where edge a accepts the first beat of
+CONTROL [0] commit pending    the frame-start block (the commit), also when
+cleared                       the commit is refused
+CONTROL [0] commit pending    the serving edge of the write of CONTROL.commit
+set
+GAP, OFFSET, PLAN_TOTAL,      the edge before the one that raises
+FRAMES                        ``qp_plan_ready``
+STALE                         edge j + 2 for a report accepted at edge j and
+                              dropped
+STALE and FRAMES cleared      the edge after the serving edge of the clear
+DEVIATION, PLAN_END           the edge given in the specification's Plan end
+                              section
+STATUS [7] BIST active        a few edges after the BIST start crosses from
+                              ``tck``, and at the end of the run
+every register                edge 4 after ``rst_n`` falls, to its reset value
+============================= ===================================================
+
+STATUS [3:0] follows the sequencer's phase, whose steps the specification
+does not give in edges.
+
 At ``reg_rst_n``, a request that the core end has already served takes effect
 even if its acknowledge never reaches the host, and a request not yet served
 is dropped. A ``reg_req`` still high when the reset ends must fall before the
