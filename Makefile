@@ -669,9 +669,8 @@ enable-activity: $(NETLIST)
 release-to-load:
 	bash tools/release_to_load.sh $(BUILD)/release_to_load
 
-# The bench compares a register read with its model at the read's acknowledge, which comes some
-# 40 ns after the core served it. One run on the RTL at the grade's clock with a probe of the STATUS
-# reads, frame-start blocks and commits gives the edges behind each bench error (STATUS_RUN).
+# One run on the RTL at the grade's clock with a probe of the STATUS reads that the core serves,
+# the frame-start blocks and the commits, to set a register read error beside its edges (STATUS_RUN)
 STATUS_RUN ?= +test=geometry
 
 status-read:
