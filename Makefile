@@ -361,9 +361,13 @@ grade-handoff: $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP)_bist.svf $(HANDOFF_REPORTS)/ab
 FUNCTION_ID := 0x4E520200
 FUNCTION_IDCODE := 0x44E52001
 
+# release 2.0.2 changes the testbench alone, so both layout revisions stay
+RELEASE := 2.0.2
+
 $(HANDOFF)/release.txt: FORCE
 	mkdir -p $(HANDOFF)
-	printf '%s\n' "$(TOP) layout revision $(LAYOUT_REVISION)" \
+	printf '%s\n' "$(TOP) release $(RELEASE)" \
+	  "layout revision $(LAYOUT_REVISION)" \
 	  "speed grade: $(GRADE_LABEL)" \
 	  "function revision marks: ID $(FUNCTION_ID), IDCODE $(FUNCTION_IDCODE) (release 2.0 function)" \
 	  "source commit: $$(git rev-parse HEAD 2>/dev/null || echo unknown)" > $@
