@@ -541,6 +541,40 @@ module nrc_tb;
     check_counters();
   endtask
 
+  // clk and reg_clk edges fall in one time step at some periods (every 909th reg_clk edge at
+  // 0.909 ns). A process resumed by one clock that goes on to wait for the other would take that
+  // edge or the next depending on process order, so dr8 leaves the time step of such an edge.
+  realtime reg_clk_edge_time = -1.0;
+
+  always @(posedge reg_clk) reg_clk_edge_time = $realtime;
+
+  function automatic bit at_reg_clk_edge();
+    realtime since = $realtime - reg_clk_edge_time;
+    return since < 0.0005 || since > 4.0 - 0.0005;
+  endfunction
+
+  // before a register access
+  task automatic leave_reg_clk_edge();
+    if (at_reg_clk_edge()) #(port.reg_skew);
+  endtask
+
+  // before a wait on clk
+  task automatic leave_clk_edge();
+    if (port.at_clk_edge()) #(port.skew);
+  endtask
+
+  // score.loaded is set in the time step of the clk edge, so it is polled at the skew
+  task automatic await_plan(int frame);
+    int waited = 0;
+    leave_clk_edge();
+    while (!(score.loaded && score.plan.frame == frame) && waited < encoder.timeout * 4) begin
+      step(1);
+      waited++;
+    end
+    encoder.wait_plan(frame);
+    leave_reg_clk_edge();
+  endtask
+
   // the plan keeps its own QP range and fallback once the next frame has loaded other settings,
   // also in the cycles around its release
   task automatic keep_plan_settings(int position);
@@ -548,15 +582,14 @@ module nrc_tb;
     int count = ctu_count(case_settings[position]);
     int top [$];
     longint at;
-    encoder.wait_plan(frame);
+    await_plan(frame);
     encoder.check_plan_registers();
     encoder.sweep(frame, count);
     for (int c = 0; c < count; c++)
       if (plan_qp(position, c) == qp_max(case_settings[position])) top.push_back(c);
     if (top.size() == 0 || case_settings[position][3] == case_settings[position + 1][3])
       fail($sformatf("frame position %0d cannot show the plan's own QP range", position));
-    while (!stream.start_seen[position + 1]) @(posedge clk);
-    #(port.skew);
+    while (!stream.start_seen[position + 1]) step(1);
     encoder.report(frame, 0, 24'hFFFFFF, 1'b0, at);
     encoder.step(8);
     if (score.delta != 3) fail($sformatf("a report of 0xFFFFFF bits left the model delta at %0d", score.delta));
@@ -572,6 +605,7 @@ module nrc_tb;
       end
     join
     step(16);
+    leave_reg_clk_edge();
     check_counters();
     registers.check_plan_end($sformatf("plan end of frame position %0d", position));
   endtask
@@ -581,7 +615,7 @@ module nrc_tb;
     int frame = frame_number[position];
     int count = ctu_count(case_settings[position]);
     bit reports_done = 1'b0;
-    encoder.wait_plan(frame);
+    await_plan(frame);
     encoder.check_plan_registers();
     encoder.sweep(frame, count);
 
@@ -597,6 +631,9 @@ module nrc_tb;
           encoder.report(frame, c, bits, release_plan && c == count - 1, at);
           if (draw.range(0, 7) == 0) step(draw.range(1, 12));
         end
+        // This loop ends at the skew after an edge, where the request loop reads the flag. The
+        // flag is set at the next edge, so the request loop makes one more draw in every simulator.
+        @(posedge clk);
         reports_done = 1'b1;
       end
       begin
@@ -609,6 +646,7 @@ module nrc_tb;
       end
     join
     step(16);
+    leave_reg_clk_edge();
     check_counters();
     if (release_plan) registers.check_plan_end($sformatf("plan end of frame position %0d", position));
   endtask
@@ -618,33 +656,38 @@ module nrc_tb;
   task automatic release_under_reports(int lead, ref bit [3:0] phases);
     int frame = frame_number[1];
     int count = ctu_count(case_settings[1]);
-    bit stop = 1'b0;
+    longint acked = -1;
     longint last_report;
+    leave_reg_clk_edge();
     registers.program_settings(case_settings[1]);
     fork
-      stream.send_frame(1);
       begin
-        encoder.wait_plan(frame);
+        leave_clk_edge();
+        stream.send_frame(1);
+      end
+      begin
+        await_plan(frame);
         encoder.check_plan_registers();
         @(posedge reg_clk);
         fork
           begin
             random_source draw = new(40 + lead);
             longint at;
+            leave_clk_edge();
             step(lead);
-            for (int c = 0; !stop; c = (c + 1) % count)
+            // reports run on until 12 edges after the write is acknowledged
+            for (int c = 0; acked < 0 || port.cycle <= acked + 12; c = (c + 1) % count)
               encoder.report(frame, c, plan_pred(1, c) * longint'(draw.range(0, 300)) / 100, 1'b0, at);
           end
           begin
             registers.write(REG_CONTROL, CONTROL_RELEASE);
-            while (port.qp_plan_ready !== 1'b0) @(posedge clk);
-            step(12);
-            stop = 1'b1;
+            acked = port.cycle;
           end
         join
       end
     join
     step(16);
+    leave_reg_clk_edge();
     check_counters();
     registers.check_plan_end($sformatf("plan end of a release write among reports, lead %0d", lead));
     begin
@@ -664,14 +707,17 @@ module nrc_tb;
     require_case("geometry");
     start_bench(1'b1);
     stream.stall_percent = 40;
+    leave_reg_clk_edge();
     registers.apply_case_writes(0);
     fork
       begin
         for (int p = 0; p < 3; p++) begin
           if (p > 0) begin
-            while (!stream.start_seen[p - 1]) @(posedge clk);
+            while (!stream.start_seen[p - 1]) step(1);
+            leave_reg_clk_edge();
             registers.apply_case_writes(p);
           end
+          leave_clk_edge();
           stream.send_frame(p);
         end
       end
@@ -710,15 +756,20 @@ module nrc_tb;
   task automatic release_over_last(int lead, ref int hits);
     int frame = frame_number[1];
     longint at;
+    leave_reg_clk_edge();
     registers.program_settings(case_settings[1]);
     fork
-      stream.send_frame(1);
       begin
-        encoder.wait_plan(frame);
+        leave_clk_edge();
+        stream.send_frame(1);
+      end
+      begin
+        await_plan(frame);
         encoder.check_plan_registers();
         @(posedge reg_clk);
         fork
           begin
+            leave_clk_edge();
             step(lead);
             encoder.report(frame, 0, 5000, 1'b1, at);
           end
@@ -726,7 +777,9 @@ module nrc_tb;
         join
       end
     join
+    leave_clk_edge();
     step(16);
+    leave_reg_clk_edge();
     check_counters();
     registers.check_plan_end($sformatf("plan end of a release write over bits_last, lead %0d", lead));
     begin
@@ -742,14 +795,18 @@ module nrc_tb;
   task automatic report_behind_last(int position);
     int frame = frame_number[position];
     int count = ctu_count(case_settings[position]);
+    leave_reg_clk_edge();
     registers.program_settings(case_settings[position]);
     fork
-      stream.send_frame(position);
+      begin
+        leave_clk_edge();
+        stream.send_frame(position);
+      end
       begin
         longint last_at;
         longint at;
         int stale_before;
-        encoder.wait_plan(frame);
+        await_plan(frame);
         encoder.check_plan_registers();
         encoder.sweep(frame, count);
         encoder.code_frame(frame, count, 0, 1'b1, 0);
@@ -761,6 +818,7 @@ module nrc_tb;
                          last_at, at));
         if (score.stale != stale_before + 1) fail("the bench did not count the report behind bits_last as stale");
         step(16);
+        leave_reg_clk_edge();
         check_counters();
         registers.check_plan_end("plan end with a report right behind bits_last");
       end
@@ -781,6 +839,7 @@ module nrc_tb;
     end
     note($sformatf("%0d stale reports sent", sent));
     step(16);
+    leave_reg_clk_edge();
     check_counters();
     registers.write(REG_CONTROL, CONTROL_CLEAR);
     check_counters();
