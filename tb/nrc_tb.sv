@@ -651,13 +651,33 @@ module nrc_tb;
     if (release_plan) registers.check_plan_end($sformatf("plan end of frame position %0d", position));
   endtask
 
+  // release writes among reports: the clk offset of each reference reg_clk edge (ps) and the clk
+  // edges from it to the fall of qp_plan_ready
+  int release_offset [$];
+  longint release_delay [$];
+
+  // ps from the last clk edge to now, 0 at an edge
+  function automatic int clk_offset_ps();
+    int period = $rtoi(port.period * 1000.0 + 0.5);
+    int since = $rtoi(($realtime - port.clk_edge_time) * 1000.0 + 0.5);
+    return since >= period ? 0 : since;
+  endfunction
+
   // A release write lands while reports run back to back, so reports are still between the
   // entry and the update. The registers wait for them, and a report still in the entry is stale.
-  task automatic release_under_reports(int lead, ref bit [3:0] phases);
+  // The write follows the reference reg_clk edge. The first report is placed from the delay
+  // measured at the nearest clk offset, so that the fall comes `target` edges, modulo 4, after
+  // the last report applied.
+  task automatic release_under_reports(int index, int target, ref bit [3:0] phases);
     int frame = frame_number[1];
     int count = ctu_count(case_settings[1]);
+    int period = $rtoi(port.period * 1000.0 + 0.5);
+    int offset;
+    int lead = 4;
+    longint reference;
+    longint first;
+    longint first_at = -1;
     longint acked = -1;
-    longint last_report;
     leave_reg_clk_edge();
     registers.program_settings(case_settings[1]);
     fork
@@ -669,15 +689,46 @@ module nrc_tb;
         await_plan(frame);
         encoder.check_plan_registers();
         @(posedge reg_clk);
+
+        // of the next 32 reg_clk edges, the one nearest in clk offset to an earlier write
+        begin
+          int now = clk_offset_ps();
+          int wait_edges = 0;
+          int nearest = -1;
+          int best = period;
+          for (int k = 0; k < 32; k++) begin
+            int candidate = (now + 4000 * k) % period;
+            foreach (release_offset[j]) begin
+              int distance = candidate > release_offset[j] ? candidate - release_offset[j] : release_offset[j] - candidate;
+              if (distance < best) begin
+                best = distance;
+                nearest = j;
+                wait_edges = k;
+              end
+            end
+          end
+          repeat (wait_edges) @(posedge reg_clk);
+          offset = clk_offset_ps();
+          if (nearest >= 0) lead = 4 + int'((release_delay[nearest] - target) % 4 + 4) % 4;
+        end
+        leave_clk_edge();
+        reference = port.cycle;
+        first = reference + lead;
+
         fork
           begin
-            random_source draw = new(40 + lead);
+            random_source draw = new(40 + index);
             longint at;
-            leave_clk_edge();
-            step(lead);
+            while (port.cycle < first - 3) step(1);
+            // bits_ready alternates while the port is idle, and a stale report moves its next
+            // high cycle three edges on
+            if (port.bits_ready === 1'b1) encoder.report((frame + 1) % 4, 0, 0, 1'b0, at);
+            else step(2);
             // reports run on until 12 edges after the write is acknowledged
-            for (int c = 0; acked < 0 || port.cycle <= acked + 12; c = (c + 1) % count)
+            for (int c = 0; acked < 0 || port.cycle <= acked + 12; c = (c + 1) % count) begin
               encoder.report(frame, c, plan_pred(1, c) * longint'(draw.range(0, 300)) / 100, 1'b0, at);
+              if (first_at < 0) first_at = at;
+            end
           end
           begin
             registers.write(REG_CONTROL, CONTROL_RELEASE);
@@ -689,17 +740,21 @@ module nrc_tb;
     step(16);
     leave_reg_clk_edge();
     check_counters();
-    registers.check_plan_end($sformatf("plan end of a release write among reports, lead %0d", lead));
+    registers.check_plan_end($sformatf("plan end of release write %0d among reports", index));
     begin
       plan_end_t last = score.plan_ends[$];
-      last_report = last.written - 8;
-      if (last.plan_end[18] !== 1'b1 || last.written <= last.fall_edge)
-        fail($sformatf("release write at lead %0d: no report left in the update pipeline when the plan fell at edge %0d",
-                       lead, last.fall_edge));
-      else
-        phases[int'(last.fall_edge - last_report) % 4] = 1'b1;
-      note($sformatf("release write at lead %0d: plan fell at edge %0d, last report applied was accepted at edge %0d",
-                     lead, last.fall_edge, last_report));
+      longint last_report = last.written - 8;
+      int phase = int'(last.fall_edge - last_report) % 4;
+      if (last.plan_end[18] !== 1'b1 || last.written <= last.fall_edge) begin
+        fail($sformatf("release write %0d: no report left in the update pipeline when the plan fell at edge %0d",
+                       index, last.fall_edge));
+      end else begin
+        phases[phase] = 1'b1;
+        release_offset.push_back(offset);
+        release_delay.push_back(last.fall_edge - reference);
+      end
+      note($sformatf("release write %0d: reference edge %0d, %0d ps after clk, first report at edge %0d (aimed %0d), plan fell at edge %0d, last report applied at edge %0d, phase %0d (aimed %0d)",
+                     index, reference, offset, first_at, first, last.fall_edge, last_report, phase, target));
     end
   endtask
 
@@ -733,8 +788,17 @@ module nrc_tb;
     note("release writes among back-to-back reports");
     begin
       bit [3:0] phases = '0;
-      for (int lead = 0; lead < 4; lead++) release_under_reports(lead, phases);
+      int writes = 0;
+      release_offset.delete();
+      release_delay.delete();
+      while (phases != 4'hF && writes < 12) begin
+        int target = 0;
+        while (phases[target]) target++;
+        release_under_reports(writes, target, phases);
+        writes++;
+      end
       if (phases != 4'hF) fail($sformatf("release writes met the report pipeline in phases %b only", phases));
+      note($sformatf("%0d release writes met the report pipeline in phases %b", writes, phases));
     end
 
     note("release writes over a bits_last report");
