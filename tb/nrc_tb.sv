@@ -541,6 +541,40 @@ module nrc_tb;
     check_counters();
   endtask
 
+  // clk and reg_clk edges fall in one time step at some periods (every 909th reg_clk edge at
+  // 0.909 ns). A process resumed by one clock that goes on to wait for the other would take that
+  // edge or the next depending on process order, so dr8 leaves the time step of such an edge.
+  realtime reg_clk_edge_time = -1.0;
+
+  always @(posedge reg_clk) reg_clk_edge_time = $realtime;
+
+  function automatic bit at_reg_clk_edge();
+    realtime since = $realtime - reg_clk_edge_time;
+    return since < 0.0005 || since > 4.0 - 0.0005;
+  endfunction
+
+  // before a register access
+  task automatic leave_reg_clk_edge();
+    if (at_reg_clk_edge()) #(port.reg_skew);
+  endtask
+
+  // before a wait on clk
+  task automatic leave_clk_edge();
+    if (port.at_clk_edge()) #(port.skew);
+  endtask
+
+  // score.loaded is set in the time step of the clk edge, so it is polled at the skew
+  task automatic await_plan(int frame);
+    int waited = 0;
+    leave_clk_edge();
+    while (!(score.loaded && score.plan.frame == frame) && waited < encoder.timeout * 4) begin
+      step(1);
+      waited++;
+    end
+    encoder.wait_plan(frame);
+    leave_reg_clk_edge();
+  endtask
+
   // the plan keeps its own QP range and fallback once the next frame has loaded other settings,
   // also in the cycles around its release
   task automatic keep_plan_settings(int position);
@@ -548,15 +582,14 @@ module nrc_tb;
     int count = ctu_count(case_settings[position]);
     int top [$];
     longint at;
-    encoder.wait_plan(frame);
+    await_plan(frame);
     encoder.check_plan_registers();
     encoder.sweep(frame, count);
     for (int c = 0; c < count; c++)
       if (plan_qp(position, c) == qp_max(case_settings[position])) top.push_back(c);
     if (top.size() == 0 || case_settings[position][3] == case_settings[position + 1][3])
       fail($sformatf("frame position %0d cannot show the plan's own QP range", position));
-    while (!stream.start_seen[position + 1]) @(posedge clk);
-    #(port.skew);
+    while (!stream.start_seen[position + 1]) step(1);
     encoder.report(frame, 0, 24'hFFFFFF, 1'b0, at);
     encoder.step(8);
     if (score.delta != 3) fail($sformatf("a report of 0xFFFFFF bits left the model delta at %0d", score.delta));
@@ -572,6 +605,7 @@ module nrc_tb;
       end
     join
     step(16);
+    leave_reg_clk_edge();
     check_counters();
     registers.check_plan_end($sformatf("plan end of frame position %0d", position));
   endtask
@@ -581,7 +615,7 @@ module nrc_tb;
     int frame = frame_number[position];
     int count = ctu_count(case_settings[position]);
     bit reports_done = 1'b0;
-    encoder.wait_plan(frame);
+    await_plan(frame);
     encoder.check_plan_registers();
     encoder.sweep(frame, count);
 
@@ -597,6 +631,9 @@ module nrc_tb;
           encoder.report(frame, c, bits, release_plan && c == count - 1, at);
           if (draw.range(0, 7) == 0) step(draw.range(1, 12));
         end
+        // This loop ends at the skew after an edge, where the request loop reads the flag. The
+        // flag is set at the next edge, so the request loop makes one more draw in every simulator.
+        @(posedge clk);
         reports_done = 1'b1;
       end
       begin
@@ -609,54 +646,115 @@ module nrc_tb;
       end
     join
     step(16);
+    leave_reg_clk_edge();
     check_counters();
     if (release_plan) registers.check_plan_end($sformatf("plan end of frame position %0d", position));
   endtask
 
+  // release writes among reports: the clk offset of each reference reg_clk edge (ps) and the clk
+  // edges from it to the fall of qp_plan_ready
+  int release_offset [$];
+  longint release_delay [$];
+
+  // ps from the last clk edge to now, 0 at an edge
+  function automatic int clk_offset_ps();
+    int period = $rtoi(port.period * 1000.0 + 0.5);
+    int since = $rtoi(($realtime - port.clk_edge_time) * 1000.0 + 0.5);
+    return since >= period ? 0 : since;
+  endfunction
+
   // A release write lands while reports run back to back, so reports are still between the
   // entry and the update. The registers wait for them, and a report still in the entry is stale.
-  task automatic release_under_reports(int lead, ref bit [3:0] phases);
+  // The write follows the reference reg_clk edge. The first report is placed from the delay
+  // measured at the nearest clk offset, so that the fall comes `target` edges, modulo 4, after
+  // the last report applied.
+  task automatic release_under_reports(int index, int target, ref bit [3:0] phases);
     int frame = frame_number[1];
     int count = ctu_count(case_settings[1]);
-    bit stop = 1'b0;
-    longint last_report;
+    int period = $rtoi(port.period * 1000.0 + 0.5);
+    int offset;
+    int lead = 4;
+    longint reference;
+    longint first;
+    longint first_at = -1;
+    longint acked = -1;
+    leave_reg_clk_edge();
     registers.program_settings(case_settings[1]);
     fork
-      stream.send_frame(1);
       begin
-        encoder.wait_plan(frame);
+        leave_clk_edge();
+        stream.send_frame(1);
+      end
+      begin
+        await_plan(frame);
         encoder.check_plan_registers();
         @(posedge reg_clk);
+
+        // of the next 32 reg_clk edges, the one nearest in clk offset to an earlier write
+        begin
+          int now = clk_offset_ps();
+          int wait_edges = 0;
+          int nearest = -1;
+          int best = period;
+          for (int k = 0; k < 32; k++) begin
+            int candidate = (now + 4000 * k) % period;
+            foreach (release_offset[j]) begin
+              int distance = candidate > release_offset[j] ? candidate - release_offset[j] : release_offset[j] - candidate;
+              if (distance < best) begin
+                best = distance;
+                nearest = j;
+                wait_edges = k;
+              end
+            end
+          end
+          repeat (wait_edges) @(posedge reg_clk);
+          offset = clk_offset_ps();
+          if (nearest >= 0) lead = 4 + int'((release_delay[nearest] - target) % 4 + 4) % 4;
+        end
+        leave_clk_edge();
+        reference = port.cycle;
+        first = reference + lead;
+
         fork
           begin
-            random_source draw = new(40 + lead);
+            random_source draw = new(40 + index);
             longint at;
-            step(lead);
-            for (int c = 0; !stop; c = (c + 1) % count)
+            while (port.cycle < first - 3) step(1);
+            // bits_ready alternates while the port is idle, and a stale report moves its next
+            // high cycle three edges on
+            if (port.bits_ready === 1'b1) encoder.report((frame + 1) % 4, 0, 0, 1'b0, at);
+            else step(2);
+            // reports run on until 12 edges after the write is acknowledged
+            for (int c = 0; acked < 0 || port.cycle <= acked + 12; c = (c + 1) % count) begin
               encoder.report(frame, c, plan_pred(1, c) * longint'(draw.range(0, 300)) / 100, 1'b0, at);
+              if (first_at < 0) first_at = at;
+            end
           end
           begin
             registers.write(REG_CONTROL, CONTROL_RELEASE);
-            while (port.qp_plan_ready !== 1'b0) @(posedge clk);
-            step(12);
-            stop = 1'b1;
+            acked = port.cycle;
           end
         join
       end
     join
     step(16);
+    leave_reg_clk_edge();
     check_counters();
-    registers.check_plan_end($sformatf("plan end of a release write among reports, lead %0d", lead));
+    registers.check_plan_end($sformatf("plan end of release write %0d among reports", index));
     begin
       plan_end_t last = score.plan_ends[$];
-      last_report = last.written - 8;
-      if (last.plan_end[18] !== 1'b1 || last.written <= last.fall_edge)
-        fail($sformatf("release write at lead %0d: no report left in the update pipeline when the plan fell at edge %0d",
-                       lead, last.fall_edge));
-      else
-        phases[int'(last.fall_edge - last_report) % 4] = 1'b1;
-      note($sformatf("release write at lead %0d: plan fell at edge %0d, last report applied was accepted at edge %0d",
-                     lead, last.fall_edge, last_report));
+      longint last_report = last.written - 8;
+      int phase = int'(last.fall_edge - last_report) % 4;
+      if (last.plan_end[18] !== 1'b1 || last.written <= last.fall_edge) begin
+        fail($sformatf("release write %0d: no report left in the update pipeline when the plan fell at edge %0d",
+                       index, last.fall_edge));
+      end else begin
+        phases[phase] = 1'b1;
+        release_offset.push_back(offset);
+        release_delay.push_back(last.fall_edge - reference);
+      end
+      note($sformatf("release write %0d: reference edge %0d, %0d ps after clk, first report at edge %0d (aimed %0d), plan fell at edge %0d, last report applied at edge %0d, phase %0d (aimed %0d)",
+                     index, reference, offset, first_at, first, last.fall_edge, last_report, phase, target));
     end
   endtask
 
@@ -664,14 +762,17 @@ module nrc_tb;
     require_case("geometry");
     start_bench(1'b1);
     stream.stall_percent = 40;
+    leave_reg_clk_edge();
     registers.apply_case_writes(0);
     fork
       begin
         for (int p = 0; p < 3; p++) begin
           if (p > 0) begin
-            while (!stream.start_seen[p - 1]) @(posedge clk);
+            while (!stream.start_seen[p - 1]) step(1);
+            leave_reg_clk_edge();
             registers.apply_case_writes(p);
           end
+          leave_clk_edge();
           stream.send_frame(p);
         end
       end
@@ -687,8 +788,17 @@ module nrc_tb;
     note("release writes among back-to-back reports");
     begin
       bit [3:0] phases = '0;
-      for (int lead = 0; lead < 4; lead++) release_under_reports(lead, phases);
+      int writes = 0;
+      release_offset.delete();
+      release_delay.delete();
+      while (phases != 4'hF && writes < 12) begin
+        int target = 0;
+        while (phases[target]) target++;
+        release_under_reports(writes, target, phases);
+        writes++;
+      end
       if (phases != 4'hF) fail($sformatf("release writes met the report pipeline in phases %b only", phases));
+      note($sformatf("%0d release writes met the report pipeline in phases %b", writes, phases));
     end
 
     note("release writes over a bits_last report");
@@ -710,15 +820,20 @@ module nrc_tb;
   task automatic release_over_last(int lead, ref int hits);
     int frame = frame_number[1];
     longint at;
+    leave_reg_clk_edge();
     registers.program_settings(case_settings[1]);
     fork
-      stream.send_frame(1);
       begin
-        encoder.wait_plan(frame);
+        leave_clk_edge();
+        stream.send_frame(1);
+      end
+      begin
+        await_plan(frame);
         encoder.check_plan_registers();
         @(posedge reg_clk);
         fork
           begin
+            leave_clk_edge();
             step(lead);
             encoder.report(frame, 0, 5000, 1'b1, at);
           end
@@ -726,7 +841,9 @@ module nrc_tb;
         join
       end
     join
+    leave_clk_edge();
     step(16);
+    leave_reg_clk_edge();
     check_counters();
     registers.check_plan_end($sformatf("plan end of a release write over bits_last, lead %0d", lead));
     begin
@@ -742,14 +859,18 @@ module nrc_tb;
   task automatic report_behind_last(int position);
     int frame = frame_number[position];
     int count = ctu_count(case_settings[position]);
+    leave_reg_clk_edge();
     registers.program_settings(case_settings[position]);
     fork
-      stream.send_frame(position);
+      begin
+        leave_clk_edge();
+        stream.send_frame(position);
+      end
       begin
         longint last_at;
         longint at;
         int stale_before;
-        encoder.wait_plan(frame);
+        await_plan(frame);
         encoder.check_plan_registers();
         encoder.sweep(frame, count);
         encoder.code_frame(frame, count, 0, 1'b1, 0);
@@ -761,6 +882,7 @@ module nrc_tb;
                          last_at, at));
         if (score.stale != stale_before + 1) fail("the bench did not count the report behind bits_last as stale");
         step(16);
+        leave_reg_clk_edge();
         check_counters();
         registers.check_plan_end("plan end with a report right behind bits_last");
       end
@@ -781,6 +903,7 @@ module nrc_tb;
     end
     note($sformatf("%0d stale reports sent", sent));
     step(16);
+    leave_reg_clk_edge();
     check_counters();
     registers.write(REG_CONTROL, CONTROL_CLEAR);
     check_counters();
