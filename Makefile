@@ -85,7 +85,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 	eco-source eco-synth eco-layout eco-handoff eco-signoff corrector pin-check check-spares spare-map layout-picture \
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
-	power-record hold-record enable-activity release-to-load setup-classes status-read bench-sweep \
+	power-record hold-record enable-activity release-to-load setup-classes status-read bench-sweep handoff-compare \
 	signoff grade-signoff grade-handoff ci-grade versions clean FORCE
 
 all: place
@@ -737,6 +737,10 @@ ci: bench mutants place early equiv check-floorplan xcheck corrector
 	$(MAKE) ci-grade GRADE=1250
 
 ci-grade: bench place early equiv check-floorplan
+
+# a grade's hand-off views against those of another build (HANDOFF_REFERENCE), file by file
+handoff-compare:
+	$(PYTHON) scripts/compare_handoff.py $(HANDOFF_REFERENCE) $(HANDOFF)
 
 # every grade's layout to GDS, its sign-off and the own checks
 signoff:
