@@ -72,6 +72,9 @@ read the same marks. The ID register reads 0x4E520200 and the IDCODE
 the hand-off, which names the layout revision, 2.0.1 or 2.0.1-1250, and the
 speed grade. The hand-off of run 046 was built before the grades were named,
 and its ``release.txt`` names the layout revision alone.
+Release 2.0.2 changes the testbench alone, so its hand-off views of both grades
+hold the layouts of release 2.0.1-1250, with the same content but for the
+dates in the GDS headers. Its ``release.txt`` also names the release, 2.0.2.
 
 The scan chains are stitched by placement, so they differ between the grades,
 and the chip must give its pattern tool the scan description of the grade

@@ -11,7 +11,8 @@ Checks in every run, Figures).
 The sections up to Release 1.2 describe the bench as it was built for release
 1.1, and the sections Release 1.2 and Release 1.3 what those releases added.
 Release 2.0, the block handed to the chip, runs the release 1.3 bench, and its
-sign-off figures are given in section Release 2.0.
+sign-off figures are given in section Release 2.0. Release 2.0.2 revises the
+bench for both speed grades, as section Release 2.0.2 gives.
 
 Reference model
 ---------------
@@ -734,8 +735,6 @@ Weaknesses of the release 2.0.1 bench:
   means that no plan has ended only until the count wraps.
 * No bench checks the deviation of a plan loaded while updates of the released
   plan are pending, which only the corrector's own ports can reach.
-* dr8 depends on the order of two processes that resume in one time step, and
-  fails in the simulator at seed 1.
 
 1.25 GHz grade
 --------------
@@ -779,11 +778,103 @@ them the gate-level runs of the same four, coverage and the mutant draw, which
 need every run to pass first. At 0.909 ns the same RTL and bench pass all
 twelve runs (run 044).
 
-Weaknesses found at the grade's clock:
+Release 2.0.2 mends both defects of the bench (section Release 2.0.2).
 
-* The bench compares a register read with its model at the acknowledge, not
-  at the edge that served the read, so a frame start within some 45 ``clk``
-  edges after a STATUS read gives a false miss. A later bench must take the
-  serving edge, or accept either value in that window.
-* dr8's phase cover rests on the ratio of ``reg_clk`` to ``clk`` at 0.909 ns.
-* No coverage figure and no mutant draw exist at the grade's clock.
+Release 2.0.2
+-------------
+
+Release 2.0.2 revises the bench for both grades and keeps the RTL and both
+layouts. Every change answers one of the two defects found at 0.795 ns or
+adds a test, and no check was dropped:
+
+================================ ============================================ ==========
+change                           reason                                       run
+================================ ============================================ ==========
+each read of CONTROL, STATUS,    a commit, plan load or stale report between  054
+STALE, GAP, OFFSET, PLAN_TOTAL,  a read's serving edge and its acknowledge
+FRAMES, DEVIATION and PLAN_END   read as a miss
+compared with the model's word
+at one of its two serving edges
+a test's own expected value      the same race in the tests' own checks       054
+compared only when the model's
+word is alike at both edges
+STATUS reads at every offset     the outcome of a read around a commit had    054
+from 8 edges before to 8 after   no directed test
+a commit, in regs
+dr8 aims each release write      its fixed leads met the four phases at one   054, 055
+from the phase that the last     clock ratio only
+one met, within 12 writes
+dr8 leaves the time step of a    its outcome depended on the order of         054
+shared edge before each wait,    processes that resume in one time step
+and hammer ends its requests
+one edge after its reports
+``make bench-sweep``             one bench clock cannot show a ratio          055
+                                 assumption
+================================ ============================================ ==========
+
+The serving window and the edge at which each register is written are those
+of *Nickeline-RC interface* (section Serving edge), and the testbench notes
+(section Register reads) give how the model keeps them. A read passes when
+its whole word, on the bits the model knows, is the model's word at one of its
+two serving edges. STATUS bits 3:0 are not modelled. STATUS bit 7 follows a
+crossing from ``tck`` and is left to the explicit checks of the BIST runs from
+each BIST start to the next ``rst_n``, and STALE and FRAMES are left to the
+explicit checks of the resets run after a counter clear cut by ``reg_rst_n``.
+
+In the commit trials of regs, a STATUS read served at the commit edge or
+before returns the old refused flag and one served later the new, at 0.909 and
+at 0.795 ns and at every period of the sweep, with all 17 offsets met in 17
+trials. The interface also lets the read served at the commit edge return the
+new flag, and neither simulator does. The new check was seen to fail on two
+bad inputs outside CI: the RTL with the refused flag one edge late fails regs
+once, at offset +1, at both clocks (``register 0x008 reads 0x00000108, served
+at clk edge 96008 or 96009, where the model holds 0x00000000 ...`` at 0.909
+ns), and a model that takes the flag one frame late fails it 21 times. The
+release 2.0.1 bench passes regs, dr3 and geometry on the first of these.
+
+dr8 meets the four phases in four release writes at every period from 0.795
+to 1.2 ns. Its figures are the same in the team simulator and in sign-off's:
+12 releases, 8 by CONTROL and a shortest release-to-load distance of 1,523
+edges at 0.909 ns, and 12, 6 and 1,464 at 0.795 ns. The note lines of all
+twelve runs are identical in the two simulators at both clocks.
+
+The period sweep passes all twelve runs at 0.795, 0.83, 0.87, 0.909, 0.95
+and 1.0 ns, where the release 2.0.1 bench passed 63 of 72 (run 055). In the
+sign-off of both grades (run 056) the twelve runs pass on the RTL and on both
+netlists at each grade's bench clock, and the BIST run on each final netlist:
+
+=========================== ================== ==================
+figure                      1.1 GHz, 0.909 ns  1.25 GHz, 0.795 ns
+=========================== ================== ==================
+bench runs on the RTL       12 of 12           12 of 12
+gate-level runs             24 of 24           24 of 24
+lines covered               98.4% (1,361)      98.4% (1,361)
+branches covered            97.6% (603)        97.6% (603)
+mutants caught, all         28 of 30           28 of 30
+mutants caught, control     17 of 20           17 of 20
+throughput                  8.807 Gsample/s    10.069 Gsample/s
+frame gap                   42,024 cycles      42,024 cycles
+QP answer latency           5 cycles           5 cycles
+BIST cycles                 20,484             20,484
+=========================== ================== ==================
+
+The two grades draw the same mutants and catch the same ones, and the five
+survivors are those of release 2.0 with the reasons given above. No mutant
+survives at one clock and not at the other.
+
+Weaknesses of the release 2.0.2 bench:
+
+* dr8's release writes over ``bits_last`` keep fixed leads of 10 to 13 cycles,
+  and their one required hit moves with the clock ratio, so they would fail
+  well outside 0.795 to 1.2 ns.
+* The dr8 aim and the serving window take ``reg_clk`` at its fixed period and
+  ``clk`` at a whole number of picoseconds.
+* Some shared bench code still waits in the time step of an edge that both
+  clocks share: two register accesses waiting at once, a plan-end check
+  started at a ``clk`` edge, the encoder's plan wait and the frame-start
+  polls of ``run_case``, dr3 and regs. None of them changes a note line of
+  the 24 logs compared.
+* The sweep runs the RTL in the team simulator at seed 1 only.
+* The PLAN_END count also reads 0 after 65,536 plan ends, and the deviation
+  of a plan loaded while updates of the released plan are pending is checked
+  only by the corrector bench, as in release 2.0.1.
