@@ -55,3 +55,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 054,2026-12-25,ae9ecff,bench,,,,,,,bench revision: every read of a changing register compared with the model's word at one of its two serving edges; STATUS reads at commit offsets -8 to +8 in regs (old flag up to the commit edge and new after it at 0.909 and 0.795 ns); dr8 aims each release write and meets the four phases in four writes at 0.795 to 1.2 ns; the twelve runs' note lines identical in both simulators at both clocks; the new check caught an RTL refused flag one edge late (regs at offset +1) that the release 2.0.1 bench passes
 055,2026-12-25,ae9ecff,bench,,,,,,,period sweep (make bench-sweep) of the twelve runs on the RTL at 0.795 to 1.0 ns: 63 of 72 pass on the release 2.0.1-1250 bench (STATUS read race at 0.795 ns in regs dr3 dr8 geometry and dr8's phase cover at every period) and 72 of 72 on the revised bench in 33 s
 056,2026-12-25,ae9ecff,final,+41.5,0,+10.4,0,0,7350,release 2.0.2 sign-off of both grades with the revised bench: 1.1 GHz SIGNOFF PASS (29; record 22 of 22 against run 044; setup +29.2 hold +10.5) and 1.25 GHz SIGNOFF PASS (29; record 22 of 22 against run 050; setup +41.5 hold +10.4); gate-level 24 of 24, coverage 98.4% lines 97.6% branches and mutants 28 of 30 and 17 of 20 at both bench clocks with the five release 2.0 survivors; final DEFs of runs 044 and 050; own checks pass; pending empty
+057,2026-12-25,80b2ee6,final,+41.5,0,+10.4,0,0,7350,release run on the tag release-2.0.2: make signoff --release and make handoff in a clean checkout; 1.1 GHz SIGNOFF PASS (29; record 22 of 22 against run 044) and 1.25 GHz SIGNOFF PASS (29; record 22 of 22 against run 050) with final DEFs identical to runs 044 and 050; own checks and hand-off pass for both; hand-off views of both grades the same as release 2.0.1-1250 but for GDS header dates and release.txt
+058,2026-12-25,80b2ee6,place,,,,0,,,CI run of .ci/run in a clean checkout of the tag release-2.0.2 with a cleared environment and an empty HOME in 660 s beside the release run: 1.1 GHz bench mutants coverage place early equivalence floorplan four-state corrector; 1.25 GHz bench (17 of 17 with no open run) place early equivalence floorplan
