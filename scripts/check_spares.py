@@ -18,6 +18,7 @@ UNIT_BAR = 20.0
 PAIR_GAP = 1.0
 REVISION_BITS = {"u_regs": 8, "u_tap": 4}
 UNIT_GROUPS = {"unit_regs": "u_regs", "unit_tap": "u_tap", "unit_corrector": "u_corrector", "unit_seq": "u_seq"}
+MAPPING_HEADER = ["gate", "function", "spare", "cell", "group", "pins", "distance_um"]
 
 # outputs are known by name, because the cell views give no pin directions
 OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "GCLK", "CON", "SN"}
@@ -268,6 +269,39 @@ def read_chains(path):
     return members
 
 
+def read_mapping(path):
+    """Returns the rows of a spare mapping table with their line numbers and pin nets."""
+    if not os.path.exists(path):
+        raise InputError("mapping table %s is missing" % path)
+    rows = []
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != MAPPING_HEADER:
+            raise InputError("%s: header %s" % (path, header))
+        for number, row in enumerate(reader, 2):
+            if len(row) != len(MAPPING_HEADER):
+                raise InputError("%s line %d: %d fields" % (path, number, len(row)))
+            entry = dict(zip(MAPPING_HEADER, row))
+            entry["line"] = number
+            entry["nets"] = {}
+            for item in row[5].split(";"):
+                pin, equals, net = (part.strip() for part in item.partition("="))
+                if not equals or not pin or not net or pin in entry["nets"]:
+                    raise InputError("%s line %d: cannot read the pins %r" % (path, number, row[5]))
+                entry["nets"][pin] = net
+            try:
+                float(entry["distance_um"])
+            except ValueError:
+                raise InputError("%s line %d: distance %r" % (path, number, entry["distance_um"]))
+            rows.append(entry)
+    return rows
+
+
+def plain(net):
+    return net.replace("\\", "") if net else net
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
@@ -276,6 +310,8 @@ def main():
     parser.add_argument("--chains", help="stitching report (default: $NRC_BUILD/reports/cts/scan_chains.txt)")
     parser.add_argument("--reach-bar", type=float, default=24.0,
                         help="farthest a logic cell may lie from a group centre, um (default 24)")
+    parser.add_argument("--used", metavar="MAPPING_CSV",
+                        help="spare mapping table of a metal-only change; its spares may be connected")
     options = parser.parse_args()
 
     try:
@@ -287,6 +323,7 @@ def main():
         cells = read_cells(lists["cell_lefs"] + lists["macro_lefs"])
         spares = read_spares(options.spares or os.path.join(build_dir, "reports", "spares", "spares.csv"))
         chain_members = read_chains(options.chains or os.path.join(build_dir, "reports", "cts", "scan_chains.txt"))
+        mapping = read_mapping(options.used) if options.used else []
         layout = Layout(def_file)
         unknown = sorted({entry["cell"] for entry in layout.components.values() if entry["cell"] not in cells})
         if unknown:
@@ -390,6 +427,29 @@ def main():
         if any(not row["instance"].startswith("spare_%s_" % group) for row in rows):
             faults.append("group %s holds cells named for another group" % group)
     placed = {name for name in listed if name in components and components[name]["status"] not in (None, "UNPLACED")}
+
+    # spares in use
+    used = {}
+    spare_rows = {row["instance"]: row for row in spares}
+    for entry in mapping:
+        name = entry["spare"]
+        row = spare_rows.get(name)
+        if row is None:
+            faults.append("mapping table line %d maps %s to %s, which is not a spare cell" % (entry["line"], entry["gate"], name))
+        elif name in used:
+            faults.append("mapping table line %d maps %s a second time (line %d)" % (entry["line"], name, used[name]["line"]))
+        elif (entry["cell"], entry["group"]) != (row["master"], row["group"]):
+            faults.append("mapping table line %d gives %s as a %s of group %s, the spare list as a %s of group %s"
+                          % (entry["line"], name, entry["cell"], entry["group"], row["master"], row["group"]))
+        else:
+            unknown = sorted(pin for pin in entry["nets"] if pin not in cells.get(row["master"], {}).get("pins", {}))
+            if unknown:
+                faults.append("mapping table line %d names pins %s, which %s has not"
+                              % (entry["line"], " ".join(unknown), row["master"]))
+            used[name] = entry
+    if options.used:
+        notes.append("mapping table %s: %d spares in use in %d groups"
+                     % (options.used, len(used), len({entry["group"] for entry in used.values()})))
     counted = [name for name, entry in components.items() if not PHYSICAL.match(entry["cell"])]
     grid_groups = sum(1 for group in groups if group not in UNIT_GROUPS)
     notes.append("%d spare groups (%d grid, %d unit), %d cells, %.2f %% of the %d components other than fill, decap and tap cells"
@@ -418,24 +478,43 @@ def main():
         if pins_of[tie].get("L") != tie_net or driver(tie_net) != (tie, "L"):
             faults.append("tie net %s is not driven by %s alone" % (tie_net, tie))
         expected = {(tie, "L")}
+        unlisted = ", and the spare is not in the mapping table" if options.used else ""
         for row in rows:
             name = row["instance"]
             if name not in components or name == tie:
                 continue
             master = components[name]["cell"]
+            entry = used.get(name)
+            connected = False
             for pin in cells[master]["pins"]:
                 net = pins_of[name].get(pin)
+                wanted = entry["nets"].get(pin) if entry else None
+                if wanted is not None:
+                    # a pin left tied low may be given as 0 or as the tie net
+                    tied = wanted in ("0", tie_net)
+                    if (net != tie_net) if tied else (plain(net) != plain(wanted)):
+                        faults.append("mapped spare pin %s/%s is on %s, mapping table line %d gives %s"
+                                      % (name, pin, net or "no net", entry["line"], wanted))
                 if name == flop and pin != "D":
                     continue
                 if is_output(cells, master, pin):
                     reached = loads(net, (name, pin)) if net else []
-                    if reached:
-                        faults.append("spare output %s/%s drives %s"
-                                      % (name, pin, " ".join("%s/%s" % item for item in reached[:3])))
-                elif net != tie_net:
-                    faults.append("spare input %s/%s is on %s, not %s" % (name, pin, net, tie_net))
-                else:
+                    if reached and entry is None:
+                        faults.append("spare output %s/%s drives %s%s"
+                                      % (name, pin, " ".join("%s/%s" % item for item in reached[:3]), unlisted))
+                    connected = connected or bool(reached)
+                elif net == tie_net:
                     expected.add((name, pin))
+                elif entry is None:
+                    faults.append("spare input %s/%s is on %s, not %s%s" % (name, pin, net, tie_net, unlisted))
+                elif wanted is None:
+                    faults.append("mapped spare pin %s/%s is on %s, which mapping table line %d does not give"
+                                  % (name, pin, net or "no net", entry["line"]))
+                else:
+                    connected = connected or name == flop
+            if entry is not None and not connected:
+                faults.append("spare %s is mapped to %s on mapping table line %d, but is not connected in the layout"
+                              % (name, entry["gate"], entry["line"]))
         foreign = [item for item in layout.nets.get(tie_net, []) if item not in expected]
         if foreign:
             faults.append("tie net %s reaches %s" % (tie_net, " ".join("%s/%s" % item for item in foreign[:3])))
