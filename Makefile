@@ -82,11 +82,11 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power spares place cts route trim final gds views picture eco layout handoff abstract-access \
-	eco-source eco-synth eco-layout eco-handoff eco-signoff corrector pin-check check-spares spare-map layout-picture \
+	eco-source eco-synth eco-layout eco-handoff eco-signoff eco-equiv eco-functional corrector pin-check check-spares spare-map layout-picture \
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
-	power-record hold-record enable-activity release-to-load setup-classes status-read bench-sweep handoff-compare \
-	signoff grade-signoff grade-handoff ci-grade versions clean FORCE
+	eco-bench power-record hold-record enable-activity release-to-load setup-classes status-read bench-sweep handoff-compare \
+	signoff grade-signoff grade-handoff ci-grade versions clean base-signoff base-handoff FORCE
 
 all: place
 
@@ -209,34 +209,18 @@ $(ECO): $(STAMPS)/eco
 
 layout: $(FINAL) $(GDS) $(VIEWS) $(PICTURE)
 
-# A functional ECO on this tree's final database. The patches in ECO_PATCHES go onto a copy of
-# the sources, which is synthesized with the same script; the registers that ECO_UNITS hold and
-# whose next state changed are copied into the database with their cones, the scan chains are
-# recut, and the changed nets are repaired and routed. Releases 1.2 and 1.3 were built so from
-# release 1.1 (see the README for their tags). ECO_JOINED names gates that stay in place with
-# their reset input joined to the data input.
-ECO_PATCHES ?=
-ECO_UNITS ?=
-ECO_JOINED ?=
-ECO_CONFIG ?=
+# ECOs on this grade's final database. The patches in ECO_PATCHES go onto a copy of the sources
+# (rtl, tb, model, tests and the SVF generator), which is synthesized with the same script.
+# release 2.1 by default: the PLAN_END count that wraps to 1, and its revision marks
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCE := $(ECO_DIR)/src
-ECO_COPIED := rtl tb model tests scripts/bist_svf.py
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_LAYOUT := $(ECO_DIR)/layout
-ECO_PATCH := $(ECO_LAYOUT)/patch.tcl
-ECO_FINAL := $(ECO_LAYOUT)/7_3_route.odb
-ECO_GDS := $(ECO_LAYOUT)/6_final.gds
-ECO_PICTURE := $(ECO_LAYOUT)/reports/pictures/6_final.png
-ECO_CHAINS := $(ECO_LAYOUT)/reports/place/scan_chains.txt
-ECO_HANDOFF := $(ECO_DIR)/handoff
-ECO_SIGNOFF = signoff run $(ECO_CONFIG) -j $(NRC_THREADS)
+ECO_CONFIG ?= signoff/$(NAME)_eco.toml
 
-export NRC_ECO_BUILD := $(ECO_LAYOUT)
-
-eco_inputs = $(if $(ECO_PATCHES),,$(error ECO_PATCHES names no patch))$(if $(ECO_UNITS),,$(error ECO_UNITS names no unit))
+eco_inputs = $(if $(ECO_PATCHES),,$(error ECO_PATCHES names no patch))
 
 eco-source: $(ECO_SOURCE)/.patched
 
@@ -258,7 +242,7 @@ eco-synth: $(ECO_NETLIST)
 $(ECO_RTL): $(ECO_SOURCE)/.patched ;
 
 $(STAMPS)/eco_synth: $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl FORCE
-	@$(STAMP) --set lanes=$(LANES) --set extra_vt="$(EXTRA_VT)" --set rtl="$(ECO_RTL)"
+	@$(STAMP) --set lanes=$(LANES) --set extra_vt="$(EXTRA_VT)" --set rtl="$(ECO_RTL)" --set gating=$(CLOCK_GATING_SETUP)
 
 $(ECO_NETLIST): $(STAMPS)/eco_synth
 	mkdir -p $(ECO_SYNTH_DIR)
@@ -266,67 +250,162 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth
 		|| (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
 	$(PYTHON) scripts/cell_report.py $@ > $(ECO_SYNTH_DIR)/units.rpt
 
-# the changed registers and the gates that their cones need, by random simulation of both netlists
-$(STAMPS)/eco_cones: $(NETLIST) $(ECO_NETLIST) $(FINAL) scripts/eco_cones.py FORCE
-	@$(STAMP) --set units="$(ECO_UNITS)" --set joined="$(ECO_JOINED)"
+# The metal-only ECO. Each register of ECO_REGISTERS takes the data function of the patched
+# netlist from one or two spare gates over nets that the routed base already computes, the
+# revision cells whose value changed move their output net to the other tie cell, and only the
+# changed nets are routed again, with every other wire held. No cell is added, moved or resized.
+# The start layout must be the released one (BASE_DEF_SHA256 of the grade).
+ECO_REGISTERS ?= u_corrector.plan_end_count[0]
+# um from the patch's nets to a usable spare group
+ECO_REACH ?= 40
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_REPORTS := $(ECO_LAYOUT)/reports
+ECO_PATCH := $(ECO_REPORTS)/patch/patch.tcl
+ECO_MAPPING := $(ECO_REPORTS)/patch/spare_mapping.csv
+ECO_FINAL := $(ECO_LAYOUT)/6_final.odb
+ECO_GDS := $(ECO_LAYOUT)/6_final.gds
+ECO_PICTURE := $(ECO_REPORTS)/pictures/6_final_marked.png
+# a metal-only change keeps the scan chains, so the base's stitching report serves the ECO layout
+ECO_CHAINS := $(ECO_LAYOUT)/reports/cts/scan_chains.txt
+ECO_HANDOFF := $(ECO_DIR)/handoff
 
-$(ECO_PATCH): $(STAMPS)/eco_cones
-	mkdir -p $(ECO_LAYOUT)/reports
-	$(PYTHON) scripts/eco_cones.py $(NETLIST) $(ECO_NETLIST) --lib $(CHECK_LIBS) --def $(LAYOUT_DIR)/6_final.def \
-		--layout $(LAYOUT_DIR)/6_final.v --units $(ECO_UNITS) $(if $(ECO_JOINED),--join $(ECO_JOINED)) \
-		--out $(ECO_LAYOUT)/patch.json > $(ECO_LAYOUT)/reports/cones.txt
-	cat $(ECO_LAYOUT)/reports/cones.txt
+export NRC_ECO_BUILD := $(ECO_LAYOUT)
 
-$(STAMPS)/eco_patch: $(FINAL) $(ECO_PATCH) $(LAYOUT_SETTINGS) flow/eco_common.tcl flow/eco_patch.tcl FORCE
+$(STAMPS)/eco_patch: $(FINAL) $(ECO_NETLIST) $(LAYOUT_DIR)/reports/spares/spares.csv scripts/eco_spares.py \
+		scripts/eco_cones.py FORCE
+	@$(STAMP) --set registers="$(ECO_REGISTERS)" --set reach=$(ECO_REACH) --set base=$(BASE_DEF_SHA256)
+
+$(ECO_PATCH): $(STAMPS)/eco_patch
+	@echo "$(BASE_DEF_SHA256)  $(LAYOUT_DIR)/6_final.def" | sha256sum --check --quiet \
+		|| (echo "the start layout is not the released base of layout revision $(LAYOUT_REVISION)"; exit 1)
+	mkdir -p $(dir $@)
+	cd scripts && $(PYTHON) eco_spares.py --base $(abspath $(LAYOUT_DIR))/6_final.v --patched $(abspath $(ECO_NETLIST)) \
+		--def $(abspath $(LAYOUT_DIR))/6_final.def --spares $(abspath $(LAYOUT_DIR))/reports/spares/spares.csv \
+		--lib $(CHECK_LIBS) $(foreach register,$(ECO_REGISTERS),--register '$(register)') --reach $(ECO_REACH) \
+		--out $(abspath $(dir $@)) > $(abspath $(dir $@))/patch.log 2>&1 || (tail -5 $(abspath $(dir $@))/patch.log; exit 1)
+	cat $(dir $@)/patch.txt
+
+$(STAMPS)/eco_route: $(ECO_PATCH) $(FINAL) $(LAYOUT_SETTINGS) flow/eco_metal.tcl FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
-$(ECO_LAYOUT)/7_1_patch.odb: $(STAMPS)/eco_patch
-	NRC_ECO_PATCH=$(ECO_PATCH) $(call run_layout,flow/eco_patch.tcl,$(ECO_LAYOUT)/7_1_patch.log)
+$(ECO_LAYOUT)/7_1_routed_changed.def: $(STAMPS)/eco_route
+	NRC_ECO_PATCH=$(ECO_PATCH) NRC_ECO_START_DEF=$(LAYOUT_DIR)/6_final.def \
+		$(call run_layout,flow/eco_metal.tcl,$(ECO_LAYOUT)/7_1_route.log)
 
-$(STAMPS)/eco_scan: $(ECO_LAYOUT)/7_1_patch.odb $(LAYOUT_DIR)/reports/cts/scan_chains.txt flow/scan.tcl \
-		flow/eco_common.tcl flow/eco_scan.tcl scripts/scan_recut.py FORCE
+$(STAMPS)/eco_splice: $(ECO_LAYOUT)/7_1_routed_changed.def $(FINAL) scripts/def_splice.py FORCE
+	@$(STAMP)
+
+$(ECO_LAYOUT)/6_final.def: $(STAMPS)/eco_splice
+	$(PYTHON) scripts/def_splice.py $(LAYOUT_DIR)/6_final.def $(ECO_LAYOUT)/7_1_routed_changed.def \
+		$(ECO_LAYOUT)/changed_nets.txt $@
+
+$(STAMPS)/eco_finish: $(ECO_LAYOUT)/6_final.def $(SDC) $(LAYOUT_SETTINGS) flow/eco_metal_finish.tcl FORCE
 	@$(STAMP) --set threads=$(NRC_THREADS)
 
-$(ECO_LAYOUT)/7_2_scan.odb: $(STAMPS)/eco_scan
-	NRC_ECO_START_CHAINS=$(LAYOUT_DIR)/reports/cts/scan_chains.txt \
-		$(call run_layout,flow/eco_scan.tcl,$(ECO_LAYOUT)/7_2_scan.log)
+$(ECO_FINAL): $(STAMPS)/eco_finish
+	NRC_BUILD=$(ECO_LAYOUT) $(call run_layout,flow/eco_metal_finish.tcl,$(ECO_LAYOUT)/6_final.log)
+	mkdir -p $(dir $(ECO_CHAINS))
+	cp $(LAYOUT_DIR)/reports/cts/scan_chains.txt $(ECO_CHAINS)
 
-$(STAMPS)/eco_route: $(ECO_LAYOUT)/7_2_scan.odb $(SDC) $(LAYOUT_SETTINGS) flow/eco_common.tcl flow/eco_route.tcl FORCE
-	@$(STAMP) --set threads=$(NRC_THREADS)
-
-$(ECO_FINAL): $(STAMPS)/eco_route
-	NRC_ECO_START_SPEF=$(LAYOUT_DIR)/6_final.spef $(call run_layout,flow/eco_route.tcl,$(ECO_LAYOUT)/7_3_route.log)
-
-$(STAMPS)/eco_gds: $(ECO_FINAL) flow/gds_merge.py FORCE
+$(STAMPS)/eco_gds: $(ECO_LAYOUT)/6_final.def flow/gds_merge.py FORCE
 	@$(STAMP)
 
 $(ECO_GDS): $(STAMPS)/eco_gds
 	$(PYTHON_EXE) flow/gds_merge.py $(ECO_LAYOUT)/6_final.def $@
 
-$(ECO_PICTURE): $(STAMPS)/eco_gds flow/picture.tcl
-	NRC_BUILD=$(ECO_LAYOUT) NRC_PICTURE=6_final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
-		> $(ECO_LAYOUT)/picture.log 2>&1
+# the layout picture with the changed nets marked, whole and around the patch
+ECO_WINDOW ?= $(ECO_PICTURE_WINDOW)
+
+$(ECO_PICTURE): $(ECO_LAYOUT)/6_final.def scripts/layout_picture.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(ECO_LAYOUT)/6_final.def --out $@ \
+		--mark-nets $(ECO_LAYOUT)/changed_nets.txt --window $(ECO_WINDOW)
 
 eco-layout: $(ECO_FINAL) $(ECO_GDS) $(ECO_PICTURE)
 
-# hand-off views of the ECO database, by the same rules as the release's, with the patched SVF
-eco-handoff: eco-layout $(ECO_SOURCE)/.patched
-	$(MAKE) grade-handoff LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF=$(ECO_HANDOFF) STAMPS=$(ECO_DIR)/stamps \
-		-o $(ECO_LAYOUT)/6_final.odb -o $(ECO_GDS) -o $(ECO_CHAINS)
-	cp $(ECO_SOURCE)/tests/cases/bist/bist.svf $(ECO_HANDOFF)/$(TOP)_bist.svf
+# A functional ECO, which adds cells, on the same start: the registers that ECO_UNITS hold and
+# whose next state changed are copied into the database with their cones, the scan chains are
+# recut, and the changed nets are repaired and routed. Releases 1.2 and 1.3 were built so from
+# release 1.1 (see the README for their tags). ECO_JOINED names gates that stay in place with their
+# reset input joined to the data input.
+ECO_UNITS ?=
+ECO_JOINED ?=
+FUNCTIONAL_ECO := $(ECO_DIR)/functional
+FUNCTIONAL_PATCH := $(FUNCTIONAL_ECO)/patch.tcl
+functional_inputs = $(if $(ECO_UNITS),,$(error ECO_UNITS names no unit))
 
-# the ECO's own configuration, with the same limits, a [frozen] table and its own goals
+$(STAMPS)/functional_cones: $(NETLIST) $(ECO_NETLIST) $(FINAL) scripts/eco_cones.py FORCE
+	@$(functional_inputs)$(STAMP) --set units="$(ECO_UNITS)" --set joined="$(ECO_JOINED)"
+
+$(FUNCTIONAL_PATCH): $(STAMPS)/functional_cones
+	mkdir -p $(FUNCTIONAL_ECO)/reports
+	$(PYTHON) scripts/eco_cones.py $(NETLIST) $(ECO_NETLIST) --lib $(CHECK_LIBS) --def $(LAYOUT_DIR)/6_final.def \
+		--layout $(LAYOUT_DIR)/6_final.v --units $(ECO_UNITS) $(if $(ECO_JOINED),--join $(ECO_JOINED)) \
+		--out $(FUNCTIONAL_ECO)/patch.json > $(FUNCTIONAL_ECO)/reports/cones.txt
+	cat $(FUNCTIONAL_ECO)/reports/cones.txt
+
+$(STAMPS)/functional_patch: $(FINAL) $(FUNCTIONAL_PATCH) $(LAYOUT_SETTINGS) flow/eco_common.tcl flow/eco_patch.tcl FORCE
+	@$(STAMP) --set threads=$(NRC_THREADS)
+
+$(FUNCTIONAL_ECO)/7_1_patch.odb: $(STAMPS)/functional_patch
+	NRC_ECO_BUILD=$(FUNCTIONAL_ECO) NRC_ECO_PATCH=$(FUNCTIONAL_PATCH) \
+		$(call run_layout,flow/eco_patch.tcl,$(FUNCTIONAL_ECO)/7_1_patch.log)
+
+$(STAMPS)/functional_scan: $(FUNCTIONAL_ECO)/7_1_patch.odb $(LAYOUT_DIR)/reports/cts/scan_chains.txt flow/scan.tcl \
+		flow/eco_common.tcl flow/eco_scan.tcl scripts/scan_recut.py FORCE
+	@$(STAMP) --set threads=$(NRC_THREADS)
+
+$(FUNCTIONAL_ECO)/7_2_scan.odb: $(STAMPS)/functional_scan
+	NRC_ECO_BUILD=$(FUNCTIONAL_ECO) NRC_ECO_START_CHAINS=$(LAYOUT_DIR)/reports/cts/scan_chains.txt \
+		$(call run_layout,flow/eco_scan.tcl,$(FUNCTIONAL_ECO)/7_2_scan.log)
+
+$(STAMPS)/functional_route: $(FUNCTIONAL_ECO)/7_2_scan.odb $(SDC) $(LAYOUT_SETTINGS) flow/eco_common.tcl \
+		flow/eco_route.tcl FORCE
+	@$(STAMP) --set threads=$(NRC_THREADS)
+
+$(FUNCTIONAL_ECO)/7_3_route.odb: $(STAMPS)/functional_route
+	NRC_ECO_BUILD=$(FUNCTIONAL_ECO) NRC_ECO_START_SPEF=$(LAYOUT_DIR)/6_final.spef \
+		$(call run_layout,flow/eco_route.tcl,$(FUNCTIONAL_ECO)/7_3_route.log)
+
+eco-functional: $(FUNCTIONAL_ECO)/7_3_route.odb
+
+# hand-off views of the ECO database, by the same rules as the release's, with the patched SVF,
+# and the masks that change against the base layout's GDS
+ECO_RELEASE_TEXT = LAYOUT_REVISION="$(ECO_LAYOUT_REVISION), metal-only on $(LAYOUT_REVISION)" \
+	FUNCTION_ID=$(ECO_FUNCTION_ID) FUNCTION_IDCODE=$(ECO_FUNCTION_IDCODE) FUNCTION_RELEASE=$(RELEASE)
+
+eco-handoff: eco-layout $(ECO_SOURCE)/.patched $(GDS)
+	$(MAKE) grade-handoff LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF=$(ECO_HANDOFF) STAMPS=$(ECO_DIR)/stamps $(ECO_RELEASE_TEXT) \
+		-o $(ECO_FINAL) -o $(ECO_GDS) -o $(ECO_CHAINS)
+	cp $(ECO_SOURCE)/tests/cases/bist/bist.svf $(ECO_HANDOFF)/$(TOP)_bist.svf
+	$(PYTHON_EXE) scripts/compare_masks.py $(GDS) $(ECO_HANDOFF)/$(TOP).gds \
+		> $(ECO_HANDOFF)/reports/masks.txt || (cat $(ECO_HANDOFF)/reports/masks.txt; exit 1)
+	cat $(ECO_HANDOFF)/reports/masks.txt
+	sed -n 's/^compare_masks: masks to change: /masks that change against layout revision $(LAYOUT_REVISION): /p' \
+		$(ECO_HANDOFF)/reports/masks.txt >> $(ECO_HANDOFF)/release.txt
+	grep -q '^masks that change' $(ECO_HANDOFF)/release.txt
+	cat $(ECO_HANDOFF)/release.txt
+
+# the ECO's netlist against the patched RTL, through the netlist synthesized from it
+eco-equiv: $(ECO_FINAL) $(ECO_NETLIST)
+	NRC_SYNTH_DIR=$(ECO_SYNTH_DIR) NRC_RTL="$(ECO_RTL)" $(call run_equivalence,$(ECO_LAYOUT)/6_final.v,$(BUILD)/equiv/eco)
+
+# the ECO's own configuration, with the grade's limits, a [frozen] table and its own goals
+ECO_SIGNOFF = signoff run $(ECO_CONFIG) -j $(NRC_THREADS) $(SIGNOFF_FLAGS)
 ECO_SCAN_SHIFT = NRC_SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v NRC_SCAN_CHAINS=$(ECO_CHAINS) \
 	NRC_SCAN_BUILD=$(BUILD)/eco_scan_shift bash tools/scan_shift.sh
 
 eco-signoff: eco-layout $(ECO_SOURCE)/.patched
-	$(if $(ECO_CONFIG),,$(error ECO_CONFIG names no sign-off configuration))
 	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(NAME)_eco
+	$(MAKE) eco-equiv
 	NRC_XCHECK_NETLIST=$(ECO_LAYOUT)/6_final.v bash tools/xcheck.sh
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT)/6_final.def --netlist $(ECO_NETLIST)
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT)/6_final.def
 	$(ECO_SCAN_SHIFT)
-	$(PYTHON) scripts/check_targets.py --netlist $(ECO_LAYOUT)/6_final.v --report $(BUILD)/signoff/$(NAME)_eco/report.json \
-		--design $(DESIGN_JSON) --hold-cells-max $(HOLD_CELLS_MAX)
+	$(PYTHON) scripts/check_targets.py --netlist $(ECO_LAYOUT)/6_final.v --def $(ECO_LAYOUT)/6_final.def \
+		--report $(BUILD)/signoff/$(NAME)_eco/report.json --design $(ECO_DESIGN_JSON) --hold-cells-max $(HOLD_CELLS_MAX)
+	$(PYTHON) scripts/check_spares.py --def $(ECO_LAYOUT)/6_final.def --spares $(LAYOUT_DIR)/reports/spares/spares.csv \
+		--chains $(ECO_CHAINS) --used $(ECO_MAPPING)
+	$(MAKE) eco-corrector wrap
 
 # hand-off views of the final layout
 HANDOFF := $(BUILD)/handoff
@@ -347,29 +426,35 @@ rc_of = $(if $(filter ss,$(1)),max,min)
 
 export NRC_HANDOFF := $(HANDOFF)
 
-# every grade's views, each from its own database into its own folder
+# every grade's views of release 2.1, each from its ECO database into its own folder; base-handoff
+# writes the views of the base layouts of release 2.0.2
 handoff:
+	$(foreach grade,$(GRADES),$(MAKE) eco-handoff GRADE=$(grade) || exit 1;)
+
+base-handoff:
 	$(foreach grade,$(GRADES),$(MAKE) grade-handoff GRADE=$(grade) || exit 1;)
 
 grade-handoff: $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP)_bist.svf $(HANDOFF_REPORTS)/abstract.txt \
 	$(HANDOFF_REPORTS)/abstract_access.txt $(HANDOFF_REPORTS)/pin_check.txt $(HANDOFF_REPORTS)/sdc_timing.txt \
 	scan-description $(HANDOFF)/release.txt
 
-# The layout revision names the grade's layout. The ID register and IDCODE name the function,
-# which release 2.0.1 keeps from release 2.0 in both grades, so they stay 0x4E520200 and
-# 0x44E52001, and the chip tells the grades apart by this file and the scan description.
+RELEASE := 2.1
+
+# The layout revision names the grade's layout, and the ID register and IDCODE the function. The
+# base layouts carry the release 2.0 function (layout revisions 2.0.1 and 2.0.1-1250, as released
+# in 2.0.2); release 2.1 changes the function and its marks metal-only on them.
 FUNCTION_ID := 0x4E520200
 FUNCTION_IDCODE := 0x44E52001
-
-# release 2.0.2 changes the testbench alone, so both layout revisions stay
-RELEASE := 2.0.2
+FUNCTION_RELEASE := 2.0
+ECO_FUNCTION_ID := 0x4E520201
+ECO_FUNCTION_IDCODE := 0x54E52001
 
 $(HANDOFF)/release.txt: FORCE
 	mkdir -p $(HANDOFF)
 	printf '%s\n' "$(TOP) release $(RELEASE)" \
 	  "layout revision $(LAYOUT_REVISION)" \
 	  "speed grade: $(GRADE_LABEL)" \
-	  "function revision marks: ID $(FUNCTION_ID), IDCODE $(FUNCTION_IDCODE) (release 2.0 function)" \
+	  "function revision marks: ID $(FUNCTION_ID), IDCODE $(FUNCTION_IDCODE) (release $(FUNCTION_RELEASE) function)" \
 	  "source commit: $$(git rev-parse HEAD 2>/dev/null || echo unknown)" > $@
 	cat $@
 
@@ -695,6 +780,34 @@ bench-sweep:
 corrector:
 	bash tools/bench_run.sh tb/corrector.json +test=corrector
 
+# The corrector bench and the wrap run (+test=wrap, 65,537 frames in some four minutes, outside
+# CI) on the patched copy, at the clk period of the grade's ECO design description. The
+# descriptions in eco/ name the copies in build/ and build_1250/, and the targets point them at
+# this build's copy. The corrector bench takes the first +period_ns, so the grade's stands ahead
+# of the one that the run script adds.
+.PHONY: eco-corrector wrap wrap-one-block
+
+ECO_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(ECO_DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+eco_description = sed 's|build\(_1250\)\?/eco/src/|$(ECO_SOURCE)/|' $(1) > $(2)
+# wall time in seconds, about four times that of the runs at 0.909 and 0.795 ns
+WRAP_TIMEOUT ?= 1000
+
+eco-corrector: $(ECO_SOURCE)/.patched
+	$(call eco_description,eco/corrector.json,$(ECO_DIR)/corrector.json)
+	bash tools/bench_run.sh $(ECO_DIR)/corrector.json +test=corrector +period_ns=$(ECO_PERIOD)
+
+wrap: $(ECO_SOURCE)/.patched
+	$(call eco_description,$(ECO_DESIGN_JSON),$(ECO_DIR)/design.json)
+	bash tools/wrap_run.sh $(ECO_DIR)/design.json $(ECO_DIR)/wrap $(WRAP_TIMEOUT)
+
+# The wrap run on frames of one block each. It fails on the release 2.0.2 and 2.1 RTL, whose
+# drain ends before a one-block frame's result reaches the accumulator, and stands as a listed
+# miss outside eco-signoff, signoff and CI.
+wrap-one-block: $(ECO_SOURCE)/.patched
+	$(call eco_description,$(ECO_DESIGN_JSON),$(ECO_DIR)/design.json)
+	bash tools/wrap_run.sh $(ECO_DIR)/design.json $(ECO_DIR)/wrap_one_block $(WRAP_TIMEOUT) +wrap_blocks=1 \
+		+wrap_frames=64
+
 # the pins, outline and keep-out against the release 1.3 abstract, which the chip has placed
 PIN_REFERENCE := doc/data/pin_table_release_1_3.csv
 
@@ -733,17 +846,32 @@ spare-map:
 
 # what CI runs on every landing: all of it on the 1.1 GHz grade, and on the 1.25 GHz grade the
 # bench at its clock, the flow through placement, the early sign-off, equivalence and the floorplan
-ci: bench mutants place early equiv check-floorplan xcheck corrector
+ci: bench mutants place early equiv check-floorplan xcheck corrector eco-bench eco-corrector
 	$(MAKE) ci-grade GRADE=1250
 
-ci-grade: bench place early equiv check-floorplan
+ci-grade: bench place early equiv check-floorplan eco-bench
+
+# the patched copy's design description and bench runs under the ECO configuration
+eco-bench: $(CHECKS)/eco_bench
+
+$(STAMPS)/eco_bench: $(STAMPS)/eco_source $(ECO_DESIGN_JSON) $(ECO_CONFIG) $(SIGNOFF_FILES) FORCE
+	@$(STAMP)
+
+$(CHECKS)/eco_bench: $(STAMPS)/eco_bench $(ECO_SOURCE)/.patched
+	@rm -f $@
+	$(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
+	@mkdir -p $(CHECKS) && touch $@
 
 # a grade's hand-off views against those of another build (HANDOFF_REFERENCE), file by file
 handoff-compare:
 	$(PYTHON) scripts/compare_handoff.py $(HANDOFF_REFERENCE) $(HANDOFF)
 
-# every grade's layout to GDS, its sign-off and the own checks
+# Every grade's base layout to GDS, its metal-only ECO, the ECO's sign-off and the own checks.
+# base-signoff signs off the base layouts with the release 2.0.2 configurations.
 signoff:
+	$(foreach grade,$(GRADES),$(MAKE) eco-signoff GRADE=$(grade) || exit 1;)
+
+base-signoff:
 	$(foreach grade,$(GRADES),$(MAKE) grade-signoff GRADE=$(grade) || exit 1;)
 
 grade-signoff: layout

@@ -11,3 +11,9 @@ CLOCK_GATING_SETUP := 110
 # next hundred
 HOLD_CELLS_MAX := 1900
 GRADE_LABEL := 1.25 GHz
+# the released base of the metal-only ECO: the final DEF of layout revision 2.0.1-1250 (run 050)
+BASE_DEF_SHA256 := 70c5dffdcb73563edacfdc69007fd5c45c9c7513b9086b98ed77cedf28671931
+ECO_LAYOUT_REVISION := 2.1-1250
+ECO_DESIGN_JSON := eco/design_1250.json
+# um, the close-up of the ECO picture around its changed nets
+ECO_PICTURE_WINDOW := 40,5,120,75
