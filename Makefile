@@ -82,7 +82,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power spares place cts route trim final gds views picture eco layout handoff abstract-access \
-	eco-source eco-synth eco-layout eco-handoff eco-signoff eco-equiv eco-functional corrector pin-check check-spares spare-map layout-picture \
+	eco-source eco-synth eco-layout eco-handoff eco-signoff eco-equiv eco-functional eco-drc-windows corrector pin-check check-spares spare-map layout-picture \
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
 	eco-bench power-record hold-record enable-activity release-to-load setup-classes status-read bench-sweep handoff-compare \
@@ -395,9 +395,27 @@ ECO_SIGNOFF = signoff run $(ECO_CONFIG) -j $(NRC_THREADS) $(SIGNOFF_FLAGS)
 ECO_SCAN_SHIFT = NRC_SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v NRC_SCAN_CHAINS=$(ECO_CHAINS) \
 	NRC_SCAN_BUILD=$(BUILD)/eco_scan_shift bash tools/scan_shift.sh
 
+# The DRC deck runs on a draw of windows. Further draws (ECO_DRC_SEEDS) run until every window that
+# holds a changed net or cell has been checked, and the target fails if one is left.
+ECO_DRC_SEEDS ?= 2 3 4 5
+eco_drc_covered = $(PYTHON_EXE) scripts/drc_windows.py $(1) --def $(ECO_LAYOUT)/6_final.def \
+	--changes eco $(LAYOUT_DIR)/6_final.def $(ECO_LAYOUT)/6_final.def > $(BUILD)/signoff/eco_drc_windows.txt \
+	&& grep 'checked by the draws' $(BUILD)/signoff/eco_drc_windows.txt \
+	| awk '{ print; exit !($$5 == $$7) }'
+
+eco-drc-windows:
+	@runs="$(BUILD)/signoff/$(NAME)_eco"; \
+	for seed in $(ECO_DRC_SEEDS) last; do \
+	  if $(call eco_drc_covered,$$runs); then exit 0; fi; \
+	  if [ $$seed = last ]; then echo "windows with changes are left unchecked after the draws $(ECO_DRC_SEEDS)"; exit 1; fi; \
+	  signoff run $(ECO_CONFIG) --only drc --seed $$seed -j $(NRC_THREADS) --out $(BUILD)/signoff/$(NAME)_eco_drc_$$seed \
+	    > $(BUILD)/signoff/$(NAME)_eco_drc_$$seed.log 2>&1 || { tail -5 $(BUILD)/signoff/$(NAME)_eco_drc_$$seed.log; exit 1; }; \
+	  runs="$$runs $(BUILD)/signoff/$(NAME)_eco_drc_$$seed"; \
+	done
+
 eco-signoff: eco-layout $(ECO_SOURCE)/.patched
 	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(NAME)_eco
-	$(MAKE) eco-equiv
+	$(MAKE) eco-equiv eco-drc-windows
 	NRC_XCHECK_NETLIST=$(ECO_LAYOUT)/6_final.v bash tools/xcheck.sh
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT)/6_final.def
 	$(ECO_SCAN_SHIFT)
