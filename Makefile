@@ -82,7 +82,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power spares place cts route trim final gds views picture eco layout handoff abstract-access \
-	eco-source eco-synth eco-layout eco-handoff eco-signoff eco-equiv eco-functional eco-drc-windows corrector pin-check check-spares spare-map layout-picture \
+	eco-source eco-synth eco-layout eco-handoff eco-signoff eco-equiv eco-functional eco-drc-windows eco-record-rows corrector pin-check check-spares spare-map layout-picture \
 	scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
 	eco-bench power-record hold-record enable-activity release-to-load setup-classes status-read bench-sweep handoff-compare \
@@ -385,6 +385,12 @@ eco-handoff: eco-layout $(ECO_SOURCE)/.patched $(GDS)
 		$(ECO_HANDOFF)/reports/masks.txt >> $(ECO_HANDOFF)/release.txt
 	grep -q '^masks that change' $(ECO_HANDOFF)/release.txt
 	cat $(ECO_HANDOFF)/release.txt
+
+# The ECO configurations' record rows are copies of their bases' rows (runs 044 and 050), so
+# that the record check compares each ECO layout with its base.
+eco-record-rows:
+	$(PYTHON) scripts/eco_record_rows.py runs/signoff.csv nickeline_rc=nickeline_rc_eco \
+		nickeline_rc_1250=nickeline_rc_1250_eco
 
 # the ECO's netlist against the patched RTL, through the netlist synthesized from it
 eco-equiv: $(ECO_FINAL) $(ECO_NETLIST)
