@@ -379,3 +379,49 @@ DR-36 Both grades read ID 0x4E520200 and IDCODE      low      Each hand-off and 
       fails on the other.                                     stay, because they name the function and the
                                                               bench is locked.
 ===== ============================================== ======== ============================================== ==================================
+
+Review of release 2.1
+---------------------
+
+Release 2.1 makes the PLAN_END count wrap from 65,535 to 1 and raises the
+revision marks, as a metal-only change through spare cells on the released
+layouts of both grades. It takes the number of the withdrawn change above. Its
+review found four faults in the plan, each fixed in it.
+
+===== ============================================== ======== ============================================== ==================================
+id    failing case                                   severity fix                                            covered by
+===== ============================================== ======== ============================================== ==================================
+DR-37 The wrap run cannot be a sign-off bench run.   medium   The wrap run is a make target of its own       ``make wrap`` in the release run
+      The design description lists the twelve runs            (``make wrap``) on the patched sources with    of both grades (run 062),
+      that the sign-off bench allows, so a                    its own watchdog. ``make signoff`` and the     and its failing run on the release
+      thirteenth fails the design check. Put inside           release run start it at each grade's bench     2.0.2 sources (run 059).
+      an existing run, the wrap's tens of millions            clock after the sign-off command, like the
+      of cycles would be simulated again by each              corrector bench. Inside sign-off the changed
+      gate-level start on both netlists and by every          bit rests on equivalence.
+      drawn mutant, at about 1.2 M cycles a second
+      on the RTL and some 20 times slower on a
+      netlist.
+DR-38 The wrap run's length was taken from the       low      Frames of one 8 x 8 block were planned (about  The wrap run's record and ``make
+      port's beat rate. A 1 x 1 CTU frame of 4:2:2            530 cycles a frame). The RTL fits a one-block  wrap-one-block`` (run 059).
+      samples is 2,048 beats, which the two lanes             frame on a zero CTU word, since its drain ends
+      take in about 4,093 cycles, and the gap and             before the block's result leaves the lanes, so
+      clear add about 520, so 65,537 such frames are          the wrap run sends two blocks a frame, the
+      about 302 M cycles, not 144 M.                          frame-end block 64 cycles after the first:
+                                                              about 580 cycles a frame and 38 M cycles in
+                                                              all. The one-block run stays as a listed miss.
+                                                              The record gives the measured length and time.
+DR-39 The count is no longer modulo 2**16. A host    low      The specification and the interface restate    The wrap run checks a host's plan
+      that counts plan ends between two polls as              the count, and the interface gives the host's  count across the wrap as well as
+      (new - old) modulo 65,536 reads old 65,535 and          difference, modulo 65,535 once the count is    the register words (run 059).
+      new 1 at the 65,536th plan end and counts two           nonzero.
+      plans where one ended, once every 65,535
+      frames.
+DR-40 Used spares stay in the spare class and fail   low      A spare cell whose output drives a net is      The record's cells by class on the
+      the spare check. A metal-only change keeps              classed as logic. The spare check takes the    ECO layouts, and the spare check
+      every instance name, so the cell class script,          ECO's mapping table of used spares as allowed  on them, seen to fail on a used
+      which classes every cell named as a spare by            and fails on any other connected spare.        spare left out of the table (run
+      its name, still counts the used gates as                                                               061).
+      spares, and the spare check fails on the ECO
+      layout at the first spare output that drives a
+      net.
+===== ============================================== ======== ============================================== ==================================

@@ -338,15 +338,28 @@ cell's pin in M1 and M2.
 A metal-only revision maps its patch onto the spare gates by function.
 ``scripts/spare_map.py`` maps the cones of the release 1.2 and 1.3 changes
 (``doc/data/eco_cones.json``) onto the gates near their registers and counts
-the spares that they would take (run 038). The ECO stages in ``flow/`` still
-add cells and repair with new buffers, so they cannot make a metal-only
-change. A stage that maps a patch onto spare cells and leaves every cell and
-the filler in place is left to the first metal-only release.
+the spares that they would take (run 038). The functional ECO stages in
+``flow/`` (``make eco-functional``) add cells and repair with new buffers, so
+they cannot make a metal-only change. The metal-only stage of release 2.1
+(``make eco-layout``, ``flow/eco_metal.tcl``) maps a patch onto the spare
+gates and moves revision bits, and leaves every cell and the filler in place
+(run 060). It takes the new function of each changed register from the
+netlist synthesized from the patched RTL, searches forms of one or two spare
+gates over nets that the base already computes, and takes the nearest free
+group within 40 um, the register's own unit group first and then the grid
+groups. The groups of the other units are kept for their own late fixes.
+Every other wire is held as a fixed shape while the changed nets are routed.
+Release 2.1 used two gates in each grade, the NOR2 and AO22 of
+``unit_corrector`` (1.1 GHz) and of ``grid_07`` (1.25 GHz), and the revision
+bits 0 of the ID register and of the IDCODE. 673 spare cells stay free in
+each layout, and the other ten revision bits keep their release 2.0 values.
 
-``make check-spares`` (``scripts/check_spares.py``), which ``make signoff``
-runs, holds the final layout to the stage's list of spare cells. It fails
-unless every group is complete and fixed where the list puts it, every spare
-input is on the group's tie and no spare output drives anything, and each
+``make check-spares`` (``scripts/check_spares.py``), which ``make
+base-signoff`` runs, holds the final layout to the stage's list of spare cells.
+It fails unless every group is complete and fixed where the list puts it,
+every spare input is on the group's tie and no spare output drives anything
+but those of a mapping table given with ``--used``, as ``make eco-signoff``
+gives the ECO's, and each
 spare flip-flop sits on an ungated branch of its listed clock, takes
 ``scan_en`` and is in a chain. It also fails on a logic cell farther than 24
 um from every group centre, on a unit group farther than 20 um from its unit,

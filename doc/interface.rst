@@ -206,7 +206,7 @@ Configuration and shadow registers section states.
 ====== ============== ==== ========================================================= ============
 addr   name           type fields                                                    reset
 ====== ============== ==== ========================================================= ============
-0x000  ID             RO   [31:8] block and major revision, [7:0] minor revision     0x4E520200
+0x000  ID             RO   [31:8] block and major revision, [7:0] minor revision     0x4E520201
 0x004  CONTROL        W    [0] commit, [1] release plan, [2] clear counters           0
                            (write 1; each bit acts once); reads [0] commit pending
 0x008  STATUS         RO   [3:0] phase, [4] plan loaded, [6:5] plan frame,            --
@@ -217,7 +217,7 @@ addr   name           type fields                                               
 0x018  PLAN_TOTAL     RO   [31:0] last plan total in bits (saturating)               0
 0x01C  FRAMES         RO   [15:0] frames planned                                      0
 0x020  DEVIATION      RO   [31:0] final deviation of the last ended plan, signed     0
-0x024  PLAN_END       RO   [15:0] ended plans (wrapping), [17:16] frame of the       0
+0x024  PLAN_END       RO   [15:0] ended plans (wraps to 1), [17:16] frame of the     0
                            plan, [18] released by CONTROL
 0x040  GEOMETRY       RW   [5:0] ctu_cols - 1, [13:8] ctu_rows - 1                   59, 33
 0x044  PROBE          RW   [2:0] probe_shift                                          4
@@ -233,11 +233,12 @@ A geometry whose CTU count exceeds 2,048, or whose region count exceeds 512,
 is not loaded at the commit: the previous geometry stays and STATUS bit 8 is
 set until a geometry is loaded. A b_min of 0 is taken as 1.
 
-ID bits 31:8 (0x4E5202 in release 2.0) change only with a full mask set. The
-minor revision in bits 7:0 comes from revision cells and is 0x00 in release
-2.0. A revision made in the metal layers alone raises it, so its first would
-read 0x4E520201. Release 1.3 reads 0x4E520103 at ID, release 1.2 0x4E520102,
-and release 1.1 0x4E520100 and 0 at 0x020 and 0x024.
+ID bits 31:8 (0x4E5202 from release 2.0) change only with a full mask set.
+The minor revision in bits 7:0 comes from revision cells, and a revision made
+in the metal layers alone raises it. It is 0x00 in releases 2.0 to 2.0.2 and
+0x01 in release 2.1, the first such revision. Release 1.3 reads 0x4E520103 at
+ID, release 1.2 0x4E520102, and release 1.1 0x4E520100 and 0 at 0x020 and
+0x024.
 
 Plan end registers
 ~~~~~~~~~~~~~~~~~~
@@ -258,8 +259,18 @@ A plan can end between two reads, so software reads the pair in this order:
 
 A count that has not moved since the previous pair means that no plan has
 ended in between, for example over a frame coded wholly on fallback answers.
-After ``rst_n`` both registers read 0, and a count of 0 means that no plan has
-ended, until the count wraps after 65,536 plan ends. ``reg_rst_n`` alone and the clear-counters bit of CONTROL leave them.
+After ``rst_n`` both registers read 0, and a count of 0 always means that no
+plan has ended since ``rst_n``. ``reg_rst_n`` alone and the clear-counters bit
+of CONTROL leave them.
+
+The count runs 1, 2, ..., 65,535 with the plan ends and then starts again at
+1, so it is not a count modulo 2**16. A host that counts the plans ended
+between two reads takes the second count itself when the first is 0, and
+otherwise the difference of the two modulo 65,535. A difference modulo 65,536
+counts one plan too many across the wrap (a first count of 65,535 and a second
+of 1 are one plan end apart). The two reads must be fewer than 65,535 plan ends
+apart, 18.2 minutes at 60 frames a second. In release 2.0.2 and earlier the
+count wraps from 65,535 to 0, and reads 0 again after 65,536 plan ends.
 
 The registers and the read register are all in the ``clk`` domain, and a read
 is captured into the read register at one ``clk`` edge. A read served at the

@@ -13,7 +13,10 @@ eleven single-port SRAM macros, full scan and a memory BIST behind an IEEE
 The ports and registers are specified in *Nickeline-RC interface*, the TAP
 and the BIST in *Nickeline-RC test*, and the floorplan and clocking in
 *Floorplan and clocking*. The
-reference model in ``model/`` computes every value defined here bit for bit.
+reference model in ``model/`` computes every value defined here bit for bit,
+and the RTL is in ``rtl/``. The RTL and model of release 2.1 are those of
+release 2.0.2 with the patch set in ``eco/`` applied, and the next full-layer
+revision folds the patches into ``rtl/`` and ``model/``.
 
 Frame geometry
 --------------
@@ -239,8 +242,11 @@ the next plan ends:
 
 * DEVIATION is the final ``dev`` of the plan, saturated to 32 bits as
   ``clamp(dev, -2**31, 2**31 - 1)``.
-* PLAN_END counts the ended plans modulo 2**16, and gives the frame number of
-  the plan and whether CONTROL released it.
+* PLAN_END gives the count of ended plans, the frame number of the plan and
+  whether CONTROL released it. The count is 0 after ``rst_n`` and runs 1, 2,
+  ..., 65,535 and then 1 again, so it never returns to 0. Bit 0 of the next
+  count is ``~count[0] | &count[15:1]``, and bits 15:1 are those of
+  ``count + 1``.
 
 Both are written at one clock edge, once a plan, when the last update of the
 plan has been applied. After a release by ``bits_last`` this is the edge after
@@ -276,8 +282,9 @@ after a frame ends. At the 8K geometry it can be loaded 2,069 cycles after the
 last report of a frame is accepted, and its first report follows within one
 CTU's coding time, so a running deviation would be overwritten within
 microseconds.
-Software that sets the budget of later frames reads the pair as described in
-*Nickeline-RC interface*, section Plan end registers.
+Software that sets the budget of later frames reads the pair, and counts the
+plans ended between two reads, as described in *Nickeline-RC interface*,
+section Plan end registers.
 
 Frame phases
 ------------
@@ -312,6 +319,13 @@ After ``rst_n``, the sequencer starts at the clear, and beats are discarded
 until the next frame-start block, so a plan is never paired with a wrong frame.
 A frame-start block that arrives during a first pass starts a new frame in
 place of the unfinished one.
+
+The RTL of releases 2.0 to 2.1 ends the drain once the accumulator is empty,
+without waiting for the lanes. A frame whose first result has not reached the
+accumulator when its frame-end beat is accepted, such as a frame of one 8 x 8
+block, is therefore fitted on zero CTU and region words. Frames of the 8K
+geometry and every frame of the sign-off runs are long enough not to meet
+this. It is a known defect (*Verification*, section Release 2.1).
 
 Frame gap
 ---------
@@ -388,6 +402,21 @@ edges of the pin.
 Releases
 --------
 
+Release 2.1 is a metal-only change, through spare cells, on the released
+layouts of both speed grades. Its function differs from that of release 2.0.2
+in the PLAN_END count alone. Release 2.0.2 and earlier count modulo 2**16, so
+after the 65,536th plan end the count reads 0 where release 2.1 reads 1. At 60
+frames a second that count returns to 0 after 18.2 minutes of coding and every
+18.2 minutes after that, and software that follows the interface then takes a
+real plan end for none. The reset value of the count, the plan end that
+advances it and the edge at which PLAN_END and DEVIATION are written are those
+of release 2.0.2. Release 2.1 reads ID 0x4E520201 and IDCODE version 5. Each
+mark was changed by moving one revision cell's output net to its neighbouring
+tie cell.
+
+Release 2.0.2 revises the testbench alone and keeps the layouts, the function
+and the revision marks of release 2.0.1.
+
 Release 2.0.1 is a layout revision of release 2.0. It has the RTL, the
 function and the revision marks of release 2.0, and a new netlist and
 layout that take less power and fewer cells.
@@ -411,10 +440,11 @@ phases.
 Speed grades
 ------------
 
-Release 2.0.1 is built in two speed grades from the same RTL and testbench.
-The 1.1 GHz grade runs at the period that this specification is written for,
-and the 1.25 GHz grade is the same design closed at a shorter period. Every
-figure that this specification gives in cycles holds in both grades.
+From release 2.0.1 the design is built in two speed grades from the same RTL
+and testbench. The 1.1 GHz grade runs at the period that this specification is
+written for, and the 1.25 GHz grade is the same design closed at a shorter
+period. Every figure that this specification gives in cycles holds in both
+grades.
 
 ================================ ======================= =======================
 item                             1.1 GHz grade           1.25 GHz grade
@@ -423,8 +453,11 @@ item                             1.1 GHz grade           1.25 GHz grade
 ``reg_clk``, ``tck``             4 ns, 20 ns             4 ns, 20 ns
 scan shift and capture           10 ns on all three      10 ns on all three
                                  clocks                  clocks
-layout revision                  2.0.1                   2.0.1-1250
-ID register, IDCODE              0x4E520200, 0x44E52001  0x4E520200, 0x44E52001
+layout revision, 2.0.1 to 2.0.2  2.0.1                   2.0.1-1250
+layout revision, 2.1             2.1 (metal-only on      2.1-1250 (metal-only on
+                                 2.0.1)                  2.0.1-1250)
+ID, IDCODE, 2.0.1 to 2.0.2       0x4E520200, 0x44E52001  0x4E520200, 0x44E52001
+ID, IDCODE, 2.1                  0x4E520201, 0x54E52001  0x4E520201, 0x54E52001
 ================================ ======================= =======================
 
 Both grades keep the outline, keep-out, pins, macro placement and power grid

@@ -875,6 +875,92 @@ Weaknesses of the release 2.0.2 bench:
   polls of ``run_case``, dr3 and regs. None of them changes a note line of
   the 24 logs compared.
 * The sweep runs the RTL in the team simulator at seed 1 only.
-* The PLAN_END count also reads 0 after 65,536 plan ends, and the deviation
-  of a plan loaded while updates of the released plan are pending is checked
-  only by the corrector bench, as in release 2.0.1.
+* The PLAN_END count also reads 0 after 65,536 plan ends (mended in release
+  2.1), and the deviation of a plan loaded while updates of the released plan
+  are pending is checked only by the corrector bench, as in release 2.0.1.
+
+Release 2.1
+-----------
+
+Release 2.1 changes the PLAN_END count and the revision marks through the
+spare cells of both released layouts. Its RTL, model, bench and SVF generator
+are the locked release 2.0.2 sources with the patch series in ``eco/``,
+which ``make eco-source`` applies to a copy in each grade's build folder
+(run 059):
+
+================================ ============================================ ==========
+change                           reason                                       run
+================================ ============================================ ==========
+expected ID 0x4E520201 and       the revision marks of release 2.1            059
+IDCODE 0x54E52001, in the
+register reads, the TAP runs and
+the SVF replay
+the scoreboard and the reference the count runs from 65,535 to 1              059
+model take the new count, and a
+host's count modulo 65,535 once
+it is nonzero
+the corrector bench checks the   the wrap is out of reach of the twelve runs  059
+count across the wrap, 65,535 to
+1 to 2, over 65,539 plan ends
+the wrap run, ``+test=wrap``,    the wrap at the ports, with the pairing      059
+65,537 frames at the 1 x 1       read and a host's count (design review
+geometry, outside the sign-off   DR-37 to DR-39)
+list (``make wrap``)
+``clk_edge_after`` takes the     it overflowed after 2.1 ms of simulated      059
+time through ``$floor``          time, which only the wrap run reaches
+FRAMES compared as 16 bits       it was sign-extended from 32,768 plans on    059
+================================ ============================================ ==========
+
+The corrector bench and the wrap run pass on the patched copy at 0.909 and
+0.795 ns and fail on the release 2.0.2 RTL. The wrap run at 0.909 ns reads
+``PLAN_END reads 0x00000001, expected 0x00000002 after 65537 plan ends`` and
+``the host counted 65536 plan ends of 65537`` there, and the corrector bench
+``PLAN_END count 0 after 65536 plan ends, 1 expected``. The wrap run takes
+38,012,123 cycles at 0.909 ns and 38,012,377 at 0.795 ns, about 580 cycles a
+frame, in 236 and 225 s. The twelve sign-off runs pass on the patched copy at
+every period of the sweep, 72 of 72 at each grade, and fail on the release
+2.0.2 RTL at the revision marks.
+
+The wrap run sends two 8 x 8 blocks a frame, the frame-end block 64 cycles
+after the first, where the review planned one (DR-38). The RTL fits a frame
+of one block on a zero CTU word: the sequencer's drain ends once the
+accumulator is empty, which it still is while the frame's first result is in
+the lanes, and the specification (section Frame phases) has the drain wait
+for the lanes too. ``make wrap-one-block`` sends 64 such frames, fails at
+both clocks with ``frame position 0 CTU 0: word satd 0 bits 0 nz 0, expected
+satd 3960 bits 90 nz 16``, and stands in ``signoff/pending``. The twelve runs
+pass their bank checks, so none of their frames meets the case.
+
+Inside sign-off the changed bit rests on equivalence. Each grade's ECO
+configuration runs the twelve runs on the patched RTL and on both netlists,
+coverage and the mutant draw at the grade's bench clock, proves the ECO
+netlist against its resynthesized netlist and against the patched RTL, and
+holds the layout to the base (run 061). ``make eco-equiv`` proves the same
+two steps with the team's equivalence checker:
+
+=========================== ================== ==================
+figure                      1.1 GHz, 0.909 ns  1.25 GHz, 0.795 ns
+=========================== ================== ==================
+bench runs on the RTL       12 of 12           12 of 12
+gate-level runs             24 of 24           24 of 24
+lines covered               98.4% (1,361)      98.4% (1,361)
+branches covered            97.6% (603)        97.6% (603)
+mutants caught, all         28 of 30           28 of 30
+mutants caught, control     17 of 20           17 of 20
+equivalence, both steps     proved             proved
+=========================== ================== ==================
+
+Weaknesses of the release 2.1 verification:
+
+* A frame whose first result reaches the accumulator after its frame-end
+  beat is mis-measured, and release 2.1 keeps that defect of the RTL.
+* The wrap run's read that straddles the write of the 65,536th plan end is
+  aimed by a fixed lead of 8 cycles. It met the write at both clocks, and the
+  bench does not require it to.
+* The patch search simulates the new cone on every pattern of its 17 inputs,
+  but the terms that it reads from the base are judged on those patterns
+  alone. Equivalence of the whole ECO netlist is the proof.
+* The mutant draw, coverage and gate-level runs are those of the patched RTL,
+  in which the count's bit 0 is one of about 36,000 compare points, so no
+  drawn mutant need fall on it. The corrector bench and the wrap run are the
+  tests of the change.
