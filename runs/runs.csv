@@ -57,3 +57,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 056,2026-12-25,ae9ecff,final,+41.5,0,+10.4,0,0,7350,release 2.0.2 sign-off of both grades with the revised bench: 1.1 GHz SIGNOFF PASS (29; record 22 of 22 against run 044; setup +29.2 hold +10.5) and 1.25 GHz SIGNOFF PASS (29; record 22 of 22 against run 050; setup +41.5 hold +10.4); gate-level 24 of 24, coverage 98.4% lines 97.6% branches and mutants 28 of 30 and 17 of 20 at both bench clocks with the five release 2.0 survivors; final DEFs of runs 044 and 050; own checks pass; pending empty
 057,2026-12-25,80b2ee6,final,+41.5,0,+10.4,0,0,7350,release run on the tag release-2.0.2: make signoff --release and make handoff in a clean checkout; 1.1 GHz SIGNOFF PASS (29; record 22 of 22 against run 044) and 1.25 GHz SIGNOFF PASS (29; record 22 of 22 against run 050) with final DEFs identical to runs 044 and 050; own checks and hand-off pass for both; hand-off views of both grades the same as release 2.0.1-1250 but for GDS header dates and release.txt
 058,2026-12-25,80b2ee6,place,,,,0,,,CI run of .ci/run in a clean checkout of the tag release-2.0.2 with a cleared environment and an empty HOME in 660 s beside the release run: 1.1 GHz bench mutants coverage place early equivalence floorplan four-state corrector; 1.25 GHz bench (17 of 17 with no open run) place early equivalence floorplan
+059,2026-12-25,a15c1d5,bench,,,,,,,release 2.1 change set in eco/: corrector bench and wrap run (65537 frames; 38012123 cycles at 0.909 ns and 38012377 at 0.795 ns; 236 and 225 s) pass on the patched copy and fail on the release 2.0.2 RTL; twelve runs 72 of 72 in the period sweep on each grade's copy; frames of one block fitted on a zero CTU word (drain ends on the accumulator alone) so the wrap run sends two blocks a frame and make wrap-one-block is a listed miss
+060,2026-12-25,fc5f8a7,final,,,,0,0,7203,metal-only ECO of both grades on the bases of runs 044 and 050: bit 0 of the PLAN_END count from NOR2 of the incrementer's inverted carry and bit 15 QN into AO22 with the reset (unit_corrector at 1.1 GHz; grid_07 at 1.25 GHz); two revision bits moved to TIEHI; 12 changed nets routed in 6 s with 41459 and 42667 other nets held; 0 router violations; no cell added removed moved or resized; stage stops at a 2 um reach
+061,2026-12-25,e1a06cc,final,+29.2,0,+10.5,0,0,7203,ECO sign-off trials: 1.1 GHz SIGNOFF PASS (30; frozen 11 of 11; nets rerouted 10; record 22 of 22 against the base; setup +29.2 hold +10.5 as the base) and 1.25 GHz under --release all checks but the rerouted-net goal (10 against 9; goal corrected to 10; setup +41.5 hold +10.4); masks M1 to M6 and V1 to V5; clock arrivals and tester rules as the bases; DRC windows of the changed nets 7 of 7 after a second draw at 1.1 GHz

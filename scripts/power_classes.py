@@ -9,7 +9,7 @@ import re
 import sys
 from collections import defaultdict
 
-from cell_classes import read_def
+from cell_classes import read_layout
 
 MACROS = ("fakeram_256x64", "fakeram_256x128", "fakeram7_2048x39")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ASYNC_DFF)")
@@ -121,11 +121,13 @@ def layout(label, tsv, def_path, tree_path):
     power = read_power(tsv)
     report_path, figures = read_report(tsv)
     try:
-        components, clock_drivers = read_def(def_path)
+        components, clock_drivers, driving = read_layout(def_path)
     except (OSError, ValueError) as error:
         raise InputError(str(error))
     components = {name.replace("\\", ""): master for name, master in components.items()}
     clock_drivers = {name.replace("\\", "") for name in clock_drivers}
+    # a spare cell that a metal-only change connected is logic (design review DR-40)
+    used_spares = {name.replace("\\", "") for name in driving}
 
     # the table and the DEF must be of one layout
     only_power = sorted(set(power) - set(components))
@@ -155,7 +157,8 @@ def layout(label, tsv, def_path, tree_path):
         else:
             group = "combinational"
         classes[group].add(values)
-        units[unit_of(name)].add(values, group == "clock network")
+        unit = "used spares" if name in used_spares else unit_of(name)
+        units[unit].add(values, group == "clock network")
         if wrapper_of(name):
             wrappers[wrapper_of(name)].add(values, group == "clock network")
 
