@@ -13,8 +13,14 @@ both, while the four unit spare groups and the tie cells of the twelve
 revision bits are placed by each grade's own placement, next to the logic
 that they serve.
 
-Both grades are layout revision 2.0.1 of release 2.0, named 2.0.1-1250 in the
-faster grade. They have the function, RTL and revision marks of release 2.0
+Release 2.1 is a metal-only change of both layouts, layout revisions 2.1 and
+2.1-1250, which changes the PLAN_END count and the revision marks and nothing
+that the chip sees at the block's edge but the marks (section Release 2.1).
+The figures of this manual were measured on the base layouts and hold for
+release 2.1 unless that section says otherwise.
+
+The base layouts are layout revision 2.0.1 of release 2.0, named 2.0.1-1250
+in the faster grade. They have the function, RTL and revision marks of release 2.0
 and a layout that spends less power and fewer cells than release 2.0's,
 because synthesis gates the
 registers that share an enable and the hold repair is mended at its causes
@@ -53,24 +59,27 @@ is missing or a line cannot be read::
 Speed grades
 ------------
 
-========================== =============================== ==================================
-item                       1.1 GHz grade                   1.25 GHz grade
-========================== =============================== ==================================
-``clk`` period             909 ps                          800 ps
-layout revision            2.0.1                           2.0.1-1250
-sign-off                   run 044                         run 050, bench open
-release run                runs 046 and 052                run 052
-constraints                ``constraints/``                ``constraints/1250/``
-sign-off configuration     ``signoff/nickeline_rc.toml``   ``signoff/nickeline_rc_1250.toml``
-build folder               ``build/``                      ``build_1250/``
-hand-off views             ``build/handoff/``              ``build_1250/handoff/``
-========================== =============================== ==================================
+========================== ================================= ======================================
+item                       1.1 GHz grade                     1.25 GHz grade
+========================== ================================= ======================================
+``clk`` period             909 ps                            800 ps
+layout revision            2.1, metal-only on 2.0.1          2.1-1250, metal-only on 2.0.1-1250
+sign-off of the base       run 044                           run 050
+sign-off of release 2.1    run 061                           run 061
+release run                run 062                           run 062
+constraints                ``constraints/``                  ``constraints/1250/``
+sign-off configuration     ``signoff/nickeline_rc_eco.toml`` ``signoff/nickeline_rc_1250_eco.toml``
+                           (base: ``nickeline_rc.toml``)     (base: ``nickeline_rc_1250.toml``)
+build folder               ``build/``                        ``build_1250/``
+hand-off views             ``build/eco/handoff/``            ``build_1250/eco/handoff/``
+========================== ================================= ======================================
 
 The revision marks name the function, which the grades share, so both grades
-read the same marks. The ID register reads 0x4E520200 and the IDCODE
-0x44E52001. The chip identifies the grade that it fits from ``release.txt`` in
-the hand-off, which names the layout revision, 2.0.1 or 2.0.1-1250, and the
-speed grade. The hand-off of run 046 was built before the grades were named,
+read the same marks. The ID register reads 0x4E520201 and the IDCODE
+0x54E52001 in release 2.1, and 0x4E520200 and 0x44E52001 in releases 2.0 to
+2.0.2. The chip identifies the grade that it fits from ``release.txt`` in
+the hand-off, which names the layout revision (2.1 or 2.1-1250 in release
+2.1, 2.0.1 or 2.0.1-1250 before) and the speed grade. The hand-off of run 046 was built before the grades were named,
 and its ``release.txt`` names the layout revision alone.
 Release 2.0.2 changes the testbench alone, so its hand-off views of both grades
 hold the layouts of release 2.0.1-1250, with the same content but for the
@@ -84,6 +93,42 @@ in both grades.
 The 1.25 GHz grade's trees are built to the mean arrivals of the 1.1 GHz grade
 in run 044, at SS and at FF, so that the chip can balance its own trees for
 either grade (see Balancing).
+
+Release 2.1
+-----------
+
+Release 2.1 makes the PLAN_END count wrap from 65,535 to 1 (*Nickeline-RC
+interface*, section Plan end registers) and changes the revision marks. It is
+a metal-only change of each grade's released layout through its spare cells:
+layout revision 2.1 on 2.0.1 (1.1 GHz) and 2.1-1250 on 2.0.1-1250 (1.25
+GHz). No cell is added, removed, moved or resized, the clock trees, pins,
+outline, grid and fill are those of the base, and twelve nets change in each
+grade (runs 060 and 061). For the chip this changes:
+
+* the marks: the ID register reads 0x4E520201 and the IDCODE is 0x54E52001
+  (version field 0x5), in both grades;
+* the test program: the BIST SVF of the hand-off checks the IDCODE
+  0x54E52001, so the program must take release 2.1's file, while the scan
+  chains and their descriptions are those of the grade's base layout;
+* the masks: M1 to M6 and V1 to V5 change, and every device layer, V0, V6, M7
+  and the layers above stay as they are (``reports/masks.txt`` of each
+  hand-off, run 062).
+
+Measured on the ECO layouts with their sign-off's parasitics (``make
+clock-arrivals`` and ``make tester-hold`` with the ECO database), the mean
+clock arrivals at the port registers and the tester rules equal those of the
+base layouts (runs 044 and 050), so the chip keeps its balancing:
+
+================================== ================ ==================
+figure (ps)                        1.1 GHz, 2.1     1.25 GHz, 2.1-1250
+================================== ================ ==================
+``clk`` mean at SS and FF          205.9, 133.4     208.8, 136.5
+``reg_clk`` mean at SS and FF      218.5, 116.2     220.6, 118.9
+``tck`` mean at SS and FF          198.6, 126.2     201.9, 128.0
+tester rule, sample group          234.2            241.9
+tester rule, encoder group         236.1            226.2
+tester rule, register group        245.0            244.7
+================================== ================ ==================
 
 Outline
 -------
@@ -835,14 +880,14 @@ Parameters
 ----------
 
 Three top-level parameters set the IDCODE (*Nickeline-RC test*, section
-IDCODE). Their defaults give the IDCODE 0x44E52001 in release 2.0 and in both
-grades of release 2.0.1 (0x34E52001 in release 1.3, 0x24E52001 in release 1.2
-and 0x14E52001 in release 1.1).
+IDCODE). Their defaults give the IDCODE 0x54E52001 in release 2.1 and
+0x44E52001 in releases 2.0 to 2.0.2 (0x34E52001 in release 1.3, 0x24E52001 in
+release 1.2 and 0x14E52001 in release 1.1).
 
 =========================== ======== ============ ============================================
 parameter                   bits     default      field
 =========================== ======== ============ ============================================
-``IDCODE_VERSION``          4        0x4          version, IDCODE bits 31:28
+``IDCODE_VERSION``          4        0x5          version, IDCODE bits 31:28
 ``IDCODE_PART``             16       0x4E52       part number, bits 27:12
 ``IDCODE_MANUFACTURER``     11       0x000        JEP106 manufacturer code, bits 11:1
 =========================== ======== ============ ============================================
@@ -857,10 +902,10 @@ change it bit by bit (*Nickeline-RC microarchitecture*, section Revision
 cells). The views of a release carry the values of that release. The
 hand-off netlist of run 046 ties the version to 0x4 and the minor revision
 of the ID register to 0x00, and that of the 1.25 GHz grade to 0x4 and
-0x00.
+0x00. Release 2.1 moved bit 0 of each to its TIEHI cell, in both grades.
 
-The ID register of the register port is not a parameter. It reads 0x4E520200
-in release 2.0 and in both grades of release 2.0.1 (0x4E520103 in release
+The ID register of the register port is not a parameter. It reads 0x4E520201
+in release 2.1 and 0x4E520200 in releases 2.0 to 2.0.2 (0x4E520103 in release
 1.3, 0x4E520102 in release 1.2 and 0x4E520100 in release 1.1). Its low byte,
 the minor revision, is held in eight revision cells that a metal-only
 revision can change in the same way, and the rest of the word changes only
@@ -879,20 +924,27 @@ lanes, and no other value was laid out or signed off.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both grades, each from its own final
-database (``layout/6_final.odb`` in the grade's build folder) into its own
-folder, ``build/handoff/`` for the 1.1 GHz grade and ``build_1250/handoff/``
-for the 1.25 GHz grade. ``make grade-handoff GRADE=1250`` builds one grade's
-alone (``GRADE=1100``, the default, the other). Each folder holds a file
-``release.txt`` that names the layout revision, the speed grade, the
-function's revision marks and the source commit. ``make handoff`` also
+``make handoff`` builds the release 2.1 views of both grades, each from its
+ECO database (``eco/layout/6_final.odb`` in the grade's build folder) into its
+own folder, ``build/eco/handoff/`` for the 1.1 GHz grade and
+``build_1250/eco/handoff/`` for the 1.25 GHz grade. ``make eco-handoff
+GRADE=1250`` builds one grade's alone (``GRADE=1100``, the default, the
+other), and ``make base-handoff`` builds the views of the base layouts of
+release 2.0.2 into ``build/handoff/`` and ``build_1250/handoff/``. Each folder
+holds a file ``release.txt`` that names the release, the layout revision, the
+speed grade, the function's revision marks and the source commit, and in
+release 2.1 the masks that change against the base layout, which
+``scripts/compare_masks.py`` finds by comparing the two GDS files layer by
+layer (``reports/masks.txt``). That comparison fails on any change of a
+device layer, V0, M8 or above, or of a cell's placement. ``make handoff`` also
 traces the scan description on that database (``make scan-description``) and
 holds it to the chain listing of the clock tree stage, and it runs the
 abstract check, the router's pin access to the abstract, ``make pin-check``
-and the timing of the written constraints. The SVF file of the BIST sequence
-(``tests/cases/bist/bist.svf``) is copied into each folder as
-``nickeline_rc_bist.svf``, and it checks the IDCODE 0x44E52001, so it fails on
-a part of an earlier release. The views of releases 1.1 to 1.3 are built from
+and the timing of the written constraints. The SVF file of the BIST sequence is copied
+into each folder as ``nickeline_rc_bist.svf``. In release 2.1 it is the file
+that the patched generator writes, which checks the IDCODE 0x54E52001, so it
+fails on a part of an earlier release; ``tests/cases/bist/bist.svf`` of the
+sources is that of release 2.0.2 (0x44E52001). The views of releases 1.1 to 1.3 are built from
 their tags, release 1.3's by ``make eco13-handoff`` at the tag
 ``release-1.3``.
 
