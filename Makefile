@@ -401,9 +401,10 @@ ECO_SIGNOFF = signoff run $(ECO_CONFIG) -j $(NRC_THREADS) $(SIGNOFF_FLAGS)
 ECO_SCAN_SHIFT = NRC_SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v NRC_SCAN_CHAINS=$(ECO_CHAINS) \
 	NRC_SCAN_BUILD=$(BUILD)/eco_scan_shift bash tools/scan_shift.sh
 
-# The DRC deck runs on a draw of windows. Further draws (ECO_DRC_SEEDS) run until every window that
-# holds a changed net or cell has been checked, and the target fails if one is left.
-ECO_DRC_SEEDS ?= 2 3 4 5
+# The DRC deck runs on a draw of windows. The further draws of ECO_DRC_SEEDS (each grade's, chosen
+# from the window clips of the draws so that together they hold every window with a change) run
+# until every window that holds a changed net or cell has been checked, and the target fails if
+# one is left. A draw already made on this GDS is taken again.
 eco_drc_covered = $(PYTHON_EXE) scripts/drc_windows.py $(1) --def $(ECO_LAYOUT)/6_final.def \
 	--changes eco $(LAYOUT_DIR)/6_final.def $(ECO_LAYOUT)/6_final.def > $(BUILD)/signoff/eco_drc_windows.txt \
 	&& grep 'checked by the draws' $(BUILD)/signoff/eco_drc_windows.txt \
@@ -414,9 +415,12 @@ eco-drc-windows:
 	for seed in $(ECO_DRC_SEEDS) last; do \
 	  if $(call eco_drc_covered,$$runs); then exit 0; fi; \
 	  if [ $$seed = last ]; then echo "windows with changes are left unchecked after the draws $(ECO_DRC_SEEDS)"; exit 1; fi; \
-	  signoff run $(ECO_CONFIG) --only drc --seed $$seed -j $(NRC_THREADS) --out $(BUILD)/signoff/$(NAME)_eco_drc_$$seed \
-	    > $(BUILD)/signoff/$(NAME)_eco_drc_$$seed.log 2>&1 || { tail -5 $(BUILD)/signoff/$(NAME)_eco_drc_$$seed.log; exit 1; }; \
-	  runs="$$runs $(BUILD)/signoff/$(NAME)_eco_drc_$$seed"; \
+	  draw=$(BUILD)/signoff/$(NAME)_eco_drc_$$seed; \
+	  if [ ! $$draw/report.json -nt $(ECO_GDS) ]; then \
+	    signoff run $(ECO_CONFIG) --only drc --seed $$seed -j $(NRC_THREADS) --out $$draw > $$draw.log 2>&1 \
+	      || { tail -5 $$draw.log; exit 1; }; \
+	  fi; \
+	  runs="$$runs $$draw"; \
 	done
 
 eco-signoff: eco-layout $(ECO_SOURCE)/.patched

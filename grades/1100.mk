@@ -15,3 +15,5 @@ ECO_LAYOUT_REVISION := 2.1
 ECO_DESIGN_JSON := eco/design.json
 # um, the close-up of the ECO picture around its changed nets
 ECO_PICTURE_WINDOW := 60,20,140,90
+# further DRC draws of the ECO sign-off that hold the windows with changes (run 062)
+ECO_DRC_SEEDS := 2

@@ -17,3 +17,5 @@ ECO_LAYOUT_REVISION := 2.1-1250
 ECO_DESIGN_JSON := eco/design_1250.json
 # um, the close-up of the ECO picture around its changed nets
 ECO_PICTURE_WINDOW := 40,5,120,75
+# further DRC draws of the ECO sign-off that hold the windows with changes (run 062)
+ECO_DRC_SEEDS := 2 3 6
