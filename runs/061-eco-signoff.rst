@@ -67,6 +67,19 @@ spare classed as logic (design review DR-40), and power by class and unit
 The 1.25 GHz grade gives the same changes (logic +2, spare -2, every power
 class within 0.001 mW). The spare check with the mapping table passes on both
 ECO layouts (``check_spares: pass``, 12 of 12 revision pairs side by side).
+It was seen to fail on a scratch copy of the 1.1 GHz base DEF in which a spare
+buffer drives a new net and is left out of the table::
+
+    check_spares: FAIL spare input spare_grid_00_buf/A is on net9099, not spare_grid_00_low, and the spare is not in the mapping table
+    check_spares: FAIL spare output spare_grid_00_buf/Y drives spare_grid_00_inv_0/A g_lane\[0\].u_lane._09600_/A1, and the spare is not in the mapping table
+
+and on a table that lists a spare which the DEF does not connect (``spare
+spare_grid_00_nor2 is mapped to eco_nor_1 on mapping table line 4, but is not
+connected in the layout``). ``scripts/compare_masks.py`` was seen to pass on a
+GDS against a copy of itself with the header dates changed, and to fail on a
+scratch GDS with one cell moved by 54 nm (``FAIL 1 cell placements only in
+eco: INVx1_ASAP7_75t_R r0 *1 33.804,134.46``) and on one with an M9 shape
+changed.
 
 Own checks, 1.1 GHz: ``make eco-equiv`` proved the patched synthesized netlist
 against the patched RTL and the ECO netlist against it (both EQUIVALENT),

@@ -60,3 +60,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 059,2026-12-25,a15c1d5,bench,,,,,,,release 2.1 change set in eco/: corrector bench and wrap run (65537 frames; 38012123 cycles at 0.909 ns and 38012377 at 0.795 ns; 236 and 225 s) pass on the patched copy and fail on the release 2.0.2 RTL; twelve runs 72 of 72 in the period sweep on each grade's copy; frames of one block fitted on a zero CTU word (drain ends on the accumulator alone) so the wrap run sends two blocks a frame and make wrap-one-block is a listed miss
 060,2026-12-25,fc5f8a7,final,,,,0,0,7203,metal-only ECO of both grades on the bases of runs 044 and 050: bit 0 of the PLAN_END count from NOR2 of the incrementer's inverted carry and bit 15 QN into AO22 with the reset (unit_corrector at 1.1 GHz; grid_07 at 1.25 GHz); two revision bits moved to TIEHI; 12 changed nets routed in 6 s with 41459 and 42667 other nets held; 0 router violations; no cell added removed moved or resized; stage stops at a 2 um reach
 061,2026-12-25,e1a06cc,final,+29.2,0,+10.5,0,0,7203,ECO sign-off trials: 1.1 GHz SIGNOFF PASS (30; frozen 11 of 11; nets rerouted 10; record 22 of 22 against the base; setup +29.2 hold +10.5 as the base) and 1.25 GHz under --release all checks but the rerouted-net goal (10 against 9; goal corrected to 10; setup +41.5 hold +10.4); masks M1 to M6 and V1 to V5; clock arrivals and tester rules as the bases; DRC windows of the changed nets 7 of 7 after a second draw at 1.1 GHz
+062,2026-12-25,cfe3b37,final,+41.5,0,+10.4,0,0,7350,release run on the tag release-2.1: both base layouts (final DEFs as runs 044 and 050) and both ECO layouts (as run 060); 1.1 GHz and 1.25 GHz SIGNOFF PASS (30 under --release; frozen 11 of 11; 0 cells added removed resized or moved; 10 nets rerouted; record 22 of 22 against the base; setup +29.2 and +41.5 hold +10.5 and +10.4); equivalence with the patched RTL; DRC windows of the changed nets 7 of 7 each; own checks, corrector bench and wrap run pass; hand-offs pass with masks M1 to M6 and V1 to V5; a first release run at 39a3d65 left one 1.25 GHz window with a change undrawn
+063,2026-12-25,cfe3b37,place,,,,0,,,CI run of .ci/run in a clean checkout of the tag release-2.1 with a cleared environment and an empty HOME in 810 s beside the release run: both grades bench place early equivalence floorplan plus the patched copy's bench under each ECO configuration; 1.1 GHz mutants coverage four-state and both corrector benches
