@@ -455,6 +455,21 @@ def dr4(rng):
     write_case("dr4", frames, script)
 
 
+def wrap(rng):
+    """Frames at the smallest geometry, frame numbers 0 to 3 at one setting.
+
+    The wrap case has two blocks a frame, and wrap_one the first of them alone.
+    """
+    contents = [ctu_blocks(rng, 0, 0, (rng.randint(200, 800), rng.randint(2, 7)), count=2)
+                for _ in range(4)]
+    config = replace(model.Config(), ctu_rows=1, ctu_cols=1)
+    for name, count in (("wrap", 2), ("wrap_one", 1)):
+        first = plan(Frame(0, contents[0][:count], config, target=0)).config
+        frames = [plan(Frame(number, blocks[:count], first))
+                  for number, blocks in enumerate(contents)]
+        write_case(name, frames)
+
+
 def scattered_blocks(rng, rows, cols, cells, counts, outside_rows=64):
     """CTUs in random order, with blocks outside the geometry between some of them."""
     blocks = []
@@ -570,6 +585,7 @@ def main():
     dr4(random.Random(rng.randrange(1 << 32)))
     geometry(random.Random(rng.randrange(1 << 32)))
     lane(random.Random(rng.randrange(1 << 32)))
+    wrap(random.Random(rng.randrange(1 << 32)))
 
 
 if __name__ == "__main__":

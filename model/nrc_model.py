@@ -476,9 +476,25 @@ def deviation_register(dev):
     return clamp(dev, DEVIATION_MIN, DEVIATION_MAX) & 0xFFFFFFFF
 
 
-def plan_end_register(count, frame, by_control):
+def plan_end_count(ended):
+    """PLAN_END bits 15:0 after `ended` plan ends since rst_n.
+
+    The count is 0 only until the first plan end, and then runs from 1 to 65,535
+    and wraps to 1.
+    """
+    return (ended - 1) % 0xFFFF + 1 if ended > 0 else 0
+
+
+def plans_between(earlier, later):
+    """Plan ends between two PLAN_END counts, read fewer than 65,535 plan ends apart."""
+    if earlier == 0:
+        return later
+    return (later - earlier) % 0xFFFF
+
+
+def plan_end_register(ended, frame, by_control):
     """PLAN_END as read: the count of ended plans, the frame number and the release kind."""
-    return int(by_control) << 18 | (frame & 3) << 16 | (count & 0xFFFF)
+    return int(by_control) << 18 | (frame & 3) << 16 | plan_end_count(ended)
 
 
 @dataclass

@@ -306,13 +306,35 @@ class PlanEnd(unittest.TestCase):
         self.assertEqual(corrector.stale, 4)
         self.assertEqual(before, (100, 1 << 16 | 1))
 
-    def test_count_wraps_and_reset_clears(self):
+    def test_count_wraps_to_one_and_reset_clears(self):
         corrector = model.Corrector(ended=0xFFFF)
         corrector.load(small_plan([30], [1000], frame=0))
         corrector.release()
-        self.assertEqual(corrector.plan_end, 1 << 18)
+        self.assertEqual(corrector.plan_end, 1 << 18 | 1)
+        corrector.load(small_plan([30], [1000], frame=1))
+        corrector.release()
+        self.assertEqual(corrector.plan_end, 1 << 18 | 1 << 16 | 2)
         corrector.reset()
         self.assertEqual((corrector.deviation, corrector.plan_end, corrector.ended), (0, 0, 0))
+
+    def test_count_never_returns_to_zero(self):
+        counts = {0: 0, 1: 1, 2: 2, 0xFFFE: 0xFFFE, 0xFFFF: 0xFFFF, 0x10000: 1, 0x10001: 2,
+                  2 * 0xFFFF: 0xFFFF, 2 * 0xFFFF + 1: 1}
+        for ended, count in counts.items():
+            self.assertEqual(model.plan_end_count(ended), count, ended)
+        self.assertNotIn(0, {model.plan_end_count(ended) for ended in range(1, 3 * 0xFFFF)})
+
+    def test_plans_between_reads(self):
+        rng = random.Random(5)
+        for _ in range(2000):
+            earlier = rng.choice([0, 1, rng.randrange(0xFFF0, 0x10010), rng.randrange(1 << 20)])
+            ended = rng.choice([0, 1, 2, 0xFFFE, rng.randrange(0xFFFF)])
+            first = model.plan_end_count(earlier)
+            second = model.plan_end_count(earlier + ended)
+            self.assertEqual(model.plans_between(first, second), ended, (earlier, ended))
+        # across the wrap a difference modulo 65,536 counts one plan end too many
+        self.assertEqual(model.plans_between(0xFFFF, 1), 1)
+        self.assertEqual((1 - 0xFFFF) % 0x10000, 2)
 
     def test_stale_bits_last_ends_nothing(self):
         plan = small_plan([30] * 4, [1000] * 4)

@@ -409,9 +409,16 @@ module nrc_corrector (
   logic        updates_pending;
   logic        end_capture;
   logic [31:0] dev_saturated;
+  logic [15:0] plan_end_incremented;
+  logic [15:0] plan_end_next;
 
   assign updates_pending = report_checked | report_valid[1] | report_valid[2] | report_valid[3] | update_valid;
   assign end_capture = end_pending & (!updates_pending | plan_load);
+
+  // The count wraps from 65,535 to 1, so that 0 still means that no plan has ended
+  // since rst_n.
+  assign plan_end_incremented = plan_end_count + 16'd1;
+  assign plan_end_next = {plan_end_incremented[15:1], ~plan_end_count[0] | &plan_end_count[15:1]};
 
   always_comb begin
     if (dev[39:31] == 9'h000 || dev[39:31] == 9'h1ff) begin
@@ -440,7 +447,7 @@ module nrc_corrector (
       end
       if (end_capture) begin
         deviation <= dev_saturated;
-        plan_end_count <= plan_end_count + 16'd1;
+        plan_end_count <= plan_end_next;
         plan_end_frame <= qp_plan_frame;
         plan_end_released <= end_by_control;
       end

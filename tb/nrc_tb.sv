@@ -1066,7 +1066,7 @@ module nrc_tb;
       int later = 0;
       for (int lead = 0; lead < 14; lead++) begin
         release_under_read(lead);
-        if (registers.first_plan_end[15:0] == 16'(score.plan_ends.size())) later++;
+        if (registers.first_plan_end[15:0] == plan_end_count(score.plan_ends.size())) later++;
         else earlier++;
       end
       note($sformatf("first PLAN_END read served before the write in %0d frames, after it in %0d", earlier, later));
@@ -2032,7 +2032,7 @@ module nrc_tb;
   endtask
 
   task automatic run_svf();
-    string path = "tests/cases/bist/bist.svf";
+    string path = {cases_folder(), "bist/bist.svf"};
     void'($value$plusargs("svf=%s", path));
     start_bench(1'b0);
     score.image.lose(REG_STATUS, port.cycle, 32'h1 << STATUS_BIST_ACTIVE);
@@ -2074,6 +2074,111 @@ module nrc_tb;
       fail($sformatf("frame position %0d ended at DEVIATION 0x%08h, not at the limit", position, score.plan_ends[$].deviation));
   endtask
 
+  // host's plan end count
+  logic [15:0] host_count = 16'd0;
+  longint host_plans = 0;
+
+  // A host that counts plan ends adds the difference between two PLAN_END counts, modulo
+  // 65,535 once the count is nonzero, because the count skips 0 when it wraps.
+  task automatic host_plan_count(string what);
+    logic [31:0] data;
+    logic [15:0] count;
+    longint counted;
+    registers.read(REG_PLAN_END, data);
+    count = data[15:0];
+    counted = host_count == 0 ? longint'(count) : (longint'(count) - longint'(host_count) + 65535) % 65535;
+    host_plans += counted;
+    if (host_plans != score.plan_ends.size())
+      fail($sformatf("%s: PLAN_END count %0d after %0d gives %0d plan ends in all, the bench counted %0d",
+                     what, count, host_count, host_plans, score.plan_ends.size()));
+    note($sformatf("%s: PLAN_END count %0d, %0d plan ends since the count %0d (%0d modulo 65,536), %0d in all",
+                   what, count, counted, host_count, (longint'(count) - longint'(host_count) + 65536) % 65536, host_plans));
+    host_count = count;
+  endtask
+
+  // a frame of the wrap run; the bits of its bits_last report follow the frame's index
+  task automatic wrap_frame(int index, int frames);
+    int position = index % frame_total;
+    int frame = frame_number[position];
+    int ends = index + 1;
+    longint at;
+    if (ends >= 65533 || ends > frames - 4) quiet = 1'b0;
+    encoder.wait_plan(frame);
+    encoder.check_plan_registers();
+    encoder.sweep(frame, 1);
+    // the first read of this pairing read is served before the write of plan end 65,536
+    if (ends == 65536) begin
+      @(posedge reg_clk);
+      fork
+        registers.check_plan_end("pairing read across the write of plan end 65536", 1'b0);
+        begin
+          step(8);
+          encoder.report(frame, 0, longint'(index % 4096), 1'b1, at);
+        end
+      join
+      note($sformatf("pairing read across the write of plan end 65536: first PLAN_END read 0x%08h", registers.first_plan_end));
+    end else begin
+      encoder.report(frame, 0, longint'(index % 4096), 1'b1, at);
+    end
+    if (ends == 1 || ends == 30000 || ends == 60000 || ends >= 65534 || ends == frames) begin
+      registers.check_plan_end($sformatf("plan end %0d", ends));
+      host_plan_count($sformatf("plan end %0d", ends));
+    end
+    if (ends % 16384 == 0) note($sformatf("%0d plans ended by edge %0d", ends, port.cycle));
+  endtask
+
+  // the PLAN_END count from 65,535 to 1 and 2, outside the sign-off list
+  task automatic run_wrap();
+    int frames = 65537;
+    int blocks = 2;
+    longint first_edge;
+    realtime first_time;
+    void'($value$plusargs("wrap_frames=%d", frames));
+    void'($value$plusargs("wrap_blocks=%d", blocks));
+    if (frames < 1 || (blocks != 1 && blocks != 2)) begin
+      fail($sformatf("wrap run of %0d frames of %0d blocks: 1 or more frames of 1 or 2 blocks expected", frames, blocks));
+      finish_bench();
+    end
+    require_case(blocks == 1 ? "wrap_one" : "wrap");
+    start_bench(1'b1);
+    registers.apply_case_writes(0);
+    host_plan_count("before the first plan end");
+    quiet = 1'b1;
+    first_edge = port.cycle;
+    first_time = $realtime;
+    fork
+      // The frame-end block follows the first by 64 cycles. The drain ends once the
+      // accumulator is empty, which it still is while a short frame's first result is in the
+      // lanes, and the frame would then be fitted on a CTU word of zero. +wrap_blocks=1 sends
+      // such frames, of one block that carries both marks, and fails on the RTL of releases
+      // 2.0.2 and 2.1.
+      begin
+        for (int n = 0; n < frames; n++) begin
+          int position = n % frame_total;
+          if (blocks == 1) begin
+            stream.send_frame(position);
+          end else begin
+            stream.send_blocks(frame_first_block[position], frame_first_block[position], position);
+            step(64);
+            stream.send_blocks(frame_last_block[position], frame_last_block[position], position);
+          end
+        end
+      end
+      begin
+        for (int n = 0; n < frames && !encoder.halt; n++) wrap_frame(n, frames);
+      end
+    join
+    quiet = 1'b0;
+    check_counters();
+    if (score.plan_ends.size() != frames)
+      fail($sformatf("%0d plan ends after %0d frames", score.plan_ends.size(), frames));
+    if (host_plans != frames)
+      fail($sformatf("the host counted %0d plan ends of %0d", host_plans, frames));
+    note($sformatf("wrap run length: %0d cycles, %0d frames, %0d plan ends, %0.1f cycles a frame, %0.1f us",
+                   port.cycle - first_edge, frames, score.plan_ends.size(), real'(port.cycle - first_edge) / real'(frames),
+                   ($realtime - first_time) / 1000.0));
+  endtask
+
   function automatic real watchdog_us(string name);
     case (name)
       "workload": return 700.0;
@@ -2086,6 +2191,7 @@ module nrc_tb;
       "restart": return 400.0;
       "regs": return 400.0;
       "dr8": return 500.0;
+      "wrap": return 60000.0;
       default: return 200.0;
     endcase
   endfunction
@@ -2133,6 +2239,7 @@ module nrc_tb;
       "dr2": run_dr2();
       "restart": run_restart();
       "svf": run_svf();
+      "wrap": run_wrap();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (encoder.plan_checked.size() != score.plans_loaded)

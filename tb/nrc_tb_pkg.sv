@@ -20,7 +20,7 @@ package nrc_tb_pkg;
   localparam logic [11:0] REG_SLOPE       = 12'h058;
   localparam logic [11:0] REG_SLOPE_RANGE = 12'h05C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4E52_0200;
+  localparam logic [31:0] ID_VALUE = 32'h4E52_0202;
 
   // reg_ack is read high at the fifth reg_clk edge after the one that first samples reg_req,
   // and low at the fifth after the one that samples it low
@@ -52,7 +52,7 @@ package nrc_tb_pkg;
   localparam logic [3:0] IR_BIST_STATUS  = 4'b0011;
   localparam logic [3:0] IR_BYPASS       = 4'b1111;
   localparam logic [3:0] IR_CAPTURE      = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h44E5_2001;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h64E5_2001;
   localparam int BIST_STATUS_LENGTH      = 29;
   localparam int BIST_CYCLE_LIMIT        = 25000;
 
@@ -142,6 +142,9 @@ package nrc_tb_pkg;
   function automatic void note(string message);
     $display("%0.3f ns %s", $realtime, message);
   endfunction
+
+  // per-frame notes off, in long runs
+  bit quiet = 1'b0;
 
   function automatic void finish_bench();
     if (errors == 0) begin
@@ -264,6 +267,22 @@ package nrc_tb_pkg;
     return 1'b1;
   endfunction
 
+  // The vectors are read from the tree that holds the bench's own sources, as the simulator
+  // was given their path, so a patched copy of the sources reads its own vectors.
+  function automatic string cases_folder();
+    string source = `__FILE__;
+    int cuts = 0;
+    for (int i = source.len() - 1; i >= 0; i--) begin
+      if (source[i] == "/") cuts++;
+      if (cuts == 2) begin
+        string folder = {source.substr(0, i), "tests/cases/"};
+        if (file_exists({folder, "README.rst"})) return folder;
+        break;
+      end
+    end
+    return "tests/cases/";
+  endfunction
+
   function automatic bit read_vectors(string path);
     if (!file_exists(path)) begin
       fail($sformatf("vector file %s cannot be read", path));
@@ -278,7 +297,7 @@ package nrc_tb_pkg;
   endfunction
 
   function automatic bit load_case(string name);
-    string folder = {"tests/cases/", name, "/"};
+    string folder = {cases_folder(), name, "/"};
     int position = 0;
     int open = -1;
     setting_set_t shadow = SETTING_DEFAULT;
@@ -420,7 +439,7 @@ package nrc_tb_pkg;
                        position, c, seen[63:36], seen[35:16], seen[15:0], expected[63:36], expected[35:16], expected[15:0]));
     end
     if (wrong > 4) fail($sformatf("frame position %0d: %0d of %0d CTU words differ", position, wrong, CTU_LIMIT));
-    if (wrong == 0) note($sformatf("CTU banks of frame position %0d: all %0d words as expected", position, CTU_LIMIT));
+    if (wrong == 0 && !quiet) note($sformatf("CTU banks of frame position %0d: all %0d words as expected", position, CTU_LIMIT));
   endfunction
 
   // the fitted model of every region against the case's, the rest of each word and every
@@ -438,7 +457,7 @@ package nrc_tb_pkg;
                        position, r, seen, expected[30:20], $signed(expected[19:0])));
     end
     if (wrong > 4) fail($sformatf("frame position %0d: %0d of %0d region words differ", position, wrong, REGION_LIMIT));
-    if (wrong == 0) note($sformatf("region banks of frame position %0d: all %0d words as expected", position, REGION_LIMIT));
+    if (wrong == 0 && !quiet) note($sformatf("region banks of frame position %0d: all %0d words as expected", position, REGION_LIMIT));
   endfunction
 
   // samples of a block descriptor
@@ -469,7 +488,7 @@ package nrc_tb_pkg;
   logic [63:0] lane_expected [4096];
 
   function automatic void check_generator();
-    string folder = "tests/cases/lane/";
+    string folder = {cases_folder(), "lane/"};
     int descriptors = 0;
     int blocks = 0;
     int directed;
@@ -504,6 +523,13 @@ package nrc_tb_pkg;
     if (dev > 64'sh7FFF_FFFF) return 32'h7FFF_FFFF;
     if (dev < -64'sh8000_0000) return 32'h8000_0000;
     return 32'(dev);
+  endfunction
+
+  // PLAN_END bits 15:0 after `ended` plan ends since rst_n: 0 before the first, then 1 to
+  // 65,535 and round again from 1
+  function automatic logic [15:0] plan_end_count(longint ended);
+    if (ended <= 0) return 16'd0;
+    return 16'((ended - 1) % 65535 + 1);
   endfunction
 
   function automatic int steer(longint dev, longint rem);
@@ -1120,9 +1146,10 @@ package nrc_tb_pkg;
           image.set(REG_GAP, at - 1, '1, at - plan.end_edge > 131071 ? 32'd131071 : 32'(at - plan.end_edge));
           image.set(REG_OFFSET, at - 1, '1, 32'(frame_offset[plan.position]));
           image.set(REG_PLAN_TOTAL, at - 1, '1, frame_total_register[plan.position]);
-          image.set(REG_FRAMES, at - 1, '1, 32'(16'(frames_planned)));
-          note($sformatf("plan of frame position %0d (frame %0d) loaded at edge %0d, %0d edges after its frame end",
-                         plan.position, plan.frame, at, at - plan.end_edge));
+          image.set(REG_FRAMES, at - 1, '1, {16'd0, 16'(frames_planned)});
+          if (!quiet)
+            note($sformatf("plan of frame position %0d (frame %0d) loaded at edge %0d, %0d edges after its frame end",
+                           plan.position, plan.frame, at, at - plan.end_edge));
         end
       end else if (ready !== 1'b1 && previous_ready === 1'b1) begin
         if (!in_reset_window(at)) image.set(REG_STATUS, at, 32'h10, '0);
@@ -1185,14 +1212,15 @@ package nrc_tb_pkg;
       entry.fall_edge = at;
       entry.written = at > last_update ? at : last_update;
       entry.deviation = deviation_word(final_dev);
-      entry.plan_end = {13'd0, by_control, 2'(plan.frame), 16'(plan_ends.size() + 1)};
+      entry.plan_end = {13'd0, by_control, 2'(plan.frame), plan_end_count(plan_ends.size() + 1)};
       plan_ends.push_back(entry);
       image.set(REG_DEVIATION, entry.written + 1, '1, entry.deviation);
       image.set(REG_PLAN_END, entry.written + 1, '1, entry.plan_end);
       applied_edge.delete();
       applied_dev.delete();
-      note($sformatf("plan of frame %0d ended at edge %0d by %s: DEVIATION 0x%08h, PLAN_END 0x%08h from edge %0d",
-                     plan.frame, at, cause, entry.deviation, entry.plan_end, entry.written));
+      if (!quiet)
+        note($sformatf("plan of frame %0d ended at edge %0d by %s: DEVIATION 0x%08h, PLAN_END 0x%08h from edge %0d",
+                       plan.frame, at, cause, entry.deviation, entry.plan_end, entry.written));
     endfunction
 
     // plan ends written before edge `limit`
