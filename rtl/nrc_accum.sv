@@ -53,7 +53,9 @@ module nrc_accum #(
   logic [5:0]            in_col;
   logic                  in_end;
   logic                  in_inside;
+  logic                  in_current;
   logic                  epoch;
+  logic                  end_taken;
 
   logic                  run_valid;
   logic                  run_end;
@@ -177,6 +179,17 @@ module nrc_accum #(
       in_col <= res_col[turn];
       in_end <= res_end[turn];
       in_inside <= res_epoch[turn] == epoch && {1'b0, res_row[turn]} < ctu_rows && {1'b0, res_col[turn]} < ctu_cols;
+      in_current <= res_epoch[turn] == epoch;
+    end
+  end
+
+  // The frame-end result, inside the geometry or not, has been taken. Until then the frame's
+  // blocks may all still be in the input stage or the lanes with no run open.
+  always_ff @(posedge clk) begin
+    if (reset || frame_start) begin
+      end_taken <= 1'b0;
+    end else if (in_consumed && in_end && in_current) begin
+      end_taken <= 1'b1;
     end
   end
 
@@ -429,8 +442,7 @@ module nrc_accum #(
 
   assign rgn_wdata = {28'd0, region_word};
 
-  // The open run holds the frame's results until the frame-end result, so
-  // idle rises only once that result is written.
-  assign accum_idle = !in_valid && !run_valid && !pending_valid && stage_valid == '0 && !rgn_ce;
+  // idle once the frame-end result is taken and its run written
+  assign accum_idle = end_taken && !in_valid && !run_valid && !pending_valid && stage_valid == '0 && !rgn_ce;
 
 endmodule
