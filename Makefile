@@ -82,11 +82,10 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power spares place cts route trim final gds views picture eco layout handoff abstract-access \
-	eco-source eco-synth eco-layout eco-handoff eco-signoff eco-equiv eco-functional eco-drc-windows eco-record-rows corrector pin-check check-spares spare-map layout-picture \
-	scan-description svf \
+	corrector corrector-locked wrap wrap-one-block pin-check check-spares spare-map layout-picture scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
-	eco-bench power-record hold-record enable-activity release-to-load setup-classes status-read bench-sweep handoff-compare \
-	signoff grade-signoff grade-handoff ci-grade versions clean base-signoff base-handoff FORCE
+	power-record hold-record enable-activity release-to-load setup-classes status-read bench-sweep handoff-compare \
+	signoff grade-signoff grade-handoff ci-grade versions clean FORCE
 
 all: place
 
@@ -209,232 +208,6 @@ $(ECO): $(STAMPS)/eco
 
 layout: $(FINAL) $(GDS) $(VIEWS) $(PICTURE)
 
-# ECOs on this grade's final database. The patches in ECO_PATCHES go onto a copy of the sources
-# (rtl, tb, model, tests and the SVF generator), which is synthesized with the same script.
-# release 2.1 by default: the PLAN_END count that wraps to 1, and its revision marks
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_DIR := $(BUILD)/eco
-ECO_SOURCE := $(ECO_DIR)/src
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_CONFIG ?= signoff/$(NAME)_eco.toml
-
-eco_inputs = $(if $(ECO_PATCHES),,$(error ECO_PATCHES names no patch))
-
-eco-source: $(ECO_SOURCE)/.patched
-
-$(STAMPS)/eco_source: $(ECO_PATCHES) $(RTL) $(TB_FILES) $(shell find model tests -type f -not -name '*.pyc' | sort) \
-		scripts/bist_svf.py FORCE
-	@$(eco_inputs)$(STAMP)
-
-$(ECO_SOURCE)/.patched: $(STAMPS)/eco_source
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/scripts
-	cp -r rtl tb model tests $(ECO_SOURCE)/
-	cp scripts/bist_svf.py $(ECO_SOURCE)/scripts/
-	set -e; for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch; done
-	$(PYTHON) $(ECO_SOURCE)/scripts/bist_svf.py -o $(ECO_SOURCE)/tests/cases/bist/bist.svf
-	touch $@
-
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_RTL): $(ECO_SOURCE)/.patched ;
-
-$(STAMPS)/eco_synth: $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl FORCE
-	@$(STAMP) --set lanes=$(LANES) --set extra_vt="$(EXTRA_VT)" --set rtl="$(ECO_RTL)" --set gating=$(CLOCK_GATING_SETUP)
-
-$(ECO_NETLIST): $(STAMPS)/eco_synth
-	mkdir -p $(ECO_SYNTH_DIR)
-	NRC_RTL="$(ECO_RTL)" NRC_SYNTH_DIR=$(ECO_SYNTH_DIR) $(run_synthesis) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-		|| (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
-	$(PYTHON) scripts/cell_report.py $@ > $(ECO_SYNTH_DIR)/units.rpt
-
-# The metal-only ECO. Each register of ECO_REGISTERS takes the data function of the patched
-# netlist from one or two spare gates over nets that the routed base already computes, the
-# revision cells whose value changed move their output net to the other tie cell, and only the
-# changed nets are routed again, with every other wire held. No cell is added, moved or resized.
-# The start layout must be the released one (BASE_DEF_SHA256 of the grade).
-ECO_REGISTERS ?= u_corrector.plan_end_count[0]
-# um from the patch's nets to a usable spare group
-ECO_REACH ?= 40
-ECO_LAYOUT := $(ECO_DIR)/layout
-ECO_REPORTS := $(ECO_LAYOUT)/reports
-ECO_PATCH := $(ECO_REPORTS)/patch/patch.tcl
-ECO_MAPPING := $(ECO_REPORTS)/patch/spare_mapping.csv
-ECO_FINAL := $(ECO_LAYOUT)/6_final.odb
-ECO_GDS := $(ECO_LAYOUT)/6_final.gds
-ECO_PICTURE := $(ECO_REPORTS)/pictures/6_final_marked.png
-# a metal-only change keeps the scan chains, so the base's stitching report serves the ECO layout
-ECO_CHAINS := $(ECO_LAYOUT)/reports/cts/scan_chains.txt
-ECO_HANDOFF := $(ECO_DIR)/handoff
-
-export NRC_ECO_BUILD := $(ECO_LAYOUT)
-
-$(STAMPS)/eco_patch: $(FINAL) $(ECO_NETLIST) $(LAYOUT_DIR)/reports/spares/spares.csv scripts/eco_spares.py \
-		scripts/eco_cones.py FORCE
-	@$(STAMP) --set registers="$(ECO_REGISTERS)" --set reach=$(ECO_REACH) --set base=$(BASE_DEF_SHA256)
-
-$(ECO_PATCH): $(STAMPS)/eco_patch
-	@echo "$(BASE_DEF_SHA256)  $(LAYOUT_DIR)/6_final.def" | sha256sum --check --quiet \
-		|| (echo "the start layout is not the released base of layout revision $(LAYOUT_REVISION)"; exit 1)
-	mkdir -p $(dir $@)
-	cd scripts && $(PYTHON) eco_spares.py --base $(abspath $(LAYOUT_DIR))/6_final.v --patched $(abspath $(ECO_NETLIST)) \
-		--def $(abspath $(LAYOUT_DIR))/6_final.def --spares $(abspath $(LAYOUT_DIR))/reports/spares/spares.csv \
-		--lib $(CHECK_LIBS) $(foreach register,$(ECO_REGISTERS),--register '$(register)') --reach $(ECO_REACH) \
-		--out $(abspath $(dir $@)) > $(abspath $(dir $@))/patch.log 2>&1 || (tail -5 $(abspath $(dir $@))/patch.log; exit 1)
-	cat $(dir $@)/patch.txt
-
-$(STAMPS)/eco_route: $(ECO_PATCH) $(FINAL) $(LAYOUT_SETTINGS) flow/eco_metal.tcl FORCE
-	@$(STAMP) --set threads=$(NRC_THREADS)
-
-$(ECO_LAYOUT)/7_1_routed_changed.def: $(STAMPS)/eco_route
-	NRC_ECO_PATCH=$(ECO_PATCH) NRC_ECO_START_DEF=$(LAYOUT_DIR)/6_final.def \
-		$(call run_layout,flow/eco_metal.tcl,$(ECO_LAYOUT)/7_1_route.log)
-
-$(STAMPS)/eco_splice: $(ECO_LAYOUT)/7_1_routed_changed.def $(FINAL) scripts/def_splice.py FORCE
-	@$(STAMP)
-
-$(ECO_LAYOUT)/6_final.def: $(STAMPS)/eco_splice
-	$(PYTHON) scripts/def_splice.py $(LAYOUT_DIR)/6_final.def $(ECO_LAYOUT)/7_1_routed_changed.def \
-		$(ECO_LAYOUT)/changed_nets.txt $@
-
-$(STAMPS)/eco_finish: $(ECO_LAYOUT)/6_final.def $(SDC) $(LAYOUT_SETTINGS) flow/eco_metal_finish.tcl FORCE
-	@$(STAMP) --set threads=$(NRC_THREADS)
-
-$(ECO_FINAL): $(STAMPS)/eco_finish
-	NRC_BUILD=$(ECO_LAYOUT) $(call run_layout,flow/eco_metal_finish.tcl,$(ECO_LAYOUT)/6_final.log)
-	mkdir -p $(dir $(ECO_CHAINS))
-	cp $(LAYOUT_DIR)/reports/cts/scan_chains.txt $(ECO_CHAINS)
-
-$(STAMPS)/eco_gds: $(ECO_LAYOUT)/6_final.def flow/gds_merge.py FORCE
-	@$(STAMP)
-
-$(ECO_GDS): $(STAMPS)/eco_gds
-	$(PYTHON_EXE) flow/gds_merge.py $(ECO_LAYOUT)/6_final.def $@
-
-# the layout picture with the changed nets marked, whole and around the patch
-ECO_WINDOW ?= $(ECO_PICTURE_WINDOW)
-
-$(ECO_PICTURE): $(ECO_LAYOUT)/6_final.def scripts/layout_picture.py
-	mkdir -p $(dir $@)
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(ECO_LAYOUT)/6_final.def --out $@ \
-		--mark-nets $(ECO_LAYOUT)/changed_nets.txt --window $(ECO_WINDOW)
-
-eco-layout: $(ECO_FINAL) $(ECO_GDS) $(ECO_PICTURE)
-
-# A functional ECO, which adds cells, on the same start: the registers that ECO_UNITS hold and
-# whose next state changed are copied into the database with their cones, the scan chains are
-# recut, and the changed nets are repaired and routed. Releases 1.2 and 1.3 were built so from
-# release 1.1 (see the README for their tags). ECO_JOINED names gates that stay in place with their
-# reset input joined to the data input.
-ECO_UNITS ?=
-ECO_JOINED ?=
-FUNCTIONAL_ECO := $(ECO_DIR)/functional
-FUNCTIONAL_PATCH := $(FUNCTIONAL_ECO)/patch.tcl
-functional_inputs = $(if $(ECO_UNITS),,$(error ECO_UNITS names no unit))
-
-$(STAMPS)/functional_cones: $(NETLIST) $(ECO_NETLIST) $(FINAL) scripts/eco_cones.py FORCE
-	@$(functional_inputs)$(STAMP) --set units="$(ECO_UNITS)" --set joined="$(ECO_JOINED)"
-
-$(FUNCTIONAL_PATCH): $(STAMPS)/functional_cones
-	mkdir -p $(FUNCTIONAL_ECO)/reports
-	$(PYTHON) scripts/eco_cones.py $(NETLIST) $(ECO_NETLIST) --lib $(CHECK_LIBS) --def $(LAYOUT_DIR)/6_final.def \
-		--layout $(LAYOUT_DIR)/6_final.v --units $(ECO_UNITS) $(if $(ECO_JOINED),--join $(ECO_JOINED)) \
-		--out $(FUNCTIONAL_ECO)/patch.json > $(FUNCTIONAL_ECO)/reports/cones.txt
-	cat $(FUNCTIONAL_ECO)/reports/cones.txt
-
-$(STAMPS)/functional_patch: $(FINAL) $(FUNCTIONAL_PATCH) $(LAYOUT_SETTINGS) flow/eco_common.tcl flow/eco_patch.tcl FORCE
-	@$(STAMP) --set threads=$(NRC_THREADS)
-
-$(FUNCTIONAL_ECO)/7_1_patch.odb: $(STAMPS)/functional_patch
-	NRC_ECO_BUILD=$(FUNCTIONAL_ECO) NRC_ECO_PATCH=$(FUNCTIONAL_PATCH) \
-		$(call run_layout,flow/eco_patch.tcl,$(FUNCTIONAL_ECO)/7_1_patch.log)
-
-$(STAMPS)/functional_scan: $(FUNCTIONAL_ECO)/7_1_patch.odb $(LAYOUT_DIR)/reports/cts/scan_chains.txt flow/scan.tcl \
-		flow/eco_common.tcl flow/eco_scan.tcl scripts/scan_recut.py FORCE
-	@$(STAMP) --set threads=$(NRC_THREADS)
-
-$(FUNCTIONAL_ECO)/7_2_scan.odb: $(STAMPS)/functional_scan
-	NRC_ECO_BUILD=$(FUNCTIONAL_ECO) NRC_ECO_START_CHAINS=$(LAYOUT_DIR)/reports/cts/scan_chains.txt \
-		$(call run_layout,flow/eco_scan.tcl,$(FUNCTIONAL_ECO)/7_2_scan.log)
-
-$(STAMPS)/functional_route: $(FUNCTIONAL_ECO)/7_2_scan.odb $(SDC) $(LAYOUT_SETTINGS) flow/eco_common.tcl \
-		flow/eco_route.tcl FORCE
-	@$(STAMP) --set threads=$(NRC_THREADS)
-
-$(FUNCTIONAL_ECO)/7_3_route.odb: $(STAMPS)/functional_route
-	NRC_ECO_BUILD=$(FUNCTIONAL_ECO) NRC_ECO_START_SPEF=$(LAYOUT_DIR)/6_final.spef \
-		$(call run_layout,flow/eco_route.tcl,$(FUNCTIONAL_ECO)/7_3_route.log)
-
-eco-functional: $(FUNCTIONAL_ECO)/7_3_route.odb
-
-# hand-off views of the ECO database, by the same rules as the release's, with the patched SVF,
-# and the masks that change against the base layout's GDS
-ECO_RELEASE_TEXT = LAYOUT_REVISION="$(ECO_LAYOUT_REVISION), metal-only on $(LAYOUT_REVISION)" \
-	FUNCTION_ID=$(ECO_FUNCTION_ID) FUNCTION_IDCODE=$(ECO_FUNCTION_IDCODE) FUNCTION_RELEASE=$(RELEASE)
-
-eco-handoff: eco-layout $(ECO_SOURCE)/.patched $(GDS)
-	$(MAKE) grade-handoff LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF=$(ECO_HANDOFF) STAMPS=$(ECO_DIR)/stamps $(ECO_RELEASE_TEXT) \
-		-o $(ECO_FINAL) -o $(ECO_GDS) -o $(ECO_CHAINS)
-	cp $(ECO_SOURCE)/tests/cases/bist/bist.svf $(ECO_HANDOFF)/$(TOP)_bist.svf
-	$(PYTHON_EXE) scripts/compare_masks.py $(GDS) $(ECO_HANDOFF)/$(TOP).gds \
-		> $(ECO_HANDOFF)/reports/masks.txt || (cat $(ECO_HANDOFF)/reports/masks.txt; exit 1)
-	cat $(ECO_HANDOFF)/reports/masks.txt
-	sed -n 's/^compare_masks: masks to change: /masks that change against layout revision $(LAYOUT_REVISION): /p' \
-		$(ECO_HANDOFF)/reports/masks.txt >> $(ECO_HANDOFF)/release.txt
-	grep -q '^masks that change' $(ECO_HANDOFF)/release.txt
-	cat $(ECO_HANDOFF)/release.txt
-
-# The ECO configurations' record rows are copies of their bases' rows (runs 044 and 050), so
-# that the record check compares each ECO layout with its base.
-eco-record-rows:
-	$(PYTHON) scripts/eco_record_rows.py runs/signoff.csv nickeline_rc=nickeline_rc_eco \
-		nickeline_rc_1250=nickeline_rc_1250_eco
-
-# the ECO's netlist against the patched RTL, through the netlist synthesized from it
-eco-equiv: $(ECO_FINAL) $(ECO_NETLIST)
-	NRC_SYNTH_DIR=$(ECO_SYNTH_DIR) NRC_RTL="$(ECO_RTL)" $(call run_equivalence,$(ECO_LAYOUT)/6_final.v,$(BUILD)/equiv/eco)
-
-# the ECO's own configuration, with the grade's limits, a [frozen] table and its own goals
-ECO_SIGNOFF = signoff run $(ECO_CONFIG) -j $(NRC_THREADS) $(SIGNOFF_FLAGS)
-ECO_SCAN_SHIFT = NRC_SCAN_NETLIST=$(ECO_LAYOUT)/6_final.v NRC_SCAN_CHAINS=$(ECO_CHAINS) \
-	NRC_SCAN_BUILD=$(BUILD)/eco_scan_shift bash tools/scan_shift.sh
-
-# The DRC deck runs on a draw of windows. The further draws of ECO_DRC_SEEDS (each grade's, chosen
-# from the window clips of the draws so that together they hold every window with a change) run
-# until every window that holds a changed net or cell has been checked, and the target fails if
-# one is left. A draw already made on this GDS is taken again.
-eco_drc_covered = $(PYTHON_EXE) scripts/drc_windows.py $(1) --def $(ECO_LAYOUT)/6_final.def \
-	--changes eco $(LAYOUT_DIR)/6_final.def $(ECO_LAYOUT)/6_final.def > $(BUILD)/signoff/eco_drc_windows.txt \
-	&& grep 'checked by the draws' $(BUILD)/signoff/eco_drc_windows.txt \
-	| awk '{ print; exit !($$5 == $$7) }'
-
-eco-drc-windows:
-	@runs="$(BUILD)/signoff/$(NAME)_eco"; \
-	for seed in $(ECO_DRC_SEEDS) last; do \
-	  if $(call eco_drc_covered,$$runs); then exit 0; fi; \
-	  if [ $$seed = last ]; then echo "windows with changes are left unchecked after the draws $(ECO_DRC_SEEDS)"; exit 1; fi; \
-	  draw=$(BUILD)/signoff/$(NAME)_eco_drc_$$seed; \
-	  if [ ! $$draw/report.json -nt $(ECO_GDS) ]; then \
-	    signoff run $(ECO_CONFIG) --only drc --seed $$seed -j $(NRC_THREADS) --out $$draw > $$draw.log 2>&1 \
-	      || { tail -5 $$draw.log; exit 1; }; \
-	  fi; \
-	  runs="$$runs $$draw"; \
-	done
-
-eco-signoff: eco-layout $(ECO_SOURCE)/.patched
-	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(NAME)_eco
-	$(MAKE) eco-equiv eco-drc-windows
-	NRC_XCHECK_NETLIST=$(ECO_LAYOUT)/6_final.v bash tools/xcheck.sh
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT)/6_final.def
-	$(ECO_SCAN_SHIFT)
-	$(PYTHON) scripts/check_targets.py --netlist $(ECO_LAYOUT)/6_final.v --def $(ECO_LAYOUT)/6_final.def \
-		--report $(BUILD)/signoff/$(NAME)_eco/report.json --design $(ECO_DESIGN_JSON) --hold-cells-max $(HOLD_CELLS_MAX)
-	$(PYTHON) scripts/check_spares.py --def $(ECO_LAYOUT)/6_final.def --spares $(LAYOUT_DIR)/reports/spares/spares.csv \
-		--chains $(ECO_CHAINS) --used $(ECO_MAPPING)
-	$(MAKE) eco-corrector wrap
-
 # hand-off views of the final layout
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
@@ -454,28 +227,20 @@ rc_of = $(if $(filter ss,$(1)),max,min)
 
 export NRC_HANDOFF := $(HANDOFF)
 
-# every grade's views of release 2.1, each from its ECO database into its own folder; base-handoff
-# writes the views of the base layouts of release 2.0.2
+# every grade's views, each into its own folder
 handoff:
-	$(foreach grade,$(GRADES),$(MAKE) eco-handoff GRADE=$(grade) || exit 1;)
-
-base-handoff:
 	$(foreach grade,$(GRADES),$(MAKE) grade-handoff GRADE=$(grade) || exit 1;)
 
 grade-handoff: $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP)_bist.svf $(HANDOFF_REPORTS)/abstract.txt \
 	$(HANDOFF_REPORTS)/abstract_access.txt $(HANDOFF_REPORTS)/pin_check.txt $(HANDOFF_REPORTS)/sdc_timing.txt \
 	scan-description $(HANDOFF)/release.txt
 
-RELEASE := 2.1
+RELEASE := 2.2
 
-# The layout revision names the grade's layout, and the ID register and IDCODE the function. The
-# base layouts carry the release 2.0 function (layout revisions 2.0.1 and 2.0.1-1250, as released
-# in 2.0.2); release 2.1 changes the function and its marks metal-only on them.
-FUNCTION_ID := 0x4E520200
-FUNCTION_IDCODE := 0x44E52001
-FUNCTION_RELEASE := 2.0
-ECO_FUNCTION_ID := 0x4E520201
-ECO_FUNCTION_IDCODE := 0x54E52001
+# the layout revision names the grade's layout, and the ID register and IDCODE the function
+FUNCTION_ID := 0x4E520202
+FUNCTION_IDCODE := 0x64E52001
+FUNCTION_RELEASE := 2.2
 
 $(HANDOFF)/release.txt: FORCE
 	mkdir -p $(HANDOFF)
@@ -802,38 +567,49 @@ bench-sweep:
 	bash tools/bench_sweep.sh $(DESIGN_JSON) $(BUILD)/bench_sweep $(SWEEP_JOBS) $(SWEEP_PERIODS)
 	$(PYTHON) scripts/bench_sweep.py $(DESIGN_JSON) $(BUILD)/bench_sweep $(SWEEP_PERIODS)
 
+# The port interface and the corrector bench stay locked at release 2.0.2, so the runs below take
+# the bench from a copy of tb/ with tb/patches applied: clock edges counted in 64 bits for runs
+# past 2.1 ms, and the corrector bench's PLAN_END count from 65,535 to 1.
+BENCH_COPY := $(BUILD)/bench_copy
+BENCH_PATCHES := $(sort $(wildcard tb/patches/*.patch))
+CLK_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+bench_copy_description = sed 's|"tb/|"$(BENCH_COPY)/tb/|' $(1) > $(2)
+
+$(STAMPS)/bench_copy: $(TB_FILES) FORCE
+	@$(STAMP)
+
+$(BENCH_COPY)/.patched: $(STAMPS)/bench_copy
+	rm -rf $(BENCH_COPY)
+	mkdir -p $(BENCH_COPY)
+	cp -r tb $(BENCH_COPY)/
+	set -e; for patch in $(BENCH_PATCHES); do patch -p1 -s -d $(BENCH_COPY) < $$patch; done
+	touch $@
+
 # A bench of the corrector alone, outside the sign-off list, which reaches the DEVIATION capture
 # at an early plan load, a bits_last update in the cycle of a CONTROL release and the wrap of
-# the PLAN_END count; the top-level bench reaches none of them from the ports.
-corrector:
+# the PLAN_END count; the top-level bench reaches none of them from the ports. It runs at the
+# grade's clock, which stands ahead of the one that the run script adds.
+corrector: $(BENCH_COPY)/.patched
+	$(call bench_copy_description,tb/corrector.json,$(BENCH_COPY)/corrector.json)
+	bash tools/bench_run.sh $(BENCH_COPY)/corrector.json +test=corrector +period_ns=$(CLK_PERIOD)
+
+# The corrector bench as locked, which expects the count to wrap to 0, as release 2.0.2 did. It
+# fails on this RTL and stands as a listed miss outside signoff and CI.
+corrector-locked:
 	bash tools/bench_run.sh tb/corrector.json +test=corrector
 
-# The corrector bench and the wrap run (+test=wrap, 65,537 frames in some four minutes, outside
-# CI) on the patched copy, at the clk period of the grade's ECO design description. The
-# descriptions in eco/ name the copies in build/ and build_1250/, and the targets point them at
-# this build's copy. The corrector bench takes the first +period_ns, so the grade's stands ahead
-# of the one that the run script adds.
-.PHONY: eco-corrector wrap wrap-one-block
-
-ECO_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(ECO_DESIGN_JSON)"))["clocks"][0]["period_ns"])')
-eco_description = sed 's|build\(_1250\)\?/eco/src/|$(ECO_SOURCE)/|' $(1) > $(2)
+# The wrap run (+test=wrap, 65,537 frames of two blocks in some four minutes) and 64 frames of
+# one block each, at the grade's clock, outside CI
 # wall time in seconds, about four times that of the runs at 0.909 and 0.795 ns
 WRAP_TIMEOUT ?= 1000
 
-eco-corrector: $(ECO_SOURCE)/.patched
-	$(call eco_description,eco/corrector.json,$(ECO_DIR)/corrector.json)
-	bash tools/bench_run.sh $(ECO_DIR)/corrector.json +test=corrector +period_ns=$(ECO_PERIOD)
+wrap: $(BENCH_COPY)/.patched
+	$(call bench_copy_description,$(DESIGN_JSON),$(BENCH_COPY)/design.json)
+	bash tools/wrap_run.sh $(BENCH_COPY)/design.json $(BUILD)/wrap $(WRAP_TIMEOUT)
 
-wrap: $(ECO_SOURCE)/.patched
-	$(call eco_description,$(ECO_DESIGN_JSON),$(ECO_DIR)/design.json)
-	bash tools/wrap_run.sh $(ECO_DIR)/design.json $(ECO_DIR)/wrap $(WRAP_TIMEOUT)
-
-# The wrap run on frames of one block each. It fails on the release 2.0.2 and 2.1 RTL, whose
-# drain ends before a one-block frame's result reaches the accumulator, and stands as a listed
-# miss outside eco-signoff, signoff and CI.
-wrap-one-block: $(ECO_SOURCE)/.patched
-	$(call eco_description,$(ECO_DESIGN_JSON),$(ECO_DIR)/design.json)
-	bash tools/wrap_run.sh $(ECO_DIR)/design.json $(ECO_DIR)/wrap_one_block $(WRAP_TIMEOUT) +wrap_blocks=1 \
+wrap-one-block: $(BENCH_COPY)/.patched
+	$(call bench_copy_description,$(DESIGN_JSON),$(BENCH_COPY)/design.json)
+	bash tools/wrap_run.sh $(BENCH_COPY)/design.json $(BUILD)/wrap_one_block $(WRAP_TIMEOUT) +wrap_blocks=1 \
 		+wrap_frames=64
 
 # the pins, outline and keep-out against the release 1.3 abstract, which the chip has placed
@@ -874,32 +650,17 @@ spare-map:
 
 # what CI runs on every landing: all of it on the 1.1 GHz grade, and on the 1.25 GHz grade the
 # bench at its clock, the flow through placement, the early sign-off, equivalence and the floorplan
-ci: bench mutants place early equiv check-floorplan xcheck corrector eco-bench eco-corrector
+ci: bench mutants place early equiv check-floorplan xcheck corrector
 	$(MAKE) ci-grade GRADE=1250
 
-ci-grade: bench place early equiv check-floorplan eco-bench
-
-# the patched copy's design description and bench runs under the ECO configuration
-eco-bench: $(CHECKS)/eco_bench
-
-$(STAMPS)/eco_bench: $(STAMPS)/eco_source $(ECO_DESIGN_JSON) $(ECO_CONFIG) $(SIGNOFF_FILES) FORCE
-	@$(STAMP)
-
-$(CHECKS)/eco_bench: $(STAMPS)/eco_bench $(ECO_SOURCE)/.patched
-	@rm -f $@
-	$(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
-	@mkdir -p $(CHECKS) && touch $@
+ci-grade: bench place early equiv check-floorplan
 
 # a grade's hand-off views against those of another build (HANDOFF_REFERENCE), file by file
 handoff-compare:
 	$(PYTHON) scripts/compare_handoff.py $(HANDOFF_REFERENCE) $(HANDOFF)
 
-# Every grade's base layout to GDS, its metal-only ECO, the ECO's sign-off and the own checks.
-# base-signoff signs off the base layouts with the release 2.0.2 configurations.
+# every grade's layout to GDS, its sign-off and the own checks
 signoff:
-	$(foreach grade,$(GRADES),$(MAKE) eco-signoff GRADE=$(grade) || exit 1;)
-
-base-signoff:
 	$(foreach grade,$(GRADES),$(MAKE) grade-signoff GRADE=$(grade) || exit 1;)
 
 grade-signoff: layout
@@ -909,7 +670,7 @@ grade-signoff: layout
 	$(SCAN_SHIFT)
 	$(CHECK_TARGETS)
 	$(SPARE_CHECK)
-	$(MAKE) pin-check corrector
+	$(MAKE) pin-check corrector wrap wrap-one-block
 
 versions:
 	@$(tool_versions)
