@@ -125,14 +125,16 @@ STATUS [4] plan loaded,       the edge that changes ``qp_plan_ready`` and
                               keeps its value after a release
 STATUS [8] geometry refused,  edge a + 2, where edge a accepts the first beat of
 CONTROL [0] commit pending    the frame-start block (the commit), also when
-cleared                       the commit is refused
+cleared                       the geometry is refused
 CONTROL [0] commit pending    the serving edge of the write of CONTROL.commit
 set
 GAP, OFFSET, PLAN_TOTAL,      the edge before the one that raises
 FRAMES                        ``qp_plan_ready``
 STALE                         edge j + 2 for a report accepted at edge j and
                               dropped
-STALE and FRAMES cleared      the edge after the serving edge of the clear
+STALE and FRAMES cleared      the edge after the serving edge of the clear. A
+                              clear and an increment at one edge leave the
+                              count at 1.
 DEVIATION, PLAN_END           the edge given in the specification's Plan end
                               section
 STATUS [7] BIST active        a few edges after the BIST start crosses from
@@ -208,14 +210,18 @@ addr   name           type fields                                               
 ====== ============== ==== ========================================================= ============
 0x000  ID             RO   [31:8] block and major revision, [7:0] minor revision     0x4E520201
 0x004  CONTROL        W    [0] commit, [1] release plan, [2] clear counters           0
-                           (write 1; each bit acts once); reads [0] commit pending
-0x008  STATUS         RO   [3:0] phase, [4] plan loaded, [6:5] plan frame,            --
-                           [7] BIST active, [8] geometry refused
+                           (STALE and FRAMES) (write 1; each bit acts once);
+                           reads [0] commit pending
+0x008  STATUS         RO   [3:0] phase (0 clear, 1 open, 2 first pass, 3 drain,       --
+                           4 fit, 5 search, 6 wait map, 7 plan write, 8 restart),
+                           [4] plan loaded, [6:5] plan frame, [7] BIST active,
+                           [8] geometry refused
 0x00C  STALE          RO   [15:0] stale reports (saturating)                          0
-0x010  GAP            RO   [16:0] last frame gap in cycles (saturating)               0
-0x014  OFFSET         RO   [5:0] last frame offset, sign-extended                     0
+0x010  GAP            RO   [16:0] last frame gap in cycles, also counting a wait      0
+                           for the plan map (saturating at 131,071)
+0x014  OFFSET         RO   [31:0] last frame offset, signed (-32 to 31)               0
 0x018  PLAN_TOTAL     RO   [31:0] last plan total in bits (saturating)               0
-0x01C  FRAMES         RO   [15:0] frames planned                                      0
+0x01C  FRAMES         RO   [15:0] frames planned, modulo 2**16                        0
 0x020  DEVIATION      RO   [31:0] final deviation of the last ended plan, signed     0
 0x024  PLAN_END       RO   [15:0] ended plans (wraps to 1), [17:16] frame of the     0
                            plan, [18] released by CONTROL
@@ -229,9 +235,12 @@ addr   name           type fields                                               
 0x05C  SLOPE_RANGE    RW   [10:0] b_min, [26:16] b_max (Q3.8)                         64, 1024
 ====== ============== ==== ========================================================= ============
 
+Bits outside the fields read 0.
+
 A geometry whose CTU count exceeds 2,048, or whose region count exceeds 512,
-is not loaded at the commit: the previous geometry stays and STATUS bit 8 is
-set until a geometry is loaded. A b_min of 0 is taken as 1.
+is not loaded at the commit, while the rest of the set is. The previous
+geometry stays, and STATUS bit 8 is set until a geometry is loaded. A b_min of
+0 is taken as 1.
 
 ID bits 31:8 (0x4E5202 from release 2.0) change only with a full mask set.
 The minor revision in bits 7:0 comes from revision cells, and a revision made

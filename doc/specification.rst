@@ -306,6 +306,8 @@ search       six passes find the frame offset                 allocator (read)
 wait map     the plan map is still in use by the final pass   allocator (holds them)
 plan write   the plan map is written                          allocator (CTU and region banks read,
                                                               plan map written)
+restart      the 256 cycles after a frame-start block that    accumulator
+             arrives during a first pass
 ============ ================================================ =========================================
 
 After the plan write the plan is loaded into the corrector, ``qp_plan_ready``
@@ -318,7 +320,8 @@ which waits until the previous plan is released.
 After ``rst_n``, the sequencer starts at the clear, and beats are discarded
 until the next frame-start block, so a plan is never paired with a wrong frame.
 A frame-start block that arrives during a first pass starts a new frame in
-place of the unfinished one.
+place of the unfinished one, and the sequencer goes through the restart and
+the clear to the first pass of the new frame.
 
 The RTL of releases 2.0 to 2.1 ends the drain once the accumulator is empty,
 without waiting for the lanes. A frame whose first result has not reached the
@@ -331,11 +334,11 @@ Frame gap
 ---------
 
 The gap runs from the clock edge that accepts the frame-end block's last beat
-to the first edge at which ``qp_plan_ready`` is high, when the plan map is free
-at that time. At the 8K geometry it is the sum of the drain, the fit (510
-regions at a fixed number of cycles each), the search (six passes of 2,040 CTUs
-and the pipeline) and the plan write (2,040 CTUs and the pipeline). Its measured
-value is recorded in the README, and it must stay under 99,000 cycles.
+to the first edge that samples ``qp_plan_ready`` high. With the plan map free,
+at the 8K geometry it is the sum of the drain, the fit (510 regions at a fixed
+number of cycles each), the search (six passes of 2,040 CTUs and the pipeline)
+and the plan write (2,040 CTUs and the pipeline). Its measured value is
+recorded in the README, and it must stay under 99,000 cycles.
 
 Configuration and shadow registers
 ----------------------------------

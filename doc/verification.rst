@@ -39,7 +39,7 @@ longer in it. The bench gives these figures on the RTL:
 figure                   measured  limit        run
 ======================== ========= ============ =============================
 bench_gsample_per_s      8.807     3.98 or more workload
-bench_gap_cycles         42,024    99,000       workload
+bench_gap_cycles         42,025    99,000       workload
 bench_qp_latency_cycles  5         5            workload
 bench_bist_cycles        20,484    25,000       bist
 ======================== ========= ============ =============================
@@ -744,8 +744,8 @@ description runs every bench run with ``clk`` at 0.795 ns (*Design review*,
 DR-33), where ``reg_clk`` and ``tck`` stand in ratios of 5.03 and 25.16 to it.
 At that clock eight of the twelve runs pass on the RTL, on the synthesized
 netlist and on the final netlist, the BIST run among them (20,484 cycles), and
-the workload measures 10.069 Gsample/s with the same frame gap (42,024 cycles)
-and QP answer latency (5 cycles) as at 0.909 ns (run 050). Four runs fail:
+the workload measures 10.069 Gsample/s with the same frame gap and QP answer
+latency (5 cycles) as at 0.909 ns (run 050). Four runs fail:
 
 ======== ================================================================
 run      error
