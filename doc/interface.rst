@@ -60,26 +60,41 @@ edge. ``qp_req_ready`` is low only while the core is in reset.
 
 The encoder tags each request with the number of the frame that it codes. A
 request is answered from the plan only when a plan is loaded and its
-``qp_plan_frame`` equals ``qp_req_frame``. The encoder codes a frame for which
-no plan is loaded on the fallback answers, without waiting for a plan, and
-reports its bits all the same (they are counted as stale).
+``qp_plan_frame`` equals ``qp_req_frame``. The specification's Correction and
+Plan end sections give the edges at which the load and the release of a plan
+reach the requests. The encoder codes a frame for which no plan is loaded on
+the fallback answers, without waiting for a plan, and reports its bits all the
+same (they are counted as stale).
+
+If the encoder finishes a frame before its plan is loaded, or skips a frame,
+no report releases that frame's plan, and software must release it by CONTROL
+(STATUS shows the plan's frame). The next plan waits for the release, and
+``smp_ready`` stays low until then.
 
 Bit reports
 -----------
 
 Every report input is registered at the port, and a report accepted at edge j
-enters the report buffer at edge j + 1. It reads its planned bits from the plan
-map in a fixed slot two edges after that. A QP request that would use the map
-in that slot is held for one cycle in a second register and still answered
-exactly five edges after its acceptance. The report's effect on the answers is
-seen by every request accepted at edge j + 5 or later, and its ``bits_last``
-release by every request accepted at edge j + 8 or later.
+enters the report buffer at edge j + 1. It is checked at edge j + 2, against
+the plan that ``qp_plan_ready`` shows after edge j + 1, and a report that finds
+no plan loaded there is dropped as stale. A report that passes the check reads
+its planned bits from the plan map in a fixed slot at edge j + 3. A QP request
+that would use the map in that slot is held for one cycle in a second register
+and still answered exactly five edges after its acceptance. The report's effect
+on the answers is seen by every request accepted at edge j + 5 or later, and
+its ``bits_last`` release by every request accepted at edge j + 8 or later.
 
 ``bits_ready`` is registered and computed from registered state alone, so it
 is low in the cycle after every cycle in which it was high, whether a report
 was taken or not. It is also low while a report or a held request occupies
 the map. A report is taken at most once every four cycles (a stale one once
 every three), and no report is lost or taken twice.
+
+The map has one read a cycle, so a request answered from the plan that meets a
+held request is held in its turn. While such requests are accepted at every
+edge after a report, each one is held and ``bits_ready`` stays low, so a report
+can wait without bound. The next report can be accepted at the second edge
+after the first edge that accepts no such request.
 
 Register port
 -------------
@@ -253,10 +268,8 @@ Plan end registers
 ~~~~~~~~~~~~~~~~~~
 
 DEVIATION and PLAN_END hold the final figures of the last plan that ended, as
-the specification's Plan end section defines. Both are written at the same
-``clk`` edge. DEVIATION is a two's complement value. PLAN_END bit 18 is 0 when
-the plan ended with the update of its ``bits_last`` report, also when a CONTROL
-release came in the same cycle. Bits 31:19 of PLAN_END read 0.
+the specification's Plan end section defines, PLAN_END bit 18 included. Both
+are written at the same ``clk`` edge. DEVIATION is a two's complement value.
 
 A plan can end between two reads, so software reads the pair in this order:
 

@@ -216,8 +216,9 @@ A QP request of the plan's frame for a CTU inside the geometry is answered with
 Any other request, or any request while no plan is loaded, is answered with
 ``fallback_qp`` and ``qp_rsp_fallback`` high. The answer is always on the
 response ports exactly five cycles after the request is accepted. While no
-plan is loaded, ``fallback_qp`` is the working set's. A request accepted at or
-after the first edge with ``qp_plan_ready`` high is answered from that plan. A
+plan is loaded, ``fallback_qp`` is the working set's. A request accepted at the
+edge that raises ``qp_plan_ready``, or later, is answered from that plan. One
+accepted at the edge that lowers it, or later, gets the fallback answer. A
 report's effect on ``delta`` is seen by every request accepted eight or more
 cycles after the report is accepted, and by none accepted before it.
 
@@ -255,18 +256,20 @@ release by CONTROL leaves the reports that are already in the update pipeline
 (the checked entry, the three report stages and the update stage) to update
 ``dev``, and the figures are written at the first edge at which none of them
 remains, or at the edge that loads the next plan if that comes first. PLAN_END
-records a release by CONTROL only when the release bit alone ended the plan.
-When the ``bits_last`` update and a CONTROL release fall in one cycle, the plan
-counts as ended by its last report.
+bit 18 is 1 when CONTROL released the plan, that is when the release acts
+before the edge at which the update of the ``bits_last`` report is made, also
+when that report is already in the update pipeline. When the two fall at one
+edge, the plan counts as ended by its last report and bit 18 is 0.
 
-For a release by CONTROL at edge R, the last report that reaches the plan is
-the one checked at edge R, because every report checked later is dropped while
-no plan is loaded. Its update is made at edge R + 5, so the update pipeline is
-empty from edge R + 6 and the figures are written at that edge at the latest.
-After a release by ``bits_last`` the pipeline is already empty, since every
-later report of the plan is dropped at the check. The next plan is loaded only
-after its plan write, which waits for the release and takes N + 19 cycles for
-a geometry of N CTUs. The load therefore comes at least N + 22 edges after the
+A release by CONTROL served at edge s acts at edge R = s + 1, where it lowers
+``qp_plan_ready``. The last report that reaches the plan is then the one
+checked at edge R, because every report checked later is dropped while no plan
+is loaded. Its update is made at edge R + 5, so the update pipeline is empty
+from edge R + 6 and the figures are written at that edge at the latest. After a
+release by ``bits_last`` the pipeline is already empty, since every later
+report of the plan is dropped at the check. The next plan is loaded only after
+its plan write, which waits for the release and takes N + 19 cycles for a
+geometry of N CTUs. The load therefore comes at least N + 22 edges after the
 release, 23 edges at the smallest geometry (1 x 1) and 2,062 at the 8K
 geometry, and in the block the figures are always written once the last update
 has been made. A load within five edges of a release can only be driven at the
@@ -315,7 +318,9 @@ rises with ``qp_plan_frame``, and the sequencer returns to the clear. The
 sample stream's ready stays low from the frame-end block's last beat to the end
 of that clear, so the banks are never cleared while the allocator still needs
 them. The plan map is used by the corrector in every phase but the plan write,
-which waits until the previous plan is released.
+which waits until the previous plan is released. That release can need a
+write to CONTROL (*Nickeline-RC interface*, section The QP request and the
+response).
 
 After ``rst_n``, the sequencer starts at the clear, and beats are discarded
 until the next frame-start block, so a plan is never paired with a wrong frame.
