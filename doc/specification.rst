@@ -48,13 +48,18 @@ bits   field
 5:0    CTU column
 ====== ==============================================================
 
+Bit 15 must be 0 on the other three beats, because outside a frame every beat
+is read for a frame start. The plan takes the frame number of the frame-start
+block.
+
 Every block of a CTU, luma and chroma, must arrive contiguously: once a block
 of another CTU has been sent, no further block of the earlier CTU may follow in
 the same frame. The CTUs themselves may come in any order. The block counts
-beats from each frame-start block, so a frame must consist of whole blocks.
-A block whose CTU lies outside the geometry is accepted and ignored. A CTU
-that receives no block keeps a zero word and adds no point to its region. It
-is still planned, with ``log2q(0) = 0``.
+beats from each frame-start block, so a frame must consist of whole blocks. A
+block whose CTU lies outside the geometry is accepted. Its samples are ignored,
+and its frame-start and frame-end marks act. A CTU that receives no block keeps
+a zero word and adds no point to its region. It is still planned, with
+``log2q(0) = 0``.
 
 Throughout, ``clamp(v, lo, hi) = min(max(v, lo), hi)``.
 
