@@ -793,7 +793,11 @@ Releases 1.1 and 1.2 serve it again 9 ``reg_clk`` edges after the reset ends,
 so a host of those releases must drop ``reg_req`` at ``reg_rst_n``. The TAP has no TRST
 pin and powers up in an arbitrary state, so the chip resets it with TMS high
 at five rising ``tck`` edges before it first uses the TAP. ``tdo_en`` is known
-only from the falling edge after that.
+only from the falling edge after that. The walk to Test-Logic-Reset can start
+a BIST run (*Nickeline-RC test*, section TMS reset), so at power-up the chip
+holds ``rst_n`` low from before the first TMS reset until after its fifth
+``tck`` edge. The history flip-flop of the BIST start then takes the level
+during the reset and starts no run.
 
 After ``rst_n`` rises the core leaves reset at the fourth ``clk`` edge.
 ``qp_req_ready`` and ``bits_ready`` are high after that edge, and the first
@@ -869,12 +873,13 @@ test*, section Scan.
 The TAP follows IEEE 1149.1 with a 4-bit instruction register (IDCODE,
 BIST_CONTROL, BIST_STATUS, BYPASS) and no boundary register. ``tdo`` and
 ``tdo_en`` are two-state outputs from flip-flops on the falling ``tck`` edge.
-``tdo_en`` is high in Shift-IR and Shift-DR, and ``tdo`` holds its last
-value while it is low. The block never drives a shared line itself. The chip
-owns the TDO pad or the multiplexer of its TAP chain, and it drives the
-shared TDO from ``tdo`` with ``tdo_en`` as the enable or select. The BIST is
-started and read through the TAP as *Nickeline-RC test* describes, and the
-test sequence is also given as an SVF file (see Hand-off views).
+``tdo_en`` is high in Shift-IR and Shift-DR, and ``tdo`` carries data only
+then (*Nickeline-RC test*, section TDO timing). The block never drives a
+shared line itself. The chip owns the TDO pad or the multiplexer of its TAP
+chain, and it drives the shared TDO from ``tdo`` with ``tdo_en`` as the
+enable or select. The BIST is started and read through the TAP as
+*Nickeline-RC test* describes, and the test sequence is also given as an SVF
+file (see Hand-off views).
 
 Parameters
 ----------

@@ -233,19 +233,21 @@ significant bit of the selected register from the first falling edge in the
 shift state, and each later falling edge presents the next bit. The tester
 drives TMS and TDI for the rising edge and strobes TDO at the rising edge,
 so TDO has half a TCK period to reach the pin. While ``tdo_en`` is low, TDO
-holds its last value and the pad is not driven.
+carries no data and can change at any falling edge.
 
 TMS reset
 ---------
 
 TMS high at five consecutive rising TCK edges puts the controller into
 Test-Logic-Reset, selects IDCODE and clears BIST_CONTROL. The state walk
-alone does this from any known state. A detector of the four previous TMS
-samples and the present one forces the same result at the fifth edge, so
-that a four-state simulation in which every TAP flip-flop starts unknown
-has a known state, instruction and BIST control after the fifth edge, and a
-known ``tdo_en`` after the next falling edge. A test program starts with
-this reset, because the TAP powers up in an arbitrary state.
+alone does this from any known state. A walk to Test-Logic-Reset that starts
+in a DR state passes Update-DR, which writes BIST_CONTROL when it is
+selected and can start a run. A detector of the four previous TMS samples
+and the present one forces the same result at the fifth edge, so that a
+four-state simulation in which every TAP flip-flop starts unknown has a
+known state, instruction and BIST control after the fifth edge, and a known
+``tdo_en`` after the next falling edge. A test program starts with this
+reset, because the TAP powers up in an arbitrary state.
 
 Resets and the BIST
 -------------------
@@ -262,8 +264,9 @@ reset         TAP                                  BIST
 ``rst_n``     unchanged                            a run in progress stops at the fourth core
                                                    edge after the pin edge, the macros return
                                                    to functional use and BIST_STATUS reads 0
-TMS high      Test-Logic-Reset, IDCODE,            a run in progress continues, and the
-              BIST_CONTROL cleared                 cleared control never starts one
+TMS high      Test-Logic-Reset, IDCODE,            a run in progress continues. The cleared
+              BIST_CONTROL cleared                 control starts none, but the walk can pass
+                                                   Update-DR and start one (see TMS reset)
 ``reg_rst_n`` unchanged                            unchanged
 ============= ==================================== ===========================================
 
