@@ -60,26 +60,41 @@ edge. ``qp_req_ready`` is low only while the core is in reset.
 
 The encoder tags each request with the number of the frame that it codes. A
 request is answered from the plan only when a plan is loaded and its
-``qp_plan_frame`` equals ``qp_req_frame``. The encoder codes a frame for which
-no plan is loaded on the fallback answers, without waiting for a plan, and
-reports its bits all the same (they are counted as stale).
+``qp_plan_frame`` equals ``qp_req_frame``. The specification's Correction and
+Plan end sections give the edges at which the load and the release of a plan
+reach the requests. The encoder codes a frame for which no plan is loaded on
+the fallback answers, without waiting for a plan, and reports its bits all the
+same (they are counted as stale).
+
+If the encoder finishes a frame before its plan is loaded, or skips a frame,
+no report releases that frame's plan, and software must release it by CONTROL
+(STATUS shows the plan's frame). The next plan waits for the release, and
+``smp_ready`` stays low until then.
 
 Bit reports
 -----------
 
 Every report input is registered at the port, and a report accepted at edge j
-enters the report buffer at edge j + 1. It reads its planned bits from the plan
-map in a fixed slot two edges after that. A QP request that would use the map
-in that slot is held for one cycle in a second register and still answered
-exactly five edges after its acceptance. The report's effect on the answers is
-seen by every request accepted at edge j + 5 or later, and its ``bits_last``
-release by every request accepted at edge j + 8 or later.
+enters the report buffer at edge j + 1. It is checked at edge j + 2, against
+the plan that ``qp_plan_ready`` shows after edge j + 1, and a report that finds
+no plan loaded there is dropped as stale. A report that passes the check reads
+its planned bits from the plan map in a fixed slot at edge j + 3. A QP request
+that would use the map in that slot is held for one cycle in a second register
+and still answered exactly five edges after its acceptance. The report's effect
+on the answers is seen by every request accepted at edge j + 5 or later, and
+its ``bits_last`` release by every request accepted at edge j + 8 or later.
 
 ``bits_ready`` is registered and computed from registered state alone, so it
 is low in the cycle after every cycle in which it was high, whether a report
 was taken or not. It is also low while a report or a held request occupies
 the map. A report is taken at most once every four cycles (a stale one once
 every three), and no report is lost or taken twice.
+
+The map has one read a cycle, so a request answered from the plan that meets a
+held request is held in its turn. While such requests are accepted at every
+edge after a report, each one is held and ``bits_ready`` stays low, so a report
+can wait without bound. The next report can be accepted at the second edge
+after the first edge that accepts no such request.
 
 Register port
 -------------
@@ -125,14 +140,16 @@ STATUS [4] plan loaded,       the edge that changes ``qp_plan_ready`` and
                               keeps its value after a release
 STATUS [8] geometry refused,  edge a + 2, where edge a accepts the first beat of
 CONTROL [0] commit pending    the frame-start block (the commit), also when
-cleared                       the commit is refused
+cleared                       the geometry is refused
 CONTROL [0] commit pending    the serving edge of the write of CONTROL.commit
 set
 GAP, OFFSET, PLAN_TOTAL,      the edge before the one that raises
 FRAMES                        ``qp_plan_ready``
 STALE                         edge j + 2 for a report accepted at edge j and
                               dropped
-STALE and FRAMES cleared      the edge after the serving edge of the clear
+STALE and FRAMES cleared      the edge after the serving edge of the clear. A
+                              clear and an increment at one edge leave the
+                              count at 1.
 DEVIATION, PLAN_END           the edge given in the specification's Plan end
                               section
 STATUS [7] BIST active        a few edges after the BIST start crosses from
@@ -208,14 +225,18 @@ addr   name           type fields                                               
 ====== ============== ==== ========================================================= ============
 0x000  ID             RO   [31:8] block and major revision, [7:0] minor revision     0x4E520201
 0x004  CONTROL        W    [0] commit, [1] release plan, [2] clear counters           0
-                           (write 1; each bit acts once); reads [0] commit pending
-0x008  STATUS         RO   [3:0] phase, [4] plan loaded, [6:5] plan frame,            --
-                           [7] BIST active, [8] geometry refused
+                           (STALE and FRAMES) (write 1; each bit acts once);
+                           reads [0] commit pending
+0x008  STATUS         RO   [3:0] phase (0 clear, 1 open, 2 first pass, 3 drain,       --
+                           4 fit, 5 search, 6 wait map, 7 plan write, 8 restart),
+                           [4] plan loaded, [6:5] plan frame, [7] BIST active,
+                           [8] geometry refused
 0x00C  STALE          RO   [15:0] stale reports (saturating)                          0
-0x010  GAP            RO   [16:0] last frame gap in cycles (saturating)               0
-0x014  OFFSET         RO   [5:0] last frame offset, sign-extended                     0
+0x010  GAP            RO   [16:0] last frame gap in cycles, also counting a wait      0
+                           for the plan map (saturating at 131,071)
+0x014  OFFSET         RO   [31:0] last frame offset, signed (-32 to 31)               0
 0x018  PLAN_TOTAL     RO   [31:0] last plan total in bits (saturating)               0
-0x01C  FRAMES         RO   [15:0] frames planned                                      0
+0x01C  FRAMES         RO   [15:0] frames planned, modulo 2**16                        0
 0x020  DEVIATION      RO   [31:0] final deviation of the last ended plan, signed     0
 0x024  PLAN_END       RO   [15:0] ended plans (wraps to 1), [17:16] frame of the     0
                            plan, [18] released by CONTROL
@@ -229,9 +250,12 @@ addr   name           type fields                                               
 0x05C  SLOPE_RANGE    RW   [10:0] b_min, [26:16] b_max (Q3.8)                         64, 1024
 ====== ============== ==== ========================================================= ============
 
+Bits outside the fields read 0.
+
 A geometry whose CTU count exceeds 2,048, or whose region count exceeds 512,
-is not loaded at the commit: the previous geometry stays and STATUS bit 8 is
-set until a geometry is loaded. A b_min of 0 is taken as 1.
+is not loaded at the commit, while the rest of the set is. The previous
+geometry stays, and STATUS bit 8 is set until a geometry is loaded. A b_min of
+0 is taken as 1.
 
 ID bits 31:8 (0x4E5202 from release 2.0) change only with a full mask set.
 The minor revision in bits 7:0 comes from revision cells, and a revision made
@@ -244,10 +268,8 @@ Plan end registers
 ~~~~~~~~~~~~~~~~~~
 
 DEVIATION and PLAN_END hold the final figures of the last plan that ended, as
-the specification's Plan end section defines. Both are written at the same
-``clk`` edge. DEVIATION is a two's complement value. PLAN_END bit 18 is 0 when
-the plan ended with the update of its ``bits_last`` report, also when a CONTROL
-release came in the same cycle. Bits 31:19 of PLAN_END read 0.
+the specification's Plan end section defines, PLAN_END bit 18 included. Both
+are written at the same ``clk`` edge. DEVIATION is a two's complement value.
 
 A plan can end between two reads, so software reads the pair in this order:
 

@@ -48,13 +48,18 @@ bits   field
 5:0    CTU column
 ====== ==============================================================
 
+Bit 15 must be 0 on the other three beats, because outside a frame every beat
+is read for a frame start. The plan takes the frame number of the frame-start
+block.
+
 Every block of a CTU, luma and chroma, must arrive contiguously: once a block
 of another CTU has been sent, no further block of the earlier CTU may follow in
 the same frame. The CTUs themselves may come in any order. The block counts
-beats from each frame-start block, so a frame must consist of whole blocks.
-A block whose CTU lies outside the geometry is accepted and ignored. A CTU
-that receives no block keeps a zero word and adds no point to its region. It
-is still planned, with ``log2q(0) = 0``.
+beats from each frame-start block, so a frame must consist of whole blocks. A
+block whose CTU lies outside the geometry is accepted. Its samples are ignored,
+and its frame-start and frame-end marks act. A CTU that receives no block keeps
+a zero word and adds no point to its region. It is still planned, with
+``log2q(0) = 0``.
 
 Throughout, ``clamp(v, lo, hi) = min(max(v, lo), hi)``.
 
@@ -216,8 +221,9 @@ A QP request of the plan's frame for a CTU inside the geometry is answered with
 Any other request, or any request while no plan is loaded, is answered with
 ``fallback_qp`` and ``qp_rsp_fallback`` high. The answer is always on the
 response ports exactly five cycles after the request is accepted. While no
-plan is loaded, ``fallback_qp`` is the working set's. A request accepted at or
-after the first edge with ``qp_plan_ready`` high is answered from that plan. A
+plan is loaded, ``fallback_qp`` is the working set's. A request accepted at the
+edge that raises ``qp_plan_ready``, or later, is answered from that plan. One
+accepted at the edge that lowers it, or later, gets the fallback answer. A
 report's effect on ``delta`` is seen by every request accepted eight or more
 cycles after the report is accepted, and by none accepted before it.
 
@@ -255,18 +261,20 @@ release by CONTROL leaves the reports that are already in the update pipeline
 (the checked entry, the three report stages and the update stage) to update
 ``dev``, and the figures are written at the first edge at which none of them
 remains, or at the edge that loads the next plan if that comes first. PLAN_END
-records a release by CONTROL only when the release bit alone ended the plan.
-When the ``bits_last`` update and a CONTROL release fall in one cycle, the plan
-counts as ended by its last report.
+bit 18 is 1 when CONTROL released the plan, that is when the release acts
+before the edge at which the update of the ``bits_last`` report is made, also
+when that report is already in the update pipeline. When the two fall at one
+edge, the plan counts as ended by its last report and bit 18 is 0.
 
-For a release by CONTROL at edge R, the last report that reaches the plan is
-the one checked at edge R, because every report checked later is dropped while
-no plan is loaded. Its update is made at edge R + 5, so the update pipeline is
-empty from edge R + 6 and the figures are written at that edge at the latest.
-After a release by ``bits_last`` the pipeline is already empty, since every
-later report of the plan is dropped at the check. The next plan is loaded only
-after its plan write, which waits for the release and takes N + 19 cycles for
-a geometry of N CTUs. The load therefore comes at least N + 22 edges after the
+A release by CONTROL served at edge s acts at edge R = s + 1, where it lowers
+``qp_plan_ready``. The last report that reaches the plan is then the one
+checked at edge R, because every report checked later is dropped while no plan
+is loaded. Its update is made at edge R + 5, so the update pipeline is empty
+from edge R + 6 and the figures are written at that edge at the latest. After a
+release by ``bits_last`` the pipeline is already empty, since every later
+report of the plan is dropped at the check. The next plan is loaded only after
+its plan write, which waits for the release and takes N + 19 cycles for a
+geometry of N CTUs. The load therefore comes at least N + 22 edges after the
 release, 23 edges at the smallest geometry (1 x 1) and 2,062 at the 8K
 geometry, and in the block the figures are always written once the last update
 has been made. A load within five edges of a release can only be driven at the
@@ -306,6 +314,8 @@ search       six passes find the frame offset                 allocator (read)
 wait map     the plan map is still in use by the final pass   allocator (holds them)
 plan write   the plan map is written                          allocator (CTU and region banks read,
                                                               plan map written)
+restart      the 256 cycles after a frame-start block that    accumulator
+             arrives during a first pass
 ============ ================================================ =========================================
 
 After the plan write the plan is loaded into the corrector, ``qp_plan_ready``
@@ -313,12 +323,15 @@ rises with ``qp_plan_frame``, and the sequencer returns to the clear. The
 sample stream's ready stays low from the frame-end block's last beat to the end
 of that clear, so the banks are never cleared while the allocator still needs
 them. The plan map is used by the corrector in every phase but the plan write,
-which waits until the previous plan is released.
+which waits until the previous plan is released. That release can need a
+write to CONTROL (*Nickeline-RC interface*, section The QP request and the
+response).
 
 After ``rst_n``, the sequencer starts at the clear, and beats are discarded
 until the next frame-start block, so a plan is never paired with a wrong frame.
 A frame-start block that arrives during a first pass starts a new frame in
-place of the unfinished one.
+place of the unfinished one, and the sequencer goes through the restart and
+the clear to the first pass of the new frame.
 
 The RTL of releases 2.0 to 2.1 ends the drain once the accumulator is empty,
 without waiting for the lanes. A frame whose first result has not reached the
@@ -331,11 +344,11 @@ Frame gap
 ---------
 
 The gap runs from the clock edge that accepts the frame-end block's last beat
-to the first edge at which ``qp_plan_ready`` is high, when the plan map is free
-at that time. At the 8K geometry it is the sum of the drain, the fit (510
-regions at a fixed number of cycles each), the search (six passes of 2,040 CTUs
-and the pipeline) and the plan write (2,040 CTUs and the pipeline). Its measured
-value is recorded in the README, and it must stay under 99,000 cycles.
+to the first edge that samples ``qp_plan_ready`` high. With the plan map free,
+at the 8K geometry it is the sum of the drain, the fit (510 regions at a fixed
+number of cycles each), the search (six passes of 2,040 CTUs and the pipeline)
+and the plan write (2,040 CTUs and the pipeline). Its measured value is
+recorded in the README, and it must stay under 99,000 cycles.
 
 Configuration and shadow registers
 ----------------------------------
