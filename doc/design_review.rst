@@ -425,3 +425,28 @@ DR-40 Used spares stay in the spare class and fail   low      A spare cell whose
       layout at the first spare output that drives a
       net.
 ===== ============================================== ======== ============================================== ==================================
+
+Release 2.2
+-----------
+
+Release 2.2 is a full-layer revision of both grades. It folds the release 2.1
+change into the RTL and mends the drain. The fault below was not found by a
+review. The one-block wrap run of DR-38 showed it, and two further frames
+(cases 1b and 2) showed that the specification's wording of it was too narrow.
+
+===== ============================================== ======== ============================================== ==================================
+id    failing case                                   severity fix                                            covered by
+===== ============================================== ======== ============================================== ==================================
+DR-41 The drain ends once the accumulator is empty.  high     The accumulator is idle only once it has taken ``+test=drain`` and the same cases
+      A frame of one 8 x 8 block with every sample            the current frame's frame-end result, inside   in the ``geometry`` run, both seen
+      0 (GEOMETRY 1 x 1, FIT_FLOOR n_min 7, SLOPE             the geometry or not, and written the run that  to fail on the RTL of release 2.1;
+      0) plans PLAN_TOTAL 1 instead of 32. Two                it closes, so the drain waits for every block  ``make wrap-one-block`` (runs 064
+      blocks of CTU (0, 0) plan 1 instead of 64               of the frame.                                  and 065).
+      when the frame-end block follows within 32
+      cycles. Three blocks outside a 4 x 1 geometry
+      and, 300 cycles later, the frame-end block at
+      CTU (0, 0) plan 4 instead of 66. Each time the
+      frame's blocks inside the geometry were still
+      in the input stage or the lanes with no run
+      open, and the fit read zero words.
+===== ============================================== ======== ============================================== ==================================

@@ -128,7 +128,8 @@ so results of a frame that was cut off by a new frame start keep their place.
 ``frame_end`` (pulse at the acceptance of the frame-end block's last beat),
 from ``nrc_seq``: ``stream_open``.
 
-``nrc_accum`` to ``nrc_seq``: ``accum_idle`` (no block in flight and no word
+``nrc_accum`` to ``nrc_seq``: ``accum_idle`` (the frame-end result of the
+current frame taken, no result in the input register, no run open and no word
 write pending).
 
 ``nrc_seq`` to ``nrc_fitter``: ``fit_start`` (pulse), back ``fit_done``

@@ -333,12 +333,11 @@ A frame-start block that arrives during a first pass starts a new frame in
 place of the unfinished one, and the sequencer goes through the restart and
 the clear to the first pass of the new frame.
 
-The RTL of releases 2.0 to 2.1 ends the drain once the accumulator is empty,
-without waiting for the lanes. A frame whose first result has not reached the
-accumulator when its frame-end beat is accepted, such as a frame of one 8 x 8
-block, is therefore fitted on zero CTU and region words. Frames of the 8K
-geometry and every frame of the sign-off runs are long enough not to meet
-this. It is a known defect (*Verification*, section Release 2.1).
+The drain ends once the accumulator has taken the frame-end block's result,
+whether its CTU lies inside the geometry or not, and has written every word
+that the frame's results change. Every block of the frame is then counted,
+however short the frame and however long its blocks were still in the input
+stage or the lanes at the frame end.
 
 Frame gap
 ---------
