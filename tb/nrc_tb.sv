@@ -2046,6 +2046,8 @@ module nrc_tb;
     note("DEVIATION saturated at both ends");
     saturate_deviation(0, 1'b0);
     saturate_deviation(1, 1'b1);
+    note("drain cases");
+    run_drain_cases();
   endtask
 
   // dev is driven just past the range of DEVIATION, down with no bits against the largest
@@ -2072,6 +2074,179 @@ module nrc_tb;
     join
     if (score.plan_ends[$].deviation !== limit)
       fail($sformatf("frame position %0d ended at DEVIATION 0x%08h, not at the limit", position, score.plan_ends[$].deviation));
+  endtask
+
+  // drain: frames whose blocks inside the geometry are still in the lanes at the frame end
+  localparam int DRAIN_LATE_LIMIT = 40;
+
+  // descriptors of a flat 0 block and of noise around 512
+  function automatic logic [63:0] flat_block(logic [15:0] mark);
+    return {mark, 48'h0000_0000_0001};
+  endfunction
+
+  function automatic logic [63:0] noise_block(logic [15:0] mark, logic [31:0] seed);
+    return {mark, 10'd512, 4'd6, 2'd0, seed};
+  endfunction
+
+  // The drain frames are built by the bench, not by the model's generator. Every block inside
+  // the geometry is flat 0, so its 64 levels are 0 at 4 eighths of a bit each: 32 trial bits and
+  // no satd. With n_min 7 every region takes b_default 0, and each of its CTUs predicts exp2q(a):
+  // 32 bits for a point of 32 bits (a = 1280), 64 for 64 (a = 1536), and 1 in an empty region.
+  // The budget of 2**32 - 1 leaves the offset at -32, and every QP at qp_min.
+  function automatic void drain_frame(int position, int frame, int first, int last, logic [31:0] geometry,
+                                      logic [31:0] total);
+    frame_first_block[position] = first;
+    frame_last_block[position] = last;
+    frame_number[position] = frame;
+    frame_offset[position] = -32;
+    frame_total_register[position] = total;
+    frame_plan_total[position] = 44'(total);
+    frame_total_below[position] = '0;
+    frame_budget[position] = 32'hFFFF_FFFF;
+    case_settings[position] = SETTING_DEFAULT;
+    case_settings[position][0] = geometry;
+    case_settings[position][2] = 32'hFFFF_FFFF;
+    case_settings[position][5] = 32'h0010_0007;
+    case_settings[position][6] = 32'h0000_0000;
+    ctu_listed[position] = 1'b1;
+    for (int c = 0; c < CTU_LIMIT; c++) begin
+      plan_word[position][c] = '0;
+      ctu_expected[position][c] = '0;
+    end
+    for (int r = 0; r < REGION_LIMIT; r++) region_expected[position][r] = '0;
+  endfunction
+
+  function automatic void load_drain_case();
+    case_name = "drain";
+    for (int i = 0; i < BLOCK_LIMIT; i++) block_word[i] = '1;
+    write_total = 0;
+    script_total = 0;
+
+    // one block with both marks, frame 1
+    block_word[0] = flat_block(16'hD000);
+    drain_frame(0, 1, 0, 0, 32'h0000_0000, 32);
+    plan_word[0][0] = {33'd32, 6'd4};
+    ctu_expected[0][0] = {28'd0, 20'd32, 16'd0};
+    region_expected[0][0] = {11'd0, 20'd1280};
+
+    // two blocks of CTU (0, 0), frame 1
+    block_word[1] = flat_block(16'h9000);
+    block_word[2] = flat_block(16'h5000);
+    drain_frame(1, 1, 1, 2, 32'h0000_0000, 64);
+    plan_word[1][0] = {33'd64, 6'd4};
+    ctu_expected[1][0] = {28'd0, 20'd64, 16'd0};
+    region_expected[1][0] = {11'd0, 20'd1536};
+
+    // 4 x 1, frame 2: three blocks of CTU row 5, then the frame end at CTU (0, 0)
+    block_word[3] = noise_block(16'hA140, 32'h0135_79BD);
+    block_word[4] = noise_block(16'h2141, 32'h0246_8ACE);
+    block_word[5] = noise_block(16'h2142, 32'h0369_CF03);
+    block_word[6] = flat_block(16'h6000);
+    drain_frame(2, 2, 3, 6, 32'h0000_0003, 66);
+    plan_word[2][0] = {33'd32, 6'd4};
+    plan_word[2][1] = {33'd32, 6'd4};
+    plan_word[2][2] = {33'd1, 6'd4};
+    plan_word[2][3] = {33'd1, 6'd4};
+    ctu_expected[2][0] = {28'd0, 20'd32, 16'd0};
+    region_expected[2][0] = {11'd0, 20'd1280};
+
+    block_total = 7;
+    frame_total = 3;
+    note($sformatf("case %s: %0d blocks, %0d frames, built by the bench", case_name, block_total, frame_total));
+  endfunction
+
+  // The plan registers as every frame reads them, then PLAN_TOTAL against the case's total, a
+  // sweep and a final pass that releases the plan.
+  task automatic finish_drain_frame(int position, string what);
+    int frame = frame_number[position];
+    int count = ctu_count(case_settings[position]);
+    logic [31:0] total;
+    encoder.wait_plan(frame);
+    encoder.check_plan_registers();
+    registers.read(REG_PLAN_TOTAL, total);
+    note($sformatf("%s: PLAN_TOTAL %0d, %0d expected, plan loaded %0d edges after the frame end",
+                   what, total, frame_total_register[position], score.loaded_edge - stream.end_edge[position]));
+    if (total !== frame_total_register[position])
+      fail($sformatf("%s: PLAN_TOTAL reads %0d, %0d expected", what, total, frame_total_register[position]));
+    encoder.sweep(frame, count);
+    encoder.code_frame(frame, count, 0, 1'b1, 10);
+    registers.check_plan_end($sformatf("plan end of %s", what));
+  endtask
+
+  // offered once smp_ready is high, so that the first block's beats are taken at consecutive edges
+  task automatic await_stream_open();
+    leave_clk_edge();
+    while (port.smp_ready !== 1'b1) step(1);
+  endtask
+
+  task automatic drain_one_block();
+    string what = "drain frame of one block";
+    registers.program_settings(case_settings[0]);
+    await_stream_open();
+    fork
+      stream.send_frame(0);
+      finish_drain_frame(0, what);
+    join
+    if (stream.end_edge[0] - stream.start_edge[0] != 3)
+      fail($sformatf("%s: the beats were accepted from edge %0d to %0d, not at four edges in a row",
+                     what, stream.start_edge[0], stream.end_edge[0]));
+  endtask
+
+  // the frame-end block offered `late` cycles after the first block's last beat is accepted
+  task automatic drain_two_blocks(int late);
+    string what = $sformatf("drain frame of two blocks, the second %0d cycles late", late);
+    longint first_end;
+    registers.program_settings(case_settings[1]);
+    await_stream_open();
+    fork
+      begin
+        stream.send_blocks(frame_first_block[1], frame_first_block[1], 1);
+        first_end = stream.last_accept_edge;
+        if (late > 0) step(late);
+        stream.send_blocks(frame_last_block[1], frame_last_block[1], 1);
+        note($sformatf("%s: last beats accepted at edges %0d and %0d", what, first_end, stream.end_edge[1]));
+      end
+      finish_drain_frame(1, what);
+    join
+  endtask
+
+  task automatic drain_outside_first();
+    string what = "drain frame with blocks outside the geometry 300 cycles ahead of its frame end";
+    registers.program_settings(case_settings[2]);
+    await_stream_open();
+    fork
+      begin
+        stream.send_blocks(frame_first_block[2], frame_last_block[2] - 1, 2);
+        step(300);
+        stream.send_blocks(frame_last_block[2], frame_last_block[2], 2);
+      end
+      finish_drain_frame(2, what);
+    join
+  endtask
+
+  task automatic run_drain_cases();
+    int plans_before = score.plans_loaded;
+    int ctu_before = ctu_checks;
+    int region_before = region_checks;
+    int frames = DRAIN_LATE_LIMIT + 5;
+    load_drain_case();
+    drain_one_block();
+    for (int late = 0; late <= DRAIN_LATE_LIMIT; late++) drain_two_blocks(late);
+    drain_two_blocks(48);
+    drain_two_blocks(64);
+    drain_outside_first();
+    if (score.plans_loaded - plans_before != frames)
+      fail($sformatf("%0d plans loaded in the drain cases, %0d expected", score.plans_loaded - plans_before, frames));
+    if (ctu_checks - ctu_before != frames || region_checks - region_before != frames)
+      fail($sformatf("the banks were checked at %0d (CTU) and %0d (region) of %0d plan loads in the drain cases",
+                     ctu_checks - ctu_before, region_checks - region_before, frames));
+    if (score.expected.size() != 0)
+      fail($sformatf("%0d drain frames never got a plan", score.expected.size()));
+  endtask
+
+  task automatic run_drain();
+    start_bench(1'b1);
+    run_drain_cases();
   endtask
 
   // host's plan end count
@@ -2147,11 +2322,8 @@ module nrc_tb;
     first_edge = port.cycle;
     first_time = $realtime;
     fork
-      // The frame-end block follows the first by 64 cycles. The drain ends once the
-      // accumulator is empty, which it still is while a short frame's first result is in the
-      // lanes, and the frame would then be fitted on a CTU word of zero. +wrap_blocks=1 sends
-      // such frames, of one block that carries both marks, and fails on the RTL of releases
-      // 2.0.2 and 2.1.
+      // The frame-end block follows the first by 64 cycles. With +wrap_blocks=1 a frame is one
+      // block that carries both marks, so its result is still in the lanes at the frame end.
       begin
         for (int n = 0; n < frames; n++) begin
           int position = n % frame_total;
@@ -2240,6 +2412,7 @@ module nrc_tb;
       "restart": run_restart();
       "svf": run_svf();
       "wrap": run_wrap();
+      "drain": run_drain();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (encoder.plan_checked.size() != score.plans_loaded)
