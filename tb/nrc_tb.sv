@@ -401,6 +401,7 @@ module nrc_tb;
     $display("FIGURE qp_latency_cycles %0d", score.latency_max);
     $display("FIGURE power_from_ns %0.1f", stream.start_time[last]);
     $display("FIGURE power_to_ns %0.1f", stream.end_time[last]);
+    registers.expect_value(REG_GAP, 32'(plan_edge[last] - stream.end_edge[last]), 32'h1FFFF, "GAP against the gap figure");
   endtask
 
   task automatic run_case_test(string name);
