@@ -39,7 +39,7 @@ longer in it. The bench gives these figures on the RTL:
 figure                   measured  limit        run
 ======================== ========= ============ =============================
 bench_gsample_per_s      8.807     3.98 or more workload
-bench_gap_cycles         42,025    99,000       workload
+bench_gap_cycles         42,024    99,000       workload
 bench_qp_latency_cycles  5         5            workload
 bench_bist_cycles        20,484    25,000       bist
 ======================== ========= ============ =============================
