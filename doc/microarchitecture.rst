@@ -47,14 +47,14 @@ of the IDCODE come from twelve instances of ``nrc_revision_bit``:
 ``u_tap.revision[0..3].u_bit`` for IDCODE bits 31:28. Each holds a TIEHIx1
 (``u_high``, pin H) and a TIELOx1 (``u_low``, pin L), both marked keep, and
 its output is the one that VALUE selects. The ID bits take VALUE from the low
-byte of ``BLOCK_ID`` in ``nrc_regs`` (0x00 in release 2.0) and the IDCODE
-bits from ``IDCODE_VERSION`` (0x4).
+byte of ``BLOCK_ID`` in ``nrc_regs`` (0x02 in release 2.2) and the IDCODE
+bits from ``IDCODE_VERSION`` (0x6).
 
 The register read multiplexer and the TAP's IDCODE capture read the bits as
 signals, so synthesis folds none of them into the logic, and the gates that
 read a bit are the same whichever tie cell drives it. The layout keeps both
 tie cells side by side through the flow (*Floorplan and clocking*, section
-Spare cells). A later revision changes a bit, either way, by moving its
+Spare cells). A metal-only revision changes a bit, either way, by moving its
 output net from one tie cell's output pin to the other's in M1 and M2, and
 adds, moves or removes no cell. The other bits of both words are constants
 that synthesis folds into the logic, so they change only with a full mask

@@ -14,9 +14,7 @@ The ports and registers are specified in *Nickeline-RC interface*, the TAP
 and the BIST in *Nickeline-RC test*, and the floorplan and clocking in
 *Floorplan and clocking*. The
 reference model in ``model/`` computes every value defined here bit for bit,
-and the RTL is in ``rtl/``. The RTL and model of release 2.1 are those of
-release 2.0.2 with the patch set in ``eco/`` applied, and the next full-layer
-revision folds the patches into ``rtl/`` and ``model/``.
+and the RTL is in ``rtl/``.
 
 Frame geometry
 --------------
@@ -414,17 +412,22 @@ edges of the pin.
 Releases
 --------
 
-Release 2.1 is a metal-only change, through spare cells, on the released
-layouts of both speed grades. Its function differs from that of release 2.0.2
-in the PLAN_END count alone. Release 2.0.2 and earlier count modulo 2**16, so
-after the 65,536th plan end the count reads 0 where release 2.1 reads 1. At 60
-frames a second that count returns to 0 after 18.2 minutes of coding and every
-18.2 minutes after that, and software that follows the interface then takes a
-real plan end for none. The reset value of the count, the plan end that
-advances it and the edge at which PLAN_END and DEVIATION are written are those
-of release 2.0.2. Release 2.1 reads ID 0x4E520201 and IDCODE version 5. Each
-mark was changed by moving one revision cell's output net to its neighbouring
-tie cell.
+Release 2.2 is a full-layer revision of both speed grades (layout revisions
+2.2 and 2.2-1250). Synthesis, placement, clock trees and routing are new, and
+the floorplan, spare groups and revision cells stay as section Speed grades
+gives them. Its function is that of release 2.1 but for the end of the drain,
+which waits for the frame-end block's result (section Frame phases). In
+release 2.1 and earlier, a frame whose blocks inside the geometry are all
+still in the input stage or the lanes at its frame end is fitted on zero CTU
+words. Release 2.2 reads ID 0x4E520202 and IDCODE version 6. Its scan chains
+are stitched on the new placements and differ from those of release 2.1.
+
+Release 2.1 is a metal-only change, through spare cells, on the layouts of
+release 2.0.1 in both speed grades, and reads ID 0x4E520201 and IDCODE
+version 5. Its patch set in ``eco/`` and the metal-only ECO stage stay in the
+tree outside the build and CI, and run from the tag ``release-2.1`` (commit
+cfe3b37). Release 2.0.2 and earlier count PLAN_END modulo 2**16, so the count
+reads 0 again after 65,536 plan ends.
 
 Release 2.0.2 revises the testbench alone and keeps the layouts, the function
 and the revision marks of release 2.0.1.
@@ -445,9 +448,9 @@ request held high through ``reg_rst_n`` is served once (ID 0x4E520103, IDCODE
 version 3). Release 1.2 added DEVIATION and PLAN_END (ID 0x4E520102, version
 2). Release 1.1 (ID 0x4E520100, version 1) has neither register and reads 0 at
 their addresses, as at every unused address. Releases 1.1 and 1.2 serve a
-request held through ``reg_rst_n`` a second time. The releases do not differ
-in the ports, the rest of the register map, the timing budgets or the frame
-phases.
+request held through ``reg_rst_n`` a second time. Releases 1.1 to 1.3 do not
+differ in the ports, the rest of the register map, the timing budgets or the
+frame phases.
 
 Speed grades
 ------------
@@ -470,6 +473,8 @@ layout revision, 2.1             2.1 (metal-only on      2.1-1250 (metal-only on
                                  2.0.1)                  2.0.1-1250)
 ID, IDCODE, 2.0.1 to 2.0.2       0x4E520200, 0x44E52001  0x4E520200, 0x44E52001
 ID, IDCODE, 2.1                  0x4E520201, 0x54E52001  0x4E520201, 0x54E52001
+layout revision, 2.2             2.2                     2.2-1250
+ID, IDCODE, 2.2                  0x4E520202, 0x64E52001  0x4E520202, 0x64E52001
 ================================ ======================= =======================
 
 Both grades keep the outline, keep-out, pins, macro placement and power grid
@@ -482,7 +487,7 @@ period (*Nickeline-RC constraints*, section Port budgets).
 
 The revision marks name the function, which the grades share, so they cannot
 tell the grades apart. The hand-off of each grade names its layout revision
-and its speed grade in ``release.txt``. The scan chains are stitched by
-placement and differ between the grades, so the chip must give its pattern
-tool the scan description of the grade that it holds. The BIST test sequence
-is one file for both (*Nickeline-RC test*, section SVF file).
+and its speed grade in ``release.txt``. Each grade's scan chains are stitched
+on its own placement and differ from the other grade's, so the chip must give
+its pattern tool the scan description of the grade that it holds. The BIST
+test sequence is one file for both (*Nickeline-RC test*, section SVF file).
