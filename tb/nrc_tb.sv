@@ -246,8 +246,13 @@ module nrc_tb;
   task automatic start_bench(bit tap_reset);
     score.core_reset_fall(-1);
     fork
+      // The TAP powers up in any state, and its walk to Test-Logic-Reset can pass Update-DR and
+      // write BIST_CONTROL. With the TMS reset, rst_n stays low until four clk edges after the
+      // sixth tck edge, so the BIST start history takes that level in reset, as the chip must do.
       begin
         repeat (16) @(posedge clk);
+        if (tap_reset) while (port.tck_cycle < 6) @(posedge clk);
+        repeat (4) @(posedge clk);
         score.core_reset_rise(port.cycle);
         #(period_ns * 0.3);
         port.rst_n = 1'b1;
