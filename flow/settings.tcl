@@ -313,10 +313,12 @@ set pin_top_up_guard 5.0
 # setup at SS that a register input must keep beyond the margin to take a hold cell after routing,
 # the SS delay of one HB1xp67 and its wire
 set register_top_up_setup 35.0
-# the guard of register and macro inputs, on which the flow read within 2 ps of sign-off (run 044)
-set register_top_up_guard 2.0
+# The guard of register inputs. The flow read within 2 ps of sign-off on run 044, but on run 065's
+# u_accum.stage_sums[2][40] it read 11.7 ps of hold at FF where sign-off read +8.7 ps, past the
+# repair margin, with 31 ps of skew between the two stages' flip-flops.
+set register_top_up_guard 4.0
 # the guard of the SRAM inputs alone, where a grade's extraction differs more
-set macro_top_up_guard $register_top_up_guard
+set macro_top_up_guard 2.0
 # the FF delay that one HB1xp67 is counted to add, a little under its own
 set register_top_up_step 12.0
 # input ports whose routed hold is topped up, by the clock that their budget counts from

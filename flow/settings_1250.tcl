@@ -28,3 +28,7 @@ set port_top_up_setup_min [expr {$setup_margin + $register_top_up_setup}]
 # sign-off's (2.6 ps on average over 50 pins), and sign-off's worst hold came to +9.4 ps there, so
 # those inputs get a guard of 5 ps.
 set macro_top_up_guard 5.0
+
+# The grade's register inputs keep a guard of 2 ps, with which sign-off read +10.9 ps of hold at FF
+# on run 065.
+set register_top_up_guard 2.0
