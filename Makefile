@@ -659,18 +659,23 @@ ci-grade: bench place early equiv check-floorplan
 handoff-compare:
 	$(PYTHON) scripts/compare_handoff.py $(HANDOFF_REFERENCE) $(HANDOFF)
 
-# every grade's layout to GDS, its sign-off and the own checks
+# Every grade's layout to GDS, its sign-off and the own checks. Each check runs whatever the
+# others gave, the failed ones are listed at the end, and the target then fails.
 signoff:
-	$(foreach grade,$(GRADES),$(MAKE) grade-signoff GRADE=$(grade) || exit 1;)
+	@failed=""; $(foreach grade,$(GRADES),$(MAKE) grade-signoff GRADE=$(grade) || failed="$$failed $(grade)";) \
+	if [ -n "$$failed" ]; then echo "signoff: grades with a failed check:$$failed"; exit 1; fi
 
 grade-signoff: layout
-	$(SIGNOFF) --out $(BUILD)/signoff/$(NAME)
-	NRC_XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v bash tools/xcheck.sh
-	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/6_final.def
-	$(SCAN_SHIFT)
-	$(CHECK_TARGETS)
-	$(SPARE_CHECK)
-	$(MAKE) pin-check corrector wrap wrap-one-block
+	@failed=""; \
+	$(SIGNOFF) --out $(BUILD)/signoff/$(NAME) || failed="$$failed signoff"; \
+	NRC_XCHECK_NETLIST=$(LAYOUT_DIR)/6_final.v bash tools/xcheck.sh || failed="$$failed xcheck"; \
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/6_final.def || failed="$$failed check_floorplan"; \
+	$(SCAN_SHIFT) || failed="$$failed scan_shift"; \
+	$(CHECK_TARGETS) || failed="$$failed check_targets"; \
+	$(SPARE_CHECK) || failed="$$failed check_spares"; \
+	for target in pin-check corrector wrap wrap-one-block; do $(MAKE) $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "grade-signoff $(GRADE): failed:$$failed"; exit 1; fi; \
+	echo "grade-signoff $(GRADE): every check passed"
 
 versions:
 	@$(tool_versions)
