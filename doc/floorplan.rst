@@ -38,17 +38,16 @@ die and the pins are the exceptions, as the sections Die and core and Pins
 state.
 
 Both speed grades use this floorplan. The 1.25 GHz grade (layout revision
-2.0.1-1250) keeps the outline, keep-out, pins, macro placement, power grid
-and 41 grid spare groups of the 1.1 GHz grade, so the chip can place either
-grade in the same footprint. Its own placement puts the four unit spare
-groups and the revision cells next to their logic, so these stand elsewhere
-than in the 1.1 GHz grade (section Spare cells). It is synthesized, placed,
-clocked and routed anew from the same RTL in its own build folder
-(``build_1250/``), and
-its flow reads ``flow/settings.tcl`` and then ``flow/settings_1250.tcl``,
-which changes the setup repair, the tree targets and the port trim (sections
-Clocks, Timing repair and Ports). Every other figure and setting here is
-that of the 1.1 GHz grade.
+2.2-1250 in release 2.2) keeps the outline, keep-out, pins, macro placement,
+power grid and 41 grid spare groups of the 1.1 GHz grade, so the chip can
+place either grade in the same footprint. Its own placement puts the four unit
+spare groups and the revision cells next to their logic, so these stand
+elsewhere than in the 1.1 GHz grade (section Spare cells). It is synthesized,
+placed, clocked and routed anew from the same RTL in its own build folder
+(``build_1250/``), and its flow reads ``flow/settings.tcl`` and then
+``flow/settings_1250.tcl``, which changes the setup repair, the tree targets
+and the port trim (sections Clocks, Timing repair and Ports). Every other
+figure and setting here is that of the 1.1 GHz grade.
 
 Die and core
 ------------
@@ -87,18 +86,19 @@ flip-flops, 6,857.9 um2 of standard cells), starts at 52.91% and ends at
 placement and the power grid of release 1.1, and is placed, clocked and
 routed anew.
 
-Release 2.0.1 keeps that outline too, since the chip has placed it. Synthesis
-gates its registers (see Clocks), and the multiplexers that the gates replace
-go, so the netlist holds 5,833.6 um2 of standard cells against 6,909.1 um2 and
-starts at 50.00%. The 53% target sized the core at the RTL freeze, and a
-netlist with less logic cannot meet it in the same outline. Where the settings
-give a frozen core width, the floorplan check therefore holds the core to that
-width, fails a netlist that would start above 54%, and reports a start below
-52%. The netlist of the 1.25 GHz grade, synthesized at 800 ps, is held to the
-same width and starts at 50.37%, with 5,962.7 um2 of standard cells
-(floorplan report). The floorplan check counts the cells as synthesized,
-before the floorplan stage merges the clock gates, and reads 51.00% for this
-netlist (run 050) and 50.63% for that of the 1.1 GHz grade (run 044).
+Every later release keeps that outline, since the chip has placed it. From
+release 2.0.1 synthesis gates the registers (see Clocks), and the multiplexers
+that the gates replace go, so the netlist holds less logic than the 53% target
+assumed. That target sized the core at the RTL freeze, and a netlist with less
+logic cannot meet it in the same outline. Where the settings give a frozen
+core width, the floorplan check therefore holds the core to that width, fails
+a netlist that would start above 54%, and reports a start below 52%. The
+netlists of release 2.2 hold 5,923.5 um2 of standard cells in the 1.1 GHz
+grade and 6,049.3 um2 in the 1.25 GHz grade, which is synthesized at 800 ps.
+They start at 50.26% and 50.61% (floorplan reports) and end at 54.60% and
+54.98% after routing (run 065). The floorplan check counts the cells as
+synthesized, before the floorplan stage merges the clock gates, so it reads a
+higher start than the floorplan report.
 
 Macros
 ------
@@ -109,22 +109,23 @@ end, so a macro is placed either unturned (R0) or mirrored east to west (MY),
 which puts the pins on its east edge. No other orientation is allowed. Macro
 origins lie on the site grid in x and on a 2.16 um grid in y, where the row
 height and the M4 track pitch meet, so that every macro pin sits on an M4
-track.
+track. The positions below are those of the final layouts of both grades in
+release 2.2 (run 065).
 
 ====================== ================= ========= ========= ======
 instance               macro             x (um)    y (um)    orient
 ====================== ================= ========= ========= ======
 u_ctu_ram_0            fakeram_256x64      1.080   224.640   MY
-u_ctu_ram_1            fakeram_256x64     33.102   224.640   R0
+u_ctu_ram_1            fakeram_256x64     33.264   224.640   R0
 u_ctu_ram_2            fakeram_256x64      1.080   179.280   MY
-u_ctu_ram_3            fakeram_256x64     33.102   179.280   R0
-u_ctu_ram_4            fakeram_256x64     49.950   224.640   MY
-u_ctu_ram_5            fakeram_256x64     82.026   224.640   R0
-u_ctu_ram_6            fakeram_256x64     49.950   179.280   MY
-u_ctu_ram_7            fakeram_256x64     82.026   179.280   R0
-u_region_ram_0         fakeram_256x128    49.950    71.280   MY
-u_region_ram_1         fakeram_256x128    82.026    71.280   R0
-u_plan_ram             fakeram7_2048x39  112.752    71.280   R0
+u_ctu_ram_3            fakeram_256x64     33.264   179.280   R0
+u_ctu_ram_4            fakeram_256x64     50.112   224.640   MY
+u_ctu_ram_5            fakeram_256x64     82.296   224.640   R0
+u_ctu_ram_6            fakeram_256x64     50.112   179.280   MY
+u_ctu_ram_7            fakeram_256x64     82.296   179.280   R0
+u_region_ram_0         fakeram_256x128    50.058    71.280   MY
+u_region_ram_1         fakeram_256x128    82.296    71.280   R0
+u_plan_ram             fakeram7_2048x39  113.022    71.280   R0
 ====================== ================= ========= ========= ======
 
 The plan map is placed first. It stands flush with the east core edge, and its
@@ -156,12 +157,14 @@ read data leaves.
 Channels and blockages
 ----------------------
 
+The widths follow from the macro positions of run 065.
+
 ============================== ========== =========================================
 space                          width (um) use
 ============================== ========== =========================================
-CTU bank channels (two)        15.30,     CTU wrappers, 4 macro pin edges each
-                               15.36
-region bank channel            15.36      region wrappers, region sums
+CTU bank channels (two)        15.46,     CTU wrappers, 4 macro pin edges each
+                               15.46
+region bank channel            15.52      region wrappers, region sums
 plan map corridor              14.01      plan map wrapper
 band below the CTU banks       24.0       accumulator, BIST collars
 gap between the bank rows      3.36       no rows
@@ -190,10 +193,11 @@ placed. The power grid crosses it on M6 to M9 only.
 Pins
 ----
 
-Release 2.0 replaces release 1.3 in the chip, so every signal pin keeps the
-name, layer, shape and position that it has in the release 1.3 abstract. Pins
-lie on M4 and M6 on the west and east edges, and on M5 and M7 on the south
-edge. The north edge has none. The spans are those of the pin centres.
+Every release from 2.0 on replaces release 1.3 in the chip, so every signal
+pin keeps the name, layer, shape and position that it has in the release 1.3
+abstract. Pins lie on M4 and M6 on the west and east edges, and on M5 and M7
+on the south edge. The north edge has none. The spans are those of the pin
+centres.
 
 ============== ====== ======== ============================================ ==================
 group          edge   layers   ports                                        span (um)
@@ -250,12 +254,12 @@ wide as the layers allow (2 um) and keep 1.1 um apart, where straps over 1 um
 wide need 1.0 um.
 
 The bumps form an array of 3 x 6 at a 50 um pitch, centred on the die, with
-the first bump at (17.09, 9.19) um. VDD and VSS alternate in both directions,
-so that bump (column, row) is VDD when column + row is even. Each bump is
-modelled by feed points on the grid under a 16 um pad, one at each crossing of
-an M9 and an M8 strap of the bump's own net (four to nine points a bump). The
-power stage writes the feed points of each rail, and the drop analysis reads
-them.
+the first bump at (17.23, 9.46) um (bump report of run 065). VDD and VSS
+alternate in both directions, so that bump (column, row) is VDD when column +
+row is even. Each bump is modelled by feed points on the grid under a 16 um
+pad, one at each crossing of an M9 and an M8 strap of the bump's own net (four
+to nine points a bump). The power stage writes the feed points of each rail,
+and the drop analysis reads them.
 
 The static drop was estimated on the placed layout at the slow corner (0.63 V),
 with the macros at their planned 3, 5 and 6 mW and the logic at the power that
@@ -308,7 +312,8 @@ TIELOx1     1     holds every spare gate input and the flip-flop's D low
 No spare output is connected. The spare gates are marked do-not-touch and
 every group is placed FIRM before any logic cell is placed, so no repair,
 optimization or filler removes, resizes or moves them. The 675 cells are
-1.28% of the 52,920 instances before the clock tree.
+1.65% of the cells other than fill, decap and taps in the 1.1 GHz layout of
+release 2.2 and 1.60% in the 1.25 GHz layout (spare check, run 065).
 
 41 groups stand on a grid of 5 x 9 points over the core, at a pitch of 26.46
 x 29.64 um. It is the grid with the fewest points whose cells keep every row
@@ -322,49 +327,55 @@ stretch nearest its point.
 
 The spare flip-flop of each group is clocked from the tree of its area's
 clock, ``reg_clk`` in the register front end's group, ``tck`` in the TAP's,
-and in a grid group the clock of most flip-flops within 14 um of its point
-in the trial placement: ``reg_clk`` for ``grid_02`` beside the register
-front end and ``clk`` for the other 40 (run 038). Its SE pin is on ``scan_en``, and it is stitched
-into the chains like any other flip-flop (see Scan chains).
+and in a grid group the clock of most flip-flops within 14 um of its point in
+the trial placement. In release 2.2 that is ``reg_clk`` for ``grid_02`` beside
+the register front end, in the 1.1 GHz grade also for ``grid_03`` beside it,
+and ``clk`` for the other grid groups (run 065). Its SE pin is on ``scan_en``,
+and it is stitched into the chains like any other flip-flop (see Scan chains).
 
 Each of the twelve revision bits (*Nickeline-RC microarchitecture*, section
 Revision cells) keeps both of its tie cells. Both are marked do-not-touch
 after global placement, so that no repair removes the unused one, and after
-the last detailed placement of the placement stage they move together into
-the free stretch of a row nearest the tie that drives the bit and are fixed
-there, side by side. A bit is then changed by moving its output net to the neighbouring
-cell's pin in M1 and M2.
+the last detailed placement of the placement stage they move together into the
+free stretch of a row nearest the tie that drives the bit and are fixed there,
+side by side. A bit is then changed by moving its output net to the
+neighbouring cell's pin in M1 and M2.
 
 A metal-only revision maps its patch onto the spare gates by function.
-``scripts/spare_map.py`` maps the cones of the release 1.2 and 1.3 changes
-(``doc/data/eco_cones.json``) onto the gates near their registers and counts
-the spares that they would take (run 038). The functional ECO stages in
-``flow/`` (``make eco-functional``) add cells and repair with new buffers, so
-they cannot make a metal-only change. The metal-only stage of release 2.1
-(``make eco-layout``, ``flow/eco_metal.tcl``) maps a patch onto the spare
-gates and moves revision bits, and leaves every cell and the filler in place
-(run 060). It takes the new function of each changed register from the
-netlist synthesized from the patched RTL, searches forms of one or two spare
-gates over nets that the base already computes, and takes the nearest free
-group within 40 um, the register's own unit group first and then the grid
-groups. The groups of the other units are kept for their own late fixes.
-Every other wire is held as a fixed shape while the changed nets are routed.
-Release 2.1 used two gates in each grade, the NOR2 and AO22 of
-``unit_corrector`` (1.1 GHz) and of ``grid_07`` (1.25 GHz), and the revision
-bits 0 of the ID register and of the IDCODE. 673 spare cells stay free in
-each layout, and the other ten revision bits keep their release 2.0 values.
+``scripts/spare_map.py`` (``make spare-map``) maps the cones of the release
+1.2 and 1.3 changes (``doc/data/eco_cones.json``) onto the gates near their
+registers and counts the spares that they would take (run 038). The timing
+ECO stage of the flow (``make eco``) repairs with new buffers and resized
+cells, so it cannot make a metal-only change.
 
-``make check-spares`` (``scripts/check_spares.py``), which ``make
-base-signoff`` runs, holds the final layout to the stage's list of spare cells.
-It fails unless every group is complete and fixed where the list puts it,
-every spare input is on the group's tie and no spare output drives anything
-but those of a mapping table given with ``--used``, as ``make eco-signoff``
-gives the ECO's, and each
-spare flip-flop sits on an ungated branch of its listed clock, takes
-``scan_en`` and is in a chain. It also fails on a logic cell farther than 24
-um from every group centre, on a unit group farther than 20 um from its unit,
-and on a revision bit whose tie cells are not side by side or do not have
-exactly one driving the bit.
+Release 2.1 was made by the metal-only stage (``flow/eco_metal.tcl``), which
+maps a patch onto the spare gates and moves revision bits, and leaves every
+cell and the filler in place (run 060). It takes the new function of each
+changed register from the netlist synthesized from the patched RTL, searches
+forms of one or two spare gates over nets that the base already computes, and
+takes the nearest free group within 40 um, the register's own unit group
+first and then the grid groups. The groups of the other units are kept for
+their own late fixes. Every other wire is held as a fixed shape while the
+changed nets are routed. Release 2.1 used two gates in each grade, the NOR2
+and AO22 of ``unit_corrector`` (1.1 GHz) and of ``grid_07`` (1.25 GHz), and
+the revision bits 0 of the ID register and of the IDCODE. The stage, its
+patch set and its targets (``make eco-layout``, ``make eco-signoff`` and
+``make eco-handoff``) run at commit cfe3b37, the tag ``release-2.1``, on the
+release 2.0.1 layouts, and are not part of the build from release 2.2 on.
+In both release 2.2 layouts all 675 spare cells are free (spare check, run
+065), and the revision bits carry the marks of release 2.2 as the RTL sets
+them.
+
+``make check-spares`` (``scripts/check_spares.py``), which ``make signoff``
+runs for each grade, holds the final layout to the stage's list of spare
+cells. It fails unless every group is complete and fixed where the list puts
+it, every spare input is on the group's tie and no spare output drives
+anything but those of a mapping table given with ``--used``, and each spare
+flip-flop sits on an ungated branch of its listed clock, takes ``scan_en``
+and is in a chain. It also fails on a logic cell farther than 24 um from
+every group centre, on a unit group farther than 20 um from its unit, and on
+a revision bit whose tie cells are not side by side or do not have exactly
+one driving the bit.
 
 Clocks
 ------
@@ -406,7 +417,9 @@ in the tree, and sink clusters of up to 64 within 60 um. Release 2.0 copied
 its five gates for clusters of 24 within 30 um as ICGx4 cells. With 78% of the
 core registers behind a gate, copies of that size took 505 gates in the first
 layout of release 2.0.1, and their 2 fF clock pins, four times a flip-flop's,
-slowed the tree by 8 ps at SS (run 043). The larger clusters take 387 copies.
+slowed the tree by 8 ps at SS (run 043). In release 2.2 the larger clusters
+take 375 copies in the 1.1 GHz grade and 387 in the 1.25 GHz grade, and 27
+and 25 of them are split in two for slew (clock tree stage reports, run 065).
 
 ============================================ ========= ========= =========
 tree                                         run 009   run 011   run 013
@@ -420,23 +433,27 @@ spread of arrivals at SS (ps)                26.5      23.2      31.9
 ============================================ ========= ========= =========
 
 The figures are the flow's estimates at the clock tree stage, with the macro
-clocks and root delays in place. In release 2.0.1 the stage reports, for
-every register, the cells from the ``clk`` pin to it: 2,562 registers without
-a gate stand behind six buffers, 8,316 behind four buffers and a gate and 690
-behind five buffers and a gate, so no register is behind two gates. The mean
-arrival is 213.3 ps at SS and 138.1 ps at FF, with spreads of 37.2 and
-35.7 ps (run 044). The 1.25 GHz grade builds its tree with the same structure,
-buffer cells, gate copy rules and cluster sizes, and with no useful skew
-(run 048). Its netlist splits 37 gate copies for slew where release 2.0.1
-splits 25, and its root delay search resizes the ``reg_clk`` tree's root to a
-BUFx12.
-In that grade the stage puts 2,562 registers without a gate behind six
-buffers, 7,578 behind four buffers and a gate and 1,428 behind five buffers
-and a gate. The ``clk`` mean arrival is 217.1 ps at SS and 142.0 ps at FF,
-with spreads of 37.9 and 33.6 ps, and the repair leaves these unchanged. The
-``reg_clk`` and ``tck`` registers stand behind seven cells, root delays
-included, and their means after the repair are 225.1 ps at SS and 120.7 ps
-at FF on ``reg_clk`` and 203.9 and 129.6 ps on ``tck`` (run 050).
+clocks and root delays in place. The stage also reports, for every register,
+the cells from the ``clk`` pin to it. In release 2.2 (run 065) it gives:
+
+============================================ ============ ============
+figure at the clock tree stage               1.1 GHz      1.25 GHz
+============================================ ============ ============
+registers behind six buffers, no gate        2,562        2,563
+registers behind four buffers and a gate     8,015        8,678
+registers behind five buffers and a gate     992          329
+``clk`` mean arrival at SS and FF (ps)       217.3, 141.6 218.5, 142.6
+``clk`` spread at SS and FF (ps)             38.2, 37.3   36.2, 34.8
+cells before a ``reg_clk`` register          6            6
+``reg_clk`` mean arrival at SS and FF (ps)   226.2, 119.5 226.0, 119.3
+cells before a ``tck`` register              6            7
+``tck`` mean arrival at SS and FF (ps)       203.1, 126.7 203.4, 129.6
+============================================ ============ ============
+
+No register is behind two gates. The cell counts include the root delay
+cells, and the arrivals are those after the repair. The 1.25 GHz grade
+builds its tree with the same structure, buffer cells, gate copy rules and
+cluster sizes, and with no useful skew (run 048).
 
 The macros' clock pins are taken off the core tree before it is built, because
 the tree builder would otherwise put them on a separate macro tree. After the
@@ -447,10 +464,11 @@ would cover the macros' 50 ps hold time. Taps are taken from the third net
 below the clock port on, and nearby nets are preferred, because a tap on the
 root or trunk net adds its load to every register's clock path. The macro
 clocks then cost 2.8 ps of mean arrival at SS (run 008), against 13.8 ps with
-taps on the trunk (run 006). With the shallow tree of run 013 no tap is early
-enough: the macros come 5 to 13 ps ahead of their wrappers at FF, and
-``u_plan_ram`` 5.8 ps behind. The functional hold repair pads the macro inputs
-for the rest.
+taps on the trunk (run 006). With the shallow tree no tap is early enough.
+In release 2.2 the macros come 10 to 24 ps ahead of their wrappers at FF in
+the 1.1 GHz grade, and 14 to 24 ps ahead in the 1.25 GHz grade, where
+``u_plan_ram`` comes 2.4 ps behind (clock tree stage reports, run 065). The
+functional hold repair pads the macro inputs for the rest.
 
 ``reg_clk`` and ``tck`` have small trees of their own from their south-edge
 pins, near the register port and the TAP. In the functional and BIST modes
@@ -461,12 +479,12 @@ crossings have no hold check in the functional modes, so this costs no
 functional timing.
 
 The chip balances its own trees to the block's mean arrivals (*Chip
-integration*, section Balancing), so every tree is built to mean arrivals
-that the chip already knows. In the 1.1 GHz grade each tree aims at the mean
+integration*, section Balancing), so every tree is built to mean arrivals that
+the chip already knows. In the 1.1 GHz grade each tree aims at the mean
 arrival of release 1.3 at SS, and its FF mean is checked, not aimed at. The
-1.25 GHz grade aims at the mean arrivals of the 1.1 GHz grade (run 044) at SS
-and at FF, so that a chip balanced for one grade also holds the other. The
-``clock_arrival_targets`` setting holds the targets, and
+1.25 GHz grade aims at the mean arrivals of release 2.0.1's 1.1 GHz layout
+(run 044) at SS and at FF, so that a chip balanced for one grade also holds
+the other. The ``clock_arrival_targets`` setting holds the targets, and
 ``clock_arrival_corners`` the corners aimed at.
 
 Where a tree falls short, delay cells are put between its clock port and its
@@ -496,22 +514,24 @@ release 1.3 with sign-off's parasitics, while its SS mean had 7 ps in hand
 a root keep less of their SS delay at FF than the SLVT tree does, so in these
 targets ``reg_clk`` comes 14 ps after ``clk`` at SS and 14 ps before it at
 FF. The final arrivals, with sign-off's parasitics, must stay within 5 ps of
-those of release 1.3 at SS and FF, and the tester rule with them (*Design
-review*, DR-21). Release 2.0.1 keeps to that except for the ``reg_clk`` mean
-at FF and the encoder group's tester rule, which *Chip integration* publishes
-(section Figures against release 1.3, run 044).
+those that the chip has balanced to, at SS and FF, and the tester rule with
+them (*Design review*, DR-21). The chip has balanced to release 2.1, which
+kept the arrivals of release 2.0.1. Release 2.2 keeps every mean of both
+grades within 5 ps of them, and the sample and encoder tester rules of the
+1.25 GHz grade move by 6.4 and 8.5 ps, which *Chip integration* publishes
+(section Release 2.2, run 065).
 
 The 1.25 GHz SS targets are those of the 1.1 GHz grade, which gave the
-arrivals of run 044. The grade's FF targets are the SS targets less the difference
-between the corners that the clock tree stage measured on the trees of run
-044 (75.2 ps on ``clk``, 105.9 ps on ``reg_clk`` and 73.5 ps on ``tck``).
-The final arrivals of the grade are given in *Chip integration* beside those
-of run 044.
+arrivals of run 044. The grade's FF targets are the SS targets less the
+difference between the corners that the clock tree stage measured on the trees
+of run 044 (75.2 ps on ``clk``, 105.9 ps on ``reg_clk`` and 73.5 ps on
+``tck``). The final arrivals of both grades are given in *Chip integration*,
+section Insertion delay.
 
 Each spare flip-flop is a sink of the tree of its clock, on an ungated
 branch. Release 1.2 hung its 53 new flip-flops on one more leaf buffer of the
-release 1.1 tree, and release 1.3 kept that tree unchanged. Release 2.0
-builds a new one.
+release 1.1 tree, and release 1.3 kept that tree unchanged. Release 2.0 and
+every later full-layer release build a new one.
 
 Scan chains
 -----------
@@ -519,47 +539,44 @@ Scan chains
 The flip-flops become scan flip-flops after the floorplan: SDFHx1 for the
 rising-edge ones and SDFLx1 for the two falling-edge TAP outputs (``tdo``,
 ``tdo_en``), which the repair may size up (both SDFL cells are SDFLx4 in the
-final layout of release 2.0.1). These cells have QN only, so every flip-flop
-inverts the shift data. The 24 chains are stitched after global placement in placement order. The
-``tck`` and ``reg_clk`` flip-flops open chain 0, headed by the two
-falling-edge flip-flops, so only chain 0 changes clock. It does so twice, and
-a DLLx1 lockup latch, clocked by the clock of the flip-flop before it, stands
-at each change. The ``clk`` flip-flops are cut into 24 columns by x, each
-holding what its chain still needs. The scan pins all lie on the south edge,
-so each chain runs north through the half of its column farther from its pins
-and back south through the nearer half. Every chain thus starts and ends
-within a few um of the south edge, beside its pins. Columns are given to the
-chains in the order of their pins along the edge.
+final layouts of release 2.2, run 065). These cells have QN only, so every
+flip-flop inverts the shift data. The 24 chains are stitched after global
+placement in placement order. The ``tck`` and ``reg_clk`` flip-flops open
+chain 0, headed by the two falling-edge flip-flops, so only chain 0 changes
+clock. It does so twice, and a DLLx1 lockup latch, clocked by the clock of the
+flip-flop before it, stands at each change. The ``clk`` flip-flops are cut
+into 24 columns by x, each holding what its chain still needs. The scan pins
+all lie on the south edge, so each chain runs north through the half of its
+column farther from its pins and back south through the nearer half. Every
+chain thus starts and ends within a few um of the south edge, beside its pins.
+Columns are given to the chains in the order of their pins along the edge.
 
-In release 2.0 and in the 1.1 GHz grade of release 2.0.1 the chains hold 487
-or 488 flip-flops each, the 45 spare flip-flops among them. Those of the register front end's and the TAP's
-groups stand in the ``reg_clk`` and ``tck`` parts of chain 0, so the chain
-still changes clock twice, and those of the grid groups in the columns of
-``clk`` flip-flops. Release 1.1 had chains of 483 or 484, which the release
-1.2 ECO recut with as few changed links as it could to take its 53 new
-flip-flops, to 487 in chain 0 and 486 in the others. Release 1.3 kept them.
-No chain ends on the first stage of a synchronizer (the first flip-flop of
-``nrc_sync``, also inside ``nrc_reset_sync``). ``scan_en`` drives every SE
-pin through a buffer tree, and each chain's tail drives its ``scan_out`` port
-through a buffer.
+In release 2.2 the 24 chains of each grade hold 488 flip-flops each, 11,712 in
+all, the 45 spare flip-flops among them (scan descriptions of run 065). Those
+of the register front end's and the TAP's groups stand in the ``reg_clk`` and
+``tck`` parts of chain 0, so the chain still changes clock twice, and those of
+the grid groups in the columns of ``clk`` flip-flops. No chain ends on the
+first stage of a synchronizer (the first flip-flop of ``nrc_sync``, also
+inside ``nrc_reset_sync``). ``scan_en`` drives every SE pin through a buffer
+tree, and each chain's tail drives its ``scan_out`` port through a buffer.
 
 A link of a chain from one flip-flop to another that is clocked later needs
 hold cells in shift mode, since the data path is the wire from QN to SI alone.
 Stitched before the tree, with the gated registers spread over several gate
-copies, 617 links ran to a clock more than 5 ps later at FF in release 2.0.1.
-The clock tree stage therefore orders each chain again, in windows of 32
-neighbouring flip-flops of one clock: the flip-flops of one clock driver (a
-gate copy or leaf buffer) stay together in their order, and the drivers follow
-each other from the latest mean arrival at FF to the earliest, so that no link
-inside a window runs to a later clock. The first and last flip-flop of every
-stretch between the scan pins and the lockup latches keep their places, so
-each chain keeps its members, its length, its ends and its lockup latches.
-273 links then run to a later clock, most of them between windows, and the
-scan wire grows from about 20 to 45 mm (run 044). The new order moved ``tdo``
-from second place in chain 0 to 33rd, with 31 rising-edge ``tck`` flip-flops
-between it and ``tdo_en``, which keeps the head. This shortens chain 0's
-latency by one cycle (*Nickeline-RC test*, section Latency and parity). The
-stage writes the chains as they stand to its own listing
+copies, 919 links run to a clock more than 5 ps later at FF in the 1.1 GHz
+grade of release 2.2 and 822 in the 1.25 GHz grade. The clock tree stage
+therefore orders each chain again, in windows of 32 neighbouring flip-flops of
+one clock: the flip-flops of one clock driver (a gate copy or leaf buffer)
+stay together in their order, and the drivers follow each other from the
+latest mean arrival at FF to the earliest, so that no link inside a window
+runs to a later clock. The first and last flip-flop of every stretch between
+the scan pins and the lockup latches keep their places, so each chain keeps
+its members, its length, its ends and its lockup latches. 316 and 304 links
+then run to a later clock, most of them between windows (clock tree stage
+reports, run 065). The order puts ``tdo`` 33rd in chain 0, with 31 rising-edge
+``tck`` flip-flops between it and ``tdo_en``, which keeps the head. This takes
+one cycle from chain 0's latency (*Nickeline-RC test*, section Latency and
+parity). The stage writes the chains as they stand to its own listing
 (``reports/cts/scan_chains.txt``), which the scan shift simulation, the scan
 description and the spare check read.
 
@@ -585,7 +602,9 @@ setting                           1.1 GHz grade    1.25 GHz grade
 ``port_top_up_cell``              HB4xp67          HB1xp67
 ``port_top_up_setup_min``         none             55 ps
 ``clock_arrival_corners``         SS               SS and FF
-hold class cells, own check       at most 1,800    at most 1,800
+``register_top_up_guard``         4 ps             2 ps
+``macro_top_up_guard``            2 ps             5 ps
+hold class cells, own check       at most 1,800    at most 1,900
 ================================= ================ =========================
 
 At 800 ps the layout of run 044 misses setup by up to 76.5 ps on 249
@@ -597,6 +616,19 @@ change of flavour can close and only the rest get SLVT, whose leakage is
 the highest. The ``repair_setup`` procedure of the settings runs the two
 passes. The 20 ps margin covers the target check's aim of 16 ps, 2% of the
 period.
+
+The trim stage gives hold cells (HB1xp67) to the register and SRAM inputs
+whose routed hold at FF lies below the 10 ps margin plus a guard in any mode,
+as many as the miss asks at 12 ps a cell, where setup at SS keeps the setup
+margin plus 35 ps a cell. The guard covers the flow's extraction against
+sign-off's. The 1.1 GHz grade's register inputs take 4 ps, because on a
+trial layout of release 2.2 sign-off read 3 ps less hold at FF than the flow
+on ``u_accum.stage_sums[2][40]`` (+8.7 against 11.7 ps). The 1.25 GHz
+grade's SRAM inputs take 5 ps, because on run 050 the flow read up to 3.9 ps
+more hold on them than sign-off. In run 065 the stage topped up 304 register
+inputs in the 1.1 GHz grade and 143 in the 1.25 GHz grade, and the layouts
+hold 1,826 and 1,759 hold class cells (hold record). The 1.1 GHz count lies
+26 cells over its aim of 1,800.
 
 Ports
 -----
@@ -639,10 +671,10 @@ had topped up with a second HB4xp67 (114 ps at SS) kept only +1.2 ps of setup.
 Layout picture
 --------------
 
-``doc/layout.png`` is the routed layout of release 2.0.1 in the 1.1 GHz
-grade (run 044), drawn by ``scripts/layout_picture.py`` (``make
-layout-picture``) with the spare groups in yellow and the revision cells in
-red, and scaled to 600 pixels wide. The 1.25 GHz grade has a placement of its
-own and is not drawn.
+``doc/layout.png`` is the routed layout of release 2.2 in the 1.1 GHz grade
+(run 065), drawn by ``scripts/layout_picture.py`` (``make layout-picture``)
+with the spare groups in yellow and the revision cells in red, and scaled to
+600 pixels wide. The 1.25 GHz grade's layout is drawn the same way in
+``runs/065-layout-1250.png``.
 
 .. image:: layout.png

@@ -13,40 +13,22 @@ both, while the four unit spare groups and the tie cells of the twelve
 revision bits are placed by each grade's own placement, next to the logic
 that they serve.
 
-Release 2.1 is a metal-only change of both layouts, layout revisions 2.1 and
-2.1-1250, which changes the PLAN_END count and the revision marks and nothing
-that the chip sees at the block's edge but the marks (section Release 2.1).
-The figures of this manual were measured on the base layouts and hold for
-release 2.1 unless that section says otherwise.
+Release 2.2 is a full-layer revision of both grades, layout revisions 2.2 and
+2.2-1250. Each is synthesized, placed, clocked and routed anew from the RTL,
+which has the function of release 2.1 with the drain mend (*Nickeline-RC
+specification*, section Frame phases). The outline, keep-out, pins, macro
+placement, power grid, spare groups and revision cells are those of release
+2.1, which was a metal-only change of the release 2.0.1 layouts. The sources
+hold the RTL as it stands, and the build applies no patches to it. Each layout
+holds 45 groups of spare cells and twelve revision bits, each a pair of tie
+cells, so that a later revision can change the logic and the revision marks in
+the metal layers alone. The ports and registers are specified in *Nickeline-RC
+interface*, and the test logic in *Nickeline-RC test*.
 
-The base layouts are layout revision 2.0.1 of release 2.0, named 2.0.1-1250
-in the faster grade. They have the function, RTL and revision marks of release 2.0
-and a layout that spends less power and fewer cells than release 2.0's,
-because synthesis gates the
-registers that share an enable and the hold repair is mended at its causes
-(*Floorplan and clocking*, sections Clocks and Scan chains). The RTL of
-release 2.0 has the function of release 1.3, with the deviation readback of
-release 1.2 (*Nickeline-RC specification*, section Plan end) and the register
-request served once through ``reg_rst_n``. The sources hold that RTL as it
-stands, and the build applies no patches. Each layout holds 45 groups of spare
-cells and twelve revision bits, each a pair of tie cells, so that a later
-revision can change the logic and the revision marks in the metal layers
-alone. The outline, keep-out, macro placement and power grid are those of
-release 1.1.
-
-Release 1.2 was an ECO on the release 1.1 layout of run 024 and release 1.3
-an ECO on release 1.2, and both kept the clock trees of run 024, so the chip
-has balanced its own trees to the arrivals of run 024. Release 2.0 (run 038)
-and the earlier releases are built from their tags. The ports and registers
-are specified in *Nickeline-RC interface*, and the test logic in
-*Nickeline-RC test*.
-
-Every figure below names the run or the measurement that made it. The 1.1 GHz
-figures are measured on the final layout of run 044, which the release run 046
-rebuilt with an identical final DEF, with the parasitics of its sign-off, and
-on the hand-off views of run 046. The 1.25 GHz figures come from the same
-measurements on that grade's final layout, its sign-off (run 050) and its
-views.
+Every figure below names the run or the measurement that made it. The figures
+of both grades are measured on the final layouts of the trial sign-off of
+release 2.2 (run 065), with the parasitics of that sign-off, and on the
+hand-off views written from those layouts.
 ``scripts/integration_figures.py`` prints every layout figure of these notes
 from one grade's build folder, which must hold the results of ``make
 signoff``, ``make handoff``, ``make clock-arrivals``, ``make tester-hold`` and
@@ -59,76 +41,81 @@ is missing or a line cannot be read::
 Speed grades
 ------------
 
-========================== ================================= ======================================
+========================== ============================== ===================================
 item                       1.1 GHz grade                     1.25 GHz grade
-========================== ================================= ======================================
-``clk`` period             909 ps                            800 ps
-layout revision            2.1, metal-only on 2.0.1          2.1-1250, metal-only on 2.0.1-1250
-sign-off of the base       run 044                           run 050
-sign-off of release 2.1    run 061                           run 061
-release run                run 062                           run 062
-constraints                ``constraints/``                  ``constraints/1250/``
-sign-off configuration     ``signoff/nickeline_rc_eco.toml`` ``signoff/nickeline_rc_1250_eco.toml``
-                           (base: ``nickeline_rc.toml``)     (base: ``nickeline_rc_1250.toml``)
-build folder               ``build/``                        ``build_1250/``
-hand-off views             ``build/eco/handoff/``            ``build_1250/eco/handoff/``
-========================== ================================= ======================================
+========================== ============================== ===================================
+``clk`` period             909 ps                         800 ps
+layout revision            2.2                            2.2-1250
+sign-off                   run 065                        run 065
+release run                run 066                        run 066
+constraints                ``constraints/``               ``constraints/1250/``
+sign-off configuration     ``signoff/nickeline_rc.toml``  ``signoff/nickeline_rc_1250.toml``
+build folder               ``build/``                     ``build_1250/``
+hand-off views             ``build/handoff/``             ``build_1250/handoff/``
+========================== ============================== ===================================
 
 The revision marks name the function, which the grades share, so both grades
-read the same marks. The ID register reads 0x4E520201 and the IDCODE
-0x54E52001 in release 2.1, and 0x4E520200 and 0x44E52001 in releases 2.0 to
-2.0.2. The chip identifies the grade that it fits from ``release.txt`` in
-the hand-off, which names the layout revision (2.1 or 2.1-1250 in release
-2.1, 2.0.1 or 2.0.1-1250 before) and the speed grade. The hand-off of run 046 was built before the grades were named,
-and its ``release.txt`` names the layout revision alone.
-Release 2.0.2 changes the testbench alone, so its hand-off views of both grades
-hold the layouts of release 2.0.1-1250, with the same content but for the
-dates in the GDS headers. Its ``release.txt`` also names the release, 2.0.2.
+read the same marks (see Release 2.2 and Parameters). The chip identifies the
+grade that it fits from ``release.txt`` in the hand-off, which names the
+release, the layout revision and the speed grade.
 
 The scan chains are stitched by placement, so they differ between the grades,
 and the chip must give its pattern tool the scan description of the grade
 that it holds (see Test-mode hook-up). The BIST test sequence is the same file
 in both grades.
 
-The 1.25 GHz grade's trees are built to the mean arrivals of the 1.1 GHz grade
-in run 044, at SS and at FF, so that the chip can balance its own trees for
-either grade (see Balancing).
-
-Release 2.1
+Release 2.2
 -----------
 
-Release 2.1 makes the PLAN_END count wrap from 65,535 to 1 (*Nickeline-RC
-interface*, section Plan end registers) and changes the revision marks. It is
-a metal-only change of each grade's released layout through its spare cells:
-layout revision 2.1 on 2.0.1 (1.1 GHz) and 2.1-1250 on 2.0.1-1250 (1.25
-GHz). No cell is added, removed, moved or resized, the clock trees, pins,
-outline, grid and fill are those of the base, and twelve nets change in each
-grade (runs 060 and 061). For the chip this changes:
+For the chip, release 2.2 changes the following against release 2.1 in both
+grades.
 
-* the marks: the ID register reads 0x4E520201 and the IDCODE is 0x54E52001
-  (version field 0x5), in both grades;
-* the test program: the BIST SVF of the hand-off checks the IDCODE
-  0x54E52001, so the program must take release 2.1's file, while the scan
-  chains and their descriptions are those of the grade's base layout;
-* the masks: M1 to M6 and V1 to V5 change, and every device layer, V0, V6, M7
-  and the layers above stay as they are (``reports/masks.txt`` of each
-  hand-off, run 062).
+* The ID register reads 0x4E520202 and the IDCODE is 0x64E52001 (version
+  field 0x6).
+* The BIST SVF of the hand-off checks the IDCODE 0x64E52001, so the test
+  program must take release 2.2's file.
+* Every mask layer changes, so the chip takes a full new mask set of the
+  block.
+* The scan chains are stitched on the new placements, and their members and
+  order differ from those of release 2.1. The pattern tool must take the scan
+  description of the release 2.2 hand-off of the grade (see Test-mode
+  hook-up).
+* The clock arrivals and the tester rules move as the table gives.
 
-Measured on the ECO layouts with their sign-off's parasitics (``make
-clock-arrivals`` and ``make tester-hold`` with the ECO database), the mean
-clock arrivals at the port registers and the tester rules equal those of the
-base layouts (runs 044 and 050), so the chip keeps its balancing:
+The chip has balanced its trees to the mean arrivals of release 2.1, which
+kept the trees of the release 2.0.1 layouts, and its tester program holds the
+functional inputs to release 2.1's tester rules. The table gives the mean
+clock arrivals at all registers of each clock (``make clock-arrivals``) and
+the tester rules (``make tester-hold``) on the final layouts of run 065, with
+the parasitics of their sign-off, against the same measurements on the
+layouts of release 2.1 (runs 044 and 050), in ps:
 
-================================== ================ ==================
-figure (ps)                        1.1 GHz, 2.1     1.25 GHz, 2.1-1250
-================================== ================ ==================
-``clk`` mean at SS and FF          205.9, 133.4     208.8, 136.5
-``reg_clk`` mean at SS and FF      218.5, 116.2     220.6, 118.9
-``tck`` mean at SS and FF          198.6, 126.2     201.9, 128.0
-tester rule, sample group          234.2            241.9
-tester rule, encoder group         236.1            226.2
-tester rule, register group        245.0            244.7
-================================== ================ ==================
+=========================== ======= ======= ======= ========== ========== =======
+figure                      1.1 GHz 1.1 GHz change  1.25 GHz   1.25 GHz   change
+                            2.1     2.2             2.1-1250   2.2-1250
+=========================== ======= ======= ======= ========== ========== =======
+``clk`` mean at SS          205.9   210.8   +4.9    208.8      211.7      +2.9
+``clk`` mean at FF          133.4   137.5   +4.1    136.5      138.2      +1.7
+``reg_clk`` mean at SS      218.5   221.0   +2.5    220.6      219.7      -0.9
+``reg_clk`` mean at FF      116.2   117.0   +0.8    118.9      116.7      -2.2
+``tck`` mean at SS          198.6   199.5   +0.9    201.9      200.6      -1.3
+``tck`` mean at FF          126.2   123.7   -2.5    128.0      127.2      -0.8
+tester rule, sample group   234.2   238.1   +3.9    241.9      248.3      +6.4
+tester rule, encoder group  236.1   237.9   +1.8    226.2      234.7      +8.5
+tester rule, register group 245.0   246.4   +1.4    244.7      246.0      +1.3
+=========================== ======= ======= ======= ========== ========== =======
+
+Every mean of both grades stays within 5 ps of release 2.1's, so a chip
+balanced to release 2.1 keeps its trees. The largest move is that of the
+``clk`` mean at SS in the 1.1 GHz grade, 4.9 ps later.
+
+Two figures move by more than 5 ps, both in the 1.25 GHz grade. The sample
+group's tester rule comes 6.4 ps later, at 248.3 ps, and the encoder group's
+8.5 ps later, at 234.7 ps. A tester program for that grade must hold the
+sample inputs (``smp_*``) until 248.3 ps and the encoder inputs (``qp_*``,
+``bits_*``) until 234.7 ps after the ``clk`` edge at the block's pin. Each
+rule follows the latest register of its group (see Functional ports in the
+scan modes).
 
 Outline
 -------
@@ -137,11 +124,11 @@ The block is a rectangle with its origin at the lower left corner. The core
 starts 1.08 um inside the die on every side.
 
 ================================ ================================ ================================
-quantity                         1.1 GHz (run 044)                1.25 GHz (run 050)
+quantity                         1.1 GHz (run 065)                1.25 GHz (run 065)
 ================================ ================================ ================================
 die                              134.46 x 268.92 um (36,159 um2)  134.46 x 268.92 um (36,159 um2)
 core                             132.30 x 266.76 um               132.30 x 266.76 um
-standard cells placed (fill,     39,667                           40,937
+standard cells placed (fill,     40,852                           42,206
 decap, taps left out)
 spare cells among them           675 in 45 groups                 675 in 45 groups
 revision cells among them        24 (12 bits)                     24 (12 bits)
@@ -150,15 +137,14 @@ signal wiring                    M1 to M7, wires on M2 to M7      M1 to M7, wire
 supply straps of the block       M1, M2 and M5 to M9              M1, M2 and M5 to M9
 pin layers                       M4 and M6 (west and east),       M4 and M6 (west and east),
                                  M5 and M7 (south)                M5 and M7 (south)
-utilization at the floorplan     50.00%                           50.37%
-utilization after routing        54.33%                           54.74%
+utilization at the floorplan     50.26%                           50.61%
+utilization after routing        54.60%                           54.98%
 ================================ ================================ ================================
 
 The die is the outline fixed at the RTL freeze. The utilization at the
 floorplan is that of the synthesized netlist with the macros (floorplan
-report), against the 53.0% that sized the outline. Release 2.0 started at
-53.09% (run 038) and the patched netlist of release 1.3 at 53.04%. The
-utilization after routing counts the cells, taps and macros.
+report), against the 53.0% that sized the outline. The utilization after
+routing counts the cells, taps and macros.
 
 The pins lie on three edges, and the north edge has none. Every pin of both
 grades is placed from the interface table of release 1.3
@@ -166,9 +152,8 @@ grades is placed from the interface table of release 1.3
 and position that it had in release 1.3. ``make pin-check``, which ``make
 signoff`` and ``make handoff`` run, compares the pins, keep-out layers and
 outline of a grade's abstract with the table and fails on any difference. On
-the abstract of run 046 it compared 432 rows and found none that differ, and
-on that of the 1.25 GHz grade it compared 432 rows and found none that
-differ. The spans below are those of the pin centres in each abstract.
+the abstract of each grade (run 065) it compared 432 rows and found none
+that differ. The spans below are those of the pin centres in each abstract.
 The hand-off LEF is ``nickeline_rc.lef`` in the grade's hand-off folder,
 written by ``make handoff`` from the final database. Its pins are those of
 the layout stage's LEF, and its obstructions differ around the signal pins
@@ -209,8 +194,8 @@ the monitor must therefore override these obstructions. The final DEF and the
 hand-off LEF of each grade give:
 
 ====================================== =============================== ===============================
-figure in the square                   1.1 GHz (run 044 DEF,           1.25 GHz (run 050 DEF,
-                                       run 046 LEF)                    its hand-off LEF)
+figure in the square                   1.1 GHz (run 065 DEF and        1.25 GHz (run 065 DEF and
+                                       hand-off LEF)                   hand-off LEF)
 ====================================== =============================== ===============================
 signal wire and via shapes             0                               0
 cells and rows                         0 and 0                         0 and 0
@@ -239,7 +224,7 @@ only metal left open is the pin's own wire.
 
 ===== ============ ============= ============== ================= ==============
 layer edges        pins, 1.1 GHz pins, 1.25 GHz pin shape (um)    clearance (um)
-                   (run 046)
+                   (run 065)     (run 065)
 ===== ============ ============= ============== ================= ==============
 M4    west, east   126           126            0.084 x 0.024     0.024
 M6    west, east   118           118            0.069 x 0.032     0.032
@@ -278,7 +263,7 @@ grades give:
 
 ======================== ============ ============== ================ ================
 figure                   release 1.0  release 1.0,   1.1 GHz          1.25 GHz
-                                      ``make         (run 046)
+                                      ``make         (run 065)        (run 065)
                                       handoff``
 ======================== ============ ============== ================ ================
 signal pins under an     380          0              0                0
@@ -290,48 +275,38 @@ pins reached across      371          382            382              382
 their edge
 pins without an access   10           0              0                0
 point
-drawn metal left open    none         264 pieces,    226 pieces, all  221 pieces, none
-                                      all pins' own  pins' own wire   away from a
-                                      wire in the    in the           clearance
-                                      clearance      clearance
+drawn metal left open    none         264 pieces,    226 pieces, all  227 pieces, all
+                                      all pins' own  pins' own wire   pins' own wire
+                                      wire in the    in the           in the
+                                      clearance      clearance        clearance
 ======================== ============ ============== ================ ================
 
-The abstracts of runs 024 (release 1.1) and 040 (release 2.0) passed the same
-check and access run. Note that the router's pin access accepts an
-obstruction that lies on the pin itself. It found access points for 370 of
-the 380 covered pins of release 1.0, so a covered pin is found by the check
-of the abstract rather than by the access run.
+Note that the router's pin access accepts an obstruction that lies on the pin
+itself. It found access points for 370 of the 380 covered pins of release 1.0,
+so a covered pin is found by the check of the abstract rather than by the
+access run.
 
 Supplies
 --------
 
 The block has one supply, VDD with its ground VSS, at 0.63 V at the SS
 corner. The chip feeds it from bumps on the M9 straps, which are the only
-supply pins in the LEF. Both grades have the same grid.
+supply pins in the LEF. Both grades have the same grid, and their final DEFs
+(run 065) give the same straps:
 
-===== ======== ========== ========== ======================== ========================
-layer grade    direction  width (um) VDD centres (um)         VSS centres (um)
-===== ======== ========== ========== ======================== ========================
-M9    1.1 GHz  vertical   1.9        x = 6.08 + 6 k,          x = 3.08 + 6 k,
-                                     k = 0 to 21              k = 0 to 21
-M9    1.25 GHz vertical   1.9        x = 6.08 + 6 k,          x = 3.08 + 6 k,
-                                     22 straps                22 straps
-M8    1.1 GHz  horizontal 1.9        y = 6.08 + 6 k,          y = 3.08 + 6 k,
-                                     k = 0 to 43              k = 0 to 44
-M8    1.25 GHz horizontal 1.9        y = 6.08 + 6 k,          y = 3.08 + 6 k,
-                                     44 straps                45 straps
-===== ======== ========== ========== ======================== ========================
+===== ========== ========== ====================== ====================== ============================
+layer direction  width (um) VDD centres (um)       VSS centres (um)       ends (um)
+===== ========== ========== ====================== ====================== ============================
+M9    vertical   1.9        x = 6.08 + 6 k,        x = 3.08 + 6 k,        y = 1.07 to 267.85 (VDD) or
+                            k = 0 to 21            k = 0 to 21            268.03 (VSS)
+M8    horizontal 1.9        y = 6.08 + 6 k,        y = 3.08 + 6 k,        x = 5.13 (VDD) or 1.81 (VSS)
+                            k = 0 to 43            k = 0 to 44            to 133.03 (VDD) or 130.35
+                                                                          (VSS)
+===== ========== ========== ====================== ====================== ============================
 
-The 1.1 GHz positions come from the final DEF of run 044. VDD and VSS straps
-alternate 3 um apart, which leaves 1.1 um between neighbours. In run 044 the
-M9 straps run from y = 1.07 um to 267.85 (VDD) or 268.03 um (VSS), and the M8
-straps from x = 1.81 (VSS) or 5.13 um (VDD) to 130.35 (VSS) or 133.03 um
-(VDD). The final DEF of the 1.25 GHz grade gives the same positions and the
-same ends, from y = 1.07 um to 267.85 (VDD) or 268.03 um (VSS) on M9 and
-from x = 1.81 (VSS) or 5.13 um (VDD) to 130.35 (VSS) or 133.03 um (VDD) on
-M8. The
-grid below M8 is described in *Floorplan and clocking*, section Power grid
-and bumps.
+VDD and VSS straps alternate 3 um apart, which leaves 1.1 um between
+neighbours. The grid below M8 is described in *Floorplan and clocking*,
+section Power grid and bumps.
 
 Bumps
 ~~~~~
@@ -339,15 +314,14 @@ Bumps
 The drop figures assume one bump pattern, and they hold for that pattern
 alone. The bumps form an array of 3 x 6 at a 50 um pitch, centred on the die,
 with the first bump at (17.23, 9.46) um in the bump report of the power stage
-of run 044 and at (17.23, 9.46) um in that of the 1.25 GHz grade.
-Bump (column, row) is VDD when column + row is even and VSS otherwise, so the
-nets alternate in both directions. Each bump is a 16 um pad, modelled
-by one feed point at every crossing of an M9 and an M8 strap of its own net
-under the pad. That gives 64 feed points a rail in run 044 (64 and 64 in
-the 1.25 GHz grade), which each grade's sign-off configuration
-lists in its table ``[power.sources]``. A chip whose bumps over the block
-differ in pitch, position or net order must have the drop computed again with
-its own feed points.
+of both grades (run 065). Bump (column, row) is VDD when column + row is even
+and VSS otherwise, so the nets alternate in both directions. Each bump is a 16
+um pad, modelled by one feed point at every crossing of an M9 and an M8 strap
+of its own net under the pad. That gives 64 feed points a rail in both grades
+(run 065), which each grade's sign-off configuration lists in its table
+``[power.sources]``. A chip whose bumps over the block differ in pitch,
+position or net order must have the drop computed again with its own feed
+points.
 
 Static drop
 ~~~~~~~~~~~
@@ -362,21 +336,19 @@ one.
 rail   grade     workload power  worst drop   share of   at 1.25 times the power
                  (macros)                     0.63 V
 ====== ========= =============== ============ ========== ===========================
-VDD    1.1 GHz   53.22 mW        4.65 mV      0.74%      5.81 mV, 0.92%
+VDD    1.1 GHz   53.18 mW        4.72 mV      0.75%      5.90 mV, 0.94%
                  (40.73 mW)
-VSS    1.1 GHz   53.22 mW        4.68 mV      0.74%      5.85 mV, 0.93%
+VSS    1.1 GHz   53.18 mW        4.58 mV      0.73%      5.72 mV, 0.91%
                  (40.73 mW)
-VDD    1.25 GHz  60.05 mW        5.28 mV      0.84%      6.60 mV, 1.05%
+VDD    1.25 GHz  59.78 mW        5.32 mV      0.84%      6.65 mV, 1.06%
                  (45.40 mW)
-VSS    1.25 GHz  60.05 mW        5.26 mV      0.84%      6.57 mV, 1.04%
+VSS    1.25 GHz  59.78 mW        5.35 mV      0.85%      6.69 mV, 1.06%
                  (45.40 mW)
 ====== ========= =============== ============ ========== ===========================
 
-The 1.1 GHz figures are those of the sign-off of run 044 and the 1.25 GHz
-figures those of run 050, whose workload ran ``clk`` at 795 ps (*Power and
-static drop*, section 1.25 GHz grade). Release 2.0 dropped
-4.87 mV (0.77%) at worst, on VSS, at 62.40 mW (run 038), and release 1.3 4.84
-mV (0.77%), on VSS, at 62.37 mW (run 034).
+The figures are those of the sign-off of each grade in run 065. The 1.25 GHz
+grade's workload runs ``clk`` at 795 ps (*Power and static drop*, section
+1.25 GHz grade).
 
 The specification allows 3% of the supply (18.9 mV) on each rail at 1.25
 times the workload's power. That limit covers the whole path from the bump to
@@ -387,20 +359,21 @@ workload's power). The block's own share and what remains for the chip are:
 ====== ========= ================ ============ ==================================
 rail   grade     block at 1.25 x  share of 3%  left for the chip at 1.25 x
 ====== ========= ================ ============ ==================================
-VDD    1.1 GHz   0.92%            31%          2.08% (13.1 mV)
-VSS    1.1 GHz   0.93%            31%          2.07% (13.1 mV)
-VDD    1.25 GHz  1.05%            35%          1.95% (12.3 mV)
-VSS    1.25 GHz  1.04%            35%          1.96% (12.3 mV)
+VDD    1.1 GHz   0.94%            31%          2.06% (13.0 mV)
+VSS    1.1 GHz   0.91%            30%          2.09% (13.2 mV)
+VDD    1.25 GHz  1.06%            35%          1.94% (12.3 mV)
+VSS    1.25 GHz  1.06%            35%          1.94% (12.2 mV)
 ====== ========= ================ ============ ==================================
 
 A chip that takes either grade must leave the smaller of the two remainders.
 The chip's part is the drop from its supply to the block's feed points, that
 is, through the package, the bumps and whatever lies between the pads and the
-M9 straps. In run 044 the worst points of the block lie at the clock cells of
-the SRAM macros among the CTU banks in the north-west of the core, at (19.44,
-266.49) um on VDD and (30.40, 191.16) um on VSS (*Power and static drop*,
-Results). In the 1.25 GHz grade they lie at macro clock cells in the same
-area, at (19.44, 266.49) um on VDD and (19.44, 220.86) um on VSS.
+M9 straps. In run 065 the worst points of the block lie among the CTU banks
+in the north-west of the core. In the
+1.1 GHz grade they are clock cells of the SRAM macros, at (19.44, 266.49) um
+on VDD and (19.44, 221.40) um on VSS. In the 1.25 GHz grade the worst point
+on VDD is the clock cell of a macro at (19.44, 266.49) um, and that on VSS a
+leaf buffer of the ``clk`` tree at (31.32, 217.62) um.
 
 Clocks
 ------
@@ -417,30 +390,30 @@ clock       period, 1.1 GHz period, 1.25    use
 ``tck``     20 ns           20 ns           TAP, asynchronous to ``clk``
 =========== =============== =============== ===========================================
 
-In shift and capture the three pins are driven together as one 100 MHz
-tester clock in both grades. The scan-mode crossings between the domains
-carry a hold check, so the ``reg_clk`` and ``tck`` trees are kept close to the
-core tree's mean arrival at SS. The chip must deliver the three edges to the
-pins together in these modes. Any skew between the pins adds to the
-crossings' hold, and the worst hold slack of the scan modes at FF is +10.5 ps
-in the sign-off of run 044 and +10.4 ps in that of the 1.25 GHz grade.
+In shift and capture the three pins are driven together as one 100 MHz tester
+clock in both grades. The scan-mode crossings between the domains carry a hold
+check, so the ``reg_clk`` and ``tck`` trees are kept close to the core tree's
+mean arrival at SS. The chip must deliver the three edges to the pins together
+in these modes. Any skew between the pins adds to the crossings' hold, and the
+worst hold slack of the scan modes at FF is +11.0 ps in the 1.1 GHz
+grade and +10.9 ps in the 1.25 GHz grade (sign-off of run 065).
 
-Each tree of the 1.1 GHz grade is built to the mean arrival of release 1.3 at
-SS, to which the chip has balanced its own trees (*Floorplan and clocking*,
-section Clocks). The trees of the 1.25 GHz grade are built to the 1.1 GHz
-grade's mean arrivals of run 044 at SS and at FF. Where a tree falls short of
-its target, delay cells stand between the clock pin and the tree's root
-buffer. The final layouts hold these:
+The 1.1 GHz grade's trees are built to targets at SS taken from the trees of
+release 1.3, and those of the 1.25 GHz grade to the mean arrivals of release
+2.0.1's 1.1 GHz layout (run 044) at SS and at FF, so that the chip can balance
+its own trees for either grade (*Floorplan and clocking*, section Clocks).
+Where a tree falls short of its target, delay cells stand between the clock
+pin and the tree's root buffer. The final layouts of run 065 hold these:
 
 =========== ======================================== ========================================
-clock       1.1 GHz (run 044)                        1.25 GHz (run 050)
+clock       1.1 GHz                                  1.25 GHz
 =========== ======================================== ========================================
 ``clk``     no delay cell, root BUFx16f (SLVT)       no delay cell, root BUFx16f (SLVT)
-``reg_clk`` four delay cells, two HB1xp67 and two    five delay cells, an HB1xp67 and three
-            BUFx4 (RVT), root BUFx24 (SLVT)          BUFx4 (RVT) and a BUFx2 (SLVT), root
-                                                     BUFx12 (SLVT)
-``tck``     two delay cells, an HB1xp67 (RVT) and a  three delay cells, a BUFx2 and a BUFx4
-            BUFx4 (LVT), root BUFx24 (SLVT)          (LVT) and a BUFx4 (RVT), root BUFx24
+``reg_clk`` four delay cells, an HB1xp67, two BUFx4  four delay cells, two HB1xp67 and a
+            and a BUFx2 (RVT), root BUFx24 (SLVT)    BUFx4 (RVT) and a BUFx2 (SLVT), root
+                                                     BUFx24 (SLVT)
+``tck``     three delay cells, a BUFx2, a BUFx4 and  three delay cells, a BUFx4 and a BUFx2
+            an HB1xp67 (RVT), root BUFx24 (SLVT)     (RVT) and a BUFx2 (SLVT), root BUFx24
                                                      (SLVT)
 =========== ======================================== ========================================
 
@@ -454,54 +427,54 @@ an output port in the same way. The figures are midway between the early and
 the late arrival, so they carry no derate, and the spread is the maximum less
 the minimum.
 
-The 1.1 GHz grade, on the final layout of run 044:
+The 1.1 GHz grade, on its final layout (run 065):
 
 =========== =========== ========= ======================== ========================
 group       clock       registers SS min, mean, max        FF min, mean, max
                                   (spread)                 (spread)
 =========== =========== ========= ======================== ========================
-sample      ``clk``     178       204.4, 205.8, 207.1      136.5, 137.9, 139.1
-                                  (2.7)                    (2.7)
-encoder     ``clk``     66        198.2, 201.1, 209.4      130.3, 135.5, 141.7
-                                  (11.2)                   (11.4)
-register    ``reg_clk`` 77        216.9, 218.5, 219.5      114.6, 116.2, 117.4
-                                  (2.7)                    (2.8)
-TAP         ``tck``     16        197.9, 199.5, 207.6      125.5, 126.2, 126.8
-                                  (9.7)                    (1.3)
-scan        ``clk``     47        196.4, 207.2, 217.8      126.0, 133.6, 141.0
-                                  (21.4)                   (15.0)
-scan        ``tck``     1         207.6                    126.8
-all         ``clk``     11,568    184.5, 205.9, 225.5      116.9, 133.4, 149.1
-                                  (41.1)                   (32.2)
-all         ``reg_clk`` 86        216.9, 218.5, 219.7      114.6, 116.2, 117.6
-                                  (2.9)                    (3.0)
-all         ``tck``     56        197.6, 198.6, 207.6      125.5, 126.2, 126.8
-                                  (10.0)                   (1.3)
+sample      ``clk``     178       200.1, 207.0, 211.2      136.5, 139.6, 141.7
+                                  (11.1)                   (5.2)
+encoder     ``clk``     66        205.0, 209.9, 211.5      138.7, 142.9, 143.9
+                                  (6.5)                    (5.2)
+register    ``reg_clk`` 77        219.9, 221.0, 221.7      115.7, 117.0, 118.1
+                                  (1.9)                    (2.4)
+TAP         ``tck``     16        198.8, 200.6, 212.0      123.1, 123.4, 124.3
+                                  (13.3)                   (1.3)
+scan        ``clk``     47        197.6, 210.0, 219.6      128.2, 137.0, 145.2
+                                  (22.1)                   (17.0)
+scan        ``tck``     1         212.0                    124.3
+all         ``clk``     11,569    190.6, 210.8, 228.1      122.5, 137.5, 159.2
+                                  (37.5)                   (36.7)
+all         ``reg_clk`` 87        219.9, 221.0, 221.7      115.7, 117.0, 118.1
+                                  (1.9)                    (2.4)
+all         ``tck``     56        198.7, 199.5, 212.0      123.1, 123.7, 124.7
+                                  (13.3)                   (1.6)
 =========== =========== ========= ======================== ========================
 
-The 1.25 GHz grade, on its final layout (run 050):
+The 1.25 GHz grade, on its final layout (run 065):
 
 =========== =========== ========= ======================== ========================
 group       clock       registers SS min, mean, max        FF min, mean, max
                                   (spread)                 (spread)
 =========== =========== ========= ======================== ========================
-sample      ``clk``     178       199.2, 206.4, 214.2      133.8, 140.8, 148.1
-                                  (14.9)                   (14.3)
-encoder     ``clk``     66        199.4, 200.9, 207.8      137.9, 139.1, 141.0
-                                  (8.4)                    (3.1)
-register    ``reg_clk`` 77        219.7, 220.6, 221.3      117.5, 118.8, 119.8
-                                  (1.6)                    (2.3)
-TAP         ``tck``     16        200.9, 203.0, 215.9      127.6, 128.1, 128.5
-                                  (15.0)                   (0.9)
-scan        ``clk``     47        191.8, 209.8, 226.4      123.2, 137.9, 149.7
-                                  (34.6)                   (26.5)
-scan        ``tck``     1         215.9                    128.3
-all         ``clk``     11,568    191.3, 208.8, 229.9      122.6, 136.5, 151.9
-                                  (38.6)                   (29.3)
-all         ``reg_clk`` 86        219.7, 220.6, 221.3      117.5, 118.9, 119.8
-                                  (1.6)                    (2.3)
-all         ``tck``     56        200.9, 201.9, 215.9      127.3, 128.0, 128.6
-                                  (15.0)                   (1.4)
+sample      ``clk``     178       209.0, 216.1, 220.9      139.6, 147.3, 150.9
+                                  (11.9)                   (11.3)
+encoder     ``clk``     66        205.2, 207.5, 208.4      137.8, 140.2, 141.1
+                                  (3.1)                    (3.3)
+register    ``reg_clk`` 77        219.0, 219.7, 220.4      115.8, 116.7, 117.8
+                                  (1.5)                    (2.0)
+TAP         ``tck``     16        199.8, 201.7, 213.1      124.9, 126.7, 127.2
+                                  (13.2)                   (2.3)
+scan        ``clk``     47        201.3, 211.7, 222.2      132.7, 138.6, 149.2
+                                  (20.9)                   (16.5)
+scan        ``tck``     1         213.0                    124.9
+all         ``clk``     11,570    192.7, 211.7, 229.6      123.7, 138.2, 156.8
+                                  (36.9)                   (33.1)
+all         ``reg_clk`` 86        219.0, 219.7, 220.4      115.8, 116.7, 117.8
+                                  (1.5)                    (2.0)
+all         ``tck``     56        198.7, 200.6, 213.1      124.9, 127.2, 130.4
+                                  (14.3)                   (5.5)
 =========== =========== ========= ======================== ========================
 
 The figures are measured on each grade's final database with the SS and FF
@@ -509,71 +482,17 @@ parasitics that its sign-off extracted, under the functional constraints, by
 ``make clock-arrivals`` (one corner a run of the layout tool). The SRAM
 macros are no registers here. They are clocked through taps of their own,
 ahead of their wrapper registers. The spare flip-flops are counted with the
-registers of their clocks. The scan row on ``tck`` is the head of chain 0, the ``tdo_en``
-flip-flop. The two flip-flops that drive ``tdo`` and ``tdo_en`` take the
-falling edge of ``tck``, and their figures are counted from that edge.
+registers of their clocks. The scan row on ``tck`` is the head of chain 0, the
+``tdo_en`` flip-flop. The two flip-flops that drive ``tdo`` and ``tdo_en``
+take the falling edge of ``tck``, and their figures are counted from that
+edge. The means against those of release 2.1 are given in section Release
+2.2.
 
-The mean arrivals of the 1.1 GHz grade against those of release 1.3 are given
-below in ps. The release 1.3 figures are those of the same measurement on the
-final database of run 024, whose trees releases 1.2 and 1.3 kept.
-
-=========== =========== ========= ========= ======= ========= ========= =======
-group       clock       SS, 1.3   SS, 2.0.1 change  FF, 1.3   FF, 2.0.1 change
-=========== =========== ========= ========= ======= ========= ========= =======
-sample      ``clk``     202.9     205.8     +2.9    134.3     137.9     +3.6
-encoder     ``clk``     197.5     201.1     +3.6    130.5     135.5     +5.0
-register    ``reg_clk`` 219.5     218.5     -1.0    121.5     116.2     -5.3
-TAP         ``tck``     202.1     199.5     -2.6    121.0     126.2     +5.2
-scan        ``clk``     200.7     207.2     +6.5    129.5     133.6     +4.1
-scan        ``tck``     222.1     207.6     -14.5   123.8     126.8     +3.0
-all         ``clk``     202.2     205.9     +3.7    131.3     133.4     +2.1
-all         ``reg_clk`` 219.4     218.5     -0.9    121.5     116.2     -5.3
-all         ``tck``     200.3     198.6     -1.7    121.6     126.2     +4.6
-=========== =========== ========= ========= ======= ========= ========= =======
-
-Sign-off's own mean arrivals of run 044 agree within 0.2 ps (``clk`` 206.0
-and 133.4 ps, ``reg_clk`` 218.6 and 116.2 ps, ``tck`` 198.8 and 126.2 ps at SS
-and FF), and they are the same in all four modes. Its core skew figure of run
-044, 41.1 ps, is its own measure (27.5 ps in run 038, 38.2 ps in run 024). In
-the sign-off of the 1.25 GHz grade the means are ``clk`` 208.8 and
-136.5 ps, ``reg_clk`` 220.9 and 118.9 ps and ``tck`` 202.2 and 128.1 ps,
-and the core skew is 38.6 ps.
-
-Figures against release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The mean arrival of each clock must stay within 5 ps of that of release 1.3
-at SS and at FF, and the tester rule of each port group with it (*Design
-review*, DR-21 and DR-31). On the layout of release 2.0.1 (run 044, sign-off's
-parasitics) the means of ``clk`` and ``tck`` and the ``reg_clk`` mean at SS
-keep to that, and two figures move further:
-
-================== =========== ============= ======== ==================================
-figure             release 1.3 release 2.0.1 change   what the chip must do
-================== =========== ============= ======== ==================================
-tester rule of the 225.8 ps    236.1 ps      +10.3 ps hold the encoder inputs at least
-encoder group                                         until 236.1 ps after the ``clk``
-(``qp_*``,                                            edge at the pin, 10.3 ps longer
-``bits_*``)                                           than for release 1.3
-``reg_clk`` mean   121.5 ps    116.2 ps      -5.3 ps  rebalance the chip's register
-arrival at FF                                         port registers to 116.2 ps, or
-                                                      allow 5.3 ps more hold on
-                                                      ``reg_ack`` and ``reg_rdata``
-================== =========== ============= ======== ==================================
-
-The gated tree spreads the encoder group's registers over 11.2 ps at SS (198.2
-to 209.4 ps), and the rule follows the latest of them. The ``reg_clk`` tree is
-that of release 2.0 with its root delays searched at SS alone, and its FF mean
-comes 0.3 ps outside the window. The other figures, release 1.3 against
-release 2.0.1: ``clk`` 202.2 and 205.9 ps at SS, 131.3 and 133.4 ps at FF;
-``reg_clk`` 219.4 and 218.5 ps at SS; ``tck`` 200.3 and 198.6 ps at SS, 121.6
-and 126.2 ps at FF; the sample rule 231.9 and 234.2 ps; the register rule
-242.8 and 245.0 ps. Release 2.0 (run 038) kept every mean within 5 ps and
-moved the encoder rule 5.2 ps earlier, to 220.6 ps.
-
-These are the figures of the 1.1 GHz grade. The 1.25 GHz grade is built to
-the 1.1 GHz grade's means, and its own figures are in the tables of
-Insertion delay and of Functional ports in the scan modes.
+Sign-off's own mean arrivals agree with these within 0.5 ps, and they are the
+same in all four modes. In run 065 they are ``clk`` 210.8 and 137.5 ps, ``reg_clk`` 221.1 and 117.0 ps and ``tck`` 199.7 and 123.7 ps in the 1.1
+GHz grade, and ``clk`` 211.7 and 138.2 ps, ``reg_clk`` 219.8 and 116.8 ps and
+``tck`` 201.0 and 127.3 ps in the 1.25 GHz grade, at SS and FF. Sign-off's core
+skew, its own measure, is 37.4 ps and 37.0 ps.
 
 Balancing
 ~~~~~~~~~
@@ -582,24 +501,15 @@ For the sample, encoder and register ports the chip should clock its own
 registers on these interfaces at the block's mean arrival, which is the
 instant that the port budgets count from in every mode, the scan modes
 included (see Port timing). In the 1.1 GHz grade that is the chip's delay to
-the block's clock pin plus 205.9 ps at SS and 133.4 ps at FF for ``clk``, and
-plus 218.5 ps and 116.2 ps for ``reg_clk`` (``make clock-arrivals``, run 044).
-A chip balanced to release 1.3 (``clk`` 202.2 and 131.3 ps, ``reg_clk`` 219.4
-and 121.5 ps, the same measurement on run 024) lies within 5 ps of these for
-``clk`` and for ``reg_clk`` at SS. At FF its ``reg_clk`` registers now clock
-5.3 ps after the block's mean. That adds to the hold of the register port's
-inputs and is taken from the hold of the chip's registers that capture
-``reg_ack`` and ``reg_rdata``, so the chip must rebalance that tree or check
-those paths with the block's views.
-
-In the 1.25 GHz grade the same instants are the clock pin plus 208.8 ps at
-SS and 136.5 ps at FF for ``clk``, and plus 220.6 ps and 118.9 ps
-for ``reg_clk`` (``make clock-arrivals``, run 050). A chip that takes either grade balances to one of them and
-must allow for the difference between the two at each port, for setup as
-well as hold. The block's port registers stand within the spread above around
-that instant, and the block's own timing already covers them. The TAP and
-scan ports are timed at the pins, so their registers need no balancing
-against the block's trees.
+the block's clock pin plus 210.8 ps at SS and 137.5 ps at FF for ``clk``, and
+plus 221.0 ps and 117.0 ps for ``reg_clk``. In the 1.25 GHz grade it is the
+clock pin plus 211.7 ps at SS and 138.2 ps at FF for ``clk``, and plus 219.7
+ps and 116.7 ps for ``reg_clk`` (``make clock-arrivals``, run 065). A chip
+that takes either grade balances to one of them and must allow for the
+difference between the two at each port, for setup as well as hold. The
+block's port registers stand within the spread above around that instant, and
+the block's own timing already covers them. The TAP and scan ports are timed
+at the pins, so their registers need no balancing against the block's trees.
 
 The block's Liberty views carry its clock trees, so the chip's timing analysis
 with those views sees the insertion delay by itself. The figures here serve
@@ -688,58 +598,41 @@ any other source.
 A chip that wires such a port straight to a tester pin must hold the input
 until the latest SS arrival of that port group's registers plus the 8 ps hold
 uncertainty after the clock edge at the block's pin, since a slow die clocks
-its registers later than the FF figures of the insertion tables. The tables
-below give that instant for each group and grade, from the final layout with the SS
-parasitics of its sign-off. ``make tester-hold`` derives it from the late
-arrival at each group's register clock pins and times capture at SS with every
-input of the group changing at that instant against the pin. It fails if any
-input then misses hold. The rule takes the late arrival, with the 5% derate
-that the timer applies to hold checks, so it lies above the midway maxima of
-the insertion tables (207.1, 209.4 and 219.5 ps in the 1.1 GHz grade). The
-last column gives the same measurement with the inputs changing at the FF
-mean of release 1.3 (131.3 ps on ``clk``, 121.5 ps on ``reg_clk``).
+its registers later than the FF figures of the insertion tables. ``make
+tester-hold`` derives that instant, the tester rule, from the late arrival at
+each group's register clock pins and times capture at SS with every input of
+the group changing at that instant against the pin. It fails if any input
+then misses hold. The rule takes the late arrival, with the 5% derate that
+the timer applies to hold checks, so it lies above the midway maxima of the
+insertion tables. The last column gives the same measurement with the inputs
+changing at the FF mean of release 1.3 (131.3 ps on ``clk``, 121.5 ps on
+``reg_clk``). The final layouts of run 065 with the SS parasitics of their
+sign-off give:
 
-The 1.1 GHz grade, on the layout of run 044, against the rule of release 1.3:
-
-=========== =========== ============ =========== =========== ======== ============ ============
-group       clock       latest       earliest    earliest    change   hold at SS   hold at SS
-                        register     change,     change,              with a       with a
-                        clock at SS  release 1.3 release              change at    change at
-                        (late)                   2.0.1                the rule     the FF mean
-=========== =========== ============ =========== =========== ======== ============ ============
-sample      ``clk``     226.2 ps     231.9 ps    234.2 ps    +2.3 ps  +106.8 ps    +3.9 ps
-encoder     ``clk``     228.1 ps     225.8 ps    236.1 ps    +10.3 ps +116.0 ps    +11.2 ps
-register    ``reg_clk`` 237.0 ps     242.8 ps    245.0 ps    +2.2 ps  +78.2 ps     -45.4 ps
-=========== =========== ============ =========== =========== ======== ============ ============
-
-The 1.25 GHz grade, on its final layout (run 050), against the rule of the
-1.1 GHz grade:
-
-=========== =========== ============ =========== =========== ========= ============ ============
-group       clock       latest       earliest    earliest    change    hold at SS   hold at SS
-                        register     change,     change,               with a       with a
-                        clock at SS  1.1 GHz     1.25 GHz              change at    change at
-                        (late)                                         the rule     the FF mean
-=========== =========== ============ =========== =========== ========= ============ ============
-sample      ``clk``     233.9 ps     234.2 ps    241.9 ps    +7.7 ps   +117.4 ps    +6.8 ps
-encoder     ``clk``     218.2 ps     236.1 ps    226.2 ps    -9.9 ps   +107.2 ps    +12.3 ps
-register    ``reg_clk`` 236.7 ps     245.0 ps    244.7 ps    -0.3 ps   +74.6 ps     -48.6 ps
-=========== =========== ============ =========== =========== ========= ============ ============
+=========== =========== ======== ============ ============ ============ ============
+group       clock       grade    latest       earliest     hold at SS   hold at SS
+                                 register     change (the  with a       with a
+                                 clock at SS  rule)        change at    change at
+                                 (late)                    the rule     the FF mean
+=========== =========== ======== ============ ============ ============ ============
+sample      ``clk``     1.1 GHz  230.1 ps     238.1 ps     +106.6 ps    -0.2 ps
+encoder     ``clk``     1.1 GHz  229.9 ps     237.9 ps     +114.5 ps    +8.0 ps
+register    ``reg_clk`` 1.1 GHz  238.4 ps     246.4 ps     +80.2 ps     -44.7 ps
+sample      ``clk``     1.25 GHz 240.3 ps     248.3 ps     +126.1 ps    +9.1 ps
+encoder     ``clk``     1.25 GHz 226.7 ps     234.7 ps     +106.9 ps    +3.5 ps
+register    ``reg_clk`` 1.25 GHz 238.0 ps     246.0 ps     +79.8 ps     -44.7 ps
+=========== =========== ======== ============ ============ ============ ============
 
 The rule is the earliest instant at which an input may change, so a tester
 program that holds the inputs longer still meets it. A program written for
-both grades holds each input until the later of the two rules. The release
-1.3 rules are those of ``make tester-hold`` on the release 1.3 layout with the
-SS parasitics of its sign-off (run 034). The release 1.1 layout of run 024
-gave the same sample rule, 221.1 ps for the encoder group and 242.7 ps for
-the register group. The encoder rule of release 2.0.1 comes 10.3 ps later
-than that of release 1.3, beyond the 5 ps of DR-21 (see Figures against
-release 1.3).
+both grades holds each input until the later of the two rules, 248.3 ps for
+the sample group, 237.9 ps for the encoder group and 246.4 ps for the
+register group. The rules against those of release 2.1 are given in section
+Release 2.2.
 
 The FF mean arrival is too early for this. With the inputs changing at the FF
-mean of release 1.3 the register port misses hold at SS in run 044, and the
-sample and encoder groups keep a few ps (run 024: missed by 46.1 and 6.7 ps
-on the register and sample groups, and +15.2 ps on the encoder group). An
+mean of release 1.3 the register port misses hold at SS in both grades and
+the sample group in the 1.1 GHz grade, and the other groups keep a few ps. An
 output may be strobed up to the next edge less the 40% budget, as in the
 functional mode. The TAP, scan and reset ports are timed at the pins and need
 no such rule.
@@ -767,9 +660,9 @@ release 1.0, because the chip's reset sources are not balanced to the block's
 trees. A reset may change no earlier than the clock edge at the block's pin
 and must settle within 4 ns (40%) after it. The block carries the delay that
 this needs on the reset paths. The first synchronizer flip-flops keep between
-+26.5 and +45.3 ps of hold at FF in both scan modes on the layout of run 044,
-and between +23.5 and +57.7 ps on that of the 1.25 GHz grade (``make
-paths`` with the parasitics of each sign-off).
++25.9 and +44.6 ps of hold at FF in both scan modes in the 1.1 GHz grade and
+between +33.4 and +58.6 ps in the 1.25 GHz grade (``make paths`` on the
+layouts of run 065 with the parasitics of their sign-off).
 
 ============= =========== ============================================ =====================
 reset         clock       clears                                       minimum length
@@ -785,19 +678,18 @@ TMS high      ``tck``     the TAP (Test-Logic-Reset, IDCODE selected,  5 ``tck``
 
 At power-up the chip must apply both ``rst_n`` and ``reg_rst_n`` with both
 clocks running, because neither clears the other's part. ``reg_req`` must be
-driven whenever ``reg_clk`` runs, power-up included, because since release
-1.3 the request pipeline has no reset and samples it at every edge. A request
-that the host holds high through ``reg_rst_n`` is served once since release
-1.3.
+driven whenever ``reg_clk`` runs, power-up included, because since release 1.3
+the request pipeline has no reset and samples it at every edge. A request that
+the host holds high through ``reg_rst_n`` is served once since release 1.3.
 Releases 1.1 and 1.2 serve it again 9 ``reg_clk`` edges after the reset ends,
-so a host of those releases must drop ``reg_req`` at ``reg_rst_n``. The TAP has no TRST
-pin and powers up in an arbitrary state, so the chip resets it with TMS high
-at five rising ``tck`` edges before it first uses the TAP. ``tdo_en`` is known
-only from the falling edge after that. The walk to Test-Logic-Reset can start
-a BIST run (*Nickeline-RC test*, section TMS reset), so at power-up the chip
-holds ``rst_n`` low from before the first TMS reset until after its fifth
-``tck`` edge. The history flip-flop of the BIST start then takes the level
-during the reset and starts no run.
+so a host of those releases must drop ``reg_req`` at ``reg_rst_n``. The TAP
+has no TRST pin and powers up in an arbitrary state, so the chip resets it
+with TMS high at five rising ``tck`` edges before it first uses the TAP.
+``tdo_en`` is known only from the falling edge after that. The walk to
+Test-Logic-Reset can start a BIST run (*Nickeline-RC test*, section TMS
+reset), so at power-up the chip holds ``rst_n`` low from before the first TMS
+reset until after its fifth ``tck`` edge. The history flip-flop of the BIST
+start then takes the level during the reset and starts no run.
 
 After ``rst_n`` rises the core leaves reset at the fourth ``clk`` edge.
 ``qp_req_ready`` and ``bits_ready`` are high after that edge, and the first
@@ -838,37 +730,28 @@ clock frequencies of the table are those that the block was timed at.
 Each grade has 24 chains of its own order, which its hand-off's scan
 description (``nickeline_rc_scan.def``, traced on the final layout) gives to
 the pattern tool, and ``make scan-shift`` measures each chain's latency on the
-final netlist:
+final netlist. In run 065 they give:
 
 =================================== ======================== ========================
-figure                              1.1 GHz (run 046 scan    1.25 GHz (run 050, its
-                                    description, run 044     hand-off's scan
-                                    shift)                   description)
+figure                              1.1 GHz                  1.25 GHz
 =================================== ======================== ========================
 chains                              24                       24
-flip-flops, spare ones among them   11,710 and 45            11,710 and 45
-chains of 488 flip-flops            22 (0 to 21)             22 (0 to 21)
-chains of 487 flip-flops            2 (22, 23)               2 (22, 23)
+flip-flops, spare ones among them   11,712 and 45            11,712 and 45
+flip-flops of each chain            488                      488
 lockup latches on chain 0           2                        2
 falling-edge flip-flops on chain 0  2, at positions 0 and 32 2, at positions 0 and 32
 latency of chain 0                  486 shift cycles         486 shift cycles
-latency of the other chains         488 or 487 (their        488 or 487 (their
-                                    length)                  length)
+latency of the other chains         488 shift cycles         488 shift cycles
 =================================== ======================== ========================
 
 A complete load or unload takes as many shift cycles as the longest latency,
-488 in both grades, and the pattern tool pads each shorter chain by
-leading bits up to it, chain 0 by two and chains 22 and 23 by one. A
-falling-edge flip-flop whose input changes on the rising edge hands the bit
-on within the same cycle and adds no cycle of latency. Chain 0 of release
-2.0.1 has two such flip-flops, ``tdo_en`` at its head and ``tdo`` at position
-32, so it returns a bit two cycles earlier than its length. In release 2.0
-the two stood together at its head, the second took the bit from the first,
-and chain 0 had a latency of 487. In releases 1.2 and 1.3 the chains held 486
-or 487 flip-flops with a latency of 486 cycles each, and in release 1.1 483 or
-484. Chain 0 opens with the ``tck`` and ``reg_clk`` flip-flops and changes clock
-twice through lockup latches. The parity of each chain is in *Nickeline-RC
-test*, section Scan.
+488 in both grades, and the pattern tool pads chain 0 by two leading bits up
+to it. A falling-edge flip-flop whose input changes on the rising edge hands
+the bit on within the same cycle and adds no cycle of latency. Chain 0 has two
+such flip-flops, ``tdo_en`` at its head and ``tdo`` at position 32, so it
+returns a bit two cycles earlier than its length. It opens with the ``tck``
+and ``reg_clk`` flip-flops and changes clock twice through lockup latches. The
+parity of each chain is in *Nickeline-RC test*, section Scan.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register (IDCODE,
 BIST_CONTROL, BIST_STATUS, BYPASS) and no boundary register. ``tdo`` and
@@ -885,14 +768,14 @@ Parameters
 ----------
 
 Three top-level parameters set the IDCODE (*Nickeline-RC test*, section
-IDCODE). Their defaults give the IDCODE 0x54E52001 in release 2.1 and
-0x44E52001 in releases 2.0 to 2.0.2 (0x34E52001 in release 1.3, 0x24E52001 in
-release 1.2 and 0x14E52001 in release 1.1).
+IDCODE). Their defaults give the IDCODE 0x64E52001 in release 2.2, 0x54E52001
+in release 2.1 and 0x44E52001 in releases 2.0 to 2.0.2 (0x34E52001 in release
+1.3, 0x24E52001 in release 1.2 and 0x14E52001 in release 1.1).
 
 =========================== ======== ============ ============================================
 parameter                   bits     default      field
 =========================== ======== ============ ============================================
-``IDCODE_VERSION``          4        0x5          version, IDCODE bits 31:28
+``IDCODE_VERSION``          4        0x6          version, IDCODE bits 31:28
 ``IDCODE_PART``             16       0x4E52       part number, bits 27:12
 ``IDCODE_MANUFACTURER``     11       0x000        JEP106 manufacturer code, bits 11:1
 =========================== ======== ============ ============================================
@@ -905,53 +788,45 @@ block. The version field is held in four revision cells, whose values
 ``IDCODE_VERSION`` sets, and a revision made in the metal layers alone can
 change it bit by bit (*Nickeline-RC microarchitecture*, section Revision
 cells). The views of a release carry the values of that release. The
-hand-off netlist of run 046 ties the version to 0x4 and the minor revision
-of the ID register to 0x00, and that of the 1.25 GHz grade to 0x4 and
-0x00. Release 2.1 moved bit 0 of each to its TIEHI cell, in both grades.
+hand-off netlists of both grades (run 065) tie the version to 0x6 and the
+minor revision of the ID register to 0x02.
 
-The ID register of the register port is not a parameter. It reads 0x4E520201
-in release 2.1 and 0x4E520200 in releases 2.0 to 2.0.2 (0x4E520103 in release
-1.3, 0x4E520102 in release 1.2 and 0x4E520100 in release 1.1). Its low byte,
-the minor revision, is held in eight revision cells that a metal-only
-revision can change in the same way, and the rest of the word changes only
-with a full mask set.
+The ID register of the register port is not a parameter. It reads 0x4E520202
+in release 2.2, 0x4E520201 in release 2.1 and 0x4E520200 in releases 2.0 to
+2.0.2 (0x4E520103 in release 1.3, 0x4E520102 in release 1.2 and 0x4E520100 in
+release 1.1). Its low byte, the minor revision, is held in eight revision
+cells that a metal-only revision can change in the same way, and the rest of
+the word changes only with a full mask set.
 
 ``LANES`` sets the number of measuring lanes, and its default is 2. Each lane
 takes one 8 x 8 block every 16 cycles, which is 4 samples a cycle, or 4.4
-Gsample/s at 1.1 GHz and 5.0 Gsample/s at 1.25 GHz. The specification asks
-for 3.98 Gsample/s. With two lanes the workload run of the testbench measured
-8.807 Gsample/s in the sign-off of run 044 and 10.069 Gsample/s in that of
-the 1.25 GHz grade (run 050), whose testbench runs ``clk`` at 795 ps. The
-Makefile passes the value to synthesis (``make
-LANES=N``). Every layout, timing and power figure in this manual is for two
-lanes, and no other value was laid out or signed off.
+Gsample/s at 1.1 GHz and 5.0 Gsample/s at 1.25 GHz. The specification asks for
+3.98 Gsample/s. With two lanes the workload run of the testbench measured
+8.807 Gsample/s in the sign-off of the 1.1 GHz grade and 10.069 Gsample/s in
+that of the 1.25 GHz grade, whose testbench runs ``clk`` at 795 ps (run 065).
+The Makefile passes the value to synthesis (``make LANES=N``). Every layout,
+timing and power figure in this manual is for two lanes, and no other value
+was laid out or signed off.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the release 2.1 views of both grades, each from its
-ECO database (``eco/layout/6_final.odb`` in the grade's build folder) into its
-own folder, ``build/eco/handoff/`` for the 1.1 GHz grade and
-``build_1250/eco/handoff/`` for the 1.25 GHz grade. ``make eco-handoff
-GRADE=1250`` builds one grade's alone (``GRADE=1100``, the default, the
-other), and ``make base-handoff`` builds the views of the base layouts of
-release 2.0.2 into ``build/handoff/`` and ``build_1250/handoff/``. Each folder
-holds a file ``release.txt`` that names the release, the layout revision, the
-speed grade, the function's revision marks and the source commit, and in
-release 2.1 the masks that change against the base layout, which
-``scripts/compare_masks.py`` finds by comparing the two GDS files layer by
-layer (``reports/masks.txt``). That comparison fails on any change of a
-device layer, V0, M8 or above, or of a cell's placement. ``make handoff`` also
-traces the scan description on that database (``make scan-description``) and
-holds it to the chain listing of the clock tree stage, and it runs the
-abstract check, the router's pin access to the abstract, ``make pin-check``
-and the timing of the written constraints. The SVF file of the BIST sequence is copied
-into each folder as ``nickeline_rc_bist.svf``. In release 2.1 it is the file
-that the patched generator writes, which checks the IDCODE 0x54E52001, so it
-fails on a part of an earlier release; ``tests/cases/bist/bist.svf`` of the
-sources is that of release 2.0.2 (0x44E52001). The views of releases 1.1 to 1.3 are built from
-their tags, release 1.3's by ``make eco13-handoff`` at the tag
-``release-1.3``.
+``make handoff`` builds the views of both grades, each from its final
+database (``layout/6_final.odb`` in the grade's build folder) into its own
+folder, ``build/handoff/`` for the 1.1 GHz grade and ``build_1250/handoff/``
+for the 1.25 GHz grade. ``make grade-handoff GRADE=1250`` builds one grade's
+alone (``GRADE=1100``, the default, the other). Each folder holds a file
+``release.txt`` that names the release, the layout revision, the speed grade,
+the function's revision marks and the source commit. ``make handoff`` also
+traces the scan description on the final database (``make
+scan-description``) and holds it to the chain listing of the clock tree
+stage, and it runs the abstract check, the router's pin access to the
+abstract, ``make pin-check`` and the timing of the written constraints. The
+SVF file of the BIST sequence, ``tests/cases/bist/bist.svf`` of the sources,
+is copied into each folder as ``nickeline_rc_bist.svf``. It checks the IDCODE
+0x64E52001, so it fails on a part of an earlier release. The views of earlier
+releases are built from their tags, those of release 2.1 at the tag
+``release-2.1`` (commit cfe3b37).
 
 ========================================= ================================ ===========================
 view                                      file                             corners and modes
@@ -975,8 +850,9 @@ The views of each grade are timed with that grade's constraints, so the chip
 must read the Liberty models and SDC files of the grade that it holds. SS is
 the slow corner (0.63 V) and FF the fast one. The kit has one set of
 extraction rules, so the max and min RC files are extracted with the same
-rules and carry the same values (identical files in run 046). Sign-off's SS
-and FF parasitics of run 044 are identical files for the same reason. The
+rules and carry the same values (identical files in both grades' hand-offs,
+run 065). Sign-off's SS and FF parasitics are identical files for the same
+reason. The
 corners of the views therefore differ in the cells alone, and no RC spread is
 modelled. The Liberty models are timed from ideal inputs, without the driving
 cell of the constraints.
@@ -990,8 +866,8 @@ grade or in the measurements of this manual.
 * The SRAM macros have a typical Liberty view only, which is read at both
   corners with twice the derate of the cells (10% against 5%). Every path,
   power and drop figure that touches a macro is therefore an estimate, and
-  the macros take 40.73 of the 53.22 mW behind the drop figures of run 044
-  (45.40 of 60.05 mW in the 1.25 GHz grade, run 050).
+  the macros take 40.73 of the 53.18 mW behind the drop figures of the 1.1 GHz
+  grade and 45.40 of the 59.78 mW in the 1.25 GHz grade (run 065).
 * The kit has no GDS of the SRAM macros, so they stand in the block's GDS as
   empty boxes. The chip must merge the SRAM GDS at the macro positions of
   *Floorplan and clocking*, section Macros. DRC and LVS of the merged macros
@@ -1000,28 +876,21 @@ grade or in the measurements of this manual.
   block or on the chip's wires to its pins.
 * LVS traced the metal and vias of the GDS to the cells' pins and extracted no
   device. The macros were taken as their LEF pins.
-* The DRC deck of the whole run ran on 76 of the die's 378 windows in run
-  044, and 92,215 markers in 13 rules that the kit's own blocks also break
-  were not judged. The further draws on that layout, and the windows that no
-  draw checked, are given in run 045 (187 of 378 windows checked). In the
-  1.25 GHz grade's sign-off (run 050) the deck ran on 76 of the 378 windows,
-  and 92,563 markers in 13 rules were not judged.
-* 109 of 36,015 compare points of the RTL check rest on random simulation in
-  run 044 (111 of 36,015 in run 050), and equivalence was
-  checked with ``scan_en`` and ``scan_mode`` at 0 and without ``scan_out``.
+* The DRC deck of the whole run ran on 76 of the die's 378 windows in the
+  sign-off of each grade, and 92,570 markers in the 1.1 GHz grade and 91,956
+  in the 1.25 GHz grade, in 13 rules that the kit's own blocks also break,
+  were not judged (run 065).
+* 112 of 36,021 compare points of the RTL check rest on random simulation in
+  the 1.1 GHz grade's sign-off and 111 of 36,021 in the 1.25 GHz grade's (run
+  065), and equivalence was checked with ``scan_en`` and ``scan_mode`` at 0
+  and without ``scan_out``.
 * The drop is static and holds for the bump pattern above. The clock
   arrivals were measured under the functional constraints only, with one set
   of parasitics for both corners.
 * The abstract was tried with the router's pin access alone, on an empty die.
   No chip has routed to the block, and the access from above the pins was not
   judged.
-* The 1.25 GHz grade is signed off with the bench at its clock open (run
-  050). Four of the twelve testbench runs fail at 795 ps on a race in the
-  locked testbench, which compares a STATUS read with its model at the
-  acknowledge, some 38 ns after the core served it, and one of them also
-  misses its cover of release writes. Gate simulation of those runs,
-  coverage and the mutant draw are open with them. At 909 ps the same RTL
-  and testbench pass all of these (run 044).
-* The spare and revision cells have not yet served a revision. The ECO
-  stages of the flow add cells and cannot make a metal-only change
+* No revision has been made in the metal layers of the release 2.2 layouts,
+  and all 675 spare cells of each are free. The metal-only stage that made
+  release 2.1 runs at commit cfe3b37 on the release 2.0.1 layouts alone
   (*Floorplan and clocking*, section Spare cells).

@@ -92,10 +92,65 @@ Results
 -------
 
 The figures below come from the sign-off power and drop checks on the final
-layout of release 2.0.1 (run 044, die 134.46 x 268.92 um, 3 x 6 bumps, 64 feed
-points a rail). They rest on the typical-only macro view and are estimates.
-The release 2.0 figures are those of its sign-off (run 038). The logic outside
-the macros is given in three classes, each with its leakage inside it.
+layouts of release 2.2 (run 065, die 134.46 x 268.92 um, 3 x 6 bumps, 64 feed
+points a rail). Release 2.1 changed a few nets in the metal layers alone and
+kept the layouts of release 2.0.1 with their figures (runs 044 and 050). The
+figures rest on the typical-only macro view and are estimates. The logic
+outside the macros is given in three classes, each with its leakage inside
+it, by ``make power-record``.
+
+=============================== ============== ============== ============== ==============
+quantity                        1.1 GHz, 2.1   1.1 GHz, 2.2   1.25 GHz, 2.1  1.25 GHz, 2.2
+                                (run 044)      (run 065)      (run 050)      (run 065)
+=============================== ============== ============== ============== ==============
+workload window (ns)            132,728 to     132,825 to     116,082 to     116,082 to
+                                160,590        160,687        140,450        140,450
+total power                     53.22 mW       53.18 mW       60.05 mW       59.78 mW
+macros, ``macro_mw`` included   40.73 mW       40.73 mW       45.40 mW       45.40 mW
+sequential cells                6.48 mW        6.50 mW        7.44 mW        7.44 mW
+clock network                   3.79 mW        3.70 mW        4.40 mW        4.15 mW
+combinational cells             2.22 mW        2.26 mW        2.80 mW        2.79 mW
+outside the macros              12.49 mW       12.45 mW       14.65 mW       14.37 mW
+leakage, in the classes above   1.63 mW        1.63 mW        1.62 mW        1.63 mW
+worst static drop               4.68 mV        4.72 mV        5.28 mV        5.35 mV
+                                (0.74%, VSS)   (0.75%, VDD)   (0.84%, VDD)   (0.85%, VSS)
+at 1.25 times the power         0.93%          0.94%          1.05%          1.06%
+=============================== ============== ============== ============== ==============
+
+The power outside the macros stays within 0.3 mW of release 2.1 in both
+grades, and the largest change is in the clock network. By unit and clock
+tree level (``make power-record``, run 065), the tree's 149 and 143 buffers
+take 2.58 and 2.87 mW, its 402 and 412 gate copies 0.80 and 0.91 mW and the
+22 macro clock cells 0.31 and 0.36 mW in the 1.1 GHz and 1.25 GHz grades. Each
+lane takes 2.9 mW at 1.1 GHz and 3.4 mW at 1.25 GHz, as in release 2.1. The
+macros' Liberty power is set by the clock and does not move.
+
+1.25 GHz grade
+~~~~~~~~~~~~~~
+
+The 1.25 GHz grade runs the same workload with ``clk`` at 0.795 ns, within 1%
+of its 800 ps constraints (*Nickeline-RC constraints*, section Speed grades),
+so the window is shorter in ns and holds the same edges. Its figures are
+estimates for the same reason as those of the 1.1 GHz grade.
+
+The macros take 2 x 1.345 pJ x 1.25 GHz + 0.129 mW = 3.49 mW each on Liberty
+alone, and the configuration adds the same ``macro_mw`` as at 1.1 GHz, so every
+instance stays above its stated figure. The grade's configuration holds the
+power outside the macros to 16.3 mW, release 2.0.1's 12.49 mW scaled to the
+faster clock (14.19 mW) plus 15% for the faster cells and the added sizing.
+In release 2.2 it comes to 14.37 mW, 15.4% above the 1.1 GHz grade for a clock
+13.6% faster (run 065). The leakage does not rise with the clock. In release
+2.0.1 the grade had fewer setup repair cells than the 1.1 GHz grade (1,788
+against 2,297) and half its SLVT cells (529 against 1,103), while its LVT
+cells doubled (6,250 against 3,064), and it took 17.2% more power outside the
+macros (run 050). ``make power-record GRADE=1250`` gives the figures by unit
+and clock tree level.
+
+Release 2.0.1
+~~~~~~~~~~~~~
+
+The release 2.0.1 figures, which release 2.1 kept, come from the sign-off of
+run 044, and the release 2.0 figures from that of run 038:
 
 =============================== ======================= ======================
 quantity                        release 2.0.1 (run 044) release 2.0 (run 038)
@@ -120,50 +175,9 @@ class, unit and clock tree level (run 044): each lane falls from 5.4 to
 2.9 mW, and the clock tree buffers from 4.05 to 3.00 mW, while the 412 gate
 copies take 0.79 mW.
 
-====== =========== ============= ====== =======================
-rail   worst drop  share of      limit  at 1.25 times the power
-                   0.63 V
-====== =========== ============= ====== =======================
-worst  4.68 mV     0.74%         2.4%   0.93%
-====== =========== ============= ====== =======================
-
 Release 2.0 dropped 4.87 mV on VSS (0.77%) at worst. The grid is that of
 release 1.1, shape for shape, so the drop moves with the current and the
 placement of the cells alone.
-
-1.25 GHz grade
-~~~~~~~~~~~~~~
-
-The 1.25 GHz grade runs the same workload with ``clk`` at 0.795 ns, within 1%
-of its 800 ps constraints (*Nickeline-RC constraints*, section Speed grades),
-so the window is shorter in ns and holds the same edges. The figures come from
-its sign-off (run 050) and are estimates for the same reason as above.
-
-=============================== ======================= =========================
-quantity                        1.1 GHz (run 044)       1.25 GHz (run 050)
-=============================== ======================= =========================
-workload window                 132,728 to 160,590 ns   116,082 to 140,450 ns
-total power                     53.22 mW                60.05 mW
-macros, ``macro_mw`` included   40.73 mW                45.40 mW
-sequential cells                6.48 mW                 7.44 mW
-clock network                   3.79 mW                 4.40 mW
-combinational cells             2.22 mW                 2.80 mW
-outside the macros              12.49 mW                14.65 mW
-leakage, in the classes above   1.63 mW                 1.62 mW
-worst static drop               4.68 mV (0.74%)         5.28 mV (0.84%)
-=============================== ======================= =========================
-
-The macros take 2 x 1.345 pJ x 1.25 GHz + 0.129 mW = 3.49 mW each on Liberty
-alone, and the configuration adds the same ``macro_mw`` as at 1.1 GHz, so every
-instance stays above its stated figure. The power outside the macros rises
-17.2% for a clock 13.6% faster, and the grade's configuration holds it to
-16.3 mW, release 2.0.1's 12.49 mW scaled to the faster clock (14.19 mW) plus
-15% for the faster cells and the added sizing. The leakage does not rise,
-because the grade has fewer setup repair cells (1,788 against 2,297) and half
-the SLVT cells (529 against 1,103), while its LVT cells double (6,250 against
-3,064). At 1.25 times the workload's power the worst drop comes to 1.05%,
-within the 3% limit (``make power-record GRADE=1250`` gives the figures by
-unit and clock tree level).
 
 Release 2.0
 ~~~~~~~~~~~

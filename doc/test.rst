@@ -300,15 +300,15 @@ must not let ``tdo_en`` drive a shared TDO line while ``scan_mode`` is high.
 Scan
 ----
 
-Every flip-flop of the block is a scan flip-flop, TBD-FIGURE in all in release
+Every flip-flop of the block is a scan flip-flop, 11,712 in all in release
 2.2 (11,710 in releases 2.0 to 2.1). They are the flip-flops of the logic,
-TBD-FIGURE in release 2.2 (11,665 in releases 1.2 to 2.1 and 11,612 in release
+11,667 in release 2.2 (11,665 in releases 1.2 to 2.1 and 11,612 in release
 1.1), and the flip-flop of each of the 45 spare cell groups (*Floorplan and
 clocking*, section Spare cells). They are stitched into 24 chains after global
 placement. The rising-edge flip-flops are SDFH cells and the two falling-edge
 TAP outputs (``tdo`` and ``tdo_en``) are SDFL cells. These cells have a QN
 output only, so every flip-flop inverts the bit that it passes on. The chains
-hold TBD-FIGURE flip-flops each in release 2.2 (487 or 488 in releases 2.0 to
+hold 488 flip-flops each in release 2.2 (487 or 488 in releases 2.0 to
 2.1, 486 or 487 in releases 1.2 and 1.3, 483 or 484 in release 1.1), as the
 specification asks (within one flip-flop of equal length).
 
@@ -375,9 +375,8 @@ Chains
 The chains follow placement, as the section *Scan chains* of *Floorplan and
 clocking* describes. Chain 0 opens with the ``tck`` flip-flops, headed by one
 of the two SDFL flip-flops, continues with the ``reg_clk`` flip-flops and ends
-with ``clk`` flip-flops. In release 2.2 these three parts hold TBD-FIGURE,
-TBD-FIGURE and TBD-FIGURE flip-flops in the 1.1 GHz grade and TBD-FIGURE,
-TBD-FIGURE and TBD-FIGURE in the 1.25 GHz grade, and in the 1.1 GHz grade of
+with ``clk`` flip-flops. In release 2.2 these three parts hold 56, 87 and 345
+flip-flops in the 1.1 GHz grade and 56, 86 and 346 in the 1.25 GHz grade, and in the 1.1 GHz grade of
 releases 2.0.1 and 2.1 they held 56, 86 and 346. The ``tck`` part holds the
 spare flip-flop of the TAP's group, and the ``reg_clk`` part those of the
 register front end's group and of the grid group ``grid_02``, since most
@@ -423,11 +422,10 @@ chain receives the bit one cycle early. Two SDFL flip-flops in a row save
 only one cycle, because the second takes the bit a whole cycle after the
 first.
 
-In release 2.2 the two SDFL flip-flops stand at positions TBD-FIGURE of chain
-0 in the 1.1 GHz grade and TBD-FIGURE in the 1.25 GHz grade (counted from 0,
-as in ``nickeline_rc_scan_cells.csv``), and a complete load or unload of all
-chains takes TBD-FIGURE shift cycles in the 1.1 GHz grade and TBD-FIGURE in
-the 1.25 GHz grade. In both grades of releases 2.0.1 and 2.1 ``tdo_en`` heads
+In release 2.2 ``tdo_en`` heads chain 0 and ``tdo`` is its 33rd flip-flop
+(position 32, counted from 0 as in ``nickeline_rc_scan_cells.csv``) in both
+grades, so chain 0 returns a bit two cycles earlier than its length, and a
+complete load or unload of all chains takes 488 shift cycles. In both grades of releases 2.0.1 and 2.1 ``tdo_en`` heads
 chain 0 and ``tdo`` is its 33rd flip-flop (position 32), so chain 0 returns a
 bit two cycles earlier than its length, after 486 shift cycles. A complete
 load or unload of all chains takes 488 shift cycles there, and the pattern
@@ -447,10 +445,10 @@ times. A chain of odd length returns the complement of what it was given.
 release        chain      flip-flops  lockup  latency         ``scan_out`` against
                                       latches (shift cycles)  ``scan_in``
 ============== ========== =========== ======= =============== ==========================
-2.2, 1.1 GHz   0          TBD-FIGURE  2       TBD-FIGURE      TBD-FIGURE
-2.2, 1.1 GHz   1 to 23    TBD-FIGURE  0       TBD-FIGURE      TBD-FIGURE
-2.2, 1.25 GHz  0          TBD-FIGURE  2       TBD-FIGURE      TBD-FIGURE
-2.2, 1.25 GHz  1 to 23    TBD-FIGURE  0       TBD-FIGURE      TBD-FIGURE
+2.2, 1.1 GHz   0          488         2       486             true
+2.2, 1.1 GHz   1 to 23    488         0       488             true
+2.2, 1.25 GHz  0          488         2       486             true
+2.2, 1.25 GHz  1 to 23    488         0       488             true
 2.0.1, 2.1     0          488         2       486             true
 2.0.1, 2.1     1 to 21    488         0       488             true
 2.0.1, 2.1     22, 23     487         0       487             inverted
@@ -476,7 +474,7 @@ the first chains one longer where the count does not divide, which gives the
 lengths above (11,710 flip-flops and the first 22 chains one longer in
 releases 2.0 to 2.1), and the parities follow from them. The release 2.2
 figures come from the scan description and the shift simulation of each
-grade's layout (run TBD-FIGURE). The release 2.0.1 figures come from the
+grade's layout (run 065). The release 2.0.1 figures come from the
 scan description of the release run (run 046) and the shift simulation on
 its final layout, whose DEF is that of run 044. The release 2.0 figures come
 from the chain report of the placement stage and the shift simulation on the
@@ -513,8 +511,10 @@ other runs gave these:
 =========================================== ================================================
 run                                         result
 =========================================== ================================================
-``make signoff``, release 2.2, 1.1 GHz      TBD-FIGURE
-``make signoff``, release 2.2, 1.25 GHz     TBD-FIGURE
+``make signoff``, release 2.2, 1.1 GHz      PASS: 24 chains at the release 2.2 latency
+                                            and parity above, no wrong bit in 2,520 shift
+                                            cycles (run 065)
+``make signoff``, release 2.2, 1.25 GHz     PASS, the same (run 065)
 ``make signoff``, run 046, seed 1           PASS: 24 chains at the release 2.0.1 latency
                                             and parity above, no wrong bit in 2,520 shift
                                             cycles

@@ -964,3 +964,66 @@ Weaknesses of the release 2.1 verification:
   in which the count's bit 0 is one of about 36,000 compare points, so no
   drawn mutant need fall on it. The corrector bench and the wrap run are the
   tests of the change.
+
+Release 2.2
+-----------
+
+Release 2.2 carries release 2.1's change set in the sources themselves: the
+RTL, the model, the bench, the wrap cases and the SVF generator (run 064). The
+port interface and the corrector bench stay locked at release 2.0.2, so their
+release 2.1 changes are the two patches of ``tb/patches/``, which ``make
+corrector``, ``make wrap`` and ``make wrap-one-block`` apply to a copy of
+``tb/``. The bench expects the marks 0x4E520202 and 0x64E52001.
+
+================================ ============================================ ==========
+change                           reason                                       run
+================================ ============================================ ==========
+the drain run, ``+test=drain``,  the drain ends once the frame-end block's    064
+45 frames held to the totals of  result is taken (*Design review*, DR-41)
+the specification, also run at
+the end of the geometry run
+the workload reads GAP and holds the gap figure and GAP count to the same     064
+it to ``gap_cycles``             edge
+``rst_n`` stays low until four   the TAP's walk to Test-Logic-Reset can write 065
+clk edges after the sixth tck    BIST_CONTROL, and a start seen after the
+edge of the first TMS reset      reset begins a run (*Chip integration*,
+                                 Resets)
+================================ ============================================ ==========
+
+The drain run fails on the release 2.1 accumulator at both clocks, with two
+lanes and with one (a second top with ``defparam``), with 37 of its 45 totals
+wrong (``drain frame of one block: PLAN_TOTAL reads 1, 32 expected``), and
+passes on the release 2.2 RTL. Two blocks of one CTU fail up to 34 cycles
+apart and pass from 35 on. ``make wrap-one-block`` fails on the release 2.1
+RTL and passes on this one. The corrector bench as locked fails at its wrap
+check (``PLAN_END count 1 after 65,536 plan ends, 0 expected``), since it
+expects the count of release 2.0.2, and stands in ``signoff/pending``; with
+its patch it passes.
+
+Each grade's sign-off runs the twelve runs on the RTL and on both netlists,
+coverage and the mutant draw at the grade's bench clock (runs 065 and 066):
+
+=========================== ================== ==================
+figure                      1.1 GHz, 0.909 ns  1.25 GHz, 0.795 ns
+=========================== ================== ==================
+bench runs on the RTL       12 of 12           12 of 12
+gate-level runs             24 of 24           24 of 24
+lines covered               98.4% (1,367)      98.4% (1,367)
+branches covered            97.6% (606)        97.6% (606)
+mutants caught, all         28 of 30           28 of 30
+mutants caught, control     17 of 20           17 of 20
+registers proved equal      11,707 of 11,707   11,707 of 11,707
+wrap run, cycles            38,012,154         TBD-FIGURE
+one-block wrap run, cycles  33,180             TBD-FIGURE
+=========================== ================== ==================
+
+Weaknesses of the release 2.2 verification:
+
+* The drain run's totals are written by hand from the specification, so they
+  do not follow a change of the model, and its flat frames reach neither the
+  fit's division nor a spread of QPs.
+* A frame-end result that never reached the accumulator would now hold the
+  drain for good, where it ended the drain early before. No run reached such
+  a state.
+* The power-up case that the bench now avoids was seen only at gate level,
+  from one random start of one netlist, and was not traced in a waveform.
