@@ -1000,6 +1000,10 @@ check (``PLAN_END count 1 after 65,536 plan ends, 0 expected``), since it
 expects the count of release 2.0.2, and stands in ``signoff/pending``; with
 its patch it passes.
 
+The period sweep (``make bench-sweep``) passes 72 of 72 on the release 2.2
+RTL at 0.795, 0.83, 0.87, 0.909, 0.95 and 1.0 ns, the drain frames among them
+in the geometry run (run 066).
+
 Each grade's sign-off runs the twelve runs on the RTL and on both netlists,
 coverage and the mutant draw at the grade's bench clock (runs 065 and 066):
 
@@ -1013,8 +1017,8 @@ branches covered            97.6% (606)        97.6% (606)
 mutants caught, all         28 of 30           28 of 30
 mutants caught, control     17 of 20           17 of 20
 registers proved equal      11,707 of 11,707   11,707 of 11,707
-wrap run, cycles            38,012,154         TBD-FIGURE
-one-block wrap run, cycles  33,180             TBD-FIGURE
+wrap run, cycles            38,012,154         38,012,181
+one-block wrap run, cycles  33,180             33,243
 =========================== ================== ==================
 
 Weaknesses of the release 2.2 verification:

@@ -1,0 +1,50 @@
+066 Release run on the tag release-2.2
+======================================
+
+The release run built both layouts, both sign-offs under the release bars
+with the own checks, the corrector bench and both wrap runs of each grade,
+and both hand-offs, in a clean clone at the tag ``release-2.2`` (commit
+68862bd) with ``build/`` and ``build_1250/`` linked to empty cache folders.
+The two grades ran side by side, ``make grade-signoff GRADE=1100
+SIGNOFF_FLAGS=--release`` and the same with ``GRADE=1250``, which is what
+``make signoff SIGNOFF_FLAGS=--release`` runs one grade after the other, and
+then ``make grade-handoff`` for each grade, which is ``make handoff``. CI ran
+beside it (run 067). The lines of the run are in
+``runs/release-2.2-excerpt.txt``.
+
+Both final DEFs equal those of the trials in the working tree (run 065), so
+every layout figure of run 065 holds for the release.
+
+=========================================== ======================= =========================
+result                                      1.1 GHz                 1.25 GHz
+=========================================== ======================= =========================
+final DEF (sha256)                          ae10a567, as run 065    05f97a18, as run 065
+sign-off under the release bars             SIGNOFF PASS, 29        SIGNOFF PASS, 29
+record against run 065                      22 of 22                22 of 22
+setup at SS, hold at FF                     +26.9 ps, +11.0 ps      +36.4 ps, +10.9 ps
+bench, gate-level runs                      17 of 17, 24 of 24      17 of 17, 24 of 24
+four-state, floorplan, scan shift           pass                    pass
+target check                                fail: 1,826 hold class  pass, 1,759 hold class
+                                            cells, aim 1,800        cells, aim 1,900
+spare check, pin check (0 of 390 differ)    pass                    pass
+corrector bench on the patched copy         pass, count 4 after     pass
+                                            65,539 plan ends
+wrap run                                    38,012,154 cycles       38,012,181 cycles
+one-block wrap run                          33,180 cycles           33,243 cycles
+hand-off: abstract, access, SDC, scan       0 faults, 11,712        0 faults, 11,712
+description                                 flip-flops in 24 chains flip-flops in 24 chains
+``release.txt``                             release 2.2, layout     release 2.2, layout
+                                            revision 2.2            revision 2.2-1250
+=========================================== ======================= =========================
+
+``make grade-signoff`` ends with ``grade-signoff 1100: failed: check_targets``
+at 1.1 GHz, the listed miss, and ``grade-signoff 1250: every check passed``.
+Release 2.2 is therefore signed off in full at 1.25 GHz, and at 1.1 GHz it
+has ``SIGNOFF PASS`` with one own check open.
+
+The period sweep of the twelve runs on the release 2.2 RTL, run in the
+working tree beside the release run, passes 72 of 72 at 0.795, 0.83, 0.87,
+0.909, 0.95 and 1.0 ns.
+
+Not run: further DRC draws. Each sign-off's deck covered a draw of 76 of the
+die's 378 windows.
