@@ -879,7 +879,9 @@ grade or in the measurements of this manual.
 * The DRC deck of the whole run ran on 76 of the die's 378 windows in the
   sign-off of each grade, and 92,570 markers in the 1.1 GHz grade and 91,956
   in the 1.25 GHz grade, in 13 rules that the kit's own blocks also break,
-  were not judged (run 065).
+  were not judged (run 065). Four further draws found no violation and bring
+  the checked windows to 176 and 174 of 378. The other windows, with 3,613
+  and 3,996 standard cells, were not checked (run 066).
 * 112 of 36,021 compare points of the RTL check rest on random simulation in
   the 1.1 GHz grade's sign-off and 111 of 36,021 in the 1.25 GHz grade's (run
   065), and equivalence was checked with ``scan_en`` and ``scan_mode`` at 0

@@ -46,5 +46,10 @@ The period sweep of the twelve runs on the release 2.2 RTL, run in the
 working tree beside the release run, passes 72 of 72 at 0.795, 0.83, 0.87,
 0.909, 0.95 and 1.0 ns.
 
-Not run: further DRC draws. Each sign-off's deck covered a draw of 76 of the
-die's 378 windows.
+Each sign-off's DRC deck covered a draw of 76 of the die's 378 windows. Four
+further draws on the same GDS (``signoff run ... --only drc --seed N``, seeds
+1 to 4) passed with no violation and bring the union to 176 windows at 1.1
+GHz and 174 at 1.25 GHz. The 202 and 204 windows left hold 3,613 and 3,996
+standard cells, most of them in 34 and 39 windows of standard cells, and the
+rest lie mostly over the SRAM macros or the keep-out
+(``runs/066-drc-windows-1100.txt`` and ``runs/066-drc-windows-1250.txt``).
