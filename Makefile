@@ -82,7 +82,7 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power spares place cts route trim final gds views picture eco layout handoff abstract-access \
-	corrector corrector-locked wrap wrap-one-block pin-check check-spares spare-map layout-picture scan-description svf \
+	corrector wrap wrap-one-block pin-check check-spares spare-map layout-picture scan-description svf \
 	bench mutants early early-synth equiv equiv-synth check-floorplan xcheck scan-shift check-targets clock-arrivals tester-hold paths ci \
 	power-record hold-record enable-activity release-to-load setup-classes status-read bench-sweep handoff-compare \
 	signoff grade-signoff grade-handoff ci-grade versions clean FORCE
@@ -567,49 +567,25 @@ bench-sweep:
 	bash tools/bench_sweep.sh $(DESIGN_JSON) $(BUILD)/bench_sweep $(SWEEP_JOBS) $(SWEEP_PERIODS)
 	$(PYTHON) scripts/bench_sweep.py $(DESIGN_JSON) $(BUILD)/bench_sweep $(SWEEP_PERIODS)
 
-# The port interface and the corrector bench stay locked at release 2.0.2, so the runs below take
-# the bench from a copy of tb/ with tb/patches applied: clock edges counted in 64 bits for runs
-# past 2.1 ms, and the corrector bench's PLAN_END count from 65,535 to 1.
-BENCH_COPY := $(BUILD)/bench_copy
-BENCH_PATCHES := $(sort $(wildcard tb/patches/*.patch))
 CLK_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
-bench_copy_description = sed 's|"tb/|"$(BENCH_COPY)/tb/|' $(1) > $(2)
-
-$(STAMPS)/bench_copy: $(TB_FILES) FORCE
-	@$(STAMP)
-
-$(BENCH_COPY)/.patched: $(STAMPS)/bench_copy
-	rm -rf $(BENCH_COPY)
-	mkdir -p $(BENCH_COPY)
-	cp -r tb $(BENCH_COPY)/
-	set -e; for patch in $(BENCH_PATCHES); do patch -p1 -s -d $(BENCH_COPY) < $$patch; done
-	touch $@
 
 # A bench of the corrector alone, outside the sign-off list, which reaches the DEVIATION capture
 # at an early plan load, a bits_last update in the cycle of a CONTROL release and the wrap of
 # the PLAN_END count; the top-level bench reaches none of them from the ports. It runs at the
 # grade's clock, which stands ahead of the one that the run script adds.
-corrector: $(BENCH_COPY)/.patched
-	$(call bench_copy_description,tb/corrector.json,$(BENCH_COPY)/corrector.json)
-	bash tools/bench_run.sh $(BENCH_COPY)/corrector.json +test=corrector +period_ns=$(CLK_PERIOD)
-
-# The corrector bench as locked, which expects the count to wrap to 0, as release 2.0.2 did. It
-# fails on this RTL and stands as a listed miss outside signoff and CI.
-corrector-locked:
-	bash tools/bench_run.sh tb/corrector.json +test=corrector
+corrector:
+	bash tools/bench_run.sh tb/corrector.json +test=corrector +period_ns=$(CLK_PERIOD)
 
 # The wrap run (+test=wrap, 65,537 frames of two blocks in some four minutes) and 64 frames of
 # one block each, at the grade's clock, outside CI
 # wall time in seconds, about four times that of the runs at 0.909 and 0.795 ns
 WRAP_TIMEOUT ?= 1000
 
-wrap: $(BENCH_COPY)/.patched
-	$(call bench_copy_description,$(DESIGN_JSON),$(BENCH_COPY)/design.json)
-	bash tools/wrap_run.sh $(BENCH_COPY)/design.json $(BUILD)/wrap $(WRAP_TIMEOUT)
+wrap:
+	bash tools/wrap_run.sh $(DESIGN_JSON) $(BUILD)/wrap $(WRAP_TIMEOUT)
 
-wrap-one-block: $(BENCH_COPY)/.patched
-	$(call bench_copy_description,$(DESIGN_JSON),$(BENCH_COPY)/design.json)
-	bash tools/wrap_run.sh $(BENCH_COPY)/design.json $(BUILD)/wrap_one_block $(WRAP_TIMEOUT) +wrap_blocks=1 \
+wrap-one-block:
+	bash tools/wrap_run.sh $(DESIGN_JSON) $(BUILD)/wrap_one_block $(WRAP_TIMEOUT) +wrap_blocks=1 \
 		+wrap_frames=64
 
 # the pins, outline and keep-out against the release 1.3 abstract, which the chip has placed

@@ -969,11 +969,8 @@ Release 2.2
 -----------
 
 Release 2.2 carries release 2.1's change set in the sources themselves: the
-RTL, the model, the bench, the wrap cases and the SVF generator (run 064). The
-port interface and the corrector bench stay locked at release 2.0.2, so their
-release 2.1 changes are the two patches of ``tb/patches/``, which ``make
-corrector``, ``make wrap`` and ``make wrap-one-block`` apply to a copy of
-``tb/``. The bench expects the marks 0x4E520202 and 0x64E52001.
+RTL, the model, the bench, the wrap cases and the SVF generator (run 064).
+The bench expects the marks 0x4E520202 and 0x64E52001.
 
 ================================ ============================================ ==========
 change                           reason                                       run
@@ -995,10 +992,8 @@ lanes and with one (a second top with ``defparam``), with 37 of its 45 totals
 wrong (``drain frame of one block: PLAN_TOTAL reads 1, 32 expected``), and
 passes on the release 2.2 RTL. Two blocks of one CTU fail up to 34 cycles
 apart and pass from 35 on. ``make wrap-one-block`` fails on the release 2.1
-RTL and passes on this one. The corrector bench as locked fails at its wrap
-check (``PLAN_END count 1 after 65,536 plan ends, 0 expected``), since it
-expects the count of release 2.0.2, and stands in ``signoff/pending``; with
-its patch it passes.
+RTL and passes on this one. The corrector bench passes at 0.909 and 0.795 ns
+with 65,556 plan ends checked (run 068).
 
 The period sweep (``make bench-sweep``) passes 72 of 72 on the release 2.2
 RTL at 0.795, 0.83, 0.87, 0.909, 0.95 and 1.0 ns, the drain frames among them

@@ -2,8 +2,9 @@ module nrc_corrector_tb;
   import nrc_tb_pkg::*;
 
   localparam int CTUS = 8;
-  localparam real PERIOD = 0.909;
-  localparam real SKEW = PERIOD * 0.25;
+
+  real period_ns = 0.909;
+  real skew = 0.909 * 0.25;
 
   bit trace = $test$plusargs("trace");
 
@@ -99,9 +100,13 @@ module nrc_corrector_tb;
   );
 
   initial begin
+    real high;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    skew = period_ns * 0.25;
+    high = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
     forever begin
-      #(PERIOD - 0.455) clk = 1'b1;
-      #(0.455) clk = 1'b0;
+      #(period_ns - high) clk = 1'b1;
+      #(high) clk = 1'b0;
     end
   end
 
@@ -111,7 +116,7 @@ module nrc_corrector_tb;
 
   task automatic step(int cycles);
     repeat (cycles) @(posedge clk);
-    #(SKEW);
+    #(skew);
   endtask
 
   // CTU 6 has the largest prediction that a plan word holds
@@ -131,7 +136,7 @@ module nrc_corrector_tb;
   } plan_end_t;
 
   plan_end_t expected [$];
-  logic [15:0] plan_ends = '0;
+  longint plan_ends = 0;
   logic [1:0] frame = '0;
   logic [15:0] count_seen = '0;
   int ends_seen = 0;
@@ -155,7 +160,7 @@ module nrc_corrector_tb;
         if (deviation !== e.deviation)
           fail($sformatf("plan end %0d at edge %0d: DEVIATION 0x%08h, 0x%08h expected", e.count, cycle - 1, deviation, e.deviation));
       end
-      if (count_seen == 16'hFFFF && plan_end_count === 16'h0000) wraps_seen++;
+      if (count_seen == 16'hFFFF && plan_end_count === 16'h0001) wraps_seen++;
       count_seen = plan_end_count;
     end
   end
@@ -163,18 +168,18 @@ module nrc_corrector_tb;
   function automatic void expect_end(longint written, bit released, longint dev);
     plan_end_t e;
     e.written = written;
-    e.count = plan_ends + 16'd1;
+    e.count = nrc_tb_pkg::plan_end_count(plan_ends + 1);
     e.frame = frame;
     e.released = released;
     e.deviation = deviation_word(dev);
     expected.push_back(e);
-    plan_ends = e.count;
+    plan_ends++;
   endfunction
 
   task automatic restart();
     reset = 1'b1;
     expected.delete();
-    plan_ends = '0;
+    plan_ends = 0;
     step(4);
     reset = 1'b0;
     step(4);
@@ -187,7 +192,7 @@ module nrc_corrector_tb;
     plan_load = 1'b1;
     @(posedge clk);
     at = cycle;
-    #(SKEW);
+    #(skew);
     plan_load = 1'b0;
   endtask
 
@@ -195,7 +200,7 @@ module nrc_corrector_tb;
     release_plan = 1'b1;
     @(posedge clk);
     at = cycle;
-    #(SKEW);
+    #(skew);
     release_plan = 1'b0;
   endtask
 
@@ -213,7 +218,7 @@ module nrc_corrector_tb;
       waited++;
     end
     if (at < 0) fail($sformatf("report for CTU %0d not taken in 100 cycles", ctu));
-    #(SKEW);
+    #(skew);
     bits_valid = 1'b0;
     bits_last = 1'b0;
   endtask
@@ -241,7 +246,7 @@ module nrc_corrector_tb;
     step(4);
     for (int i = 0; i < 3; i++) report(ctus[i], counts[i], 1'b0, at[i]);
     @(posedge clk);
-    #(SKEW);
+    #(skew);
     release_at(fall);
     if (fall != at[2] + 2) fail($sformatf("release at edge %0d, edge %0d expected", fall, at[2] + 2));
     natural = at[2] + 8;
@@ -297,14 +302,14 @@ module nrc_corrector_tb;
       if (qp_req_ready === 1'b1) at = cycle;
       waited++;
     end
-    #(SKEW);
+    #(skew);
     qp_req_valid = 1'b0;
     if (at < 0) fail($sformatf("request for CTU %0d not accepted in 100 cycles", ctu));
     while (cycle < at + 6) @(posedge clk);
     if (qp_rsp_valid !== 1'b1) fail($sformatf("no answer to the request for CTU %0d accepted at edge %0d", ctu, at));
     qp = qp_rsp_qp;
     fallback = qp_rsp_fallback;
-    #(SKEW);
+    #(skew);
   endtask
 
   // Reports of no bits, 64 against the largest prediction and one against 64 bits, bring dev
@@ -341,22 +346,28 @@ module nrc_corrector_tb;
     load_total = 44'd1_000_000;
   endtask
 
-  // 65,536 plans released by CONTROL, and three more: the count wraps to 0
+  // 65,539 plans released by CONTROL: the count goes from 65,535 to 1, skipping 0, and reads 4
   task automatic wrap_count();
     longint loaded;
     longint fall;
+    logic [15:0] after [int];
+    after[65534] = 16'hFFFE;
+    after[65535] = 16'hFFFF;
+    after[65536] = 16'h0001;
+    after[65537] = 16'h0002;
     restart();
     for (int n = 0; n < 65539; n++) begin
       load(n % 4, loaded);
       expect_end(loaded + 2, 1'b1, 0);
       release_at(fall);
       step(1);
-      if (n == 65535 && plan_end_count !== 16'h0000)
-        fail($sformatf("PLAN_END count %0d after 65,536 plan ends, 0 expected", plan_end_count));
+      if (after.exists(n + 1) && plan_end_count !== after[n + 1])
+        fail($sformatf("PLAN_END count %0d after %0d plan ends, %0d expected", plan_end_count, n + 1, after[n + 1]));
     end
     settle("65,539 plans");
-    if (plan_end_count !== 16'd3 || wraps_seen != 1)
+    if (plan_end_count !== 16'd4 || wraps_seen != 1)
       fail($sformatf("PLAN_END count %0d after 65,539 plan ends, wrapped %0d times", plan_end_count, wraps_seen));
+    note($sformatf("PLAN_END count %0d after 65,539 plan ends, wraps from 65,535 to 1: %0d", plan_end_count, wraps_seen));
   endtask
 
   initial begin
@@ -367,6 +378,8 @@ module nrc_corrector_tb;
         finish_bench();
       end
     join_none
+
+    note($sformatf("corrector bench, clk period %0.3f ns", period_ns));
 
     // plan map, QP 30 in every word
     step(2);

@@ -98,10 +98,11 @@ interface nrc_port_if (
     return reg_origin + real'(index) * reg_step;
   endfunction
 
-  // the number of the first clk edge later than `at`, counted in whole picoseconds
+  // The number of the first clk edge later than `at`, counted in whole picoseconds. They are
+  // rounded as reals, since $rtoi gives 32 bits, which end at 2.1 ms.
   function automatic longint clk_edge_after(realtime at);
-    longint since = longint'($rtoi((at - clk_origin) * 1000.0 + 0.5));
-    longint step = longint'($rtoi(clk_step * 1000.0 + 0.5));
+    longint since = longint'($floor((at - clk_origin) * 1000.0 + 0.5));
+    longint step = longint'($floor(clk_step * 1000.0 + 0.5));
     if (since < 0) return 0;
     return since / step + 1;
   endfunction
