@@ -66,3 +66,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 065,2026-12-25,68862bd,final,+26.9,0,+11.0,0,0,7288,release 2.2 layouts and sign-off trials: 1.25 GHz SIGNOFF PASS (28; setup +36.4 hold +10.9; own checks pass; 1759 hold class cells); 1.1 GHz first layout failed gate-level runs from the third random start (BIST started by the bench's TMS reset after rst_n; bench mended) and signed off hold at +8.7 ps on u_accum.stage_sums[2][40]; trim register guard 3 ps left that path; 4 ps gives SIGNOFF PASS (28; setup +26.9 hold +11.0) with 1826 hold class cells against the aim of 1800 (check_targets fails; pending); synthesized cells +1084 and +1077 against release 2.1; DRC deck on 76 of 378 windows each
 067,2026-12-26,68862bd,place,,,,0,,,CI run of .ci/run in a clean checkout of the tag release-2.2 with a cleared environment and an empty HOME in 753 s beside the release run: both grades bench place early equivalence floorplan; 1.1 GHz mutants coverage four-state and the corrector bench on the patched copy
 066,2026-12-26,68862bd,final,+26.9,0,+11.0,0,0,7288,release run on the tag release-2.2: both final DEFs as run 065; 1.1 GHz and 1.25 GHz SIGNOFF PASS (29 under --release; record 22 of 22; setup +26.9 and +36.4 hold +11.0 and +10.9); own checks corrector bench and both wrap runs pass but the 1.1 GHz target check (1826 hold class cells against 1800; pending); hand-offs 0 faults; period sweep 72 of 72
+068,2026-12-26,91b6fcc,bench,,,,,,,port interface and corrector bench taken from the lock byte for byte (equal to the patched copy); bench copy and its patches and make corrector-locked removed; lock check failed before (2 of 11 files changed) and passes after; lock design bench 3 of 3 at 0.909 and 0.795 ns; corrector bench 65556 plan ends pass at both; wrap 38012154 and 38012181 cycles and one-block 33180 and 33243 as run 066; gatesim 24 of 24 at both grades on the release 2.2 netlists
+069,2026-12-26,dc88836,place,,,,0,,,CI run of .ci/run in a clean clone with a cleared environment and an empty HOME in 618 s: both grades bench place early equivalence floorplan; 1.1 GHz mutants coverage four-state and the corrector bench on tb/ as it stands
