@@ -1,5 +1,5 @@
 068 The port interface and the corrector bench as locked
-=======================================================
+========================================================
 
 The lock now holds the port interface (``tb/nrc_port_if.sv``) and the
 corrector bench (``tb/nrc_corrector_tb.sv``) in the versions that the two
