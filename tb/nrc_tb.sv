@@ -2084,6 +2084,7 @@ module nrc_tb;
 
   // drain: frames whose blocks inside the geometry are still in the lanes at the frame end
   localparam int DRAIN_LATE_LIMIT = 40;
+  localparam int RESTART_REGION_CTUS [4] = '{2, 3, 6, 7};
 
   // descriptors of a flat 0 block and of noise around 512
   function automatic logic [63:0] flat_block(logic [15:0] mark);
@@ -2156,8 +2157,23 @@ module nrc_tb;
     ctu_expected[2][0] = {28'd0, 20'd32, 16'd0};
     region_expected[2][0] = {11'd0, 20'd1280};
 
-    block_total = 7;
-    frame_total = 3;
+    // 4 x 4, frame 1 of one block after a first pass of frame 0 that it cuts off: the block
+    // lies at CTU (1, 3), in region 1 with CTUs 2, 3 and 6, or outside at CTU (5, 1)
+    block_word[7] = flat_block(16'h8001);
+    block_word[8] = flat_block(16'h0002);
+    block_word[9] = flat_block(16'h0042);
+    block_word[10] = flat_block(16'hD043);
+    block_word[11] = flat_block(16'hD141);
+    drain_frame(3, 1, 10, 10, 32'h0000_0303, 140);
+    for (int c = 0; c < 16; c++) plan_word[3][c] = {33'd1, 6'd4};
+    foreach (RESTART_REGION_CTUS[i]) plan_word[3][RESTART_REGION_CTUS[i]] = {33'd32, 6'd4};
+    ctu_expected[3][7] = {28'd0, 20'd32, 16'd0};
+    region_expected[3][1] = {11'd0, 20'd1280};
+    drain_frame(4, 1, 11, 11, 32'h0000_0303, 16);
+    for (int c = 0; c < 16; c++) plan_word[4][c] = {33'd1, 6'd4};
+
+    block_total = 12;
+    frame_total = 5;
     note($sformatf("case %s: %0d blocks, %0d frames, built by the bench", case_name, block_total, frame_total));
   endfunction
 
@@ -2230,17 +2246,54 @@ module nrc_tb;
     join
   endtask
 
+  // A frame of one block that cuts off a first pass, its four beats taken at consecutive edges
+  // after the last beat of the cut-off frame's `cut` blocks, or 64 cycles later once the lanes
+  // are empty. It ends during the restart, and is planned from its own block.
+  task automatic restart_one_block(int position, int cut, bit pause);
+    string what = $sformatf("frame of one block %s the geometry after %0d cut-off block%s%s",
+                            position == 3 ? "inside" : "outside", cut, cut == 1 ? "" : "s",
+                            pause ? " and 64 cycles" : "");
+    int plans_before = score.plans_loaded;
+    registers.program_settings(case_settings[position]);
+    await_stream_open();
+    fork
+      begin
+        stream.send_blocks(7, 6 + cut, position);
+        if (pause) step(64);
+        stream.send_blocks(frame_first_block[position], frame_last_block[position], position);
+        if (stream.end_edge[position] - stream.start_edge[position] != 3)
+          fail($sformatf("%s: the beats were accepted from edge %0d to %0d, not at four edges in a row",
+                         what, stream.start_edge[position], stream.end_edge[position]));
+        // the sample stream stays closed until the clear that follows this frame's plan load
+        while (!encoder.halt && (score.plans_loaded == plans_before || port.cycle <= score.loaded_edge + 250)) begin
+          if (port.smp_ready !== 1'b0) begin
+            fail($sformatf("%s: smp_ready high at edge %0d, %0d edges after the frame end, %s", what, port.cycle,
+                           port.cycle - stream.end_edge[position],
+                           score.plans_loaded == plans_before ? "with no plan loaded" : "before the clear after the plan load ends"));
+            break;
+          end
+          step(1);
+        end
+      end
+      finish_drain_frame(position, what);
+    join
+  endtask
+
   task automatic run_drain_cases();
     int plans_before = score.plans_loaded;
     int ctu_before = ctu_checks;
     int region_before = region_checks;
-    int frames = DRAIN_LATE_LIMIT + 5;
+    int frames = DRAIN_LATE_LIMIT + 9;
     load_drain_case();
     drain_one_block();
     for (int late = 0; late <= DRAIN_LATE_LIMIT; late++) drain_two_blocks(late);
     drain_two_blocks(48);
     drain_two_blocks(64);
     drain_outside_first();
+    for (int position = 3; position <= 4; position++) begin
+      restart_one_block(position, 1, 1'b0);
+      restart_one_block(position, 3, 1'b1);
+    end
     if (score.plans_loaded - plans_before != frames)
       fail($sformatf("%0d plans loaded in the drain cases, %0d expected", score.plans_loaded - plans_before, frames));
     if (ctu_checks - ctu_before != frames || region_checks - region_before != frames)
