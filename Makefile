@@ -576,6 +576,12 @@ CLK_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_J
 corrector:
 	bash tools/bench_run.sh tb/corrector.json +test=corrector +period_ns=$(CLK_PERIOD)
 
+# The drain run, in the sign-off list inside the geometry run, with two lanes and with one, at
+# the grade's clock
+drain:
+	bash tools/bench_run.sh $(DESIGN_JSON) +test=drain +period_ns=$(CLK_PERIOD)
+	bash tools/bench_run.sh $(DESIGN_JSON) --one-lane +test=drain +period_ns=$(CLK_PERIOD)
+
 # The wrap run (+test=wrap, 65,537 frames of two blocks in some four minutes) and 64 frames of
 # one block each, at the grade's clock, outside CI
 # wall time in seconds, about four times that of the runs at 0.909 and 0.795 ns
@@ -626,7 +632,7 @@ spare-map:
 
 # what CI runs on every landing: all of it on the 1.1 GHz grade, and on the 1.25 GHz grade the
 # bench at its clock, the flow through placement, the early sign-off, equivalence and the floorplan
-ci: bench mutants place early equiv check-floorplan xcheck corrector
+ci: bench mutants place early equiv check-floorplan xcheck corrector drain
 	$(MAKE) ci-grade GRADE=1250
 
 ci-grade: bench place early equiv check-floorplan
