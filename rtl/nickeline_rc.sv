@@ -110,6 +110,7 @@ module nickeline_rc #(
 
   // sequencing
   logic accum_idle;
+  logic flush_hold;
   logic fit_start;
   logic fit_done;
   logic search_start;
@@ -302,6 +303,7 @@ module nickeline_rc #(
     .clk         (clk),
     .reset       (reset),
     .frame_start (frame_start),
+    .flush_hold  (flush_hold),
     .probe_shift (probe_shift),
     .ctu_cols    (ctu_cols),
     .ctu_rows    (ctu_rows),
@@ -425,6 +427,7 @@ module nickeline_rc #(
     .frame_end       (frame_end),
     .stream_open     (stream_open),
     .accum_idle      (accum_idle),
+    .flush_hold      (flush_hold),
     .fit_start       (fit_start),
     .fit_done        (fit_done),
     .search_start    (search_start),

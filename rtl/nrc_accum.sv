@@ -6,6 +6,7 @@ module nrc_accum #(
 
   // frame and working configuration
   input  logic                   frame_start,
+  input  logic                   flush_hold,
   input  logic [2:0]             probe_shift,
   input  logic [6:0]             ctu_cols,
   input  logic [6:0]             ctu_rows,
@@ -78,6 +79,7 @@ module nrc_accum #(
 
   logic                  pending_valid;
   logic                  pending_free;
+  logic                  run_free;
   logic                  issue;
   logic [5:0]            pending_row;
   logic [5:0]            pending_col;
@@ -197,9 +199,10 @@ module nrc_accum #(
   assign same_ctu = run_valid && !run_end && in_row == run_row && in_col == run_col;
   assign join_run = in_valid && in_inside && same_ctu;
   assign new_run = in_valid && in_inside && !same_ctu;
-  assign begin_run = new_run && (!run_valid || pending_free);
-  assign flush = run_valid && pending_free && (run_end || new_run);
-  assign in_consumed = in_valid && (!in_inside || same_ctu || !run_valid || pending_free);
+  assign run_free = pending_free && !flush_hold;
+  assign begin_run = new_run && (!run_valid || run_free);
+  assign flush = run_valid && run_free && (run_end || new_run);
+  assign in_consumed = in_valid && (!in_inside || same_ctu || !run_valid || run_free);
   assign in_free = !in_valid || in_consumed;
 
   assign satd_sum = {1'b0, run_satd} + 29'(in_satd);

@@ -10,6 +10,7 @@ module nrc_seq (
 
   // accumulator and fitter
   input  logic        accum_idle,
+  output logic        flush_hold,
   output logic        fit_start,
   input  logic        fit_done,
 
@@ -61,10 +62,19 @@ module nrc_seq (
   localparam logic [16:0] GAP_START = 17'd5;
 
   logic resume;
+  logic ended;
+  logic resumed_end;
   logic plan_held;
   logic map_free;
 
   assign map_free = !plan_held | plan_released;
+
+  // the frame that replaced a cut-off one ends before the clear is over
+  assign resumed_end = frame_end & resume;
+
+  // The accumulator writes no word during the restart and the clear, since the clear would
+  // zero it. A frame that ends there keeps its last run in the accumulator until the drain.
+  assign flush_hold = phase == RESTART || phase == CLEAR;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -73,6 +83,7 @@ module nrc_seq (
       clear_write <= 1'b0;
       clear_word <= 8'd0;
       resume <= 1'b0;
+      ended <= 1'b0;
       stream_open <= 1'b0;
       bank_owner <= OWNER_SEQUENCER;
       plan_owner <= 1'b0;
@@ -94,14 +105,22 @@ module nrc_seq (
           // beats taken while the stream closes after a restart may still start or end a frame
           if (frame_start) begin
             resume <= 1'b1;
-          end else if (frame_end) begin
-            resume <= 1'b0;
+            ended <= 1'b0;
+          end else if (resumed_end) begin
+            ended <= 1'b1;
           end
           if (clear_write && clear_word == 8'hff) begin
-            phase <= frame_start || (resume && !frame_end) ? FIRST_PASS : OPEN;
             clear_write <= 1'b0;
-            stream_open <= 1'b1;
             bank_owner <= OWNER_ACCUMULATOR;
+            resume <= 1'b0;
+            ended <= 1'b0;
+            // a frame that ended during the restart is drained with the stream still closed
+            if (ended || resumed_end) begin
+              phase <= DRAIN;
+            end else begin
+              phase <= frame_start || resume ? FIRST_PASS : OPEN;
+              stream_open <= 1'b1;
+            end
           end
         end
         OPEN: begin
@@ -126,8 +145,9 @@ module nrc_seq (
           clear_word <= clear_word + 8'd1;
           if (frame_start) begin
             resume <= 1'b1;
-          end else if (frame_end) begin
-            resume <= 1'b0;
+            ended <= 1'b0;
+          end else if (resumed_end) begin
+            ended <= 1'b1;
           end
           if (clear_word == 8'hff) begin
             phase <= CLEAR;
@@ -205,10 +225,10 @@ module nrc_seq (
   logic        gap_running;
 
   assign gap_running = phase == DRAIN || phase == FIT || phase == SEARCH || phase == WAIT_MAP
-                     || phase == PLAN_WRITE;
+                     || phase == PLAN_WRITE || ended;
 
   always_ff @(posedge clk) begin
-    if (phase == FIRST_PASS && frame_end) begin
+    if ((phase == FIRST_PASS && frame_end) || resumed_end) begin
       gap_count <= GAP_START;
     end else if (gap_running && gap_count != 17'h1ffff) begin
       gap_count <= gap_count + 17'd1;
