@@ -235,12 +235,12 @@ grade-handoff: $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP)_bist.svf $(HANDOFF_REPORTS)/ab
 	$(HANDOFF_REPORTS)/abstract_access.txt $(HANDOFF_REPORTS)/pin_check.txt $(HANDOFF_REPORTS)/sdc_timing.txt \
 	scan-description $(HANDOFF)/release.txt
 
-RELEASE := 2.2
+RELEASE := 2.3
 
 # the layout revision names the grade's layout, and the ID register and IDCODE the function
-FUNCTION_ID := 0x4E520202
-FUNCTION_IDCODE := 0x64E52001
-FUNCTION_RELEASE := 2.2
+FUNCTION_ID := 0x4E520203
+FUNCTION_IDCODE := 0x74E52001
+FUNCTION_RELEASE := 2.3
 
 $(HANDOFF)/release.txt: FORCE
 	mkdir -p $(HANDOFF)

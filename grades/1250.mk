@@ -3,7 +3,7 @@ NAME := $(TOP)_1250
 DESIGN_JSON := designs/$(TOP)_1250.json
 CONSTRAINTS := constraints/1250
 BUILD := build_1250
-LAYOUT_REVISION := 2.2-1250
+LAYOUT_REVISION := 2.3-1250
 # synthesis clock gating setup margin, ps: an enable's whole loss from the ideal-clock placement to
 # the clock tree stage (design review DR-35)
 CLOCK_GATING_SETUP := 110

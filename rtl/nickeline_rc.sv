@@ -1,6 +1,6 @@
 module nickeline_rc #(
   parameter int LANES = 2,
-  parameter logic [3:0] IDCODE_VERSION = 4'h6,
+  parameter logic [3:0] IDCODE_VERSION = 4'h7,
   parameter logic [15:0] IDCODE_PART = 16'h4e52,
   parameter logic [10:0] IDCODE_MANUFACTURER = 11'h000
 ) (

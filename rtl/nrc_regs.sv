@@ -71,7 +71,7 @@ module nrc_regs (
   localparam logic [9:0] WORD_SLOPE_RANGE = 10'h017;
 
   // the low byte, the minor revision, comes from revision cells
-  localparam logic [31:0] BLOCK_ID = 32'h4e52_0202;
+  localparam logic [31:0] BLOCK_ID = 32'h4e52_0203;
 
   logic        front_reset;
   logic        crossing_reset;

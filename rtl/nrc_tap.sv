@@ -1,5 +1,5 @@
 module nrc_tap #(
-  parameter logic [3:0]  IDCODE_VERSION = 4'h6,
+  parameter logic [3:0]  IDCODE_VERSION = 4'h7,
   parameter logic [15:0] IDCODE_PART = 16'h4e52,
   parameter logic [10:0] IDCODE_MANUFACTURER = 11'h000
 ) (

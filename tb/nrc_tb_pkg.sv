@@ -20,7 +20,7 @@ package nrc_tb_pkg;
   localparam logic [11:0] REG_SLOPE       = 12'h058;
   localparam logic [11:0] REG_SLOPE_RANGE = 12'h05C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4E52_0202;
+  localparam logic [31:0] ID_VALUE = 32'h4E52_0203;
 
   // reg_ack is read high at the fifth reg_clk edge after the one that first samples reg_req,
   // and low at the fifth after the one that samples it low
@@ -52,7 +52,7 @@ package nrc_tb_pkg;
   localparam logic [3:0] IR_BIST_STATUS  = 4'b0011;
   localparam logic [3:0] IR_BYPASS       = 4'b1111;
   localparam logic [3:0] IR_CAPTURE      = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h64E5_2001;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h74E5_2001;
   localparam int BIST_STATUS_LENGTH      = 29;
   localparam int BIST_CYCLE_LIMIT        = 25000;
 
