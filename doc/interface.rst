@@ -223,7 +223,7 @@ Configuration and shadow registers section states.
 ====== ============== ==== ========================================================= ============
 addr   name           type fields                                                    reset
 ====== ============== ==== ========================================================= ============
-0x000  ID             RO   [31:8] block and major revision, [7:0] minor revision     0x4E520202
+0x000  ID             RO   [31:8] block and major revision, [7:0] minor revision     0x4E520203
 0x004  CONTROL        W    [0] commit, [1] release plan, [2] clear counters           0
                            (STALE and FRAMES) (write 1; each bit acts once);
                            reads [0] commit pending
@@ -260,7 +260,7 @@ geometry stays, and STATUS bit 8 is set until a geometry is loaded. A b_min of
 ID bits 31:8 (0x4E5202 from release 2.0) change only with a full mask set.
 The minor revision in bits 7:0 comes from revision cells, so a revision made
 in the metal layers alone can raise it. It is 0x00 in releases 2.0 to 2.0.2,
-0x01 in release 2.1 and 0x02 in release 2.2. Release 1.3 reads 0x4E520103 at
+0x01 in release 2.1, 0x02 in release 2.2 and 0x03 in release 2.3. Release 1.3 reads 0x4E520103 at
 ID, release 1.2 0x4E520102, and release 1.1 0x4E520100 and 0 at 0x020 and
 0x024.
 

@@ -47,8 +47,8 @@ of the IDCODE come from twelve instances of ``nrc_revision_bit``:
 ``u_tap.revision[0..3].u_bit`` for IDCODE bits 31:28. Each holds a TIEHIx1
 (``u_high``, pin H) and a TIELOx1 (``u_low``, pin L), both marked keep, and
 its output is the one that VALUE selects. The ID bits take VALUE from the low
-byte of ``BLOCK_ID`` in ``nrc_regs`` (0x02 in release 2.2) and the IDCODE
-bits from ``IDCODE_VERSION`` (0x6).
+byte of ``BLOCK_ID`` in ``nrc_regs`` (0x03 in release 2.3) and the IDCODE
+bits from ``IDCODE_VERSION`` (0x7).
 
 The register read multiplexer and the TAP's IDCODE capture read the bits as
 signals, so synthesis folds none of them into the logic, and the gates that
@@ -130,7 +130,9 @@ from ``nrc_seq``: ``stream_open``.
 
 ``nrc_accum`` to ``nrc_seq``: ``accum_idle`` (the frame-end result of the
 current frame taken, no result in the input register, no run open and no word
-write pending).
+write pending). From ``nrc_seq``: ``flush_hold`` (high in the restart and the
+clear), which keeps the accumulator from closing a run, so the new frame's
+first run stays in its registers until the clear has ended.
 
 ``nrc_seq`` to ``nrc_fitter``: ``fit_start`` (pulse), back ``fit_done``
 (pulse). ``nrc_seq`` to ``nrc_alloc``: ``search_start``, ``plan_start``

@@ -329,7 +329,14 @@ After ``rst_n``, the sequencer starts at the clear, and beats are discarded
 until the next frame-start block, so a plan is never paired with a wrong frame.
 A frame-start block that arrives during a first pass starts a new frame in
 place of the unfinished one, and the sequencer goes through the restart and
-the clear to the first pass of the new frame.
+the clear to the first pass of the new frame. The accumulator writes no word
+during the restart and the clear, so the new frame's first block is kept in
+its registers until the clear has ended. When the new frame's frame-end block
+is taken during the restart or the clear, as with a frame of one block whose
+beats come back to back, the sequencer goes from the clear to the drain
+instead. The stream then stays closed, and the frame is drained, fitted and
+planned from its own blocks like any other. Its gap runs from that frame-end
+block's last beat, so it includes the rest of the restart and the clear.
 
 The drain ends once the accumulator has taken the frame-end block's result,
 whether its CTU lies inside the geometry or not, and has written every word
@@ -412,6 +419,15 @@ edges of the pin.
 Releases
 --------
 
+Release 2.3 is a full-layer revision of both speed grades (layout revisions
+2.3 and 2.3-1250), made in the same way as release 2.2. Its function is that
+of release 2.2 but for a frame whose frame-end block is taken during a restart
+or the clear after it (section Frame phases). Release 2.2 and earlier forget
+such a frame at the end of the clear and open the stream again, so the frame
+is never planned and ``qp_plan_ready`` does not rise for it. Release 2.3
+reads ID 0x4E520203 and IDCODE version 7, and its scan chains differ from
+those of release 2.2.
+
 Release 2.2 is a full-layer revision of both speed grades (layout revisions
 2.2 and 2.2-1250). Synthesis, placement, clock trees and routing are new, and
 the floorplan, spare groups and revision cells stay as section Speed grades
@@ -475,6 +491,8 @@ ID, IDCODE, 2.0.1 to 2.0.2       0x4E520200, 0x44E52001  0x4E520200, 0x44E52001
 ID, IDCODE, 2.1                  0x4E520201, 0x54E52001  0x4E520201, 0x54E52001
 layout revision, 2.2             2.2                     2.2-1250
 ID, IDCODE, 2.2                  0x4E520202, 0x64E52001  0x4E520202, 0x64E52001
+layout revision, 2.3             2.3                     2.3-1250
+ID, IDCODE, 2.3                  0x4E520203, 0x74E52001  0x4E520203, 0x74E52001
 ================================ ======================= =======================
 
 Both grades keep the outline, keep-out, pins, macro placement and power grid
