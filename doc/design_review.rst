@@ -450,3 +450,27 @@ DR-41 The drain ends once the accumulator is empty.  high     The accumulator is
       in the input stage or the lanes with no run
       open, and the fit read zero words.
 ===== ============================================== ======== ============================================== ==================================
+
+Release 2.3
+-----------
+
+Release 2.3 is a full-layer revision of both grades that mends the restart.
+The fault below was not found by a review. It was shown at the ports with a
+frame of one block sent back to back after an unfinished frame.
+
+===== ============================================== ======== ============================================== ==================================
+id    failing case                                   severity fix                                            covered by
+===== ============================================== ======== ============================================== ==================================
+DR-42 A frame of one block that cuts off a first     high     A frame-end block taken during the restart or  ``+test=drain`` and the same cases
+      pass is never planned. GEOMETRY 4 x 4, a block          the clear sends the sequencer from the clear   in the ``geometry`` run, with two
+      with mark 0x8001 and then one with mark 0xD043,         to the drain with the stream closed, and its   lanes and with one (``make
+      all eight beats at consecutive edges: the               gap counts from that frame end. The            drain``), seen to fail on the RTL
+      second frame ends during the restart, the               accumulator closes no run during the restart   of release 2.2 (run 070).
+      sequencer forgets it at the end of the clear,           and the clear, so the clear cannot zero the
+      ``smp_ready`` rises 513 edges after its frame           frame's words.
+      end and ``qp_plan_ready`` never rises for it.
+      Sending the sequencer to the drain alone plans
+      it on zero words (PLAN_TOTAL 16 for 140),
+      since the accumulator writes the block's words
+      during the restart and the clear zeroes them.
+===== ============================================== ======== ============================================== ==================================
