@@ -655,7 +655,7 @@ grade-signoff: layout
 	$(SCAN_SHIFT) || failed="$$failed scan_shift"; \
 	$(CHECK_TARGETS) || failed="$$failed check_targets"; \
 	$(SPARE_CHECK) || failed="$$failed check_spares"; \
-	for target in pin-check corrector wrap wrap-one-block; do $(MAKE) $$target || failed="$$failed $$target"; done; \
+	for target in pin-check corrector drain wrap wrap-one-block; do $(MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "grade-signoff $(GRADE): failed:$$failed"; exit 1; fi; \
 	echo "grade-signoff $(GRADE): every check passed"
 
