@@ -610,7 +610,7 @@ $(HANDOFF_REPORTS)/pin_check.txt: $(HANDOFF)/$(TOP).lef $(PIN_REFERENCE) scripts
 
 # spare groups and revision cells as placed ahead of global placement, on the final layout
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py --def $(LAYOUT_DIR)/6_final.def \
-	--spares $(LAYOUT_DIR)/reports/spares/spares.csv --chains $(LAYOUT_DIR)/reports/cts/scan_chains.txt
+	--spares $(LAYOUT_DIR)/reports/place/spares.csv --chains $(LAYOUT_DIR)/reports/cts/scan_chains.txt
 
 check-spares:
 	$(SPARE_CHECK)
@@ -626,7 +626,7 @@ $(MARKED_PICTURE): $(FINAL) scripts/layout_picture.py scripts/check_floorplan.py
 
 # the release 1.2 and 1.3 cones mapped onto the spare gates near their registers
 spare-map:
-	$(PYTHON) scripts/spare_map.py map --spares $(LAYOUT_DIR)/reports/spares/spares.csv \
+	$(PYTHON) scripts/spare_map.py map --spares $(LAYOUT_DIR)/reports/place/spares.csv \
 		--def $(LAYOUT_DIR)/6_final.def > $(LAYOUT_DIR)/reports/spares/spare_map.txt
 	cat $(LAYOUT_DIR)/reports/spares/spare_map.txt
 

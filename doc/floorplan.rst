@@ -325,6 +325,17 @@ the TAP, the corrector and the sequencer. The stage finds these units by a
 trial global placement, which it then undoes. Each group takes the free row
 stretch nearest its point.
 
+A small unit that its nets hold loosely can settle elsewhere in the placement
+stage's own global placement. That stage therefore moves a unit group that has
+no cell of its unit within 10 um (the ``unit_group_reach`` setting) to the
+free row stretch nearest the densest part of the unit, the unit cell with the
+most unit cells within 20 um, before the chains are stitched. The group's
+cells keep their order and stay fixed. The stage writes the list of spare
+cells with the groups where they then stand (``reports/place/spares.csv``),
+and the later stages and the spare check read that list. In release 2.3 the
+TAP's group moved in both grades, from about 38 and 41 um away from the
+nearest TAP cell (``reports/place/unit_groups.txt``).
+
 The spare flip-flop of each group is clocked from the tree of its area's
 clock, ``reg_clk`` in the register front end's group, ``tck`` in the TAP's,
 and in a grid group the clock of most flip-flops within 14 um of its point in
@@ -367,8 +378,8 @@ In both release 2.2 layouts all 675 spare cells are free (spare check, run
 them.
 
 ``make check-spares`` (``scripts/check_spares.py``), which ``make signoff``
-runs for each grade, holds the final layout to the stage's list of spare
-cells. It fails unless every group is complete and fixed where the list puts
+runs for each grade, holds the final layout to the placement stage's list of
+spare cells. It fails unless every group is complete and fixed where the list puts
 it, every spare input is on the group's tie and no spare output drives
 anything but those of a mapping table given with ``--used``, and each spare
 flip-flop sits on an ungated branch of its listed clock, takes ``scan_en``

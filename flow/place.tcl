@@ -37,6 +37,178 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $globa
 release_scan_inputs
 global_placement -timing_driven -routability_driven -density $place_density
 
+# The spare stage places each unit's group where a trial placement put the unit. A small unit
+# that its nets hold loosely can settle far from there (the TAP, 45 um in release 2.3), so a
+# group with no cell of its unit within the unit reach moves to the free stretch nearest the
+# densest part of the unit. Its cells stay fixed and in their order.
+proc fixed_spans {skip} {
+  set spans {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [$inst getName] in $skip} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo_x [expr {[[$inst getMaster] isBlock] ? round($::macro_halo_x * $::dbu) : 0}]
+    set halo_y [expr {[[$inst getMaster] isBlock] ? round($::macro_halo_y * $::dbu) : 0}]
+    lappend spans [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    lappend spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $spans
+}
+
+set unit_members [dict create unit_regs {} unit_tap {} unit_corrector {} unit_seq {}]
+set group_members [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^spare_(unit_[a-z]+)_} $name -> group]} {
+    dict lappend group_members $group $inst
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set unit [lindex [split $name .] 0]
+  if {$unit eq "u_regs"} {
+    set master [[$inst getMaster] getName]
+    if {[is_register_master $master] && [clock_source [pin_net $inst CLK]] eq "reg_clk"} {
+      dict lappend unit_members unit_regs [inst_centre $inst]
+    }
+  } elseif {$unit in {u_tap u_corrector u_seq}} {
+    dict lappend unit_members unit_[string range $unit 2 end] [inst_centre $inst]
+  }
+}
+
+set unit_reach_dbu [expr {$unit_group_reach * $dbu}]
+set spare_reach_dbu [expr {$spare_reach * $dbu}]
+set moved_groups {}
+dict for {group cells} $group_members {
+  set cells [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $cells]
+  set box [[lindex $cells 0] getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set width [expr {[[[lindex $cells end] getBBox] xMax] - $x0}]
+  set centre_x [expr {$x0 + $width / 2}]
+  set centre_y [expr {$y0 + [$box dy] / 2}]
+  set points [dict get $unit_members $group]
+  set nearest 1e30
+  foreach point $points {
+    lassign $point x y
+    set nearest [expr {min($nearest, hypot($x - $centre_x, $y - $centre_y))}]
+  }
+  if {$nearest <= $unit_reach_dbu} {
+    continue
+  }
+
+  # densest part: the unit cell with the most unit cells within the spare reach
+  set target {}
+  set most -1
+  foreach point $points {
+    lassign $point x y
+    set count 0
+    foreach other $points {
+      lassign $other ox oy
+      if {abs($ox - $x) <= $spare_reach_dbu && hypot($ox - $x, $oy - $y) <= $spare_reach_dbu} {
+        incr count
+      }
+    }
+    if {$count > $most} {
+      set most $count
+      set target $point
+    }
+  }
+  lassign $target target_x target_y
+
+  # nearest free stretch of a row that holds the whole group
+  set obstacles [fixed_spans [lmap cell $cells {$cell getName}]]
+  set best {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y [$row_box yMin]
+    set dy [expr {abs($row_y + [$row_box dy] / 2 - $target_y)}]
+    if {$best ne "" && $dy >= [lindex $best 0]} {
+      continue
+    }
+    set used {}
+    foreach span $obstacles {
+      lassign $span sx0 sy0 sx1 sy1
+      if {$sy0 < [$row_box yMax] && $sy1 > $row_y && $sx0 < [$row_box xMax] && $sx1 > [$row_box xMin]} {
+        lappend used [list $sx0 $sx1]
+      }
+    }
+    set step [[$row getSite] getWidth]
+    set start [expr {[$row_box xMin] + max(0, round(double($target_x - $width / 2 - [$row_box xMin]) / $step)) * $step}]
+    for {set offset 0} {$offset < round(30 * $dbu)} {incr offset $step} {
+      set spot {}
+      foreach candidate [list [expr {$start + $offset}] [expr {$start - $offset}]] {
+        if {$candidate < [$row_box xMin] || $candidate + $width > [$row_box xMax]} {
+          continue
+        }
+        set clear 1
+        foreach span $used {
+          lassign $span ux0 ux1
+          if {$candidate < $ux1 && $candidate + $width > $ux0} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set spot $candidate
+          break
+        }
+      }
+      if {$spot ne ""} {
+        set distance [expr {$dy + abs($spot + $width / 2 - $target_x)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $row $spot]
+        }
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free row stretch for spare group $group near the unit"
+  }
+  lassign $best - row x
+  foreach cell $cells {
+    $cell setPlacementStatus PLACED
+    $cell setOrient [$row getOrient]
+    $cell setLocation $x [[$row getBBox] yMin]
+    $cell setPlacementStatus FIRM
+    incr x [[$cell getMaster] getWidth]
+  }
+  lappend moved_groups [format "%-15s from (%7.2f, %7.2f) to (%7.2f, %7.2f), nearest unit cell %.2f um before" \
+    $group [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double([lindex $best 2]) / $dbu}] \
+    [expr {double([[$row getBBox] yMin]) / $dbu}] [expr {$nearest / $dbu}]]
+}
+
+# the spare list with the groups where they now stand
+set list_in [open [file join [file dirname $reports] spares spares.csv]]
+set list_out [open $reports/spares.csv w]
+puts $list_out [gets $list_in]
+while {[gets $list_in line] >= 0} {
+  set fields [split $line ,]
+  set inst [$block findInst [lindex $fields 1]]
+  if {$inst eq "NULL"} {
+    error "spare cell [lindex $fields 1] is missing"
+  }
+  lassign [$inst getLocation] x y
+  lset fields 3 [format %.3f [expr {double($x) / $dbu}]]
+  lset fields 4 [format %.3f [expr {double($y) / $dbu}]]
+  puts $list_out [join $fields ,]
+}
+close $list_in
+close $list_out
+set file [open $reports/unit_groups.txt w]
+puts $file "unit spare groups moved after global placement: [llength $moved_groups]"
+foreach line $moved_groups {
+  puts $file "  $line"
+}
+close $file
+
 # scan chains by placement
 set chains [stitch_scan_chains $scan_chain_count $reports/scan_chains.txt]
 global_connect

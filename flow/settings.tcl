@@ -213,8 +213,10 @@ proc repair_setup {args} {
   repair_timing -setup {*}$args
 }
 
-# spare cell groups: every row point lies within reach of a group
+# spare cell groups: every row point lies within reach of a group, and a unit's group lies
+# within the unit reach of one of the unit's cells after global placement
 set spare_reach 20.0
+set unit_group_reach 10.0
 
 # scan
 set scan_chain_count 24

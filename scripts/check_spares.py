@@ -306,7 +306,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--def", dest="def_file", help="layout (default: $NRC_BUILD/6_final.def)")
-    parser.add_argument("--spares", help="spare cell list (default: $NRC_BUILD/reports/spares/spares.csv)")
+    parser.add_argument("--spares", help="spare cell list (default: $NRC_BUILD/reports/place/spares.csv)")
     parser.add_argument("--chains", help="stitching report (default: $NRC_BUILD/reports/cts/scan_chains.txt)")
     parser.add_argument("--reach-bar", type=float, default=24.0,
                         help="farthest a logic cell may lie from a group centre, um (default 24)")
@@ -321,7 +321,7 @@ def main():
             build_dir = os.path.join(ROOT, build_dir)
         def_file = options.def_file or os.path.join(build_dir, "6_final.def")
         cells = read_cells(lists["cell_lefs"] + lists["macro_lefs"])
-        spares = read_spares(options.spares or os.path.join(build_dir, "reports", "spares", "spares.csv"))
+        spares = read_spares(options.spares or os.path.join(build_dir, "reports", "place", "spares.csv"))
         chain_members = read_chains(options.chains or os.path.join(build_dir, "reports", "cts", "scan_chains.txt"))
         mapping = read_mapping(options.used) if options.used else []
         layout = Layout(def_file)
