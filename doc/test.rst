@@ -301,16 +301,16 @@ must not let ``tdo_en`` drive a shared TDO line while ``scan_mode`` is high.
 Scan
 ----
 
-Every flip-flop of the block is a scan flip-flop, 11,712 in all in release
-2.2 (11,710 in releases 2.0 to 2.1). They are the flip-flops of the logic,
-11,667 in release 2.2 (11,665 in releases 1.2 to 2.1 and 11,612 in release
-1.1), and the flip-flop of each of the 45 spare cell groups (*Floorplan and
+Every flip-flop of the block is a scan flip-flop, 11,713 in all in release
+2.3 (11,712 in release 2.2 and 11,710 in releases 2.0 to 2.1). They are the
+flip-flops of the logic, 11,668 in release 2.3 (11,667 in release 2.2, 11,665
+in releases 1.2 to 2.1 and 11,612 in release 1.1), and the flip-flop of each of the 45 spare cell groups (*Floorplan and
 clocking*, section Spare cells). They are stitched into 24 chains after global
 placement. The rising-edge flip-flops are SDFH cells and the two falling-edge
 TAP outputs (``tdo`` and ``tdo_en``) are SDFL cells. These cells have a QN
 output only, so every flip-flop inverts the bit that it passes on. The chains
-hold 488 flip-flops each in release 2.2 (487 or 488 in releases 2.0 to
-2.1, 486 or 487 in releases 1.2 and 1.3, 483 or 484 in release 1.1), as the
+hold 488 flip-flops each in release 2.3 but chain 0, which holds 489 (488
+each in release 2.2, 487 or 488 in releases 2.0 to 2.1, 486 or 487 in releases 1.2 and 1.3, 483 or 484 in release 1.1), as the
 specification asks (within one flip-flop of equal length).
 
 A spare flip-flop has its D input tied low and drives only the next scan
@@ -376,9 +376,10 @@ Chains
 The chains follow placement, as the section *Scan chains* of *Floorplan and
 clocking* describes. Chain 0 opens with the ``tck`` flip-flops, headed by one
 of the two SDFL flip-flops, continues with the ``reg_clk`` flip-flops and ends
-with ``clk`` flip-flops. In release 2.2 these three parts hold 56, 87 and 345
-flip-flops in the 1.1 GHz grade and 56, 86 and 346 in the 1.25 GHz grade, and in the 1.1 GHz grade of
-releases 2.0.1 and 2.1 they held 56, 86 and 346. The ``tck`` part holds the
+with ``clk`` flip-flops. In release 2.3 these three parts hold 56, 86 and 347
+flip-flops in the 1.1 GHz grade and 56, 87 and 346 in the 1.25 GHz grade. In
+release 2.2 they held 56, 87 and 345 and 56, 86 and 346, and in the 1.1 GHz
+grade of releases 2.0.1 and 2.1 56, 86 and 346. The ``tck`` part holds the
 spare flip-flop of the TAP's group, and the ``reg_clk`` part those of the
 register front end's group and of the grid group ``grid_02``, since most
 flip-flops around that grid point are on ``reg_clk``. Chains 1 to 23 hold
@@ -423,10 +424,13 @@ chain receives the bit one cycle early. Two SDFL flip-flops in a row save
 only one cycle, because the second takes the bit a whole cycle after the
 first.
 
-In release 2.2 ``tdo_en`` heads chain 0 and ``tdo`` is its 33rd flip-flop
+In release 2.3 ``tdo_en`` heads chain 0 and ``tdo`` is its 33rd flip-flop
 (position 32, counted from 0 as in ``nickeline_rc_scan_cells.csv``) in both
-grades, so chain 0 returns a bit two cycles earlier than its length, and a
-complete load or unload of all chains takes 488 shift cycles. In both grades of releases 2.0.1 and 2.1 ``tdo_en`` heads
+grades, so chain 0 of 489 flip-flops returns a bit two cycles earlier than
+its length, after 487 shift cycles. A complete load or unload of all chains
+takes 488 shift cycles, and the pattern tool pads chain 0 by one leading bit.
+In release 2.2 the two SDFL flip-flops stood at the same places in a chain 0
+of 488, which returned a bit after 486 cycles. In both grades of releases 2.0.1 and 2.1 ``tdo_en`` heads
 chain 0 and ``tdo`` is its 33rd flip-flop (position 32), so chain 0 returns a
 bit two cycles earlier than its length, after 486 shift cycles. A complete
 load or unload of all chains takes 488 shift cycles there, and the pattern
@@ -446,6 +450,10 @@ times. A chain of odd length returns the complement of what it was given.
 release        chain      flip-flops  lockup  latency         ``scan_out`` against
                                       latches (shift cycles)  ``scan_in``
 ============== ========== =========== ======= =============== ==========================
+2.3, 1.1 GHz   0          489         2       487             inverted
+2.3, 1.1 GHz   1 to 23    488         0       488             true
+2.3, 1.25 GHz  0          489         2       487             inverted
+2.3, 1.25 GHz  1 to 23    488         0       488             true
 2.2, 1.1 GHz   0          488         2       486             true
 2.2, 1.1 GHz   1 to 23    488         0       488             true
 2.2, 1.25 GHz  0          488         2       486             true
@@ -463,8 +471,8 @@ release        chain      flip-flops  lockup  latency         ``scan_out`` again
 1.1            20 to 23   483         0       483             inverted
 ============== ========== =========== ======= =============== ==========================
 
-The chains of release 2.2 come from the new placements of both grades. Release
-2.1 changed the metal layers alone and kept the chains of release 2.0.1. The
+The chains of releases 2.2 and 2.3 come from each release's new placements of
+both grades. Release 2.1 changed the metal layers alone and kept the chains of release 2.0.1. The
 rows of releases 2.0.1 and 2.1 are those of the 1.1 GHz grade. The 1.25 GHz
 grade has other flip-flops in most chains but the same lengths, latencies and
 parities (scan description of the grade's hand-off and shift simulation, run
@@ -472,10 +480,12 @@ parities (scan description of the grade's hand-off and shift simulation, run
 
 The stitching spreads the flip-flops over the 24 chains as evenly as it can,
 the first chains one longer where the count does not divide, which gives the
-lengths above (11,710 flip-flops and the first 22 chains one longer in
-releases 2.0 to 2.1), and the parities follow from them. The release 2.2
-figures come from the scan description and the shift simulation of each
-grade's layout (run 065). The release 2.0.1 figures come from the
+lengths above (11,713 flip-flops and chain 0 one longer in release 2.3,
+11,710 flip-flops and the first 22 chains one longer in releases 2.0 to
+2.1), and the parities follow from them. The release 2.3 figures come from
+the chain report and the shift simulation of each grade's layout (run 071),
+and the release 2.2 figures from the scan description and the shift
+simulation of run 065. The release 2.0.1 figures come from the
 scan description of the release run (run 046) and the shift simulation on
 its final layout, whose DEF is that of run 044. The release 2.0 figures come
 from the chain report of the placement stage and the shift simulation on the
@@ -512,6 +522,10 @@ other runs gave these:
 =========================================== ================================================
 run                                         result
 =========================================== ================================================
+``make signoff``, release 2.3, 1.1 GHz      PASS: 24 chains at the release 2.3 latency
+                                            and parity above, no wrong bit in 2,520 shift
+                                            cycles (run 071)
+``make signoff``, release 2.3, 1.25 GHz     PASS, the same (run 071)
 ``make signoff``, release 2.2, 1.1 GHz      PASS: 24 chains at the release 2.2 latency
                                             and parity above, no wrong bit in 2,520 shift
                                             cycles (run 065)
