@@ -319,7 +319,7 @@ set register_top_up_setup 35.0
 # u_accum.stage_sums[2][40] it read 11.7 ps of hold at FF where sign-off read +8.7 ps, past the
 # repair margin, with 31 ps of skew between the two stages' flip-flops.
 set register_top_up_guard 4.0
-# The guard of the SRAM inputs alone. On the first release 2.3 layout sign-off read +9.9 ps of hold
+# The guard of the SRAM inputs alone. On a trial layout of release 2.3 sign-off read +9.9 ps of hold
 # at FF on u_ctu_ram_1's wd_in[16], which the flow read at 12.6 ps or more, above the floor of
 # 12 ps that a guard of 2 ps gives, so these inputs take the 1.25 GHz grade's 5 ps.
 set macro_top_up_guard 5.0
