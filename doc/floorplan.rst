@@ -38,7 +38,7 @@ die and the pins are the exceptions, as the sections Die and core and Pins
 state.
 
 Both speed grades use this floorplan. The 1.25 GHz grade (layout revision
-2.2-1250 in release 2.2) keeps the outline, keep-out, pins, macro placement,
+2.3-1250 in release 2.3) keeps the outline, keep-out, pins, macro placement,
 power grid and 41 grid spare groups of the 1.1 GHz grade, so the chip can
 place either grade in the same footprint. Its own placement puts the four unit
 spare groups and the revision cells next to their logic, so these stand
@@ -93,10 +93,10 @@ assumed. That target sized the core at the RTL freeze, and a netlist with less
 logic cannot meet it in the same outline. Where the settings give a frozen
 core width, the floorplan check therefore holds the core to that width, fails
 a netlist that would start above 54%, and reports a start below 52%. The
-netlists of release 2.2 hold 5,923.5 um2 of standard cells in the 1.1 GHz
-grade and 6,049.3 um2 in the 1.25 GHz grade, which is synthesized at 800 ps.
-They start at 50.26% and 50.61% (floorplan reports) and end at 54.60% and
-54.98% after routing (run 065). The floorplan check counts the cells as
+netlists of release 2.3 hold 5,895.7 um2 of standard cells in the 1.1 GHz
+grade and 6,011.3 um2 in the 1.25 GHz grade, which is synthesized at 800 ps.
+They start at 50.18% and 50.51% (floorplan reports) and end at 54.53% and
+55.01% after routing (run 071). The floorplan check counts the cells as
 synthesized, before the floorplan stage merges the clock gates, so it reads a
 higher start than the floorplan report.
 
@@ -110,7 +110,7 @@ which puts the pins on its east edge. No other orientation is allowed. Macro
 origins lie on the site grid in x and on a 2.16 um grid in y, where the row
 height and the M4 track pitch meet, so that every macro pin sits on an M4
 track. The positions below are those of the final layouts of both grades in
-release 2.2 (run 065).
+release 2.3 (run 071).
 
 ====================== ================= ========= ========= ======
 instance               macro             x (um)    y (um)    orient
@@ -157,7 +157,7 @@ read data leaves.
 Channels and blockages
 ----------------------
 
-The widths follow from the macro positions of run 065.
+The widths follow from the macro positions of run 071.
 
 ============================== ========== =========================================
 space                          width (um) use
@@ -254,7 +254,7 @@ wide as the layers allow (2 um) and keep 1.1 um apart, where straps over 1 um
 wide need 1.0 um.
 
 The bumps form an array of 3 x 6 at a 50 um pitch, centred on the die, with
-the first bump at (17.23, 9.46) um (bump report of run 065). VDD and VSS
+the first bump at (17.23, 9.46) um (bump report of run 071). VDD and VSS
 alternate in both directions, so that bump (column, row) is VDD when column +
 row is even. Each bump is modelled by feed points on the grid under a 16 um
 pad, one at each crossing of an M9 and an M8 strap of the bump's own net (four
@@ -312,8 +312,8 @@ TIELOx1     1     holds every spare gate input and the flip-flop's D low
 No spare output is connected. The spare gates are marked do-not-touch and
 every group is placed FIRM before any logic cell is placed, so no repair,
 optimization or filler removes, resizes or moves them. The 675 cells are
-1.65% of the cells other than fill, decap and taps in the 1.1 GHz layout of
-release 2.2 and 1.60% in the 1.25 GHz layout (spare check, run 065).
+1.68% of the cells other than fill, decap and taps in the 1.1 GHz layout of
+release 2.3 and 1.61% in the 1.25 GHz layout (spare check, run 071).
 
 41 groups stand on a grid of 5 x 9 points over the core, at a pitch of 26.46
 x 29.64 um. It is the grid with the fewest points whose cells keep every row
@@ -333,15 +333,17 @@ most unit cells within 20 um, before the chains are stitched. The group's
 cells keep their order and stay fixed. The stage writes the list of spare
 cells with the groups where they then stand (``reports/place/spares.csv``),
 and the later stages and the spare check read that list. In release 2.3 the
-TAP's group moved in both grades, from about 38 and 41 um away from the
-nearest TAP cell (``reports/place/unit_groups.txt``).
+stage moves the TAP's group in both grades. Before the move it stands 37.95 um
+from the nearest TAP cell in the 1.1 GHz grade and 40.57 um in the 1.25 GHz
+grade (``reports/place/unit_groups.txt``), and after it the spare check finds
+it 0.27 and 5.64 um away (run 071).
 
 The spare flip-flop of each group is clocked from the tree of its area's
 clock, ``reg_clk`` in the register front end's group, ``tck`` in the TAP's,
 and in a grid group the clock of most flip-flops within 14 um of its point in
-the trial placement. In release 2.2 that is ``reg_clk`` for ``grid_02`` beside
-the register front end, in the 1.1 GHz grade also for ``grid_03`` beside it,
-and ``clk`` for the other grid groups (run 065). Its SE pin is on ``scan_en``,
+the trial placement. In release 2.3 that is ``reg_clk`` for ``grid_02`` beside
+the register front end, in the 1.25 GHz grade also for ``grid_03`` beside it,
+and ``clk`` for the other grid groups (run 071). Its SE pin is on ``scan_en``,
 and it is stitched into the chains like any other flip-flop (see Scan chains).
 
 Each of the twelve revision bits (*Nickeline-RC microarchitecture*, section
@@ -373,8 +375,8 @@ the revision bits 0 of the ID register and of the IDCODE. The stage, its
 patch set and its targets (``make eco-layout``, ``make eco-signoff`` and
 ``make eco-handoff``) run at commit cfe3b37, the tag ``release-2.1``, on the
 release 2.0.1 layouts, and are not part of the build from release 2.2 on.
-In both release 2.2 layouts all 675 spare cells are free (spare check, run
-065), and the revision bits carry the marks of release 2.2 as the RTL sets
+In both release 2.3 layouts all 675 spare cells are free (spare check, run
+071), and the revision bits carry the marks of release 2.3 as the RTL sets
 them.
 
 ``make check-spares`` (``scripts/check_spares.py``), which ``make signoff``
@@ -428,9 +430,9 @@ in the tree, and sink clusters of up to 64 within 60 um. Release 2.0 copied
 its five gates for clusters of 24 within 30 um as ICGx4 cells. With 78% of the
 core registers behind a gate, copies of that size took 505 gates in the first
 layout of release 2.0.1, and their 2 fF clock pins, four times a flip-flop's,
-slowed the tree by 8 ps at SS (run 043). In release 2.2 the larger clusters
-take 375 copies in the 1.1 GHz grade and 387 in the 1.25 GHz grade, and 27
-and 25 of them are split in two for slew (clock tree stage reports, run 065).
+slowed the tree by 8 ps at SS (run 043). In release 2.3 the larger clusters
+take 404 copies in the 1.1 GHz grade and 415 in the 1.25 GHz grade, and 18
+and 19 of them are split in two for slew (clock tree stage reports, run 071).
 
 ============================================ ========= ========= =========
 tree                                         run 009   run 011   run 013
@@ -445,20 +447,23 @@ spread of arrivals at SS (ps)                26.5      23.2      31.9
 
 The figures are the flow's estimates at the clock tree stage, with the macro
 clocks and root delays in place. The stage also reports, for every register,
-the cells from the ``clk`` pin to it. In release 2.2 (run 065) it gives:
+the cells from the ``clk`` pin to it. In release 2.3 (run 071) it gives:
 
 ============================================ ============ ============
 figure at the clock tree stage               1.1 GHz      1.25 GHz
 ============================================ ============ ============
-registers behind six buffers, no gate        2,562        2,563
-registers behind four buffers and a gate     8,015        8,678
-registers behind five buffers and a gate     992          329
-``clk`` mean arrival at SS and FF (ps)       217.3, 141.6 218.5, 142.6
-``clk`` spread at SS and FF (ps)             38.2, 37.3   36.2, 34.8
+registers behind five buffers, no gate       none         613
+registers behind six buffers, no gate        1,965        1,950
+registers behind seven buffers, no gate      599          none
+registers behind four buffers and a gate     7,647        8,429
+registers behind five buffers and a gate     1,204        578
+registers behind six buffers and a gate      156          none
+``clk`` mean arrival at SS and FF (ps)       216.0, 139.7 210.8, 137.1
+``clk`` spread at SS and FF (ps)             39.6, 43.4   37.2, 37.6
 cells before a ``reg_clk`` register          6            6
-``reg_clk`` mean arrival at SS and FF (ps)   226.2, 119.5 226.0, 119.3
-cells before a ``tck`` register              6            7
-``tck`` mean arrival at SS and FF (ps)       203.1, 126.7 203.4, 129.6
+``reg_clk`` mean arrival at SS and FF (ps)   223.5, 119.3 223.3, 119.1
+cells before a ``tck`` register              6            5
+``tck`` mean arrival at SS and FF (ps)       200.6, 123.6 202.6, 127.2
 ============================================ ============ ============
 
 No register is behind two gates. The cell counts include the root delay
@@ -476,10 +481,15 @@ below the clock port on, and nearby nets are preferred, because a tap on the
 root or trunk net adds its load to every register's clock path. The macro
 clocks then cost 2.8 ps of mean arrival at SS (run 008), against 13.8 ps with
 taps on the trunk (run 006). With the shallow tree no tap is early enough.
-In release 2.2 the macros come 10 to 24 ps ahead of their wrappers at FF in
-the 1.1 GHz grade, and 14 to 24 ps ahead in the 1.25 GHz grade, where
-``u_plan_ram`` comes 2.4 ps behind (clock tree stage reports, run 065). The
-functional hold repair pads the macro inputs for the rest.
+In release 2.3 the macros come 15.3 to 24.5 ps ahead of their wrappers at FF
+in the 1.1 GHz grade and 10.7 to 20.6 ps ahead in the 1.25 GHz grade, except
+``u_plan_ram``, which comes only 4.8 and 1.0 ps ahead (clock tree stage
+reports, run 071). The functional hold repair pads the macro inputs for the
+rest. With sign-off's parasitics the macros are clocked at FF at about the
+same time as their wrappers. On the macro inputs that take hold cells their
+clocks come 1.6 ps ahead on average in the 1.1 GHz grade and 3.2 ps behind in
+the 1.25 GHz grade, or 11.5 and 6.0 ps ahead with the common path's
+pessimism removed (hold record, run 071).
 
 ``reg_clk`` and ``tck`` have small trees of their own from their south-edge
 pins, near the register port and the TAP. In the functional and BIST modes
@@ -527,10 +537,16 @@ targets ``reg_clk`` comes 14 ps after ``clk`` at SS and 14 ps before it at
 FF. The final arrivals, with sign-off's parasitics, must stay within 5 ps of
 those that the chip has balanced to, at SS and FF, and the tester rule with
 them (*Design review*, DR-21). The chip has balanced to release 2.1, which
-kept the arrivals of release 2.0.1. Release 2.2 keeps every mean of both
-grades within 5 ps of them, and the sample and encoder tester rules of the
-1.25 GHz grade move by 6.4 and 8.5 ps, which *Chip integration* publishes
-(section Release 2.2, run 065).
+kept the arrivals of release 2.0.1. Release 2.3 keeps every mean of both
+grades within 5 ps of them but two. The ``tck`` mean at FF of the 1.1 GHz
+grade comes 6.1 ps earlier and the ``clk`` mean at SS of the 1.25 GHz grade
+5.9 ps earlier, and *Chip integration* publishes both with the rebalancing
+that they ask of the chip (section Release 2.3). Against release 2.1 the
+sample group's tester rule comes 5.4 ps later in the 1.1 GHz grade, at
+239.6 ps, and 7.4 ps earlier in the 1.25 GHz grade, and the encoder group's
+comes 9.0 and 7.7 ps earlier (``make clock-arrivals`` and ``make
+tester-hold`` on the final layouts of run 071, against the release 2.1
+figures in *Chip integration*, section Release 2.2).
 
 The 1.25 GHz SS targets are those of the 1.1 GHz grade, which gave the
 arrivals of run 044. The grade's FF targets are the SS targets less the
@@ -550,7 +566,7 @@ Scan chains
 The flip-flops become scan flip-flops after the floorplan: SDFHx1 for the
 rising-edge ones and SDFLx1 for the two falling-edge TAP outputs (``tdo``,
 ``tdo_en``), which the repair may size up (both SDFL cells are SDFLx4 in the
-final layouts of release 2.2, run 065). These cells have QN only, so every
+final layouts of release 2.3, run 071). These cells have QN only, so every
 flip-flop inverts the shift data. The 24 chains are stitched after global
 placement in placement order. The ``tck`` and ``reg_clk`` flip-flops open
 chain 0, headed by the two falling-edge flip-flops, so only chain 0 changes
@@ -562,29 +578,30 @@ column farther from its pins and back south through the nearer half. Every
 chain thus starts and ends within a few um of the south edge, beside its pins.
 Columns are given to the chains in the order of their pins along the edge.
 
-In release 2.2 the 24 chains of each grade hold 488 flip-flops each, 11,712 in
-all, the 45 spare flip-flops among them (scan descriptions of run 065). Those
-of the register front end's and the TAP's groups stand in the ``reg_clk`` and
-``tck`` parts of chain 0, so the chain still changes clock twice, and those of
-the grid groups in the columns of ``clk`` flip-flops. No chain ends on the
-first stage of a synchronizer (the first flip-flop of ``nrc_sync``, also
-inside ``nrc_reset_sync``). ``scan_en`` drives every SE pin through a buffer
-tree, and each chain's tail drives its ``scan_out`` port through a buffer.
+In release 2.3 chain 0 of each grade holds 489 flip-flops and the other 23
+chains 488 each, 11,713 in all, the 45 spare flip-flops among them (scan
+descriptions of run 071). Those of the register front end's and the TAP's
+groups stand in the ``reg_clk`` and ``tck`` parts of chain 0, so the chain
+still changes clock twice, and those of the grid groups in the columns of
+``clk`` flip-flops. No chain ends on the first stage of a synchronizer (the
+first flip-flop of ``nrc_sync``, also inside ``nrc_reset_sync``).
+``scan_en`` drives every SE pin through a buffer tree, and each chain's tail
+drives its ``scan_out`` port through a buffer.
 
 A link of a chain from one flip-flop to another that is clocked later needs
 hold cells in shift mode, since the data path is the wire from QN to SI alone.
 Stitched before the tree, with the gated registers spread over several gate
-copies, 919 links run to a clock more than 5 ps later at FF in the 1.1 GHz
-grade of release 2.2 and 822 in the 1.25 GHz grade. The clock tree stage
+copies, 897 links run to a clock more than 5 ps later at FF in the 1.1 GHz
+grade of release 2.3 and 774 in the 1.25 GHz grade. The clock tree stage
 therefore orders each chain again, in windows of 32 neighbouring flip-flops of
 one clock: the flip-flops of one clock driver (a gate copy or leaf buffer)
 stay together in their order, and the drivers follow each other from the
 latest mean arrival at FF to the earliest, so that no link inside a window
 runs to a later clock. The first and last flip-flop of every stretch between
 the scan pins and the lockup latches keep their places, so each chain keeps
-its members, its length, its ends and its lockup latches. 316 and 304 links
+its members, its length, its ends and its lockup latches. 305 and 279 links
 then run to a later clock, most of them between windows (clock tree stage
-reports, run 065). The order puts ``tdo`` 33rd in chain 0, with 31 rising-edge
+reports, run 071). The order puts ``tdo`` 33rd in chain 0, with 31 rising-edge
 ``tck`` flip-flops between it and ``tdo_en``, which keeps the head. This takes
 one cycle from chain 0's latency (*Nickeline-RC test*, section Latency and
 parity). The stage writes the chains as they stand to its own listing
@@ -614,7 +631,7 @@ setting                           1.1 GHz grade    1.25 GHz grade
 ``port_top_up_setup_min``         none             55 ps
 ``clock_arrival_corners``         SS               SS and FF
 ``register_top_up_guard``         4 ps             2 ps
-``macro_top_up_guard``            2 ps             5 ps
+``macro_top_up_guard``            5 ps             5 ps
 hold class cells, own check       at most 1,800    at most 1,900
 ================================= ================ =========================
 
@@ -632,14 +649,22 @@ The trim stage gives hold cells (HB1xp67) to the register and SRAM inputs
 whose routed hold at FF lies below the 10 ps margin plus a guard in any mode,
 as many as the miss asks at 12 ps a cell, where setup at SS keeps the setup
 margin plus 35 ps a cell. The guard covers the flow's extraction against
-sign-off's. The 1.1 GHz grade's register inputs take 4 ps, because on a
-trial layout of release 2.2 sign-off read 3 ps less hold at FF than the flow
-on ``u_accum.stage_sums[2][40]`` (+8.7 against 11.7 ps). The 1.25 GHz
-grade's SRAM inputs take 5 ps, because on run 050 the flow read up to 3.9 ps
-more hold on them than sign-off. In run 065 the stage topped up 304 register
-inputs in the 1.1 GHz grade and 143 in the 1.25 GHz grade, and the layouts
-hold 1,826 and 1,759 hold class cells (hold record). The 1.1 GHz count lies
-26 cells over its aim of 1,800.
+sign-off's. The 1.1 GHz grade's register inputs take 4 ps, because on a trial
+layout of release 2.2 sign-off read 3 ps less hold at FF than the flow on
+``u_accum.stage_sums[2][40]`` (+8.7 against 11.7 ps). The SRAM inputs of both
+grades take 5 ps. The 1.25 GHz grade's take it because on run 050 the flow
+read up to 3.9 ps more hold on them than sign-off. The 1.1 GHz grade's took 2
+ps before release 2.3 and take the larger guard because on a trial layout of
+release 2.3 sign-off read +9.9 ps of hold at FF on ``wd_in[16]`` of
+``u_ctu_ram_1``. The flow read 12.6 ps or more there, above the floor of 12 ps
+that 2 ps gives. In run 071 the stage topped up 273 register and SRAM inputs
+in the 1.1 GHz grade and 181 in the 1.25 GHz grade, and the layouts hold 1,606
+and 2,056 hold class cells (hold record). The 1.1 GHz count meets its aim of
+1,800. The 1.25 GHz count misses its aim of 1,900 by 156 cells, and the miss
+is left open. 827 of its hold class cells lie on the SRAM inputs (773 paths),
+against 382 in the 1.1 GHz grade, because the macro clocks reach the macros at
+about their wrapper registers' arrival at FF instead of ahead of it (section
+Clocks).
 
 Ports
 -----
@@ -682,10 +707,10 @@ had topped up with a second HB4xp67 (114 ps at SS) kept only +1.2 ps of setup.
 Layout picture
 --------------
 
-``doc/layout.png`` is the routed layout of release 2.2 in the 1.1 GHz grade
-(run 065), drawn by ``scripts/layout_picture.py`` (``make layout-picture``)
+``doc/layout.png`` is the routed layout of release 2.3 in the 1.1 GHz grade
+(run 071), drawn by ``scripts/layout_picture.py`` (``make layout-picture``)
 with the spare groups in yellow and the revision cells in red, and scaled to
 600 pixels wide. The 1.25 GHz grade's layout is drawn the same way in
-``runs/065-layout-1250.png``.
+``runs/071-layout-1250.png``.
 
 .. image:: layout.png

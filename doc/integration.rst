@@ -11,24 +11,30 @@ grade at 800 ps. The two layouts differ in their placement, clock trees, scan
 stitching and routing. The 41 grid spare groups stand at the same places in
 both, while the four unit spare groups and the tie cells of the twelve
 revision bits are placed by each grade's own placement, next to the logic
-that they serve.
+that they serve. The placement stage moves a unit group that has no cell of
+its unit within 10 um after global placement, which in release 2.3 applies to
+the TAP's group in both grades (*Floorplan and clocking*, section Spare
+cells).
 
-Release 2.2 is a full-layer revision of both grades, layout revisions 2.2 and
-2.2-1250. Each is synthesized, placed, clocked and routed anew from the RTL,
-which has the function of release 2.1 with the drain mend (*Nickeline-RC
-specification*, section Frame phases). The outline, keep-out, pins, macro
-placement, power grid, spare groups and revision cells are those of release
-2.1, which was a metal-only change of the release 2.0.1 layouts. The sources
-hold the RTL as it stands, and the build applies no patches to it. Each layout
-holds 45 groups of spare cells and twelve revision bits, each a pair of tie
-cells, so that a later revision can change the logic and the revision marks in
-the metal layers alone. The ports and registers are specified in *Nickeline-RC
-interface*, and the test logic in *Nickeline-RC test*.
+Release 2.3 is a full-layer revision of both grades, layout revisions 2.3 and
+2.3-1250. Each is synthesized, placed, clocked and routed anew from the RTL.
+The RTL has the function of release 2.2 with a mend in the sequencer and the
+accumulator, so that a frame whose frame-end block is taken during a restart
+or the clear after it is drained and planned (*Nickeline-RC specification*,
+section Frame phases, and *Design review*, DR-42). The outline, keep-out,
+pins, macro placement, power grid and grid spare groups are those of release
+2.2. The sources hold the RTL as it stands, and the build applies no patches
+to it. Each layout holds 45 groups of spare cells and twelve revision bits,
+each a pair of tie cells, so that a later revision can change the logic and
+the revision marks in the metal layers alone. The ports and registers are
+specified in *Nickeline-RC interface*, and the test logic in *Nickeline-RC
+test*.
 
 Every figure below names the run or the measurement that made it. The figures
 of both grades are measured on the final layouts of the trial sign-off of
-release 2.2 (run 065), with the parasitics of that sign-off, and on the
-hand-off views written from those layouts.
+release 2.3 (run 071), with the parasitics of that sign-off, and on the
+hand-off views written from those layouts. The release run (run 072) rebuilds
+the same layouts in a clean checkout of the tag ``release-2.3``.
 ``scripts/integration_figures.py`` prints every layout figure of these notes
 from one grade's build folder, which must hold the results of ``make
 signoff``, ``make handoff``, ``make clock-arrivals``, ``make tester-hold`` and
@@ -45,9 +51,9 @@ Speed grades
 item                       1.1 GHz grade                     1.25 GHz grade
 ========================== ============================== ===================================
 ``clk`` period             909 ps                         800 ps
-layout revision            2.2                            2.2-1250
-sign-off                   run 065                        run 065
-release run                run 066                        run 066
+layout revision            2.3                            2.3-1250
+sign-off                   run 071                        run 071
+release run                run 072                        run 072
 constraints                ``constraints/``               ``constraints/1250/``
 sign-off configuration     ``signoff/nickeline_rc.toml``  ``signoff/nickeline_rc_1250.toml``
 build folder               ``build/``                     ``build_1250/``
@@ -55,7 +61,7 @@ hand-off views             ``build/handoff/``             ``build_1250/handoff/`
 ========================== ============================== ===================================
 
 The revision marks name the function, which the grades share, so both grades
-read the same marks (see Release 2.2 and Parameters). The chip identifies the
+read the same marks (see Release 2.3 and Parameters). The chip identifies the
 grade that it fits from ``release.txt`` in the hand-off, which names the
 release, the layout revision and the speed grade.
 
@@ -64,26 +70,102 @@ and the chip must give its pattern tool the scan description of the grade
 that it holds (see Test-mode hook-up). The BIST test sequence is the same file
 in both grades.
 
-Release 2.2
+Release 2.3
 -----------
 
-For the chip, release 2.2 changes the following against release 2.1 in both
+For the chip, release 2.3 changes the following against release 2.2 in both
 grades.
 
-* The ID register reads 0x4E520202 and the IDCODE is 0x64E52001 (version
-  field 0x6).
-* The BIST SVF of the hand-off checks the IDCODE 0x64E52001, so the test
-  program must take release 2.2's file.
+* The ID register reads 0x4E520203 and the IDCODE is 0x74E52001 (version
+  field 0x7).
+* The BIST SVF of the hand-off checks the IDCODE 0x74E52001, so the test
+  program must take release 2.3's file.
 * Every mask layer changes, so the chip takes a full new mask set of the
   block.
 * The scan chains are stitched on the new placements, and their members and
-  order differ from those of release 2.1. The pattern tool must take the scan
-  description of the release 2.2 hand-off of the grade (see Test-mode
+  order differ from those of release 2.2. Chain 0 gains a flip-flop, which
+  brings each grade to 11,713 scan flip-flops (11,712 in release 2.2). Its
+  length is odd, so it returns the complement of what it is given
+  (*Nickeline-RC test*, section Scan), and the pattern tool pads it by one
+  leading bit instead of two. The pattern tool must take the scan
+  description of the release 2.3 hand-off of the grade (see Test-mode
   hook-up).
 * The clock arrivals and the tester rules move as the table gives.
 
 The chip has balanced its trees to the mean arrivals of release 2.1, which
-kept the trees of the release 2.0.1 layouts, and its tester program holds the
+release 2.2 kept within 5 ps, and its tester program holds the functional
+inputs to release 2.2's tester rules. The table gives the mean clock
+arrivals at all registers of each clock (``make clock-arrivals``) and the
+tester rules (``make tester-hold``) on the final layouts of run 071, with the
+parasitics of their sign-off, against the same measurements on the layouts of
+release 2.2 (run 065), in ps:
+
+=========================== ======= ======= ======= ========== ========== =======
+figure                      1.1 GHz 1.1 GHz change  1.25 GHz   1.25 GHz   change
+                            2.2     2.3             2.2-1250   2.3-1250
+=========================== ======= ======= ======= ========== ========== =======
+``clk`` mean at SS          210.8   208.8   -2.0    211.7      202.9      -8.8
+``clk`` mean at FF          137.5   135.0   -2.5    138.2      131.9      -6.3
+``reg_clk`` mean at SS      221.0   216.1   -4.9    219.7      221.2      +1.5
+``reg_clk`` mean at FF      117.0   116.2   -0.8    116.7      118.2      +1.5
+``tck`` mean at SS          199.5   196.0   -3.5    200.6      197.4      -3.2
+``tck`` mean at FF          123.7   120.1   -3.6    127.2      123.1      -4.1
+tester rule, sample group   238.1   239.6   +1.5    248.3      234.5      -13.8
+tester rule, encoder group  237.9   227.1   -10.8   234.7      218.5      -16.2
+tester rule, register group 246.4   241.2   -5.2    246.0      246.8      +0.8
+=========================== ======= ======= ======= ========== ========== =======
+
+Against release 2.1, to which the chip has balanced, two means move by more
+than 5 ps (*Design review*, DR-21). In the 1.1 GHz grade the ``tck`` mean at
+FF comes 6.1 ps earlier, at 120.1 ps against 126.2 ps, and a chip that takes
+this grade must rebalance its trees to it, although the TAP ports are timed
+at the pins. In the 1.25 GHz grade the ``clk`` mean at SS comes 5.9 ps
+earlier, at 202.9 ps against 208.8 ps, and a chip that takes this grade must
+rebalance the registers that it clocks from ``clk`` on the sample and encoder
+ports to it (see Balancing). Every other mean of both grades stays within
+5 ps of release 2.1's, which section Release 2.2 gives.
+
+Against release 2.2 the ``clk`` mean of the 1.25 GHz grade moves by more than
+5 ps at both corners, so a chip balanced to release 2.2's means must
+rebalance the same registers to the new means at SS and FF. Every other mean
+of both grades stays within 5 ps of release 2.2's, and the largest of these
+moves is that of the ``reg_clk`` mean at SS in the 1.1 GHz grade. A chip
+balanced to release 2.2's means therefore keeps its trees in the 1.1 GHz
+grade.
+
+Every tester rule moves, and two come later, the sample group's rule in the
+1.1 GHz grade and the register group's rule in the 1.25 GHz grade. A tester
+program for the 1.1 GHz grade must therefore hold the sample inputs
+(``smp_*``) until 239.6 ps after the ``clk`` edge at the block's pin, and one
+for the 1.25 GHz grade must hold the register inputs (``reg_req``,
+``reg_we``, ``reg_addr``, ``reg_wdata``) until 246.8 ps after the
+``reg_clk`` edge at the block's pin. The other four rules come earlier, and a
+program that keeps release 2.2's times for them still meets them, because a
+rule is the earliest instant at which an input may change. A program written
+for both grades of release 2.2 held the register inputs until 246.4 ps and
+must now hold them until 246.8 ps, while its sample and encoder times (248.3
+and 237.9 ps) still meet the rules. Each rule follows the latest register of
+its group (see Functional ports in the scan modes).
+
+Release 2.2
+-----------
+
+For the chip, release 2.2 changed the following against release 2.1 in both
+grades.
+
+* The ID register read 0x4E520202 and the IDCODE was 0x64E52001 (version
+  field 0x6).
+* The BIST SVF of the hand-off checked the IDCODE 0x64E52001, so the test
+  program had to take release 2.2's file.
+* Every mask layer changed, so the chip took a full new mask set of the
+  block.
+* The scan chains were stitched on the new placements, and their members and
+  order differed from those of release 2.1. The pattern tool had to take the
+  scan description of the release 2.2 hand-off of the grade.
+* The clock arrivals and the tester rules moved as the table gives.
+
+The chip had balanced its trees to the mean arrivals of release 2.1, which
+kept the trees of the release 2.0.1 layouts, and its tester program held the
 functional inputs to release 2.1's tester rules. The table gives the mean
 clock arrivals at all registers of each clock (``make clock-arrivals``) and
 the tester rules (``make tester-hold``) on the final layouts of run 065, with
@@ -105,17 +187,16 @@ tester rule, encoder group  236.1   237.9   +1.8    226.2      234.7      +8.5
 tester rule, register group 245.0   246.4   +1.4    244.7      246.0      +1.3
 =========================== ======= ======= ======= ========== ========== =======
 
-Every mean of both grades stays within 5 ps of release 2.1's, so a chip
-balanced to release 2.1 keeps its trees. The largest move is that of the
+Every mean of both grades stayed within 5 ps of release 2.1's, so a chip
+balanced to release 2.1 kept its trees. The largest move was that of the
 ``clk`` mean at SS in the 1.1 GHz grade, 4.9 ps later.
 
-Two figures move by more than 5 ps, both in the 1.25 GHz grade. The sample
-group's tester rule comes 6.4 ps later, at 248.3 ps, and the encoder group's
-8.5 ps later, at 234.7 ps. A tester program for that grade must hold the
-sample inputs (``smp_*``) until 248.3 ps and the encoder inputs (``qp_*``,
-``bits_*``) until 234.7 ps after the ``clk`` edge at the block's pin. Each
-rule follows the latest register of its group (see Functional ports in the
-scan modes).
+Two figures moved by more than 5 ps, both in the 1.25 GHz grade. The sample
+group's tester rule came 6.4 ps later, at 248.3 ps, and the encoder group's
+8.5 ps later, at 234.7 ps. A tester program for release 2.2 parts of that
+grade must hold the sample inputs (``smp_*``) until 248.3 ps and the encoder
+inputs (``qp_*``, ``bits_*``) until 234.7 ps after the ``clk`` edge at the
+block's pin.
 
 Outline
 -------
@@ -124,11 +205,11 @@ The block is a rectangle with its origin at the lower left corner. The core
 starts 1.08 um inside the die on every side.
 
 ================================ ================================ ================================
-quantity                         1.1 GHz (run 065)                1.25 GHz (run 065)
+quantity                         1.1 GHz (run 071)                1.25 GHz (run 071)
 ================================ ================================ ================================
 die                              134.46 x 268.92 um (36,159 um2)  134.46 x 268.92 um (36,159 um2)
 core                             132.30 x 266.76 um               132.30 x 266.76 um
-standard cells placed (fill,     40,852                           42,206
+standard cells placed (fill,     40,216                           41,849
 decap, taps left out)
 spare cells among them           675 in 45 groups                 675 in 45 groups
 revision cells among them        24 (12 bits)                     24 (12 bits)
@@ -137,8 +218,8 @@ signal wiring                    M1 to M7, wires on M2 to M7      M1 to M7, wire
 supply straps of the block       M1, M2 and M5 to M9              M1, M2 and M5 to M9
 pin layers                       M4 and M6 (west and east),       M4 and M6 (west and east),
                                  M5 and M7 (south)                M5 and M7 (south)
-utilization at the floorplan     50.26%                           50.61%
-utilization after routing        54.60%                           54.98%
+utilization at the floorplan     50.18%                           50.51%
+utilization after routing        54.53%                           55.01%
 ================================ ================================ ================================
 
 The die is the outline fixed at the RTL freeze. The utilization at the
@@ -152,7 +233,7 @@ grades is placed from the interface table of release 1.3
 and position that it had in release 1.3. ``make pin-check``, which ``make
 signoff`` and ``make handoff`` run, compares the pins, keep-out layers and
 outline of a grade's abstract with the table and fails on any difference. On
-the abstract of each grade (run 065) it compared 432 rows and found none
+the abstract of each grade (run 071) it compared 432 rows and found none
 that differ. The spans below are those of the pin centres in each abstract.
 The hand-off LEF is ``nickeline_rc.lef`` in the grade's hand-off folder,
 written by ``make handoff`` from the final database. Its pins are those of
@@ -194,7 +275,7 @@ the monitor must therefore override these obstructions. The final DEF and the
 hand-off LEF of each grade give:
 
 ====================================== =============================== ===============================
-figure in the square                   1.1 GHz (run 065 DEF and        1.25 GHz (run 065 DEF and
+figure in the square                   1.1 GHz (run 071 DEF and        1.25 GHz (run 071 DEF and
                                        hand-off LEF)                   hand-off LEF)
 ====================================== =============================== ===============================
 signal wire and via shapes             0                               0
@@ -224,7 +305,7 @@ only metal left open is the pin's own wire.
 
 ===== ============ ============= ============== ================= ==============
 layer edges        pins, 1.1 GHz pins, 1.25 GHz pin shape (um)    clearance (um)
-                   (run 065)     (run 065)
+                   (run 071)     (run 071)
 ===== ============ ============= ============== ================= ==============
 M4    west, east   126           126            0.084 x 0.024     0.024
 M6    west, east   118           118            0.069 x 0.032     0.032
@@ -263,7 +344,7 @@ grades give:
 
 ======================== ============ ============== ================ ================
 figure                   release 1.0  release 1.0,   1.1 GHz          1.25 GHz
-                                      ``make         (run 065)        (run 065)
+                                      ``make         (run 071)        (run 071)
                                       handoff``
 ======================== ============ ============== ================ ================
 signal pins under an     380          0              0                0
@@ -275,7 +356,7 @@ pins reached across      371          382            382              382
 their edge
 pins without an access   10           0              0                0
 point
-drawn metal left open    none         264 pieces,    226 pieces, all  227 pieces, all
+drawn metal left open    none         264 pieces,    231 pieces, all  224 pieces, all
                                       all pins' own  pins' own wire   pins' own wire
                                       wire in the    in the           in the
                                       clearance      clearance        clearance
@@ -292,7 +373,7 @@ Supplies
 The block has one supply, VDD with its ground VSS, at 0.63 V at the SS
 corner. The chip feeds it from bumps on the M9 straps, which are the only
 supply pins in the LEF. Both grades have the same grid, and their final DEFs
-(run 065) give the same straps:
+(run 071) give the same straps:
 
 ===== ========== ========== ====================== ====================== ============================
 layer direction  width (um) VDD centres (um)       VSS centres (um)       ends (um)
@@ -314,11 +395,11 @@ Bumps
 The drop figures assume one bump pattern, and they hold for that pattern
 alone. The bumps form an array of 3 x 6 at a 50 um pitch, centred on the die,
 with the first bump at (17.23, 9.46) um in the bump report of the power stage
-of both grades (run 065). Bump (column, row) is VDD when column + row is even
+of both grades (run 071). Bump (column, row) is VDD when column + row is even
 and VSS otherwise, so the nets alternate in both directions. Each bump is a 16
 um pad, modelled by one feed point at every crossing of an M9 and an M8 strap
 of its own net under the pad. That gives 64 feed points a rail in both grades
-(run 065), which each grade's sign-off configuration lists in its table
+(run 071), which each grade's sign-off configuration lists in its table
 ``[power.sources]``. A chip whose bumps over the block differ in pitch,
 position or net order must have the drop computed again with its own feed
 points.
@@ -336,17 +417,17 @@ one.
 rail   grade     workload power  worst drop   share of   at 1.25 times the power
                  (macros)                     0.63 V
 ====== ========= =============== ============ ========== ===========================
-VDD    1.1 GHz   53.18 mW        4.72 mV      0.75%      5.90 mV, 0.94%
+VDD    1.1 GHz   53.56 mW        4.71 mV      0.75%      5.89 mV, 0.93%
                  (40.73 mW)
-VSS    1.1 GHz   53.18 mW        4.58 mV      0.73%      5.72 mV, 0.91%
+VSS    1.1 GHz   53.56 mW        4.67 mV      0.74%      5.84 mV, 0.93%
                  (40.73 mW)
-VDD    1.25 GHz  59.78 mW        5.32 mV      0.84%      6.65 mV, 1.06%
+VDD    1.25 GHz  60.27 mW        5.31 mV      0.84%      6.64 mV, 1.05%
                  (45.40 mW)
-VSS    1.25 GHz  59.78 mW        5.35 mV      0.85%      6.69 mV, 1.06%
+VSS    1.25 GHz  60.27 mW        5.23 mV      0.83%      6.54 mV, 1.04%
                  (45.40 mW)
 ====== ========= =============== ============ ========== ===========================
 
-The figures are those of the sign-off of each grade in run 065. The 1.25 GHz
+The figures are those of the sign-off of each grade in run 071. The 1.25 GHz
 grade's workload runs ``clk`` at 795 ps (*Power and static drop*, section
 1.25 GHz grade).
 
@@ -359,21 +440,18 @@ workload's power). The block's own share and what remains for the chip are:
 ====== ========= ================ ============ ==================================
 rail   grade     block at 1.25 x  share of 3%  left for the chip at 1.25 x
 ====== ========= ================ ============ ==================================
-VDD    1.1 GHz   0.94%            31%          2.06% (13.0 mV)
-VSS    1.1 GHz   0.91%            30%          2.09% (13.2 mV)
-VDD    1.25 GHz  1.06%            35%          1.94% (12.3 mV)
-VSS    1.25 GHz  1.06%            35%          1.94% (12.2 mV)
+VDD    1.1 GHz   0.93%            31%          2.07% (13.0 mV)
+VSS    1.1 GHz   0.93%            31%          2.07% (13.1 mV)
+VDD    1.25 GHz  1.05%            35%          1.95% (12.3 mV)
+VSS    1.25 GHz  1.04%            35%          1.96% (12.4 mV)
 ====== ========= ================ ============ ==================================
 
 A chip that takes either grade must leave the smaller of the two remainders.
 The chip's part is the drop from its supply to the block's feed points, that
 is, through the package, the bumps and whatever lies between the pads and the
-M9 straps. In run 065 the worst points of the block lie among the CTU banks
-in the north-west of the core. In the
-1.1 GHz grade they are clock cells of the SRAM macros, at (19.44, 266.49) um
-on VDD and (19.44, 221.40) um on VSS. In the 1.25 GHz grade the worst point
-on VDD is the clock cell of a macro at (19.44, 266.49) um, and that on VSS a
-leaf buffer of the ``clk`` tree at (31.32, 217.62) um.
+M9 straps. In run 071 the worst points of the block lie among the CTU banks
+in the north-west of the core. In both grades they are clock cells of the
+SRAM macros, at (19.44, 266.49) um on VDD and (19.44, 220.86) um on VSS.
 
 Clocks
 ------
@@ -395,26 +473,26 @@ clock in both grades. The scan-mode crossings between the domains carry a hold
 check, so the ``reg_clk`` and ``tck`` trees are kept close to the core tree's
 mean arrival at SS. The chip must deliver the three edges to the pins together
 in these modes. Any skew between the pins adds to the crossings' hold, and the
-worst hold slack of the scan modes at FF is +11.0 ps in the 1.1 GHz
-grade and +10.9 ps in the 1.25 GHz grade (sign-off of run 065).
+worst hold slack of the scan modes at FF is +10.4 ps in the 1.1 GHz
+grade and +10.7 ps in the 1.25 GHz grade (sign-off of run 071).
 
 The 1.1 GHz grade's trees are built to targets at SS taken from the trees of
 release 1.3, and those of the 1.25 GHz grade to the mean arrivals of release
 2.0.1's 1.1 GHz layout (run 044) at SS and at FF, so that the chip can balance
 its own trees for either grade (*Floorplan and clocking*, section Clocks).
 Where a tree falls short of its target, delay cells stand between the clock
-pin and the tree's root buffer. The final layouts of run 065 hold these:
+pin and the tree's root buffer. The final layouts of run 071 hold these:
 
 =========== ======================================== ========================================
 clock       1.1 GHz                                  1.25 GHz
 =========== ======================================== ========================================
 ``clk``     no delay cell, root BUFx16f (SLVT)       no delay cell, root BUFx16f (SLVT)
-``reg_clk`` four delay cells, an HB1xp67, two BUFx4  four delay cells, two HB1xp67 and a
-            and a BUFx2 (RVT), root BUFx24 (SLVT)    BUFx4 (RVT) and a BUFx2 (SLVT), root
+``reg_clk`` four delay cells, an HB1xp67 and three   four delay cells, an HB1xp67 and two
+            BUFx4 (RVT), root BUFx24 (SLVT)          BUFx4 (RVT) and a BUFx2 (LVT), root
                                                      BUFx24 (SLVT)
-``tck``     three delay cells, a BUFx2, a BUFx4 and  three delay cells, a BUFx4 and a BUFx2
-            an HB1xp67 (RVT), root BUFx24 (SLVT)     (RVT) and a BUFx2 (SLVT), root BUFx24
-                                                     (SLVT)
+``tck``     three delay cells, an HB1xp67 and a      two delay cells, an HB1xp67 and a
+            BUFx4 (RVT) and a BUFx2 (SLVT), root     BUFx4 (RVT), root BUFx24 (SLVT)
+            BUFx16f (SLVT)
 =========== ======================================== ========================================
 
 Insertion delay
@@ -427,54 +505,54 @@ an output port in the same way. The figures are midway between the early and
 the late arrival, so they carry no derate, and the spread is the maximum less
 the minimum.
 
-The 1.1 GHz grade, on its final layout (run 065):
+The 1.1 GHz grade, on its final layout (run 071):
 
 =========== =========== ========= ======================== ========================
 group       clock       registers SS min, mean, max        FF min, mean, max
                                   (spread)                 (spread)
 =========== =========== ========= ======================== ========================
-sample      ``clk``     178       200.1, 207.0, 211.2      136.5, 139.6, 141.7
-                                  (11.1)                   (5.2)
-encoder     ``clk``     66        205.0, 209.9, 211.5      138.7, 142.9, 143.9
-                                  (6.5)                    (5.2)
-register    ``reg_clk`` 77        219.9, 221.0, 221.7      115.7, 117.0, 118.1
-                                  (1.9)                    (2.4)
-TAP         ``tck``     16        198.8, 200.6, 212.0      123.1, 123.4, 124.3
-                                  (13.3)                   (1.3)
-scan        ``clk``     47        197.6, 210.0, 219.6      128.2, 137.0, 145.2
-                                  (22.1)                   (17.0)
-scan        ``tck``     1         212.0                    124.3
-all         ``clk``     11,569    190.6, 210.8, 228.1      122.5, 137.5, 159.2
-                                  (37.5)                   (36.7)
-all         ``reg_clk`` 87        219.9, 221.0, 221.7      115.7, 117.0, 118.1
-                                  (1.9)                    (2.4)
-all         ``tck``     56        198.7, 199.5, 212.0      123.1, 123.7, 124.7
-                                  (13.3)                   (1.6)
+sample      ``clk``     178       200.7, 206.7, 212.0      132.7, 137.6, 141.9
+                                  (11.3)                   (9.3)
+encoder     ``clk``     66        201.2, 202.3, 203.8      133.6, 134.8, 136.2
+                                  (2.6)                    (2.5)
+register    ``reg_clk`` 77        215.4, 216.1, 216.9      115.2, 116.2, 117.0
+                                  (1.6)                    (1.8)
+TAP         ``tck``     16        195.3, 197.1, 206.3      119.4, 120.3, 122.9
+                                  (10.9)                   (3.5)
+scan        ``clk``     47        200.0, 209.7, 223.3      128.5, 135.9, 143.6
+                                  (23.3)                   (15.1)
+scan        ``tck``     1         205.3                    122.1
+all         ``clk``     11,571    189.6, 208.8, 229.1      121.0, 135.0, 161.7
+                                  (39.5)                   (40.7)
+all         ``reg_clk`` 86        215.4, 216.1, 216.9      115.2, 116.2, 117.0
+                                  (1.6)                    (1.9)
+all         ``tck``     56        195.1, 196.0, 206.3      119.3, 120.1, 122.9
+                                  (11.2)                   (3.6)
 =========== =========== ========= ======================== ========================
 
-The 1.25 GHz grade, on its final layout (run 065):
+The 1.25 GHz grade, on its final layout (run 071):
 
 =========== =========== ========= ======================== ========================
 group       clock       registers SS min, mean, max        FF min, mean, max
                                   (spread)                 (spread)
 =========== =========== ========= ======================== ========================
-sample      ``clk``     178       209.0, 216.1, 220.9      139.6, 147.3, 150.9
-                                  (11.9)                   (11.3)
-encoder     ``clk``     66        205.2, 207.5, 208.4      137.8, 140.2, 141.1
-                                  (3.1)                    (3.3)
-register    ``reg_clk`` 77        219.0, 219.7, 220.4      115.8, 116.7, 117.8
-                                  (1.5)                    (2.0)
-TAP         ``tck``     16        199.8, 201.7, 213.1      124.9, 126.7, 127.2
-                                  (13.2)                   (2.3)
-scan        ``clk``     47        201.3, 211.7, 222.2      132.7, 138.6, 149.2
-                                  (20.9)                   (16.5)
-scan        ``tck``     1         213.0                    124.9
-all         ``clk``     11,570    192.7, 211.7, 229.6      123.7, 138.2, 156.8
-                                  (36.9)                   (33.1)
-all         ``reg_clk`` 86        219.0, 219.7, 220.4      115.8, 116.7, 117.8
-                                  (1.5)                    (2.0)
-all         ``tck``     56        198.7, 200.6, 213.1      124.9, 127.2, 130.4
-                                  (14.3)                   (5.5)
+sample      ``clk``     178       192.2, 203.3, 207.3      128.9, 136.4, 138.1
+                                  (15.0)                   (9.2)
+encoder     ``clk``     66        191.9, 192.9, 197.6      130.5, 134.3, 135.4
+                                  (5.7)                    (4.9)
+register    ``reg_clk`` 77        219.8, 221.3, 222.1      116.5, 118.2, 119.2
+                                  (2.4)                    (2.6)
+TAP         ``tck``     16        196.3, 198.0, 206.5      122.1, 122.8, 125.3
+                                  (10.2)                   (3.3)
+scan        ``clk``     47        188.5, 201.8, 211.6      119.7, 131.6, 138.9
+                                  (23.1)                   (19.2)
+scan        ``tck``     1         206.5                    125.3
+all         ``clk``     11,570    183.3, 202.9, 219.6      115.8, 131.9, 148.9
+                                  (36.3)                   (33.2)
+all         ``reg_clk`` 87        219.7, 221.2, 222.1      116.4, 118.2, 119.2
+                                  (2.5)                    (2.7)
+all         ``tck``     56        196.3, 197.4, 206.5      122.1, 123.1, 125.3
+                                  (10.2)                   (3.3)
 =========== =========== ========= ======================== ========================
 
 The figures are measured on each grade's final database with the SS and FF
@@ -485,14 +563,15 @@ ahead of their wrapper registers. The spare flip-flops are counted with the
 registers of their clocks. The scan row on ``tck`` is the head of chain 0, the
 ``tdo_en`` flip-flop. The two flip-flops that drive ``tdo`` and ``tdo_en``
 take the falling edge of ``tck``, and their figures are counted from that
-edge. The means against those of release 2.1 are given in section Release
-2.2.
+edge. The means against those of releases 2.2 and 2.1 are given in section
+Release 2.3.
 
 Sign-off's own mean arrivals agree with these within 0.5 ps, and they are the
-same in all four modes. In run 065 they are ``clk`` 210.8 and 137.5 ps, ``reg_clk`` 221.1 and 117.0 ps and ``tck`` 199.7 and 123.7 ps in the 1.1
-GHz grade, and ``clk`` 211.7 and 138.2 ps, ``reg_clk`` 219.8 and 116.8 ps and
-``tck`` 201.0 and 127.3 ps in the 1.25 GHz grade, at SS and FF. Sign-off's core
-skew, its own measure, is 37.4 ps and 37.0 ps.
+same in all four modes. In run 071 they are ``clk`` 208.9 and 135.0 ps,
+``reg_clk`` 216.4 and 116.2 ps and ``tck`` 196.1 and 120.1 ps in the 1.1 GHz
+grade, and ``clk`` 202.9 and 131.9 ps, ``reg_clk`` 221.3 and 118.2 ps and
+``tck`` 197.5 and 123.1 ps in the 1.25 GHz grade, at SS and FF. Sign-off's
+core skew, its own measure, is 40.6 ps and 36.2 ps.
 
 Balancing
 ~~~~~~~~~
@@ -501,10 +580,10 @@ For the sample, encoder and register ports the chip should clock its own
 registers on these interfaces at the block's mean arrival, which is the
 instant that the port budgets count from in every mode, the scan modes
 included (see Port timing). In the 1.1 GHz grade that is the chip's delay to
-the block's clock pin plus 210.8 ps at SS and 137.5 ps at FF for ``clk``, and
-plus 221.0 ps and 117.0 ps for ``reg_clk``. In the 1.25 GHz grade it is the
-clock pin plus 211.7 ps at SS and 138.2 ps at FF for ``clk``, and plus 219.7
-ps and 116.7 ps for ``reg_clk`` (``make clock-arrivals``, run 065). A chip
+the block's clock pin plus 208.8 ps at SS and 135.0 ps at FF for ``clk``, and
+plus 216.1 ps and 116.2 ps for ``reg_clk``. In the 1.25 GHz grade it is the
+clock pin plus 202.9 ps at SS and 131.9 ps at FF for ``clk``, and plus 221.2
+ps and 118.2 ps for ``reg_clk`` (``make clock-arrivals``, run 071). A chip
 that takes either grade balances to one of them and must allow for the
 difference between the two at each port, for setup as well as hold. The
 block's port registers stand within the spread above around that instant, and
@@ -606,7 +685,7 @@ then misses hold. The rule takes the late arrival, with the 5% derate that
 the timer applies to hold checks, so it lies above the midway maxima of the
 insertion tables. The last column gives the same measurement with the inputs
 changing at the FF mean of release 1.3 (131.3 ps on ``clk``, 121.5 ps on
-``reg_clk``). The final layouts of run 065 with the SS parasitics of their
+``reg_clk``). The final layouts of run 071 with the SS parasitics of their
 sign-off give:
 
 =========== =========== ======== ============ ============ ============ ============
@@ -615,24 +694,24 @@ group       clock       grade    latest       earliest     hold at SS   hold at 
                                  clock at SS  rule)        change at    change at
                                  (late)                    the rule     the FF mean
 =========== =========== ======== ============ ============ ============ ============
-sample      ``clk``     1.1 GHz  230.1 ps     238.1 ps     +106.6 ps    -0.2 ps
-encoder     ``clk``     1.1 GHz  229.9 ps     237.9 ps     +114.5 ps    +8.0 ps
-register    ``reg_clk`` 1.1 GHz  238.4 ps     246.4 ps     +80.2 ps     -44.7 ps
-sample      ``clk``     1.25 GHz 240.3 ps     248.3 ps     +126.1 ps    +9.1 ps
-encoder     ``clk``     1.25 GHz 226.7 ps     234.7 ps     +106.9 ps    +3.5 ps
-register    ``reg_clk`` 1.25 GHz 238.0 ps     246.0 ps     +79.8 ps     -44.7 ps
+sample      ``clk``     1.1 GHz  231.6 ps     239.6 ps     +114.5 ps    +6.2 ps
+encoder     ``clk``     1.1 GHz  219.1 ps     227.1 ps     +105.3 ps    +9.5 ps
+register    ``reg_clk`` 1.1 GHz  233.2 ps     241.2 ps     +83.4 ps     -36.3 ps
+sample      ``clk``     1.25 GHz 226.5 ps     234.5 ps     +122.7 ps    +19.5 ps
+encoder     ``clk``     1.25 GHz 210.5 ps     218.5 ps     +130.1 ps    +43.0 ps
+register    ``reg_clk`` 1.25 GHz 238.8 ps     246.8 ps     +75.7 ps     -49.6 ps
 =========== =========== ======== ============ ============ ============ ============
 
 The rule is the earliest instant at which an input may change, so a tester
 program that holds the inputs longer still meets it. A program written for
-both grades holds each input until the later of the two rules, 248.3 ps for
-the sample group, 237.9 ps for the encoder group and 246.4 ps for the
-register group. The rules against those of release 2.1 are given in section
-Release 2.2.
+both grades holds each input until the later of the two rules, 239.6 ps for
+the sample group, 227.1 ps for the encoder group and 246.8 ps for the
+register group. The rules against those of release 2.2 are given in section
+Release 2.3.
 
 The FF mean arrival is too early for this. With the inputs changing at the FF
-mean of release 1.3 the register port misses hold at SS in both grades and
-the sample group in the 1.1 GHz grade, and the other groups keep a few ps. An
+mean of release 1.3 the register port misses hold at SS in both grades,
+while the other groups keep a positive margin (last column of the table). An
 output may be strobed up to the next edge less the 40% budget, as in the
 functional mode. The TAP, scan and reset ports are timed at the pins and need
 no such rule.
@@ -660,9 +739,9 @@ release 1.0, because the chip's reset sources are not balanced to the block's
 trees. A reset may change no earlier than the clock edge at the block's pin
 and must settle within 4 ns (40%) after it. The block carries the delay that
 this needs on the reset paths. The first synchronizer flip-flops keep between
-+25.9 and +44.6 ps of hold at FF in both scan modes in the 1.1 GHz grade and
-between +33.4 and +58.6 ps in the 1.25 GHz grade (``make paths`` on the
-layouts of run 065 with the parasitics of their sign-off).
++27.1 and +48.5 ps of hold at FF in both scan modes in the 1.1 GHz grade and
+between +31.6 and +49.6 ps in the 1.25 GHz grade (``make paths`` on the
+layouts of run 071 with the parasitics of their sign-off).
 
 ============= =========== ============================================ =====================
 reset         clock       clears                                       minimum length
@@ -730,22 +809,25 @@ clock frequencies of the table are those that the block was timed at.
 Each grade has 24 chains of its own order, which its hand-off's scan
 description (``nickeline_rc_scan.def``, traced on the final layout) gives to
 the pattern tool, and ``make scan-shift`` measures each chain's latency on the
-final netlist. In run 065 they give:
+final netlist. In run 071 they give:
 
 =================================== ======================== ========================
 figure                              1.1 GHz                  1.25 GHz
 =================================== ======================== ========================
 chains                              24                       24
-flip-flops, spare ones among them   11,712 and 45            11,712 and 45
-flip-flops of each chain            488                      488
+flip-flops, spare ones among them   11,713 and 45            11,713 and 45
+flip-flops of chain 0               489                      489
+flip-flops of each other chain      488                      488
 lockup latches on chain 0           2                        2
 falling-edge flip-flops on chain 0  2, at positions 0 and 32 2, at positions 0 and 32
-latency of chain 0                  486 shift cycles         486 shift cycles
+latency of chain 0                  487 shift cycles         487 shift cycles
 latency of the other chains         488 shift cycles         488 shift cycles
+``scan_out`` against ``scan_in``    inverted on chain 0,     inverted on chain 0,
+                                    true on the others       true on the others
 =================================== ======================== ========================
 
 A complete load or unload takes as many shift cycles as the longest latency,
-488 in both grades, and the pattern tool pads chain 0 by two leading bits up
+488 in both grades, and the pattern tool pads chain 0 by one leading bit up
 to it. A falling-edge flip-flop whose input changes on the rising edge hands
 the bit on within the same cycle and adds no cycle of latency. Chain 0 has two
 such flip-flops, ``tdo_en`` at its head and ``tdo`` at position 32, so it
@@ -768,14 +850,15 @@ Parameters
 ----------
 
 Three top-level parameters set the IDCODE (*Nickeline-RC test*, section
-IDCODE). Their defaults give the IDCODE 0x64E52001 in release 2.2, 0x54E52001
-in release 2.1 and 0x44E52001 in releases 2.0 to 2.0.2 (0x34E52001 in release
-1.3, 0x24E52001 in release 1.2 and 0x14E52001 in release 1.1).
+IDCODE). Their defaults give the IDCODE 0x74E52001 in release 2.3, 0x64E52001
+in release 2.2, 0x54E52001 in release 2.1 and 0x44E52001 in releases 2.0 to
+2.0.2 (0x34E52001 in release 1.3, 0x24E52001 in release 1.2 and 0x14E52001 in
+release 1.1).
 
 =========================== ======== ============ ============================================
 parameter                   bits     default      field
 =========================== ======== ============ ============================================
-``IDCODE_VERSION``          4        0x6          version, IDCODE bits 31:28
+``IDCODE_VERSION``          4        0x7          version, IDCODE bits 31:28
 ``IDCODE_PART``             16       0x4E52       part number, bits 27:12
 ``IDCODE_MANUFACTURER``     11       0x000        JEP106 manufacturer code, bits 11:1
 =========================== ======== ============ ============================================
@@ -788,22 +871,22 @@ block. The version field is held in four revision cells, whose values
 ``IDCODE_VERSION`` sets, and a revision made in the metal layers alone can
 change it bit by bit (*Nickeline-RC microarchitecture*, section Revision
 cells). The views of a release carry the values of that release. The
-hand-off netlists of both grades (run 065) tie the version to 0x6 and the
-minor revision of the ID register to 0x02.
+hand-off netlists of both grades (run 071) tie the version to 0x7 and the
+minor revision of the ID register to 0x03.
 
-The ID register of the register port is not a parameter. It reads 0x4E520202
-in release 2.2, 0x4E520201 in release 2.1 and 0x4E520200 in releases 2.0 to
-2.0.2 (0x4E520103 in release 1.3, 0x4E520102 in release 1.2 and 0x4E520100 in
-release 1.1). Its low byte, the minor revision, is held in eight revision
-cells that a metal-only revision can change in the same way, and the rest of
-the word changes only with a full mask set.
+The ID register of the register port is not a parameter. It reads 0x4E520203
+in release 2.3, 0x4E520202 in release 2.2, 0x4E520201 in release 2.1 and
+0x4E520200 in releases 2.0 to 2.0.2 (0x4E520103 in release 1.3, 0x4E520102 in
+release 1.2 and 0x4E520100 in release 1.1). Its low byte, the minor revision,
+is held in eight revision cells that a metal-only revision can change in the
+same way, and the rest of the word changes only with a full mask set.
 
 ``LANES`` sets the number of measuring lanes, and its default is 2. Each lane
 takes one 8 x 8 block every 16 cycles, which is 4 samples a cycle, or 4.4
 Gsample/s at 1.1 GHz and 5.0 Gsample/s at 1.25 GHz. The specification asks for
 3.98 Gsample/s. With two lanes the workload run of the testbench measured
 8.807 Gsample/s in the sign-off of the 1.1 GHz grade and 10.069 Gsample/s in
-that of the 1.25 GHz grade, whose testbench runs ``clk`` at 795 ps (run 065).
+that of the 1.25 GHz grade, whose testbench runs ``clk`` at 795 ps (run 071).
 The Makefile passes the value to synthesis (``make LANES=N``). Every layout,
 timing and power figure in this manual is for two lanes, and no other value
 was laid out or signed off.
@@ -824,9 +907,9 @@ stage, and it runs the abstract check, the router's pin access to the
 abstract, ``make pin-check`` and the timing of the written constraints. The
 SVF file of the BIST sequence, ``tests/cases/bist/bist.svf`` of the sources,
 is copied into each folder as ``nickeline_rc_bist.svf``. It checks the IDCODE
-0x64E52001, so it fails on a part of an earlier release. The views of earlier
-releases are built from their tags, those of release 2.1 at the tag
-``release-2.1`` (commit cfe3b37).
+0x74E52001, so it fails on a part of an earlier release. The views of earlier
+releases are built from their tags, those of release 2.2 at the tag
+``release-2.2`` (commit 68862bd).
 
 ========================================= ================================ ===========================
 view                                      file                             corners and modes
@@ -851,7 +934,7 @@ must read the Liberty models and SDC files of the grade that it holds. SS is
 the slow corner (0.63 V) and FF the fast one. The kit has one set of
 extraction rules, so the max and min RC files are extracted with the same
 rules and carry the same values (identical files in both grades' hand-offs,
-run 065). Sign-off's SS and FF parasitics are identical files for the same
+run 071). Sign-off's SS and FF parasitics are identical files for the same
 reason. The
 corners of the views therefore differ in the cells alone, and no RC spread is
 modelled. The Liberty models are timed from ideal inputs, without the driving
@@ -866,8 +949,8 @@ grade or in the measurements of this manual.
 * The SRAM macros have a typical Liberty view only, which is read at both
   corners with twice the derate of the cells (10% against 5%). Every path,
   power and drop figure that touches a macro is therefore an estimate, and
-  the macros take 40.73 of the 53.18 mW behind the drop figures of the 1.1 GHz
-  grade and 45.40 of the 59.78 mW in the 1.25 GHz grade (run 065).
+  the macros take 40.73 of the 53.56 mW behind the drop figures of the 1.1 GHz
+  grade and 45.40 of the 60.27 mW in the 1.25 GHz grade (run 071).
 * The kit has no GDS of the SRAM macros, so they stand in the block's GDS as
   empty boxes. The chip must merge the SRAM GDS at the macro positions of
   *Floorplan and clocking*, section Macros. DRC and LVS of the merged macros
@@ -877,14 +960,15 @@ grade or in the measurements of this manual.
 * LVS traced the metal and vias of the GDS to the cells' pins and extracted no
   device. The macros were taken as their LEF pins.
 * The DRC deck of the whole run ran on 76 of the die's 378 windows in the
-  sign-off of each grade, and 92,570 markers in the 1.1 GHz grade and 91,956
+  sign-off of each grade, and 92,218 markers in the 1.1 GHz grade and 91,491
   in the 1.25 GHz grade, in 13 rules that the kit's own blocks also break,
-  were not judged (run 065). Four further draws found no violation and bring
-  the checked windows to 176 and 174 of 378. The other windows, with 3,613
-  and 3,996 standard cells, were not checked (run 066).
-* 112 of 36,021 compare points of the RTL check rest on random simulation in
-  the 1.1 GHz grade's sign-off and 111 of 36,021 in the 1.25 GHz grade's (run
-  065), and equivalence was checked with ``scan_en`` and ``scan_mode`` at 0
+  were not judged (run 071). The other windows were not checked. On the
+  release 2.2 layouts four further draws found no violation and brought the
+  checked windows to 176 and 174 of 378, which left 3,613 and 3,996
+  standard cells unchecked (run 066).
+* 108 of 36,024 compare points of the RTL check rest on random simulation in
+  the 1.1 GHz grade's sign-off and 109 of 36,023 in the 1.25 GHz grade's (run
+  071), and equivalence was checked with ``scan_en`` and ``scan_mode`` at 0
   and without ``scan_out``.
 * The drop is static and holds for the bump pattern above. The clock
   arrivals were measured under the functional constraints only, with one set
@@ -892,7 +976,7 @@ grade or in the measurements of this manual.
 * The abstract was tried with the router's pin access alone, on an empty die.
   No chip has routed to the block, and the access from above the pins was not
   judged.
-* No revision has been made in the metal layers of the release 2.2 layouts,
+* No revision has been made in the metal layers of the release 2.3 layouts,
   and all 675 spare cells of each are free. The metal-only stage that made
   release 2.1 runs at commit cfe3b37 on the release 2.0.1 layouts alone
   (*Floorplan and clocking*, section Spare cells).

@@ -92,38 +92,41 @@ Results
 -------
 
 The figures below come from the sign-off power and drop checks on the final
-layouts of release 2.2 (run 065, die 134.46 x 268.92 um, 3 x 6 bumps, 64 feed
-points a rail). Release 2.1 changed a few nets in the metal layers alone and
-kept the layouts of release 2.0.1 with their figures (runs 044 and 050). The
-figures rest on the typical-only macro view and are estimates. The logic
-outside the macros is given in three classes, each with its leakage inside
-it, by ``make power-record``.
+layouts of release 2.3 (run 071, die 134.46 x 268.92 um, 3 x 6 bumps, 64 feed
+points a rail), against those of release 2.2 (run 065). Release 2.1 changed a
+few nets in the metal layers alone and kept the layouts of release 2.0.1 with
+their figures (runs 044 and 050, section Release 2.0.1). The figures rest on
+the typical-only macro view and are estimates. The logic outside the macros
+is given in three classes, each with its leakage inside it, by ``make
+power-record``.
 
 =============================== ============== ============== ============== ==============
-quantity                        1.1 GHz, 2.1   1.1 GHz, 2.2   1.25 GHz, 2.1  1.25 GHz, 2.2
-                                (run 044)      (run 065)      (run 050)      (run 065)
+quantity                        1.1 GHz, 2.2   1.1 GHz, 2.3   1.25 GHz, 2.2  1.25 GHz, 2.3
+                                (run 065)      (run 071)      (run 065)      (run 071)
 =============================== ============== ============== ============== ==============
-workload window (ns)            132,728 to     132,825 to     116,082 to     116,082 to
-                                160,590        160,687        140,450        140,450
-total power                     53.22 mW       53.18 mW       60.05 mW       59.78 mW
+workload window (ns)            132,825 to     132,825 to     116,082 to     116,181 to
+                                160,687        160,687        140,450        140,548
+total power                     53.18 mW       53.56 mW       59.78 mW       60.27 mW
 macros, ``macro_mw`` included   40.73 mW       40.73 mW       45.40 mW       45.40 mW
-sequential cells                6.48 mW        6.50 mW        7.44 mW        7.44 mW
-clock network                   3.79 mW        3.70 mW        4.40 mW        4.15 mW
-combinational cells             2.22 mW        2.26 mW        2.80 mW        2.79 mW
-outside the macros              12.49 mW       12.45 mW       14.65 mW       14.37 mW
-leakage, in the classes above   1.63 mW        1.63 mW        1.62 mW        1.63 mW
-worst static drop               4.68 mV        4.72 mV        5.28 mV        5.35 mV
-                                (0.74%, VSS)   (0.75%, VDD)   (0.84%, VDD)   (0.85%, VSS)
-at 1.25 times the power         0.93%          0.94%          1.05%          1.06%
+sequential cells                6.50 mW        6.52 mW        7.44 mW        7.46 mW
+clock network                   3.70 mW        3.81 mW        4.15 mW        4.43 mW
+combinational cells             2.26 mW        2.49 mW        2.79 mW        2.98 mW
+outside the macros              12.45 mW       12.83 mW       14.37 mW       14.87 mW
+leakage, in the classes above   1.63 mW        1.69 mW        1.63 mW        1.63 mW
+worst static drop               4.72 mV        4.71 mV        5.35 mV        5.31 mV
+                                (0.75%, VDD)   (0.75%, VDD)   (0.85%, VSS)   (0.84%, VDD)
+at 1.25 times the power         0.94%          0.93%          1.06%          1.05%
 =============================== ============== ============== ============== ==============
 
-The power outside the macros stays within 0.3 mW of release 2.1 in both
-grades, and the largest change is in the clock network. By unit and clock
-tree level (``make power-record``, run 065), the tree's 149 and 143 buffers
-take 2.58 and 2.87 mW, its 402 and 412 gate copies 0.80 and 0.91 mW and the
-22 macro clock cells 0.31 and 0.36 mW in the 1.1 GHz and 1.25 GHz grades. Each
-lane takes 2.9 mW at 1.1 GHz and 3.4 mW at 1.25 GHz, as in release 2.1. The
-macros' Liberty power is set by the clock and does not move.
+The power outside the macros rises by 0.38 mW at 1.1 GHz and by 0.50 mW at
+1.25 GHz against release 2.2. The largest change is in the combinational
+cells at 1.1 GHz (0.23 mW) and in the clock network at 1.25 GHz (0.28 mW).
+By unit and clock tree level (``make power-record``, run 071), the tree's 158
+and 161 buffers take 2.69 and 3.14 mW, its 422 and 434 gate copies 0.81 and
+0.94 mW and the 22 macro clock cells 0.31 and 0.35 mW in the 1.1 GHz and
+1.25 GHz grades. Each lane takes 3.0 mW at 1.1 GHz and 3.5 mW at 1.25 GHz,
+against 2.9 and 3.4 mW in release 2.2. The macros' Liberty power is set by
+the clock and does not move.
 
 1.25 GHz grade
 ~~~~~~~~~~~~~~
@@ -138,8 +141,8 @@ alone, and the configuration adds the same ``macro_mw`` as at 1.1 GHz, so every
 instance stays above its stated figure. The grade's configuration holds the
 power outside the macros to 16.3 mW, release 2.0.1's 12.49 mW scaled to the
 faster clock (14.19 mW) plus 15% for the faster cells and the added sizing.
-In release 2.2 it comes to 14.37 mW, 15.4% above the 1.1 GHz grade for a clock
-13.6% faster (run 065). The leakage does not rise with the clock. In release
+In release 2.3 it comes to 14.87 mW, 15.9% above the 1.1 GHz grade for a clock
+13.6% faster (run 071). The leakage does not rise with the clock. In release
 2.0.1 the grade had fewer setup repair cells than the 1.1 GHz grade (1,788
 against 2,297) and half its SLVT cells (529 against 1,103), while its LVT
 cells doubled (6,250 against 3,064), and it took 17.2% more power outside the
@@ -150,20 +153,26 @@ Release 2.0.1
 ~~~~~~~~~~~~~
 
 The release 2.0.1 figures, which release 2.1 kept, come from the sign-off of
-run 044, and the release 2.0 figures from that of run 038:
+run 044 at 1.1 GHz and of run 050 at 1.25 GHz, and the release 2.0 figures
+from that of run 038:
 
-=============================== ======================= ======================
-quantity                        release 2.0.1 (run 044) release 2.0 (run 038)
-=============================== ======================= ======================
-workload window                 132,728 to 160,590 ns   132,728 to 160,590 ns
-total power                     53.22 mW                62.40 mW
-macros, ``macro_mw`` included   40.73 mW                40.73 mW
-sequential cells                6.48 mW                 11.73 mW
-clock network                   3.79 mW                 5.82 mW
-combinational cells             2.22 mW                 4.13 mW
-outside the macros              12.49 mW                21.67 mW
-leakage, in the classes above   1.63 mW                 1.65 mW
-=============================== ======================= ======================
+=============================== =============== =============== ===============
+quantity                        1.1 GHz, 2.0.1  1.25 GHz, 2.0.1 1.1 GHz, 2.0
+                                (run 044)       (run 050)       (run 038)
+=============================== =============== =============== ===============
+workload window (ns)            132,728 to      116,082 to      132,728 to
+                                160,590         140,450         160,590
+total power                     53.22 mW        60.05 mW        62.40 mW
+macros, ``macro_mw`` included   40.73 mW        45.40 mW        40.73 mW
+sequential cells                6.48 mW         7.44 mW         11.73 mW
+clock network                   3.79 mW         4.40 mW         5.82 mW
+combinational cells             2.22 mW         2.80 mW         4.13 mW
+outside the macros              12.49 mW        14.65 mW        21.67 mW
+leakage, in the classes above   1.63 mW         1.62 mW         1.65 mW
+worst static drop               4.68 mV         5.28 mV         4.87 mV
+                                (0.74%, VSS)    (0.84%, VDD)    (0.77%, VSS)
+at 1.25 times the power         0.93%           1.05%           0.97%
+=============================== =============== =============== ===============
 
 Release 2.0.1 gates in synthesis every set of eight or more registers that
 share an enable (*Floorplan and clocking*, section Clocks). In the workload
@@ -175,9 +184,8 @@ class, unit and clock tree level (run 044): each lane falls from 5.4 to
 2.9 mW, and the clock tree buffers from 4.05 to 3.00 mW, while the 412 gate
 copies take 0.79 mW.
 
-Release 2.0 dropped 4.87 mV on VSS (0.77%) at worst. The grid is that of
-release 1.1, shape for shape, so the drop moves with the current and the
-placement of the cells alone.
+The grid of release 2.0 is that of release 1.1, shape for shape, so the drop
+moves with the current and the placement of the cells alone.
 
 Release 2.0
 ~~~~~~~~~~~
