@@ -278,7 +278,9 @@ Surviving mutants
 
 A survivor is answered with a better test where a port can show it, and
 otherwise with a reason taken from the RTL. The default draw (seed 1) on this
-bench leaves five survivors, two of 30 and three of 20 control mutants. Two
+bench leaves five survivors, two of 30 and three of 20 control mutants. On
+the release 2.3 RTL it leaves six, two of 30 and four of 20. The sixth falls
+on the flag that the restart mend added and is equivalent (last row). Two
 survivors of earlier draws are now caught. The lane 0 nonzero test is caught
 by the CTU bank check, and the lane 1 frame-end flag by the restart run
 (section *Lane 1 frame-end flag* below). The ``turn`` row of earlier notes
@@ -314,6 +316,14 @@ place                     change                                reason
                                                                 ``search_done``, which the allocator raises at the edge
                                                                 that returns it to IDLE, so ``plan_start`` is never high
                                                                 outside IDLE.
+``nrc_seq``               the clear phase's terms of ``ended``  ``ended`` is set only by a frame end while ``resume`` is
+                          taken in every phase                  high, and ``resume`` is high only in the restart and the
+                                                                clear. The clear's last term clears it when
+                                                                ``clear_write`` is high at word 255, and ``clear_write``
+                                                                is high only in the clear. In every other phase the
+                                                                terms leave ``ended`` at 0, as the phase's own branch
+                                                                holds it, and in the restart they act as its own do.
+                                                                The mutant is equivalent (release 2.3).
 ========================= ===================================== =======================================================
 
 Lane 1 frame-end flag
@@ -1026,3 +1036,64 @@ Weaknesses of the release 2.2 verification:
   a state.
 * The power-up case that the bench now avoids was seen only at gate level,
   from one random start of one netlist, and was not traced in a waveform.
+
+Release 2.3
+-----------
+
+Release 2.3 mends the restart: a frame whose frame-end block is taken during
+the restart or the clear after it is now drained and planned (*Design
+review*, DR-42, run 070). The bench expects the marks 0x4E520203 and
+0x74E52001.
+
+================================ ============================================ ==========
+change                           reason                                       run
+================================ ============================================ ==========
+four more drain frames, one      a frame of one block that cuts off a first   070
+block each after a cut-off       pass was never planned (DR-42)
+first pass, inside and outside
+a 4 x 4 geometry (49 frames in
+all)
+``make drain``, the drain run    the lane count changes the order in which    070
+with two lanes and with one at   results reach the accumulator
+the grade's clock, in CI and
+``make signoff``
+================================ ============================================ ==========
+
+On the release 2.2 RTL the drain run fails at both clocks with two lanes and
+with one at its first new frame (``smp_ready high at edge 44050, 513 edges
+after the frame end, with no plan loaded`` at 0.795 ns), and it then waits
+for its watchdog, so the other three new frames were not seen to fail there.
+With the sequencer mended alone, the frame inside the geometry reads
+PLAN_TOTAL 16 where 140 is expected, since the clear zeroes its words. On the
+release 2.3 RTL all 49 frames pass at 0.909 and 0.795 ns with either lane
+count.
+
+Each grade's sign-off runs the twelve runs on the RTL and on both netlists,
+coverage and the mutant draw at the grade's bench clock (run 071):
+
+=========================== ================== ==================
+figure                      1.1 GHz, 0.909 ns  1.25 GHz, 0.795 ns
+=========================== ================== ==================
+bench runs on the RTL       12 of 12           12 of 12
+gate-level runs             24 of 24           24 of 24
+lines covered               98.4% (1,375)      98.4% (1,375)
+branches covered            97.8% (609)        97.8% (609)
+mutants caught, all         28 of 30           28 of 30
+mutants caught, control     16 of 20           16 of 20
+registers proved equal      11,708 of 11,708   11,707 of 11,707
+wrap run, cycles            38,012,154         38,012,181
+one-block wrap run, cycles  33,180             33,243
+=========================== ================== ==================
+
+The wrap runs and the gap (42,024 cycles) read as in release 2.2, since the
+frames they send never restart. The period sweep was not run on the release
+2.3 RTL.
+
+Weaknesses of the release 2.3 verification:
+
+* The four new drain frames are flat and written by hand from the
+  specification, like the other drain frames.
+* A frame-end block taken during the clear itself, after the restart, was
+  not reached. The stream's ready is low through the whole clear, so the
+  ports cannot offer it.
+* The sixth survivor rests on a reason from the RTL, not on a test.
