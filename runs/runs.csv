@@ -68,3 +68,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 066,2026-12-26,68862bd,final,+26.9,0,+11.0,0,0,7288,release run on the tag release-2.2: both final DEFs as run 065; 1.1 GHz and 1.25 GHz SIGNOFF PASS (29 under --release; record 22 of 22; setup +26.9 and +36.4 hold +11.0 and +10.9); own checks corrector bench and both wrap runs pass but the 1.1 GHz target check (1826 hold class cells against 1800; pending); hand-offs 0 faults; period sweep 72 of 72
 068,2026-12-26,91b6fcc,bench,,,,,,,port interface and corrector bench taken from the lock byte for byte (equal to the patched copy); bench copy and its patches and make corrector-locked removed; lock check failed before (2 of 11 files changed) and passes after; lock design bench 3 of 3 at 0.909 and 0.795 ns; corrector bench 65556 plan ends pass at both; wrap 38012154 and 38012181 cycles and one-block 33180 and 33243 as run 066; gatesim 24 of 24 at both grades on the release 2.2 netlists
 069,2026-12-26,dc88836,place,,,,0,,,CI run of .ci/run in a clean clone with a cleared environment and an empty HOME in 618 s: both grades bench place early equivalence floorplan; 1.1 GHz mutants coverage four-state and the corrector bench on tb/ as it stands
+070,2026-12-26,a156378,bench,,,,,,,release 2.3 sources: a frame whose frame-end block is taken during the restart or the clear after it goes to the drain with the stream closed and its gap counted from that frame end; the accumulator holds run flushes in the restart and the clear; +test=drain gains four frames of one block after a cut-off first pass inside and outside a 4 x 4 geometry (49 frames) and fails on the release 2.2 RTL at 0.795 and 0.909 ns with two lanes and one (smp_ready rises 513 edges after the frame end with no plan) and with the sequencer mended alone (PLAN_TOTAL 16 for 140); passes after the mend; marks 0x4E520203 and 0x74E52001; bench 17 of 17 at both clocks; gap 42024
+071,2026-12-26,4eafae5,final,+48.7,0,+10.4,0,0,7275,release 2.3 layouts and sign-off trials: first layouts SIGNOFF PASS at both grades but the spare check failed (unit_tap 37.8 and 40.6 um from the TAP; the trial placement put the TAP elsewhere) and 1.1 GHz hold +9.96 ps with 2063 hold class cells; the placement stage now moves a unit group its unit has left; second 1.1 GHz layout hold +9.9 ps on u_ctu_ram_1 wd_in[16] with 1589 hold class cells; SRAM input trim guard 2 to 5 ps gives +10.4 ps and 1606 cells with every own check passed (setup +48.7); 1.25 GHz SIGNOFF PASS (setup +57.2 hold +10.7) with 2056 hold class cells against 1900 (827 on macro inputs; pending); DRC deck on 76 of 378 windows each
+072,2026-12-26,efcb814,final,+48.7,0,+10.4,0,0,7275,release run on the tag release-2.3 in clean clones: both final DEFs as run 071; 1.1 GHz and 1.25 GHz SIGNOFF PASS (29 under --release; record 22 of 22; setup +48.7 and +57.2 hold +10.4 and +10.7); every own check of the 1.1 GHz grade passes; at 1.25 GHz the target check fails on 2056 hold class cells against 1900 (pending); corrector bench make drain and both wrap runs pass at both grades; hand-offs 0 faults
+073,2026-12-26,09f0541,place,,,,0,,,CI run of .ci/run in a clean clone with a cleared environment and an empty HOME in 647 s: both grades bench place early equivalence floorplan; 1.1 GHz mutants coverage four-state the corrector bench and make drain with two lanes and one
