@@ -463,9 +463,9 @@ id    failing case                                   severity fix               
 ===== ============================================== ======== ============================================== ==================================
 DR-42 A frame of one block that cuts off a first     high     A frame-end block taken during the restart or  ``+test=drain`` and the same cases
       pass is never planned. GEOMETRY 4 x 4, a block          the clear sends the sequencer from the clear   in the ``geometry`` run, with two
-      with mark 0x8001 and then one with mark 0xD043,         to the drain with the stream closed, and its   lanes and with one (``make
-      all eight beats at consecutive edges: the               gap counts from that frame end. The            drain``), seen to fail on the RTL
-      second frame ends during the restart, the               accumulator closes no run during the restart   of release 2.2 (run 070).
+      with mark 0x8001 and then one with mark                 to the drain with the stream closed, and its   lanes and with one (``make
+      0xD043, all eight beats at consecutive edges:           gap counts from that frame end. The            drain``), seen to fail on the RTL
+      the second frame ends during the restart, the           accumulator closes no run during the restart   of release 2.2 (run 070).
       sequencer forgets it at the end of the clear,           and the clear, so the clear cannot zero the
       ``smp_ready`` rises 513 edges after its frame           frame's words.
       end and ``qp_plan_ready`` never rises for it.

@@ -962,10 +962,10 @@ grade or in the measurements of this manual.
 * The DRC deck of the whole run ran on 76 of the die's 378 windows in the
   sign-off of each grade, and 92,218 markers in the 1.1 GHz grade and 91,491
   in the 1.25 GHz grade, in 13 rules that the kit's own blocks also break,
-  were not judged (run 071). The other windows were not checked. On the
-  release 2.2 layouts four further draws found no violation and brought the
-  checked windows to 176 and 174 of 378, which left 3,613 and 3,996
-  standard cells unchecked (run 066).
+  were not judged (run 071). Four further draws found no violation and
+  bring the checked windows to 175 and 174 of 378. The 203 and 204 windows
+  left, which hold 3,589 and 4,605 standard cells, were not checked
+  (``runs/072-drc-windows-1100.txt`` and ``-1250.txt``).
 * 108 of 36,024 compare points of the RTL check rest on random simulation in
   the 1.1 GHz grade's sign-off and 109 of 36,023 in the 1.25 GHz grade's (run
   071), and equivalence was checked with ``scan_en`` and ``scan_mode`` at 0
