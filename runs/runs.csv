@@ -72,3 +72,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 071,2026-12-26,4eafae5,final,+48.7,0,+10.4,0,0,7275,release 2.3 layouts and sign-off trials: first layouts SIGNOFF PASS at both grades but the spare check failed (unit_tap 37.8 and 40.6 um from the TAP; the trial placement put the TAP elsewhere) and 1.1 GHz hold +9.96 ps with 2063 hold class cells; the placement stage now moves a unit group its unit has left; second 1.1 GHz layout hold +9.9 ps on u_ctu_ram_1 wd_in[16] with 1589 hold class cells; SRAM input trim guard 2 to 5 ps gives +10.4 ps and 1606 cells with every own check passed (setup +48.7); 1.25 GHz SIGNOFF PASS (setup +57.2 hold +10.7) with 2056 hold class cells against 1900 (827 on macro inputs; pending); DRC deck on 76 of 378 windows each
 072,2026-12-26,efcb814,final,+48.7,0,+10.4,0,0,7275,release run on the tag release-2.3 in clean clones: both final DEFs as run 071; 1.1 GHz and 1.25 GHz SIGNOFF PASS (29 under --release; record 22 of 22; setup +48.7 and +57.2 hold +10.4 and +10.7); every own check of the 1.1 GHz grade passes; at 1.25 GHz the target check fails on 2056 hold class cells against 1900 (pending); corrector bench make drain and both wrap runs pass at both grades; hand-offs 0 faults
 073,2026-12-26,09f0541,place,,,,0,,,CI run of .ci/run in a clean clone with a cleared environment and an empty HOME in 647 s: both grades bench place early equivalence floorplan; 1.1 GHz mutants coverage four-state the corrector bench and make drain with two lanes and one
+074,2026-12-26,bf697ee,place,,,,0,,,CI run of .ci/run in a clean clone of the commit with the release 2.3 records and notes with a cleared environment and an empty HOME in 596 s: both grades bench place early equivalence floorplan; 1.1 GHz mutants coverage four-state the corrector bench and make drain with two lanes and one
